@@ -1,0 +1,325 @@
+Interface of the TDC calibration subsystem
+==========================================
+
+This document gives every port and register of ``tdc_top`` and of the
+partition ``tdc_partition``, with the outcome of each case where two requests
+meet on one address or resource. The function behind them is described in the
+specification (TDC calibration subsystem).
+
+Top ports
+---------
+
+All ports except the APB group are synchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - core reset, asynchronous, active low
+   * - ``hit_valid``
+     - in
+     - 64
+     - west (0 to 31), east (32 to 63)
+     - one bit per channel: a hit in this cycle
+   * - ``hit_phase``
+     - in
+     - 1024
+     - west, east
+     - channel *c* at bits 16 *c* + 15 to 16 *c*: ring snapshot
+   * - ``hit_count_a``
+     - in
+     - 768
+     - west, east
+     - channel *c* at bits 12 *c* + 11 to 12 *c*: count A
+   * - ``hit_count_b``
+     - in
+     - 768
+     - west, east
+     - channel *c* at bits 12 *c* + 11 to 12 *c*: count B
+   * - ``shot_strobe``
+     - in
+     - 1
+     - south
+     - start of a shot, one cycle high
+   * - ``ts_valid``
+     - out
+     - 8
+     - north
+     - stream *p* (partition *p*) carries a timestamp in this cycle
+   * - ``ts_data``
+     - out
+     - 320
+     - north
+     - stream *p* at bits 40 *p* + 39 to 40 *p*
+   * - ``apb_pclk``
+     - in
+     - 1
+     - south
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - south
+     - APB reset, asynchronous, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - south
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - south
+     - byte address; bits 1 and 0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - south
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - south
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - south
+     - APB3 completion and error
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9 each
+     - south
+     - scan chains 0 to 8; chain 8 is clocked by ``apb_pclk``
+
+Partition *p* (0 to 7) carries channels 8 *p* to 8 *p* + 7. Partitions 0 to 3
+form the west column and 4 to 7 the east column, each column numbered north to
+south.
+
+Raw hits
+--------
+
+A hit is a cycle in which ``hit_valid`` of a channel is 1. Its phase and counts
+are sampled in the same cycle and follow the front-end conventions of the
+specification. A channel may present a hit in every cycle, in bursts of up to
+``FIFO_DEPTH`` (4) hits, and one hit every 8 cycles on average over any longer
+interval. Hits beyond that contract can be dropped (see `Contention and
+ordering`_).
+
+A hit is accepted only while its partition is ready: after the initial walk
+that follows a core reset has ended and the first strobe after that reset has
+taken effect. ``STATUS`` shows both conditions. A hit presented while its
+partition is not ready is ignored without a flag.
+
+Timestamps
+----------
+
+Each of the eight streams is a valid bit and a 40-bit word, with no
+backpressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:34
+     - channel number
+   * - 33:16
+     - coarse time since the shot strobe in ``clk`` periods, modulo 2^18
+   * - 15:0
+     - fine time within the period, in units of 2^-16 period (bin center)
+
+A hit presented in cycle *n* has the coarse time of its own ring period,
+(*n* - *s* - 3) where ``shot_strobe`` was high in cycle *s*. Without contention
+its timestamp is on the north pins in cycle *n* + 7, the same for all 64
+channels. With contention the timestamp appears no later than cycle
+*n* + 8 x ``FIFO_DEPTH`` + 6 (*n* + 38). The histogram engine can close a shot
+38 cycles after the last hit that it accepts for it. The timestamps of one
+channel leave in the order of its hits; timestamps of different channels in one
+partition leave in the merge's round-robin order.
+
+Registers
+---------
+
+The registers are read and written over APB3 on ``apb_pclk`` and live in the
+core domain. Each access is carried into the core domain by a request and
+acknowledge handshake, so a transfer takes 3 to 6 cycles in its access phase.
+Addresses not in the table answer with ``apb_pslverr`` = 1, read 0 and have no
+effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x7DC0_0001
+     - identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000_0A01
+     - [0] ``CAL_ENABLE``; [12:8] ``WINDOW_EXP`` (W)
+   * - 0x008
+     - ``STATUS``
+     - R
+     - 0
+     - [7:0] ``READY`` of partitions 0 to 7; [8] ``SHOT_SEEN``
+   * - 0x010
+     - ``DROP_LOW``
+     - R, write 1 to clear
+     - 0
+     - sticky drop flags of channels 0 to 31
+   * - 0x014
+     - ``DROP_HIGH``
+     - R, write 1 to clear
+     - 0
+     - sticky drop flags of channels 32 to 63
+   * - 0x100 + 4 *c*
+     - ``WRAP_COUNT`` *c* (*c* = 0 to 63)
+     - R, write clears
+     - 0
+     - [15:0] wrap errors of channel *c*, saturating at 0xFFFF
+
+Bits not listed read 0 and ignore writes. ``WINDOW_EXP`` holds 5 to 20: a
+written value below 5 is stored as 5 and one above 20 as 20. ``CAL_ENABLE`` and
+``WINDOW_EXP`` are latched by each channel when its window opens, so a write
+takes effect at that channel's next window. ``SHOT_SEEN`` is 1 once a strobe
+has arrived since the last core reset. A write to ``WRAP_COUNT`` *c* clears
+that counter whatever the data.
+
+Contention and ordering
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a hit and a calibrator read of one bin in the same cycle
+     - the hit takes the read port; the calibrator reads in the next cycle
+       without a hit of that channel
+   * - a read and a write of one word on the same edge
+     - the read returns the written bits (bypass)
+   * - a hit that reads bin *b* during a walk
+     - the new center if the walk wrote bin *b* at the end of an earlier cycle
+       than the hit's P3 cycle, else the old one
+   * - a hit to a full FIFO whose head is popped in the same cycle
+     - accepted
+   * - a hit to a full FIFO whose head is not popped
+     - dropped; ``err_drop`` of the channel pulses and its sticky flag is set
+   * - several non-empty FIFOs
+     - one grant per cycle, round robin from the channel after the last grant
+   * - an error pulse and a ``WRAP_COUNT`` write in the same core cycle
+     - the counter is cleared and then counts the error (reads 1)
+   * - a drop and a write of 1 to its flag in the same core cycle
+     - the flag stays set
+   * - a ``CONTROL`` write in mid-window or while a walk is pending
+     - taken at the next window of each channel; the current window and its
+       walk use the latched values
+   * - an APB transfer while the core domain is in reset
+     - completes in its first access cycle with ``apb_pslverr`` = 1 and no
+       effect, once the APB side has seen the reset (within three
+       ``apb_pclk`` cycles of ``rst_n`` falling)
+   * - a core reset during a transfer in flight
+     - the transfer completes with ``apb_pslverr`` = 1; a write may or may not
+       have reached its register, which the reset clears anyway
+   * - an APB reset during a transfer in flight
+     - the core completes its half and the answer is discarded
+   * - ``apb_psel`` while ``apb_presetn`` is low
+     - not accepted: ``apb_pready`` stays 0
+
+Partition ports
+---------------
+
+The partition is hardened once and placed eight times. Its raw-hit pins are on
+the master's east edge, which is the outer edge in both columns, and every
+other pin is on its west (spine) edge. All its inputs except ``clk`` are
+registered at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the row station
+   * - ``partition_id``
+     - in
+     - 3
+     - partition number, tied in the top
+   * - ``epoch``
+     - in
+     - 7
+     - T[17:11] from the row station
+   * - ``epoch_valid``
+     - in
+     - 1
+     - 1 once a strobe has taken effect since the last core reset
+   * - ``cfg_cal_enable``
+     - in
+     - 1
+     - ``CAL_ENABLE``
+   * - ``cfg_window_exp``
+     - in
+     - 5
+     - ``WINDOW_EXP``, 5 to 20
+   * - ``hit_valid``, ``hit_phase``, ``hit_count_a``, ``hit_count_b``
+     - in
+     - 8, 128, 96, 96
+     - raw hits of channels 0 to 7, packed as at the top
+   * - ``ts_valid``, ``ts_data``
+     - out
+     - 1, 40
+     - the partition's stream, from its P5 register
+   * - ``err_wrap``
+     - out
+     - 8
+     - one-cycle pulse per channel on a failed wrap check
+   * - ``err_drop``
+     - out
+     - 8
+     - one-cycle pulse per channel on a dropped hit
+   * - ``ready``
+     - out
+     - 1
+     - initial walk ended and ``epoch_valid``; hits are accepted
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - scan chains; ``scan_out`` is tied low in the RTL

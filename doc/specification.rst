@@ -1,0 +1,427 @@
+TDC calibration subsystem
+=========================
+
+The subsystem takes raw hits from the 64 channels of a lidar receiver's TDC
+front end, decodes and calibrates them, and sends 40-bit timestamps north to
+the time-of-flight histogram engine. It is built in ASAP7 for a core clock of
+1.06 GHz (943 ps) and is laid out as two levels: the hardened partition
+``tdc_partition`` with eight channels, placed eight times, and the top
+``tdc_top``, which holds the spine between the two partition columns, the APB
+registers and the shot time base.
+
+The ports and registers are specified in the interface document (Interface of
+the TDC calibration subsystem). This document gives the function, the timing of
+the pipeline, the clocks and resets, and the floorplan.
+
+Data flow
+---------
+
+A hit is captured at the partition's outer edge, crosses the partition to its
+spine edge and travels up the spine to the north edge. Every stage is one
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - P1
+     - ``hit_capture``
+     - registers valid, ring phase and both coarse counts at the partition pins
+   * - P2
+     - ``phase_decoder``
+     - bubble-corrects the ring snapshot and registers the fine bin, which is
+       the SRAM read address
+   * - P3
+     - ``coarse_resolver``, ``bin_update``
+     - chooses and checks the coarse count and extends it with the epoch; the
+       SRAM reads the bin word, the count is incremented and written back
+   * - P4
+     - ``timestamp_composer``
+     - assembles the timestamp and writes the channel FIFO
+   * - P5
+     - ``stream_merge``
+     - grants one FIFO head per cycle, round robin, into the partition output
+       register
+   * - T1
+     - ``spine_station``
+     - registers the stream beside the partition's pin band
+   * - T2
+     - ``output_bank``
+     - registers every stream at the north edge
+
+A hit presented at the raw-hit pins in cycle *n* is captured by P1 at the end of
+cycle *n*, and without contention its timestamp is on the north pins in cycle
+*n* + 7. This latency is the same for all 64 channels, because every stream
+passes exactly one row station and the north bank. The requirement allows 12
+cycles, so up to five stages can be added during closure, to every row alike.
+
+Front-end conventions
+---------------------
+
+The front end locks its 16-stage ring oscillator to ``clk``. One coarse count is
+one ``clk`` period and one fine bin is 1/32 of it. The ring snapshot that
+comes with each hit gives the bin (see `Phase decoder`_).
+
+The front end keeps a period count *k*, modulo 4096, and presents two copies of
+it with every hit:
+
+* count A is *k* sampled at the boundary from bin 31 to bin 0,
+* count B is *k* sampled half a period later, at the boundary from bin 15 to
+  bin 16.
+
+In period *k*, bins 0 to 15 therefore see A = *k* and B = *k* - 1 (modulo
+4096), and bins 16 to 31 see A = B = *k*.
+
+The front end restarts *k* at 0 on the shot strobe. If ``shot_strobe`` is high
+at the south pin in cycle *s*, a hit presented at the raw-hit pins in cycle
+*n* >= *s* + 3 carries *k* = (*n* - *s* - 3) modulo 4096, and B reads 4095 in
+bins 0 to 15 of the first period after the restart, so that the relation above
+holds across the restart. A hit presented before cycle *s* + 3 still belongs to
+the previous shot. The offset of three cycles matches the path of the shot time
+to the resolvers (see `Epoch extension`_), so every resolver sees the shot time
+of the hit's own period.
+
+Phase decoder
+-------------
+
+The snapshot ``hit_phase[15:0]`` of a channel is the state of the 16 ring
+stages. In bin *b* from 0 to 15 stages 0 to *b* are 1 and the others 0. In bin
+*b* from 16 to 31 stages 0 to *b* - 16 are 0 and the others 1. Bin 15 is
+therefore all ones and bin 31 all zeros.
+
+Bubble correction replaces stage *i* (1 to 14) by the value of its neighbours
+*i* - 1 and *i* + 1 when the two agree and differ from it. Stages 0 and 15 are
+not corrected, so that the one-stage runs of bins 0 and 16 survive. The decoder
+then searches the corrected word from stage 1 upward for the first stage that
+differs from stage 0. If that is stage *i*, the bin is *i* - 1 when stage 0 is 1
+and *i* + 15 when stage 0 is 0. Without such a stage the bin is 15 or 31.
+
+Coarse resolver
+---------------
+
+The resolver chooses the count that is far from its own step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bins
+     - chosen count C
+   * - 0 to 7
+     - B + 1 (modulo 4096)
+   * - 8 to 23
+     - A
+   * - 24 to 31
+     - B
+
+The wrap check compares (A - B) modulo 4096 with 1 in bins 0 to 15 and with 0 in
+bins 16 to 31. It is applied only where both counts are settled, which is at
+least four bins after each step: bins 4 to 15 and 20 to 31. A failed check
+raises the channel's ``err_wrap`` for one cycle. The hit is still timestamped
+with the chosen count. The bin boundaries of these rules are parameters of the
+resolver, because they follow the front end's latch phases.
+
+Epoch extension
+---------------
+
+The top keeps an 18-bit shot time counter T, which is cleared by a strobe and
+counts ``clk`` cycles. If ``shot_strobe`` is high at the south pin in cycle
+*s*, T is 0 in cycle *s* + 2 and wraps modulo 2^18. The 7-bit epoch T[17:11]
+travels to the partitions through the south register and the row station, and
+the partition registers it at its pins, so the resolver sees the epoch of the
+shot time T(*n* - 1) for a hit presented in cycle *n*. That is the period of the
+hit itself (see `Front-end conventions`_), in every row.
+
+The epoch's six upper bits T[17:12] extend the chosen count, and bit 11 is an
+overlap bit. For a chosen count C, the resolver takes the epoch bits as they
+are, or one less when C[11] is 1 and the overlap bit is 0, which means that the
+epoch has stepped since the hit. The extended count {E, C} is 18 bits.
+
+The rule is correct while the epoch seen by the resolver is between 0 and 2047
+cycles newer than the hit's count. The pipeline above makes the difference
+exactly zero. An epoch that is older than the count, even by one cycle, would
+stamp one count in 4096 early by 4096 cycles, so the bench checks every row at
+the count wrap from 4095 to 0. A shot must be shorter than 2^18 cycles (247 us)
+for its timestamps to be unique.
+
+Because the strobe restarts both *k* and T at the same point of the pipeline,
+a hit from the previous shot that is still in flight when the strobe arrives is
+resolved with the previous shot's epoch, and the first hit of the new shot with
+the new one.
+
+Bin memory and counting
+-----------------------
+
+Each channel has a 32 x 46 two-port SRAM (``fakeregfile_32x46``), both ports on
+``clk``. Word *b* holds bin *b*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 23:0
+     - code-density count of the current window
+   * - 39:24
+     - calibrated bin center, a fraction of the period in units of 2^-16
+   * - 45:40
+     - unused and never written
+
+The P2 register drives the read address, and the SRAM reads at the end of P2.
+In P3 the word arrives 218 ps (typical) after the edge. For a counted hit, the
+count is incremented and written back under the mask at the end of P3, and the
+center goes to the composer. A write lands on the same edge as the read of the
+following hit, and the SRAM's read port does not see a write on the same edge.
+A one-word bypass register therefore holds the last write (address, masked data
+and mask), and the read data of a hit or a calibrator read is taken from it,
+bit by bit under its mask, when the addresses match. The bypass select is
+decoded from registers one cycle earlier. With this bypass, every read returns
+the word as if all earlier writes had completed.
+
+Calibration
+-----------
+
+Each channel collects a window of 2^W counted hits and then has its bins
+recalibrated. W, the window exponent, is 5 to 20.
+
+Window states of a channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - hits counted
+     - leaves when
+   * - closed
+     - no
+     - the calibration enable is 1 and no walk is pending; W and the enable are
+       then latched and the window opens
+   * - open
+     - yes
+     - exactly 2^W hits have been counted
+   * - pending
+     - no
+     - the calibrator starts this channel's walk
+   * - walking
+     - no
+     - the walk has written bin 31; the channel is then closed
+
+A hit is counted if it is accepted while its channel's window is open. Hits
+that arrive in any other state are timestamped but not counted, so every
+window holds exactly 2^W counts. While the enable is 0, windows stay closed and
+nothing is counted. A window that opened with the enable at 1 completes and is
+walked even if the enable is cleared during it. W and the enable are latched
+when the window opens, so a register write takes effect at the next window.
+
+The calibrator is shared by the eight channels of a partition and serves
+pending channels in round-robin order, one walk at a time. A walk is never
+aborted. It reads bins 0 to 31 in order and keeps the prefix sum P of the
+counts before the bin. For bin *b* with count N it writes, in one masked write,
+
+* center = (2P + N) x 2^(15 - W), computed in 17 bits and saturated at 0xFFFF
+  (for W above 15 the product is a right shift by W - 15, truncated),
+* count = 0.
+
+Empty bins at the top end of the window reach exactly 2^16, which saturates to
+0xFFFF.
+
+The calibrator issues its reads through the channel's own ``bin_update``
+pipeline, in cycles in which the channel has no hit in P2, and the bypass
+orders them with the hits. Its writes use the write port, which no hit of that
+channel uses during the walk because the window is not open.
+
+During a walk, bins already written have new centers and the others old ones.
+A hit that reads bin *b* gets the new center if the walk wrote bin *b* at least
+one cycle before the hit's P3 cycle. A walk takes 32 read slots and ends at
+most 40 cycles plus one cycle for each hit of that channel during the walk
+after it starts.
+
+After a core reset, the calibrator runs an initial walk that writes every word
+of all eight SRAMs with count 0 and the uniform center (2b + 1) x 2^10. The
+eight SRAMs are written in parallel, so the walk takes 32 cycles. Windows open
+only after it.
+
+Timestamp and FIFO
+------------------
+
+The timestamp word is 40 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:34
+     - channel number, 8 x ``partition_id`` + channel (0 to 63)
+   * - 33:16
+     - extended coarse count {E, C}
+   * - 15:0
+     - calibrated fine time, the bin center
+
+Each channel writes its timestamps into a FIFO of ``FIFO_DEPTH`` entries
+(``tdc_pkg::FIFO_DEPTH``, 4 in this build, allowed 2 to 8). A full FIFO accepts
+a write in the cycle in which its head is popped. A hit whose FIFO is full and
+not popped in that cycle is dropped and raises the channel's ``err_drop`` for
+one cycle. The merge grants one non-empty FIFO per cycle in round-robin order,
+starting after the last channel granted.
+
+Each channel takes back-to-back hits in bursts of up to ``FIFO_DEPTH`` and
+sustains one hit every 8 cycles. Under that load no hit is dropped: a burst of
+``FIFO_DEPTH`` hits on all eight channels followed by one hit every 8 cycles on
+each is the worst case. With contention a timestamp waits for at most 8 grants
+for every entry ahead of it and for itself, so the worst-case latency from the
+raw-hit pins to the north pins is 8 x ``FIFO_DEPTH`` + 6 cycles (38 cycles at a
+depth of 4).
+
+Top
+---
+
+The top holds, besides the eight partitions:
+
+* four row stations, each registering the two streams of its row (T1), the
+  epoch, configuration and reset going to its partitions, and the error
+  pulses coming from them,
+* the north bank (T2), which registers all eight streams at the north pins,
+* the south block: the shot time counter, the APB interface and its handshake
+  into the core domain, the register file, 64 wrap-error counters, 64 sticky
+  drop flags, and the reset synchronizers.
+
+The epoch, its valid bit, the configuration and the synchronized core reset
+leave the south block through one register and reach the partitions through
+the row station, so every partition sees them with the same delay. The error
+pulses travel back the same way and are counted two cycles after they leave
+the partition.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 0.943 ns
+     - 10 ns
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps for every clock in every
+mode. Timing is signed off at SS (0.63 V, 100 C) with maximum RC and at FF with
+minimum RC, with 5% on-chip variation. The SRAM has only a typical view, so its
+arcs are derated by 10%, and its late arcs by 40% at the slow corner, which
+budgets the read-modify-write loop with about 305 ps of access and 70 ps of
+setup. Figures that rest on this abstract are estimates.
+
+The only crossings are the APB handshake and the reset synchronizers. Every
+signal that crosses is a single bit through a ``bit_synchronizer`` (two
+flip-flops), or data held stable under a synchronized request or acknowledge.
+
+Resets
+------
+
+``rst_n`` (core) and ``apb_presetn`` (APB) are asynchronous, active low, and
+each is synchronized in its own domain by a ``reset_synchronizer``. Below the
+synchronizers every register has a synchronous reset. The synchronized core
+reset is pipelined up the spine beside the epoch, so the partitions take a
+synchronous ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - what keeps running
+   * - ``rst_n`` alone
+     - 50 ns (five ``apb_pclk`` periods)
+     - the whole core domain: pipelines, FIFOs, windows, registers, counters,
+       flags, shot time; the initial walk runs again
+     - the APB interface, which completes every transfer at once with
+       ``apb_pslverr`` and no effect while it sees the core in reset
+   * - ``apb_presetn`` alone
+     - 40 ns (four ``apb_pclk`` periods)
+     - the APB interface and its half of the handshake
+     - the core, with its last configuration; a transfer in flight in the
+       core completes there and its answer is discarded
+   * - both
+     - 50 ns
+     - everything
+     -
+
+The lengths cover the synchronizers of both domains and the handshake: the APB
+side needs three ``apb_pclk`` cycles to see the core's reset and end a transfer
+in flight, and the core must still be in reset when the request falls.
+
+No port accepts a transfer while the logic behind it is in reset. While the core
+domain is in reset, raw hits and the strobe are ignored, ``ts_valid`` is 0 and
+the APB interface answers with ``apb_pslverr``. While the APB domain is in
+reset, ``apb_pready`` is 0.
+
+After a core reset the partitions accept no hit until the initial walk has
+ended and the first strobe after the reset has taken effect at the resolvers
+(``ready`` is 1). The first strobe aligns the shot time with the front end's
+counts, which a core reset alone does not restart.
+
+Scan
+----
+
+Scan uses mux-D scan flip-flops, swapped in after the floorplan and stitched by
+location after a first global placement. Each partition has 8 chains on
+``clk``. The top has 9 chains: chains 0 to 7 on ``clk`` pass through one chain
+of every partition on the way north and south, and chain 8 holds the
+``apb_pclk`` flip-flops alone, so no chain crosses between the clocks. Clock
+gates take ``scan_en`` on their test enable, ``scan_en`` drives a buffer tree,
+and the reset synchronizers are left out of the chains. In the RTL the scan
+outputs are tied low.
+
+Floorplan
+---------
+
+The floorplan follows the data flow: raw hits enter on the outer edges,
+timestamps leave to the north, and the south block sits at the south edge
+beside the APB, strobe, clock and scan pins.
+
+.. code-block:: text
+
+             north: ts_valid, ts_data
+      +------------+------+------------+
+      |  w0 (MY)   |      |  e0 (R0)   |   row 1
+      +------------+  T1  +------------+
+      |  w1 (MY)   |      |  e1 (R0)   |   row 2
+      +------------+------+------------+
+      |  w2 (MY)   | keep |  e2 (R0)   |   row 3
+      +------------+  T1  +------------+
+      |  w3 (MY)   |      |  e3 (R0)   |   row 4
+      +------------+------+------------+
+        south: APB, strobe, clk, rst_n, scan
+
+The top is 239.328 x 360.72 um (1.51 tall to wide): 5.184 um margins on the
+west and east edges for the raw-hit input buffers, two 97.2 um columns, a
+34.56 um spine, four 77.76 um rows with 8.64 um channels, 12.96 um at the south
+and 10.8 um at the north. Partition origins lie on a grid of 0.432 um in x and
+2.16 um in y, so that every instance's pins land on the top's M2 to M5 tracks.
+The west column is mirrored about its vertical axis, so the master's east edge
+is the outer edge in both columns.
+
+The keep-out for the process and temperature monitor spans the spine
+(x = 102.384 to 136.944 um) from y = 137.12 to 177.12 um, flush with the north
+edge of row 3. It has a hard placement blockage and routing obstructions on M1
+to M6, M8 and M9, so only M7 crosses it. The buses that pass it (the four
+southern streams and the epoch, configuration, reset and error buses, about
+300 wires) cross on M7, and no partition carries feedthroughs.
+
+Inside the partition, the raw-hit pins spread over the outer edge in channel
+order, north to south, and every other pin lies on the spine edge between 4.32
+and 34.56 um above the south edge. The SRAMs of channels 0 to 3 stand along the
+north edge and those of channels 4 to 7 along the south edge, as back-to-back
+pairs, so that every pin edge faces open logic.
+
+The sizes above are the first estimate and are set again from the measured
+cell area after synthesis.
