@@ -120,7 +120,7 @@ Raw hits
 A hit is a cycle in which ``hit_valid`` of a channel is 1. Its phase and counts
 are sampled in the same cycle and follow the front-end conventions of the
 specification. A channel may present a hit in every cycle, in bursts of up to
-``FIFO_DEPTH`` (4) hits, and one hit every 8 cycles on average over any longer
+``FIFO_DEPTH`` (8) hits, and one hit every 8 cycles on average over any longer
 interval. Hits beyond that contract can be dropped (see `Contention and
 ordering`_).
 
@@ -151,8 +151,9 @@ A hit presented in cycle *n* has the coarse time of its own ring period,
 (*n* - *s* - 3) where ``shot_strobe`` was high in cycle *s*. Without contention
 its timestamp is on the north pins in cycle *n* + 7, the same for all 64
 channels. With contention the timestamp appears no later than cycle
-*n* + 8 x ``FIFO_DEPTH`` + 6 (*n* + 38). The histogram engine can close a shot
-38 cycles after the last hit that it accepts for it. The timestamps of one
+*n* + 8 x ``FIFO_DEPTH`` + 6 (*n* + 70). The histogram engine can close a shot
+70 cycles after the last hit that it accepts for it. ``ts_data`` is 0 whenever
+``ts_valid`` is 0. The timestamps of one
 channel leave in the order of its hits; timestamps of different channels in one
 partition leave in the merge's round-robin order.
 
@@ -161,9 +162,11 @@ Registers
 
 The registers are read and written over APB3 on ``apb_pclk`` and live in the
 core domain. Each access is carried into the core domain by a request and
-acknowledge handshake, so a transfer takes 3 to 6 cycles in its access phase.
-Addresses not in the table answer with ``apb_pslverr`` = 1, read 0 and have no
-effect.
+acknowledge handshake, so a transfer takes 4 cycles in its access phase, or 5
+when it follows another transfer at once. Each synchronizer that resolves late
+adds one cycle, up to 7. Addresses not in the table answer with
+``apb_pslverr`` = 1, read 0 and have no effect. A write to ``ID`` or
+``STATUS`` completes without ``apb_pslverr`` and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -242,23 +245,33 @@ Contention and ordering
        walk use the latched values
    * - an APB transfer while the core domain is in reset
      - completes in its first access cycle with ``apb_pslverr`` = 1 and no
-       effect, once the APB side has seen the reset (within three
-       ``apb_pclk`` cycles of ``rst_n`` falling)
+       effect. The APB side sees the core reset within three ``apb_pclk``
+       cycles of ``rst_n`` falling and sees it end within three ``apb_pclk``
+       cycles of ``rst_n`` rising.
    * - a core reset during a transfer in flight
-     - the transfer completes with ``apb_pslverr`` = 1; a write may or may not
-       have reached its register, which the reset clears anyway
+     - the transfer completes with ``apb_pslverr`` = 1, unless the core
+       answered it less than one ``clk`` period before the reset, in which
+       case it completes normally. A write may or may not have reached its
+       register, which the reset clears anyway.
    * - an APB reset during a transfer in flight
      - the core completes its half and the answer is discarded
    * - ``apb_psel`` while ``apb_presetn`` is low
      - not accepted: ``apb_pready`` stays 0
+   * - a transfer that starts as ``apb_presetn`` rises
+     - ``apb_pready`` stays 0 for up to four ``apb_pclk`` cycles, until the
+       interface has left reset and sees the state of the core again. The
+       transfer then completes normally.
 
 Partition ports
 ---------------
 
 The partition is hardened once and placed eight times. Its raw-hit pins are on
 the master's east edge, which is the outer edge in both columns, and every
-other pin is on its west (spine) edge. All its inputs except ``clk`` are
-registered at the pins.
+other pin is on its west (spine) edge. All its inputs except ``clk``,
+``scan_en`` and ``scan_in`` are registered at the pins. For a hit at the pins
+in cycle *n*, ``err_wrap`` pulses at the partition pin in cycle *n* + 3 and
+``err_drop`` in cycle *n* + 4, and the stream carries the timestamp from cycle
+*n* + 5 on. Both round-robin pointers start at channel 0 after a reset.
 
 .. list-table::
    :header-rows: 1

@@ -31,8 +31,8 @@ register.
      - registers valid, ring phase and both coarse counts at the partition pins
    * - P2
      - ``phase_decoder``
-     - bubble-corrects the ring snapshot and registers the fine bin, which is
-       the SRAM read address
+     - bubble-corrects the ring snapshot; the fine bin is the SRAM read
+       address and is registered
    * - P3
      - ``coarse_resolver``, ``bin_update``
      - chooses and checks the coarse count and extends it with the epoch; the
@@ -98,6 +98,10 @@ then searches the corrected word from stage 1 upward for the first stage that
 differs from stage 0. If that is stage *i*, the bin is *i* - 1 when stage 0 is 1
 and *i* + 15 when stage 0 is 0. Without such a stage the bin is 15 or 31.
 
+Note that a bubble two stages from the edge of the run also makes the stage
+beside the edge look like a bubble, so the result moves one bin toward the
+bubble: ``0...0101`` (stages 15 to 0) decodes as bin 1, not bin 0.
+
 Coarse resolver
 ---------------
 
@@ -131,7 +135,9 @@ counts ``clk`` cycles. If ``shot_strobe`` is high at the south pin in cycle
 travels to the partitions through the south register and the row station, and
 the partition registers it at its pins, so the resolver sees the epoch of the
 shot time T(*n* - 1) for a hit presented in cycle *n*. That is the period of the
-hit itself (see `Front-end conventions`_), in every row.
+hit itself (see `Front-end conventions`_), in every row. In cycle *c* the
+``epoch`` pins of every partition carry T(*c* - 2)[17:11], and its
+``epoch_valid`` pin carries ``SHOT_SEEN`` of cycle *c* - 2.
 
 The epoch's six upper bits T[17:12] extend the chosen count, and bit 11 is an
 overlap bit. For a chosen count C, the resolver takes the epoch bits as they
@@ -168,8 +174,8 @@ Each channel has a 32 x 46 two-port SRAM (``fakeregfile_32x46``), both ports on
    * - 45:40
      - unused and never written
 
-The P2 register drives the read address, and the SRAM reads at the end of P2.
-In P3 the word arrives 218 ps (typical) after the edge. For a counted hit, the
+The decoded bin is the SRAM read address. The SRAM samples it at the end of P2,
+on the same edge that loads the P2 register. In P3 the word arrives 218 ps (typical) after the edge. For a counted hit, the
 count is incremented and written back under the mask at the end of P3, and the
 center goes to the composer. A write lands on the same edge as the read of the
 following hit, and the SRAM's read port does not see a write on the same edge.
@@ -195,8 +201,8 @@ Window states of a channel:
      - leaves when
    * - closed
      - no
-     - the calibration enable is 1 and no walk is pending; W and the enable are
-       then latched and the window opens
+     - the initial walk has ended, the calibration enable is 1 and no walk is
+       pending; W is then latched and the window opens
    * - open
      - yes
      - exactly 2^W hits have been counted
@@ -207,7 +213,10 @@ Window states of a channel:
      - no
      - the walk has written bin 31; the channel is then closed
 
-A hit is counted if it is accepted while its channel's window is open. Hits
+A hit presented in cycle *n* is counted if it is accepted and its channel's
+window is open in cycle *n* + 1. After a walk writes bin 31 in cycle *E*, the
+channel's window opens again at once if the enable is 1, and hits presented
+from cycle *E* + 1 on are counted. Hits
 that arrive in any other state are timestamped but not counted, so every
 window holds exactly 2^W counts. While the enable is 0, windows stay closed and
 nothing is counted. A window that opened with the enable at 1 completes and is
@@ -234,13 +243,14 @@ channel uses during the walk because the window is not open.
 During a walk, bins already written have new centers and the others old ones.
 A hit that reads bin *b* gets the new center if the walk wrote bin *b* at least
 one cycle before the hit's P3 cycle. A walk takes 32 read slots and ends at
-most 40 cycles plus one cycle for each hit of that channel during the walk
+most 35 cycles plus one cycle for each hit of that channel during the walk
 after it starts.
 
 After a core reset, the calibrator runs an initial walk that writes every word
 of all eight SRAMs with count 0 and the uniform center (2b + 1) x 2^10. The
-eight SRAMs are written in parallel, so the walk takes 32 cycles. Windows open
-only after it.
+eight SRAMs are written in parallel, so the walk takes 32 cycles, and
+``ready`` can rise 35 cycles after ``rst_n`` rises at the partition pin at the
+earliest. Windows open only after it.
 
 Timestamp and FIFO
 ------------------
@@ -260,7 +270,10 @@ The timestamp word is 40 bits:
      - calibrated fine time, the bin center
 
 Each channel writes its timestamps into a FIFO of ``FIFO_DEPTH`` entries
-(``tdc_pkg::FIFO_DEPTH``, 4 in this build, allowed 2 to 8). A full FIFO accepts
+(``tdc_pkg::FIFO_DEPTH``, allowed 2 to 8). The first synthesis gave about
+9,200 cells for a partition at a depth of 4 and 11,100 at a depth of 8,
+against a planned 24,000, so the depth is 8. An entry holds the 34 bits of
+coarse and fine time, and the merge adds the channel number. A full FIFO accepts
 a write in the cycle in which its head is popped. A hit whose FIFO is full and
 not popped in that cycle is dropped and raises the channel's ``err_drop`` for
 one cycle. The merge grants one non-empty FIFO per cycle in round-robin order,
@@ -271,8 +284,8 @@ sustains one hit every 8 cycles. Under that load no hit is dropped: a burst of
 ``FIFO_DEPTH`` hits on all eight channels followed by one hit every 8 cycles on
 each is the worst case. With contention a timestamp waits for at most 8 grants
 for every entry ahead of it and for itself, so the worst-case latency from the
-raw-hit pins to the north pins is 8 x ``FIFO_DEPTH`` + 6 cycles (38 cycles at a
-depth of 4).
+raw-hit pins to the north pins is 8 x ``FIFO_DEPTH`` + 6 cycles (70 cycles at a
+depth of 8).
 
 Top
 ---
@@ -281,7 +294,7 @@ The top holds, besides the eight partitions:
 
 * four row stations, each registering the two streams of its row (T1), the
   epoch, configuration and reset going to its partitions, and the error
-  pulses coming from them,
+  pulses and ready flags coming from them,
 * the north bank (T2), which registers all eight streams at the north pins,
 * the south block: the shot time counter, the APB interface and its handshake
   into the core domain, the register file, 64 wrap-error counters, 64 sticky
@@ -291,7 +304,7 @@ The epoch, its valid bit, the configuration and the synchronized core reset
 leave the south block through one register and reach the partitions through
 the row station, so every partition sees them with the same delay. The error
 pulses travel back the same way and are counted two cycles after they leave
-the partition.
+the partition. The ready flags return with them to ``STATUS``.
 
 Clocks and modes
 ----------------
@@ -322,6 +335,8 @@ setup. Figures that rest on this abstract are estimates.
 The only crossings are the APB handshake and the reset synchronizers. Every
 signal that crosses is a single bit through a ``bit_synchronizer`` (two
 flip-flops), or data held stable under a synchronized request or acknowledge.
+The single bits are the request, the acknowledge and the state of the core
+reset, which the APB side reads to refuse transfers.
 
 Resets
 ------
@@ -360,13 +375,16 @@ side needs three ``apb_pclk`` cycles to see the core's reset and end a transfer
 in flight, and the core must still be in reset when the request falls.
 
 No port accepts a transfer while the logic behind it is in reset. While the core
-domain is in reset, raw hits and the strobe are ignored, ``ts_valid`` is 0 and
-the APB interface answers with ``apb_pslverr``. While the APB domain is in
+domain is in reset, raw hits and the strobe are ignored and the APB interface
+answers with ``apb_pslverr``. ``ts_valid`` is 0 from the third rising edge of
+``clk`` after ``rst_n`` falls, because the reset reaches the north bank through
+the south register and a row station. While the APB domain is in
 reset, ``apb_pready`` is 0.
 
 After a core reset the partitions accept no hit until the initial walk has
 ended and the first strobe after the reset has taken effect at the resolvers
-(``ready`` is 1). The first strobe aligns the shot time with the front end's
+(``ready`` is 1). With that strobe at the south pin in cycle *s*, the first hit
+that can be accepted is presented in cycle *s* + 5. The first strobe aligns the shot time with the front end's
 counts, which a core reset alone does not restart.
 
 Scan
@@ -374,12 +392,16 @@ Scan
 
 Scan uses mux-D scan flip-flops, swapped in after the floorplan and stitched by
 location after a first global placement. Each partition has 8 chains on
-``clk``. The top has 9 chains: chains 0 to 7 on ``clk`` pass through one chain
-of every partition on the way north and south, and chain 8 holds the
-``apb_pclk`` flip-flops alone, so no chain crosses between the clocks. Clock
-gates take ``scan_en`` on their test enable, ``scan_en`` drives a buffer tree,
-and the reset synchronizers are left out of the chains. In the RTL the scan
-outputs are tied low.
+``clk``. The top has 9 chains. Chain *c* (0 to 7) is clocked by ``clk``. It
+enters at ``scan_in[c]``, passes through chain *c* of the west partitions from
+south to north (w3 to w0) and of the east partitions from north to south (e0
+to e3), and leaves at ``scan_out[c]``. Chain 8 holds the ``apb_pclk``
+flip-flops alone, so no chain crosses between the clocks. Clock gates take
+``scan_en`` on their test enable, ``scan_en`` drives a buffer tree, and the
+reset synchronizers are left out of the chains. In the RTL the partitions tie
+their scan outputs low, so ``scan_out[7:0]`` of the top are constant, and
+``scan_out[8]`` is connected to ``scan_in[8]``. The layout stitches the
+flip-flops of the top into these chains.
 
 Floorplan
 ---------

@@ -1,0 +1,20 @@
+// Integrated clock gate model
+
+module ICGx2_ASAP7_75t_L (
+    output wire GCLK,
+    input  wire ENA,
+    input  wire SE,
+    input  wire CLK
+);
+
+    reg enable_latch;
+
+    // Open the latch while the clock is low
+    always @(CLK or ENA or SE) begin
+        if (!CLK)
+            enable_latch <= ENA | SE;
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule

@@ -1,0 +1,3 @@
+rtl/bin_memory.sv
+rtl/bin_update.sv
+macros/fakeregfile_32x46.v

@@ -1,0 +1,2 @@
+rtl/tdc_pkg.sv
+rtl/coarse_resolver.sv
