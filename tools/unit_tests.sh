@@ -1,14 +1,14 @@
 #!/bin/sh
 # Unit tests
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
+root=$(cd "$(dirname "$0")/.." && pwd)
 logs="$root/build/unit"
 mkdir -p "$logs"
 passed=0
 failed=0
 
 if ! command -v poppy >/dev/null 2>&1; then
-    echo "the simulator (poppy) is not on PATH"
+    echo "poppy is not on PATH"
     echo "0 passed, 1 failed"
     exit 1
 fi

@@ -1,0 +1,56 @@
+# Tool commands and recipes
+
+THREADS ?= 8
+
+SYNTHESIS := gatesyn
+PLACE_ROUTE := laypnr -no_splash -threads $(THREADS) -exit
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+
+# Synthesize $(1) from file list $(2) under constraints $(3) into folder $(4)
+define synthesize
+	@echo "synthesis: $(1)"
+	rm -rf $(4)/synth_stages
+	TOP=$(1) RTL_LIST=$(2) SDC=$(3) OUT_DIR=$(4) KIT_DIR=$(KIT) THREADS=$(THREADS) \
+	    $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(4)/synth.log
+endef
+
+# Run layout script $(1) for level $(2) in folder $(3), logging to $(3)/$(4).log
+define layout
+	@echo "layout: $(2) $(4)"
+	DESIGN=$(2) BUILD_DIR=$(3) KIT_DIR=$(KIT) THREADS=$(THREADS) \
+	    $(PLACE_ROUTE) $(1) 2>&1 | tee $(3)/$(4).log
+endef
+
+# Prove netlist $(4) of level $(1) equal to the RTL of file list $(2), with
+# the synthesis stages $(3) as hints, in folder $(5). The checker refuses
+# paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level down.
+define prove_equal
+	@echo "equivalence: $(1)"
+	rm -rf $(5) && mkdir -p $(5)/in
+	cp -r $(3) $(5)/in/stages
+	cp $(4) $(5)/in/net.v
+	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --blackbox fakeregfile_32x46 \
+	    --remove-port scan_out --findings $(5)/in/ref.found -o $(5)/in/ref.v $$(cat $(2))
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(1)'" \
+	    "verilog_design2_top: '$(1)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(realpath $(lib))'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk']" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "report_json: 'report.json'" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 900" > $(5)/job.yaml
+	cd $$(realpath $(5)) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee equivalence.log
+endef
+
+comma := ,
+space := $(empty) $(empty)
