@@ -1,0 +1,58 @@
+# tdc_partition functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its arcs get 10% each way. At the slow
+# corner its late arcs get 40%, which puts the read at about 305 ps and the
+# setup at about 70 ps for the read-modify-write loop.
+set sram [get_lib_cells */fakeregfile_32x46]
+set sram_late 1.10
+if {![info exists ::env(SIGNOFF_ROLE)] || $::env(SIGNOFF_ROLE) eq "slow"} {
+    set sram_late 1.40
+}
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late $sram_late -cell_delay $sram
+set_timing_derate -late $sram_late -cell_check $sram
+
+# Port drivers and loads. Timing views for the top leave the drivers out,
+# because the timing model would count them into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# Row station inputs
+set station_inputs [get_ports {rst_n partition_id[*] epoch[*] epoch_valid cfg_cal_enable cfg_window_exp[*]}]
+set_input_delay {*}$outside -max 150 $station_inputs
+set_input_delay {*}$outside -min 15 $station_inputs
+
+# Raw hits from the top's outer-edge buffers
+set raw_hits [get_ports {hit_valid[*] hit_phase[*] hit_count_a[*] hit_count_b[*]}]
+set_input_delay {*}$outside -max 450 $raw_hits
+set_input_delay {*}$outside -min -15 $raw_hits
+
+# Row station outputs
+set station_outputs [get_ports {ts_valid ts_data[*] err_wrap[*] err_drop[*] ready}]
+set_output_delay {*}$outside -max 100 $station_outputs
+set_output_delay {*}$outside -min -25 $station_outputs
+
+# Scan, timed as ordinary ports while scan_en is low
+set_input_delay {*}$outside -max 710 [get_ports scan_en]
+set_input_delay {*}$outside -min 5 [get_ports scan_en]
+set_input_delay {*}$outside -max 580 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 15 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 580 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -25 [get_ports {scan_out[*]}]
