@@ -1,0 +1,123 @@
+# TDC calibration subsystem
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+KIT := $(BUILD)/asap7
+FLOW_HOME ?= /opt/orfs/flow
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+.PHONY: all kit synth floorplan global-place place clock abstract congestion check-floorplan vt-share \
+        equivalence early ci-partition-place test-checks clean-partition FORCE
+all: place
+
+# Kit files, copied at run time
+KIT_LIBS := $(foreach flavour,LVT SLVT,$(foreach corner,SS TT FF,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+            $(notdir $(wildcard $(KIT_SOURCE)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_$(corner)_nldm_2*.lib*)))))
+KIT_FILES := $(addprefix lib/,$(KIT_LIBS) fakeregfile_32x46.lib) \
+             $(addprefix lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef) \
+             setRC.tcl rcx_patterns.rules make_tracks.tcl
+kit_source = $(KIT_SOURCE)/$(patsubst lib/%,lib/NLDM/%,$(patsubst make_tracks.tcl,openRoad/make_tracks.tcl,$(1)))
+SYNTH_LIBS := $(foreach flavour,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+              $(filter $(KIT)/lib/asap7sc7p5t_$(group)_$(flavour)_SS_%,$(addprefix $(KIT)/,$(filter lib/%,$(KIT_FILES)))))) \
+              $(KIT)/lib/fakeregfile_32x46.lib
+
+kit: $(KIT)/files.txt
+$(KIT)/files.txt:
+	@echo "kit: copying $(words $(KIT_FILES)) files"
+	mkdir -p $(KIT)/lib $(KIT)/lef
+	@$(foreach file,$(KIT_FILES),cp $(call kit_source,$(file)) $(KIT)/$(file);)
+	@printf "%s\n" $(KIT_FILES) > $@
+
+# Record the content of a stage's inputs, so that a file that was touched but
+# not changed restarts nothing
+%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+
+# Partition
+PARTITION := $(BUILD)/tdc_partition
+PARTITION_RTL := rtl/tdc_partition.f
+PARTITION_SDC := constraints/tdc_partition/func.sdc
+PARTITION_FLOW := flow/tdc_partition
+PARTITION_SETUP := $(PARTITION_FLOW)/setup.tcl $(FLOW_LIB) $(PARTITION_SDC) $(KIT)/files.txt
+
+$(PARTITION)/synth.inputs: $(PARTITION_RTL) $(shell cat $(PARTITION_RTL) 2>/dev/null) $(PARTITION_SDC) \
+                           tools/synth.tcl $(KIT)/files.txt
+$(PARTITION)/synth.v: $(PARTITION)/synth.inputs
+	$(call synthesize,tdc_partition,$(PARTITION_RTL),$(PARTITION_SDC),$(PARTITION))
+
+$(PARTITION)/floorplan.inputs: $(PARTITION)/synth.v $(PARTITION_SETUP) $(PARTITION_FLOW)/floorplan.tcl
+$(PARTITION)/floorplan.odb: $(PARTITION)/floorplan.inputs
+	$(call layout,$(PARTITION_FLOW)/floorplan.tcl,tdc_partition,$(PARTITION),floorplan)
+
+$(PARTITION)/global_place.inputs: $(PARTITION)/floorplan.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/global_place.tcl
+$(PARTITION)/global_place.odb: $(PARTITION)/global_place.inputs
+	$(call layout,$(PARTITION_FLOW)/global_place.tcl,tdc_partition,$(PARTITION),global_place)
+
+$(PARTITION)/place.inputs: $(PARTITION)/global_place.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/place.tcl
+$(PARTITION)/place.odb: $(PARTITION)/place.inputs
+	$(call layout,$(PARTITION_FLOW)/place.tcl,tdc_partition,$(PARTITION),place)
+
+$(PARTITION)/clock.inputs: $(PARTITION)/place.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/clock.tcl
+$(PARTITION)/clock.odb: $(PARTITION)/clock.inputs
+	$(call layout,$(PARTITION_FLOW)/clock.tcl,tdc_partition,$(PARTITION),clock)
+
+# Views for the top, one corner a session
+ABSTRACT_SOURCE ?= place
+$(PARTITION)/abstract.inputs: $(PARTITION)/$(ABSTRACT_SOURCE).odb $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl
+$(PARTITION)/abstract/tdc_partition.lef: $(PARTITION)/abstract.inputs
+	for corner in SS TT FF; do \
+	    echo "layout: tdc_partition abstract $$corner"; \
+	    CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) DESIGN=tdc_partition BUILD_DIR=$(PARTITION) \
+	        KIT_DIR=$(KIT) THREADS=$(THREADS) $(PLACE_ROUTE) $(PARTITION_FLOW)/abstract.tcl \
+	        > $(PARTITION)/abstract_$$corner.log 2>&1 || { tail -5 $(PARTITION)/abstract_$$corner.log; exit 1; }; \
+	done
+$(addprefix $(PARTITION)/abstract/tdc_partition_,ss.lib tt.lib ff.lib): $(PARTITION)/abstract/tdc_partition.lef ;
+
+synth: $(PARTITION)/synth.v
+floorplan: $(PARTITION)/floorplan.odb
+global-place: $(PARTITION)/global_place.odb
+place: $(PARTITION)/place.odb
+clock: $(PARTITION)/clock.odb
+abstract: $(PARTITION)/abstract/tdc_partition.lef
+
+# Global route of the placed partition, for congestion near the SRAMs
+congestion: $(PARTITION)/place.odb
+	$(call layout,$(PARTITION_FLOW)/congestion.tcl,tdc_partition,$(PARTITION),congestion)
+
+# Floorplan and scan targets on the placed partition
+check-floorplan: $(PARTITION)/place.odb
+	KIT_DIR=$(KIT) PLACED_DEF=$(PARTITION)/place.def SYNTH_NETLIST=$(PARTITION)/synth.v \
+	    FLOW_SETUP=$(PARTITION_FLOW)/setup.tcl \
+	    openroad -no_splash -exit -no_init scripts/check_floorplan.tcl
+
+# SLVT share of the placed partition
+vt-share: $(PARTITION)/place.odb
+	python3 scripts/vt_share.py --max 35 $(PARTITION)/place.def
+
+# Placed netlist against the RTL
+equivalence: $(PARTITION)/place.odb
+	$(call prove_equal,tdc_partition,$(PARTITION_RTL),$(PARTITION)/synth_stages,$(PARTITION)/place_proof.v,$(PARTITION)/equivalence)
+
+# Constraints and taps of the placed partition
+early: $(PARTITION)/place.odb
+	signoff run signoff/tdc_partition.toml --early $(PARTITION)/place.def
+
+# Checks that must fail on bad input
+test-checks: $(PARTITION)/place.odb
+	PLACE_ROUTE="$(PLACE_ROUTE)" tests/cases/run_cases.sh $(KIT) $(PARTITION)
+
+ci-partition-place: place check-floorplan vt-share test-checks equivalence early
+
+include flow/tdc_top/top.mk
+
+clean-partition:
+	rm -rf $(PARTITION)

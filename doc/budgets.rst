@@ -1,0 +1,150 @@
+Partition port budgets
+======================
+
+Every port of ``tdc_partition`` is timed against the mean clock arrival at the
+partition's own registers. The budgets below say how much of the 943 ps core
+period the top may use outside the partition. They are derived from the top
+floorplan of the specification (section Floorplan) and from the slow-corner
+Liberty of the LVT cells, and they are the input and output delays of the
+partition's constraints and of its sign-off configuration.
+
+Outside paths
+-------------
+
+The partition meets the top at two edges. On the outer edge the raw hits come
+straight from the top's input buffers in the 5.184 um margin. On the spine edge
+every other pin faces the row station, whose registers sit in the middle of the
+34.56 um spine. A wire from the station to the far end of the 30.24 um pin band
+is at most 17.3 um across and 30.2 um along the band, so 50 um of M4 and M5 is
+taken for every spine pin. The scan enable and the scan chains come up the
+spine from the south pins of the top.
+
+.. list-table:: Delays at SS, LVT, before derating
+   :header-rows: 1
+
+   * - element
+     - delay (ps)
+     - basis
+   * - station register, clock to output
+     - 56
+     - ``DFFHQNx2``, light load
+   * - station buffer into 50 um of wire
+     - 46
+     - ``BUFx4``, 10 fF
+   * - 50 um of M4 or M5
+     - 5
+     - 20 ohm/um and 0.19 fF/um
+   * - buffer with a light load
+     - 35
+     - ``BUFx4``, under 2 fF
+   * - station register setup
+     - 24
+     - scan flop ``D`` pin
+   * - repeated wire up the spine
+     - 0.5 per um
+     - ``BUFx4`` every 70 um on M5 or M7
+   * - register clock to output at FF
+     - 29
+     - ``DFFHQNx2``
+   * - buffer at FF
+     - 19
+     - ``BUFx4``
+
+The outside cells and wires carry the 5% late derate, or the 5% early derate
+for the minimum delays. Every budget also keeps 30 ps for the skew between the
+top's registers and the partition's mean arrival, which is the most that
+sign-off allows for registers on port paths in ASAP7. Maximum delays are
+rounded up to 10 ps and minimum delays down to 5 ps.
+
+Functional mode
+---------------
+
+.. list-table:: Budgets in ``func`` (ps, from the mean clock arrival)
+   :header-rows: 1
+
+   * - ports
+     - kind
+     - max
+     - min
+     - derivation of the maximum
+   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
+     - input
+     - 150
+     - 15
+     - (56 + 46 + 5) x 1.05 + 30
+   * - ``hit_valid``, ``hit_phase``, ``hit_count_a``, ``hit_count_b``
+     - input
+     - 450
+     - -15
+     - 380 at the top pin + (35 + 1) x 1.05 + 30
+   * - ``ts_valid``, ``ts_data``, ``err_wrap``, ``err_drop``, ``ready``
+     - output
+     - 100
+     - -25
+     - (5 + 35 + 24) x 1.05 + 30
+   * - ``scan_en``
+     - input
+     - 710
+     - 5
+     - 471.5 at the top pin + (35 + 324 um x 0.5) x 1.05 + 30
+   * - ``scan_in``
+     - input
+     - 580
+     - 15
+     - 471.5 at the top pin + (35 + 65 um x 0.5) x 1.05 + 30
+   * - ``scan_out``
+     - output
+     - 580
+     - -25
+     - as ``scan_in``, towards the top's south pins
+
+The minimum delays follow the same paths at FF. For the spine inputs this is
+(29 + 19) x 0.95 - 30 = 15 ps. For the outputs it is the shortest outside path
+(19 x 0.95 = 18 ps) less the station's hold time of 13 ps and the skew.
+
+The raw-hit budget starts from the 380 ps that the specification gives at the
+top pins, because only an input buffer and 5 um of wire lie between those pins
+and the partition. The scan enable is the tightest budget. Its 50% share at the
+top's south pin and the 324 um trip to the pin band of row 1 leave about
+150 ps for the partition's own buffer tree to the scan flops and clock gates.
+The scan chains take the worst case of a chain that enters from the top's
+``scan_in`` pins and a chain that leaves to its ``scan_out`` pins, and hops
+between partitions are shorter than that.
+
+Scan shift mode
+---------------
+
+In ``shift`` every clock runs at 10 ns and every top pin has 50% of the period.
+The paths are the same, so the top's 5000 ps is added where a budget starts at
+a top pin.
+
+.. list-table:: Budgets in ``shift`` (ps)
+   :header-rows: 1
+
+   * - ports
+     - max
+     - min
+   * - spine inputs and outputs
+     - as in ``func``
+     - as in ``func``
+   * - raw hits
+     - 5070
+     - -15
+   * - ``scan_en``
+     - 5240
+     - 5
+   * - ``scan_in``, ``scan_out``
+     - 5110
+     - 15 and -25
+
+Drivers and loads
+-----------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_L``, as at the top pins. Every
+output drives 10 fF, which is 50 um of wire (9.5 fF) and one buffer input.
+
+Note that synthesis gave a partition of 79.92 x 64.8 um (run
+partition-place-3), smaller than the 97.2 x 77.76 um that the top floorplan
+assumes. A smaller partition
+shortens every outside path, so these budgets stay safe when the top is drawn
+again. Derive them again if the spine, the stations or the pin band move.

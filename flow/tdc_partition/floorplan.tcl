@@ -1,0 +1,115 @@
+# Partition floorplan
+
+source flow/tdc_partition/setup.tcl
+
+read_kit_lefs $kit
+read_kit_libraries $kit SS
+read_verilog $build/synth.v
+link_design $design
+set_dont_use $dont_use
+read_constraints $sdc
+source $kit/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Size the core from the synthesized cells and the SRAMs
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $sram_area) / $utilization}]
+set height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
+set width [expr {round($core_area / $height / $width_step) * $width_step}]
+set height [format %.3f $height]
+set width [format %.3f $width]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %s x %s um, utilization %.1f%%" \
+    $cell_area $sram_area $width $height [expr {100 * ($cell_area + $sram_area) / $width / $height}]]
+
+# Outline, rows and tracks
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
+source $kit/make_tracks.tcl
+
+# Raw hits on the east edge in channel order, channel 0 at the north
+set hit_pins {}
+for {set channel 0} {$channel < 8} {incr channel} {
+    set pins [list "hit_valid\[$channel\]"]
+    for {set bit 0} {$bit < 16} {incr bit} { lappend pins "hit_phase\[[expr {16 * $channel + $bit}]\]" }
+    foreach bus {hit_count_a hit_count_b} {
+        for {set bit 0} {$bit < 12} {incr bit} { lappend pins "$bus\[[expr {12 * $channel + $bit}]\]" }
+    }
+    lappend hit_pins {*}$pins
+}
+place_edge_pins east [lreverse $hit_pins] 0 $height
+
+# Every other pin in the spine band on the west edge, the clock in the middle
+set lower {}
+foreach bus {scan_in[*] scan_en rst_n partition_id[*] epoch_valid epoch[*] cfg_cal_enable cfg_window_exp[*]} {
+    lappend lower {*}[lsort -dictionary [lmap port [get_ports $bus] {get_name $port}]]
+}
+set upper {}
+foreach bus {ready ts_valid ts_data[*] err_wrap[*] err_drop[*] scan_out[*]} {
+    lappend upper {*}[lsort -dictionary [lmap port [get_ports $bus] {get_name $port}]]
+}
+set spine_pins [concat $lower $upper]
+set spine_pins [linsert $spine_pins [expr {[llength $spine_pins] / 2}] clk]
+place_edge_pins west $spine_pins {*}$spine_band
+
+# SRAMs in back-to-back pairs along the north and south edges. In R0 the pins
+# face west, in MY east; pairs stand at a quarter and three quarters of the
+# width, channels 0 to 3 north and 4 to 7 south, channel 0 and 7 farthest east.
+set sram_width 6.08
+set sram_height 16.8
+set slots {
+    1 {0.75 north R0} 0 {0.75 north MY} 3 {0.25 north R0} 2 {0.25 north MY}
+    6 {0.75 south R0} 7 {0.75 south MY} 4 {0.25 south R0} 5 {0.25 south MY}
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set name [$inst getName]
+    if {![regexp {g_channel\\?\[(\d+)\\?\]} $name -> channel]} { error "SRAM $name names no channel" }
+    lassign [dict get $slots $channel] share edge orientation
+    set pair_x [expr {round(($share * $width - $sram_width) / $width_step) * $width_step}]
+    set x [expr {$orientation eq "R0" ? $pair_x : $pair_x + $sram_width}]
+    set y [expr {$edge eq "north" ? $height - $sram_height : 0.0}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts "floorplan: channel $channel SRAM at $x $y $orientation"
+}
+check_macros
+
+# Taps and row ends, rows cut around the SRAMs
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x [lindex $sram_halo 0] -halo_width_y [lindex $sram_halo 1]
+
+# Power grid: M1 and M2 rails, M5 and M6 straps, M6 as the pins. The SRAM's
+# M4 supply stripes join the M5 straps that cross it.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+define_pdn_grid -name sram -macro -cells $sram_master -halo [concat $sram_halo $sram_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+# Scan flops in place of the plain ones
+swap_scan_flops $scan_twins scan_en
+global_connect
+
+check_supplies
+save_stage floorplan
