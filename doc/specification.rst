@@ -399,9 +399,9 @@ to e3), and leaves at ``scan_out[c]``. Chain 8 holds the ``apb_pclk``
 flip-flops alone, so no chain crosses between the clocks. Clock gates take
 ``scan_en`` on their test enable, ``scan_en`` drives a buffer tree, and the
 reset synchronizers are left out of the chains. In the RTL the partitions tie
-their scan outputs low, so ``scan_out[7:0]`` of the top are constant, and
-``scan_out[8]`` is connected to ``scan_in[8]``. The layout stitches the
-flip-flops of the top into these chains.
+their scan outputs low and the top ties ``scan_out[8]`` low, so every scan
+output of the top is constant. The layout stitches the flip-flops of the top
+into these chains.
 
 Floorplan
 ---------

@@ -497,8 +497,10 @@ module tdc_top (
     );
 
     // Scan chains, stitched in the layout
+    // Chain 8 is tied low like the partitions' outputs. A wire from scan_in[8]
+    // would leave a port-to-port path that no half-period budget can meet.
     assign scan_link[0] = scan_in[7:0];
     assign scan_out[7:0] = scan_link[8];
-    assign scan_out[8] = scan_in[8];
+    assign scan_out[8] = 1'b0;
 
 endmodule
