@@ -121,3 +121,19 @@ include flow/tdc_top/top.mk
 
 clean-partition:
 	rm -rf $(PARTITION)
+
+# Unit benches of the RTL
+unit:
+	tools/unit_tests.sh
+
+# Constraints and taps of the placed top
+top-early: $(TOP)/place.odb
+	signoff run signoff/tdc_top.toml --early $(TOP)/place.def
+
+ci-top-place: top-place check-top-floorplan test-top-floorplan top-early
+
+# Every check that runs on each landing
+ci:
+	scripts/ci.sh
+
+.PHONY: unit top-early ci-top-place ci
