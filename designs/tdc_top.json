@@ -62,7 +62,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_sweep +seed=3",
+      "+test=counts +seed=4",
+      "+test=calibration +seed=5",
+      "+test=fifo +seed=6",
+      "+test=strobe +seed=7",
+      "+test=registers +seed=8",
+      "+test=random +seed=9",
+      "+test=long +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
