@@ -92,7 +92,8 @@ stages. In bin *b* from 0 to 15 stages 0 to *b* are 1 and the others 0. In bin
 therefore all ones and bin 31 all zeros.
 
 Bubble correction replaces stage *i* (1 to 14) by the value of its neighbours
-*i* - 1 and *i* + 1 when the two agree and differ from it. Stages 0 and 15 are
+*i* - 1 and *i* + 1 when the two agree and differ from it. All stages are
+corrected at once from the uncorrected snapshot. Stages 0 and 15 are
 not corrected, so that the one-stage runs of bins 0 and 16 survive. The decoder
 then searches the corrected word from stage 1 upward for the first stage that
 differs from stage 0. If that is stage *i*, the bin is *i* - 1 when stage 0 is 1
