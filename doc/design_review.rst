@@ -25,7 +25,7 @@ or says that the covering test has not run yet.
      - Resolver table: A in bins 8 to 23, B in 24 to 31, B + 1 in 0 to 7. The
        front-end convention is written down.
      - bench: bin sweep across the count wrap and an epoch step
-     - not run yet
+     - passes: run ``counts`` (bench at 847b216)
    * - DR-2
      - A count caught mid-carry, or a plain difference at the 12-bit wrap,
        flags good hits, and a counter saturates within milliseconds.
@@ -33,13 +33,13 @@ or says that the covering test has not run yet.
      - Check (A - B) modulo 4096 against its expected value, only in bins 4 to
        15 and 20 to 31.
      - resolver unit test; bench cases at 0xFFF/0x000 and a real mismatch
-     - not run yet
+     - passes: resolver unit bench and run ``counts`` (847b216)
    * - DR-3
      - W = 5, bin 31 empty: the center is exactly 2^16 and wraps to 0.
      - serious
      - Center computed in 17 bits and saturated at 0xFFFF.
      - bench: window with bins 30 and 31 empty
-     - not run yet
+     - passes: run ``calibration`` (847b216)
    * - DR-4
      - W lowered in mid-window: an equality test never closes the window, and
        a greater-or-equal test scales 101 counts as 64.
@@ -47,7 +47,7 @@ or says that the covering test has not run yet.
      - W and the enable are latched when the window opens. A walk is never
        aborted.
      - bench: writes in mid-window and while a walk is pending
-     - not run yet
+     - passes: run ``calibration`` (847b216)
    * - DR-5
      - A burst of FIFO_DEPTH on all eight channels, then one hit every 8
        cycles, drops a hit on the channel that the merge serves last.
@@ -56,7 +56,7 @@ or says that the covering test has not run yet.
        contended worst-case latency (8 x FIFO_DEPTH + 6 cycles) is an
        interface number.
      - bench workload with zero drops; a case beyond the contract that drops
-     - not run yet
+     - passes: runs ``workload`` and ``fifo``, 0 drops, contended latency 70 cycles (847b216)
    * - DR-6
      - All 152 SRAM pins on one M4 edge: in a row of R0 macros each pin edge
        faces a neighbour's blocked back.
@@ -64,21 +64,21 @@ or says that the covering test has not run yet.
      - Back-to-back R0 and MY pairs along the north and south edges, 8 um
        free in front of every pin edge, explicit halo, macro grid to M5.
      - partition global route; floorplan check of orientation and clearance
-     - not run yet
+     - passes at placement: overflow 0 (partition-place-3)
    * - DR-7
      - 8 um channels put rows 2 and 3 off the top's M4 grid.
      - minor
      - Partition origins on a 0.432 um by 2.16 um grid (8.64 um channels,
        12.96 um south margin).
      - top floorplan check of the origins
-     - not run yet
+     - passes at placement (top-place-2)
    * - DR-8
      - The epoch's spare bit had no rule, so a count of 0xFFF resolved just
        after an epoch step is stamped 4096 late.
      - minor
      - Epoch = T[17:11] with bit 11 as the overlap bit, and the resolver's rule.
      - bench: counts 0xFFF and 0x000 around an epoch step in every row
-     - not run yet
+     - passes: run ``counts`` (847b216)
    * - DR-9
      - The SRAM has only a typical view, so a 10% derate leaves the loop budget
        about 85 ps too kind at SS.
@@ -86,7 +86,7 @@ or says that the covering test has not run yet.
      - Loop budgeted at 305 ps access and 70 ps setup; 40% late derate on the
        macro at the slow corner.
      - placed timing of the loop at SS
-     - not run yet
+     - passes at placement: loop slack +50.5 ps (partition-place-3), an estimate
    * - DR-10
      - A chain from ``apb_pclk`` flops into ``clk`` flops in shift mode races
        on hold.
@@ -101,7 +101,7 @@ or says that the covering test has not run yet.
      - None: the transient lasts one walk. The specification states it and its
        length.
      - bench: timestamps during a walk
-     - not run yet
+     - passes: run ``calibration`` (847b216)
    * - DR-12
      - An epoch one cycle older than the hit's count leaves the overlap rule
        blind: a hit at shot time 4096 with count 0 sees T = 4095 and is
@@ -110,7 +110,7 @@ or says that the covering test has not run yet.
      - The condition is now that the epoch is 0 to 2047 cycles newer than the
        count, and the pipeline makes the difference exactly zero in every row.
      - bench: every row at the count wrap from 4095 to 0
-     - not run yet
+     - passes: run ``counts``, every partition (847b216)
    * - DR-13
      - Clearing the counts and T at a strobe corrupts hits on both sides of
        it: B still holds the old shot's value in bins 0 to 15 of the first
@@ -120,7 +120,7 @@ or says that the covering test has not run yet.
        the resolvers aligned with the hit's own period, so in-flight hits of
        the old shot are resolved with the old epoch.
      - bench: hits on both sides of a strobe in every row
-     - not run yet
+     - passes: run ``strobe`` (847b216)
    * - DR-14
      - Calibration disabled and enabled again never restarts, or restarts with
        twice 2^W counts, because the enable was only latched when a window
@@ -130,7 +130,7 @@ or says that the covering test has not run yet.
        opens, latching W and the enable, when the enable is 1 and no walk is
        pending.
      - bench: disable and enable again, next window's centers
-     - not run yet
+     - passes: run ``calibration`` (847b216)
    * - DR-15
      - A core reset alone in mid-shot restarts T but not the front end's
        counts, so hits after the initial walk get valid but wrong timestamps
@@ -139,4 +139,4 @@ or says that the covering test has not run yet.
      - After a core reset no hit is accepted until the initial walk has ended
        and the first new strobe has reached the resolvers (``ready``).
      - bench: core reset in mid-shot, hits before and after the first strobe
-     - not run yet
+     - passes: runs ``reset_sweep`` and ``strobe`` (847b216)
