@@ -2,12 +2,11 @@
 # Continuous integration steps
 
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+results=build/ci/results
+rm -rf build/ci
+mkdir -p build/ci "$results"
 
-# Run one step, log it and count the result
+# Run one step, log it and record the result
 step() {
     local name=$1
     shift
@@ -15,24 +14,35 @@ step() {
     local start=$SECONDS
     echo "ci: $name: running"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+        echo passed >"$results/$name"
         echo "ci: $name: passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo failed >"$results/$name"
         echo "ci: $name: FAILED in $((SECONDS - start)) s, last lines of $log:"
         tail -n 25 "$log" | sed 's/^/    /'
     fi
 }
 
+# Run the function checks beside the layout, which use other cores
+function_checks() {
+    step signoff-top-function signoff run signoff/tdc_top.toml \
+        --only lock,design,bench,mutants,goals -j 6 --out build/ci/signoff_top
+    step signoff-partition-function signoff run signoff/tdc_partition.toml \
+        --only lock,design,bench --out build/ci/signoff_partition
+}
+
+layout_checks() {
+    step partition-place make ci-partition-place
+    step top-place make ci-top-place
+}
+
 step unit-tests make unit
-SIGNOFF_FUNCTION=${SIGNOFF_FUNCTION:-lock,design,bench}
+function_checks &
+layout_checks
+wait
 
-step signoff-top-function signoff run signoff/tdc_top.toml --only "$SIGNOFF_FUNCTION" --out build/ci/signoff_top
-step signoff-partition-function signoff run signoff/tdc_partition.toml --only "$SIGNOFF_FUNCTION" --out build/ci/signoff_partition
-step partition-place make ci-partition-place
-step top-place make ci-top-place
-
-[ "$failed" -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
+passed=$(grep -lx passed "$results"/* 2>/dev/null | wc -l)
+failed=$(grep -lx failed "$results"/* 2>/dev/null | wc -l)
+[ "$failed" -eq 0 ] || echo "ci: failed steps: $(grep -lx failed "$results"/* | xargs -n 1 basename | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 5 ]
