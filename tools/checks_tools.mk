@@ -1,0 +1,12 @@
+# Tool commands of the project's own checks
+
+# The checks run beside layout runs, so they take fewer threads than the flow
+CHECK_THREADS ?= 3
+CHECK_PLACE_ROUTE := laypnr -no_splash -threads $(CHECK_THREADS) -exit
+
+# Simulate file list $(2) with top module $(3), logging to $(4). A netlist
+# ($(1) = netlist) runs from X on the kit's cell models, without specify blocks.
+define simulate
+	$(SIMULATOR) sim $(if $(filter netlist,$(1)),-nospecify) --threads 1 --seed 1 -f $(2) --top $(3) 2>&1 \
+	    | tee $(4) | grep --line-buffered -E "^(scan shift|xprop):|[Ee]rror"
+endef
