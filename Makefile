@@ -12,7 +12,8 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all kit synth floorplan global-place place clock abstract congestion check-floorplan vt-share \
+.PHONY: all kit synth floorplan global-place place clock route finish gds picture views abstract congestion \
+        check-floorplan vt-share signoff-partition slack-partition \
         equivalence early ci-partition-place test-checks clean-partition FORCE
 all: place
 
@@ -62,32 +63,79 @@ $(PARTITION)/global_place.inputs: $(PARTITION)/floorplan.odb $(PARTITION_SETUP) 
 $(PARTITION)/global_place.odb: $(PARTITION)/global_place.inputs
 	$(call layout,$(PARTITION_FLOW)/global_place.tcl,tdc_partition,$(PARTITION),global_place)
 
-$(PARTITION)/place.inputs: $(PARTITION)/global_place.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/place.tcl
+$(PARTITION)/place.inputs: $(PARTITION)/global_place.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/place.tcl \
+                           $(PARTITION_FLOW)/scan_enable.tcl
 $(PARTITION)/place.odb: $(PARTITION)/place.inputs
 	$(call layout,$(PARTITION_FLOW)/place.tcl,tdc_partition,$(PARTITION),place)
 
-$(PARTITION)/clock.inputs: $(PARTITION)/place.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/clock.tcl
+$(PARTITION)/clock.inputs: $(PARTITION)/place.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/clock.tcl $(PARTITION_FLOW)/corners.tcl
 $(PARTITION)/clock.odb: $(PARTITION)/clock.inputs
 	$(call layout,$(PARTITION_FLOW)/clock.tcl,tdc_partition,$(PARTITION),clock)
+
+$(PARTITION)/route.inputs: $(PARTITION)/clock.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/route.tcl $(PARTITION_FLOW)/corners.tcl
+$(PARTITION)/route.odb: $(PARTITION)/route.inputs
+	$(call layout,$(PARTITION_FLOW)/route.tcl,tdc_partition,$(PARTITION),route)
+
+$(PARTITION)/final.inputs: $(PARTITION)/route.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/finish.tcl $(PARTITION_FLOW)/corners.tcl
+$(PARTITION)/final.odb: $(PARTITION)/final.inputs
+	$(call layout,$(PARTITION_FLOW)/finish.tcl,tdc_partition,$(PARTITION),final)
+$(PARTITION)/final.def $(PARTITION)/final.v: $(PARTITION)/final.odb ;
+
+# GDS of the final layout, with the kit's cells merged in; the SRAM has no
+# layout and stays empty
+KIT_TECH := $(KIT_SOURCE)/KLayout/asap7.lyt
+KIT_GDS := $(foreach flavour,L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(PARTITION)/final.gds: $(PARTITION)/final.def $(PARTITION_FLOW)/stream.py
+	@echo "stream: tdc_partition"
+	klayout -zz -r $(PARTITION_FLOW)/stream.py -rd design=$(PARTITION)/final.def -rd tech=$(KIT_TECH) \
+	    -rd lefs="$(realpath $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef))" \
+	    -rd libraries="$(KIT_GDS)" -rd allow_empty=fakeregfile -rd output=$(PARTITION)/final_new.gds 2>&1 | tee $(PARTITION)/stream.log
+	mv $(PARTITION)/final_new.gds $@
+
+# Picture of the final layout
+doc/images/tdc_partition.png: $(PARTITION)/final.def $(PARTITION_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) FINAL_DEF=$(PARTITION)/final.def IMAGE=$@ \
+	    openroad -no_splash -exit $(PARTITION_FLOW)/picture.tcl > $(PARTITION)/picture.log 2>&1
+	convert $@ -colors 32 $@
 
 # Views for the top, one corner a session
 ABSTRACT_SOURCE ?= place
 $(PARTITION)/abstract.inputs: $(PARTITION)/$(ABSTRACT_SOURCE).odb $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl
 $(PARTITION)/abstract/tdc_partition.lef: $(PARTITION)/abstract.inputs
-	for corner in SS TT FF; do \
-	    echo "layout: tdc_partition abstract $$corner"; \
-	    CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) DESIGN=tdc_partition BUILD_DIR=$(PARTITION) \
-	        KIT_DIR=$(KIT) THREADS=$(THREADS) $(PLACE_ROUTE) $(PARTITION_FLOW)/abstract.tcl \
-	        > $(PARTITION)/abstract_$$corner.log 2>&1 || { tail -5 $(PARTITION)/abstract_$$corner.log; exit 1; }; \
-	done
+	$(call write_views,$(ABSTRACT_SOURCE),$(PARTITION)/abstract)
 $(addprefix $(PARTITION)/abstract/tdc_partition_,ss.lib tt.lib ff.lib): $(PARTITION)/abstract/tdc_partition.lef ;
+
+# Hand-off views of the final layout: abstract, timing models and wires for
+# each corner, netlist, constraints and GDS
+define write_views
+	for corner in SS TT FF; do \
+	    echo "layout: tdc_partition views $$corner from $(1)"; \
+	    CORNER=$$corner ABSTRACT_SOURCE=$(1) VIEW_DIR=$(2) DESIGN=tdc_partition BUILD_DIR=$(PARTITION) \
+	        KIT_DIR=$(KIT) THREADS=$(THREADS) $(PLACE_ROUTE) $(PARTITION_FLOW)/abstract.tcl \
+	        > $(2)_$$corner.log 2>&1 || { tail -5 $(2)_$$corner.log; exit 1; }; \
+	done
+endef
+VIEWS := $(PARTITION)/views
+$(VIEWS)/tdc_partition.lef: $(PARTITION)/final.odb $(PARTITION)/final.gds $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl
+	mkdir -p $(VIEWS)
+	$(call write_views,final,$(VIEWS))
+	cp $(PARTITION)/final.v $(VIEWS)/tdc_partition.v
+	cp $(PARTITION)/final.gds $(VIEWS)/tdc_partition.gds
+	cp constraints/tdc_partition/func.sdc constraints/tdc_partition/shift.sdc $(VIEWS)/
 
 synth: $(PARTITION)/synth.v
 floorplan: $(PARTITION)/floorplan.odb
 global-place: $(PARTITION)/global_place.odb
 place: $(PARTITION)/place.odb
 clock: $(PARTITION)/clock.odb
+route: $(PARTITION)/route.odb
+finish: $(PARTITION)/final.odb
+gds: $(PARTITION)/final.gds
+picture: doc/images/tdc_partition.png
 abstract: $(PARTITION)/abstract/tdc_partition.lef
+views: $(VIEWS)/tdc_partition.lef
 
 # Global route of the placed partition, for congestion near the SRAMs
 congestion: $(PARTITION)/place.odb
@@ -110,6 +158,13 @@ equivalence: $(PARTITION)/place.odb
 # Constraints and taps of the placed partition
 early: $(PARTITION)/place.odb
 	signoff run signoff/tdc_partition.toml --early $(PARTITION)/place.def
+
+# Whole sign-off of the final layout, and its timing alone between layouts
+signoff-partition: $(PARTITION)/final.def $(PARTITION)/final.gds
+	signoff run signoff/tdc_partition.toml
+
+slack-partition: $(PARTITION)/final.def
+	signoff run signoff/tdc_partition.toml --only slack,electrical --out $(BUILD)/signoff/tdc_partition.slack
 
 # Checks that must fail on bad input
 test-checks: $(PARTITION)/place.odb
@@ -137,3 +192,4 @@ ci:
 	scripts/ci.sh
 
 .PHONY: unit top-early ci-top-place ci
+include scripts/checks.mk

@@ -1,0 +1,250 @@
+# Own checks beside sign-off
+
+include tools/checks_tools.mk
+
+CHECKS := $(BUILD)/checks
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: scan-shift scan-shift-partition scan-shift-top xprop xprop-rtl xprop-netlist xprop-layout \
+        xprop-partition-rtl xprop-top-rtl xprop-partition-netlist xprop-top-netlist flat-timing vt-share-levels \
+        final-floorplan test-own-checks test-scan-shift test-xprop test-flat-timing test-vt-share-levels
+
+# Layouts: the latest stage of each level, routed, with its clock tree, or placed
+latest_layout = $(firstword $(wildcard $(1)/final.def $(1)/clock.def) $(1)/place.def)
+PARTITION_LAYOUT ?= $(call latest_layout,$(PARTITION))
+TOP_LAYOUT ?= $(call latest_layout,$(TOP))
+
+# Netlist and wires of each layout. No check names a file that the flow
+# builds as a prerequisite, because make would then restart the layout run.
+# The views are written again only when the layout or the script changes.
+need = @for file in $(1); do if [ ! -f $$file ]; then echo "$(2): FAIL, no file $$file"; exit 1; fi; done
+
+# Write the views of level $(1) from layout $(2), with the block views $(3)
+define views
+	$(call need,$(2) $(3),views)
+	@mkdir -p $(@D)
+	@sha1sum $(2) $(3) scripts/layout_views.tcl > $(@D)/layout.inputs.new
+	if cmp -s $(@D)/layout.inputs.new $(@D)/layout.inputs && [ -f $@ ]; then \
+	    echo "views: $(1) up to date with $(2)"; \
+	else \
+	    echo "views: $(1) from $(2)"; \
+	    KIT_DIR=$(KIT) LAYOUT_DEF=$(2) $(if $(3),BLOCK_LEF=$(word 1,$(3)) BLOCK_LIB=$(word 2,$(3))) \
+	        NETLIST=$@ SPEF=$(@D)/layout.spef $(CHECK_PLACE_ROUTE) scripts/layout_views.tcl > $(@D)/views.log 2>&1 \
+	        || { tail -5 $(@D)/views.log; exit 1; }; \
+	    mv $(@D)/layout.inputs.new $(@D)/layout.inputs; \
+	fi
+endef
+
+$(CHECKS)/tdc_partition/layout.v: FORCE
+	$(call views,tdc_partition,$(PARTITION_LAYOUT))
+
+$(CHECKS)/tdc_top/layout.v: FORCE
+	$(call views,tdc_top,$(TOP_LAYOUT),$(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB))
+
+$(CHECKS)/%/layout.spef: $(CHECKS)/%/layout.v ;
+
+# Kit cell models for netlist simulation, renamed to the two flavours in use.
+# Every flop output gets 10 ps, because a zero-delay clock tree would
+# otherwise race the data of the next flop.
+CELL_MODELS := $(CHECKS)/cells/models.f
+$(CELL_MODELS): $(wildcard macros/fakeregfile_32x46.v)
+	@echo "cells: copying the kit's models"
+	@mkdir -p $(@D)
+	for model in $(KIT_SOURCE)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v; do \
+	    group=$$(basename $$model | cut -d_ -f2); \
+	    for flavour in L SL; do \
+	        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.01 (\2, /' \
+	            $$model > $(@D)/$${group}_$$flavour.v; \
+	    done; \
+	done
+	ls $(@D)/*_L.v $(@D)/*_SL.v macros/fakeregfile_32x46.v > $@
+
+# Scan shift through every chain
+SCAN_PARTITION_NETLIST ?= $(CHECKS)/tdc_partition/layout.v
+SCAN_TOP_NETLIST ?= $(CHECKS)/tdc_top/layout.v
+SCAN_PARTITION_OUT ?= $(CHECKS)/scan/tdc_partition
+SCAN_TOP_OUT ?= $(CHECKS)/scan/tdc_top
+
+# Trace the chains of module $(2) in netlists $(3) ($(4) chains, clocks $(5),
+# DEF $(6)), then shift a pattern through them, in folder $(1)
+define scan_shift
+	@mkdir -p $(1)
+	python3 scripts/scan_chains.py $(foreach netlist,$(3),--netlist $(netlist)) --models $(CELL_MODELS) \
+	    --top $(2) --chains $(4) $(foreach clock,$(5),--clock $(clock)) $(if $(6),--layout $(6)) \
+	    --bench $(1)/scan_shift_tb.sv --files $(1)/files.f --report $(1)/chains.json
+	$(call simulate,netlist,$(1)/files.f,scan_shift_tb,$(1)/simulation.log)
+	grep -qx "scan shift: PASS" $(1)/simulation.log
+endef
+
+scan-shift-partition: $(filter $(CHECKS)/%,$(SCAN_PARTITION_NETLIST)) $(CELL_MODELS)
+	@echo "scan shift: tdc_partition netlist $(SCAN_PARTITION_NETLIST)"
+	$(call need,$(SCAN_PARTITION_NETLIST),scan shift)
+	$(call scan_shift,$(SCAN_PARTITION_OUT),tdc_partition,$(SCAN_PARTITION_NETLIST),8,clk)
+
+scan-shift-top: $(filter $(CHECKS)/%,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST)) $(CELL_MODELS)
+	@echo "scan shift: tdc_top netlist $(SCAN_TOP_NETLIST) with $(SCAN_PARTITION_NETLIST)"
+	$(call need,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST),scan shift)
+	$(call scan_shift,$(SCAN_TOP_OUT),tdc_top,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST),9,clk apb_pclk,$(TOP_LAYOUT))
+
+scan-shift: scan-shift-partition scan-shift-top
+
+# Control outputs known from the end of reset, four-state
+XPROP_PARTITION_NETLIST ?= $(PARTITION)/synth.v
+XPROP_TOP_NETLIST ?= $(TOP)/synth.v
+XPROP_OUT ?= $(CHECKS)/xprop
+RTL_MODELS := macros/fakeregfile_32x46.v macros/ICGx2_ASAP7_75t_L.v
+
+# Run bench $(3) on the files of $(2), as $(1) (rtl or netlist), under name $(4)
+define xprop
+	@mkdir -p $(XPROP_OUT)
+	printf '%s\n' $(2) scripts/$(3).sv > $(XPROP_OUT)/$(4).f
+	$(call simulate,$(1),$(XPROP_OUT)/$(4).f,$(3),$(XPROP_OUT)/$(4).log)
+	grep -qx "xprop: PASS" $(XPROP_OUT)/$(4).log
+endef
+
+xprop-partition-rtl:
+	@echo "xprop: tdc_partition RTL"
+	$(call xprop,rtl,$$(cat $(PARTITION_RTL)) $(RTL_MODELS),xprop_partition_tb,partition_rtl)
+
+xprop-top-rtl:
+	@echo "xprop: tdc_top RTL"
+	$(call xprop,rtl,$$(cat $(TOP_RTL)) $(RTL_MODELS),xprop_top_tb,top_rtl)
+
+xprop-partition-netlist: $(CELL_MODELS)
+	@echo "xprop: tdc_partition netlist $(XPROP_PARTITION_NETLIST)"
+	$(call need,$(XPROP_PARTITION_NETLIST),xprop)
+	$(call xprop,netlist,$$(cat $(CELL_MODELS)) $(XPROP_PARTITION_NETLIST),xprop_partition_tb,partition_netlist)
+
+xprop-top-netlist: $(CELL_MODELS)
+	@echo "xprop: tdc_top netlist $(XPROP_TOP_NETLIST) with $(XPROP_PARTITION_NETLIST)"
+	$(call need,$(XPROP_TOP_NETLIST) $(XPROP_PARTITION_NETLIST),xprop)
+	$(call xprop,netlist,$$(cat $(CELL_MODELS)) $(XPROP_TOP_NETLIST) $(XPROP_PARTITION_NETLIST),xprop_top_tb,top_netlist)
+
+xprop-rtl: xprop-partition-rtl xprop-top-rtl
+xprop-netlist: xprop-partition-netlist xprop-top-netlist
+xprop: xprop-rtl xprop-netlist
+
+# The same benches on the netlists of the layouts
+xprop-layout: $(CHECKS)/tdc_partition/layout.v $(CHECKS)/tdc_top/layout.v
+	$(CHECKS_MAKE) xprop-netlist XPROP_OUT=$(CHECKS)/xprop_layout \
+	    XPROP_PARTITION_NETLIST=$(CHECKS)/tdc_partition/layout.v XPROP_TOP_NETLIST=$(CHECKS)/tdc_top/layout.v
+
+# Flat timing of both levels, each mode at SS and FF in a session of its own.
+# Each level's netlist and wires come from its last whole sign-off run where
+# that is newer than its layout, else from the views above.
+FLAT_SIGNOFF ?= $(BUILD)/signoff
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+FLAT_OUT ?= $(CHECKS)/flat
+FLAT_SDC ?=
+signoff_views = $(if $(wildcard $(FLAT_SIGNOFF)/$(1)/parasitics/SS.spef),$(shell \
+                [ $(FLAT_SIGNOFF)/$(1)/parasitics/SS.spef -nt $(2) ] && echo yes))
+FLAT_TOP_SIGNOFF := $(call signoff_views,tdc_top,$(TOP_LAYOUT))
+FLAT_PARTITION_SIGNOFF := $(call signoff_views,tdc_partition,$(PARTITION_LAYOUT))
+FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_SIGNOFF),$(FLAT_SIGNOFF)/tdc_top/layout/final.v,$(CHECKS)/tdc_top/layout.v)
+FLAT_PARTITION_NETLIST ?= $(if $(FLAT_PARTITION_SIGNOFF),$(FLAT_SIGNOFF)/tdc_partition/layout/final.v,$(CHECKS)/tdc_partition/layout.v)
+flat_top_spef = $(if $(FLAT_TOP_SIGNOFF),$(FLAT_SIGNOFF)/tdc_top/parasitics/$(1).spef,$(CHECKS)/tdc_top/layout.spef)
+flat_partition_spef = $(if $(FLAT_PARTITION_SIGNOFF),$(FLAT_SIGNOFF)/tdc_partition/parasitics/$(1).spef,$(CHECKS)/tdc_partition/layout.spef)
+flat_wires = $(if $(FLAT_$(1)_SIGNOFF),extracted by sign-off,$$(cat $(CHECKS)/$(2)/layout.spef.source))
+FLAT_PARASITICS ?= top wires $(call flat_wires,TOP,tdc_top), partition wires $(call flat_wires,PARTITION,tdc_partition)
+FLAT_CLOCK_TREE ?= $(if $(filter %/place.def,$(PARTITION_LAYOUT) $(TOP_LAYOUT)),0,1)
+
+flat-timing: $(filter $(CHECKS)/%,$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST))
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/*.tsv
+	$(call need,$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST),flat timing)
+	@echo "flat timing: $(FLAT_TOP_NETLIST) with $(FLAT_PARTITION_NETLIST), $(FLAT_PARASITICS)"
+	failed=""; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        KIT_DIR=$(KIT) MODE=$$mode CORNER=$$corner SDC=$(or $(FLAT_SDC),constraints/tdc_top/$$mode.sdc) \
+	            TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+	            TOP_SPEF=$(call flat_top_spef,$$corner) PARTITION_SPEF=$(call flat_partition_spef,$$corner) \
+	            PARASITICS="$(FLAT_PARASITICS)" CLOCK_TREE=$(FLAT_CLOCK_TREE) REPORT=$(FLAT_OUT)/$${mode}_$$corner.tsv \
+	            $(CHECK_PLACE_ROUTE) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_OUT)/$${mode}_$$corner.log \
+	            | grep --line-buffered -E "^flat timing|[Ee]rror" || failed="$$failed $$mode/$$corner"; \
+	    done; \
+	done; \
+	awk -F '\t' '$$3 == "all" { printf "flat timing: %s %s: worst setup %s ps, worst hold %s ps\n", $$1, $$2, $$5, $$6 }' \
+	    $(FLAT_OUT)/*.tsv; \
+	if [ -n "$$failed" ]; then echo "flat timing: FAIL in$$failed"; exit 1; fi
+	@echo "flat timing: PASS"
+
+# SLVT share of each level. Both at most 35% keeps the whole chip there too.
+VT_MAX ?= 35
+
+vt-share-levels:
+	$(call need,$(PARTITION_LAYOUT) $(TOP_LAYOUT),vt share)
+	@echo "vt share: tdc_partition $(PARTITION_LAYOUT)"
+	python3 scripts/vt_share.py --max $(VT_MAX) $(PARTITION_LAYOUT)
+	@echo "vt share: tdc_top $(TOP_LAYOUT), own cells"
+	python3 scripts/vt_share.py --max $(VT_MAX) $(TOP_LAYOUT)
+
+# Floorplan, utilization and scan targets on the routed layouts. The checks
+# count every cell as used area, so they read copies without the fill.
+FINAL_PARTITION_DEF ?= $(PARTITION)/final.def
+FINAL_TOP_DEF ?= $(TOP)/final.def
+FINAL_OUT ?= $(CHECKS)/final
+
+final-floorplan:
+	$(call need,$(FINAL_PARTITION_DEF) $(FINAL_TOP_DEF) $(PARTITION)/synth.v $(TOP_PARTITION_LEF),final floorplan)
+	@mkdir -p $(FINAL_OUT)
+	KIT_DIR=$(KIT) LAYOUT_DEF=$(FINAL_PARTITION_DEF) COPY_DEF=$(FINAL_OUT)/tdc_partition.def \
+	    $(CHECK_PLACE_ROUTE) scripts/unfilled_copy.tcl | grep "^unfilled copy"
+	KIT_DIR=$(KIT) LAYOUT_DEF=$(FINAL_TOP_DEF) BLOCK_LEF=$(TOP_PARTITION_LEF) COPY_DEF=$(FINAL_OUT)/tdc_top.def \
+	    $(CHECK_PLACE_ROUTE) scripts/unfilled_copy.tcl | grep "^unfilled copy"
+	KIT_DIR=$(KIT) PLACED_DEF=$(FINAL_OUT)/tdc_partition.def SYNTH_NETLIST=$(PARTITION)/synth.v \
+	    FLOW_SETUP=$(PARTITION_FLOW)/setup.tcl \
+	    openroad -no_splash -exit -no_init scripts/check_floorplan.tcl | tee $(FINAL_OUT)/tdc_partition.log
+	$(TOP_CHECK) CHECK_DEF=$(FINAL_OUT)/tdc_top.def \
+	    openroad -no_splash -exit -no_init scripts/check_top_floorplan.tcl | tee $(FINAL_OUT)/tdc_top.log
+
+# The checks above must fail on spoiled inputs
+CASES := $(CHECKS)/cases
+
+# Run case $(1), the make target and settings $(2), which must fail with a
+# line that matches $(3)
+define expect_failure
+	@echo "test: $(1), which must fail"
+	if $(CHECKS_MAKE) $(2) > $(CASES)/$(1).log 2>&1; then echo "test: $(1) passed a bad input"; exit 1; fi
+	grep -q -- "$(3)" $(CASES)/$(1).log || { echo "test: $(1) failed without '$(3)', see $(CASES)/$(1).log"; exit 1; }
+	@echo "test: $(1) failed as it should: $$(grep -m 1 -- "$(3)" $(CASES)/$(1).log)"
+endef
+
+BROKEN_LINK := scan-shift-partition SCAN_PARTITION_NETLIST=$(CASES)/broken_link.v SCAN_PARTITION_OUT=$(CASES)/broken_link
+HELD_ENABLE := scan-shift-partition SCAN_PARTITION_NETLIST=$(CASES)/held_enable.v SCAN_PARTITION_OUT=$(CASES)/held_enable
+CROSSED_CHAINS := scan-shift-top SCAN_TOP_NETLIST=$(CASES)/crossed_chains.v SCAN_TOP_OUT=$(CASES)/crossed_chains
+
+test-scan-shift: $(CHECKS)/tdc_partition/layout.v $(CHECKS)/tdc_top/layout.v $(CELL_MODELS)
+	@mkdir -p $(CASES)
+	python3 tests/cases/spoil_netlist.py broken-link $(CHECKS)/tdc_partition/layout.v $(CASES)/broken_link.v
+	$(call expect_failure,broken_link,$(BROKEN_LINK),scan chains: chain .* ends after)
+	python3 tests/cases/spoil_netlist.py held-enable $(CHECKS)/tdc_partition/layout.v $(CASES)/held_enable.v
+	$(call expect_failure,held_enable,$(HELD_ENABLE),bits wrong after .* FAIL)
+	python3 tests/cases/spoil_netlist.py crossed-chains $(CHECKS)/tdc_top/layout.v $(CASES)/crossed_chains.v \
+	    --instance u_partition_w1
+	$(call expect_failure,crossed_chains,$(CROSSED_CHAINS),enters u_partition_w1 at scan_in)
+
+UNDRIVEN_READY := xprop-partition-netlist XPROP_PARTITION_NETLIST=$(CASES)/undriven_ready.v XPROP_OUT=$(CASES)/undriven_ready
+
+test-xprop: $(CELL_MODELS)
+	@mkdir -p $(CASES)
+	$(call need,$(XPROP_PARTITION_NETLIST),test)
+	python3 tests/cases/spoil_netlist.py undriven $(XPROP_PARTITION_NETLIST) $(CASES)/undriven_ready.v --port ready
+	$(call expect_failure,undriven_ready,$(UNDRIVEN_READY),ready is x)
+
+FAST_CLOCK := flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_SDC=$(CASES)/fast_clock.sdc FLAT_OUT=$(CASES)/fast_clock
+MISSING_WIRES := flat-timing FLAT_MODES=func FLAT_CORNERS=FF flat_partition_spef=$(CASES)/missing.spef \
+                 FLAT_OUT=$(CASES)/missing_wires
+
+test-flat-timing: $(filter $(CHECKS)/%,$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST))
+	@mkdir -p $(CASES)
+	sed 's/-period 943 /-period 300 /' constraints/tdc_top/func.sdc > $(CASES)/fast_clock.sdc
+	$(call expect_failure,fast_clock,$(FAST_CLOCK),func SS: FAIL north_bank to timestamps setup)
+	$(call expect_failure,missing_wires,$(MISSING_WIRES),no parasitics $(CASES)/missing.spef)
+
+test-vt-share-levels:
+	@mkdir -p $(CASES)
+	$(call expect_failure,vt_share,vt-share-levels VT_MAX=1,vt share: FAIL)
+
+test-own-checks: test-scan-shift test-xprop test-flat-timing test-vt-share-levels
