@@ -26,7 +26,7 @@ step() {
 # Run the function checks beside the layout, which use other cores
 function_checks() {
     step signoff-top-function signoff run signoff/tdc_top.toml \
-        --only lock,design,bench,mutants,goals -j 6 --out build/ci/signoff_top
+        --only lock,design,bench,coverage,mutants,goals -j 6 --out build/ci/signoff_top
     step signoff-partition-function signoff run signoff/tdc_partition.toml \
         --only lock,design,bench --out build/ci/signoff_partition
 }
