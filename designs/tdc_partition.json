@@ -55,6 +55,7 @@
       "+test=reset_sweep +seed=3",
       "+test=counts +seed=4",
       "+test=calibration +seed=5",
+      "+test=calibration_all +seed=11",
       "+test=fifo +seed=6",
       "+test=strobe +seed=7",
       "+test=registers +seed=8",

@@ -379,6 +379,12 @@ package tdc_model_pkg;
             return bound;
         endfunction
 
+        // With the enable cleared before the walk, the window does not reopen after it, so no
+        // hit of the channel is counted whether it lands before or after the end of the walk
+        function bit stays_closed(int channel, int now);
+            return control_known && !control[0] && !config_moving(close_cycle[channel] - CONFIG_DELAY, now + RESOLVE_DELAY, 1'b1);
+        endfunction
+
         // Outcome of a hit on channel in cycle now
         function hit_class_t classify(int channel, int now);
             int partition;
@@ -397,7 +403,7 @@ package tdc_model_pkg;
                 WINDOW_OPEN:
                     return HIT_COUNTED;
                 WINDOW_WALK:
-                    if (now + RESOLVE_DELAY + WALK_GUARD <= walk_min_end(channel))
+                    if (now + RESOLVE_DELAY + WALK_GUARD <= walk_min_end(channel) || stays_closed(channel, now))
                         return HIT_TRANSIENT;
                     else
                         return HIT_AMBIGUOUS;
