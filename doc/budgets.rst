@@ -137,6 +137,20 @@ a top pin.
      - 5110
      - 15 and -25
 
+The scan enable inside the partition
+------------------------------------
+
+The 710 ps of ``scan_en`` leave less to the partition's tree than the 150 ps
+above. A scan flop's enable needs about 40 ps of setup at SS, not the 24 ps
+of a data pin, and the 5% derates take about 15 ps of a clock latency of
+150 ps, so the tree has about 120 ps to reach 3,927 flops over the
+79.92 x 64.8 um partition. The routed partition misses by 3.6 ps on 145
+flops, after the flops that miss are swapped to SLVT (run
+partition-route-3). The budget is left
+as it is, because the top already misses its own path to row 1 by 13 ps
+(run top-place-2). Closing it takes about 10 ps from the top's share at its
+south pin.
+
 Drivers and loads
 -----------------
 

@@ -90,7 +90,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x [lindex $sram_halo 0] -halo_width_y [lindex $sram_halo 1]
 
 # Power grid: M1 and M2 rails, M5 and M6 straps, M6 as the pins. The SRAM's
-# M4 supply stripes join the M5 straps that cross it.
+# M4 supply stripes join M5 straps of their own, closer than the core's,
+# because the stripes are narrow and the drop analysis takes the SRAM's
+# current at one point of them.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -104,7 +106,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -macro -cells $sram_master -halo [concat $sram_halo $sram_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.312 -pitch $sram_strap_pitch -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # Scan flops in place of the plain ones

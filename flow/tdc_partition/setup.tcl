@@ -13,10 +13,12 @@ source flow/lib/scan.tcl
 source flow/lib/pins.tcl
 
 # Cells: no flop without a scan twin, no latch, and none of the small cells
-# that block pin access
+# that block pin access. The clock gates keep to the plain sizes, because the
+# DC ones need about 85 ps of setup on their enables against 45.
 set dont_use {
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
     DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+    ICGx*DC_ASAP7_75t_*
 }
 
 # Floorplan
@@ -37,6 +39,7 @@ set sram_halo {2.16 1.08}
 # Power and taps
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
+set sram_strap_pitch 0.864
 
 # Scan
 set scan_chains 8
@@ -50,14 +53,30 @@ foreach flavour {L SL} {
 # Placement
 set placement_density 0.70
 set port_buffer BUFx2_ASAP7_75t_L
+
+# Scan enable tree: a trunk and a buffer a channel for the clock gates, and
+# for the flops a root and three levels, each as a cell and the most loads
+# that one of them drives, the leaves first
+set gate_enable_trunk BUFx12f_ASAP7_75t_SL
+set gate_enable_buffer BUFx6f_ASAP7_75t_SL
+set scan_enable_root BUFx16f_ASAP7_75t_SL
+set scan_enable_levels {
+    BUFx6f_ASAP7_75t_SL 16
+    BUFx12f_ASAP7_75t_SL 8
+    BUFx16f_ASAP7_75t_SL 8
+}
 set max_fanout 24
 
 # Clock tree, with hold kept 6 ps clear because hold inside a block reads
 # up to 6 ps worse in flat timing of the top
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 10
 set hold_margin 6
 
-# Routing
+# Routing, signals on M2 to M5 below the M6 power pins
 set min_routing_layer M2
 set max_routing_layer M5
+set routing_adjustment 0.25
+set route_iterations 64
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
