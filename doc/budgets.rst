@@ -84,9 +84,9 @@ Functional mode
      - (5 + 35 + 24) x 1.05 + 30
    * - ``scan_en``
      - input
-     - 710
+     - 700
      - 5
-     - 471.5 at the top pin + (35 + 324 um x 0.5) x 1.05 + 30
+     - 471.5 at the top pin + (35 + 324 um x 0.5) x 1.05 + 20
    * - ``scan_in``
      - input
      - 580
@@ -131,7 +131,7 @@ a top pin.
      - 5070
      - -15
    * - ``scan_en``
-     - 5240
+     - 5230
      - 5
    * - ``scan_in``, ``scan_out``
      - 5110
@@ -140,16 +140,19 @@ a top pin.
 The scan enable inside the partition
 ------------------------------------
 
-The 710 ps of ``scan_en`` leave less to the partition's tree than the 150 ps
+The first budget of 710 ps left less to the partition's tree than the 150 ps
 above. A scan flop's enable needs about 40 ps of setup at SS, not the 24 ps
 of a data pin, and the 5% derates take about 15 ps of a clock latency of
-150 ps, so the tree has about 120 ps to reach 3,927 flops over the
-79.92 x 64.8 um partition. The routed partition misses by 3.6 ps on 145
-flops, after the flops that miss are swapped to SLVT (run
-partition-route-3). The budget is left
-as it is, because the top already misses its own path to row 1 by 13 ps
-(run top-place-2). Closing it takes about 10 ps from the top's share at its
-south pin.
+150 ps, so the tree had about 120 ps to reach 3,927 flops over the
+79.92 x 64.8 um partition. The routed partition missed by 3.6 ps on 145
+flops, after the flops that missed were swapped to SLVT (run
+partition-route-3).
+
+The flat timing of the routed levels has the enable at the pins of row 1 by
+about 680 ps, and the whole path from the top's south pin to the scan flops
+of ``u_partition_w0`` met by 26.7 ps at SS (own flat timing check, run flat-1). The budget is therefore 700 ps,
+which keeps 20 ps of the top's margin and gives the partition's tree 10 ps
+more.
 
 Drivers and loads
 -----------------

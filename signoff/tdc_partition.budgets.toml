@@ -24,12 +24,12 @@ input_ns = [-0.015, 5.070]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_ns = [0.005, 0.710]
+input_ns = [0.005, 0.700]
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.005, 5.240]
+input_ns = [0.005, 5.230]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -50,7 +50,7 @@ set_output_delay {*}$outside -max 100 $station_outputs
 set_output_delay {*}$outside -min -25 $station_outputs
 
 # Scan, timed as ordinary ports while scan_en is low
-set_input_delay {*}$outside -max 710 [get_ports scan_en]
+set_input_delay {*}$outside -max 700 [get_ports scan_en]
 set_input_delay {*}$outside -min 5 [get_ports scan_en]
 set_input_delay {*}$outside -max 580 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 15 [get_ports {scan_in[*]}]

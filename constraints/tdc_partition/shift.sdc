@@ -51,7 +51,7 @@ set_output_delay {*}$outside -max 100 $station_outputs
 set_output_delay {*}$outside -min -25 $station_outputs
 
 # Scan chains, half the tester period at the top pins
-set_input_delay {*}$outside -max 5240 [get_ports scan_en]
+set_input_delay {*}$outside -max 5230 [get_ports scan_en]
 set_input_delay {*}$outside -min 5 [get_ports scan_en]
 set_input_delay {*}$outside -max 5110 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 15 [get_ports {scan_in[*]}]
