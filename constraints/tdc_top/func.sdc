@@ -80,6 +80,13 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 
+# scan_en also drives the scan enables of chain 8, which run on apb_pclk.
+# That path crosses from the core clock, on which the port is timed, so it is
+# bounded by the APB period like the other APB ports. The one-period bound of
+# the handshake would leave the pin's buffer tree no room, because it starts
+# from the port's core-clock arrival.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk] 10000
+
 # Both resets are asynchronous and enter through their synchronizers, so each
 # is bounded to one period of its clock and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 943
