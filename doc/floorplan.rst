@@ -10,8 +10,8 @@ Floorplan, and is built by ``make top-floorplan``.
 
 Every coordinate is derived from the size in the partition's LEF and the
 margins below, so the floorplan follows the partition when its outline is
-set again from synthesis. You change a margin in ``flow/tdc_top/setup.tcl``,
-never a coordinate.
+set again. You change a margin in ``flow/tdc_top/setup.tcl``, never a
+coordinate.
 
 Sizes and margins
 -----------------
@@ -26,50 +26,58 @@ Sizes and margins
      - 5.184
      - raw-hit input buffers, 12 steps of 0.432
    * - spine
-     - 34.56
-     - stations, north bank, south block, bus repeaters
+     - 43.2
+     - stations, north bank, south block, bus repeaters and the 300 wires
+       that cross the keep-out
    * - channel between rows
-     - 8.64
-     - four steps of 2.16, below the 12 um limit
+     - 10.8
+     - five steps of 2.16, below the 12 um limit, wide enough for the
+       keep-out to clear the pins of rows 2 and 3
    * - south margin
-     - 12.96
-     - south block strip, six steps of 2.16
+     - 19.44
+     - south pins, their buffers and the scan enable root, nine steps of 2.16
    * - north margin
      - 10.8
      - north bank and its output buffers
 
 For a partition of width *w* and height *h*, the die is 2 x 5.184 + 2 *w* +
-34.56 um wide and 12.96 + 4 *h* + 3 x 8.64 + 10.8 um tall. The core is the
+43.2 um wide and 19.44 + 4 *h* + 3 x 10.8 + 10.8 um tall. The core is the
 whole die. Partition origins lie on a grid of 0.432 um in x and 2.16 um in y,
 so that their pins land on the top's tracks and their rows stay on the top's
 row grid. The script rounds the east column origin and the row pitch up to
 that grid, so a partition size off the grid can only widen the spine or the
 channels.
 
+The spine and the channels are wider than the first estimate of the
+specification. With the spine at 34.56 um, the glue logic of the south
+block and the repeaters of the buses crowded the spine beside row 4 until
+global routing overflowed (run top-route-1), and with 8.64 um channels the
+keep-out could not clear the pin bands of both rows 2 and 3.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - first estimate
-     - run top-place-2
+     - run top-route-4
    * - partition (um)
      - 97.2 x 77.76
      - 79.92 x 64.8
    * - die (um)
      - 239.328 x 360.72
-     - 204.768 x 308.88
+     - 213.408 x 321.84
    * - tall to wide
      - 1.507
      - 1.508
    * - row pitch (um)
      - 86.4
-     - 73.44
+     - 75.6
    * - east column origin x (um)
      - 136.944
-     - 119.664
+     - 128.304
    * - row origins y, rows 4 to 1 (um)
      - 12.96, 99.36, 185.76, 272.16
-     - 12.96, 86.4, 159.84, 233.28
+     - 19.44, 95.04, 170.64, 246.24
 
 .. list-table::
    :header-rows: 1
@@ -99,17 +107,27 @@ Keep-out
 --------
 
 The keep-out for the process and temperature monitor spans the spine's full
-width and is 40 um tall, flush with the north edge of row 3 (x = 85.104 to
-119.664 um and y = 111.2 to 151.2 um in run top-place-2). It has a hard placement blockage
-and routing obstructions on M1 to M6, M8 and M9, so that only M7 crosses it.
-The rows that reach or touch it are cut, so that no tap or rail is drawn
-inside it.
+width and is 40 um tall. Its base stands 37.76 um above the south edge of
+row 3, which is 3.2 um above the last spine pin of the partition (those pins
+end 34.56 um above the partition's south edge). It therefore covers the upper
+27.04 um of row 3, the channel above it and the lowest 2.16 um of row 2,
+where the first spine pin of row 2 is still 2.3 um away (x = 85.104 to
+128.304 um and y = 132.8 to 172.8 um in run top-route-4). It has a hard
+placement blockage and routing obstructions on M1 to M6, M8 and M9, so that
+only M7 crosses it. The rows that reach or touch it are cut, so that no tap
+or rail is drawn inside it.
 
-The row 3 pin band ends 3.2 um below the keep-out, so the row 3 station
-fits beside it. The buses that pass the keep-out (the streams of rows 3 and
-4 and the epoch, configuration, reset and error buses) cross it on M7. The
-grid leaves M7 free over the keep-out, so all 540 tracks over the spine are
-left for these wires.
+Note that a keep-out flush with the north edge of row 3, as the first
+estimate placed it, covers the upper 9.8 um of row 3's pin band once the
+partition is 64.8 um tall. Its 31 pins there (``err_drop``, ``err_wrap``,
+``scan_out`` and 7 bits of ``ts_data``) would have no route below M7.
+
+The buses that pass the keep-out (the streams of rows 3 and 4, the epoch,
+configuration, reset and error buses, scan chains, ``scan_en`` and the clock
+trunk) cross it on M7. The grid leaves M7 free over the keep-out, so all 540
+tracks over the spine are left for these wires. Run top-route-4 routed 300
+nets across it, all on M7. The bus plan (Long buses of the top) gives each
+bus.
 
 Pins
 ----
@@ -174,77 +192,104 @@ Power grid and bumps
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
      - everywhere but the keep-out
    * - M8
      - horizontal
-     - 1.6
+     - 2.0
      - 10
      - everywhere but the keep-out
    * - M9
      - vertical
-     - 1.6
+     - 2.0
      - 10
      - everywhere but the keep-out
 
 The partitions' supply pins are their M6 straps. The top joins them from the
 M7 straps that cross them. Vias from M6 to M7 are drawn with a cut pitch of
 0.078 um and from M8 to M9 with 0.114 um, because the default via arrays
-break the kit's via spacing there. Note that the kit gives M8 and M9 no
-resistance, so the drop analysis must set it for them.
+break the kit's via spacing there. M8 and M9 are at the kit's largest width.
+Note that the kit gives M8 and M9 no resistance, so the drop analysis must
+set it for them.
 
 The VDD bumps lie on a grid of 50 um, and the VSS bumps on the same grid
 offset by 25 um in x and y. Within each 10 um pitch of M9, the VSS strap lies
 5 um east of the VDD strap, so every bump column lands on a strap of its own
-rail. The bump array is centred on the die (first VDD bump at x = 14.884 um,
-y = 16.94 um in run top-place-2). A bump that falls into the keep-out, where M9 is obstructed,
-is left out. The floorplan stage checks that every bump lies on its rail's
-M9 strap and writes the list to ``build/tdc_top/bumps.csv``, which gives the
-sources of the drop analysis. Run top-place-2 had 23 VDD and 23 VSS bumps.
+rail. The bump array is centred on the die (first VDD bump at x = 19.204 um,
+y = 17.42 um in run top-route-4). A bump that falls into the keep-out, where
+M9 is obstructed, is left out. The floorplan stage checks that every bump
+lies on its rail's M9 strap and writes the feed points to
+``build/tdc_top/bumps.csv``: the bump centre and the points 6 um north and
+south of it along the strap under the pad, where the strap reaches them.
+These are the sources of the drop analysis in ``signoff/tdc_top.toml``, which
+you regenerate from that file when the floorplan moves. Run top-route-4 had
+23 VDD and 23 VSS bumps.
 
 The static drop limit is 3% per rail, shared as 2% in the top and 1% in the
-partition. The drop of this grid has not been analysed yet.
+partition. The sign-off analysis counts each partition with the power of its
+own run, lumped at the partition. The figures are in the section Results.
 
 Placement
 ---------
 
-The top's own cells are placed from the data flow with these guides, each a
-region that holds the registers of its units:
+The top's own cells are placed by timing from their connections, with no
+region or fence. Soft blockages keep the placer out of the side margins, the
+channels between partitions and the strips beyond the south block, because
+the top has no logic there. The raw-hit buffers and taps still stand in
+those rows. The stations settle beside their rows' pin bands and the north
+bank under the timestamp pins. The south block settles in the spine between
+row 4 and the keep-out, which is the centre of its error and configuration
+buses, and the APB and strobe ports reach it within their budgets. The south
+strip then holds little more than the port buffers, so the south margin can
+go back to 12.96 um at the next pass.
 
-.. list-table::
-   :header-rows: 1
+Note that fences (``dbRegion``) must not be used for these units. The placer
+keeps every other cell out of a region, so the glue logic of each unit, whose
+cells keep no unit name after synthesis, was pushed out of the station bands
+and piled up between them (run top-route-1).
 
-   * - guide
-     - units
-     - region
-   * - ``station_row1`` to ``station_row4``
-     - ``u_station_row1`` to ``u_station_row4``
-     - spine, 2.16 to 36.72 um above the row's south edge, beside the
-       partitions' pin band
-   * - ``north_bank``
-     - ``u_output_bank``
-     - spine, from 10.8 um below the top of row 1 to the north edge
-   * - ``south_block``
-     - APB interface, register file, wrap-error counters, shot time, reset
-       synchronizers, south register
-     - south strip within 32.4 um of the spine, and the spine below the
-       row 4 station
+Every switching port gets a buffer, which stands in the margin beside its
+pin. Repeaters are inserted every 70 um at most, and setup repair keeps them.
+Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along each row, inside the
+kit's 30 um rule.
 
-Soft blockages keep the placer out of the channels between partitions and
-out of the south and north strips beyond the south block, because the top
-has no logic there. Every switching port gets a buffer, which stands in the
-margin beside its pin. Repeaters are inserted every 70 um at most, and setup
-repair keeps them. Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along
-each row, inside the kit's 30 um rule.
+Scan and clock
+--------------
 
-Signals route on M1 to M7. M8 and M9 carry power only.
+The top's own flops are swapped for scan flops after the floorplan and
+stitched by location after a first global placement. Each of the hops of
+chains 0 to 7 between two partitions takes the top's ``clk`` flops nearest
+to it, cut into eight lanes across the hop. The exact order is given in the
+specification, section Scan. Chain 8 runs from ``scan_in[8]`` through the 84
+``apb_pclk`` flops by nearest neighbour to ``scan_out[8]``. A synchronizer's
+first stage is always followed by its second, so that it feeds nothing else.
+The reset synchronizers have no scan flop and stay out.
+
+``scan_en`` has a trunk of its own up the spine to the partitions and one
+branch buffer for each group of the top's flops (south block, each station,
+north bank), placed at the centre of its loads. The fanout repair then builds
+short local trees under each branch.
+
+The clock tree of ``clk`` runs up the spine from the south pin, and its trunk
+crosses the keep-out on M7. The tree builder counts the latency of each
+partition's own tree from its timing view, and the clock stage then delays
+any partition clock pin whose registers would be clocked more than 15 ps
+ahead of the mean of the top's registers. In run top-route-4 the partitions'
+registers were within 11 ps of that mean without a delay buffer. ``apb_pclk``
+has its own small tree in the south block.
+
+Signals route on M2 to M7, clocks on M4 to M7. M8 and M9 carry power only.
+ASAP7 has no antenna rules, so the antenna check finds nothing to repair.
+The rows are filled with decaps and fillers of both flavours after detailed
+routing.
 
 Results
 -------
 
-These figures come from run top-place-2. They rest on a preliminary abstract
-of the partition, written from its placed database with ideal clocks, so the
-timing figures are estimates.
+These figures come from run top-route-4, with the partition's hand-off views
+(LEF, Liberty for each corner and GDS) of its routed layout. Timing and drop
+are sign-off's, on its own extraction, with the partitions seen through their
+Liberty views, so flat figures may differ.
 
 .. list-table::
    :header-rows: 1
@@ -252,24 +297,23 @@ timing figures are estimates.
    * - figure
      - value
    * - die
-     - 204.768 x 308.88 um
-   * - own cells of the top (without taps)
-     - 22,973 cells, 2,481 um2, 19.4% SLVT
-   * - taps
-     - 7,018
-   * - utilization of the top's rows
-     - 14.4%
-   * - worst setup slack at SS, ``scan_en`` to row 1
-     - -13.3 ps
-   * - row 4 station to north bank, slack at SS
-     - 480.7 ps
-   * - worst hold slack at SS, ideal clocks
-     - 42.3 ps
+     - 213.408 x 321.84 um
+   * - own cells of the top (without taps and fill)
+     - 2,064 um2
+   * - worst setup and hold slack, both modes and corners
+     - 44.2 ps and 4.0 ps
+   * - router markers
+     - 0
+   * - DRC and LVS of the merged GDS
+     - clean (DRC beyond the classes that stock blocks break)
+   * - power, each partition at its own run's 60.01 mW
+     - 485.1 mW
+   * - static drop, VDD and VSS
+     - 3.27% and 2.62%, over the top's 2%
 
-The path from ``scan_in[8]`` to ``scan_out[8]`` misses by 93.5 ps because
-chain 8 is still a wire in the netlist, and its two ports each take half of
-the ``apb_pclk`` period. It goes away when the chain is stitched through the
-APB flops.
+Most of the drop lies between the grid and each partition's current, which
+the analysis lumps at the partition's centre. The grid around the partitions
+reads about 2%.
 
 Checking the floorplan
 ----------------------
@@ -280,8 +324,9 @@ Checking the floorplan
 * the west column is MY and the east column R0, with four partitions each,
   their origins on the 0.432 um by 2.16 um grid, lined up with the spine,
 * each channel between rows is at most 12 um,
-* a hard placement blockage covers the keep-out, obstructions cover it on
-  M1 to M6, M8 and M9, none on M7, and no cell stands in it,
+* a hard placement blockage covers the keep-out at its base above row 3,
+  obstructions cover it on M1 to M6, M8 and M9, none on M7, no cell stands
+  in it and no partition pin lies beside it,
 * raw-hit pins of partition *p* lie on its outer edge within its rows,
   ``ts_*`` pins on the north edge and the others on the south edge, both
   within the spine,

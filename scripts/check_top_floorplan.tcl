@@ -105,10 +105,10 @@ foreach index {0 1 2 3} {
 puts [format "partitions: 8 placed, spine %.3f to %.3f um" \
     [expr {double($spine_west) / $dbu}] [expr {double($spine_east) / $dbu}]]
 
-# Check the keep-out: a hard placement blockage over the whole spine, flush
-# with the north edge of its row, and obstructions on every layer but M7
-set top [[dict get $partitions w [expr {$keepout_row - 1}]] yMax]
-set bottom [expr {$top - round($keepout_height * $dbu)}]
+# Check the keep-out: a hard placement blockage over the whole spine beside
+# its row, clear of the row's pin band, and obstructions on every layer but M7
+set bottom [expr {[[dict get $partitions w [expr {$keepout_row - 1}]] yMin] + round([setting keepout_base] * $dbu)}]
+set top [expr {$bottom + round($keepout_height * $dbu)}]
 set keepout [list $spine_west $bottom $spine_east $top]
 proc covers {box area} {
     lassign $area x0 y0 x1 y1
@@ -135,6 +135,19 @@ foreach inst [$block getInsts] {
     lassign $keepout x0 y0 x1 y1
     if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
         fail "cell [$inst getName] lies in the keep-out"
+    }
+}
+foreach column {w e} {
+    foreach index {0 1 2 3} {
+        set inst [$block findInst u_partition_$column$index]
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+            set box [$term getBBox]
+            if {[$box xMax] < $spine_west || [$box xMin] > $spine_east} continue
+            if {[$box yMax] > $bottom && [$box yMin] < $top} {
+                fail "pin [$inst getName]/[[$term getMTerm] getName] lies beside the keep-out"
+            }
+        }
     }
 }
 puts [format "keep-out: %.3f to %.3f um high over the spine, obstructed on %s" \

@@ -71,9 +71,9 @@ foreach inst [$block getInsts] {
 if {[dict size $partitions] != 8} { error "found [dict size $partitions] partitions, not 8" }
 check_macros
 
-# Keep-out over the spine, flush with the north edge of its row
-set keepout_top [expr {[row_origin $keepout_row] + $partition_height}]
-set keepout_box [list $spine_west [expr {$keepout_top - $keepout_height}] $spine_east $keepout_top]
+# Keep-out over the spine, clear of its row's pin band
+set keepout_bottom [expr {[row_origin $keepout_row] + $keepout_base}]
+set keepout_box [list $spine_west $keepout_bottom $spine_east [expr {$keepout_bottom + $keepout_height}]]
 lassign [lmap value $keepout_box {to_dbu $value}] kx0 ky0 kx1 ky1
 odb::dbBlockage_create $block $kx0 $ky0 $kx1 $ky1
 foreach layer $keepout_layers {
@@ -202,7 +202,8 @@ set m7_block [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7]
 pdngen
 odb::dbObstruction_destroy $m7_block
 
-# List the bumps that land on their rail's M9 strap
+# List the bumps that land on their rail's M9 strap, each with the feed
+# points along the strap under its pad that the strap reaches
 proc strap_at {net layer x y} {
     global block dbu
     foreach swire [[$block findNet $net] getSWires] {
@@ -228,12 +229,19 @@ for {set column 0} {$column < $columns} {incr column} {
             puts "floorplan: no $net strap under ($x, $y), bump left out"
             continue
         }
-        puts $bumps "$net,M9,$x,$y"
+        foreach offset $pad_feed_offsets {
+            set feed_y [format %.3f [expr {$y + $offset}]]
+            if {[strap_at $net M9 $x $feed_y]} { puts $bumps "$net,M9,$x,$feed_y" }
+        }
         dict incr count $net
     }
 }
 close $bumps
 puts "floorplan: [dict get $count VDD] VDD and [dict get $count VSS] VSS bumps in $build/bumps.csv"
+
+# Scan flops in place of the plain ones
+swap_scan_flops $scan_twins scan_en
+global_connect
 
 check_supplies
 save_stage floorplan

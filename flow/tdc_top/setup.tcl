@@ -11,20 +11,25 @@ set_thread_count $::env(THREADS)
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
+source flow/lib/scan.tcl
+source flow/tdc_top/scan.tcl
 
 # Floorplan, derived from the partition's size
 set partition_master tdc_partition
 set edge_margin 5.184
-set spine_width 34.56
-set channel_height 8.64
-set south_margin 12.96
+set spine_width 43.2
+set channel_height 10.8
+set south_margin 19.44
 set north_margin 10.8
 set origin_step {0.432 2.16}
 set site asap7sc7p5t
 set partition_halo {1.08 0.54}
 
-# Keep-out for the monitor, flush with the north edge of row 3
+# Keep-out for the monitor beside row 3. Its base stands 3.2 um above the
+# partitions' spine pins, which end 34.56 um above the row's south edge, so
+# that every pin of row 3 stays reachable below M7.
 set keepout_row 3
+set keepout_base 37.76
 set keepout_height 40.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M8 M9}
 
@@ -37,26 +42,51 @@ set south_pin_pitch 0.288
 # Power grid and bumps
 set bump_pitch 50.0
 set mesh_pitch 10.0
-set mesh_width 1.6
-set m7_pitch 10.8
+set mesh_width 2.0
+set m7_pitch 5.4
+set pad_feed_offsets {-6.0 0.0 6.0}
 set m7_width 0.544
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Placement guides, from each row's south edge and below the north row's top
-set station_band {2.16 36.72}
-set bank_depth 10.8
+# Scan flops, which take the place of the plain ones after the floorplan
+set scan_twins {}
+foreach flavour {L SL} {
+    foreach size {1 2 3} {
+        dict set scan_twins DFFHQNx${size}_ASAP7_75t_$flavour SDFHx${size}_ASAP7_75t_$flavour
+    }
+}
+
+# Open strip on each side of the spine along the south edge
 set south_reach 32.4
 
 # Placement and repair
 set placement_density 0.60
 set repeater_distance 70
+set max_fanout 24
+set scan_trunk_buffer BUFx12f_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* DHL* DLL* SDF*}
 
-# Routing
+# Clock trees, with hold kept clear for the fast corner
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew 30
+set hold_margin 20
+set min_clock_layer M4
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_balance_step 15
+set clock_balance_limit 6
+
+# Routing and fill
 set min_routing_layer M2
 set max_routing_layer M7
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 

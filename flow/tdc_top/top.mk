@@ -4,11 +4,22 @@ TOP := $(BUILD)/tdc_top
 TOP_RTL := rtl/tdc_top.f
 TOP_SDC := constraints/tdc_top/func.sdc
 TOP_FLOW := flow/tdc_top
-TOP_PARTITION_LEF ?= $(PARTITION)/abstract/tdc_partition.lef
-TOP_PARTITION_LIB ?= $(PARTITION)/abstract/tdc_partition_ss.lib
-TOP_SETUP := $(TOP_FLOW)/setup.tcl $(FLOW_LIB) $(TOP_SDC) $(KIT)/files.txt $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
 
-.PHONY: top-synth top-floorplan top-global-place top-place check-top-floorplan test-top-floorplan clean-top
+# The partition's hand-off views of its routed layout. A run that stops at
+# placement, as in CI, can take the placed abstract with
+# TOP_PARTITION_VIEWS=abstract, but the clock tree needs the routed views,
+# whose clock pin and latency are those of the partition's own tree.
+TOP_PARTITION_VIEWS ?= views
+TOP_PARTITION_LEF ?= $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition.lef
+TOP_PARTITION_LIB ?= $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition_ss.lib
+TOP_PARTITION_GDS ?= $(PARTITION)/views/tdc_partition.gds
+TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(FLOW_LIB) $(TOP_SDC) $(KIT)/files.txt $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+
+.PHONY: top-synth top-floorplan top-global-place top-place top-clock top-route top-finish top-gds top-picture check-top-floorplan test-top-floorplan clean-top
+
+# Four threads for every top stage, so that a top run beside a partition run
+# stays within the machine and repeats exactly
+$(TOP)/%: THREADS := 4
 
 # The partition is a cell of its own Liberty in synthesis and layout
 $(TOP)/synth.v: export BLOCK_LIBS := $(TOP_PARTITION_LIB)
@@ -33,10 +44,47 @@ $(TOP)/place.inputs: $(TOP)/global_place.odb $(TOP_SETUP) $(TOP_FLOW)/place.tcl
 $(TOP)/place.odb: $(TOP)/place.inputs
 	$(call layout,$(TOP_FLOW)/place.tcl,tdc_top,$(TOP),place)
 
+$(TOP)/clock.inputs: $(TOP)/place.odb $(TOP_SETUP) $(TOP_FLOW)/clock.tcl
+$(TOP)/clock.odb: $(TOP)/clock.inputs
+	$(call layout,$(TOP_FLOW)/clock.tcl,tdc_top,$(TOP),clock)
+
+$(TOP)/route.inputs: $(TOP)/clock.odb $(TOP_SETUP) $(TOP_FLOW)/route.tcl
+$(TOP)/route.odb: $(TOP)/route.inputs
+	$(call layout,$(TOP_FLOW)/route.tcl,tdc_top,$(TOP),route)
+
+$(TOP)/final.inputs: $(TOP)/route.odb $(TOP_SETUP) $(TOP_FLOW)/finish.tcl
+$(TOP)/final.odb: $(TOP)/final.inputs
+	$(call layout,$(TOP_FLOW)/finish.tcl,tdc_top,$(TOP),final)
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
+
+# GDS of the top with the partition's own GDS and the kit's cells merged in.
+# The SRAM inside the partition has no drawing.
+TOP_LEFS := $(abspath $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)) $(abspath $(TOP_PARTITION_LEF))
+$(TOP)/final.gds: $(TOP)/final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
+	@echo "gds: tdc_top"
+	klayout -zz -r $(TOP_FLOW)/merge_gds.py -rd tech_file=$(KIT_SOURCE)/KLayout/asap7.lyt -rd def_file=$(TOP)/final.def \
+	    -rd lef_files="$(TOP_LEFS)" -rd block_gds=$(TOP_PARTITION_GDS) \
+	    -rd cell_gds="$(foreach flavour,L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+	    -rd allow_empty=fakeregfile_32x46 -rd out_file=$(TOP)/final_new.gds 2>&1 | tee $(TOP)/gds.log
+	mv $(TOP)/final_new.gds $@
+
+# Small picture of the final layout
+doc/images/tdc_top.png: $(TOP)/final.def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) PARTITION_LEF=$(TOP_PARTITION_LEF) PICTURE_DEF=$(TOP)/final.def \
+	    PICTURE_RESOLUTION=0.5 PICTURE_FILE=$@ openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
+	convert $@ -colors 32 $@
+
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-global-place: $(TOP)/global_place.odb
 top-place: $(TOP)/place.odb
+top-clock: $(TOP)/clock.odb
+top-route: $(TOP)/route.odb
+top-finish: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-picture: doc/images/tdc_top.png
 
 # Floorplan targets on the placed top
 TOP_CHECK := KIT_DIR=$(KIT) PARTITION_LEF=$(TOP_PARTITION_LEF) CHECK_SETTINGS=$(TOP_FLOW)/setup.tcl

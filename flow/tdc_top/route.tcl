@@ -1,0 +1,36 @@
+# Top routing
+
+source flow/tdc_top/setup.tcl
+
+read_liberty $partition_lib
+set ::clock_tree_built 1
+open_stage clock
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Route globally and read the congestion map
+global_route -congestion_report_file $build/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on routed estimates, keeping the guides of untouched nets
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Route in detail
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# Fill the rows, decaps first
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+check_supplies
+save_stage route
