@@ -140,3 +140,12 @@ or says that the covering test has not run yet.
        and the first new strobe has reached the resolvers (``ready``).
      - bench: core reset in mid-shot, hits before and after the first strobe
      - passes: runs ``reset_sweep`` and ``strobe`` (847b216)
+   * - DR-16
+     - With the partition at its measured 79.92 x 64.8 um, a keep-out flush with
+       the north edge of row 3 covers 31 spine pins of each row 3 partition,
+       and nothing below M7 can reach them.
+     - serious
+     - The keep-out's base stands 3.2 um above the spine pin band of row 3.
+       Channels are 10.8 um and the spine 43.2 um, so row 2's pins stay clear.
+     - top floorplan check: no partition pin beside the keep-out
+     - passes (top-route-4)

@@ -396,7 +396,9 @@ location after a first global placement. Each partition has 8 chains on
 ``clk``. The top has 9 chains. Chain *c* (0 to 7) is clocked by ``clk``. It
 enters at ``scan_in[c]``, passes through chain *c* of the west partitions from
 south to north (w3 to w0) and of the east partitions from north to south (e0
-to e3), and leaves at ``scan_out[c]``. Chain 8 holds the ``apb_pclk``
+to e3), then through an eighth of the top's own ``clk`` flip-flops, and leaves
+at ``scan_out[c]``. The top's flip-flops follow the last partition, so the
+scan pins of every partition keep the nets that the RTL gives them. Chain 8 holds the ``apb_pclk``
 flip-flops alone, so no chain crosses between the clocks. Clock gates take
 ``scan_en`` on their test enable, ``scan_en`` drives a buffer tree, and the
 reset synchronizers are left out of the chains. In the RTL the partitions tie
@@ -425,17 +427,24 @@ beside the APB, strobe, clock and scan pins.
       +------------+------+------------+
         south: APB, strobe, clk, rst_n, scan
 
-The top is 239.328 x 360.72 um (1.51 tall to wide): 5.184 um margins on the
-west and east edges for the raw-hit input buffers, two 97.2 um columns, a
-34.56 um spine, four 77.76 um rows with 8.64 um channels, 12.96 um at the south
-and 10.8 um at the north. Partition origins lie on a grid of 0.432 um in x and
+The top is 213.408 x 321.84 um (1.51 tall to wide): 5.184 um margins on the
+west and east edges for the raw-hit input buffers, two 79.92 um columns, a
+43.2 um spine, four 64.8 um rows with 10.8 um channels, 19.44 um at the south
+and 10.8 um at the north. The plan's first estimate was 239.328 x 360.72 um for
+partitions of 97.2 x 77.76 um. The partition came out at 79.92 x 64.8 um, so
+the top shrank with it, and the channels and the spine grew to keep the
+keep-out clear of the partitions' pins (see below). Partition origins lie on a grid of 0.432 um in x and
 2.16 um in y, so that every instance's pins land on the top's M2 to M5 tracks.
 The west column is mirrored about its vertical axis, so the master's east edge
 is the outer edge in both columns.
 
 The keep-out for the process and temperature monitor spans the spine
-(x = 102.384 to 136.944 um) from y = 137.12 to 177.12 um, flush with the north
-edge of row 3. It has a hard placement blockage and routing obstructions on M1
+(x = 85.104 to 128.304 um) from y = 132.8 to 172.8 um. Its base stands 37.76 um
+above the south edge of row 3, 3.2 um above the partitions' spine pins, so it
+covers the upper 27.04 um of row 3, the channel above it and the lowest
+2.16 um of row 2. Flush with the north edge of row 3, as first planned, it
+would have covered 31 spine pins of each row 3 partition, with no layer below
+M7 to reach them. It has a hard placement blockage and routing obstructions on M1
 to M6, M8 and M9, so only M7 crosses it. The buses that pass it (the four
 southern streams and the epoch, configuration, reset and error buses, about
 300 wires) cross on M7, and no partition carries feedthroughs.
@@ -446,5 +455,6 @@ and 34.56 um above the south edge. The SRAMs of channels 0 to 3 stand along the
 north edge and those of channels 4 to 7 along the south edge, as back-to-back
 pairs, so that every pin edge faces open logic.
 
-The sizes above are the first estimate and are set again from the measured
-cell area after synthesis.
+The partition's outline is set from the measured cell area at 52%
+utilization, and the top's from the partition's outline and the margins
+above.

@@ -49,7 +49,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -density $placement_density
 
 # Stitch the chains by location, then place again with the scan nets
-stitch_top_chains [expr {($spine_west + $spine_east) / 2}]
+stitch_top_chains
 global_placement -incremental -timing_driven -density $placement_density
 
 save_stage global_place

@@ -1,7 +1,9 @@
 # Top scan chains
 
 # Chain order of the partitions, south to north in the west column and back
-# south in the east column. The top's own flops go into the hops between them.
+# south in the east column, as the RTL connects them. The top's own flops
+# all follow the last partition, so that every partition's scan pins keep the
+# nets of the RTL and the equivalence proofs compare them as they are.
 set scan_partitions {u_partition_w3 u_partition_w2 u_partition_w1 u_partition_w0
                      u_partition_e0 u_partition_e1 u_partition_e2 u_partition_e3}
 
@@ -17,19 +19,6 @@ proc flop_clock {inst} {
     if {$net eq "NULL"} { return "" }
     foreach term [$net getBTerms] { return [$term getName] }
     return ""
-}
-
-# Hop of chains 0 to 7 that takes a flop: the south block goes before the
-# first partition or after the last by side, a row station into the hop that
-# leaves its row going north in the west column or that enters its row going
-# south in the east column, and the north bank into the hop across row 1
-proc scan_hop {name x middle} {
-    set west [expr {$x < $middle}]
-    if {[regexp {^u_station_row(\d)\.} $name -> row]} {
-        return [expr {$west ? 5 - $row : 3 + $row}]
-    }
-    if {[string match u_output_bank.* $name]} { return 4 }
-    return [expr {$west ? 0 : 8}]
 }
 
 # Order flops by nearest neighbour from a start point. A synchronizer's
@@ -93,7 +82,7 @@ proc free_tied_port {port} {
 
 # Stitch chains 0 to 7 through the partitions and the top's clk flops, and
 # chain 8 through the apb_pclk flops
-proc stitch_top_chains {middle} {
+proc stitch_top_chains {} {
     global block scan_partitions
     set flops {}
     set partners {}
@@ -121,7 +110,7 @@ proc stitch_top_chains {middle} {
         if {$clock eq "apb_pclk"} {
             lappend apb [list $inst $x $y]
         } elseif {$clock eq "clk"} {
-            dict lappend hops [scan_hop [$inst getName] $x $middle] [list $inst $x $y]
+            dict lappend hops 8 [list $inst $x $y]
         } else {
             error "scan: flop [$inst getName] is clocked by '$clock'"
         }
