@@ -183,7 +183,8 @@ unit:
 
 # Constraints and taps of the placed top
 top-early: $(TOP)/place.odb
-	signoff run signoff/tdc_top.toml --early $(TOP)/place.def
+	signoff run signoff/tdc_top.toml --early $(TOP)/place.def \
+	    -D partition_views=$(PARTITION)/$(TOP_PARTITION_VIEWS)
 
 ci-top-place: top-place check-top-floorplan test-top-floorplan top-early
 

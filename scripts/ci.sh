@@ -33,7 +33,8 @@ function_checks() {
 
 layout_checks() {
     step partition-place make ci-partition-place
-    step top-place make ci-top-place
+    # Place the top on the partition's placed abstract, as CI routes nothing
+    step top-place make ci-top-place TOP_PARTITION_VIEWS=abstract
 }
 
 step unit-tests make unit
