@@ -78,7 +78,8 @@
   "spec": "doc/specification.rst",
   "model": "model/tdc_model.sv",
   "macros": [
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "tdc_partition"
   ],
   "platform": "asap7",
   "flow": {

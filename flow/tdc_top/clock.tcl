@@ -79,6 +79,16 @@ estimate_parasitics -placement
 # Repair setup, then hold with a margin for the fast corner
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+
+# Delay the scan inputs into the first partition of each chain. Its scan flops
+# hold against the partition's own tree, which the hold repair at the slow
+# corner does not see, and the fast corner missed by 6.4 ps.
+foreach pin [get_pins u_partition_w3/scan_in*] {
+    for {set stage 0} {$stage < $scan_hold_stages} {incr stage} {
+        insert_buffer -buffer_cell $scan_hold_buffer -load_pins $pin \
+            -buffer_name scan_hold -net_name scan_hold
+    }
+}
 detailed_placement
 check_placement -verbose
 

@@ -77,6 +77,8 @@ set clock_skew 30
 set hold_margin 20
 set min_clock_layer M4
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set scan_hold_buffer BUFx2_ASAP7_75t_L
+set scan_hold_stages 2
 set clock_balance_step 15
 set clock_balance_limit 6
 
