@@ -124,6 +124,7 @@ $(VIEWS)/tdc_partition.lef: $(PARTITION)/final.odb $(PARTITION)/final.gds $(PART
 	cp $(PARTITION)/final.v $(VIEWS)/tdc_partition.v
 	cp $(PARTITION)/final.gds $(VIEWS)/tdc_partition.gds
 	cp constraints/tdc_partition/func.sdc constraints/tdc_partition/shift.sdc $(VIEWS)/
+$(addprefix $(VIEWS)/tdc_partition,_ss.lib _tt.lib _ff.lib .v .gds): $(VIEWS)/tdc_partition.lef ;
 
 synth: $(PARTITION)/synth.v
 floorplan: $(PARTITION)/floorplan.odb
@@ -194,3 +195,14 @@ ci:
 
 .PHONY: unit top-early ci-top-place ci
 include scripts/checks.mk
+
+# Whole sign-off of both levels from the committed files, then the checks that
+# the sign-off command leaves to the project
+signoff-top: $(TOP)/final.def $(TOP)/final.gds
+	signoff run signoff/tdc_top.toml
+
+signoff: signoff-partition
+	$(MAKE) signoff-top
+	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing
+
+.PHONY: signoff-top signoff
