@@ -74,6 +74,11 @@ reason = "the core holds its answer stable while the acknowledge crosses, and th
 # (build/tdc_top/bumps.csv), each fed at up to three points along the strap
 # under its pad
 [power]
+# Each partition counts with its own run's power less the SRAMs' Liberty
+# power, which the kit's abstract puts at about 6.8 mW a macro, plus the
+# 1.0 mW a macro that the specification assumes for IR drop:
+# 60.04 - 54.71 + 8 x 1.0 = 13.33 mW (partition-signoff-1).
+macro_mw.tdc_partition = 13.33
 sources.VDD = [
     ["M9", 19.204, 17.420],
     ["M9", 19.204, 23.420],
