@@ -18,15 +18,17 @@ TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(FLOW_LIB) $(TOP_SDC) $
 .PHONY: top-synth top-floorplan top-global-place top-place top-clock top-route top-finish top-gds top-picture check-top-floorplan test-top-floorplan clean-top
 
 # Four threads for every top stage, so that a top run beside a partition run
-# stays within the machine and repeats exactly. These settings are private, so
-# that a partition stage that a top stage needs first keeps its own.
+# stays within the machine and repeats exactly. The thread count and the
+# block Liberty are private, so that a partition stage that a top stage needs
+# first keeps its own. The layout settings below reach the partition's stages
+# too, which read none of them.
 $(TOP)/%: private THREADS := 4
 
 # The partition is a cell of its own Liberty in synthesis and layout
 $(TOP)/synth.v: private export BLOCK_LIBS := $(TOP_PARTITION_LIB)
-$(TOP)/%.odb: private export SDC := $(TOP_SDC)
-$(TOP)/%.odb: private export PARTITION_LEF := $(TOP_PARTITION_LEF)
-$(TOP)/%.odb: private export PARTITION_LIB := $(TOP_PARTITION_LIB)
+$(TOP)/%.odb: export SDC := $(TOP_SDC)
+$(TOP)/%.odb: export PARTITION_LEF := $(TOP_PARTITION_LEF)
+$(TOP)/%.odb: export PARTITION_LIB := $(TOP_PARTITION_LIB)
 
 $(TOP)/synth.inputs: $(TOP_RTL) $(shell cat $(TOP_RTL) 2>/dev/null) $(TOP_SDC) tools/synth.tcl \
                      $(KIT)/files.txt $(TOP_PARTITION_LIB)
