@@ -203,6 +203,6 @@ signoff-top: $(TOP)/final.def $(TOP)/final.gds
 
 signoff: signoff-partition
 	$(MAKE) signoff-top
-	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing
+	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan
 
 .PHONY: signoff-top signoff

@@ -148,20 +148,28 @@ dict for {channel place} $srams {
 }
 pass "SRAMs checked"
 
-# Routing layers: nothing for signals above the top routing layer
+# Routing layers: nothing for signals above the top routing layer. Read the
+# routed wires of the signal nets from the DEF text, because the database
+# gives a wire's shapes only through a decoder.
 set top_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            fault "net [$net getName] routes above $max_routing_layer"
-            break
-        }
+set channel [open $def]
+set text [read $channel]
+close $channel
+set nets_start [string first "\nNETS " $text]
+set nets_end [string first "\nEND NETS" $text]
+if {$nets_start < 0 || $nets_end < 0} {
+    fault "no NETS section in $def"
+} else {
+    set high {}
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M\d+)} [string range $text $nets_start $nets_end]] {
+        if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_level} { dict set high $layer 1 }
+    }
+    if {[dict size $high]} {
+        fault "signal wires on [dict keys $high], above $max_routing_layer"
+    } else {
+        pass "no signal above $max_routing_layer"
     }
 }
-pass "no signal above $max_routing_layer"
 
 # Scan chains: trace each from its input port through buffers to scan inputs
 # and on from each flop's output, until the output port
