@@ -148,9 +148,11 @@ of a data pin, and the 5% derates take about 15 ps of a clock latency of
 flops, after the flops that missed were swapped to SLVT (run
 partition-route-3).
 
-The flat timing of the routed levels has the enable at the pins of row 1 by
-about 680 ps, and the whole path from the top's south pin to the scan flops
-of ``u_partition_w0`` met by 26.7 ps at SS (own flat timing check, run flat-1). The budget is therefore 700 ps,
+The flat timing of the routed levels of that time had the enable at the pins
+of row 1 by about 680 ps, and the whole path from the top's south pin to the
+scan flops of ``u_partition_w0`` met by 26.7 ps at SS (own flat timing check,
+on the layouts before partition-route-3 and top-route-4). On the final layouts
+the same path meets by 13.4 ps (run flat-1). The budget is therefore 700 ps,
 which keeps 20 ps of the top's margin and gives the partition's tree 10 ps
 more.
 

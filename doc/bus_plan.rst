@@ -49,9 +49,11 @@ Routes
      - T1, south register
    * - scan chains 0 to 7
      - 8
-     - south pins, west column north, east column south, south pins
+     - south pins, west column north, east column south, then the top's own
+       flops along the spine, south pins
      - any, M7 over the keep-out
-     - none, the top's flops are stitched in by location
+     - none, the top's flops are stitched in by location after the last
+       partition
    * - ``scan_en``
      - 1
      - south pin, trunk up the spine to the eight partitions, branches to
@@ -93,9 +95,7 @@ Slack by segment
 
 The figures below come from run top-route-4, timed in the final stage on
 extracted wires at SS in ``func``, with the partitions seen through their
-Liberty views. They are the worst slack of any path of the segment. Flat
-figures across both levels come from the flat timing script and are not
-given here.
+Liberty views. They are the worst slack of any path of the segment. The flat figures below follow them.
 
 .. list-table:: Worst slack by segment at SS (ps)
    :header-rows: 1
@@ -185,3 +185,88 @@ and are the closest.
 
 You regenerate these figures with ``make top-finish``, which writes them to
 ``build/tdc_top/bus_slack.rpt``.
+
+Flat slack by segment
+---------------------
+
+The project's flat timing check times the top's final netlist with all eight
+partitions' final netlists and the wires that the sign-off runs extracted
+from both levels (run flat-1, on the layouts of top-signoff-1 and
+partition-signoff-1). A segment's figure is the worst of its paths. The east
+column's figures are within a few ps of the west column's and are in the
+check's report. From the north bank to the timestamp pins the worst setup is
+152.9 ps at SS and the worst hold 44.7 ps at FF.
+
+.. list-table:: Flat worst slack by segment, setup at SS and hold at FF (ps), run flat-1
+   :header-rows: 1
+
+   * - segment
+     - row 1
+     - row 2
+     - row 3
+     - row 4
+   * - south register to station, setup
+     - 578.4
+     - 585.0
+     - 691.7
+     - 683.0
+   * - south register to station, hold
+     - 19.3
+     - 15.8
+     - 13.2
+     - 14.2
+   * - station to south register, setup
+     - 623.7
+     - 677.4
+     - 740.4
+     - 756.7
+   * - station to south register, hold
+     - 15.3
+     - 13.6
+     - 14.0
+     - 14.3
+   * - station to north bank, setup
+     - 251.9
+     - 753.2
+     - 694.8
+     - 706.2
+   * - station to north bank, hold
+     - 14.3
+     - 9.0
+     - 14.1
+     - 11.1
+   * - station to west partition, setup
+     - 566.5
+     - 572.4
+     - 551.6
+     - 626.1
+   * - station to west partition, hold
+     - 32.1
+     - 31.3
+     - 32.3
+     - 32.7
+   * - west partition to station, setup
+     - 525.7
+     - 565.5
+     - 558.4
+     - 492.1
+   * - west partition to station, hold
+     - 44.4
+     - 45.6
+     - 44.3
+     - 52.4
+   * - raw-hit pins to west partition, setup
+     - 289.1
+     - 285.8
+     - 285.1
+     - 304.0
+   * - raw-hit pins to west partition, hold
+     - 15.1
+     - 20.8
+     - 23.0
+     - 16.5
+
+The worst setup of the whole flat design in ``func`` at SS is 13.4 ps, on
+``scan_en`` into the scan enables of ``u_partition_w0``, and the worst hold is
+3.9 ps at FF, between two flops of a row station. In ``shift`` the worst setup
+is 4574.2 ps and the worst hold 3.9 ps.

@@ -96,3 +96,146 @@ decided something is in this folder under the run's name.
      - not run
      - 2409.3
      - :doc:`partition-clock-1`
+   * - top-place-3
+     - ``tdc_top``
+     - work tree on 2e702c5
+     - detailed placement, chains stitched
+     - -4.5 (14.6 before stitching)
+     - -8.0
+     - 40.3 (ideal clocks)
+     - not run
+     - not run
+     - 2378.1
+     - :doc:`top-route-1`
+   * - top-route-1
+     - ``tdc_top``
+     - work tree on 2e702c5
+     - clock tree, global route failed
+     - -207.3 (clock tree)
+     - -8,322.2
+     - 12.6
+     - 14 to 29% of the die
+     - not run
+     - 3136.3
+     - :doc:`top-route-1`
+   * - top-route-2
+     - ``tdc_top``
+     - work tree on 2e702c5
+     - routed, filled, GDS; sign-off layout groups
+     - 36.0 (sign-off)
+     - 0.0
+     - 3.0 (sign-off)
+     - 0
+     - 0
+     - 2051.2
+     - :doc:`top-route-2`
+   * - top-route-3
+     - ``tdc_top``
+     - work tree on 2e702c5
+     - routed, filled, GDS; sign-off layout groups
+     - 11.1 (sign-off)
+     - 0.0
+     - 4.9 (sign-off)
+     - 0
+     - 0
+     - 2047.3
+     - :doc:`top-route-2`
+   * - partition-clock-3
+     - ``tdc_partition``
+     - work tree on 2e702c5
+     - clock tree, repair
+     - -19.7
+     - -49,572.1
+     - 8.6
+     - not run
+     - not run
+     - 2469.4
+     - :doc:`partition-clock-3`
+   * - partition-clock-4
+     - ``tdc_partition``
+     - work tree on 2e702c5
+     - clock tree, repair at SS and FF
+     - -25.2
+     - -34,478.1
+     - 3.8 (FF)
+     - not run
+     - not run
+     - 2604.3
+     - :doc:`partition-clock-3`
+   * - partition-route-1
+     - ``tdc_partition``
+     - work tree on 2e702c5
+     - detailed route, GDS, sign-off
+     - -3.8 (sign-off)
+     - -514.1
+     - 5.4
+     - 0
+     - 0
+     - 2668.5
+     - :doc:`partition-route-1`
+   * - partition-route-2
+     - ``tdc_partition``
+     - work tree on 2e702c5
+     - detailed route, GDS, sign-off
+     - -10.0 (sign-off)
+     - -4,117.0
+     - 3.7
+     - 0
+     - 0
+     - 2678.1
+     - :doc:`partition-route-1`
+   * - partition-route-3
+     - ``tdc_partition``
+     - work tree on 2e702c5
+     - detailed route, GDS, views, sign-off
+     - -3.6 (sign-off)
+     - -135.2
+     - 3.3
+     - 0
+     - 0
+     - 2642.4
+     - :doc:`partition-route-1`
+   * - top-route-4
+     - ``tdc_top``
+     - work tree on da3ed6b
+     - routed, filled, GDS; sign-off layout groups, LVS
+     - 44.2 (sign-off)
+     - 0.0
+     - 4.0 (sign-off)
+     - 0
+     - 0
+     - 2063.9
+     - :doc:`top-route-2`
+   * - partition-signoff-1
+     - ``tdc_partition``
+     - 45aa16d
+     - whole sign-off, SIGNOFF PASS
+     - +7.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2614.4
+     - :doc:`partition-signoff-1`
+   * - top-signoff-1
+     - ``tdc_top``
+     - e633892
+     - whole sign-off, every check met, stale pending rows
+     - +16.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 2047.7
+     - :doc:`top-signoff-1`
+   * - flat-1
+     - both levels
+     - e633892 and 45aa16d
+     - flat timing, both modes, SS and FF
+     - +13.4
+     - 0
+     - +3.9
+     - not run
+     - not run
+     - not run
+     - :doc:`flat-1`
