@@ -156,6 +156,32 @@ the same path meets by 13.4 ps (run flat-1). The budget is therefore 700 ps,
 which keeps 20 ps of the top's margin and gives the partition's tree 10 ps
 more.
 
+Check against flat timing
+-------------------------
+
+The flat timing of both final levels (run flat-1) times every path across a
+partition's edge as one path. Each group below meets, so the budgets hold in
+the placed context of all eight partitions.
+
+.. list-table:: Worst flat slack across the partition edge, over all eight partitions (ps)
+   :header-rows: 1
+
+   * - paths
+     - setup at SS
+     - hold at FF
+   * - raw-hit pins into the partitions
+     - 283.2
+     - 15.1
+   * - row stations into the partitions
+     - 551.6
+     - 31.3
+   * - partitions into the row stations
+     - 485.7
+     - 40.0
+   * - every path into a partition, ``scan_en`` included
+     - 13.4
+     - 15.1
+
 Drivers and loads
 -----------------
 

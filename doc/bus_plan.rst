@@ -192,9 +192,9 @@ Flat slack by segment
 The project's flat timing check times the top's final netlist with all eight
 partitions' final netlists and the wires that the sign-off runs extracted
 from both levels (run flat-1, on the layouts of top-signoff-1 and
-partition-signoff-1). A segment's figure is the worst of its paths. The east
-column's figures are within a few ps of the west column's and are in the
-check's report. From the north bank to the timestamp pins the worst setup is
+partition-signoff-1). A segment's figure is the worst of its paths. The table
+gives the west column's partitions, and the check's report
+(build/checks/flat/func_SS.tsv and func_FF.tsv) gives the east column's too. From the north bank to the timestamp pins the worst setup is
 152.9 ps at SS and the worst hold 44.7 ps at FF.
 
 .. list-table:: Flat worst slack by segment, setup at SS and hold at FF (ps), run flat-1

@@ -458,3 +458,18 @@ pairs, so that every pin edge faces open logic.
 The partition's outline is set from the measured cell area at 52%
 utilization, and the top's from the partition's outline and the margins
 above.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 097cdaf, after the first full pass through
+sign-off at both levels called for no further change. A later change of the
+RTL needs a reason from a report, a review or a failing test.
+
+At the freeze the partition's synthesized netlist holds 2,537 um2 of cells
+and SRAMs (11,193 cells, of them 817 um2 in eight SRAMs), so 52% utilization
+gives a core and die of 79.92 x 64.8 um (5,178.8 um2). The top's own logic
+holds 9,372 cells after synthesis. Its die of 213.408 x 321.84 um
+(68,683 um2) is set by the eight partitions, the spine and the margins, not
+by its own cells, which cover about 3% of it. These areas come from the
+sign-off runs partition-signoff-1 and top-signoff-1.
