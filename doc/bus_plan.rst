@@ -171,10 +171,10 @@ Liberty views. They are the worst slack of any path of the segment. The flat fig
    * - ``scan_en`` to the top's flops
      - 139.7
      - 50.9
-   * - scan hops into the partitions
+   * - scan hops into the partitions (top-route-4 chain order)
      - 618.5
      - 19.4
-   * - scan hops out of the partitions
+   * - scan hops out of the partitions (top-route-4 chain order)
      - 580.0
      - 97.0
 

@@ -64,7 +64,8 @@ or says that the covering test has not run yet.
      - Back-to-back R0 and MY pairs along the north and south edges, 8 um
        free in front of every pin edge, explicit halo, macro grid to M5.
      - partition global route; floorplan check of orientation and clearance
-     - passes at placement: overflow 0 (partition-place-3)
+     - passes: overflow 0 (partition-place-3), routed clean
+       (partition-signoff-1)
    * - DR-7
      - 8 um channels put rows 2 and 3 off the top's M4 grid.
      - minor
@@ -86,14 +87,16 @@ or says that the covering test has not run yet.
      - Loop budgeted at 305 ps access and 70 ps setup; 40% late derate on the
        macro at the slow corner.
      - placed timing of the loop at SS
-     - passes at placement: loop slack +50.5 ps (partition-place-3), an estimate
+     - passes: +50.5 ps at placement (partition-place-3), and the partition
+       meets at SS after routing (partition-signoff-1); an estimate
    * - DR-10
      - A chain from ``apb_pclk`` flops into ``clk`` flops in shift mode races
        on hold.
      - minor
      - The ``apb_pclk`` flops form chain 8 alone.
      - scan shift simulation; shift-mode hold at FF
-     - not run yet
+     - passes: every chain shifts on the routed netlists (own check), and
+       shift-mode hold at FF meets by 3.9 ps (top-signoff-2)
    * - DR-11
      - During a walk, bins already walked use new centers, so two hits about
        74 ps apart can come out in the wrong order.
@@ -148,4 +151,4 @@ or says that the covering test has not run yet.
      - The keep-out's base stands 3.2 um above the spine pin band of row 3.
        Channels are 10.8 um and the spine 43.2 um, so row 2's pins stay clear.
      - top floorplan check: no partition pin beside the keep-out
-     - passes (top-route-4)
+     - passes (top-route-4, and on the final layout of top-signoff-2)

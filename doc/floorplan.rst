@@ -257,10 +257,11 @@ Scan and clock
 --------------
 
 The top's own flops are swapped for scan flops after the floorplan and
-stitched by location after a first global placement. Each of the hops of
-chains 0 to 7 between two partitions takes the top's ``clk`` flops nearest
-to it, cut into eight lanes across the hop. The exact order is given in the
-specification, section Scan. Chain 8 runs from ``scan_in[8]`` through the 84
+stitched by location after a first global placement. Chains 0 to 7 pass
+the eight partitions in the RTL's order, and the top's ``clk`` flops follow
+the last partition, cut into eight lanes across the spine and ordered by
+nearest neighbour. The partitions' scan pins thereby keep the nets of the
+RTL. The exact order is given in the specification, section Scan. Chain 8 runs from ``scan_in[8]`` through the 84
 ``apb_pclk`` flops by nearest neighbour to ``scan_out[8]``. A synchronizer's
 first stage is always followed by its second, so that it feeds nothing else.
 The reset synchronizers have no scan flop and stay out.

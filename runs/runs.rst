@@ -239,3 +239,14 @@ decided something is in this folder under the run's name.
      - not run
      - not run
      - :doc:`flat-1`
+   * - top-signoff-2
+     - ``tdc_top``
+     - e633892 (configuration a2bb8d5)
+     - whole sign-off, SIGNOFF PASS
+     - +16.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 2047.7
+     - :doc:`top-signoff-2`
