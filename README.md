@@ -13,7 +13,10 @@ wrap-error counters and the shot time base.
 ## Targets and results
 
 Figures come from the runs named in the last column, on the commits that the
-run records give (see [runs/runs.rst](runs/runs.rst)). The signed-off layouts were built from commit e633892 (top) and 45aa16d (partition, whose flow files are unchanged since), and their sign-off runs and the project's own checks ran on commit a2bb8d5 and its configuration.
+run records give (see [runs/runs.rst](runs/runs.rst)). The signed-off
+layouts were built from commit e633892 (top) and 45aa16d (partition, whose
+flow is unchanged since). Both sign-off runs, the flat timing and the
+project's own checks ran on those layouts, and CI passed on commit 1554257.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,19 +31,19 @@ run records give (see [runs/runs.rst](runs/runs.rst)). The signed-off layouts we
 | partition outline and use | 5:4 wide, 52% | 79.92 x 64.8 um (1.233), 52% at synthesis, 66.9% routed with taps, repair and hold buffers | partition-signoff-1 |
 | top outline | about 3:2 tall | 213.408 x 321.84 um (1.508) | top-signoff-2 |
 | channels between partitions | at most 12 um | 10.8 um | top floorplan check |
-| SLVT share | at most 35% | partition 22.5%, top's own cells 2.1% | own check, own checks on the final layouts |
+| SLVT share | at most 35% | partition 22.5%, top's own cells 2.1% | own checks on the final layouts, after top-signoff-2 |
 | static IR drop | 1% partition, 2% top | partition 0.72%; top 0.73% (partitions at their own power, SRAMs at the specified 1.0 mW) | partition-signoff-1, top-signoff-2 |
 | routing layers | partition M1 to M5, top M1 to M7 | held by the sign-off routing check | both sign-off runs |
 | DRC, LVS | clean | partition clean; top clean (merged GDS) | both sign-off runs |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 100% and 90% of the top's draw, 90% and 90% of the partition's | top-signoff-2, partition-signoff-1 |
-| scan | 8 chains a partition, 9 at the top | every chain shifts a pattern on the routed netlists, through every partition in both orientations | own check, own checks on the final layouts |
+| scan | 8 chains a partition, 9 at the top | every chain shifts a pattern on the routed netlists, through every partition in both orientations | own checks on the final layouts, after top-signoff-2 |
 | sign-off | SIGNOFF PASS at both levels | partition PASS; top PASS | partition-signoff-1, top-signoff-2 |
 
 ## Closed and open
 
 Both levels are signed off: the whole sign-off ends in SIGNOFF PASS for
 `tdc_partition` (partition-signoff-1) and for `tdc_top` (top-signoff-2), and
-[signoff/pending](signoff/pending) is empty and removed. The project's own
+the list of open items (`signoff/pending`) is empty and removed. The project's own
 checks pass on the final layouts: the scan shift simulation through all 8
 partition chains and all 9 top chains, in both partition orientations; the
 four-state check that no control output is unknown after reset, on the RTL,
