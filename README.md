@@ -16,7 +16,8 @@ Figures come from the runs named in the last column, on the commits that the
 run records give (see [runs/runs.rst](runs/runs.rst)). The signed-off
 layouts were built from commit e633892 (top) and 45aa16d (partition, whose
 flow is unchanged since). Both sign-off runs, the flat timing and the
-project's own checks ran on those layouts, and CI passed on commit 1554257.
+project's own checks ran on those layouts, and CI passed on commit 4d990df
+(the commits after it change documents only).
 
 | target | specification | measured | run |
 |---|---|---|---|
