@@ -1,25 +1,3 @@
-rtl/tdc_pkg.sv
-rtl/clock_gate.sv
-rtl/bin_memory.sv
-rtl/hit_capture.sv
-rtl/phase_decoder.sv
-rtl/coarse_resolver.sv
-rtl/bin_update.sv
-rtl/timestamp_composer.sv
-rtl/channel_fifo.sv
-rtl/window_counter.sv
-rtl/tdc_channel.sv
-rtl/bin_calibrator.sv
-rtl/stream_merge.sv
-rtl/tdc_partition.sv
-rtl/bit_synchronizer.sv
-rtl/reset_synchronizer.sv
-rtl/shot_epoch.sv
-rtl/apb_interface.sv
-rtl/register_file.sv
-rtl/wrap_error_counters.sv
-rtl/spine_station.sv
-rtl/output_bank.sv
-rtl/tdc_top.sv
+-f rtl/tdc_top.f
 macros/fakeregfile_32x46.v
 macros/ICGx2_ASAP7_75t_L.v
