@@ -30,22 +30,22 @@ proc um {value} { expr {$value / $::dbu} }
 # Hold the settings to the targets
 foreach {name value target} [list \
     utilization $utilization 0.52 aspect_ratio $aspect_ratio 1.25 max_routing_layer $max_routing_layer M5 \
-    pin_layer $pin_layer M4 spine_band $spine_band {4.32 34.56} scan_chains $scan_chains 8] {
+    pin_layer $pin_layer M4 spine_band $spine_band {4.32 21.6} scan_chains $scan_chains 8] {
     if {$value ne $target} { fault "setting $name is $value, not $target" } else { pass "setting $name $value" }
 }
 
-# Outline 5:4 within 3%, on the top's grid of 0.432 by 2.16 um
+# Outline 5:4 within 3%, whole rows of 0.27 um high and 0.432 um steps wide
 set die [$block getDieArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
 set ratio [expr {$width / $height}]
 if {abs($ratio / 1.25 - 1) > 0.03} { fault "outline $width x $height um is $ratio wide to tall, not 5:4" }
 if {abs($width / 0.432 - round($width / 0.432)) > 1e-6} { fault "width $width um is off the 0.432 um grid" }
-if {abs($height / 2.16 - round($height / 2.16)) > 1e-6} { fault "height $height um is off the 2.16 um grid" }
+if {abs($height / 0.27 - round($height / 0.27)) > 1e-6} { fault "height $height um is not a whole number of rows" }
 pass [format "outline %.3f x %.3f um, %.3f wide to tall" $width $height $ratio]
 
 # Utilization: the synthesized cells and SRAMs fill 52% of the core, within
-# what the 0.432 by 2.16 um grid allows; scan flops, port buffers, taps and
+# what the 0.432 by 0.27 um grid allows; scan flops, port buffers, taps and
 # repair come on top, and the placed partition must stay under 70% to route
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -59,7 +59,7 @@ foreach line [split [read $netlist] "\n"] {
 }
 close $netlist
 set sized [expr {$synthesized / $core_area}]
-set grid_share [expr {(0.432 * [um [$core dy]] + 2.16 * [um [$core dx]]) / 2 / $core_area}]
+set grid_share [expr {(0.432 * [um [$core dy]] + 0.27 * [um [$core dx]]) / 2 / $core_area}]
 if {abs($sized - 0.52) > $grid_share} {
     fault [format "synthesized cells fill %.1f%% of the core, not 52%%" [expr {100 * $sized}]]
 }
@@ -111,7 +111,8 @@ for {set channel 1} {$channel < 8} {incr channel} {
 }
 pass "pins checked"
 
-# SRAMs: back-to-back R0 and MY pairs flush with the north or south edge,
+# SRAMs: back-to-back R0 and MY pairs flush with the north or south edge
+# (the north ones within a pin-layer track, since their pins keep to it),
 # channels 0 to 3 north, with room in front of every pin edge
 set srams {}
 foreach inst [$block getInsts] {
@@ -124,8 +125,9 @@ if {[dict size $srams] != 8} { fault "[dict size $srams] SRAMs, not 8" }
 dict for {channel place} $srams {
     lassign $place orient x0 y0 x1 y1
     set edge [expr {$channel < 4 ? "north" : "south"}]
-    set flush [expr {$edge eq "north" ? abs($y1 - $height) < 1e-3 : abs($y0) < 1e-3}]
+    set flush [expr {$edge eq "north" ? $height - $y1 > -1e-3 && $height - $y1 < $track_step / $dbu - 1e-3 : abs($y0) < 1e-3}]
     if {!$flush} { fault "SRAM of channel $channel is not flush with the $edge edge" }
+    if {round($y0 * $dbu) % $track_step} { fault "SRAM of channel $channel stands off the $pin_layer tracks" }
     if {$orient ni {R0 MY}} { fault "SRAM of channel $channel is turned $orient" }
     set partner {}
     dict for {other there} $srams {

@@ -105,20 +105,39 @@ foreach index {0 1 2 3} {
 puts [format "partitions: 8 placed, spine %.3f to %.3f um" \
     [expr {double($spine_west) / $dbu}] [expr {double($spine_east) / $dbu}]]
 
-# Check the keep-out: a hard placement blockage over the whole spine beside
-# its row, clear of the row's pin band, and obstructions on every layer but M7
-set bottom [expr {[[dict get $partitions w [expr {$keepout_row - 1}]] yMin] + round([setting keepout_base] * $dbu)}]
-set top [expr {$bottom + round($keepout_height * $dbu)}]
-set keepout [list $spine_west $bottom $spine_east $top]
+# Check the keep-out: a hard placement blockage over the whole spine, wholly
+# beside its row, clear of the partitions' pins, and obstructions on every
+# layer but M7
 proc covers {box area} {
     lassign $area x0 y0 x1 y1
     expr {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1}
 }
-set placement_blocked 0
+set keepout {}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [covers [$blockage getBBox] $keepout]} { set placement_blocked 1 }
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box xMin] > $spine_west || [$box xMax] < $spine_east} continue
+    if {[llength $keepout]} { fail "more than one hard blockage spans the spine" }
+    set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {!$placement_blocked} { fail "no hard placement blockage covers the keep-out [lmap value $keepout {expr {double($value) / $dbu}}]" }
+if {![llength $keepout]} {
+    fail "no hard placement blockage spans the spine"
+    puts "check_top_floorplan: $faults faults"
+    exit 1
+}
+lassign $keepout kx0 bottom kx1 top
+set keepout_um [lmap value $keepout {format %.3f [expr {double($value) / $dbu}]}]
+if {abs(($top - $bottom) - round($keepout_height * $dbu)) > 0} {
+    fail "keep-out $keepout_um is [expr {double($top - $bottom) / $dbu}] um high, not $keepout_height"
+}
+set row_index [expr {$keepout_row - 1}]
+foreach column {w e} {
+    set row_box [dict get $partitions $column $row_index]
+    if {$bottom < [$row_box yMin] || $top > [$row_box yMax]} {
+        fail [format "keep-out %s reaches beyond row %d (%.3f to %.3f um)" $keepout_um $keepout_row \
+            [expr {double([$row_box yMin]) / $dbu}] [expr {double([$row_box yMax]) / $dbu}]]
+    }
+}
+set keepout [list $spine_west $bottom $spine_east $top]
 set blocked_layers {}
 foreach obstruction [$block getObstructions] {
     if {[covers [$obstruction getBBox] $keepout]} {

@@ -26,8 +26,22 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set height [expr {round(sqrt($core_area / $aspect_ratio) / $height_step) * $height_step}]
-set width [expr {round($core_area / $height / $width_step) * $width_step}]
+
+# Outline: whole rows high and whole width steps wide, filled to the
+# utilization or up to size_tolerance above it, and of those the one nearest
+# the aspect ratio
+set best {}
+set rows_middle [expr {round(sqrt($core_area / $aspect_ratio) / $height_step)}]
+for {set rows [expr {$rows_middle - 20}]} {$rows <= $rows_middle + 20} {incr rows} {
+    set h [expr {$rows * $height_step}]
+    set steps [expr {int(floor($core_area / $h / $width_step + 1e-9))}]
+    set w [expr {$steps * $width_step}]
+    if {$w * $h < (1 - $size_tolerance) * $core_area} continue
+    set miss [expr {abs($w / $h / $aspect_ratio - 1)}]
+    if {$best eq "" || $miss < [lindex $best 0] - 1e-9} { set best [list $miss $w $h] }
+}
+if {$best eq ""} { error "no outline within [expr {100 * $size_tolerance}]% of $core_area um2" }
+lassign $best miss width height
 set height [format %.3f $height]
 set width [format %.3f $width]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %s x %s um, utilization %.1f%%" \
@@ -78,7 +92,7 @@ foreach inst [$block getInsts] {
     lassign [dict get $slots $channel] share edge orientation
     set pair_x [expr {round(($share * $width - $sram_width) / $width_step) * $width_step}]
     set x [expr {$orientation eq "R0" ? $pair_x : $pair_x + $sram_width}]
-    set y [expr {$edge eq "north" ? $height - $sram_height : 0.0}]
+    set y [expr {$edge eq "north" ? floor(($height - $sram_height) / $sram_y_step + 1e-9) * $sram_y_step : 0.0}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     puts "floorplan: channel $channel SRAM at $x $y $orientation"

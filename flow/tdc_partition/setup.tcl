@@ -21,20 +21,26 @@ set dont_use {
     ICGx*DC_ASAP7_75t_*
 }
 
-# Floorplan
+# Floorplan: the synthesized cells and SRAMs fill 52% of the core, whole
+# rows high and a whole number of 0.432 um steps wide, as near 5:4 as those
+# steps allow within 1% of that area
 set utilization 0.52
 set aspect_ratio 1.25
 set width_step 0.432
-set height_step 2.16
+set height_step 0.27
+set size_tolerance 0.01
 set site asap7sc7p5t
 
 # Pins
 set pin_layer M4
-set spine_band {4.32 34.56}
+set spine_band {4.32 21.6}
 
 # Macros
 set sram_master fakeregfile_32x46
 set sram_halo {2.16 1.08}
+# The SRAMs' pins are on M4, so a north SRAM stands on that layer's tracks,
+# as close to the edge as they allow
+set sram_y_step 0.048
 
 # Power and taps
 set tap_master TAPCELL_ASAP7_75t_L

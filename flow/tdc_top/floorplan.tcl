@@ -71,8 +71,8 @@ foreach inst [$block getInsts] {
 if {[dict size $partitions] != 8} { error "found [dict size $partitions] partitions, not 8" }
 check_macros
 
-# Keep-out over the spine, clear of its row's pin band
-set keepout_bottom [expr {[row_origin $keepout_row] + $keepout_base}]
+# Keep-out over the spine, flush with its row's north edge
+set keepout_bottom [expr {[row_origin $keepout_row] + $partition_height - $keepout_height}]
 set keepout_box [list $spine_west $keepout_bottom $spine_east [expr {$keepout_bottom + $keepout_height}]]
 lassign [lmap value $keepout_box {to_dbu $value}] kx0 ky0 kx1 ky1
 odb::dbBlockage_create $block $kx0 $ky0 $kx1 $ky1

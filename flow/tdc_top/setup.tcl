@@ -25,11 +25,9 @@ set origin_step {0.432 2.16}
 set site asap7sc7p5t
 set partition_halo {1.08 0.54}
 
-# Keep-out for the monitor beside row 3. Its base stands 3.2 um above the
-# partitions' spine pins, which end 34.56 um above the row's south edge, so
-# that every pin of row 3 stays reachable below M7.
+# Keep-out for the monitor, wholly beside row 3 and flush with its north
+# edge. The partitions' spine pins end 21.6 um above their south edge, below it.
 set keepout_row 3
-set keepout_base 37.76
 set keepout_height 40.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M8 M9}
 

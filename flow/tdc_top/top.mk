@@ -15,7 +15,7 @@ TOP_PARTITION_LIB ?= $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition_ss.lib
 TOP_PARTITION_GDS ?= $(PARTITION)/views/tdc_partition.gds
 TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(FLOW_LIB) $(TOP_SDC) $(KIT)/files.txt $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
 
-.PHONY: top-synth top-floorplan top-global-place top-place top-clock top-route top-finish top-gds top-picture check-top-floorplan test-top-floorplan clean-top
+.PHONY: top-congestion top-synth top-floorplan top-global-place top-place top-clock top-route top-finish top-gds top-picture check-top-floorplan test-top-floorplan clean-top
 
 # Four threads for every top stage, so that a top run beside a partition run
 # stays within the machine and repeats exactly. The thread count and the
@@ -89,6 +89,16 @@ top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-picture: doc/images/tdc_top.png
 
+# Global route of the clocked top, drawn as a congestion map of the spine
+# below the keep-out, where the south block and the stations of rows 3 and 4 sit
+doc/images/tdc_top_congestion.png: $(TOP)/clock.odb $(TOP_FLOW)/congestion.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) PARTITION_LEF=$(TOP_PARTITION_LEF) CONGESTION_DEF=$(TOP)/clock.def \
+	    CONGESTION_REPORT=$(TOP)/spine_congestion.rpt CONGESTION_AREA="80 0 134 180" CONGESTION_IMAGE=$@ \
+	    openroad -gui -no_splash -exit $(TOP_FLOW)/congestion.tcl > $(TOP)/congestion_map.log 2>&1
+	convert $@ -colors 32 $@
+top-congestion: doc/images/tdc_top_congestion.png
+
 # Floorplan targets on the placed top
 TOP_CHECK := KIT_DIR=$(KIT) PARTITION_LEF=$(TOP_PARTITION_LEF) CHECK_SETTINGS=$(TOP_FLOW)/setup.tcl
 
@@ -98,7 +108,8 @@ check-top-floorplan: $(TOP)/place.odb
 
 # The same check must fail on a spoiled copy, with each fault named
 TOP_SPOILED_FAULTS := "off the 0.432 um grid" "is R0, not MY" "no obstruction on M9" \
-                      "obstructed on M7" "hit_valid\[0\] is on the east edge"
+                      "obstructed on M7" "hit_valid\[0\] is on the east edge" "reaches beyond row 3" \
+                      "u_partition_w2/ts_valid lies beside the keep-out"
 
 test-top-floorplan: $(TOP)/place.odb
 	@echo "test: spoiling a copy of the placed top"

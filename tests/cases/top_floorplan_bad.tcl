@@ -24,6 +24,21 @@ $inst setOrient R0
 $inst setPlacementStatus FIRM
 puts "spoiled: u_partition_w2 turned to R0"
 
+# Move the keep-out 30 um south, over row 3's south edge and its spine pins
+set shift [expr {-30 * [$block getDbUnitsPerMicron]}]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]
+    odb::dbBlockage_destroy $blockage
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    odb::dbObstruction_create $block [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
+        [$box xMax] [expr {[$box yMax] + $shift}]
+    odb::dbObstruction_destroy $obstruction
+}
+puts "spoiled: keep-out moved 30 um south"
+
 # Open the keep-out on M9 and close it on M7
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
