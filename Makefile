@@ -14,7 +14,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .PHONY: all kit synth floorplan global-place place clock route finish gds picture views abstract congestion \
         check-floorplan vt-share signoff-partition slack-partition \
-        equivalence early ci-partition-place test-checks clean-partition FORCE
+        equivalence early ci-partition-place test-checks clean-partition partition-costs FORCE
 all: place
 
 # Kit files, copied at run time
@@ -152,6 +152,10 @@ check-floorplan: $(PARTITION)/place.odb
 vt-share: $(PARTITION)/place.odb
 	python3 scripts/vt_share.py --max 35 $(PARTITION)/place.def
 
+# Hold buffers by source and SLVT cells by cause in the final partition
+partition-costs: $(PARTITION)/final.odb
+	python3 scripts/netlist_costs.py $(PARTITION)/final.v $(PARTITION)/synth.v | tee $(PARTITION)/costs.rpt
+
 # Placed netlist against the RTL
 equivalence: $(PARTITION)/place.odb
 	$(call prove_equal,tdc_partition,$(PARTITION_RTL),$(PARTITION)/synth_stages,$(PARTITION)/place_proof.v,$(PARTITION)/equivalence)
@@ -206,3 +210,4 @@ signoff: signoff-partition
 	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan
 
 .PHONY: signoff-top signoff
+include scripts/handoff.mk

@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+"""Partition repair costs"""
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\[\d+\])?)\s*\)")
+OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rdata_out"}
+
+
+def read_netlist(path):
+    text = open(path).read()
+    module = text[text.index("module "):]
+    ports = set()
+    for match in re.finditer(r"^\s*(input|output)\s+(?:\[\d+:\d+\]\s+)?(\S+?)\s*;", module, re.M):
+        ports.add(match.group(2))
+    cells = {}
+    for match in INSTANCE.finditer(module):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: net.strip() for pin, net in PIN.findall(body)}
+        cells[name.strip()] = (master, pins)
+    return ports, cells
+
+
+def port_group(net):
+    bus = net.split("[")[0]
+    if bus.startswith("hit_"):
+        return "raw hits (" + bus + ")"
+    return bus
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("final")
+    parser.add_argument("synthesized")
+    options = parser.parse_args()
+    print(f"costs: reading {options.final} and {options.synthesized}", flush=True)
+    ports, cells = read_netlist(options.final)
+    _, synthesized = read_netlist(options.synthesized)
+    if not cells or not synthesized:
+        sys.exit("costs: FAIL, no cells read")
+
+    drivers = {}
+    loads = defaultdict(list)
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in OUTPUTS or pin.startswith("rdata"):
+                drivers[net] = (name, pin)
+            else:
+                loads[net].append((name, pin))
+
+    def is_buffer(name):
+        master = cells[name][0]
+        return name.startswith(("hold", "input", "output", "rebuffer", "fanout")) or master.startswith(("BUF", "HB"))
+
+    def source(net):
+        seen = 0
+        while net in drivers and seen < 200:
+            name, _ = drivers[net]
+            if not is_buffer(name):
+                return "register or logic"
+            net = cells[name][1].get("A", "")
+            seen += 1
+        return port_group(net) if net.split("[")[0] in ports else "register or logic"
+
+    def sinks(net, seen=0):
+        found = set()
+        for name, pin in loads.get(net, []):
+            if is_buffer(name) and seen < 200:
+                found |= sinks(cells[name][1].get("Y", ""), seen + 1)
+            else:
+                found.add(pin)
+        if net.split("[")[0] in ports:
+            found.add("port")
+        return found
+
+    holds = Counter()
+    for name, (master, pins) in cells.items():
+        if not name.startswith("hold"):
+            continue
+        start = source(pins.get("A", ""))
+        ends = sinks(pins.get("Y", ""))
+        if start == "register or logic":
+            start = "scan shift (register to SI)" if ends == {"SI"} else "register to register"
+        holds[start] += 1
+    print("hold buffers by source")
+    for group, count in holds.most_common():
+        print(f"  {group:40s} {count:6d}")
+    print(f"  {'all':40s} {sum(holds.values()):6d}")
+
+    slvt = Counter()
+    for name, (master, pins) in cells.items():
+        if not master.endswith("_ASAP7_75t_SL"):
+            continue
+        if name.startswith(("clkbuf", "clkload")):
+            cause = "clock tree"
+        elif name.startswith(("scan_enable", "gate_enable")):
+            cause = "scan enable tree"
+        elif name.startswith("hold"):
+            cause = "hold buffers"
+        elif name.startswith(("rebuffer", "fanout", "remap", "input", "output")):
+            cause = "buffers of timing repair"
+        elif name in synthesized and synthesized[name][0].endswith("_SL"):
+            cause = "chosen by synthesis"
+        elif name in synthesized:
+            cause = "swapped by timing repair"
+        else:
+            cause = "other cells added in layout"
+        slvt[cause] += 1
+    print("SLVT cells by cause")
+    for cause, count in slvt.most_common():
+        print(f"  {cause:40s} {count:6d}")
+    print(f"  {'all':40s} {sum(slvt.values()):6d} of {len(cells)} cells")
+
+
+if __name__ == "__main__":
+    main()
