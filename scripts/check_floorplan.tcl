@@ -215,7 +215,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set next [lsearch -all -inline -index 0 [followers $net] flop]
         set ports [lsearch -all -inline -index 0 [followers $net] port]
         if {[llength $next] == 0} {
-            set end [lindex $ports 0 1]
+            # The last flop can also drive a functional output
+            set names [lmap port $ports {lindex $port 1}]
+            set end [expr {"scan_out\[$chain\]" in $names ? "scan_out\[$chain\]" : [lindex $names 0]}]
             break
         }
         if {[llength $next] > 1} { fault "chain $chain branches after $length flops"; break }

@@ -4,7 +4,7 @@ source flow/lib/kit.tcl
 read_kit_lefs $env(KIT_DIR)
 read_def $env(PLACED_DEF)
 
-# Move ts_valid 10 um above the top of the spine band
+# Move ts_valid above the spine band
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin [lindex [[$block findBTerm ts_valid] getBPins] 0]

@@ -17,6 +17,17 @@ fi
 grep -q "pin ts_valid at 44.556 um lies outside the spine band" "$cases/moved_pin_check.log"
 echo "case moved pin: the check failed as it should"
 
+echo "case cut chain: floorplan check on a DEF with scan_out[0] cut from its chain"
+KIT_DIR=$kit PLACED_DEF=$build/place.def BAD_DEF=$cases/cut_chain.def \
+    openroad -no_splash -exit -no_init tests/cases/cut_chain.tcl > "$cases/cut_chain.log" 2>&1
+if KIT_DIR=$kit PLACED_DEF=$cases/cut_chain.def SYNTH_NETLIST=$build/synth.v FLOW_SETUP=flow/tdc_partition/setup.tcl \
+    openroad -no_splash -exit -no_init scripts/check_floorplan.tcl > "$cases/cut_chain_check.log" 2>&1; then
+    echo "case cut chain: the check passed on a bad DEF"
+    exit 1
+fi
+grep -q "FAIL chain 0 ends at .* not at scan_out\[0\]" "$cases/cut_chain_check.log"
+echo "case cut chain: the check failed as it should"
+
 echo "case SLVT share: limit of 1% on the placed DEF"
 if python3 scripts/vt_share.py --max 1 "$build/place.def"; then
     echo "case SLVT share: the check passed over its limit"
