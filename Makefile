@@ -165,8 +165,9 @@ early: $(PARTITION)/place.odb
 	signoff run signoff/tdc_partition.toml --early $(PARTITION)/place.def
 
 # Whole sign-off of the final layout, and its timing alone between layouts
+SIGNOFF_FLAGS ?=
 signoff-partition: $(PARTITION)/final.def $(PARTITION)/final.gds
-	signoff run signoff/tdc_partition.toml
+	signoff run signoff/tdc_partition.toml $(SIGNOFF_FLAGS)
 
 slack-partition: $(PARTITION)/final.def
 	signoff run signoff/tdc_partition.toml --only slack,electrical --out $(BUILD)/signoff/tdc_partition.slack
@@ -191,7 +192,7 @@ top-early: $(TOP)/place.odb
 	signoff run signoff/tdc_top.toml --early $(TOP)/place.def \
 	    -D partition_views=$(PARTITION)/$(TOP_PARTITION_VIEWS)
 
-ci-top-place: top-place check-top-floorplan test-top-floorplan top-early
+ci-top-place: top-place check-top-floorplan test-top-floorplan check-top-sources test-top-sources top-early
 
 # Every check that runs on each landing
 ci:
@@ -201,9 +202,10 @@ ci:
 include scripts/checks.mk
 
 # Whole sign-off of both levels from the committed files, then the checks that
-# the sign-off command leaves to the project
+# the sign-off command leaves to the project. A release runs with
+# SIGNOFF_FLAGS="--release --record".
 signoff-top: $(TOP)/final.def $(TOP)/final.gds
-	signoff run signoff/tdc_top.toml
+	signoff run signoff/tdc_top.toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-partition
 	$(MAKE) signoff-top

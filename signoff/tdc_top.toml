@@ -77,146 +77,148 @@ reason = "the core holds its answer stable while the acknowledge crosses, and th
 # Each partition counts with its own run's power less the SRAMs' Liberty
 # power, which the kit's abstract puts at about 6.8 mW a macro, plus the
 # 1.0 mW a macro that the specification assumes for IR drop:
-# 60.04 - 54.71 + 8 x 1.0 = 13.33 mW (partition-signoff-1).
-macro_mw.tdc_partition = 13.33
+# 59.97 - 54.71 + 8 x 1.0 = 13.26 mW (partition-signoff-2).
+macro_mw.tdc_partition = 13.26
+# Sources written by scripts/bump_sources.py from build/tdc_top/bumps.csv
 sources.VDD = [
-    ["M9", 19.204, 17.420],
-    ["M9", 19.204, 23.420],
-    ["M9", 19.204, 29.420],
-    ["M9", 19.204, 67.420],
-    ["M9", 19.204, 73.420],
-    ["M9", 19.204, 79.420],
-    ["M9", 19.204, 117.420],
-    ["M9", 19.204, 123.420],
-    ["M9", 19.204, 129.420],
-    ["M9", 19.204, 167.420],
-    ["M9", 19.204, 173.420],
-    ["M9", 19.204, 179.420],
-    ["M9", 19.204, 217.420],
-    ["M9", 19.204, 223.420],
-    ["M9", 19.204, 229.420],
-    ["M9", 19.204, 267.420],
-    ["M9", 19.204, 273.420],
-    ["M9", 19.204, 279.420],
-    ["M9", 69.204, 17.420],
-    ["M9", 69.204, 23.420],
-    ["M9", 69.204, 29.420],
-    ["M9", 69.204, 67.420],
-    ["M9", 69.204, 73.420],
-    ["M9", 69.204, 79.420],
-    ["M9", 69.204, 117.420],
-    ["M9", 69.204, 123.420],
-    ["M9", 69.204, 129.420],
-    ["M9", 69.204, 167.420],
-    ["M9", 69.204, 173.420],
-    ["M9", 69.204, 179.420],
-    ["M9", 69.204, 217.420],
-    ["M9", 69.204, 223.420],
-    ["M9", 69.204, 229.420],
-    ["M9", 69.204, 267.420],
-    ["M9", 69.204, 273.420],
-    ["M9", 69.204, 279.420],
-    ["M9", 119.204, 17.420],
-    ["M9", 119.204, 23.420],
-    ["M9", 119.204, 29.420],
-    ["M9", 119.204, 67.420],
-    ["M9", 119.204, 73.420],
-    ["M9", 119.204, 79.420],
-    ["M9", 119.204, 117.420],
-    ["M9", 119.204, 123.420],
-    ["M9", 119.204, 217.420],
-    ["M9", 119.204, 223.420],
-    ["M9", 119.204, 229.420],
-    ["M9", 119.204, 267.420],
-    ["M9", 119.204, 273.420],
-    ["M9", 119.204, 279.420],
-    ["M9", 169.204, 17.420],
-    ["M9", 169.204, 23.420],
-    ["M9", 169.204, 29.420],
-    ["M9", 169.204, 67.420],
-    ["M9", 169.204, 73.420],
-    ["M9", 169.204, 79.420],
-    ["M9", 169.204, 117.420],
-    ["M9", 169.204, 123.420],
-    ["M9", 169.204, 129.420],
-    ["M9", 169.204, 167.420],
-    ["M9", 169.204, 173.420],
-    ["M9", 169.204, 179.420],
-    ["M9", 169.204, 217.420],
-    ["M9", 169.204, 223.420],
-    ["M9", 169.204, 229.420],
-    ["M9", 169.204, 267.420],
-    ["M9", 169.204, 273.420],
-    ["M9", 169.204, 279.420]
+    ["M9", 19.636, 17.150],
+    ["M9", 19.636, 23.150],
+    ["M9", 19.636, 29.150],
+    ["M9", 19.636, 67.150],
+    ["M9", 19.636, 73.150],
+    ["M9", 19.636, 79.150],
+    ["M9", 19.636, 117.150],
+    ["M9", 19.636, 123.150],
+    ["M9", 19.636, 129.150],
+    ["M9", 19.636, 167.150],
+    ["M9", 19.636, 173.150],
+    ["M9", 19.636, 179.150],
+    ["M9", 19.636, 217.150],
+    ["M9", 19.636, 223.150],
+    ["M9", 19.636, 229.150],
+    ["M9", 19.636, 267.150],
+    ["M9", 19.636, 273.150],
+    ["M9", 19.636, 279.150],
+    ["M9", 69.636, 17.150],
+    ["M9", 69.636, 23.150],
+    ["M9", 69.636, 29.150],
+    ["M9", 69.636, 67.150],
+    ["M9", 69.636, 73.150],
+    ["M9", 69.636, 79.150],
+    ["M9", 69.636, 117.150],
+    ["M9", 69.636, 123.150],
+    ["M9", 69.636, 129.150],
+    ["M9", 69.636, 167.150],
+    ["M9", 69.636, 173.150],
+    ["M9", 69.636, 179.150],
+    ["M9", 69.636, 217.150],
+    ["M9", 69.636, 223.150],
+    ["M9", 69.636, 229.150],
+    ["M9", 69.636, 267.150],
+    ["M9", 69.636, 273.150],
+    ["M9", 69.636, 279.150],
+    ["M9", 119.636, 17.150],
+    ["M9", 119.636, 23.150],
+    ["M9", 119.636, 29.150],
+    ["M9", 119.636, 67.150],
+    ["M9", 119.636, 73.150],
+    ["M9", 119.636, 79.150],
+    ["M9", 119.636, 167.150],
+    ["M9", 119.636, 173.150],
+    ["M9", 119.636, 179.150],
+    ["M9", 119.636, 217.150],
+    ["M9", 119.636, 223.150],
+    ["M9", 119.636, 229.150],
+    ["M9", 119.636, 267.150],
+    ["M9", 119.636, 273.150],
+    ["M9", 119.636, 279.150],
+    ["M9", 169.636, 17.150],
+    ["M9", 169.636, 23.150],
+    ["M9", 169.636, 29.150],
+    ["M9", 169.636, 67.150],
+    ["M9", 169.636, 73.150],
+    ["M9", 169.636, 79.150],
+    ["M9", 169.636, 117.150],
+    ["M9", 169.636, 123.150],
+    ["M9", 169.636, 129.150],
+    ["M9", 169.636, 167.150],
+    ["M9", 169.636, 173.150],
+    ["M9", 169.636, 179.150],
+    ["M9", 169.636, 217.150],
+    ["M9", 169.636, 223.150],
+    ["M9", 169.636, 229.150],
+    ["M9", 169.636, 267.150],
+    ["M9", 169.636, 273.150],
+    ["M9", 169.636, 279.150]
 ]
 sources.VSS = [
-    ["M9", 44.204, 42.420],
-    ["M9", 44.204, 48.420],
-    ["M9", 44.204, 54.420],
-    ["M9", 44.204, 92.420],
-    ["M9", 44.204, 98.420],
-    ["M9", 44.204, 104.420],
-    ["M9", 44.204, 142.420],
-    ["M9", 44.204, 148.420],
-    ["M9", 44.204, 154.420],
-    ["M9", 44.204, 192.420],
-    ["M9", 44.204, 198.420],
-    ["M9", 44.204, 204.420],
-    ["M9", 44.204, 242.420],
-    ["M9", 44.204, 248.420],
-    ["M9", 44.204, 254.420],
-    ["M9", 44.204, 292.420],
-    ["M9", 44.204, 298.420],
-    ["M9", 44.204, 304.420],
-    ["M9", 94.204, 42.420],
-    ["M9", 94.204, 48.420],
-    ["M9", 94.204, 54.420],
-    ["M9", 94.204, 92.420],
-    ["M9", 94.204, 98.420],
-    ["M9", 94.204, 104.420],
-    ["M9", 94.204, 192.420],
-    ["M9", 94.204, 198.420],
-    ["M9", 94.204, 204.420],
-    ["M9", 94.204, 242.420],
-    ["M9", 94.204, 248.420],
-    ["M9", 94.204, 254.420],
-    ["M9", 94.204, 292.420],
-    ["M9", 94.204, 298.420],
-    ["M9", 94.204, 304.420],
-    ["M9", 144.204, 42.420],
-    ["M9", 144.204, 48.420],
-    ["M9", 144.204, 54.420],
-    ["M9", 144.204, 92.420],
-    ["M9", 144.204, 98.420],
-    ["M9", 144.204, 104.420],
-    ["M9", 144.204, 142.420],
-    ["M9", 144.204, 148.420],
-    ["M9", 144.204, 154.420],
-    ["M9", 144.204, 192.420],
-    ["M9", 144.204, 198.420],
-    ["M9", 144.204, 204.420],
-    ["M9", 144.204, 242.420],
-    ["M9", 144.204, 248.420],
-    ["M9", 144.204, 254.420],
-    ["M9", 144.204, 292.420],
-    ["M9", 144.204, 298.420],
-    ["M9", 144.204, 304.420],
-    ["M9", 194.204, 42.420],
-    ["M9", 194.204, 48.420],
-    ["M9", 194.204, 54.420],
-    ["M9", 194.204, 92.420],
-    ["M9", 194.204, 98.420],
-    ["M9", 194.204, 104.420],
-    ["M9", 194.204, 142.420],
-    ["M9", 194.204, 148.420],
-    ["M9", 194.204, 154.420],
-    ["M9", 194.204, 192.420],
-    ["M9", 194.204, 198.420],
-    ["M9", 194.204, 204.420],
-    ["M9", 194.204, 242.420],
-    ["M9", 194.204, 248.420],
-    ["M9", 194.204, 254.420],
-    ["M9", 194.204, 292.420],
-    ["M9", 194.204, 298.420],
-    ["M9", 194.204, 304.420]
+    ["M9", 44.636, 42.150],
+    ["M9", 44.636, 48.150],
+    ["M9", 44.636, 54.150],
+    ["M9", 44.636, 92.150],
+    ["M9", 44.636, 98.150],
+    ["M9", 44.636, 104.150],
+    ["M9", 44.636, 142.150],
+    ["M9", 44.636, 148.150],
+    ["M9", 44.636, 154.150],
+    ["M9", 44.636, 192.150],
+    ["M9", 44.636, 198.150],
+    ["M9", 44.636, 204.150],
+    ["M9", 44.636, 242.150],
+    ["M9", 44.636, 248.150],
+    ["M9", 44.636, 254.150],
+    ["M9", 44.636, 292.150],
+    ["M9", 44.636, 298.150],
+    ["M9", 44.636, 304.150],
+    ["M9", 94.636, 42.150],
+    ["M9", 94.636, 48.150],
+    ["M9", 94.636, 54.150],
+    ["M9", 94.636, 92.150],
+    ["M9", 94.636, 98.150],
+    ["M9", 94.636, 104.150],
+    ["M9", 94.636, 192.150],
+    ["M9", 94.636, 198.150],
+    ["M9", 94.636, 204.150],
+    ["M9", 94.636, 242.150],
+    ["M9", 94.636, 248.150],
+    ["M9", 94.636, 254.150],
+    ["M9", 94.636, 292.150],
+    ["M9", 94.636, 298.150],
+    ["M9", 94.636, 304.150],
+    ["M9", 144.636, 42.150],
+    ["M9", 144.636, 48.150],
+    ["M9", 144.636, 54.150],
+    ["M9", 144.636, 92.150],
+    ["M9", 144.636, 98.150],
+    ["M9", 144.636, 104.150],
+    ["M9", 144.636, 142.150],
+    ["M9", 144.636, 148.150],
+    ["M9", 144.636, 154.150],
+    ["M9", 144.636, 192.150],
+    ["M9", 144.636, 198.150],
+    ["M9", 144.636, 204.150],
+    ["M9", 144.636, 242.150],
+    ["M9", 144.636, 248.150],
+    ["M9", 144.636, 254.150],
+    ["M9", 144.636, 292.150],
+    ["M9", 144.636, 298.150],
+    ["M9", 144.636, 304.150],
+    ["M9", 194.636, 42.150],
+    ["M9", 194.636, 48.150],
+    ["M9", 194.636, 54.150],
+    ["M9", 194.636, 92.150],
+    ["M9", 194.636, 98.150],
+    ["M9", 194.636, 104.150],
+    ["M9", 194.636, 142.150],
+    ["M9", 194.636, 148.150],
+    ["M9", 194.636, 154.150],
+    ["M9", 194.636, 192.150],
+    ["M9", 194.636, 198.150],
+    ["M9", 194.636, 204.150],
+    ["M9", 194.636, 242.150],
+    ["M9", 194.636, 248.150],
+    ["M9", 194.636, 254.150],
+    ["M9", 194.636, 292.150],
+    ["M9", 194.636, 298.150],
+    ["M9", 194.636, 304.150]
 ]

@@ -15,7 +15,7 @@ TOP_PARTITION_LIB ?= $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition_ss.lib
 TOP_PARTITION_GDS ?= $(PARTITION)/views/tdc_partition.gds
 TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(FLOW_LIB) $(TOP_SDC) $(KIT)/files.txt $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
 
-.PHONY: top-congestion top-synth top-floorplan top-global-place top-place top-clock top-route top-finish top-gds top-picture check-top-floorplan test-top-floorplan clean-top
+.PHONY: top-sources check-top-sources test-top-sources top-congestion top-synth top-floorplan top-global-place top-place top-clock top-route top-finish top-gds top-picture check-top-floorplan test-top-floorplan clean-top
 
 # Four threads for every top stage, so that a top run beside a partition run
 # stays within the machine and repeats exactly. The thread count and the
@@ -123,6 +123,21 @@ test-top-floorplan: $(TOP)/place.odb
 	    grep -q "FAIL: .*$$fault" $(TOP)/check_spoiled.log || { echo "test: fault not reported: $$fault"; exit 1; }; \
 	    echo "test: reported: $$fault"; done
 	@echo "test: check_top_floorplan fails on the spoiled copy"
+
+# Sources of the drop analysis, which the sign-off configuration takes from
+# the bumps that the floorplan placed
+top-sources: $(TOP)/floorplan.odb
+	python3 scripts/bump_sources.py $(TOP)/bumps.csv signoff/tdc_top.toml
+
+check-top-sources: $(TOP)/floorplan.odb
+	python3 scripts/bump_sources.py $(TOP)/bumps.csv signoff/tdc_top.toml --check
+
+test-top-sources: $(TOP)/floorplan.odb
+	@echo "test: a bump moved by 1 um must fail the sources check"
+	awk -F, 'NR == 2 { $$4 = $$4 + 1 } 1' OFS=, $(TOP)/bumps.csv > $(TOP)/bumps_moved.csv
+	if python3 scripts/bump_sources.py $(TOP)/bumps_moved.csv signoff/tdc_top.toml --check; then \
+	    echo "test: the sources check passed a moved bump"; exit 1; fi
+	@echo "test: the sources check fails on a moved bump"
 
 clean-top:
 	rm -rf $(TOP)
