@@ -14,9 +14,10 @@ Outside paths
 The partition meets the top at two edges. On the outer edge the raw hits come
 straight from the top's input buffers in the 5.184 um margin. On the spine edge
 every other pin faces the row station, whose registers sit in the middle of the
-34.56 um spine. A wire from the station to the far end of the 30.24 um pin band
-is at most 17.3 um across and 30.2 um along the band, so 50 um of M4 and M5 is
-taken for every spine pin. The scan enable and the scan chains come up the
+43.2 um spine. A wire from the station to the far end of the 17.28 um pin band
+(4.32 to 21.6 um above the partition's south edge) is at most 21.6 um across
+and 17.3 um along the band, so the 50 um of M4 and M5 first taken for every
+spine pin still covers it. The scan enable and the scan chains come up the
 spine from the south pins of the top.
 
 .. list-table:: Delays at SS, LVT, before derating
@@ -152,14 +153,14 @@ The flat timing of the routed levels of that time had the enable at the pins
 of row 1 by about 680 ps, and the whole path from the top's south pin to the
 scan flops of ``u_partition_w0`` met by 26.7 ps at SS (own flat timing check,
 on the layouts before partition-route-3 and top-route-4). On the final layouts
-the same path meets by 13.4 ps (run flat-1). The budget is therefore 700 ps,
+the same path meets by 10.7 ps (run flat-2). The budget is therefore 700 ps,
 which keeps 20 ps of the top's margin and gives the partition's tree 10 ps
 more.
 
 Check against flat timing
 -------------------------
 
-The flat timing of both final levels (run flat-1) times every path across a
+The flat timing of both final levels (run flat-2) times every path across a
 partition's edge as one path. Each group below meets, so the budgets hold in
 the placed context of all eight partitions.
 
@@ -170,17 +171,17 @@ the placed context of all eight partitions.
      - setup at SS
      - hold at FF
    * - raw-hit pins into the partitions
-     - 283.2
-     - 15.1
+     - 296.4
+     - 18.1
    * - row stations into the partitions
-     - 551.6
-     - 31.3
+     - 504.5
+     - 26.4
    * - partitions into the row stations
-     - 485.7
-     - 40.0
+     - 486.3
+     - 36.8
    * - every path into a partition, ``scan_en`` included
-     - 13.4
-     - 15.1
+     - 10.7
+     - 18.1
 
 Drivers and loads
 -----------------
@@ -188,8 +189,8 @@ Drivers and loads
 Every input is driven by ``BUFx4_ASAP7_75t_L``, as at the top pins. Every
 output drives 10 fF, which is 50 um of wire (9.5 fF) and one buffer input.
 
-Note that synthesis gave a partition of 79.92 x 64.8 um (run
-partition-place-3), smaller than the 97.2 x 77.76 um that the top floorplan
-assumes. A smaller partition
-shortens every outside path, so these budgets stay safe when the top is drawn
-again. Derive them again if the spine, the stations or the pin band move.
+Note that the partition came out at 80.352 x 64.26 um (run
+partition-signoff-2), smaller than the 97.2 x 77.76 um that the first top
+floorplan assumed, and its spine pins now end 21.6 um above its south edge.
+Both shorten the outside paths, so these budgets stay safe. Derive them again
+if the spine, the stations or the pin band move.

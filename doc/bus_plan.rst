@@ -191,13 +191,13 @@ Flat slack by segment
 
 The project's flat timing check times the top's final netlist with all eight
 partitions' final netlists and the wires that the sign-off runs extracted
-from both levels (run flat-1, on the layouts of top-signoff-1 and
-partition-signoff-1). A segment's figure is the worst of its paths. The table
+from both levels (run flat-2, on the layouts of top-signoff-3 and
+partition-signoff-2). A segment's figure is the worst of its paths. The table
 gives the west column's partitions, and the check's report
 (build/checks/flat/func_SS.tsv and func_FF.tsv) gives the east column's too. From the north bank to the timestamp pins the worst setup is
-152.9 ps at SS and the worst hold 44.7 ps at FF.
+147.5 ps at SS and the worst hold 41.1 ps at FF.
 
-.. list-table:: Flat worst slack by segment, setup at SS and hold at FF (ps), run flat-1
+.. list-table:: Flat worst slack by segment, setup at SS and hold at FF (ps), run flat-2
    :header-rows: 1
 
    * - segment
@@ -206,67 +206,67 @@ gives the west column's partitions, and the check's report
      - row 3
      - row 4
    * - south register to station, setup
-     - 578.4
-     - 585.0
-     - 691.7
-     - 683.0
+     - 528.2
+     - 585.2
+     - 686.9
+     - 679.5
    * - south register to station, hold
-     - 19.3
-     - 15.8
-     - 13.2
-     - 14.2
+     - 16.9
+     - 16.0
+     - 8.3
+     - 11.4
    * - station to south register, setup
-     - 623.7
-     - 677.4
-     - 740.4
-     - 756.7
+     - 641.1
+     - 639.6
+     - 704.3
+     - 725.6
    * - station to south register, hold
-     - 15.3
-     - 13.6
-     - 14.0
-     - 14.3
+     - 15.9
+     - 12.5
+     - 13.1
+     - 16.2
    * - station to north bank, setup
-     - 251.9
-     - 753.2
-     - 694.8
-     - 706.2
+     - 479.9
+     - 730.8
+     - 702.8
+     - 696.3
    * - station to north bank, hold
-     - 14.3
-     - 9.0
-     - 14.1
-     - 11.1
+     - 12.0
+     - 8.5
+     - 13.4
+     - 14.4
    * - station to west partition, setup
-     - 566.5
-     - 572.4
-     - 551.6
-     - 626.1
+     - 597.6
+     - 587.3
+     - 620.7
+     - 510.2
    * - station to west partition, hold
-     - 32.1
-     - 31.3
-     - 32.3
-     - 32.7
+     - 31.8
+     - 30.8
+     - 27.7
+     - 41.6
    * - west partition to station, setup
-     - 525.7
-     - 565.5
-     - 558.4
-     - 492.1
+     - 551.5
+     - 563.8
+     - 547.6
+     - 491.8
    * - west partition to station, hold
-     - 44.4
-     - 45.6
-     - 44.3
-     - 52.4
+     - 49.6
+     - 57.3
+     - 49.2
+     - 47.6
    * - raw-hit pins to west partition, setup
-     - 289.1
-     - 285.8
-     - 285.1
-     - 304.0
+     - 304.9
+     - 300.4
+     - 316.8
+     - 296.4
    * - raw-hit pins to west partition, hold
-     - 15.1
-     - 20.8
-     - 23.0
-     - 16.5
+     - 18.2
+     - 22.2
+     - 18.1
+     - 27.8
 
-The worst setup of the whole flat design in ``func`` at SS is 13.4 ps, on
+The worst setup of the whole flat design in ``func`` at SS is 10.7 ps, on
 ``scan_en`` into the scan enables of ``u_partition_w0``, and the worst hold is
-3.9 ps at FF, between two flops of a row station. In ``shift`` the worst setup
-is 4574.2 ps and the worst hold 3.9 ps.
+2.9 ps at FF. In ``shift`` the worst setup is 4587.1 ps and the worst hold
+2.9 ps.

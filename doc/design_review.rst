@@ -144,11 +144,15 @@ or says that the covering test has not run yet.
      - bench: core reset in mid-shot, hits before and after the first strobe
      - passes: runs ``reset_sweep`` and ``strobe`` (847b216)
    * - DR-16
-     - With the partition at its measured 79.92 x 64.8 um, a keep-out flush with
-       the north edge of row 3 covers 31 spine pins of each row 3 partition,
-       and nothing below M7 can reach them.
+     - With the partition at its measured size and the spine pins spread
+       from 4.32 to 34.56 um above its south edge, a keep-out flush with the
+       north edge of row 3 covers 31 spine pins of each row 3 partition, and
+       nothing below M7 can reach them.
      - serious
-     - The keep-out's base stands 3.2 um above the spine pin band of row 3.
-       Channels are 10.8 um and the spine 43.2 um, so row 2's pins stay clear.
-     - top floorplan check: no partition pin beside the keep-out
-     - passes (top-route-4, and on the final layout of top-signoff-2)
+     - The spine pins are packed into 4.32 to 21.6 um above the partition's
+       south edge, in data-flow order, and the keep-out stands flush with
+       row 3's north edge (y = 119.3 to 159.3 um), wholly beside row 3 and
+       2.66 um above its pins.
+     - top floorplan check: keep-out within row 3's span, over the spine, no
+       partition pin beside it; its spoiled copy fails on both
+     - passes at placement and on the final layout (top-signoff-3)

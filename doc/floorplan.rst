@@ -30,9 +30,9 @@ Sizes and margins
      - stations, north bank, south block, bus repeaters and the 300 wires
        that cross the keep-out
    * - channel between rows
-     - 10.8
-     - five steps of 2.16, below the 12 um limit, wide enough for the
-       keep-out to clear the pins of rows 2 and 3
+     - 10.8 at least
+     - room for the repeaters of the buses that run along the rows, below the
+       12 um limit; rounding the row pitch to the 2.16 um grid makes it 11.34
    * - south margin
      - 19.44
      - south pins, their buffers and the scan enable root, nine steps of 2.16
@@ -41,7 +41,8 @@ Sizes and margins
      - north bank and its output buffers
 
 For a partition of width *w* and height *h*, the die is 2 x 5.184 + 2 *w* +
-43.2 um wide and 19.44 + 4 *h* + 3 x 10.8 + 10.8 um tall. The core is the
+43.2 um wide and 19.44 + 3 *p* + *h* + 10.8 um tall, where the row pitch *p*
+is *h* + 10.8 um rounded up to a multiple of 2.16 um. The core is the
 whole die. Partition origins lie on a grid of 0.432 um in x and 2.16 um in y,
 so that their pins land on the top's tracks and their rows stay on the top's
 row grid. The script rounds the east column origin and the row pitch up to
@@ -51,30 +52,29 @@ channels.
 The spine and the channels are wider than the first estimate of the
 specification. With the spine at 34.56 um, the glue logic of the south
 block and the repeaters of the buses crowded the spine beside row 4 until
-global routing overflowed (run top-route-1), and with 8.64 um channels the
-keep-out could not clear the pin bands of both rows 2 and 3.
+global routing overflowed (run top-route-1).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - first estimate
-     - run top-route-4
+     - run top-signoff-3
    * - partition (um)
      - 97.2 x 77.76
-     - 79.92 x 64.8
+     - 80.352 x 64.26
    * - die (um)
      - 239.328 x 360.72
-     - 213.408 x 321.84
+     - 214.272 x 321.3
    * - tall to wide
      - 1.507
-     - 1.508
+     - 1.500
    * - row pitch (um)
      - 86.4
      - 75.6
    * - east column origin x (um)
      - 136.944
-     - 128.304
+     - 128.736
    * - row origins y, rows 4 to 1 (um)
      - 12.96, 99.36, 185.76, 272.16
      - 19.44, 95.04, 170.64, 246.24
@@ -107,20 +107,23 @@ Keep-out
 --------
 
 The keep-out for the process and temperature monitor spans the spine's full
-width and is 40 um tall. Its base stands 37.76 um above the south edge of
-row 3, which is 3.2 um above the last spine pin of the partition (those pins
-end 34.56 um above the partition's south edge). It therefore covers the upper
-27.04 um of row 3, the channel above it and the lowest 2.16 um of row 2,
-where the first spine pin of row 2 is still 2.3 um away (x = 85.104 to
-128.304 um and y = 132.8 to 172.8 um in run top-route-4). It has a hard
-placement blockage and routing obstructions on M1 to M6, M8 and M9, so that
-only M7 crosses it. The rows that reach or touch it are cut, so that no tap
-or rail is drawn inside it.
+width and is 40 um tall. It stands flush with the north edge of row 3, so it
+lies wholly beside row 3 (x = 85.536 to 128.736 um and y = 119.3 to
+159.3 um). The partitions' spine pins lie between 4.32 and 21.6 um above
+their south edge, so its base stands 2.66 um above the last pin of row 3. It
+has a hard placement blockage and routing obstructions on M1 to M6, M8 and
+M9, so that only M7 crosses it. The rows that reach or touch it are cut, so
+that no tap or rail is drawn inside it.
 
-Note that a keep-out flush with the north edge of row 3, as the first
-estimate placed it, covers the upper 9.8 um of row 3's pin band once the
-partition is 64.8 um tall. Its 31 pins there (``err_drop``, ``err_wrap``,
-``scan_out`` and 7 bits of ``ts_data``) would have no route below M7.
+Note that the spine pins first spread from 4.32 to 34.56 um above the
+partition's south edge. A keep-out flush with row 3's north edge then
+covered the upper 9.8 um of that band, and its 31 pins there would have had
+no route below M7. The pins were packed lower, at about four M4 tracks a pin.
+The spine below the keep-out lost 13 um by the move, and the south block and
+the stations of rows 3 and 4 sit there. Its congestion map from the global
+route of the clocked top (``make top-congestion``, drawn into
+``doc/images/tdc_top_congestion.png``) shows no overflowing region, and the
+detailed route ends with no violation.
 
 The buses that pass the keep-out (the streams of rows 3 and 4, the epoch,
 configuration, reset and error buses, scan chains, ``scan_en`` and the clock
@@ -325,15 +328,15 @@ Checking the floorplan
 * the west column is MY and the east column R0, with four partitions each,
   their origins on the 0.432 um by 2.16 um grid, lined up with the spine,
 * each channel between rows is at most 12 um,
-* a hard placement blockage covers the keep-out at its base above row 3,
-  obstructions cover it on M1 to M6, M8 and M9, none on M7, no cell stands
-  in it and no partition pin lies beside it,
+* one hard placement blockage, 40 um tall, spans the spine within row 3's
+  span, obstructions cover it on M1 to M6, M8 and M9, none on M7, no cell
+  stands in it and no partition pin lies beside it,
 * raw-hit pins of partition *p* lie on its outer edge within its rows,
   ``ts_*`` pins on the north edge and the others on the south edge, both
   within the spine,
 * the flow routes signals up to M7, and no signal wire is drawn above it.
 
 ``make test-top-floorplan`` spoils a copy of the placed DEF (a partition off
-the grid, a west partition in R0, the keep-out opened on M9 and closed on M7,
-a raw-hit pin on the wrong edge) and passes only if the check fails and names
-each fault.
+the grid, a west partition in R0, the keep-out moved 30 um south over row 3's
+south edge and its pins, opened on M9 and closed on M7, a raw-hit pin on the
+wrong edge) and passes only if the check fails and names each fault.

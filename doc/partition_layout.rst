@@ -86,13 +86,15 @@ not balance its tree to them. Use the views of the final layout for that.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist at 52% utilization, with a
-width to height of 5:4, and it follows each synthesis until the outline is
-frozen. The width is a multiple of 0.432 um and the height of
-2.16 um, so that the top can put every instance's pins on its tracks, and the
-height is chosen first because its step is the coarser one.
+The core is sized from the synthesized netlist at 52% utilization, as near
+5:4 wide to tall as the grid allows, and it follows each synthesis until the
+outline is frozen. The height is a whole number of rows (0.27 um) and the
+width a whole number of 0.432 um steps. Of the outlines that hold 99% to 100%
+of the area asked for, the script takes the one nearest 5:4. The top puts the
+partition's origins on a grid of 0.432 by 2.16 um, which lands its pins on the
+top's tracks whatever the partition's height.
 
-.. list-table:: Outline of run partition-place-3
+.. list-table:: Outline of run partition-signoff-2
    :header-rows: 1
 
    * - figure
@@ -102,25 +104,29 @@ height is chosen first because its step is the coarser one.
    * - SRAMs
      - 817.2 um2 (8 x 6.08 x 16.8 um)
    * - core
-     - 79.92 x 64.8 um (5,178.8 um2, 1.233 wide to tall)
+     - 80.352 x 64.26 um (5,163.4 um2, 1.250 wide to tall)
    * - utilization after synthesis
-     - 52.0%
+     - 52.2%
    * - utilization after placement
-     - 61.1%
+     - 60.7%
 
 Scan flops, port buffers, taps and repair add about 9 points by placement,
 most of it from the scan flops, which are 0.073 um2 larger than the plain
 ones. The floorplan check holds the synthesized cells to 52% of the core,
-within what one step of the grid in each direction allows (about 1.9 points),
+within what one step of the grid in each direction allows (about 0.5 points),
 and the placed partition to at most 70%.
 
 The raw-hit pins are spread over the whole east edge in channel order,
 channel 0 at the north, and every other pin lies on the west edge between
-4.32 and 34.56 um, with ``clk`` in the middle of the band. All pins are on M4
-tracks.
+4.32 and 21.6 um, with the inputs lowest, ``clk`` in the middle of the band
+and the outputs above it. The 94 pins there take about four M4 tracks each.
+The band ends low on the edge, so that the top's keep-out can stand beside
+row 3 above it. All pins are on M4 tracks.
 
 The SRAMs of channels 0 to 3 stand along the north edge and those of channels
 4 to 7 along the south edge, flush with the core edge, as back-to-back pairs.
+The north SRAMs stand 0.036 um below the north edge, because their pins must
+sit on the M4 tracks and the height is no multiple of the track pitch.
 In each pair the west SRAM is in R0, with its pins facing west, and the east
 one in MY, with its pins facing east. The pairs are centered at a quarter and
 three quarters of the width, so each pin edge faces at least 13 um of open

@@ -427,31 +427,33 @@ beside the APB, strobe, clock and scan pins.
       +------------+------+------------+
         south: APB, strobe, clk, rst_n, scan
 
-The top is 213.408 x 321.84 um (1.51 tall to wide): 5.184 um margins on the
-west and east edges for the raw-hit input buffers, two 79.92 um columns, a
-43.2 um spine, four 64.8 um rows with 10.8 um channels, 19.44 um at the south
-and 10.8 um at the north. The plan's first estimate was 239.328 x 360.72 um for
-partitions of 97.2 x 77.76 um. The partition came out at 79.92 x 64.8 um, so
-the top shrank with it, and the channels and the spine grew to keep the
-keep-out clear of the partitions' pins (see below). Partition origins lie on a grid of 0.432 um in x and
-2.16 um in y, so that every instance's pins land on the top's M2 to M5 tracks.
+The top is 214.272 x 321.3 um (1.50 tall to wide): 5.184 um margins on the
+west and east edges for the raw-hit input buffers, two 80.352 um columns, a
+43.2 um spine, four 64.26 um rows with 11.34 um channels, 19.44 um at the
+south and 10.8 um at the north. Partition origins lie on a grid of 0.432 um in
+x and 2.16 um in y, so that every instance's pins land on the top's M2 to M5
+tracks. The row pitch is rounded up to that grid, which makes the channels
+11.34 um rather than 10.8. The plan's first estimate was 239.328 x 360.72 um
+for partitions of 97.2 x 77.76 um. The partition came out smaller (see `RTL
+freeze`_), so the top shrank with it, and the spine grew from 34.56 to 43.2 um
+to hold the south block and the bus repeaters.
 The west column is mirrored about its vertical axis, so the master's east edge
 is the outer edge in both columns.
 
 The keep-out for the process and temperature monitor spans the spine
-(x = 85.104 to 128.304 um) from y = 132.8 to 172.8 um. Its base stands 37.76 um
-above the south edge of row 3, 3.2 um above the partitions' spine pins, so it
-covers the upper 27.04 um of row 3, the channel above it and the lowest
-2.16 um of row 2. Flush with the north edge of row 3, as first planned, it
-would have covered 31 spine pins of each row 3 partition, with no layer below
-M7 to reach them. It has a hard placement blockage and routing obstructions on M1
-to M6, M8 and M9, so only M7 crosses it. The buses that pass it (the four
-southern streams and the epoch, configuration, reset and error buses, about
-300 wires) cross on M7, and no partition carries feedthroughs.
+(x = 85.536 to 128.736 um) from y = 119.3 to 159.3 um, flush with the north
+edge of row 3 and wholly beside it. The partitions' spine pins end 21.6 um
+above their south edge, 2.66 um below the keep-out's base, so every pin of
+row 3 is reached below M7. It has a hard placement blockage and routing
+obstructions on M1 to M6, M8 and M9, so only M7 crosses it. The buses that
+pass it (the four southern streams and the epoch, configuration, reset and
+error buses, about 300 wires) cross on M7, and no partition carries
+feedthroughs.
 
 Inside the partition, the raw-hit pins spread over the outer edge in channel
 order, north to south, and every other pin lies on the spine edge between 4.32
-and 34.56 um above the south edge. The SRAMs of channels 0 to 3 stand along the
+and 21.6 um above the south edge, in data-flow order: the inputs lowest, the
+clock in the middle and the outputs above it, about four M4 tracks a pin. The SRAMs of channels 0 to 3 stand along the
 north edge and those of channels 4 to 7 along the south edge, as back-to-back
 pairs, so that every pin edge faces open logic.
 
@@ -466,10 +468,50 @@ The RTL is frozen at commit 097cdaf, after the first full pass through
 sign-off at both levels called for no further change. A later change of the
 RTL needs a reason from a report, a review or a failing test.
 
-At the freeze the partition's synthesized netlist holds 2,537 um2 of cells
-and SRAMs (11,193 cells, of them 817 um2 in eight SRAMs), so 52% utilization
-gives a core and die of 79.92 x 64.8 um (5,178.8 um2). The top's own logic
-holds 9,372 cells after synthesis. Its die of 213.408 x 321.84 um
-(68,683 um2) is set by the eight partitions, the spine and the margins, not
-by its own cells, which cover about 3% of it. These areas come from the
-sign-off runs partition-signoff-1 and top-signoff-1.
+At the freeze the partition's synthesized netlist holds 2,695.2 um2 of cells
+and SRAMs: 1,878.0 um2 in 11,193 cells and 817.2 um2 in eight SRAMs (the
+synthesis of run partition-signoff-2, unchanged since the freeze). At 52%
+utilization that asks for a core of 5,183.1 um2. The outline is a whole
+number of rows (0.27 um) high and of 0.432 um steps wide, and of the outlines
+that hold between 99% and 100% of that area, the one nearest 5:4 is
+80.352 x 64.26 um (5,163.4 um2, 1.250 wide to tall, 52.2% at synthesis). The
+core is the whole die. The north SRAMs stand on the M4 tracks of their pins,
+0.036 um below the north edge.
+
+The top's own logic holds 9,372 cells after synthesis. Its die of
+214.272 x 321.3 um (68,846 um2) is set by the eight partitions, the spine,
+the channels and the margins, not by its own cells, which cover about 3% of
+it (run top-signoff-3).
+
+The planned sizes were set to the measured ones at the freeze. The first
+estimates came from the architecture before any RTL existed. The hand-written
+RTL synthesizes to less, even with ``FIFO_DEPTH`` at 8, the largest allowed,
+and no logic is added to reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - planned at the freeze
+     - synthesized
+   * - partition
+     - about 24,000 cells, 8 SRAMs
+     - about 11,200 cells, 8 SRAMs
+     - 11,193 cells, 8 SRAMs
+   * - top, own logic
+     - about 14,000 cells
+     - about 9,400 cells
+     - 9,372 cells
+   * - whole design
+     - about 206,000 cells, 64 SRAMs
+     - about 99,000 cells, 64 SRAMs
+     - 98,840 cells, 64 SRAMs
+   * - partition outline
+     - 97.2 x 77.76 um
+     - 80.352 x 64.26 um, at most 5,200 um2
+     - 80.352 x 64.26 um
+   * - top outline
+     - 239.328 x 360.72 um
+     - 214.272 x 321.3 um, at most 69,000 um2
+     - 214.272 x 321.3 um

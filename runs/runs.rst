@@ -250,3 +250,36 @@ decided something is in this folder under the run's name.
      - 0
      - 2047.7
      - :doc:`top-signoff-2`
+   * - partition-signoff-2
+     - ``tdc_partition``
+     - ce3b208
+     - whole sign-off, SIGNOFF PASS
+     - +2.4
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 2564.9
+     - :doc:`partition-signoff-2`
+   * - top-signoff-3
+     - ``tdc_top``
+     - ce3b208
+     - whole sign-off, one check failed (drop sources); drop passes after the fix
+     - +12.1
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 2047.9
+     - :doc:`top-signoff-3`
+   * - flat-2
+     - both levels
+     - ce3b208
+     - flat timing, both modes, SS and FF
+     - +10.7
+     - 0
+     - +2.9
+     - not run
+     - not run
+     - not run
+     - :doc:`flat-2`
