@@ -144,6 +144,10 @@ Not checked
 -----------
 
 The SRAM has a typical view only, so its timing and power are estimates.
-The kit has no antenna rules. The bench runs on the partition where it stands
+The kit has no antenna rules, so the antenna check had nothing to judge. The
+kit has no LVS deck either: the command's LVS traced the GDS's metal and vias
+to the cells' pins, with the SRAMs taken as their LEF pins, and extracted no
+device. The DRC deck ran on 36 of the die's 63 windows, and 14,713 markers in
+11 rules that stock blocks break too were not judged. The bench runs on the partition where it stands
 in the top, through ``u_partition_w0``. Five mutants of the draw survive here
 (both bars met); the tests for them came after this run.
