@@ -23,10 +23,12 @@ step() {
     fi
 }
 
-# Run the function checks beside the layout, which use other cores
+# Run the function checks beside the layout, which use other cores. The goals
+# include the die area, which only the routed layout gives, so the whole
+# sign-off judges them.
 function_checks() {
     step signoff-top-function signoff run signoff/tdc_top.toml \
-        --only lock,design,bench,coverage,mutants,goals -j 6 --out build/ci/signoff_top
+        --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top
     step signoff-partition-function signoff run signoff/tdc_partition.toml \
         --only lock,design,bench --out build/ci/signoff_partition
 }

@@ -170,8 +170,10 @@ set columns [expr {int(floor(($width - $mesh_width) / $bump_pitch * 2))}]
 set bump_x [expr {($width - ($columns - 1) * $bump_pitch / 2) / 2}]
 set rows [expr {int(floor(($height - $mesh_width) / $bump_pitch * 2))}]
 set bump_y [expr {($height - ($rows - 1) * $bump_pitch / 2) / 2}]
-set mesh_offset_x [expr {fmod($bump_x, $mesh_pitch) - $mesh_width / 2}]
-set mesh_offset_y [expr {fmod($bump_y, $mesh_pitch) - $mesh_width / 2}]
+# The grid's offset places a strap's centre line, so each bump lands on the
+# middle of its strap
+set mesh_offset_x [expr {fmod($bump_x, $mesh_pitch)}]
+set mesh_offset_y [expr {fmod($bump_y, $mesh_pitch)}]
 set mesh_spacing [expr {$bump_pitch / 2 - floor($bump_pitch / 2 / $mesh_pitch) * $mesh_pitch - $mesh_width}]
 
 define_pdn_grid -name core
