@@ -217,16 +217,19 @@ set it for them.
 
 The VDD bumps lie on a grid of 50 um, and the VSS bumps on the same grid
 offset by 25 um in x and y. Within each 10 um pitch of M9, the VSS strap lies
-5 um east of the VDD strap, so every bump column lands on a strap of its own
-rail. The bump array is centred on the die (first VDD bump at x = 19.204 um,
-y = 17.42 um in run top-route-4). A bump that falls into the keep-out, where
+5 um east of the VDD strap, so every bump column lands on the middle of a
+strap of its own rail. The bump array is centred on the die (first VDD bump
+at x = 19.636 um, y = 17.15 um). Note that the grid's offset places a strap's
+centre line, not its edge. A bump that falls into the keep-out, where
 M9 is obstructed, is left out. The floorplan stage checks that every bump
 lies on its rail's M9 strap and writes the feed points to
 ``build/tdc_top/bumps.csv``: the bump centre and the points 6 um north and
 south of it along the strap under the pad, where the strap reaches them.
 These are the sources of the drop analysis in ``signoff/tdc_top.toml``, which
-you regenerate from that file when the floorplan moves. Run top-route-4 had
-23 VDD and 23 VSS bumps.
+you write from that file with ``make top-sources`` when the floorplan moves.
+CI fails when the two differ (``make check-top-sources``). The floorplan has
+23 VDD and 23 VSS bumps, and one of each rail falls into the keep-out and is
+left out.
 
 The static drop limit is 3% per rail, shared as 2% in the top and 1% in the
 partition. The sign-off analysis counts each partition with the power of its

@@ -11,20 +11,20 @@ wires. The function and the ports are specified in the specification (TDC
 calibration subsystem) and the interface document (Interface of the TDC
 calibration subsystem).
 
-Figures below name the run that made them. The records of the sign-off runs
-(partition-signoff-1, top-signoff-2) and of the flat timing (flat-1) are in the
-run records. Run handoff-1 is the build of these views: both levels rebuilt
-from a clean build folder on the work tree at commit 6e0573a, with the same
-cell counts and cell areas as partition-signoff-1 and top-signoff-2, then
-``make handoff``, ``make handoff-boundary`` and the scan shift check.
+Figures below name the run that made them. The layouts are those of the
+sign-off runs partition-signoff-2 and top-signoff-3, built from commit
+ce3b208, and their flat timing is run flat-2. The records of these runs are in
+the run records. The views were built from those layouts by ``make handoff``
+and ``make handoff-boundary`` at commit 9b20710, which is called the hand-off
+build below. The flow did not change between the two commits.
 
 Outline and pins
 ----------------
 
-The die is 213.408 x 321.84 um (run handoff-1), and the core is the whole die.
+The die is 214.272 x 321.3 um (top-signoff-3), and the core is the whole die.
 Every signal pin lies on the die edge.
 
-.. list-table:: Pins by edge, run handoff-1
+.. list-table:: Pins by edge, top-signoff-3
    :header-rows: 1
 
    * - edge
@@ -35,26 +35,26 @@ Every signal pin lies on the die edge.
      - ``hit_valid``, ``hit_phase``, ``hit_count_a``, ``hit_count_b`` of
        channels 0 to 31 (1312 pins)
      - M4
-     - y = 19.548 to 310.908
+     - y = 19.548 to 310.380
    * - east
      - the same ports of channels 32 to 63 (1312 pins)
      - M4
-     - y = 19.548 to 310.908
+     - y = 19.548 to 310.380
    * - north
      - ``ts_valid``, ``ts_data`` (328 pins), stream 0 to 7 from west to east
      - M5
-     - x = 91.020 to 122.412, 0.096 pitch
+     - x = 91.452 to 122.844, 0.096 pitch
    * - south
      - APB, then ``clk``, ``rst_n``, ``shot_strobe``, ``scan_en``,
        ``scan_in``, ``scan_out`` (105 pins)
      - M5
-     - x = 91.740 to 121.692, 0.288 pitch
+     - x = 92.172 to 122.124, 0.288 pitch
 
 The raw-hit pins of each partition stand level with it, one channel after
 another from north to south, so each front-end array meets its own band of
-the edge. Each channel takes about 7.9 um of edge.
+the edge. Each channel takes about 8.0 um of edge.
 
-.. list-table:: Raw-hit bands, run handoff-1
+.. list-table:: Raw-hit bands, top-signoff-3
    :header-rows: 1
 
    * - row
@@ -64,22 +64,22 @@ the edge. Each channel takes about 7.9 um of edge.
    * - 1 (north)
      - 0 to 7
      - 32 to 39
-     - 246.348 to 310.908
+     - 246.348 to 310.380
    * - 2
      - 8 to 15
      - 40 to 47
-     - 170.748 to 235.308
+     - 170.748 to 234.780
    * - 3
      - 16 to 23
      - 48 to 55
-     - 95.148 to 159.708
+     - 95.148 to 159.180
    * - 4 (south)
      - 24 to 31
      - 56 to 63
-     - 19.548 to 84.108
+     - 19.548 to 83.580
 
 Stream *p* on the north edge carries the timestamps of partition *p*, that is
-of channels 8 *p* to 8 *p* + 7. Its 41 pins start at x = 91.020 + 3.936 *p* um,
+of channels 8 *p* to 8 *p* + 7. Its 41 pins start at x = 91.452 + 3.936 *p* um,
 ``ts_valid[p]`` first. On the south edge the order from west to east is
 ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
 ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
@@ -90,10 +90,11 @@ Keep-out
 --------
 
 The keep-out holds the chip's process and temperature monitor at the thermal
-centre of the TDC arrays. It spans the spine from x = 85.104 to 128.304 um and
-y = 132.8 to 172.8 um (run handoff-1). The top places no cell there and routes
-only on M7 across it, so M1 to M6, M8 and M9 are yours inside it. In run
-top-route-4, 310 of the top's nets crossed it on M7.
+centre of the TDC arrays. It spans the spine from x = 85.536 to 128.736 um and
+y = 119.3 to 159.3 um (top-signoff-3), so it stands beside row 3 alone, flush
+with its north edge. The top places no cell there and routes only on M7 across
+it, so M1 to M6, M8 and M9 are yours inside it. In the layout of top-signoff-3,
+291 of the top's nets crossed it, all on M7.
 
 The LEF abstract leaves the keep-out open on every layer but M7, and blocks
 M1 to M7 over the rest of the die. A LEF outline cannot have a hole, so you
@@ -109,7 +110,7 @@ The block has one supply, VDD and VSS, and connects to the chip on M8 and M9.
 Both layers carry a mesh of 2.0 um straps at a pitch of 10 um over the whole
 die except the keep-out, with the VSS strap 5 um from the VDD strap.
 
-.. list-table:: Mesh, run handoff-1
+.. list-table:: Mesh, top-signoff-3
    :header-rows: 1
 
    * - layer
@@ -118,17 +119,19 @@ die except the keep-out, with the VSS strap 5 um from the VDD strap.
      - VSS straps at
    * - M8
      - horizontal
-     - y = 1.42 + 10 *k* um (lower edge)
-     - y = 6.42 + 10 *k* um
+     - y = 1.15 + 10 *k* um (lower edge)
+     - y = 6.15 + 10 *k* um
    * - M9
      - vertical
-     - x = 7.204 + 10 *k* um (west edge)
-     - x = 12.204 + 10 *k* um
+     - x = 7.636 + 10 *k* um (west edge)
+     - x = 12.636 + 10 *k* um
 
 The abstract gives these straps as the VDD and VSS pins. The drop was analysed
-with bumps on M9 at a pitch of 50 um, the VDD bumps from (19.204, 17.42) um and
-the VSS bumps offset by 25 um in x and y, 23 of each (run handoff-1, as in
-top-route-4). Your bumps or straps must feed the mesh at least that densely.
+with bumps on M9 at a pitch of 50 um, the VDD bumps from (19.636, 23.15) um and
+the VSS bumps offset by 25 um in x and y. One bump of each rail falls into the
+keep-out and is left out, so 23 of each remain. Each bump feeds its strap at
+its centre and 6 um north and south of it (top-signoff-3, drop rerun). Your
+bumps or straps must feed the mesh at least that densely.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The partitions are counted with 1.0 mW per SRAM, as the
@@ -143,22 +146,24 @@ specification assumes.
      - run
    * - ``tdc_partition``
      - 1%
-     - 0.72% (5.0 mV)
-     - partition-signoff-1
-   * - ``tdc_top``, each partition a load of 13.33 mW
+     - 0.69% (4.82 mV)
+     - partition-signoff-2
+   * - ``tdc_top``, each partition a load of 13.26 mW
      - 2%
-     - 0.73% (5.1 mV)
-     - top-signoff-2
+     - 1.03% (7.21 mV) on VSS, 0.68% on VDD
+     - top-signoff-3, drop rerun
    * - both
      - 3%
-     - 1.45%
+     - 1.72%
      - sum of the two
 
 The drop of your package, bumps and chip grid up to the M9 straps comes on
-top of these figures. The power on the workload was 111.7 mW (top-signoff-2),
-with each partition at 13.33 mW, which counts its SRAMs at 1.0 mW each in place
-of the abstract's own figure. With the abstract's SRAM power, a partition drew
-60.0 mW (partition-signoff-1).
+top of these figures. A partition drew 60.0 mW on the workload with the
+abstract's SRAM power, 54.7 mW of it in the SRAMs (partition-signoff-2).
+Counted with its SRAMs at 1.0 mW each in place of the abstract's figure, it is
+a load of 13.26 mW. The top drew 111.7 mW on the workload in top-signoff-3,
+whose full run still counted each partition at the 13.33 mW of the earlier
+partition layout, and 111.2 mW in the drop rerun at 13.26 mW.
 
 Clocks
 ------
@@ -186,7 +191,7 @@ rising edge at zero input slew. Your tree must arrive at ``clk`` that much
 earlier than at the registers that talk to the block, if you want the port
 budgets below to hold as written.
 
-.. list-table:: Insertion delay (ps), earliest to latest register, run handoff-1
+.. list-table:: Insertion delay (ps), earliest to latest register, hand-off build
    :header-rows: 1
 
    * - clock
@@ -194,18 +199,19 @@ budgets below to hold as written.
      - TT
      - FF
    * - ``clk``
-     - 244.0 to 286.4
-     - 185.6 to 218.9
-     - 151.7 to 181.9
+     - 248.2 to 296.2
+     - 191.1 to 225.5
+     - 156.2 to 187.4
    * - ``apb_pclk``
-     - 51.9 to 57.3
-     - 39.8 to 44.4
-     - 32.9 to 37.2
+     - 48.4 to 53.9
+     - 37.4 to 41.7
+     - 31.2 to 34.8
 
 Driven by ``BUFx4_ASAP7_75t_L`` as in the constraints, the mean arrival at the
-top's registers is 278.3 ps at SS and 167.3 ps at FF for ``clk``, and 74.6 ps
-and 43.3 ps for ``apb_pclk`` (run handoff-1). Sign-off measured a latency of
-280 ps and a skew of 10 ps at the top's registers (top-signoff-2).
+top's registers is 271.2 ps at SS and 167.0 ps at FF for ``clk``, and 69.4 ps
+and 41.1 ps for ``apb_pclk`` (hand-off build, routed top on its own extracted
+wires). Sign-off measured a latency of 275 ps at SS, a skew of 10.7 ps and a
+slew of 23.0 ps at the top's registers (top-signoff-3).
 
 Port budgets
 ------------
@@ -278,9 +284,10 @@ The table below gives the worst slack at the pins against the ``func`` budgets
 with propagated clocks, the budgets counted from the model's mean insertion
 delay and the inputs undriven. The routed column times the final netlist on its
 extracted wires with the partitions' views and the constraints as sign-off
-reads them. The sign-off run itself was not repeated on these layouts.
+reads them. Its wires are the flow's extraction, not sign-off's, so its clock
+arrival differs from top-signoff-3 by a few ps.
 
-.. list-table:: Worst slack at the pins (ps), run handoff-1
+.. list-table:: Worst slack at the pins (ps), hand-off build on the layouts of top-signoff-3
    :header-rows: 1
 
    * - ports
@@ -289,51 +296,51 @@ reads them. The sign-off run itself was not repeated on these layouts.
      - FF hold, model
      - FF hold, routed
    * - ``hit_*``
-     - 315.0
-     - 287.9
-     - 23.1
-     - 5.3
+     - 328.6
+     - 303.6
+     - 25.6
+     - 7.4
    * - ``shot_strobe``
-     - 360.0
-     - 333.1
-     - 24.9
-     - 9.9
+     - 332.5
+     - 309.8
+     - 40.5
+     - 23.7
    * - APB inputs
-     - 4658.4
-     - 4644.7
-     - 5.1
-     - 4.7
+     - 4642.4
+     - 4627.2
+     - 3.8
+     - 2.9
    * - ``scan_en``
-     - 40.6
-     - 19.6
-     - 65.9
-     - 48.6
+     - 35.9
+     - 17.4
+     - 57.6
+     - 39.2
    * - ``scan_in[7:0]``
-     - 277.7
-     - 248.0
-     - 19.5
-     - 6.4
+     - 261.1
+     - 232.9
+     - 25.7
+     - 11.1
    * - ``ts_valid``, ``ts_data``
-     - 190.2
-     - 146.4
-     - 66.8
+     - 184.3
+     - 137.1
+     - 58.7
      - 55.7
    * - APB outputs
-     - 4769.3
-     - 4755.3
-     - 74.7
-     - 68.4
+     - 4749.9
+     - 4735.5
+     - 60.2
+     - 54.3
    * - ``scan_out[7:0]``
-     - 89.9
-     - 41.1
-     - 76.1
-     - 76.1
+     - 99.1
+     - 48.2
+     - 147.9
+     - 140.4
 
-Every figure meets its budget. Note that the models read up to 49 ps kinder in
+Every figure meets its budget. Note that the models read up to 51 ps kinder in
 setup at SS and 18 ps in hold at FF than the routed block, mostly because they
 carry neither the input drivers nor the 5% derate on the block's own clock
-tree. Keep that much
-margin at the pins, or time the block flat where a port path is close.
+tree. Keep that much margin at the pins, or time the block flat where a port
+path is close.
 
 Resets
 ------
@@ -378,10 +385,10 @@ The block has nine mux-D scan chains, shifted at 10 ns on both clocks with
 ``clk`` flops, and leaves at ``scan_out[c]``. Chain 8 holds the ``apb_pclk``
 flops alone, so no chain crosses between the clocks. The flops have an
 inverting scan output, so some chains return the complement of what you shift
-in. Every chain shifted a pattern through the routed netlists in the scan shift
-check of run handoff-1.
+in. Every chain shifted a pattern through the routed netlists in the project's
+scan shift check on the layouts of top-signoff-3 and partition-signoff-2.
 
-.. list-table:: Chains, run handoff-1
+.. list-table:: Chains, scan shift check on the layouts of top-signoff-3 and partition-signoff-2
    :header-rows: 1
 
    * - chain
@@ -451,15 +458,15 @@ Latency and throughput
    * - raw-hit pin to north pin, no contention
      - at most 12 cycles, the same on all 64 channels
      - 7 cycles, spread 0, on the RTL and both final netlists
-     - bench ``workload``, top-signoff-2
+     - bench ``workload``, top-signoff-3
    * - raw-hit pin to north pin, worst contention
      - stated as an interface number
      - 70 cycles (8 x ``FIFO_DEPTH`` + 6)
-     - bench ``workload``, top-signoff-2
+     - bench ``workload``, top-signoff-3
    * - throughput
      - one timestamp per cycle per partition, one hit per 8 cycles per channel
      - 1000 timestamps in 1000 cycles, 0 drops
-     - bench ``workload``, top-signoff-2
+     - bench ``workload``, top-signoff-3
 
 The histogram engine can therefore close a shot 70 cycles after the last hit
 that it accepts for it. A channel may take up to 8 hits back to back, and one
@@ -470,9 +477,11 @@ Views
 -----
 
 ``make handoff`` builds both levels from a clean checkout, if they are not
-built yet, and writes one folder a level under ``build/handoff``. From an empty
-build folder it took 2 min 11 s on four threads, and from a build that already
-had both final layouts 10 s (run handoff-1). Views are built, not committed.
+built yet, and writes one folder a level under ``build/handoff``. From a build
+that already had both final layouts, ``make handoff`` and ``make
+handoff-boundary`` took about 13 s together on four threads (hand-off build).
+The time from an empty build folder was not measured on these layouts. Views
+are built, not committed.
 
 .. list-table:: ``build/handoff/tdc_top``
    :header-rows: 1
@@ -497,13 +506,19 @@ had both final layouts 10 s (run handoff-1). Views are built, not committed.
      - each file with its SHA-1 and content, the layouts, the commit and
        whether the work tree was clean
 
+The manifests of the hand-off build give commit 9b20710 and a clean tree,
+because they record the commit that gathered the views. The layouts that they
+name were built from commit ce3b208.
+
 ``build/handoff/tdc_partition`` holds the same views of the partition. Each
 timing model was written in a session with only its own corner loaded, from
 the constraints without the input drivers, and the top's models read the
 partition's view of the same corner. The kit has one set of extraction rules,
-so the three SPEF files of a level hold the same wires. For flat timing you
-link ``tdc_top.v`` with ``tdc_partition.v``, and read the top's SPEF and the
-partition's SPEF once for each instance with ``-path``, as run flat-1 did.
+so the three SPEF files of a level hold the same wires. The top's three are
+identical, and the partition's differ only in the rounding of one resistance.
+For flat timing you link ``tdc_top.v`` with ``tdc_partition.v``, and read the
+top's SPEF and the partition's SPEF once for each instance with ``-path``, as
+run flat-2 did.
 
 ``make handoff-boundary`` times the top's models and the routed top at their
 pins and writes ``build/handoff/boundary/report.txt``.
@@ -514,17 +529,22 @@ Estimates and what was not run
 * The SRAM has only a typical timing view. The timing of the bin
   read-modify-write loop, the power and the IR drop rest on it and are
   estimates.
-* Sign-off (SIGNOFF PASS at both levels, DRC and LVS of the merged GDS, the
-  drop and the power) ran on the layouts of top-signoff-2 and
-  partition-signoff-1, not on the rebuild of run handoff-1. The flat timing
-  across both levels is run flat-1, on the layouts of top-signoff-1.
+* Sign-off ran on the same layouts as the views. The partition ended in
+  SIGNOFF PASS (partition-signoff-2). The top passed every check of
+  top-signoff-3 but the drop, whose feed points came from the old floorplan,
+  and the drop and power checks alone passed when run again with feed points
+  written from the placed bumps. No single run of the top ends in SIGNOFF PASS
+  on these layouts. The flat timing across both levels is run flat-2, on the
+  same layouts.
+* The kit has no LVS deck, so sign-off's LVS traced the GDS's metal and vias
+  to the cells' pins and extracted no device. DRC ran on a sample of windows.
 * The timing models leave out the path exceptions that name a ``-to`` or
   ``-through`` point, as the layout tool warns when it writes them. Those are
   the bounds of the APB handshake and of ``scan_en`` into chain 8, and the
   hold exclusions between the clocks, so the models can be too tight on those
   paths.
-* The models are not timed at TT at the pins, and sign-off times only SS and
-  FF.
+* The models are not timed at the pins at TT. Sign-off timed the routed
+  block at SS, TT and FF.
 * The kit has no antenna rules, so the antenna checks of both levels had
   nothing to judge.
 * The abstract's opening over the keep-out has not been tried in a chip
