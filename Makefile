@@ -209,7 +209,12 @@ signoff-top: $(TOP)/final.def $(TOP)/final.gds
 
 signoff: signoff-partition
 	$(MAKE) signoff-top
-	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan
+	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan long-runs
 
-.PHONY: signoff-top signoff
+# Windows of 2^17 to 2^20 hits and the shot time's top bit, too long for the
+# sign-off's bench
+long-runs:
+	tests/long/run.sh $(BUILD)/long $(THREADS)
+
+.PHONY: signoff-top signoff long-runs
 include scripts/handoff.mk
