@@ -283,3 +283,14 @@ decided something is in this folder under the run's name.
      - not run
      - not run
      - :doc:`flat-2`
+   * - bench-2
+     - both levels
+     - 6751ebb
+     - mutation check of both draws, long windows W = 17 to 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`bench-2`

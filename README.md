@@ -35,7 +35,8 @@ partition-signoff-2, top-signoff-3 and flat-2 were built from commit ce3b208.
 | routing layers | partition M1 to M5, top M1 to M7 | held by the sign-off routing check | both sign-off runs |
 | DRC | clean | 0 judged markers at both levels; the deck ran on a sample of windows, see below | both sign-off runs |
 | LVS, antenna | clean | no LVS deck and no antenna rules in the kit, see below | both sign-off runs |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 100% and 90% of the top's draw, 90% and 90% of the partition's | top-signoff-3, partition-signoff-2 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 100% and 90% of the top's draw, 97% and 95% of the partition's | top-signoff-3, bench-2 |
+| bench reach | windows W = 5 to 20, 18-bit shot time | W = 17 to 20 and shot time bit 17 and its wrap in the long runs, all pass | bench-2 |
 | scan | 8 chains a partition, 9 at the top | every chain shifts a pattern on the routed netlists, through every partition in both orientations | own checks on the final layouts |
 | sign-off | SIGNOFF PASS at both levels | partition PASS; top: every check passed, the drop after its sources were regenerated | partition-signoff-2, top-signoff-3 |
 
@@ -86,6 +87,12 @@ documents:
   figures, the power and the IR drop are estimates.
 * The kit has no LVS deck and no antenna rules, and DRC runs on a sample of
   windows (see above).
+* Four mutants survive, with both bars met (run bench-2): in the partition a
+  FIFO entry's clock-gate enable and the phase decoder's `bin_valid` that
+  lose their reset, which no output can show; in the top the core reset
+  synchronizer's first stage without a reset, which only moves the release
+  by one edge that the specification does not fix, and the APB write-data
+  enable inverted, which shows only with `apb_pclk` faster than `clk`.
 
 A miss in a later run goes into `signoff/pending`, a row each, with its
 figure, and the design is not signed off while a row stands.
