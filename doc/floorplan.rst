@@ -293,10 +293,11 @@ routing.
 Results
 -------
 
-These figures come from run top-route-4, with the partition's hand-off views
-(LEF, Liberty for each corner and GDS) of its routed layout. Timing and drop
-are sign-off's, on its own extraction, with the partitions seen through their
-Liberty views, so flat figures may differ.
+These figures come from run record-1, the sign-off of the layouts of commit
+f483b89, with the partition's hand-off views (LEF, Liberty for each corner
+and GDS) of its routed layout. Timing and drop are sign-off's, on its own
+extraction, with the partitions seen through their Liberty views, so flat
+figures may differ (the flat timing gives setup +8.0 ps and hold +2.7 ps).
 
 .. list-table::
    :header-rows: 1
@@ -304,23 +305,25 @@ Liberty views, so flat figures may differ.
    * - figure
      - value
    * - die
-     - 213.408 x 321.84 um
+     - 214.272 x 321.3 um
    * - own cells of the top (without taps and fill)
-     - 2,064 um2
+     - 2,045 um2
    * - worst setup and hold slack, both modes and corners
-     - 44.2 ps and 4.0 ps
-   * - router markers
+     - 7.9 ps (``scan_en`` to ``u_partition_w0``) and 1.2 ps
+   * - router violations
      - 0
-   * - DRC and LVS of the merged GDS
-     - clean (DRC beyond the classes that stock blocks break)
-   * - power, each partition at its own run's 60.01 mW
-     - 485.1 mW
+   * - DRC of the merged GDS
+     - 0 judged markers, on the sampled windows
+   * - power on the workload, each partition at 13.26 mW
+     - 111.1 mW
    * - static drop, VDD and VSS
-     - 3.27% and 2.62%, over the top's 2%
+     - 0.66% and 0.62%, within the top's 2%
 
-Most of the drop lies between the grid and each partition's current, which
-the analysis lumps at the partition's centre. The grid around the partitions
-reads about 2%.
+The drop was 3.27% in run top-route-4, when each partition counted with the
+SRAM abstract's own power of about 6.8 mW a macro. The specification assumes
+1.0 mW a macro, and the analysis now counts each partition at its own run's
+power less the abstract's SRAM power plus 8 x 1.0 mW. It was 1.03% with the
+mesh straps standing with an edge on each bump, before they were centred.
 
 Checking the floorplan
 ----------------------

@@ -294,3 +294,14 @@ decided something is in this folder under the run's name.
      - not run
      - not run
      - :doc:`bench-2`
+   * - record-1
+     - both levels
+     - f483b89
+     - whole sign-off with ``--record``; partition PASS, top every check but levels (runs started side by side)
+     - +2.4 / +7.9
+     - 0
+     - +5.3 / +1.2
+     - 0
+     - 0
+     - 2564.9 / 2045.0
+     - :doc:`record-1`
