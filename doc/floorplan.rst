@@ -219,7 +219,7 @@ The VDD bumps lie on a grid of 50 um, and the VSS bumps on the same grid
 offset by 25 um in x and y. Within each 10 um pitch of M9, the VSS strap lies
 5 um east of the VDD strap, so every bump column lands on the middle of a
 strap of its own rail. The bump array is centred on the die (first VDD bump
-at x = 19.636 um, y = 17.15 um). Note that the grid's offset places a strap's
+at x = 19.636 um, y = 23.15 um). Note that the grid's offset places a strap's
 centre line, not its edge. A bump that falls into the keep-out, where
 M9 is obstructed, is left out. The floorplan stage checks that every bump
 lies on its rail's M9 strap and writes the feed points to

@@ -11,20 +11,23 @@ wires. The function and the ports are specified in the specification (TDC
 calibration subsystem) and the interface document (Interface of the TDC
 calibration subsystem).
 
-Figures below name the run that made them. The layouts are those of the
-sign-off runs partition-signoff-2 and top-signoff-3, built from commit
-ce3b208, and their flat timing is run flat-2. The records of these runs are in
-the run records. The views were built from those layouts by ``make handoff``
-and ``make handoff-boundary`` at commit 9b20710, which is called the hand-off
-build below. The flow did not change between the two commits.
+Figures below name the run that made them. The final layouts are those of
+run record-1, the whole sign-off of both levels with ``signoff run --record``
+on a clean checkout of commit f483b89 (see the run records). The partition's
+layout is the same as in partition-signoff-2. The views were built from the
+final layouts by ``make handoff`` and ``make handoff-boundary`` at commit
+ef875a8, which is called the hand-off build below. Commit ef875a8 has the same
+design and flow as f483b89. The release run release-1 (``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ef875a8) repeats the
+sign-off of both levels on the same layouts.
 
 Outline and pins
 ----------------
 
-The die is 214.272 x 321.3 um (top-signoff-3), and the core is the whole die.
+The die is 214.272 x 321.3 um (record-1), and the core is the whole die.
 Every signal pin lies on the die edge.
 
-.. list-table:: Pins by edge, top-signoff-3
+.. list-table:: Pins by edge, record-1
    :header-rows: 1
 
    * - edge
@@ -54,7 +57,7 @@ The raw-hit pins of each partition stand level with it, one channel after
 another from north to south, so each front-end array meets its own band of
 the edge. Each channel takes about 8.0 um of edge.
 
-.. list-table:: Raw-hit bands, top-signoff-3
+.. list-table:: Raw-hit bands, record-1
    :header-rows: 1
 
    * - row
@@ -91,10 +94,10 @@ Keep-out
 
 The keep-out holds the chip's process and temperature monitor at the thermal
 centre of the TDC arrays. It spans the spine from x = 85.536 to 128.736 um and
-y = 119.3 to 159.3 um (top-signoff-3), so it stands beside row 3 alone, flush
-with its north edge. The top places no cell there and routes only on M7 across
-it, so M1 to M6, M8 and M9 are yours inside it. In the layout of top-signoff-3,
-291 of the top's nets crossed it, all on M7.
+y = 119.3 to 159.3 um (record-1), so it stands beside row 3 alone, flush with
+its north edge. The top places no cell there and routes only on M7 across it,
+so M1 to M6, M8 and M9 are yours inside it. In the final layout, 287 of the
+top's nets cross it, all on M7 (hand-off build).
 
 The LEF abstract leaves the keep-out open on every layer but M7, and blocks
 M1 to M7 over the rest of the die. A LEF outline cannot have a hole, so you
@@ -110,7 +113,7 @@ The block has one supply, VDD and VSS, and connects to the chip on M8 and M9.
 Both layers carry a mesh of 2.0 um straps at a pitch of 10 um over the whole
 die except the keep-out, with the VSS strap 5 um from the VDD strap.
 
-.. list-table:: Mesh, top-signoff-3
+.. list-table:: Mesh, record-1
    :header-rows: 1
 
    * - layer
@@ -119,18 +122,19 @@ die except the keep-out, with the VSS strap 5 um from the VDD strap.
      - VSS straps at
    * - M8
      - horizontal
-     - y = 1.15 + 10 *k* um (lower edge)
-     - y = 6.15 + 10 *k* um
+     - y = 3.15 + 10 *k* um (centre line)
+     - y = 8.15 + 10 *k* um
    * - M9
      - vertical
-     - x = 7.636 + 10 *k* um (west edge)
-     - x = 12.636 + 10 *k* um
+     - x = 9.636 + 10 *k* um (centre line)
+     - x = 14.636 + 10 *k* um
 
 The abstract gives these straps as the VDD and VSS pins. The drop was analysed
 with bumps on M9 at a pitch of 50 um, the VDD bumps from (19.636, 23.15) um and
-the VSS bumps offset by 25 um in x and y. One bump of each rail falls into the
-keep-out and is left out, so 23 of each remain. Each bump feeds its strap at
-its centre and 6 um north and south of it (top-signoff-3, drop rerun). Your
+the VSS bumps offset by 25 um in x and y. Every bump is centred on the crossing
+of an M8 and an M9 strap of its own rail. One bump of each rail falls into the
+keep-out and is left out, so 23 of each remain. Each bump feeds its M9 strap at
+its centre and 6 um north and south of it, 69 points a rail (record-1). Your
 bumps or straps must feed the mesh at least that densely.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
@@ -146,24 +150,23 @@ specification assumes.
      - run
    * - ``tdc_partition``
      - 1%
-     - 0.69% (4.82 mV)
-     - partition-signoff-2
+     - 0.69% (4.82 mV) on VDD
+     - record-1
    * - ``tdc_top``, each partition a load of 13.26 mW
      - 2%
-     - 1.03% (7.21 mV) on VSS, 0.68% on VDD
-     - top-signoff-3, drop rerun
+     - 0.66% (4.65 mV) on VDD, 0.62% (4.32 mV) on VSS
+     - record-1
    * - both
      - 3%
-     - 1.72%
+     - 1.35% on VDD
      - sum of the two
 
 The drop of your package, bumps and chip grid up to the M9 straps comes on
 top of these figures. A partition drew 60.0 mW on the workload with the
-abstract's SRAM power, 54.7 mW of it in the SRAMs (partition-signoff-2).
-Counted with its SRAMs at 1.0 mW each in place of the abstract's figure, it is
-a load of 13.26 mW. The top drew 111.7 mW on the workload in top-signoff-3,
-whose full run still counted each partition at the 13.33 mW of the earlier
-partition layout, and 111.2 mW in the drop rerun at 13.26 mW.
+abstract's SRAM power, 54.7 mW of it in the SRAMs (record-1). Counted with its
+SRAMs at 1.0 mW each in place of the abstract's figure, it is a load of
+13.26 mW. With the partitions at that load, the top drew 111.1 mW on the
+workload (record-1).
 
 Clocks
 ------
@@ -199,19 +202,18 @@ budgets below to hold as written.
      - TT
      - FF
    * - ``clk``
-     - 248.2 to 296.2
-     - 191.1 to 225.5
-     - 156.2 to 187.4
+     - 249.6 to 284.4
+     - 191.4 to 220.6
+     - 155.1 to 186.8
    * - ``apb_pclk``
-     - 48.4 to 53.9
-     - 37.4 to 41.7
-     - 31.2 to 34.8
+     - 47.9 to 53.5
+     - 36.9 to 41.3
+     - 30.8 to 34.6
 
 Driven by ``BUFx4_ASAP7_75t_L`` as in the constraints, the mean arrival at the
-top's registers is 271.2 ps at SS and 167.0 ps at FF for ``clk``, and 69.4 ps
-and 41.1 ps for ``apb_pclk`` (hand-off build, routed top on its own extracted
-wires). Sign-off measured a latency of 275 ps at SS, a skew of 10.7 ps and a
-slew of 23.0 ps at the top's registers (top-signoff-3).
+top's registers is 288.2 ps at SS and 171.1 ps at FF for ``clk``, and 69.4 ps
+and 40.9 ps for ``apb_pclk`` (hand-off build, routed top on its own extracted
+wires).
 
 Port budgets
 ------------
@@ -279,68 +281,183 @@ synchronizer and is bounded to one period of its clock in ``func`` (943 ps and
 10 ns) and to 10 ns in ``shift``, with no hold check. In ``shift``,
 ``scan_en`` is held at 1.
 
-The table below gives the worst slack at the pins against the ``func`` budgets
-(``make handoff-boundary``). The model column times each Liberty model alone,
-with propagated clocks, the budgets counted from the model's mean insertion
-delay and the inputs undriven. The routed column times the final netlist on its
-extracted wires with the partitions' views and the constraints as sign-off
-reads them. Its wires are the flow's extraction, not sign-off's, so its clock
-arrival differs from top-signoff-3 by a few ps.
+The tables below give the worst slack at the pins against the ``func``
+budgets (``make handoff-boundary``, hand-off build). The model columns time
+each Liberty model alone, with propagated clocks, the budgets counted from the
+model's mean insertion delay and the inputs undriven. That mean is 267.0 ps at
+SS and 170.9 ps at FF for ``clk``, and 50.7 ps and 32.7 ps for ``apb_pclk``.
+The routed columns time the final netlist on its extracted wires with the
+partitions' views and the constraints as sign-off reads them. Their wires are
+the flow's extraction, not sign-off's, so sign-off's figures at the same pins
+differ by a few ps (section Sign-off and flat timing). The resets are timed
+against these bounds.
 
-.. list-table:: Worst slack at the pins (ps), hand-off build on the layouts of top-signoff-3
+.. list-table:: Worst slack at the pins at SS (ps), hand-off build
    :header-rows: 1
 
    * - ports
-     - SS setup, model
-     - SS setup, routed
-     - FF hold, model
-     - FF hold, routed
+     - setup, model
+     - setup, routed
+     - hold, model
+     - hold, routed
    * - ``hit_*``
-     - 328.6
-     - 303.6
-     - 25.6
-     - 7.4
+     - 328.8
+     - 296.7
+     - 72.7
+     - 54.5
    * - ``shot_strobe``
-     - 332.5
-     - 309.8
-     - 40.5
-     - 23.7
+     - 368.1
+     - 336.6
+     - 43.9
+     - 28.8
    * - APB inputs
-     - 4642.4
-     - 4627.2
-     - 3.8
-     - 2.9
+     - 4645.2
+     - 4627.7
+     - 19.1
+     - 17.6
+   * - ``rst_n``
+     - 1140.7
+     - 888.4
+     - none
+     - none
+   * - ``apb_presetn``
+     - 5006.0
+     - 4878.4
+     - none
+     - none
    * - ``scan_en``
      - 35.9
-     - 17.4
-     - 57.6
-     - 39.2
+     - 10.1
+     - 97.2
+     - 77.2
    * - ``scan_in[7:0]``
-     - 261.1
-     - 232.9
-     - 25.7
-     - 11.1
+     - 274.6
+     - 239.6
+     - 63.0
+     - 50.6
+   * - ``scan_in[8]``
+     - 4901.4
+     - 4883.9
+     - 17.4
+     - 19.0
+   * - all inputs
+     - 35.9
+     - 10.1
+     - 17.4
+     - 17.6
    * - ``ts_valid``, ``ts_data``
-     - 184.3
-     - 137.1
-     - 58.7
-     - 55.7
+     - 170.7
+     - 130.6
+     - 128.7
+     - 99.9
    * - APB outputs
-     - 4749.9
-     - 4735.5
-     - 60.2
-     - 54.3
+     - 4748.5
+     - 4734.3
+     - 123.7
+     - 113.2
    * - ``scan_out[7:0]``
-     - 99.1
-     - 48.2
-     - 147.9
-     - 140.4
+     - 100.6
+     - 57.5
+     - 250.1
+     - 215.0
+   * - ``scan_out[8]``
+     - 4774.4
+     - 4761.4
+     - 174.6
+     - 161.7
+   * - all outputs
+     - 100.6
+     - 57.5
+     - 123.7
+     - 99.9
 
-Every figure meets its budget. Note that the models read up to 51 ps kinder in
-setup at SS and 18 ps in hold at FF than the routed block, mostly because they
-carry neither the input drivers nor the 5% derate on the block's own clock
-tree. Keep that much margin at the pins, or time the block flat where a port
-path is close.
+.. list-table:: Worst slack at the pins at FF (ps), hand-off build
+   :header-rows: 1
+
+   * - ports
+     - setup, model
+     - setup, routed
+     - hold, model
+     - hold, routed
+   * - ``hit_*``
+     - 425.4
+     - 416.8
+     - 26.0
+     - 6.7
+   * - ``shot_strobe``
+     - 413.9
+     - 405.9
+     - 25.5
+     - 8.7
+   * - APB inputs
+     - 4792.8
+     - 4784.4
+     - 3.5
+     - 2.7
+   * - ``rst_n``
+     - 1065.8
+     - 912.7
+     - none
+     - none
+   * - ``apb_presetn``
+     - 5006.6
+     - 4929.7
+     - none
+     - none
+   * - ``scan_en``
+     - 173.3
+     - 167.2
+     - 63.1
+     - 44.2
+   * - ``scan_in[7:0]``
+     - 356.0
+     - 346.4
+     - 19.0
+     - 2.9
+   * - ``scan_in[8]``
+     - 4931.7
+     - 4923.2
+     - 5.2
+     - 5.9
+   * - all inputs
+     - 173.3
+     - 167.2
+     - 3.5
+     - 2.7
+   * - ``ts_valid``, ``ts_data``
+     - 307.9
+     - 278.1
+     - 60.9
+     - 52.4
+   * - APB outputs
+     - 4855.0
+     - 4847.4
+     - 60.8
+     - 54.9
+   * - ``scan_out[7:0]``
+     - 256.6
+     - 224.3
+     - 125.3
+     - 113.6
+   * - ``scan_out[8]``
+     - 4868.3
+     - 4861.4
+     - 89.0
+     - 81.7
+   * - all outputs
+     - 256.6
+     - 224.3
+     - 60.8
+     - 52.4
+
+Every figure meets its budget. Note that the models read up to 43 ps kinder in
+setup and up to 35 ps kinder in hold than the routed block, mostly because
+they carry neither the input drivers nor the 5% derate on the block's own
+clock tree. Keep that much margin at the pins, or time the block flat where a
+port path is close. For the resets the models read up to 252 ps kinder, so
+take their slack from the routed columns. At FF the APB inputs and
+``scan_in[7:0]`` hold by less than 3 ps, so their minimum budget of 0 ps must
+be met as written.
 
 Resets
 ------
@@ -385,10 +502,13 @@ The block has nine mux-D scan chains, shifted at 10 ns on both clocks with
 ``clk`` flops, and leaves at ``scan_out[c]``. Chain 8 holds the ``apb_pclk``
 flops alone, so no chain crosses between the clocks. The flops have an
 inverting scan output, so some chains return the complement of what you shift
-in. Every chain shifted a pattern through the routed netlists in the project's
-scan shift check on the layouts of top-signoff-3 and partition-signoff-2.
+in. The final netlists of the hand-off build hold the chains below. Every
+chain shifted a pattern through the routed netlists in the project's scan
+shift check on the layouts of top-signoff-3 and partition-signoff-2, with the
+same lengths and polarities. The release run repeats that check on the final
+layouts.
 
-.. list-table:: Chains, scan shift check on the layouts of top-signoff-3 and partition-signoff-2
+.. list-table:: Chains, final netlists (hand-off build)
    :header-rows: 1
 
    * - chain
@@ -458,15 +578,15 @@ Latency and throughput
    * - raw-hit pin to north pin, no contention
      - at most 12 cycles, the same on all 64 channels
      - 7 cycles, spread 0, on the RTL and both final netlists
-     - bench ``workload``, top-signoff-3
+     - bench ``workload``, record-1
    * - raw-hit pin to north pin, worst contention
      - stated as an interface number
      - 70 cycles (8 x ``FIFO_DEPTH`` + 6)
-     - bench ``workload``, top-signoff-3
+     - bench ``workload``, record-1
    * - throughput
      - one timestamp per cycle per partition, one hit per 8 cycles per channel
      - 1000 timestamps in 1000 cycles, 0 drops
-     - bench ``workload``, top-signoff-3
+     - bench ``workload``, record-1
 
 The histogram engine can therefore close a shot 70 cycles after the last hit
 that it accepts for it. A channel may take up to 8 hits back to back, and one
@@ -477,11 +597,8 @@ Views
 -----
 
 ``make handoff`` builds both levels from a clean checkout, if they are not
-built yet, and writes one folder a level under ``build/handoff``. From a build
-that already had both final layouts, ``make handoff`` and ``make
-handoff-boundary`` took about 13 s together on four threads (hand-off build).
-The time from an empty build folder was not measured on these layouts. Views
-are built, not committed.
+built yet, and writes one folder a level under ``build/handoff``. Its time
+was not measured on the final layouts. Views are built, not committed.
 
 .. list-table:: ``build/handoff/tdc_top``
    :header-rows: 1
@@ -506,9 +623,11 @@ are built, not committed.
      - each file with its SHA-1 and content, the layouts, the commit and
        whether the work tree was clean
 
-The manifests of the hand-off build give commit 9b20710 and a clean tree,
-because they record the commit that gathered the views. The layouts that they
-name were built from commit ce3b208.
+A manifest records the commit that gathered the views, not the one that drew
+the layout. In the hand-off build the top's manifest gives commit ef875a8 and
+a clean tree. The partition's views were already up to date and were not
+gathered again, so its manifest still gives commit 9b20710. Both name the
+final layouts.
 
 ``build/handoff/tdc_partition`` holds the same views of the partition. Each
 timing model was written in a session with only its own corner loaded, from
@@ -518,10 +637,61 @@ so the three SPEF files of a level hold the same wires. The top's three are
 identical, and the partition's differ only in the rounding of one resistance.
 For flat timing you link ``tdc_top.v`` with ``tdc_partition.v``, and read the
 top's SPEF and the partition's SPEF once for each instance with ``-path``, as
-run flat-2 did.
+``make flat-timing`` does.
 
 ``make handoff-boundary`` times the top's models and the routed top at their
 pins and writes ``build/handoff/boundary/report.txt``.
+
+Sign-off and flat timing
+------------------------
+
+In record-1 the partition ended in SIGNOFF PASS. The top passed every check
+but ``levels``, which asks that a sign-off run of the partition has judged the
+partition's GDS. The two runs were started side by side, and a run copies the
+project when it starts, so the top's run found no finished run of the
+partition. The release run takes the partition first and the top after it.
+
+.. list-table:: Sign-off figures, record-1
+   :header-rows: 1
+
+   * - figure
+     - ``tdc_partition``
+     - ``tdc_top``
+   * - worst setup slack
+     - +2.4 ps (``func`` SS)
+     - +7.9 ps (``func`` SS, ``scan_en`` to ``u_partition_w0``)
+   * - worst hold slack
+     - +5.3 ps (``func`` FF)
+     - +1.2 ps (FF, ``scan_in[3]`` to ``u_partition_w3/scan_in[3]``)
+   * - cell area
+     - 2,564.9 um2
+     - 2,045 um2, the partitions not counted
+   * - cells after synthesis
+     - 11,193
+     - 9,379 of its own
+
+The top's sign-off times the partitions by their Liberty views. The flat
+timing links the top's final netlist with the partitions' netlists and reads
+the wires of both levels.
+
+.. list-table:: Worst slack of the flat design (ps), flat timing on the final layouts (make flat-timing)
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+   * - ``func`` SS
+     - +8.0
+     - +16.4
+   * - ``func`` FF
+     - +154.3
+     - +2.7
+   * - ``shift`` SS
+     - +4587.0
+     - +16.4
+   * - ``shift`` FF
+     - +4762.0
+     - +2.7
 
 Estimates and what was not run
 ------------------------------
@@ -529,15 +699,13 @@ Estimates and what was not run
 * The SRAM has only a typical timing view. The timing of the bin
   read-modify-write loop, the power and the IR drop rest on it and are
   estimates.
-* Sign-off ran on the same layouts as the views. The partition ended in
-  SIGNOFF PASS (partition-signoff-2). The top passed every check of
-  top-signoff-3 but the drop, whose feed points came from the old floorplan,
-  and the drop and power checks alone passed when run again with feed points
-  written from the placed bumps. No single run of the top ends in SIGNOFF PASS
-  on these layouts. The flat timing across both levels is run flat-2, on the
-  same layouts.
+* Sign-off ran on the same layouts as the views. No finished run of the top
+  has ended in SIGNOFF PASS on them yet, because its ``levels`` check failed
+  in record-1 (section Sign-off and flat timing). The release run release-1
+  repeats both levels on them.
 * The kit has no LVS deck, so sign-off's LVS traced the GDS's metal and vias
-  to the cells' pins and extracted no device. DRC ran on a sample of windows.
+  to the cells' pins and extracted no device. DRC ran on a sample of windows,
+  146 of the top's 726 and 36 of the partition's 63 (record-1).
 * The timing models leave out the path exceptions that name a ``-to`` or
   ``-through`` point, as the layout tool warns when it writes them. Those are
   the bounds of the APB handshake and of ``scan_en`` into chain 8, and the
