@@ -18,8 +18,9 @@ layout is the same as in partition-signoff-2. The views were built from the
 final layouts by ``make handoff`` and ``make handoff-boundary`` at commit
 ef875a8, which is called the hand-off build below. Commit ef875a8 has the same
 design and flow as f483b89. The release run release-1 (``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit ef875a8) repeats the
-sign-off of both levels on the same layouts.
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ef875a8) repeated the
+sign-off of both levels on the same layouts and ended in SIGNOFF PASS at both
+levels, with the same figures, and its own checks and flat timing passed.
 
 Outline and pins
 ----------------
@@ -504,9 +505,8 @@ flops alone, so no chain crosses between the clocks. The flops have an
 inverting scan output, so some chains return the complement of what you shift
 in. The final netlists of the hand-off build hold the chains below. Every
 chain shifted a pattern through the routed netlists in the project's scan
-shift check on the layouts of top-signoff-3 and partition-signoff-2, with the
-same lengths and polarities. The release run repeats that check on the final
-layouts.
+shift check of release-1 on the final layouts, through every partition in
+both orientations.
 
 .. list-table:: Chains, final netlists (hand-off build)
    :header-rows: 1
@@ -649,7 +649,8 @@ In record-1 the partition ended in SIGNOFF PASS. The top passed every check
 but ``levels``, which asks that a sign-off run of the partition has judged the
 partition's GDS. The two runs were started side by side, and a run copies the
 project when it starts, so the top's run found no finished run of the
-partition. The release run takes the partition first and the top after it.
+partition. The release run release-1 took the partition first and the top
+after it, and both ended in SIGNOFF PASS with the release bars.
 
 .. list-table:: Sign-off figures, record-1
    :header-rows: 1
@@ -674,24 +675,28 @@ The top's sign-off times the partitions by their Liberty views. The flat
 timing links the top's final netlist with the partitions' netlists and reads
 the wires of both levels.
 
-.. list-table:: Worst slack of the flat design (ps), flat timing on the final layouts (make flat-timing)
+.. list-table:: Worst slack of the flat design (ps), release-1, wires extracted by sign-off
    :header-rows: 1
 
    * - mode and corner
      - setup
      - hold
    * - ``func`` SS
-     - +8.0
-     - +16.4
+     - +4.8
+     - +16.3
    * - ``func`` FF
-     - +154.3
-     - +2.7
+     - +151.4
+     - +2.1
    * - ``shift`` SS
-     - +4587.0
-     - +16.4
+     - +4595.1
+     - +16.3
    * - ``shift`` FF
-     - +4762.0
-     - +2.7
+     - +4763.8
+     - +2.1
+
+The worst setup runs from ``scan_en`` to the scan enables of
+``u_partition_w0``, and the worst hold at FF from ``apb_pwdata[20]`` to the
+APB write-data holding register.
 
 Estimates and what was not run
 ------------------------------
@@ -699,10 +704,8 @@ Estimates and what was not run
 * The SRAM has only a typical timing view. The timing of the bin
   read-modify-write loop, the power and the IR drop rest on it and are
   estimates.
-* Sign-off ran on the same layouts as the views. No finished run of the top
-  has ended in SIGNOFF PASS on them yet, because its ``levels`` check failed
-  in record-1 (section Sign-off and flat timing). The release run release-1
-  repeats both levels on them.
+* Sign-off ran on the same layouts as the views, and release-1 ended in
+  SIGNOFF PASS at both levels.
 * The kit has no LVS deck, so sign-off's LVS traced the GDS's metal and vias
   to the cells' pins and extracted no device. DRC ran on a sample of windows,
   146 of the top's 726 and 36 of the partition's 63 (record-1).

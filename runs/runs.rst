@@ -305,3 +305,14 @@ decided something is in this folder under the run's name.
      - 0
      - 2564.9 / 2045.0
      - :doc:`record-1`
+   * - release-1
+     - both levels
+     - ef875a8 (design and flow of f483b89)
+     - ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS at both levels, own checks, long windows, hand-off views
+     - +2.4 / +7.9
+     - 0
+     - +5.3 / +1.2
+     - 0
+     - 0
+     - 2564.9 / 2045.0
+     - :doc:`release-1`

@@ -12,33 +12,36 @@ wrap-error counters and the shot time base.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see
-[runs/runs.rst](runs/runs.rst) and the run records there). The layouts of
-partition-signoff-2, top-signoff-3 and flat-2 were built from commit ce3b208.
+Figures come from run release-1, `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of commit ef875a8, where both levels ended in SIGNOFF PASS
+with the release bars, unless the last column names another run (see
+[runs/runs.rst](runs/runs.rst) and the run records there). The design and
+flow of ef875a8 are those of f483b89 and of release 1.0.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, both levels, every mode, SS and FF | 943 ps, 30/8 ps uncertainty, 5% OCV | partition setup +2.4 ps, hold +5.3 ps; top setup +12.1 ps, hold +2.9 ps, with the partitions through their timing views | partition-signoff-2, top-signoff-3 |
-| flat timing across both levels | met | setup +10.7 ps, hold +2.9 ps in `func`; +4587.1 ps and +2.9 ps in `shift` | flat-2 |
-| latency, raw-hit pin to north pin | at most 12 cycles, same on all 64 channels | 7 cycles, spread 0, on RTL and on both final netlists (gate simulation) | bench `workload`, top-signoff-3 |
-| contended latency | stated as an interface number | 70 cycles (8 x FIFO_DEPTH + 6) | bench `workload` |
-| throughput | one timestamp per cycle per partition, one hit per 8 cycles per channel | 1000 timestamps per 1000 cycles, 0 drops | bench `workload` |
-| partition size | first estimate about 24,000 cells; planned at the RTL freeze about 11,200 (limit 22,400), 8 SRAMs | 11,193 cells after synthesis (FIFO_DEPTH 8), 8 SRAMs | partition-signoff-2 |
-| top's own size | first estimate about 14,000 cells; planned about 9,400 (limit 18,800) | 9,379 cells after synthesis, 15,997 placed with repeaters, port and hold buffers | top-signoff-3 |
-| whole design | first estimate about 206,000 cells; planned about 99,000, 64 SRAMs | 98,840 cells after synthesis, 64 SRAMs | top-signoff-3 |
-| partition outline and use | 5:4 wide, 52% of the synthesized area, at most 5,200 um2 | 80.352 x 64.26 um (1.250, 5,163.4 um2), 52.2% at synthesis, 66.2% routed | partition-signoff-2 |
-| top outline | about 3:2 tall, at most 69,000 um2 | 214.272 x 321.3 um (1.500, 68,846 um2) | top-signoff-3 |
-| keep-out | 40 um over the spine, beside row 3 | y = 119.3 to 159.3 um, flush with row 3's north edge; only M7 crosses | top-signoff-3, top floorplan check |
+| core clock, both levels, every mode, SS and FF | 943 ps, 30/8 ps uncertainty, 5% OCV | partition setup +2.4 ps, hold +5.3 ps; top setup +7.9 ps, hold +1.2 ps, with the partitions through their timing views | release-1 |
+| flat timing across both levels | met | setup +4.8 ps, hold +2.1 ps in `func`; +4595.1 ps and +2.1 ps in `shift`, on sign-off's extraction | release-1 |
+| latency, raw-hit pin to north pin | at most 12 cycles, same on all 64 channels | 7 cycles, spread 0, on RTL and on both final netlists (gate simulation) | release-1, bench `workload` |
+| contended latency | stated as an interface number | 70 cycles (8 x FIFO_DEPTH + 6) | release-1, bench `workload` |
+| throughput | one timestamp per cycle per partition, one hit per 8 cycles per channel | 1000 timestamps per 1000 cycles, 0 drops | release-1, bench `workload` |
+| partition size | first estimate about 24,000 cells; planned at the RTL freeze about 11,200 (limit 22,400), 8 SRAMs | 11,193 cells after synthesis (FIFO_DEPTH 8), 8 SRAMs | release-1 |
+| top's own size | first estimate about 14,000 cells; planned about 9,400 (limit 18,800) | 9,379 cells after synthesis, 16,024 placed with repeaters, port and hold buffers | release-1 |
+| whole design | first estimate about 206,000 cells; planned about 99,000, 64 SRAMs | 98,840 cells after synthesis, 64 SRAMs | release-1 |
+| partition outline and use | 5:4 wide, 52% of the synthesized area, at most 5,200 um2 | 80.352 x 64.26 um (1.250, 5,163.4 um2), 52.2% at synthesis, 66.2% routed | release-1 |
+| top outline | about 3:2 tall, at most 69,000 um2 | 214.272 x 321.3 um (1.500, 68,846 um2) | release-1 |
+| keep-out | 40 um over the spine, beside row 3 | y = 119.3 to 159.3 um, flush with row 3's north edge; only M7 crosses | release-1, top floorplan check |
 | channels between partitions | at most 12 um | 11.34 um | top floorplan check |
-| SLVT share | at most 35% | partition 18.1%, top's own cells 2.1% | own checks on the final layouts (flat-2 session) |
-| static IR drop | 1% partition, 2% top | partition 0.69%; top 1.03% (partitions at their own power, SRAMs at the specified 1.0 mW) | partition-signoff-2, top-signoff-3 (drop rerun) |
-| routing layers | partition M1 to M5, top M1 to M7 | held by the sign-off routing check | both sign-off runs |
-| DRC | clean | 0 judged markers at both levels; the deck ran on a sample of windows, see below | both sign-off runs |
-| LVS, antenna | clean | no LVS deck and no antenna rules in the kit, see below | both sign-off runs |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 100% and 90% of the top's draw, 97% and 95% of the partition's | top-signoff-3, bench-2 |
-| bench reach | windows W = 5 to 20, 18-bit shot time | W = 17 to 20 and shot time bit 17 and its wrap in the long runs, all pass | bench-2 |
-| scan | 8 chains a partition, 9 at the top | every chain shifts a pattern on the routed netlists, through every partition in both orientations | own checks on the final layouts |
-| sign-off | SIGNOFF PASS at both levels | partition PASS; top: every check passed, the drop after its sources were regenerated | partition-signoff-2, top-signoff-3 |
+| SLVT share | at most 35% | partition 18.1%, top's own cells 2.2% | release-1, own check |
+| static IR drop | 1% partition, 2% top | partition 0.69%; top 0.66% (partitions at their own power, SRAMs at the specified 1.0 mW) | release-1 |
+| power on the workload | reported | partition 60.0 mW (54.7 mW in the SRAM abstract), top 111.1 mW | release-1 |
+| routing layers | partition M1 to M5, top M1 to M7 | held by the sign-off routing check | release-1 |
+| DRC | clean | 0 judged markers at both levels; the deck ran on a sample of windows, see below | release-1 |
+| LVS, antenna | clean | no LVS deck and no antenna rules in the kit, see below | release-1 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 100% and 90% of the top's draw, 97% and 95% of the partition's | release-1 |
+| bench reach | windows W = 5 to 20, 18-bit shot time | W = 17 to 20, shot time bit 17 and its wrap, in the long runs | release-1, bench-2 |
+| scan | 8 chains a partition, 9 at the top | every chain shifts a pattern on the routed netlists, through every partition in both orientations | release-1, own check |
+| sign-off | SIGNOFF PASS at both levels | partition PASS, top PASS, both with `--release` | release-1 |
 
 What the layout checks compared for this kit, from the sign-off reports'
 own notes:
@@ -58,16 +61,16 @@ own notes:
 
 ## Closed and open
 
-The partition is signed off (partition-signoff-2, SIGNOFF PASS). The top
-passed every check of top-signoff-3 but the drop, whose list of feed points
-was stale; with the list written from the floorplan's bumps the drop passes
-(1.03% against 2%). The flat timing across both levels meets in both modes
-(flat-2), and the project's own checks pass on the final layouts: the scan
-shift through all 8 partition chains and all 9 top chains in both partition
-orientations, the four-state check of the control outputs after reset, the
-SLVT share and the floorplan checks of both levels. The keep-out lies wholly
-beside row 3, and the partition's outline is 52.2% of the frozen netlist's
-area at 1.250 wide to tall. The RTL is frozen at commit 097cdaf.
+Both levels are signed off: release-1 ended in SIGNOFF PASS for
+`tdc_partition` and `tdc_top` with the release bars, on layouts built from a
+clean checkout. The flat timing across both levels meets in both modes, and
+the project's own checks pass on the final layouts: the scan shift through
+all 8 partition chains and all 9 top chains in both partition orientations,
+the four-state check of the control outputs after reset, the SLVT share, the
+floorplan checks of both levels and the long windows. The keep-out lies
+wholly beside row 3, and the partition's outline is 52.2% of the frozen
+netlist's area at 1.250 wide to tall. The RTL is frozen at commit 097cdaf.
+No item is open in `signoff/pending`.
 
 These points differ from the plan or are weak, and are stated in the
 documents:
@@ -79,8 +82,10 @@ documents:
 * The partition's utilization is 52.2% at synthesis and 66.2% after routing,
   with 2,843 hold buffers (1,423 of them on the scan shift path, 48 on the
   raw hits) and the scan-enable trees (partition-signoff-2).
-* Setup margins are thin where `scan_en` is timed at the core clock: +2.4 ps
-  inside the partition and +10.7 ps flat from the top's pin.
+* Margins are thin. Setup is thin where `scan_en` is timed at the core clock
+  (+2.4 ps inside the partition, +7.9 ps at the top, +4.8 ps flat), and the
+  top's hold is +1.2 ps on the `scan_in` pins into the partitions (+2.1 ps
+  flat, on an APB input). No ECO was needed, so the flow has no ECO stage.
 * The top's IR drop counts each partition with its SRAMs at the 1.0 mW that
   the specification assumes, not at the SRAM abstract's own power.
 * The SRAM has only a typical timing view, so the read-modify-write loop
@@ -96,6 +101,24 @@ documents:
 
 A miss in a later run goes into `signoff/pending`, a row each, with its
 figure, and the design is not signed off while a row stands.
+
+## Release 1.0
+
+Release 1.0 is the commit whose message begins "Release 1.0" (tag `v1.0`),
+which holds the records of its run.
+Its design and flow are those of commit f483b89. Its figures come from run
+release-1: `make signoff SIGNOFF_FLAGS=--release` once on a clean checkout
+of commit ef875a8 (the same design and flow), which ended in SIGNOFF PASS at
+both levels with the release bars, and passed the flat timing, the project's
+own checks and the long windows (see [runs/release-1.rst](runs/release-1.rst)).
+The sign-off record that the release bars compare against
+(`runs/signoff.csv`) was written by run record-1 on the same layouts.
+
+The hand-off views are built, not committed: `make handoff` writes the GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes of each
+level, with a manifest of the layouts and commit, into `build/handoff`, and
+`make handoff-boundary` times the top's models at their pins. The
+integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
 
