@@ -203,7 +203,8 @@ include scripts/checks.mk
 
 # Whole sign-off of both levels from the committed files, then the checks that
 # the sign-off command leaves to the project. A release runs with
-# SIGNOFF_FLAGS="--release --record".
+# SIGNOFF_FLAGS=--release, after the record was written in a run of its own
+# with --record, since the two flags do not go together.
 signoff-top: $(TOP)/final.def $(TOP)/final.gds
 	signoff run signoff/tdc_top.toml $(SIGNOFF_FLAGS)
 

@@ -6,27 +6,24 @@ build=$2
 cases=$build/cases
 mkdir -p "$cases"
 
-echo "case moved pin: floorplan check on a DEF with ts_valid out of the spine band"
-KIT_DIR=$kit PLACED_DEF=$build/place.def BAD_DEF=$cases/moved_pin.def \
-    openroad -no_splash -exit -no_init tests/cases/moved_pin.tcl > "$cases/moved_pin.log" 2>&1
-if KIT_DIR=$kit PLACED_DEF=$cases/moved_pin.def SYNTH_NETLIST=$build/synth.v FLOW_SETUP=flow/tdc_partition/setup.tcl \
-    openroad -no_splash -exit -no_init scripts/check_floorplan.tcl > "$cases/moved_pin_check.log" 2>&1; then
-    echo "case moved pin: the check passed on a bad DEF"
-    exit 1
-fi
-grep -q "pin ts_valid at 44.556 um lies outside the spine band" "$cases/moved_pin_check.log"
-echo "case moved pin: the check failed as it should"
+# Spoil the placed DEF with script $1, run the floorplan check on it and
+# expect it to fail with a line that matches $3
+floorplan_case() {
+    local name=$1 title=$2 expected=$3
+    echo "case $title: floorplan check on a spoiled DEF"
+    KIT_DIR=$kit PLACED_DEF=$build/place.def BAD_DEF=$cases/$name.def \
+        openroad -no_splash -exit -no_init tests/cases/$name.tcl > "$cases/$name.log" 2>&1
+    if KIT_DIR=$kit PLACED_DEF=$cases/$name.def SYNTH_NETLIST=$build/synth.v FLOW_SETUP=flow/tdc_partition/setup.tcl \
+        openroad -no_splash -exit -no_init scripts/check_floorplan.tcl > "$cases/${name}_check.log" 2>&1; then
+        echo "case $title: the check passed on a bad DEF"
+        exit 1
+    fi
+    grep -q "$expected" "$cases/${name}_check.log"
+    echo "case $title: the check failed as it should"
+}
 
-echo "case cut chain: floorplan check on a DEF with scan_out[0] cut from its chain"
-KIT_DIR=$kit PLACED_DEF=$build/place.def BAD_DEF=$cases/cut_chain.def \
-    openroad -no_splash -exit -no_init tests/cases/cut_chain.tcl > "$cases/cut_chain.log" 2>&1
-if KIT_DIR=$kit PLACED_DEF=$cases/cut_chain.def SYNTH_NETLIST=$build/synth.v FLOW_SETUP=flow/tdc_partition/setup.tcl \
-    openroad -no_splash -exit -no_init scripts/check_floorplan.tcl > "$cases/cut_chain_check.log" 2>&1; then
-    echo "case cut chain: the check passed on a bad DEF"
-    exit 1
-fi
-grep -q "FAIL chain 0 ends at .* not at scan_out\[0\]" "$cases/cut_chain_check.log"
-echo "case cut chain: the check failed as it should"
+floorplan_case moved_pin "moved pin" "pin ts_valid at 44.556 um lies outside the spine band"
+floorplan_case cut_chain "cut chain" "FAIL chain 0 ends at .* not at scan_out\[0\]"
 
 echo "case SLVT share: limit of 1% on the placed DEF"
 if python3 scripts/vt_share.py --max 1 "$build/place.def"; then
