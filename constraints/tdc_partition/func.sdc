@@ -49,9 +49,17 @@ set station_outputs [get_ports {ts_valid ts_data[*] err_wrap[*] err_drop[*] read
 set_output_delay {*}$outside -max 100 $station_outputs
 set_output_delay {*}$outside -min -25 $station_outputs
 
-# Scan, timed as ordinary ports while scan_en is low
+# Scan ports keep the delays of their budgets. The functional mode is no
+# test mode, so scan_en is held low; it reaches the scan flops and the clock
+# gates' test enables through buffers alone, with no register on the way, so
+# the port is the one place to hold it. The shift mode times its changes on
+# the test clock. Timing views for the top leave it free, so that one view
+# serves both of the top's modes.
 set_input_delay {*}$outside -max 700 [get_ports scan_en]
 set_input_delay {*}$outside -min 5 [get_ports scan_en]
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 set_input_delay {*}$outside -max 580 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 15 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 580 [get_ports {scan_out[*]}]

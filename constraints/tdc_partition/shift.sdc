@@ -7,9 +7,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold the shift path
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -50,7 +47,9 @@ set station_outputs [get_ports {ts_valid ts_data[*] err_wrap[*] err_drop[*] read
 set_output_delay {*}$outside -max 100 $station_outputs
 set_output_delay {*}$outside -min -25 $station_outputs
 
-# Scan chains, half the tester period at the top pins
+# Scan chains, half the tester period at the top pins. scan_en is a data
+# input on the test clock, so both the shift paths and its change into and
+# out of capture are timed at the tester's rate.
 set_input_delay {*}$outside -max 5230 [get_ports scan_en]
 set_input_delay {*}$outside -min 5 [get_ports scan_en]
 set_input_delay {*}$outside -max 5110 [get_ports {scan_in[*]}]

@@ -80,12 +80,14 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 
-# scan_en also drives the scan enables of chain 8, which run on apb_pclk.
-# That path crosses from the core clock, on which the port is timed, so it is
-# bounded by the APB period like the other APB ports. The one-period bound of
-# the handshake would leave the pin's buffer tree no room, because it starts
-# from the port's core-clock arrival.
-set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk] 10000
+# The functional mode is no test mode, so scan_en is held low. It reaches the
+# partitions, the scan flops and the clock gates' test enables through
+# buffers alone, with no register on the way, so the port is the one place to
+# hold it. Its budget stays declared above; the shift mode times its changes.
+# Timing views for the chip leave it free, so that one view serves both modes.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Both resets are asynchronous and enter through their synchronizers, so each
 # is bounded to one period of its clock and has no hold check.

@@ -8,9 +8,6 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold the shift path
-set_case_analysis 1 [get_ports scan_en]
-
 # No chain crosses between the clocks, and the APB handshake keeps its data
 # stable under a synchronized request, so each way is bounded to one period
 # and has no hold check.
@@ -59,6 +56,13 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}]
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# scan_en is a data input on the test clock, so the shift paths and its
+# change into and out of capture are timed at the tester's rate. It also
+# reaches chain 8 on apb_pclk, which the tester drives from the same edge, so
+# it is timed against that clock too, hold included.
+set_input_delay {*}$apb -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]
 
 # Both resets are asynchronous and enter through their synchronizers, so each
 # is bounded to one period and has no hold check.

@@ -10,6 +10,7 @@ file mkdir $folder
 # Load one corner alone, with the partition's view of the same corner,
 # since a second corner would lend its delays to the first
 set ::env(SIGNOFF_ROLE) $role
+set ::env(TIMING_VIEW) 1
 read_kit_libraries $kit $corner
 read_liberty $partition_lib
 read_db $build/final.odb
