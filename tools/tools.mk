@@ -3,7 +3,7 @@
 THREADS ?= 8
 
 SYNTHESIS := gatesyn
-PLACE_ROUTE := laypnr -no_splash -threads $(THREADS) -exit
+PLACE_ROUTE := env LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_splash -threads $(THREADS) -exit
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
 
