@@ -83,3 +83,117 @@ proc stitch_scan_chains {count scan_in scan_out} {
         puts "scan: chain $chain has [llength $order] flops"
     }
 }
+
+# The scan flop whose SI is on a net, directly or behind buffers and
+# inverters that the repair put there, or "" at the chain's end. The cells
+# passed are added to the list named by passed.
+proc scan_successor {net passed} {
+    upvar $passed buffers
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[[$term getMTerm] getName] eq "SI"} { return $inst }
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} { lappend queue $out }
+            }
+        }
+    }
+    return ""
+}
+
+# Order each chain's flops anew once the clock tree stands, so that flops on
+# one leaf net of the tree follow each other. A shift between them then
+# shares every clock cell but the last wire, and needs no hold cell. Leaf
+# nets keep the order in which the chain first reaches them, and the flops
+# of each their order along the chain; the chain keeps its flops and ports.
+proc reorder_scan_chains {count scan_in scan_out} {
+    set block [ord::get_db_block]
+    set buffers {}
+    set moved 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set head [[$block findBTerm "$scan_in\[$chain\]"] getNet]
+        set flops {}
+        set net $head
+        while {[set flop [scan_successor $net buffers]] ne ""} {
+            lappend flops $flop
+            set net [[$flop findITerm QN] getNet]
+            if {[llength $flops] > 100000} { error "scan: chain $chain does not end" }
+        }
+        if {![llength $flops]} { error "scan: chain $chain has no flops" }
+        set first_net [[[lindex $flops 0] findITerm SI] getNet]
+        set tail_net [[[lindex $flops end] findITerm QN] getNet]
+
+        # The end of the chain on the last flop's output: the scan_out port
+        # itself, or the input of the buffers that lead to it
+        set port [$block findBTerm "$scan_out\[$chain\]"]
+        set ending ""
+        if {[$port getNet] eq $tail_net} {
+            set ending [list bterm $port]
+        } else {
+            foreach term [$tail_net getITerms] {
+                if {![$term isInputSignal] || ![regexp {^(BUF|INV|HB)} [[[$term getInst] getMaster] getName]]} continue
+                set reach [list [[$term getInst] findITerm Y]]
+                while {[llength $reach] && $ending eq ""} {
+                    set out [lindex $reach 0]
+                    set reach [lrange $reach 1 end]
+                    set net [$out getNet]
+                    if {$net eq "NULL"} continue
+                    if {[$port getNet] eq $net} { set ending [list iterm $term]; break }
+                    foreach next [$net getITerms] {
+                        if {[$next isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$next getInst] getMaster] getName]]} {
+                            lappend reach [[$next getInst] findITerm Y]
+                        }
+                    }
+                }
+                if {$ending ne ""} break
+            }
+        }
+        if {$ending eq ""} { error "scan: chain $chain does not reach [$port getName]" }
+
+        # Group by leaf net in order of first reach
+        set groups {}
+        foreach flop $flops {
+            dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+        set order [concat {*}[dict values $groups]]
+        if {$order eq $flops} continue
+
+        # Wire the new order
+        set previous $first_net
+        foreach flop $order {
+            set si [$flop findITerm SI]
+            if {[$si getNet] ne $previous} {
+                $si disconnect
+                $si connect $previous
+                incr moved
+            }
+            set previous [[$flop findITerm QN] getNet]
+        }
+        lassign $ending kind object
+        if {$previous ne $tail_net} {
+            $object disconnect
+            $object connect $previous
+        }
+        puts "scan: chain $chain reaches [dict size $groups] leaf nets with [llength $order] flops"
+    }
+
+    # Buffers and inverters that fed only scan inputs now drive nothing. A
+    # chain may so lose an inversion; the scan checks trace each chain's
+    # polarity from the netlist.
+    set removed 0
+    foreach inst [lsort -unique $buffers] {
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+            odb::dbInst_destroy $inst
+            if {$out ne "NULL"} { odb::dbNet_destroy $out }
+            incr removed
+        }
+    }
+    puts "scan: $moved scan inputs moved, $removed idle buffers removed"
+}

@@ -68,3 +68,20 @@ proc report_stage {name} {
     puts [format "stage %s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, %d cells, %.1f um2" \
         $name $setup $tns $hold $cells $area]
 }
+
+# The layout tool's own hooks, where the make include names them
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+# Repair hold with a margin. The delay cells named in hold_cells, which the
+# level's dont_use list bars from every other repair, are free for this one.
+# A hook may add options of the tool's own.
+proc repair_hold {margin} {
+    global hold_cells
+    set options {}
+    if {[llength [info commands hold_repair_options]]} { set options [hold_repair_options] }
+    if {[info exists hold_cells] && [llength $hold_cells]} { unset_dont_use $hold_cells }
+    repair_timing -hold -hold_margin $margin {*}$options
+    if {[info exists hold_cells] && [llength $hold_cells]} { set_dont_use $hold_cells }
+}

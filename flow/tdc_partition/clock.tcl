@@ -16,27 +16,20 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement
 
+# Chains follow the tree's leaf nets
+reorder_scan_chains $scan_chains scan_in scan_out
+
 # Read the constraints again, so that port budgets count from the mean arrival
 set ::clock_tree_built 1
 read_constraints $sdc
 estimate_parasitics -placement
 
-# Swap each scan flop whose enable misses to SLVT, whose enable needs about
-# 10 ps less setup. Repair prices this too high for the many small misses.
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match SDFH*_ASAP7_75t_L $master]} continue
-    if {[get_property [get_pins [$inst getName]/SE] slack_max] >= 0} continue
-    $inst swapMaster [[ord::get_db] findMaster [string replace $master end end SL]]
-    incr swapped
-}
-puts "clock: $swapped scan flops swapped to SLVT"
-estimate_parasitics -placement
-
-# Repair setup at SS, then hold at FF with a margin for the flat top
+# Repair setup at SS by sizing and buffering first, so that the swaps to
+# SLVT that follow go only where those did not serve, then hold at FF with
+# a margin for the flat top
+repair_timing -setup -skip_vt_swap
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

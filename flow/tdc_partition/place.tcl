@@ -4,48 +4,30 @@ source flow/tdc_partition/setup.tcl
 open_stage global_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# Buffer the ports
+# Buffer the ports; scan_en, held by case analysis, gets its tree below
 buffer_ports -buffer_cell $port_buffer
 
-# Give the clock gates' test enables a branch of their own, from a trunk
-# buffer on the scan_en port to one buffer a channel beside its gates. The
-# gates are clocked about 70 ps ahead of the registers, so the flops' tree
-# reaches them too late. Repair leaves the branch and the port net alone.
+# Build scan_en into a tree of its own over the scan flops and the clock
+# gates' test enables. The functional mode holds it low and the shift mode
+# times it at the tester's 10 ns, so small cells serve, levels sized for
+# slew alone. Repair leaves the tree and the port net alone.
 source flow/tdc_partition/scan_enable.tcl
 set block [ord::get_db_block]
-set port [$block findBTerm scan_en]
-set port_buffer_inst [[lindex [[$port getNet] getITerms] 0] getInst]
+set port_net [[$block findBTerm scan_en] getNet]
 set passed {}
-set gates {}
-set flops {}
-set root [[$port_buffer_inst findITerm Y] getNet]
-foreach item [loads_behind $root passed] {
-    set inst [[lindex $item 0] getInst]
-    if {[regexp {^g_channel\\?\[(\d+)\\?\].*u_icg$} [$inst getName] -> channel]} {
-        dict lappend gates $channel $item
-    } else {
-        lappend flops $item
-    }
-}
-set gate_inputs [drive_groups [dict values $gates] $gate_enable_buffer gate_enable]
-set trunk_inputs [drive_groups [list $gate_inputs] $gate_enable_trunk gate_enable_trunk]
-[lindex $trunk_inputs 0 0] connect [$port getNet]
-
-# Build the flops' tree level by level from groups of nearby pins, the
-# leaves first, and hang the top level on the port buffer
+set loads [loads_behind $port_net passed]
+puts "place: scan enable drives [llength $loads] pins"
 set level 0
 foreach {master limit} $scan_enable_levels {
-    set flops [drive_groups [split_by_location $flops $limit] $master scan_enable_${level}]
-    puts "place: scan enable level $level has [llength $flops] buffers"
+    set loads [drive_groups [split_by_location $loads $limit] $master scan_enable_${level}]
+    puts "place: scan enable level $level has [llength $loads] buffers"
     incr level
 }
-foreach item $flops { [lindex $item 0] connect $root }
-$port_buffer_inst swapMaster [[ord::get_db] findMaster $scan_enable_root]
+set root [drive_groups [list $loads] $scan_enable_root scan_enable_root]
+[lindex $root 0 0] connect $port_net
 remove_idle_buffers $passed
-set_dont_touch [get_cells {gate_enable_* scan_enable_*}]
-set_dont_touch [get_nets {gate_enable_* scan_enable_* scan_en}]
-set_dont_touch [get_cells [$port_buffer_inst getName]]
-set_dont_touch [get_nets [$root getName]]
+set_dont_touch [get_cells scan_enable_*]
+set_dont_touch [get_nets {scan_enable_* scan_en}]
 global_connect
 
 # Build the other wide nets into trees
@@ -54,8 +36,8 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup with ideal clocks, then legalize. Threshold swaps wait for
-# the clock stage, because with ideal clocks repair would swap every scan
-# flop to SLVT for its faster enable, over the 35% share.
+# the clock stage, where the tree's real arrivals decide which paths need
+# them.
 repair_timing -setup -skip_vt_swap
 detailed_placement
 improve_placement

@@ -60,16 +60,12 @@ foreach flavour {L SL} {
 set placement_density 0.70
 set port_buffer BUFx2_ASAP7_75t_L
 
-# Scan enable tree: a trunk and a buffer a channel for the clock gates, and
-# for the flops a root and three levels, each as a cell and the most loads
-# that one of them drives, the leaves first
-set gate_enable_trunk BUFx12f_ASAP7_75t_SL
-set gate_enable_buffer BUFx6f_ASAP7_75t_SL
-set scan_enable_root BUFx16f_ASAP7_75t_SL
+# Scan enable tree: a root and two levels, each as a cell and the most
+# loads that one of them drives, the leaves first
+set scan_enable_root BUFx4_ASAP7_75t_L
 set scan_enable_levels {
-    BUFx6f_ASAP7_75t_SL 16
-    BUFx12f_ASAP7_75t_SL 8
-    BUFx16f_ASAP7_75t_SL 8
+    BUFx2_ASAP7_75t_L 16
+    BUFx4_ASAP7_75t_L 16
 }
 set max_fanout 24
 
@@ -78,11 +74,18 @@ set max_fanout 24
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 10
-set hold_margin 6
+set hold_margin 4
+# Delay cells, free for hold repair alone: one stands for several buffers
+set hold_cells {HB*xp67_ASAP7_75t_L}
 
 # Routing, signals on M2 to M5 below the M6 power pins
 set min_routing_layer M2
 set max_routing_layer M5
 set routing_adjustment 0.25
 set route_iterations 64
+
+# ECO on the routed database: the sign-off's margins of +5 ps in setup and
+# +3 ps in hold, with 1 ps more for the extraction's spread
+set eco_setup_margin 6
+set eco_hold_margin 4
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -2,8 +2,8 @@
 
 source flow/tdc_top/setup.tcl
 
-read_liberty $partition_lib
-open_stage place
+source flow/tdc_top/corners.tcl
+open_stage_corners place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Time the tree on M5, whose resistance is well under the kit's clock default
@@ -76,19 +76,10 @@ set ::clock_tree_built 1
 read_constraints $sdc
 estimate_parasitics -placement
 
-# Repair setup, then hold with a margin for the fast corner
+# Repair setup at SS, then hold at FF, where the partitions' fast views
+# give their own hold at the scan inputs and the row station pins
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
-
-# Delay the scan inputs into the first partition of each chain. Its scan flops
-# hold against the partition's own tree, which the hold repair at the slow
-# corner does not see, and the fast corner missed by 6.4 ps.
-foreach pin [get_pins u_partition_w3/scan_in*] {
-    for {set stage 0} {$stage < $scan_hold_stages} {incr stage} {
-        insert_buffer -buffer_cell $scan_hold_buffer -load_pins $pin \
-            -buffer_name scan_hold -net_name scan_hold
-    }
-}
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

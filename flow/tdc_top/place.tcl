@@ -29,15 +29,18 @@ puts "place: [llength $scan_buffers] buffers taken off scan_en"
 # Buffer every switching port in the margins
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# Split scan_en below its port buffer into a trunk up the spine to the
-# partitions, whose budget is the tightest, and one branch to each group of
-# the top's flops. The trunk starts beside the port buffer. Each branch
-# buffer stands at the centre of its loads, so that the fanout repair builds
-# short local trees and not chains across the die.
+# scan_en, held by case analysis in the functional mode, gets its port
+# buffer here. Below it, a trunk up the spine to the partitions and one
+# branch to each group of the top's flops; it changes only at the tester's
+# 10 ns, so small cells serve. The trunk starts beside the port buffer. Each
+# branch buffer stands at the centre of its loads, so that the fanout repair
+# builds short local trees and not chains across the die.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set scan_port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
-replace_cell [get_cells [$scan_port_buffer getName]] $scan_trunk_buffer
+set scan_port_net [[$block findBTerm scan_en] getNet]
+insert_buffer -buffer_cell $scan_trunk_buffer -net [get_nets [$scan_port_net getName]] \
+    -buffer_name scan_en_port -net_name scan_en_port
+set scan_port_buffer [[lindex [$scan_port_net getITerms] 0] getInst]
 set scan_net [[$scan_port_buffer findITerm Y] getNet]
 
 proc scan_branch {name terms {centre {}}} {

@@ -2,9 +2,10 @@
 
 source flow/tdc_top/setup.tcl
 
-read_liberty $partition_lib
+source flow/tdc_top/corners.tcl
 set ::clock_tree_built 1
-open_stage clock
+open_stage_corners clock
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Route globally and read the congestion map
@@ -17,7 +18,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

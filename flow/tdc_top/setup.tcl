@@ -64,19 +64,19 @@ set south_reach 32.4
 set placement_density 0.60
 set repeater_distance 70
 set max_fanout 24
-set scan_trunk_buffer BUFx12f_ASAP7_75t_L
+set scan_trunk_buffer BUFx4_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* DHL* DLL* SDF*}
 
-# Clock trees, with hold kept clear for the fast corner
+# Clock trees, with hold repaired at the fast corner and kept 5 ps clear
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew 30
-set hold_margin 20
+set hold_margin 5
+# Delay cells, free for hold repair alone
+set hold_cells {HB*xp67_ASAP7_75t_L}
 set min_clock_layer M4
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
-set scan_hold_buffer BUFx2_ASAP7_75t_L
-set scan_hold_stages 2
 set clock_balance_step 15
 set clock_balance_limit 6
 
