@@ -12,7 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
-.PHONY: all kit synth floorplan global-place place clock route finish gds picture views abstract congestion \
+.PHONY: all kit synth floorplan global-place place clock route eco finish gds picture views abstract congestion \
         check-floorplan vt-share signoff-partition slack-partition \
         equivalence early ci-partition-place test-checks clean-partition partition-costs FORCE
 all: place
@@ -76,7 +76,11 @@ $(PARTITION)/route.inputs: $(PARTITION)/clock.odb $(PARTITION_SETUP) $(PARTITION
 $(PARTITION)/route.odb: $(PARTITION)/route.inputs
 	$(call layout,$(PARTITION_FLOW)/route.tcl,tdc_partition,$(PARTITION),route)
 
-$(PARTITION)/final.inputs: $(PARTITION)/route.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/finish.tcl $(PARTITION_FLOW)/corners.tcl
+$(PARTITION)/eco.inputs: $(PARTITION)/route.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/eco.tcl $(PARTITION_FLOW)/corners.tcl
+$(PARTITION)/eco.odb: $(PARTITION)/eco.inputs
+	$(call layout,$(PARTITION_FLOW)/eco.tcl,tdc_partition,$(PARTITION),eco)
+
+$(PARTITION)/final.inputs: $(PARTITION)/eco.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/finish.tcl $(PARTITION_FLOW)/corners.tcl
 $(PARTITION)/final.odb: $(PARTITION)/final.inputs
 	$(call layout,$(PARTITION_FLOW)/finish.tcl,tdc_partition,$(PARTITION),final)
 $(PARTITION)/final.def $(PARTITION)/final.v: $(PARTITION)/final.odb ;
@@ -132,6 +136,7 @@ global-place: $(PARTITION)/global_place.odb
 place: $(PARTITION)/place.odb
 clock: $(PARTITION)/clock.odb
 route: $(PARTITION)/route.odb
+eco: $(PARTITION)/eco.odb
 finish: $(PARTITION)/final.odb
 gds: $(PARTITION)/final.gds
 picture: doc/images/tdc_partition.png

@@ -3,7 +3,7 @@
 source flow/tdc_partition/setup.tcl
 source flow/tdc_partition/corners.tcl
 set ::clock_tree_built 1
-open_stage_corners route
+open_stage_corners eco
 set_propagated_clock [all_clocks]
 
 # Check the placement and the wiring

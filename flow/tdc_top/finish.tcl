@@ -4,7 +4,8 @@ source flow/tdc_top/setup.tcl
 
 read_liberty $partition_lib
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
+set_propagated_clock [all_clocks]
 
 # Check the wiring and the antennas of the routed database
 check_placement -verbose
@@ -14,16 +15,22 @@ check_antennas -report_file $build/final_antennas.rpt
 save_stage final
 write_verilog -remove_cells [concat $tap_master $fill_cells] $build/final.v
 
-# Report timing on extracted wires
+# Report timing on extracted wires, read back from their SPEF, since the
+# extraction alone leaves the timer on its own estimates
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
 report_clock_skew
 report_stage final
 
 # Worst setup and hold slack of a bus segment
 proc segment_slack {name from to} {
-    set setup [get_property [lindex [find_timing_paths -from $from -to $to -path_delay max -sort_by_slack] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -from $from -to $to -path_delay min -sort_by_slack] 0] slack]
-    format "%-32s %8.1f %8.1f" $name $setup $hold
+    set slacks {}
+    foreach delay {max min} {
+        set paths [find_timing_paths -from $from -to $to -path_delay $delay -sort_by_slack]
+        lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "untimed"}]
+    }
+    format "%-32s %8s %8s" $name {*}$slacks
 }
 
 # Report each long bus by segment

@@ -80,6 +80,11 @@ set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_balance_step 15
 set clock_balance_limit 6
 
+# ECO on the routed database: the sign-off's margins of +5 ps in setup and
+# +3 ps in hold, with 1 ps more for the extraction's spread
+set eco_setup_margin 6
+set eco_hold_margin 4
+
 # Routing and fill
 set min_routing_layer M2
 set max_routing_layer M7

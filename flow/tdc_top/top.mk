@@ -13,9 +13,9 @@ TOP_PARTITION_VIEWS ?= views
 TOP_PARTITION_LEF ?= $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition.lef
 TOP_PARTITION_LIB ?= $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition_ss.lib
 TOP_PARTITION_GDS ?= $(PARTITION)/views/tdc_partition.gds
-TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(FLOW_LIB) $(TOP_SDC) $(KIT)/files.txt $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/corners.tcl $(FLOW_LIB) $(TOP_SDC) $(KIT)/files.txt $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
 
-.PHONY: top-sources check-top-sources test-top-sources top-congestion top-synth top-floorplan top-global-place top-place top-clock top-route top-finish top-gds top-picture check-top-floorplan test-top-floorplan clean-top
+.PHONY: top-sources check-top-sources test-top-sources top-congestion top-synth top-floorplan top-global-place top-place top-clock top-route top-eco top-finish top-gds top-picture check-top-floorplan test-top-floorplan clean-top
 
 # Four threads for every top stage, so that a top run beside a partition run
 # stays within the machine and repeats exactly. The thread count and the
@@ -55,7 +55,11 @@ $(TOP)/route.inputs: $(TOP)/clock.odb $(TOP_SETUP) $(TOP_FLOW)/route.tcl
 $(TOP)/route.odb: $(TOP)/route.inputs
 	$(call layout,$(TOP_FLOW)/route.tcl,tdc_top,$(TOP),route)
 
-$(TOP)/final.inputs: $(TOP)/route.odb $(TOP_SETUP) $(TOP_FLOW)/finish.tcl
+$(TOP)/eco.inputs: $(TOP)/route.odb $(TOP_SETUP) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/corners.tcl
+$(TOP)/eco.odb: $(TOP)/eco.inputs
+	$(call layout,$(TOP_FLOW)/eco.tcl,tdc_top,$(TOP),eco)
+
+$(TOP)/final.inputs: $(TOP)/eco.odb $(TOP_SETUP) $(TOP_FLOW)/finish.tcl
 $(TOP)/final.odb: $(TOP)/final.inputs
 	$(call layout,$(TOP_FLOW)/finish.tcl,tdc_top,$(TOP),final)
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
@@ -85,6 +89,7 @@ top-global-place: $(TOP)/global_place.odb
 top-place: $(TOP)/place.odb
 top-clock: $(TOP)/clock.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-picture: doc/images/tdc_top.png

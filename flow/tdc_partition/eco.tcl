@@ -1,0 +1,24 @@
+# Partition ECO on the routed database
+
+source flow/tdc_partition/setup.tcl
+source flow/tdc_partition/corners.tcl
+source flow/lib/eco.tcl
+set ::clock_tree_built 1
+open_stage_corners route
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# Time the extracted wires at SS and FF, and repair what misses the
+# sign-off margins
+set changes [eco_repair $eco_setup_margin $eco_hold_margin $filler_masters $build/eco_changes.rpt]
+
+# Time the result on wires extracted again
+eco_extract
+set figures [eco_figures]
+puts "eco: after $figures"
+set channel [open $build/eco_changes.rpt a]
+puts $channel "after: $figures"
+close $channel
+check_placement -verbose
+save_stage eco
