@@ -57,15 +57,32 @@ def main():
         master = cells[name][0]
         return name.startswith(("hold", "input", "output", "rebuffer", "fanout")) or master.startswith(("BUF", "HB"))
 
-    def source(net):
+    def is_register(name):
+        return cells[name][0].startswith(("SDF", "DFF", "ASYNC", "ICG", "fakeregfile"))
+
+    def source(net, depth=0):
+        """The port group behind a net through buffers and logic, else a register."""
         seen = 0
         while net in drivers and seen < 200:
             name, _ = drivers[net]
             if not is_buffer(name):
-                return "register or logic"
+                break
             net = cells[name][1].get("A", "")
             seen += 1
-        return port_group(net) if net.split("[")[0] in ports else "register or logic"
+        if net.split("[")[0] in ports:
+            return port_group(net)
+        if net not in drivers or depth >= 8:
+            return "register or logic"
+        name, _ = drivers[net]
+        if is_register(name):
+            return "register or logic"
+        for pin, before in sorted(cells[name][1].items()):
+            if pin in OUTPUTS:
+                continue
+            found = source(before, depth + 1)
+            if found != "register or logic":
+                return found
+        return "register or logic"
 
     def sinks(net, seen=0):
         found = set()
