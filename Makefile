@@ -93,11 +93,12 @@ $(PARTITION)/final.gds: $(PARTITION)/final.def $(PARTITION_FLOW)/stream.py
 	    -rd libraries="$(KIT_GDS)" -rd allow_empty=fakeregfile -rd output=$(PARTITION)/final_new.gds 2>&1 | tee $(PARTITION)/stream.log
 	mv $(PARTITION)/final_new.gds $@
 
-# Picture of the final layout
+# Picture of the final layout. OpenROAD takes display controls only with its
+# GUI started, so the GUI runs offscreen.
 doc/images/tdc_partition.png: $(PARTITION)/final.def $(PARTITION_FLOW)/picture.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) FINAL_DEF=$(PARTITION)/final.def IMAGE=$@ \
-	    openroad -no_splash -exit $(PARTITION_FLOW)/picture.tcl > $(PARTITION)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) FINAL_DEF=$(PARTITION)/final.def PICTURE_RESOLUTION=0.1 IMAGE=$@ \
+	    openroad -gui -no_splash -exit $(PARTITION_FLOW)/picture.tcl > $(PARTITION)/picture.log 2>&1
 	convert $@ -colors 32 $@
 
 # Views for the top, one corner a session

@@ -265,9 +265,17 @@ GDS and picture
 and replaces every cell's abstract by its layout from the kit's LVT and SLVT
 libraries. The SRAM has no layout and stays a black box of its LEF pins. The
 stream fails if any other placed cell has no layout. ``make picture`` draws
-the layout with OpenROAD:
+the layout with OpenROAD, whose GUI is started offscreen because its display
+controls work only with the GUI:
 
-.. image:: images/tdc_partition.png
+.. figure:: images/tdc_partition.png
+
+   The partition as laid out, from the layout of the current build at commit
+   c0b54f6. Placed cells are grey and the eight SRAMs light green, numbered
+   by channel, each pair in its black halo. Of the wires, only the nets of
+   the pins are drawn: the spine pins (yellow) low on the west edge and the
+   raw-hit pins (cyan) along the east edge, each band with a ruler. The power
+   grid, fill and taps are left out.
 
 Hand-off views
 --------------

@@ -72,11 +72,11 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
 	    -rd allow_empty=fakeregfile_32x46 -rd out_file=$(TOP)/final_new.gds 2>&1 | tee $(TOP)/gds.log
 	mv $(TOP)/final_new.gds $@
 
-# Small picture of the final layout
+# Small picture of the final layout, with the GUI offscreen as for the partition
 doc/images/tdc_top.png: $(TOP)/final.def $(TOP_FLOW)/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) PARTITION_LEF=$(TOP_PARTITION_LEF) PICTURE_DEF=$(TOP)/final.def \
-	    PICTURE_RESOLUTION=0.5 PICTURE_FILE=$@ openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
+	    PICTURE_RESOLUTION=0.4 PICTURE_FILE=$@ openroad -gui -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
 	convert $@ -colors 32 $@
 
 top-synth: $(TOP)/synth.v

@@ -10,6 +10,17 @@ wrap-error counters and the shot time base.
 
 ![Top layout: eight partitions in two columns, the spine between them and the keep-out beside row 3](doc/images/tdc_top.png)
 
+*The top as laid out, drawn by `make top-picture` from the layouts of the
+current build at commit c0b54f6. The eight partitions are blue and the
+channels between them black. Wires are drawn on M4 (yellow), M5 (red), M6
+(cyan) and M7 (orange), so the spine buses run north in the middle column and
+cross the 40 um keep-out beside row 3 on M7 alone, which fills it orange. The
+top's own flops are green, and the pin markers on the west and east edges are
+the raw hits. Rulers give the keep-out's height, the channel above
+`u_partition_e3` and that partition's spine pin band. The power grid, fill
+and the layers below M4 are left out. The partition's own picture, with its
+SRAMs and cells, is in [doc/partition_layout.rst](doc/partition_layout.rst).*
+
 ## Targets and results
 
 Figures come from run release-1, `make signoff SIGNOFF_FLAGS=--release` on a
