@@ -110,13 +110,15 @@ documents:
   by one edge that the specification does not fix, and the APB write-data
   enable inverted, which shows only with `apb_pclk` faster than `clk`.
 
-A miss in a later run goes into `signoff/pending`, a row each, with its
-figure, and the design is not signed off while a row stands.
+A miss in a later run goes into `tb/pending`, a row each, with its figure
+and cause, and the design is not signed off while a row stands.
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message begins "Release 1.0" (tag `v1.0`),
-which holds the records of its run.
+Release 1.0 is the commit whose message begins "Release 1.0: record the
+release run of both levels" (37d657b), which holds the record of its run,
+[runs/release-1.rst](runs/release-1.rst). The repository carries no tags: a
+release is known by its commit message and its run record.
 Its design and flow are those of commit f483b89. Its figures come from run
 release-1: `make signoff SIGNOFF_FLAGS=--release` once on a clean checkout
 of commit ef875a8 (the same design and flow), which ended in SIGNOFF PASS at
