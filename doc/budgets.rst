@@ -105,9 +105,10 @@ The minimum delays follow the same paths at FF. For the spine inputs this is
 
 The raw-hit budget starts from the 380 ps that the specification gives at the
 top pins, because only an input buffer and 5 um of wire lie between those pins
-and the partition. The scan enable is the tightest budget. Its 50% share at the
-top's south pin and the 324 um trip to the pin band of row 1 leave about
-150 ps for the partition's own buffer tree to the scan flops and clock gates.
+and the partition. The scan enable's ``func`` budget comes from its 50% share
+at the top's south pin and the 324 um trip to the pin band of row 1, which
+leave about 150 ps for the partition's own buffer tree. ``func`` now holds the
+enable at 0, so that budget is declared but times nothing (see below).
 The scan chains take the worst case of a chain that enters from the top's
 ``scan_in`` pins and a chain that leaves to its ``scan_out`` pins, and hops
 between partitions are shorter than that.
@@ -141,21 +142,17 @@ a top pin.
 The scan enable inside the partition
 ------------------------------------
 
-The first budget of 710 ps left less to the partition's tree than the 150 ps
-above. A scan flop's enable needs about 40 ps of setup at SS, not the 24 ps
-of a data pin, and the 5% derates take about 15 ps of a clock latency of
-150 ps, so the tree had about 120 ps to reach 3,927 flops over the
-79.92 x 64.8 um partition. The routed partition missed by 3.6 ps on 145
-flops, after the flops that missed were swapped to SLVT (run
-partition-route-3).
-
-The flat timing of the routed levels of that time had the enable at the pins
-of row 1 by about 680 ps, and the whole path from the top's south pin to the
-scan flops of ``u_partition_w0`` met by 26.7 ps at SS (own flat timing check,
-on the layouts before partition-route-3 and top-route-4). On the final layouts
-the same path meets by 10.7 ps (run flat-2). The budget is therefore 700 ps,
-which keeps 20 ps of the top's margin and gives the partition's tree 10 ps
-more.
+``func`` holds ``scan_en`` at 0, so its 700 ps budget there is declared but
+times nothing; ``shift`` times it as a data input at 10 ns, against 5230 ps,
+so the enable's change into and out of capture and the shift paths are timed
+at the tester's rate alone. Release 1.0 timed the enable in ``func`` against
+the 943 ps clock: the partition's tree then had about 120 ps to reach 3,927
+flops, was built of SLVT ``BUFx16f`` to ``BUFx6f`` cells in three levels, and
+swapped the scan flops whose enables missed to SLVT (2,160 cells), with the
+top's setup margin at +7.9 ps on this path. The tree is now built for slew
+alone: ``BUFx2`` leaves of 16 loads and ``BUFx4`` cells above them, all LVT,
+two levels under one ``BUFx4`` root, over the scan flops and the clock gates'
+test enables together.
 
 Check against flat timing
 -------------------------

@@ -326,6 +326,14 @@ Clocks and modes
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
+``func`` is the functional mode and no test mode: it holds ``scan_en`` at 0 at
+the port, which is the one place to hold it, since it reaches the scan flops
+and the clock gates through buffers alone, and it times every other path at
+0.943 ns. ``shift`` runs every clock at the tester's 10 ns and times
+``scan_en`` as a data input on them, so both the shift paths and the change of
+``scan_en`` into and out of capture are timed at 10 ns. There is no at-speed
+scan mode. ``scan_en`` keeps its declared port delays in both modes.
+
 Setup uncertainty is 30 ps and hold uncertainty 8 ps for every clock in every
 mode. Timing is signed off at SS (0.63 V, 100 C) with maximum RC and at FF with
 minimum RC, with 5% on-chip variation. The SRAM has only a typical view, so its
