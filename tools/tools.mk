@@ -3,7 +3,8 @@
 THREADS ?= 8
 
 SYNTHESIS := gatesyn
-PLACE_ROUTE := env LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_splash -threads $(THREADS) -exit
+LAYOUT_TOOL := laypnr
+PLACE_ROUTE := env LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
 
