@@ -102,23 +102,30 @@ doc/images/tdc_partition.png: $(PARTITION)/final.def $(PARTITION_FLOW)/picture.t
 
 # Views for the top, one corner a session
 ABSTRACT_SOURCE ?= place
-$(PARTITION)/abstract.inputs: $(PARTITION)/$(ABSTRACT_SOURCE).odb $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl
+$(PARTITION)/abstract.inputs: $(PARTITION)/$(ABSTRACT_SOURCE).odb $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl \
+                              scripts/latency_bounds.py
 $(PARTITION)/abstract/tdc_partition.lef: $(PARTITION)/abstract.inputs
 	$(call write_views,$(ABSTRACT_SOURCE),$(PARTITION)/abstract)
 $(addprefix $(PARTITION)/abstract/tdc_partition_,ss.lib tt.lib ff.lib): $(PARTITION)/abstract/tdc_partition.lef ;
 
 # Hand-off views of the final layout: abstract, timing models and wires for
-# each corner, netlist, constraints and GDS
+# each corner, netlist, constraints and GDS. Each model is corrected for the
+# bounds that its writer can't carry.
 define write_views
 	for corner in SS TT FF; do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
 	    echo "layout: tdc_partition views $$corner from $(1)"; \
 	    CORNER=$$corner ABSTRACT_SOURCE=$(1) VIEW_DIR=$(2) DESIGN=tdc_partition BUILD_DIR=$(PARTITION) \
 	        KIT_DIR=$(KIT) THREADS=$(THREADS) $(PLACE_ROUTE) $(PARTITION_FLOW)/abstract.tcl \
 	        > $(2)_$$corner.log 2>&1 || { tail -5 $(2)_$$corner.log; exit 1; }; \
+	    python3 scripts/latency_bounds.py --model $(2)/written/tdc_partition_$$lower.lib \
+	        --bounds $(2)/written/tdc_partition_$$lower.bounds --out $(2)/tdc_partition_$$lower.lib \
+	        >> $(2)_$$corner.log; \
 	done
 endef
 VIEWS := $(PARTITION)/views
-$(VIEWS)/tdc_partition.lef: $(PARTITION)/final.odb $(PARTITION)/final.gds $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl
+$(VIEWS)/tdc_partition.lef: $(PARTITION)/final.odb $(PARTITION)/final.gds $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl \
+                            scripts/latency_bounds.py
 	mkdir -p $(VIEWS)
 	$(call write_views,final,$(VIEWS))
 	cp $(PARTITION)/final.v $(VIEWS)/tdc_partition.v

@@ -6,14 +6,15 @@ TOP_VIEWS := $(TOP)/views
 TOP_VIEW_FILES := $(addprefix tdc_top,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 PARTITION_VIEW_FILES := $(addprefix tdc_partition,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: handoff top-views handoff-boundary
+.PHONY: handoff top-views handoff-boundary test-handoff-boundary
 
 # Wires that the partition's views rule writes
 $(addprefix $(VIEWS)/tdc_partition_,$(addsuffix .spef,$(VIEW_CORNERS))): $(VIEWS)/tdc_partition.lef ;
 
 # Abstract, timing models and wires of the final top, one corner a session,
-# each with the partition's view of the same corner
-$(TOP_VIEWS)/tdc_top.lef: $(TOP)/final.odb $(TOP_SETUP) $(TOP_FLOW)/abstract.tcl \
+# each with the partition's view of the same corner, and each model corrected
+# for the bounds that its writer can't carry
+$(TOP_VIEWS)/tdc_top.lef: $(TOP)/final.odb $(TOP_SETUP) $(TOP_FLOW)/abstract.tcl scripts/latency_bounds.py \
                           $(foreach corner,$(VIEW_CORNERS),$(subst _ss.lib,_$(corner).lib,$(TOP_PARTITION_LIB)))
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
@@ -24,6 +25,8 @@ $(TOP_VIEWS)/tdc_top.lef: $(TOP)/final.odb $(TOP_SETUP) $(TOP_FLOW)/abstract.tcl
 	        PARTITION_LIB=$(subst _ss.lib,_$$lower.lib,$(TOP_PARTITION_LIB)) \
 	        $(PLACE_ROUTE) $(TOP_FLOW)/abstract.tcl > $(@D)/views_$$corner.log 2>&1 \
 	        || { tail -5 $(@D)/views_$$corner.log; exit 1; }; \
+	    python3 scripts/latency_bounds.py --model $(@D)/written/tdc_top_$$lower.lib \
+	        --bounds $(@D)/written/tdc_top_$$lower.bounds --out $(@D)/tdc_top_$$lower.lib >> $(@D)/views_$$corner.log; \
 	done
 $(addprefix $(TOP_VIEWS)/,$(filter-out tdc_top.lef,$(TOP_VIEW_FILES))): $(TOP_VIEWS)/tdc_top.lef ;
 
@@ -51,23 +54,48 @@ $(HANDOFF)/tdc_top/manifest.txt: $(addprefix $(TOP_VIEWS)/,$(TOP_VIEW_FILES)) $(
 
 handoff: $(HANDOFF)/tdc_partition/manifest.txt $(HANDOFF)/tdc_top/manifest.txt
 
-# Port timing of the top's models against its functional budgets at SS and
-# FF, each in a session of its own, beside the routed top's own timing
-BOUNDARY := $(HANDOFF)/boundary
+# Port timing of each level's models against its functional budgets at SS
+# and FF, beside the routed layout's own timing, each in a session of its
+# own. The routed session goes first, since the model's session counts the
+# budgets from the same reference register.
+BOUNDARY ?= $(HANDOFF)/boundary
+BOUNDARY_LEVELS ?= tdc_partition tdc_top
+BOUNDARY_CORNERS ?= SS FF
+BOUNDARY_MODELS ?= $(HANDOFF)
 
 handoff-boundary: handoff
 	@mkdir -p $(BOUNDARY)
 	@rm -f $(BOUNDARY)/*.tsv
-	for corner in SS FF; do \
-	    lower=$$(echo $$corner | tr A-Z a-z); \
-	    for view in model layout; do \
-	        KIT_DIR=$(KIT) VIEW=$$view CORNER=$$corner SDC=constraints/tdc_top/func.sdc \
-	            TOP_NETLIST=$(HANDOFF)/tdc_top/tdc_top.v MODEL=$(HANDOFF)/tdc_top/tdc_top_$$lower.lib \
-	            PARTITION_LIB=$(HANDOFF)/tdc_partition/tdc_partition_$$lower.lib \
-	            TOP_SPEF=$(HANDOFF)/tdc_top/tdc_top_$$lower.spef REPORT=$(BOUNDARY)/$${view}_$$corner.tsv \
-	            $(CHECK_PLACE_ROUTE) scripts/boundary_timing.tcl 2>&1 | tee $(BOUNDARY)/$${view}_$$corner.log \
-	            | grep --line-buffered -E "^boundary timing|[Ee]rror"; \
-	        [ -f $(BOUNDARY)/$${view}_$$corner.tsv ] || { echo "boundary timing: $$view $$corner wrote no table"; exit 1; }; \
+	for level in $(BOUNDARY_LEVELS); do \
+	    for corner in $(BOUNDARY_CORNERS); do \
+	        lower=$$(echo $$corner | tr A-Z a-z); \
+	        views=$(HANDOFF)/$$level/$$level; \
+	        block=; \
+	        if [ $$level = tdc_top ]; then block=$(HANDOFF)/tdc_partition/tdc_partition_$$lower.lib; fi; \
+	        for view in layout model; do \
+	            table=$(BOUNDARY)/$${level}_$${view}_$$corner; \
+	            KIT_DIR=$(KIT) VIEW=$$view LEVEL=$$level CORNER=$$corner SDC=constraints/$$level/func.sdc \
+	                NETLIST=$$views.v SPEF=$${views}_$$lower.spef BLOCK_LIB=$$block \
+	                MODEL=$(BOUNDARY_MODELS)/$$level/$${level}_$$lower.lib \
+	                REFERENCE=$(BOUNDARY)/$${level}_$$corner.reference REPORT=$$table.tsv \
+	                $(CHECK_PLACE_ROUTE) scripts/boundary_timing.tcl 2>&1 | tee $$table.log \
+	                | grep --line-buffered -E "^boundary timing|[Ee]rror"; \
+	            [ -f $$table.tsv ] || { echo "boundary timing: $$level $$view $$corner wrote no table"; exit 1; }; \
+	        done; \
 	    done; \
 	done
-	python3 scripts/boundary_report.py --out $(BOUNDARY)/report.txt $(BOUNDARY)/*_SS.tsv $(BOUNDARY)/*_FF.tsv
+	python3 scripts/boundary_report.py --out $(BOUNDARY)/report.txt \
+	    $(foreach level,$(BOUNDARY_LEVELS),$(foreach corner,$(BOUNDARY_CORNERS), \
+	        $(BOUNDARY)/$(level)_model_$(corner).tsv $(BOUNDARY)/$(level)_layout_$(corner).tsv))
+
+# The report must fail on a model whose scan_en setup arcs were loosened. The
+# case times the hand-off folder as it stands, so the inner make leaves it be.
+BOUNDARY_CASE := $(CASES)/loosened_model
+LOOSENED_MODEL := -o handoff handoff-boundary BOUNDARY=$(BOUNDARY_CASE) BOUNDARY_LEVELS=tdc_partition \
+                  BOUNDARY_CORNERS=SS BOUNDARY_MODELS=$(BOUNDARY_CASE)/models
+
+test-handoff-boundary: handoff
+	@mkdir -p $(BOUNDARY_CASE)/models/tdc_partition
+	python3 tests/cases/loosen_model.py $(HANDOFF)/tdc_partition/tdc_partition_ss.lib \
+	    $(BOUNDARY_CASE)/models/tdc_partition/tdc_partition_ss.lib --pin scan_en --by 10
+	$(call expect_failure,loosened_model,$(LOOSENED_MODEL),outside the bounds: tdc_partition SS scan_en setup)

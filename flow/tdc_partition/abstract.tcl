@@ -1,18 +1,23 @@
 # Partition views for the top
 
 source flow/tdc_partition/setup.tcl
+source flow/lib/views.tcl
 set corner $::env(CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
 set source $::env(ABSTRACT_SOURCE)
 set folder $::env(VIEW_DIR)
 set name tdc_partition_[string tolower $corner]
-file mkdir $folder
+set written $folder/written
+file mkdir $written
 
 # Load one corner alone, since a second one would lend its delays to the first
 set ::env(SIGNOFF_ROLE) $role
 set ::env(TIMING_VIEW) 1
 read_kit_libraries $kit $corner
 read_db $build/$source.odb
+
+# Note the bounds that the model's arcs can't carry
+record_latency_bounds
 
 # Time a routed layout on its extracted wires, with the tree propagated
 if {$source eq "final"} {
@@ -28,8 +33,10 @@ if {$source eq "final"} {
     estimate_parasitics -placement
 }
 
-# Write the timing model, and the abstract once
-write_timing_model -library_name $name $folder/$name.lib
+# Write the timing model, with the bounds that its setup arcs leave out for
+# the correction of the Liberty that follows, and the abstract once
+write_timing_model -library_name $name $written/$name.lib
+write_latency_bounds $written/$name.bounds
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $folder/tdc_partition.lef
 }

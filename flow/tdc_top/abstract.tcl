@@ -1,11 +1,13 @@
 # Top views for the chip
 
 source flow/tdc_top/setup.tcl
+source flow/lib/views.tcl
 set corner $::env(CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
 set folder $::env(VIEW_DIR)
 set name tdc_top_[string tolower $corner]
-file mkdir $folder
+set written $folder/written
+file mkdir $written
 
 # Load one corner alone, with the partition's view of the same corner,
 # since a second corner would lend its delays to the first
@@ -16,7 +18,8 @@ read_liberty $partition_lib
 read_db $build/final.odb
 
 # Read the constraints without the port drivers, because the timing model
-# would count a driver into every arc
+# would count a driver into every arc, and note the bounds that its arcs
+# can't carry
 set channel [open $sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*set_driving_cell\s}]
 close $channel
@@ -25,6 +28,7 @@ set channel [open $undriven w]
 puts $channel [join $lines \n]
 close $channel
 set ::clock_tree_built 1
+record_latency_bounds
 read_constraints $undriven
 set_propagated_clock [all_clocks]
 
@@ -33,8 +37,11 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $folder/$name.spef
 read_spef $folder/$name.spef
 
-# Write the timing model, and the abstract with the slow one only
-write_timing_model -library_name $name $folder/$name.lib
+# Write the timing model, with the bounds that its setup arcs leave out for
+# the correction of the Liberty that follows, and the abstract with the slow
+# one only
+write_timing_model -library_name $name $written/$name.lib
+write_latency_bounds $written/$name.bounds
 if {$corner ne "SS"} {
     puts "abstract: $corner view of the final top in $folder"
     exit
