@@ -21,6 +21,9 @@ design and flow as f483b89. The release run release-1 (``make signoff
 SIGNOFF_FLAGS=--release`` on a clean checkout of commit ef875a8) repeated the
 sign-off of both levels on the same layouts and ended in SIGNOFF PASS at both
 levels, with the same figures, and its own checks and flat timing passed.
+The timing models and their comparison with the routed blocks (section
+Timing models) come from ``make handoff handoff-boundary`` on commit fd251dc,
+on the same layouts, which is called the hand-off build on fd251dc below.
 
 Outline and pins
 ----------------
@@ -279,21 +282,61 @@ block's constraints. Values are in ps.
 
 ``rst_n`` and ``apb_presetn`` are asynchronous. Each enters its own reset
 synchronizer and is bounded to one period of its clock in ``func`` (943 ps and
-10 ns) and to 10 ns in ``shift``, with no hold check. In ``shift``,
-``scan_en`` is held at 1.
+10 ns) and to 10 ns in ``shift``, with no hold check. ``func`` holds
+``scan_en`` at 0, so its budget there times nothing, and ``shift`` times it
+as a data input at 10 ns.
 
-The tables below give the worst slack at the pins against the ``func``
-budgets (``make handoff-boundary``, hand-off build). The model columns time
-each Liberty model alone, with propagated clocks, the budgets counted from the
-model's mean insertion delay and the inputs undriven. That mean is 267.0 ps at
-SS and 170.9 ps at FF for ``clk``, and 50.7 ps and 32.7 ps for ``apb_pclk``.
-The routed columns time the final netlist on its extracted wires with the
-partitions' views and the constraints as sign-off reads them. Their wires are
-the flow's extraction, not sign-off's, so sign-off's figures at the same pins
-differ by a few ps (section Sign-off and flat timing). The resets are timed
-against these bounds.
+Timing models
+-------------
 
-.. list-table:: Worst slack at the pins at SS (ps), hand-off build
+Each level's hand-off folder holds a Liberty model for SS, TT and FF. Each
+was written from the routed layout on its extracted wires, in a session with
+only its own corner loaded, from the ``func`` constraints without the input
+drivers and with ``scan_en`` free, so that one model serves ``func`` and
+``shift``. The top's models read the partition's model of the same corner.
+Time a model as follows.
+
+* Drive its inputs and its clocks as your chip does. A model holds no driver.
+* Derate its delay arcs as you derate a cell, by 5% early and late
+  (``set_timing_derate -cell_delay``), as the block's sign-off does. The arcs
+  from a clock to the outputs are nominal, while the setup and hold arcs
+  already carry the block's own derates, so do not derate its checks.
+* Apply the block's exceptions at its pins, as the constraints of each mode
+  give them, because a model carries none: the bounds of ``rst_n`` and
+  ``apb_presetn`` (one period of their clock without clock latency, and no
+  hold check), and the bounds and hold exclusions between ``clk`` and
+  ``apb_pclk``, which also cover ``scan_en`` into chain 8. In ``func``, hold
+  ``scan_en`` at 0.
+* The setup arcs of ``rst_n``, ``apb_presetn`` and of ``scan_en`` against
+  ``apb_pclk`` include the capture clock's latency to the register, because
+  their bounds leave the latency out. The model writer subtracts it as for
+  any check, so ``scripts/latency_bounds.py`` adds it back into the written
+  Liberty, and the second line of each model says how many tables it
+  corrected. Timed as ordinary inputs against the clock, these pins read too
+  tight by that latency (244.7 ps on ``rst_n`` and 46.6 ps on ``scan_en`` at
+  SS), as ``scan_en`` does in ``shift``, where it is also an input on
+  ``apb_pclk`` with a budget of 5 ns.
+* The insertion delay arcs give the nominal earliest and latest register at
+  zero slew, the partitions' registers included at the top (section Clocks).
+  The budgets count from the mean arrival at the top's own registers.
+
+``make handoff-boundary`` checks that the models track the routed blocks. For
+each level at SS and FF it times the model in a wrapper with the block's
+ports, and the routed netlist on its extracted wires, under the same ``func``
+constraints: the input drivers and derates as sign-off reads them, and
+``scan_en`` free. Both count the budgets from the routed block's reference
+register, whose early and late arrival the model's session takes over.
+Neither removes the pessimism of shared clock paths, because the routed
+block's reference register shares part of its tree with the registers at the
+outputs, a credit of up to 16 ps (the partition's ``err_wrap``) that no chip
+timing the model gets. The routed figures at the outputs are therefore up to
+16 ps below sign-off's. The report, ``build/handoff/boundary/report.txt``,
+fails when a model reads more than 2 ps kinder or more than 10 ps tighter
+than its routed block at any group, and ``make test-handoff-boundary`` shows
+it failing on a partition model whose ``scan_en`` setup arcs were loosened by
+10 ps.
+
+.. list-table:: ``tdc_top``, worst slack at the pins at SS (ps), hand-off build on fd251dc
    :header-rows: 1
 
    * - ports
@@ -302,77 +345,72 @@ against these bounds.
      - hold, model
      - hold, routed
    * - ``hit_*``
-     - 328.8
+     - 295.2
      - 296.7
-     - 72.7
+     - 54.9
      - 54.5
    * - ``shot_strobe``
-     - 368.1
+     - 335.2
      - 336.6
-     - 43.9
+     - 29.5
      - 28.8
    * - APB inputs
-     - 4645.2
+     - 4626.9
      - 4627.7
-     - 19.1
+     - 17.7
      - 17.6
    * - ``rst_n``
-     - 1140.7
+     - 888.2
      - 888.4
      - none
      - none
    * - ``apb_presetn``
-     - 5006.0
+     - 4877.1
      - 4878.4
      - none
      - none
-   * - ``scan_en``
-     - 35.9
+   * - ``scan_en``, to ``clk``
+     - 9.0
      - 10.1
-     - 97.2
+     - 77.5
      - 77.2
+   * - ``scan_en``, to chain 8 on ``apb_pclk``
+     - -138.2
+     - -135.8
+     - none
+     - none
    * - ``scan_in[7:0]``
-     - 274.6
+     - 237.8
      - 239.6
-     - 63.0
+     - 51.3
      - 50.6
    * - ``scan_in[8]``
-     - 4901.4
+     - 4883.0
      - 4883.9
-     - 17.4
+     - 19.4
      - 19.0
-   * - all inputs
-     - 35.9
-     - 10.1
-     - 17.4
-     - 17.6
    * - ``ts_valid``, ``ts_data``
-     - 170.7
-     - 130.6
-     - 128.7
-     - 99.9
+     - 119.2
+     - 119.5
+     - 87.5
+     - 88.7
    * - APB outputs
-     - 4748.5
-     - 4734.3
-     - 123.7
-     - 113.2
+     - 4728.0
+     - 4728.3
+     - 106.7
+     - 107.2
    * - ``scan_out[7:0]``
-     - 100.6
-     - 57.5
-     - 250.1
-     - 215.0
+     - 46.3
+     - 46.4
+     - 202.9
+     - 203.9
    * - ``scan_out[8]``
-     - 4774.4
-     - 4761.4
-     - 174.6
-     - 161.7
-   * - all outputs
-     - 100.6
-     - 57.5
-     - 123.7
-     - 99.9
+     - 4755.2
+     - 4755.3
+     - 155.1
+     - 155.7
 
-.. list-table:: Worst slack at the pins at FF (ps), hand-off build
+.. list-table:: ``tdc_top``, worst slack at the pins at FF (ps), hand-off build on fd251dc
    :header-rows: 1
 
    * - ports
@@ -381,84 +419,171 @@ against these bounds.
      - hold, model
      - hold, routed
    * - ``hit_*``
-     - 425.4
+     - 415.6
      - 416.8
-     - 26.0
+     - 6.9
      - 6.7
    * - ``shot_strobe``
-     - 413.9
+     - 404.6
      - 405.9
-     - 25.5
+     - 9.3
      - 8.7
    * - APB inputs
-     - 4792.8
+     - 4783.5
      - 4784.4
-     - 3.5
+     - 3.0
      - 2.7
    * - ``rst_n``
-     - 1065.8
+     - 912.6
      - 912.7
      - none
      - none
    * - ``apb_presetn``
-     - 5006.6
+     - 4928.4
      - 4929.7
      - none
      - none
-   * - ``scan_en``
-     - 173.3
+   * - ``scan_en``, to ``clk``
+     - 166.2
      - 167.2
-     - 63.1
+     - 44.5
      - 44.2
+   * - ``scan_en``, to chain 8 on ``apb_pclk``
+     - 110.0
+     - 112.4
+     - none
+     - none
    * - ``scan_in[7:0]``
-     - 356.0
+     - 344.5
      - 346.4
-     - 19.0
+     - 3.5
      - 2.9
    * - ``scan_in[8]``
-     - 4931.7
+     - 4922.3
      - 4923.2
-     - 5.2
+     - 6.4
      - 5.9
-   * - all inputs
-     - 173.3
-     - 167.2
-     - 3.5
-     - 2.7
    * - ``ts_valid``, ``ts_data``
-     - 307.9
-     - 278.1
-     - 60.9
-     - 52.4
+     - 271.4
+     - 271.7
+     - 44.9
+     - 45.9
    * - APB outputs
-     - 4855.0
-     - 4847.4
-     - 60.8
-     - 54.9
+     - 4844.5
+     - 4844.3
+     - 51.1
+     - 51.8
    * - ``scan_out[7:0]``
-     - 256.6
-     - 224.3
-     - 125.3
-     - 113.6
+     - 217.6
+     - 217.8
+     - 106.1
+     - 107.1
    * - ``scan_out[8]``
-     - 4868.3
-     - 4861.4
-     - 89.0
-     - 81.7
-   * - all outputs
-     - 256.6
-     - 224.3
-     - 60.8
-     - 52.4
+     - 4858.4
+     - 4858.3
+     - 77.9
+     - 78.7
 
-Every figure meets its budget. Note that the models read up to 43 ps kinder in
-setup and up to 35 ps kinder in hold than the routed block, mostly because
-they carry neither the input drivers nor the 5% derate on the block's own
-clock tree. Keep that much margin at the pins, or time the block flat where a
-port path is close. For the resets the models read up to 252 ps kinder, so
-take their slack from the routed columns. At FF the APB inputs and
-``scan_in[7:0]`` hold by less than 3 ps, so their minimum budget of 0 ps must
-be met as written.
+.. list-table:: ``tdc_partition``, worst slack at the pins at SS (ps), hand-off build on fd251dc
+   :header-rows: 1
+
+   * - ports
+     - setup, model
+     - setup, routed
+     - hold, model
+     - hold, routed
+   * - ``hit_*``
+     - 289.2
+     - 291.1
+     - 42.3
+     - 41.5
+   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
+     - 645.1
+     - 647.1
+     - 18.1
+     - 17.3
+   * - ``scan_en``
+     - -2.3
+     - 0.4
+     - 64.4
+     - 62.9
+   * - ``scan_in``
+     - 214.2
+     - 216.1
+     - 14.3
+     - 13.5
+   * - ``ts_valid``, ``ts_data``
+     - 618.6
+     - 618.1
+     - 69.0
+     - 71.0
+   * - ``err_wrap``, ``err_drop``, ``ready``
+     - 556.4
+     - 556.0
+     - 65.5
+     - 67.4
+   * - ``scan_out``
+     - 128.1
+     - 127.4
+     - 62.3
+     - 64.1
+
+.. list-table:: ``tdc_partition``, worst slack at the pins at FF (ps), hand-off build on fd251dc
+   :header-rows: 1
+
+   * - ports
+     - setup, model
+     - setup, routed
+     - hold, model
+     - hold, routed
+   * - ``hit_*``
+     - 370.6
+     - 372.1
+     - 6.6
+     - 6.1
+   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
+     - 699.8
+     - 701.3
+     - 6.7
+     - 6.2
+   * - ``scan_en``
+     - 70.2
+     - 72.6
+     - 38.5
+     - 37.2
+   * - ``scan_in``
+     - 270.5
+     - 272.0
+     - 6.5
+     - 6.0
+   * - ``ts_valid``, ``ts_data``
+     - 711.8
+     - 711.5
+     - 19.9
+     - 21.3
+   * - ``err_wrap``, ``err_drop``, ``ready``
+     - 677.7
+     - 677.3
+     - 18.2
+     - 19.6
+   * - ``scan_out``
+     - 227.4
+     - 227.1
+     - 19.3
+     - 20.8
+
+Every model reads at most 1.5 ps kinder and 2.7 ps tighter than its routed
+block. At SS the model's midpoint insertion delay for ``clk``, with the
+driver, is 292.2 ps against a mean arrival of 288.2 ps at the top's
+registers, and at FF 181.9 ps against 171.1 ps, because the latest register
+of the model lies in a partition.
+
+The ``scan_en`` rows time the enable against its ``func`` budget, which that
+mode does not time, since it holds ``scan_en`` at 0. Into chain 8 the enable
+falls under the one-period bound between the clocks and misses it by 136 ps
+at SS in both columns, and the partition's model reads -2.3 ps against
++0.4 ps routed. At FF the APB inputs and ``scan_in[7:0]`` hold by less than
+3 ps, so their minimum budget of 0 ps must be met as written.
 
 Resets
 ------
@@ -629,18 +754,16 @@ a clean tree. The partition's views were already up to date and were not
 gathered again, so its manifest still gives commit 9b20710. Both name the
 final layouts.
 
-``build/handoff/tdc_partition`` holds the same views of the partition. Each
-timing model was written in a session with only its own corner loaded, from
-the constraints without the input drivers, and the top's models read the
-partition's view of the same corner. The kit has one set of extraction rules,
+``build/handoff/tdc_partition`` holds the same views of the partition. The
+timing models are described in section Timing models. The kit has one set of extraction rules,
 so the three SPEF files of a level hold the same wires. The top's three are
 identical, and the partition's differ only in the rounding of one resistance.
 For flat timing you link ``tdc_top.v`` with ``tdc_partition.v``, and read the
 top's SPEF and the partition's SPEF once for each instance with ``-path``, as
 ``make flat-timing`` does.
 
-``make handoff-boundary`` times the top's models and the routed top at their
-pins and writes ``build/handoff/boundary/report.txt``.
+``make handoff-boundary`` times the models of both levels and the routed
+blocks at their pins and writes ``build/handoff/boundary/report.txt``.
 
 Sign-off and flat timing
 ------------------------
@@ -709,11 +832,8 @@ Estimates and what was not run
 * The kit has no LVS deck, so sign-off's LVS traced the GDS's metal and vias
   to the cells' pins and extracted no device. DRC ran on a sample of windows,
   146 of the top's 726 and 36 of the partition's 63 (record-1).
-* The timing models leave out the path exceptions that name a ``-to`` or
-  ``-through`` point, as the layout tool warns when it writes them. Those are
-  the bounds of the APB handshake and of ``scan_en`` into chain 8, and the
-  hold exclusions between the clocks, so the models can be too tight on those
-  paths.
+* The timing models carry no path exception. You apply them at the pins, as
+  section Timing models lists.
 * The models are not timed at the pins at TT. Sign-off timed the routed
   block at SS, TT and FF.
 * The kit has no antenna rules, so the antenna checks of both levels had

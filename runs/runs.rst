@@ -316,3 +316,14 @@ decided something is in this folder under the run's name.
      - 0
      - 2564.9 / 2045.0
      - :doc:`release-1`
+   * - handoff-boundary-1
+     - both levels
+     - fd251dc (layouts of record-1)
+     - hand-off views and boundary timing of both levels' models at SS and FF: PASS, every model within +1.5 and -2.7 ps of its routed block
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`handoff-boundary-1`

@@ -117,7 +117,9 @@ The sign-off record that the release bars compare against
 The hand-off views are built, not committed: `make handoff` writes the GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes of each
 level, with a manifest of the layouts and commit, into `build/handoff`, and
-`make handoff-boundary` times the top's models at their pins. The
+`make handoff-boundary` times the models of both levels at their pins beside
+the routed blocks, and fails where a model is more than 2 ps kinder or 10 ps
+tighter than its block. The
 integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
