@@ -85,8 +85,13 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 # buffers alone, with no register on the way, so the port is the one place to
 # hold it. Its budget stays declared above; the shift mode times its changes.
 # Timing views for the chip leave it free, so that one view serves both modes.
+# There it also reaches the scan enables of chain 8 on apb_pclk, a path from
+# the core clock, on which the port is timed, bounded by the APB period as
+# the shift mode times it.
 if {![info exists ::env(TIMING_VIEW)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk] 10000
 }
 
 # Both resets are asynchronous and enter through their synchronizers, so each

@@ -106,7 +106,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Power grid: M1 and M2 rails, M5 and M6 straps, M6 as the pins. The SRAM's
 # M4 supply stripes join M5 straps of their own, closer than the core's,
 # because the stripes are narrow and the drop analysis takes the SRAM's
-# current at one point of them.
+# current at one point of them. M6 carries no signal, so its straps stand at
+# half the M5 pitch, which halves the M5 run from a rail to the pins: with
+# both at 4.32 um two clock leaf buffers on one rail near the north edge
+# dropped 1.05% on VSS.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -115,7 +118,7 @@ define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

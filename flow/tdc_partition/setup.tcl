@@ -69,12 +69,13 @@ set scan_enable_levels {
 }
 set max_fanout 24
 
-# Clock tree, with hold kept 6 ps clear because hold inside a block reads
-# up to 6 ps worse in flat timing of the top
+# Clock tree, and hold kept 5 ps clear at FF: the sign-off's extraction read
+# hold 0.8 ps worse than the flow's, and the flat timing of both levels read
+# the partition's own paths as the partition does
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 10
-set hold_margin 4
+set hold_margin 5
 # Delay cells, free for hold repair alone: one stands for several buffers
 set hold_cells {HB*xp67_ASAP7_75t_L}
 
@@ -85,7 +86,8 @@ set routing_adjustment 0.25
 set route_iterations 64
 
 # ECO on the routed database: the sign-off's margins of +5 ps in setup and
-# +3 ps in hold, with 1 ps more for the extraction's spread
+# +3 ps in hold, with 1 ps more in setup and 2 ps more in hold, which the
+# sign-off's extraction read 0.8 ps worse than the flow's
 set eco_setup_margin 6
-set eco_hold_margin 4
+set eco_hold_margin 5
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
