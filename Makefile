@@ -115,7 +115,8 @@ $(addprefix $(PARTITION)/abstract/tdc_partition_,ss.lib tt.lib ff.lib): $(PARTIT
 
 # Hand-off views of the final layout: abstract, timing models and wires for
 # each corner, netlist, constraints and GDS. Each model is corrected for the
-# bounds that its writer can't carry.
+# bounds that its writer can't carry, and the final ones for the drive of
+# their routed input nets.
 define write_views
 	for corner in SS TT FF; do \
 	    lower=$$(echo $$corner | tr A-Z a-z); \
@@ -126,11 +127,26 @@ define write_views
 	    python3 scripts/latency_bounds.py --model $(2)/written/tdc_partition_$$lower.lib \
 	        --bounds $(2)/written/tdc_partition_$$lower.bounds --out $(2)/tdc_partition_$$lower.lib \
 	        >> $(2)_$$corner.log; \
+	    $(if $(filter final,$(1)),$(call port_drive,tdc_partition,$(2),$(PARTITION)/final.v,$(PARTITION_SDC),,$(2)_$$corner.log)) \
 	done
+endef
+
+# Correct the model of level $(1) in folder $(2), at $$corner, for the drive
+# of its routed input nets, from its netlist $(3), constraints $(4) and, at
+# the top, the partition's model $(5), logging to $(6)
+define port_drive
+for view in model layout; do \
+	        KIT_DIR=$(KIT) VIEW=$$view LEVEL=$(1) CORNER=$$corner SDC=$(4) NETLIST=$(3) BLOCK_LIB=$(5) \
+	            MODEL=$(2)/$(1)_$$lower.lib SPEF=$(2)/$(1)_$$lower.spef \
+	            DRIVES=$(2)/written/$(1)_$$lower.drives CORRECTIONS=$(2)/written/$(1)_$$lower.corrections \
+	            $(CHECK_PLACE_ROUTE) scripts/port_drive.tcl >> $(6) 2>&1 || { tail -5 $(6); exit 1; }; \
+	    done; \
+	    python3 scripts/port_drive.py --model $(2)/$(1)_$$lower.lib \
+	        --corrections $(2)/written/$(1)_$$lower.corrections --out $(2)/$(1)_$$lower.lib >> $(6);
 endef
 VIEWS := $(PARTITION)/views
 $(VIEWS)/tdc_partition.lef: $(PARTITION)/final.odb $(PARTITION)/final.gds $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl \
-                            scripts/latency_bounds.py
+                            scripts/latency_bounds.py scripts/port_drive.tcl scripts/port_drive.py
 	mkdir -p $(VIEWS)
 	$(call write_views,final,$(VIEWS))
 	cp $(PARTITION)/final.v $(VIEWS)/tdc_partition.v

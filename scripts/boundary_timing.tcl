@@ -1,41 +1,44 @@
 # Port timing of a level's views
 
-foreach name {KIT_DIR VIEW LEVEL CORNER SDC NETLIST REFERENCE REPORT} {
+foreach name {KIT_DIR VIEW LEVEL MODE CORNER SDC NETLIST REFERENCE REPORT} {
     if {![info exists env($name)] || $env($name) eq ""} { error "boundary timing: set $name" }
 }
 set view $env(VIEW)
 set level $env(LEVEL)
+set mode $env(MODE)
 set corner $env(CORNER)
-set tag "$level $view $corner"
+set tag "$level $view $mode $corner"
 set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 unset -nocomplain ::env(TIMING_VIEW)
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 
 # Port groups by interface, each with the side of the paths that it starts or
-# ends and the clock that captures them, where one group reaches two clocks
+# ends, the clock that captures them where one group reaches two clocks, and
+# the modes that time it. The functional mode holds scan_en at 0, so its
+# groups are timed in shift alone.
 set groups [dict create tdc_partition {
-    {raw hits} from {hit_valid[*] hit_phase[*] hit_count_a[*] hit_count_b[*]} {}
-    {station inputs} from {rst_n partition_id[*] epoch[*] epoch_valid cfg_cal_enable cfg_window_exp[*]} {}
-    scan_en from {scan_en} {}
-    scan_in from {scan_in[*]} {}
-    timestamps to {ts_valid ts_data[*]} {}
-    {errors, ready} to {err_wrap[*] err_drop[*] ready} {}
-    scan_out to {scan_out[*]} {}
+    {raw hits} from {hit_valid[*] hit_phase[*] hit_count_a[*] hit_count_b[*]} {} {func shift}
+    {station inputs} from {rst_n partition_id[*] epoch[*] epoch_valid cfg_cal_enable cfg_window_exp[*]} {} {func shift}
+    scan_en from {scan_en} {} shift
+    scan_in from {scan_in[*]} {} {func shift}
+    timestamps to {ts_valid ts_data[*]} {} {func shift}
+    {errors, ready} to {err_wrap[*] err_drop[*] ready} {} {func shift}
+    scan_out to {scan_out[*]} {} {func shift}
 } tdc_top {
-    {raw hits} from {hit_valid[*] hit_phase[*] hit_count_a[*] hit_count_b[*]} {}
-    shot_strobe from {shot_strobe} {}
-    {APB inputs} from {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} {}
-    rst_n from {rst_n} {}
-    apb_presetn from {apb_presetn} {}
-    scan_en from {scan_en} clk
-    {scan_en to chain 8} from {scan_en} apb_pclk
-    {scan_in 0 to 7} from {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} {}
-    {scan_in 8} from {scan_in[8]} {}
-    timestamps to {ts_valid[*] ts_data[*]} {}
-    {APB outputs} to {apb_prdata[*] apb_pready apb_pslverr} {}
-    {scan_out 0 to 7} to {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} {}
-    {scan_out 8} to {scan_out[8]} {}
+    {raw hits} from {hit_valid[*] hit_phase[*] hit_count_a[*] hit_count_b[*]} {} {func shift}
+    shot_strobe from {shot_strobe} {} {func shift}
+    {APB inputs} from {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} {} {func shift}
+    rst_n from {rst_n} {} {func shift}
+    apb_presetn from {apb_presetn} {} {func shift}
+    scan_en from {scan_en} clk shift
+    {scan_en to chain 8} from {scan_en} apb_pclk shift
+    {scan_in 0 to 7} from {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]} {} {func shift}
+    {scan_in 8} from {scan_in[8]} {} {func shift}
+    timestamps to {ts_valid[*] ts_data[*]} {} {func shift}
+    {APB outputs} to {apb_prdata[*] apb_pready apb_pslverr} {} {func shift}
+    {scan_out 0 to 7} to {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]} {} {func shift}
+    {scan_out 8} to {scan_out[8]} {} {func shift}
 }]
 set clocks [dict get {tdc_partition {clk} tdc_top {clk apb_pclk}} $level]
 
@@ -168,15 +171,12 @@ if {$view eq "model"} {
     read_constraints $env(SDC)
 }
 
-# Leave scan_en free, as the views do, so that its arcs are timed in both
-# views. Time without removing the pessimism of shared clock paths: the
+# Take the mode's constraints as sign-off reads them, scan_en held at 0 in
+# func. Time without removing the pessimism of shared clock paths: the
 # routed block shares part of its tree between its reference register and
 # the registers at its outputs, a credit that no chip timing the model has.
 set_propagated_clock [all_clocks]
 set ::sta_crpr_enabled 0
-if {[llength [get_ports -quiet scan_en]]} {
-    unset_case_analysis [get_ports scan_en]
-}
 
 # Record where the budgets count from: in the routed block the latency of its
 # reference register from the clock port, for the model's session, and in
@@ -216,11 +216,12 @@ foreach clock $clocks {
 
 # Write the worst setup and hold slack of each group
 set report [open $env(REPORT) w]
-puts $report "level\tview\tcorner\tgroup\tsetup_ps\thold_ps"
+puts $report "level\tview\tmode\tcorner\tgroup\tsetup_ps\thold_ps"
 foreach clock $clocks {
-    puts $report [format "%s\t%s\t%s\t%s reference\t%.1f\t" $level $view $corner $clock $references($clock)]
+    puts $report [format "%s\t%s\t%s\t%s\t%s reference\t%.1f\t" $level $view $mode $corner $clock $references($clock)]
 }
-foreach {group side patterns clock} [dict get $groups $level] {
+foreach {group side patterns clock modes} [dict get $groups $level] {
+    if {$mode ni $modes} continue
     set selection [list -$side [get_ports $patterns]]
     if {$clock ne ""} { lappend selection -to [get_clocks $clock] }
     set slacks {}
@@ -232,7 +233,7 @@ foreach {group side patterns clock} [dict get $groups $level] {
             lappend slacks none
         }
     }
-    puts $report [join [list $level $view $corner $group {*}$slacks] \t]
+    puts $report [join [list $level $view $mode $corner $group {*}$slacks] \t]
     puts [format "boundary timing: %s: %-18s setup %7s ps, hold %7s ps" $tag $group {*}$slacks]
 }
 close $report
