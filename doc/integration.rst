@@ -22,8 +22,9 @@ SIGNOFF_FLAGS=--release`` on a clean checkout of commit ef875a8) repeated the
 sign-off of both levels on the same layouts and ended in SIGNOFF PASS at both
 levels, with the same figures, and its own checks and flat timing passed.
 The timing models and their comparison with the routed blocks (section
-Timing models) come from ``make handoff handoff-boundary`` on commit fd251dc,
-on the same layouts, which is called the hand-off build on fd251dc below.
+Timing models) come from ``make handoff handoff-boundary`` on commit 5864314,
+on the final layouts then current, which is called the hand-off build on
+5864314 below.
 
 Outline and pins
 ----------------
@@ -311,279 +312,446 @@ Time a model as follows.
   ``apb_pclk`` include the capture clock's latency to the register, because
   their bounds leave the latency out. The model writer subtracts it as for
   any check, so ``scripts/latency_bounds.py`` adds it back into the written
-  Liberty, and the second line of each model says how many tables it
+  Liberty, and a comment near the top of each model says how many tables it
   corrected. Timed as ordinary inputs against the clock, these pins read too
   tight by that latency (244.7 ps on ``rst_n`` and 46.6 ps on ``scan_en`` at
   SS), as ``scan_en`` does in ``shift``, where it is also an input on
   ``apb_pclk`` with a budget of 5 ns.
+* The setup and hold arcs of each input are corrected for a driver of
+  ``BUFx4_ASAP7_75t_L``, the drive of the constraints. An input pin of a
+  model is a lumped capacitance, and the writer times the block from an ideal
+  ramp at the pin, so a driver reads slower into the model than into the
+  resistance of a long routed port net. The partition's ``scan_en`` net has
+  4.2 ps of wire delay to its root buffer at SS, and as written the model's
+  path from ``scan_en`` ran 1.7 ps (early) to 3.5 ps (late) behind the routed
+  block's, so its hold read kinder and its setup tighter.
+  ``scripts/port_drive.tcl`` times each input's worst paths both ways, the
+  model's driver into the lumped pin followed by the ideal ramp, and the
+  constraints' driver into the routed net, and ``scripts/port_drive.py``
+  adds the difference to the input's hold tables and takes it from its
+  setup tables, where it is 0.05 ps or more. A comment near the top of
+  each model gives the count. The largest corrections are 3.5 ps on the
+  partition's ``scan_en`` and 2.3 ps on the top's ``scan_in[5]``, both at SS
+  and late. The corrections hold for that driver alone.
 * The insertion delay arcs give the nominal earliest and latest register at
   zero slew, the partitions' registers included at the top (section Clocks).
   The budgets count from the mean arrival at the top's own registers.
 
 ``make handoff-boundary`` checks that the models track the routed blocks. For
-each level at SS and FF it times the model in a wrapper with the block's
-ports, and the routed netlist on its extracted wires, under the same ``func``
-constraints: the input drivers and derates as sign-off reads them, and
-``scan_en`` free. Both count the budgets from the routed block's reference
-register, whose early and late arrival the model's session takes over.
-Neither removes the pessimism of shared clock paths, because the routed
-block's reference register shares part of its tree with the registers at the
-outputs, a credit of up to 16 ps (the partition's ``err_wrap``) that no chip
-timing the model gets. The routed figures at the outputs are therefore up to
-16 ps below sign-off's. The report, ``build/handoff/boundary/report.txt``,
-fails when a model reads more than 2 ps kinder or more than 10 ps tighter
-than its routed block at any group, and ``make test-handoff-boundary`` shows
-it failing on a partition model whose ``scan_en`` setup arcs were loosened by
-10 ps.
+each level, in ``func`` and ``shift`` and at SS and FF, it times the model in
+a wrapper with the block's ports, and the routed netlist on its extracted
+wires, under the constraints of the mode as sign-off reads them: the input
+drivers and derates, and in ``func`` ``scan_en`` held at 0. The ``scan_en``
+groups are therefore timed in ``shift`` alone, against the 10 ns test clocks.
+Both sessions count the budgets from the routed block's reference register,
+whose early and late arrival the model's session takes over. Neither removes
+the pessimism of shared clock paths, because the routed block's reference
+register shares part of its tree with the registers at the outputs, a credit
+of up to 16 ps (the partition's ``err_wrap``) that no chip timing the model
+gets. The routed figures at the outputs are therefore up to 16 ps below
+sign-off's. The report, ``build/handoff/boundary/report.txt``, has one table
+a level and mode. It fails when a model reads more than 2 ps kinder or more
+than 10 ps tighter than its routed block at any group, or when either side
+has negative slack in a mode that times the group. ``make
+test-handoff-boundary`` shows it failing on a partition model whose
+``scan_en`` setup arcs were loosened by 10 ps, and on the partition's
+``func`` constraints with a 300 ps clock.
 
-.. list-table:: ``tdc_top``, worst slack at the pins at SS (ps), hand-off build on fd251dc
+.. list-table:: ``tdc_top``, worst slack at the pins in ``func`` (ps), hand-off build on 5864314
    :header-rows: 1
 
    * - ports
-     - setup, model
-     - setup, routed
-     - hold, model
-     - hold, routed
+     - SS setup, model
+     - SS setup, routed
+     - SS hold, model
+     - SS hold, routed
+     - FF setup, model
+     - FF setup, routed
+     - FF hold, model
+     - FF hold, routed
    * - ``hit_*``
-     - 295.2
-     - 296.7
-     - 54.9
-     - 54.5
+     - 289.4
+     - 289.3
+     - 64.2
+     - 64.3
+     - 414.7
+     - 414.7
+     - 14.1
+     - 14.2
    * - ``shot_strobe``
-     - 335.2
-     - 336.6
-     - 29.5
-     - 28.8
+     - 329.1
+     - 328.6
+     - 34.7
+     - 34.9
+     - 402.4
+     - 402.0
+     - 11.6
+     - 11.6
    * - APB inputs
-     - 4626.9
-     - 4627.7
-     - 17.7
-     - 17.6
+     - 4607.7
+     - 4607.6
+     - 22.4
+     - 22.6
+     - 4773.7
+     - 4773.6
+     - 5.7
+     - 5.6
    * - ``rst_n``
-     - 888.2
-     - 888.4
+     - 898.3
+     - 898.1
+     - none
+     - none
+     - 919.7
+     - 919.5
      - none
      - none
    * - ``apb_presetn``
-     - 4877.1
-     - 4878.4
+     - 4913.8
+     - 4914.1
      - none
      - none
-   * - ``scan_en``, to ``clk``
-     - 9.0
-     - 10.1
-     - 77.5
-     - 77.2
-   * - ``scan_en``, to chain 8 on ``apb_pclk``
-     - -138.2
-     - -135.8
+     - 4949.8
+     - 4950.2
      - none
      - none
    * - ``scan_in[7:0]``
-     - 237.8
-     - 239.6
-     - 51.3
+     - 218.9
+     - 218.1
      - 50.6
+     - 50.8
+     - 336.7
+     - 336.0
+     - 10.2
+     - 10.3
    * - ``scan_in[8]``
-     - 4883.0
-     - 4883.9
-     - 19.4
-     - 19.0
+     - 4878.1
+     - 4878.1
+     - 29.0
+     - 29.2
+     - 4919.6
+     - 4919.7
+     - 9.0
+     - 9.0
    * - ``ts_valid``, ``ts_data``
-     - 119.2
-     - 119.5
-     - 87.5
-     - 88.7
+     - 90.8
+     - 91.5
+     - 60.1
+     - 60.2
+     - 257.9
+     - 258.2
+     - 31.8
+     - 31.9
    * - APB outputs
-     - 4728.0
-     - 4728.3
-     - 106.7
-     - 107.2
+     - 4742.7
+     - 4743.1
+     - 113.0
+     - 113.1
+     - 4852.1
+     - 4852.3
+     - 54.8
+     - 55.1
    * - ``scan_out[7:0]``
-     - 46.3
-     - 46.4
-     - 202.9
-     - 203.9
+     - 103.4
+     - 103.7
+     - 155.5
+     - 155.8
+     - 259.9
+     - 260.0
+     - 88.3
+     - 88.4
    * - ``scan_out[8]``
-     - 4755.2
-     - 4755.3
-     - 155.1
-     - 155.7
+     - 4791.5
+     - 4791.9
+     - 126.8
+     - 127.1
+     - 4875.9
+     - 4875.9
+     - 62.2
+     - 62.4
 
-.. list-table:: ``tdc_top``, worst slack at the pins at FF (ps), hand-off build on fd251dc
+.. list-table:: ``tdc_top``, worst slack at the pins in ``shift`` (ps), hand-off build on 5864314
    :header-rows: 1
 
    * - ports
-     - setup, model
-     - setup, routed
-     - hold, model
-     - hold, routed
+     - SS setup, model
+     - SS setup, routed
+     - SS hold, model
+     - SS hold, routed
+     - FF setup, model
+     - FF setup, routed
+     - FF hold, model
+     - FF hold, routed
    * - ``hit_*``
-     - 415.6
-     - 416.8
-     - 6.9
-     - 6.7
+     - 4726.4
+     - 4726.3
+     - 64.2
+     - 64.3
+     - 4851.7
+     - 4851.7
+     - 14.1
+     - 14.2
    * - ``shot_strobe``
-     - 404.6
-     - 405.9
-     - 9.3
-     - 8.7
+     - 4806.1
+     - 4805.6
+     - 34.7
+     - 34.9
+     - 4879.4
+     - 4879.0
+     - 11.6
+     - 11.6
    * - APB inputs
-     - 4783.5
-     - 4784.4
-     - 3.0
-     - 2.7
+     - 4607.7
+     - 4607.6
+     - 22.4
+     - 22.6
+     - 4773.7
+     - 4773.6
+     - 5.7
+     - 5.6
    * - ``rst_n``
-     - 912.6
-     - 912.7
+     - 4653.1
+     - 4652.9
+     - none
+     - none
+     - 4794.7
+     - 4794.5
      - none
      - none
    * - ``apb_presetn``
-     - 4928.4
-     - 4929.7
+     - 4913.8
+     - 4914.1
+     - none
+     - none
+     - 4949.8
+     - 4950.2
      - none
      - none
    * - ``scan_en``, to ``clk``
-     - 166.2
-     - 167.2
-     - 44.5
-     - 44.2
+     - 4024.5
+     - 4024.4
+     - 164.9
+     - 165.0
+     - 4484.9
+     - 4484.8
+     - 84.1
+     - 84.2
    * - ``scan_en``, to chain 8 on ``apb_pclk``
-     - 110.0
-     - 112.4
-     - none
-     - none
-   * - ``scan_in[7:0]``
-     - 344.5
-     - 346.4
-     - 3.5
-     - 2.9
-   * - ``scan_in[8]``
-     - 4922.3
-     - 4923.2
-     - 6.4
-     - 5.9
-   * - ``ts_valid``, ``ts_data``
-     - 271.4
-     - 271.7
-     - 44.9
-     - 45.9
-   * - APB outputs
-     - 4844.5
-     - 4844.3
-     - 51.1
-     - 51.8
-   * - ``scan_out[7:0]``
-     - 217.6
-     - 217.8
-     - 106.1
-     - 107.1
-   * - ``scan_out[8]``
-     - 4858.4
-     - 4858.3
-     - 77.9
-     - 78.7
-
-.. list-table:: ``tdc_partition``, worst slack at the pins at SS (ps), hand-off build on fd251dc
-   :header-rows: 1
-
-   * - ports
-     - setup, model
-     - setup, routed
-     - hold, model
-     - hold, routed
-   * - ``hit_*``
-     - 289.2
-     - 291.1
-     - 42.3
-     - 41.5
-   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
-     - 645.1
-     - 647.1
-     - 18.1
-     - 17.3
-   * - ``scan_en``
-     - -2.3
-     - 0.4
-     - 64.4
-     - 62.9
-   * - ``scan_in``
-     - 214.2
-     - 216.1
-     - 14.3
-     - 13.5
-   * - ``ts_valid``, ``ts_data``
-     - 618.6
-     - 618.1
-     - 69.0
-     - 71.0
-   * - ``err_wrap``, ``err_drop``, ``ready``
-     - 556.4
-     - 556.0
-     - 65.5
-     - 67.4
-   * - ``scan_out``
-     - 128.1
-     - 127.4
-     - 62.3
-     - 64.1
-
-.. list-table:: ``tdc_partition``, worst slack at the pins at FF (ps), hand-off build on fd251dc
-   :header-rows: 1
-
-   * - ports
-     - setup, model
-     - setup, routed
-     - hold, model
-     - hold, routed
-   * - ``hit_*``
-     - 370.6
-     - 372.1
-     - 6.6
-     - 6.1
-   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
-     - 699.8
-     - 701.3
-     - 6.7
-     - 6.2
-   * - ``scan_en``
-     - 70.2
-     - 72.6
-     - 38.5
-     - 37.2
-   * - ``scan_in``
-     - 270.5
+     - 4095.3
+     - 4095.3
      - 272.0
-     - 6.5
-     - 6.0
+     - 272.2
+     - 4495.4
+     - 4495.4
+     - 144.0
+     - 144.0
+   * - ``scan_in[7:0]``
+     - 4747.4
+     - 4746.6
+     - 50.6
+     - 50.8
+     - 4865.2
+     - 4864.5
+     - 10.2
+     - 10.3
+   * - ``scan_in[8]``
+     - 4878.1
+     - 4878.1
+     - 29.0
+     - 29.2
+     - 4919.6
+     - 4919.7
+     - 9.0
+     - 9.0
    * - ``ts_valid``, ``ts_data``
-     - 711.8
-     - 711.5
-     - 19.9
-     - 21.3
-   * - ``err_wrap``, ``err_drop``, ``ready``
-     - 677.7
-     - 677.3
-     - 18.2
+     - 4617.8
+     - 4618.5
+     - 60.1
+     - 60.2
+     - 4784.9
+     - 4785.2
+     - 31.8
+     - 31.9
+   * - APB outputs
+     - 4742.7
+     - 4743.1
+     - 113.0
+     - 113.1
+     - 4852.1
+     - 4852.3
+     - 54.8
+     - 55.1
+   * - ``scan_out[7:0]``
+     - 4631.9
+     - 4632.2
+     - 155.5
+     - 155.8
+     - 4788.4
+     - 4788.5
+     - 88.3
+     - 88.4
+   * - ``scan_out[8]``
+     - 4791.5
+     - 4791.9
+     - 126.8
+     - 127.1
+     - 4875.9
+     - 4875.9
+     - 62.2
+     - 62.4
+
+.. list-table:: ``tdc_partition``, worst slack at the pins in ``func`` (ps), hand-off build on 5864314
+   :header-rows: 1
+
+   * - ports
+     - SS setup, model
+     - SS setup, routed
+     - SS hold, model
+     - SS hold, routed
+     - FF setup, model
+     - FF setup, routed
+     - FF hold, model
+     - FF hold, routed
+   * - ``hit_*``
+     - 269.5
+     - 271.4
+     - 46.6
+     - 45.9
+     - 363.5
+     - 365.0
+     - 10.1
+     - 9.5
+   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
+     - 646.1
+     - 648.0
+     - 11.6
+     - 10.9
+     - 700.9
+     - 702.4
+     - 6.0
+     - 5.4
+   * - ``scan_in``
+     - 201.2
+     - 203.0
+     - 20.3
      - 19.6
+     - 267.4
+     - 268.8
+     - 10.1
+     - 9.5
+   * - ``ts_valid``, ``ts_data``
+     - 553.1
+     - 552.6
+     - 51.6
+     - 53.5
+     - 677.6
+     - 677.2
+     - 10.9
+     - 12.5
+   * - ``err_wrap``, ``err_drop``, ``ready``
+     - 474.6
+     - 473.9
+     - 51.4
+     - 53.3
+     - 635.3
+     - 635.1
+     - 11.4
+     - 13.0
    * - ``scan_out``
-     - 227.4
-     - 227.1
-     - 19.3
-     - 20.8
+     - 124.5
+     - 123.8
+     - 48.1
+     - 50.0
+     - 224.0
+     - 223.6
+     - 8.5
+     - 10.0
 
-Every model reads at most 1.5 ps kinder and 2.7 ps tighter than its routed
-block. At SS the model's midpoint insertion delay for ``clk``, with the
-driver, is 292.2 ps against a mean arrival of 288.2 ps at the top's
-registers, and at FF 181.9 ps against 171.1 ps, because the latest register
-of the model lies in a partition.
+.. list-table:: ``tdc_partition``, worst slack at the pins in ``shift`` (ps), hand-off build on 5864314
+   :header-rows: 1
 
-The ``scan_en`` rows time the enable against its ``func`` budget, which that
-mode does not time, since it holds ``scan_en`` at 0. Into chain 8 the enable
-falls under the one-period bound between the clocks and misses it by 136 ps
-at SS in both columns, and the partition's model reads -2.3 ps against
-+0.4 ps routed. At FF the APB inputs and ``scan_in[7:0]`` hold by less than
-3 ps, so their minimum budget of 0 ps must be met as written.
+   * - ports
+     - SS setup, model
+     - SS setup, routed
+     - SS hold, model
+     - SS hold, routed
+     - FF setup, model
+     - FF setup, routed
+     - FF hold, model
+     - FF hold, routed
+   * - ``hit_*``
+     - 4706.5
+     - 4708.4
+     - 46.6
+     - 45.9
+     - 4800.5
+     - 4802.0
+     - 10.1
+     - 9.5
+   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
+     - 9703.1
+     - 9705.0
+     - 11.6
+     - 10.9
+     - 9757.9
+     - 9759.4
+     - 6.0
+     - 5.4
+   * - ``scan_en``
+     - 4313.8
+     - 4313.9
+     - 167.5
+     - 166.9
+     - 4510.3
+     - 4510.5
+     - 85.5
+     - 84.9
+   * - ``scan_in``
+     - 4728.2
+     - 4730.0
+     - 20.3
+     - 19.6
+     - 4794.4
+     - 4795.8
+     - 10.1
+     - 9.5
+   * - ``ts_valid``, ``ts_data``
+     - 9610.1
+     - 9609.6
+     - 51.6
+     - 53.5
+     - 9734.6
+     - 9734.2
+     - 10.9
+     - 12.5
+   * - ``err_wrap``, ``err_drop``, ``ready``
+     - 9531.6
+     - 9530.9
+     - 51.4
+     - 53.3
+     - 9692.3
+     - 9692.1
+     - 11.4
+     - 13.0
+   * - ``scan_out``
+     - 4651.5
+     - 4650.8
+     - 48.1
+     - 50.0
+     - 4751.0
+     - 4750.6
+     - 8.5
+     - 10.0
+
+Every model reads at most 0.8 ps kinder and 1.9 ps tighter than its routed
+block, and no group has negative slack in a mode that times it. Before the
+drive correction the partition's ``scan_en`` read 2.3 ps kinder in hold at SS
+and 2.2 ps at FF. The setup figures of ``shift`` are large because its
+clocks have a period of 10 ns. At SS the model's midpoint
+insertion delay for ``clk``, with the driver, is 278.0 ps against a mean
+arrival of 281.6 ps at the top's registers, and at FF 176.3 ps against
+170.5 ps. The smallest hold slacks are at FF, 5.4 ps on the partition's
+station inputs and 5.6 ps on the top's APB inputs (routed), so their
+minimum budgets must be met as written.
 
 Resets
 ------

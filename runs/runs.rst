@@ -327,3 +327,14 @@ decided something is in this folder under the run's name.
      - not run
      - not run
      - :doc:`handoff-boundary-1`
+   * - handoff-boundary-2
+     - both levels
+     - 5864314 (final layouts then current)
+     - hand-off views and boundary timing of both levels' models in func and shift at SS and FF: PASS, every model within +0.8 and -1.9 ps of its routed block
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`handoff-boundary-2`

@@ -131,8 +131,9 @@ The hand-off views are built, not committed: `make handoff` writes the GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes of each
 level, with a manifest of the layouts and commit, into `build/handoff`, and
 `make handoff-boundary` times the models of both levels at their pins beside
-the routed blocks, and fails where a model is more than 2 ps kinder or 10 ps
-tighter than its block. The
+the routed blocks in both modes, and fails where a model is more than 2 ps
+kinder or 10 ps tighter than its block, or where either has negative slack.
+The
 integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
