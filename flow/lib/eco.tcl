@@ -49,8 +49,8 @@ proc eco_repair {setup_margin hold_margin fillers report} {
     puts "eco: before $figures_before"
 
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_pin_swap
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     repair_hold $hold_margin
 
     # Legalize the new and resized cells alone

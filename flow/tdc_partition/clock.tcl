@@ -26,9 +26,12 @@ estimate_parasitics -placement
 
 # Repair setup at SS by sizing and buffering first, so that the swaps to
 # SLVT that follow go only where those did not serve, then hold at FF with
-# a margin for the flat top
-repair_timing -setup -skip_vt_swap
-repair_timing -setup
+# a margin for the flat top. Every setup repair keeps the synthesized logic
+# and its pin order: three cones that it once rebuilt here changed the next
+# state of 24 window-counter registers, which the sign-off's equivalence
+# check found.
+repair_timing -setup -skip_vt_swap -skip_pin_swap
+repair_timing -setup -skip_pin_swap
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose

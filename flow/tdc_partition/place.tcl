@@ -38,7 +38,7 @@ repair_design
 # Repair setup with ideal clocks, then legalize. Threshold swaps wait for
 # the clock stage, where the tree's real arrivals decide which paths need
 # them.
-repair_timing -setup -skip_vt_swap
+repair_timing -setup -skip_vt_swap -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -16,7 +16,7 @@ report_stage global_route
 # Repair on the global routes, with the routes following each change
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -78,7 +78,7 @@ estimate_parasitics -placement
 
 # Repair setup at SS, then hold at FF, where the partitions' fast views
 # give their own hold at the scan inputs and the row station pins
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -skip_pin_swap
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose

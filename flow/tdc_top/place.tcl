@@ -91,7 +91,7 @@ dict for {branch terms} $branches {
 set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $repeater_distance
 estimate_parasitics -placement
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -skip_pin_swap
 
 # Legalize
 detailed_placement

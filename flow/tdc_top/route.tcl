@@ -17,7 +17,7 @@ report_worst_slack -min -digits 1
 # Repair on routed estimates, keeping the guides of untouched nets
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -skip_pin_swap
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
