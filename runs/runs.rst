@@ -338,3 +338,14 @@ decided something is in this folder under the run's name.
      - not run
      - not run
      - :doc:`handoff-boundary-2`
+   * - partition-signoff-3
+     - ``tdc_partition``
+     - 5bc9957
+     - whole sign-off: FAIL on ``ir`` (VSS 1.05%) and ``record`` (1.0's figures); 27 passed
+     - +75.3
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 2353.2
+     - :doc:`partition-signoff-3`
