@@ -349,3 +349,14 @@ decided something is in this folder under the run's name.
      - 0
      - 2353.2
      - :doc:`partition-signoff-3`
+   * - partition-signoff-4
+     - ``tdc_partition``
+     - 704286b
+     - whole sign-off with ``--record``: FAIL on ``equiv``, ``rtl`` and ``gatesim`` (cones rebuilt by setup repair); ``ir`` 0.60%
+     - +69.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 2361.2
+     - :doc:`partition-signoff-4`
