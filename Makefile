@@ -219,3 +219,6 @@ long-runs:
 
 .PHONY: signoff-top signoff long-runs
 include scripts/handoff.mk
+
+# Proofs of the mutants that the testbench leaves alive
+include tests/formal/mutant_proofs.mk
