@@ -56,6 +56,8 @@ modules concerned, from a start of zeros, in a scratch folder. Each proof
 also failed once its key assumption (pops only when non-empty, no one-cycle
 reset pulse, ``apb_pclk`` no faster than ``clk``) was taken away. These
 proofs are not kept in the repository and were not run again.
+They were written again for all four mutants, kept, and run in run
+proofs-1 (:doc:`proofs-1`).
 
 .. list-table:: Mutation check
    :header-rows: 1

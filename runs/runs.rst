@@ -316,3 +316,14 @@ decided something is in this folder under the run's name.
      - 0
      - 2564.9 / 2045.0
      - :doc:`release-1`
+   * - proofs-1
+     - both levels
+     - 6656ff5
+     - proofs of the four surviving mutants, ``make mutant-proofs``: 4 proved, the 5 runs without their assumption failed as required
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`proofs-1`

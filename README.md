@@ -98,6 +98,10 @@ documents:
   synchronizer's first stage without a reset, which only moves the release
   by one edge that the specification does not fix, and the APB write-data
   enable inverted, which shows only with `apb_pclk` faster than `clk`.
+  `make mutant-proofs` proves these reasons with SBY on the modules concerned
+  (for the synchronizer, that the release moves by one edge at most), and
+  sees each proof fail without its assumption or allowance (run proofs-1,
+  [runs/proofs-1.rst](runs/proofs-1.rst)).
 
 A miss in a later run goes into `signoff/pending`, a row each, with its
 figure, and the design is not signed off while a row stands.
@@ -151,6 +155,7 @@ ImageMagick's `convert`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD, Verilator and KLayout with the ASAP7 platform of
-OpenROAD-flow-scripts (`$FLOW_HOME`). Synthesis, layout, simulation and the
+OpenROAD-flow-scripts (`$FLOW_HOME`). `make mutant-proofs` needs SBY, Yosys
+with its slang frontend, Yices and ABC. Synthesis, layout, simulation and the
 equivalence proof use the tools named in [tools/README.rst](tools/README.rst),
 which also gives their versions and which step each one runs.
