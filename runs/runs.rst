@@ -338,6 +338,17 @@ decided something is in this folder under the run's name.
      - not run
      - not run
      - :doc:`handoff-boundary-2`
+   * - proofs-1
+     - both levels
+     - 6656ff5
+     - proofs of the four surviving mutants, ``make mutant-proofs``: 4 proved, the 5 runs without their assumption failed as required
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`proofs-1`
    * - partition-signoff-3
      - ``tdc_partition``
      - 5bc9957
