@@ -26,12 +26,16 @@ Running the flow
      - buffers the ports, builds the scan enable tree, repairs setup with ideal
        clocks, legalizes and checks the result
    * - ``make clock``
-     - builds the clock tree, repairs setup at SS and hold at FF
+     - builds the clock tree, orders the scan chains along its leaves,
+       repairs setup at SS and hold at FF
    * - ``make route``
      - routes globally, repairs on the global routes, fills the rows and
        routes in detail
+   * - ``make eco``
+     - times the routed layout on its extracted wires at SS and FF, repairs
+       what misses the sign-off margins, and routes the changes (see `ECO`_)
    * - ``make finish``
-     - checks the routed layout, writes ``final.odb``, ``final.def`` and
+     - checks the layout of the ECO stage, writes ``final.odb``, ``final.def`` and
        ``final.v``, and times the extracted wires at SS and FF
    * - ``make gds``
      - streams ``final.gds`` with the kit's cell layouts merged in
@@ -69,9 +73,9 @@ A stage runs again only when the content of one of its inputs changes, so a
 file that was saved without a change restarts nothing. The thread count is
 pinned to 8, and two runs from the same inputs give the same DEF. From a clean
 folder the flow to placement took 16 s and the early checks about a minute
-(runs partition-place-2 and partition-place-3). From placement to the final
-layout took about 3 minutes, and the whole sign-off about 11 (run
-partition-route-3).
+(runs partition-place-2 and partition-place-3). The whole flow from
+synthesis to the GDS now takes under two minutes on 8 threads, and the whole
+sign-off about 10 (run record-2).
 
 The early checks hold the constraints to the port budgets that
 ``signoff/tdc_partition.budgets.toml`` gives (see Partition port budgets), so
@@ -137,8 +141,8 @@ above or below it.
 Power and taps
 --------------
 
-VDD and VSS run on M1 and M2 rails, on M5 straps 0.12 um wide and on M6 straps
-0.288 um wide, both every 4.32 um. The M6 straps are the partition's power
+VDD and VSS run on M1 and M2 rails, on M5 straps 0.12 um wide every 4.32 um
+and on M6 straps 0.288 um wide every 2.16 um. The M6 straps are the partition's power
 pins. M5 straps cross each SRAM and join its M4 supply stripes. Taps stand
 every 25 um in each row and at both row ends, within the kit's 30 um rule.
 
@@ -152,42 +156,39 @@ each stage of a chain inverts. After a first global placement the flops are
 cut into 8 horizontal bands of equal count, one a chain. Each chain runs east
 along the lower half of its band and back west along the upper half, from
 ``scan_in[i]`` to ``scan_out[i]``, and the RTL's tie cell on ``scan_out[i]``
-is removed. Clock gates take ``scan_en`` on their test enable in the RTL. In
-run partition-place-3 the chains hold 490 or 491 flops each.
+is removed. Clock gates take ``scan_en`` on their test enable in the RTL. The
+chains hold 490 or 491 flops each.
+
+Once the clock tree stands, the clock stage orders each chain anew
+(``reorder_scan_chains`` in ``flow/lib/scan.tcl``): the flops of one leaf net
+of the tree follow each other, the leaf nets in the order in which the chain
+first reaches them, and each chain keeps its flops and ports. A shift between
+two flops of one leaf net shares the whole tree but the last wire, so the 5%
+derates and the skew leave it no hold to mend. The chains pass 53 to 99 leaf
+nets each (run record-2). In release 1.0, whose chains ran by location alone,
+1,423 hold buffers sat between scan flops; now 34 do. A chain may lose an
+inversion where a buffer or inverter that fed only a scan input falls away;
+the scan checks trace each chain's polarity from the netlist.
 
 The scan enable tree
 --------------------
 
-The clock gates of the FIFO entries sample ``scan_en`` on their test enable
-about 80 ps before the registers see the clock, because the gate and the
-buffers below it come before the registers in the tree. A tree shared with
-the 3,927 scan flops reached them 40 to 65 ps late (runs partition-clock-1
-and partition-clock-2). The place stage therefore builds the scan enable
-distribution itself:
+``func`` holds ``scan_en`` at 0 and ``shift`` times it at 10 ns, so the tree
+is built for slew alone. The place stage builds it over the 3,927 scan flops
+and the 64 clock gates' test enables together: the pins are halved at the
+median of the longer side until each group holds at most 16, each group is
+driven by a ``BUFx2`` at its centre (256), those by 16 under ``BUFx4`` cells
+(16), and those by one ``BUFx4`` root on the port net, all LVT. ``buffer_ports``
+leaves a port under case analysis alone, so the tree's root stands in for the
+port buffer. Repair leaves these cells and nets alone, and the tree that
+global placement left on ``scan_en`` is removed first. The levels and cells
+are settings of ``flow/tdc_partition/setup.tcl``.
 
-* The 64 test enables get a branch of their own. A trunk buffer
-  (``BUFx12f``) on the port net drives one ``BUFx6f`` a channel, placed at
-  the centre of that channel's eight gates.
-* The scan flops get a tree of three levels below the port buffer
-  (``BUFx16f``). The pins are halved at the median of the longer side until
-  each group holds at most 16, and each group is driven by a ``BUFx6f`` at
-  its centre. The leaves are grouped by 8 under ``BUFx12f`` buffers, and
-  those by 8 under ``BUFx16f`` buffers.
-
-Repair leaves these cells and nets alone, and the port net carries no other
-load than the trunk and the port buffer. The tree that global placement left
-on ``scan_en`` is removed first. The levels and cells are settings of
-``flow/tdc_partition/setup.tcl``.
-
-Note that the budget of ``scan_en`` leaves the tree about 120 ps, not the
-150 ps that the derivation in Partition port budgets suggests. The setup time
-of a scan flop's enable is about 40 ps at SS, and the 5% derates on a clock
-latency of about 150 ps take another 15 ps. The clock stage therefore swaps
-each scan flop whose enable misses after the tree to SLVT, whose enable needs
-about 10 ps less setup. The place stage makes no threshold swaps, because with
-ideal clocks it would swap nearly every scan flop and pass the 35% share.
-Even so, 145 flops miss by up to 3.6 ps (run partition-route-3), and the miss
-moved between 4 and 10 ps from one layout to the next in earlier runs.
+In release 1.0 ``func`` timed the enable against the 943 ps clock. The tree
+then had about 120 ps, was built of SLVT ``BUFx6f`` to ``BUFx16f`` cells with a
+branch of its own for the clock gates, and the clock stage swapped each scan
+flop whose enable missed to SLVT: 2,160 flops, 14% of the cells, with the
+partition's setup at +2.4 ps on this path (run partition-signoff-2).
 
 Clock tree
 ----------
@@ -200,7 +201,7 @@ because skew that the builder buys for one path is lost on the port and scan
 enable paths. After the tree the constraints are read again, so that the port
 budgets count from the mean clock arrival.
 
-.. list-table:: Tree of run partition-route-3
+.. list-table:: Tree of the layout of run record-2
    :header-rows: 1
 
    * - figure
@@ -208,21 +209,51 @@ budgets count from the mean clock arrival.
    * - sinks
      - 3,943 clock pins of flops and SRAMs
    * - buffers
-     - 367
-   * - latency at SS
-     - 140 to 152 ps
-   * - skew at the registers, after legalization
-     - 11.9 ps
+     - 405
+   * - latency at SS, as the tree builder read it
+     - 160 to 169 ps
+   * - latency and skew at SS, sign-off (run record-2)
+     - 152 ps, 10.3 ps
 
 The SLVT tree was 17 ps faster than the LVT one (runs partition-route-1 and
 partition-route-2), so the 5% derates take 2 ps less of every port path.
 
 The clock and routing stages load SS and FF together, so that setup is
-repaired at SS and hold at FF in one session. Hold is repaired to 6 ps,
-because hold inside the block reads up to 6 ps worse in flat timing of the
-top. Of the 3,500 hold buffers that the two stages add (run
-partition-route-3), most sit on the raw-hit inputs, whose minimum delay is
--15 ps, and between neighbouring flops of the scan chains.
+repaired at SS and hold at FF in one session. Setup repair sizes and buffers
+first and may swap cells to SLVT only where that did not serve, and it keeps
+the synthesized logic and its pin order: cones that it rebuilt once changed
+the next state of 24 window-counter registers (run partition-signoff-4).
+Hold is repaired to 5 ps, because the sign-off's extraction reads hold about
+1 ps worse than the flow's, with the ``HB1xp67`` to ``HB4xp67`` delay cells,
+which the flow bars from every other repair, free for it: one stands for
+several buffers. Ends that meet the margin get no further padding (see
+``tools/README.rst``).
+
+.. list-table:: Hold cells by what they delay, final netlist (``make partition-costs``)
+   :header-rows: 1
+
+   * - class
+     - release 1.0 (partition-signoff-2)
+     - run record-2
+   * - raw hits, whose minimum delay is -15 ps
+     - 984
+     - 328
+   * - between neighbouring scan flops
+     - 1,423
+     - 34
+   * - register to register
+     - 426
+     - 83
+   * - ``scan_in`` and station inputs
+     - 10
+     - 1
+   * - all
+     - 2,843
+     - 446
+
+The raw hits need about 30 ps each, which one delay cell gives where it took
+three or four buffers. Between scan flops the chain order did it, and between
+registers the lower margin and the delay cells.
 
 Routing and fill
 ----------------
@@ -234,15 +265,16 @@ runs on the global routes, each change followed by an incremental route,
 and every gap in the rows is filled with ``FILLER`` and ``FILLERxp5`` of both
 flavours before detailed routing. The taps stay as the floorplan placed them.
 
-.. list-table:: Routing of run partition-route-3
+.. list-table:: Routing of the layout of run record-2
    :header-rows: 1
 
    * - figure
      - value
    * - global route usage, M2 / M3 / M4 / M5
-     - 25.8% / 31.3% / 47.2% / 20.6%
+     - 29.5% / 32.2% / 51.0% / 22.0%
    * - global route overflow
-     - 0, tightest spot 99% at (23.9, 17.1) um
+     - 20 gcell edges over the capacity less its 25% adjustment, all with
+       free tracks; tightest spot 107% at (52.4, 44.5) um
    * - router markers
      - 0
    * - antenna violations
@@ -257,6 +289,11 @@ SRAMs dropped 2.24% (run partition-route-1). A macro grid now lays M5 straps
 across each SRAM every 0.864 um for each net and joins them to the M4 stripes
 and to the M6 straps, which brought the worst drop to 0.72% (5.0 mV) against
 the limit of 1%. The drop is fed over the M6 pins, with each SRAM at 1.0 mW.
+With the M6 straps every 4.32 um too, two clock leaf buffers on one VSS rail
+1.1 um below the north edge, between the north SRAMs, dropped 1.05% (run
+partition-signoff-3): their current ran up to 4.3 um of M5 to the next M6
+strap. M6 carries no signal in the partition, so its straps now stand at half
+the M5 pitch, and the worst drop is 0.54% (3.8 mV, run record-2).
 
 GDS and picture
 ---------------
@@ -276,6 +313,22 @@ controls work only with the GUI:
    the pins are drawn: the spine pins (yellow) low on the west edge and the
    raw-hit pins (cyan) along the east edge, each band with a ruler. The power
    grid, fill and taps are left out.
+
+ECO
+---
+
+``make eco`` (``flow/tdc_partition/eco.tcl`` with ``flow/lib/eco.tcl``) opens
+the routed database with SS and FF loaded, extracts the wires and reads them
+back, and repairs what misses +6 ps of setup or +5 ps of hold, or breaks a
+slew or load limit, by sizing and by buffers: the sign-off's +5 and +3 ps
+with room for its extraction. Only new and resized cells are legalized, with
+every other cell locked; the nets whose pins changed or moved lose their
+wires and are routed again incrementally, and the rows are filled again. The
+changes go to ``build/tdc_partition/eco_changes.rpt`` (added, resized, moved
+and removed cells, nets routed again, and the worst slack of each corner
+before and after) and to the log; the finish stage and the GDS start from
+the stage's own database. On the layout of run record-2 it added one delay
+cell and moved hold at FF from +4.5 to +5.5 ps in the flow's extraction.
 
 Hand-off views
 --------------
@@ -311,7 +364,5 @@ Sign-off
 --------
 
 ``make signoff-partition`` runs the sign-off command on ``final.def``,
-``final.gds`` and the synthesized netlist. What it does not pass yet is
-listed in ``signoff/pending`` with its figure. In run partition-route-3 only
-the setup of ``scan_en`` into the scan flops missed (see `The scan enable
-tree`_).
+``final.gds`` and the synthesized netlist. What it does not pass is listed in
+``tb/pending`` with its figure and cause; run record-2 passed every check.
