@@ -86,9 +86,11 @@ repeaters. The flow writes the repeaters of each stage as ``max_length`` and
 ``load_slew`` cells (323 and 550 in run top-route-4).
 
 ``scan_en`` is split at its port buffer. A trunk of its own reaches the eight
-partitions, whose budget is the tightest, and one branch buffer at the centre
-of each group of the top's flops (south block, each station, north bank)
-feeds a local fanout tree.
+partitions, and one branch buffer at the centre of each group of the top's
+flops (south block, each station, north bank) feeds a local fanout tree.
+``func`` holds ``scan_en`` at 0, so only ``shift`` times these segments, at
+10 ns; the ``scan_en`` rows below come from release 1.0's layouts, when
+``func`` timed them at 943 ps.
 
 Slack by segment
 ----------------

@@ -272,10 +272,13 @@ RTL. The exact order is given in the specification, section Scan. Chain 8 runs f
 first stage is always followed by its second, so that it feeds nothing else.
 The reset synchronizers have no scan flop and stay out.
 
-``scan_en`` has a trunk of its own up the spine to the partitions and one
-branch buffer for each group of the top's flops (south block, each station,
-north bank), placed at the centre of its loads. The fanout repair then builds
-short local trees under each branch.
+``scan_en`` gets its port buffer in the place stage, since ``buffer_ports``
+leaves a port under case analysis alone, and has a trunk of its own up the
+spine to the partitions and one branch buffer for each group of the top's
+flops (south block, each station, north bank), placed at the centre of its
+loads. The fanout repair then builds short local trees under each branch.
+``func`` holds ``scan_en`` at 0 and ``shift`` times it at 10 ns, so these
+cells are ``BUFx4`` and smaller; in release 1.0 the trunk was ``BUFx12f``.
 
 The clock tree of ``clk`` runs up the spine from the south pin, and its trunk
 crosses the keep-out on M7. The tree builder counts the latency of each
