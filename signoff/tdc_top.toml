@@ -77,8 +77,8 @@ reason = "the core holds its answer stable while the acknowledge crosses, and th
 # Each partition counts with its own run's power less the SRAMs' Liberty
 # power, which the kit's abstract puts at about 6.8 mW a macro, plus the
 # 1.0 mW a macro that the specification assumes for IR drop:
-# 59.97 - 54.71 + 8 x 1.0 = 13.26 mW (partition-signoff-2).
-macro_mw.tdc_partition = 13.26
+# 59.63 - 54.71 + 8 x 1.0 = 12.92 mW (record-2).
+macro_mw.tdc_partition = 12.92
 # Sources written by scripts/bump_sources.py from build/tdc_top/bumps.csv
 sources.VDD = [
     ["M9", 19.636, 17.150],

@@ -13,6 +13,20 @@ set_wire_rc -clock -layer M5
 # their timing views give, so their flops line up with the top's.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew
 set_propagated_clock [all_clocks]
+
+# Move the core tree's root buffer up the spine if it stands in the strip
+# along the south edge, whose nearest VSS bumps lie 48 um away: there it
+# dropped 0.80% on VSS, where the rest of the die stays under 0.6%
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach term [[[$block findBTerm clk] getNet] getITerms] {
+    set root [$term getInst]
+    lassign [$root getLocation] x y
+    if {$y < round($clock_root_min_y * $dbu)} {
+        $root setLocation $x [expr {round($clock_root_min_y * $dbu)}]
+        puts [format "clock: root %s moved from y = %.2f to %.2f um" [$root getName] [expr {double($y) / $dbu}] $clock_root_min_y]
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 

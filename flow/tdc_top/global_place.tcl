@@ -32,15 +32,18 @@ set die_right [[$block getDieArea] xMax]
 # nets. The glue logic of the south block crowded the margins beside row 4
 # until they were covered too. No unit gets a region, because the placer
 # keeps all other cells out of one and their glue logic piles up beside it.
-# The blockages are soft,
-# so that the taps and the raw-hit buffers, which come later, stand in them.
+# The north end of the spine stays free too, so that the output bank stands
+# nearer the bumps. The blockages are soft, so that the taps and the raw-hit
+# and output buffers, which come later, stand in them.
 set strip [expr {[dict get $row_south 4] - round([lindex $partition_halo 1] * $dbu)}]
 set reach [expr {round($south_reach * $dbu)}]
+set north [expr {$die_top - round($north_clearance * $dbu)}]
 foreach box [list \
         [list 0 0 [expr {$spine_west - $reach}] $die_top] \
         [list [expr {$spine_west - $reach}] $strip $spine_west $die_top] \
         [list [expr {$spine_east + $reach}] 0 $die_right $die_top] \
-        [list $spine_east $strip [expr {$spine_east + $reach}] $die_top]] {
+        [list $spine_east $strip [expr {$spine_east + $reach}] $die_top] \
+        [list $spine_west $north $spine_east $die_top]] {
     [odb::dbBlockage_create $block {*}$box] setSoft
 }
 

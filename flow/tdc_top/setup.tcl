@@ -60,6 +60,12 @@ foreach flavour {L SL} {
 # Open strip on each side of the spine along the south edge
 set south_reach 32.4
 
+# Strip along the north edge of the spine that the placer leaves free: the
+# last row of VDD bumps lies 42 um below that edge, and the output bank, which
+# the placer pulled to its pins there, dropped 0.70% against 0.66% when it
+# stood lower in release 1.0
+set north_clearance 21.6
+
 # Placement and repair
 set placement_density 0.60
 set repeater_distance 70
@@ -72,6 +78,9 @@ set dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* DHL* DLL* SDF*
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew 30
+# Lowest place of the core tree's root buffer, 5 um below the first row of
+# VSS bumps
+set clock_root_min_y 43.2
 set hold_margin 5
 # Delay cells, free for hold repair alone
 set hold_cells {HB*xp67_ASAP7_75t_L}
