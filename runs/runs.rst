@@ -371,3 +371,14 @@ decided something is in this folder under the run's name.
      - 0
      - 2361.2
      - :doc:`partition-signoff-4`
+   * - record-2
+     - both levels
+     - 55dba30 (partition), 1ab0396 (top)
+     - whole sign-off with ``--record``: SIGNOFF PASS at both levels
+     - +69.4 / +140.8
+     - 0
+     - +4.0 / +5.2
+     - 0
+     - 0
+     - 2389.4 / 2037.9
+     - :doc:`record-2`
