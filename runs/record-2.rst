@@ -11,9 +11,15 @@ did not change between them. Both ended in SIGNOFF PASS: the partition with
 28 checks passed, the top with 29, ``levels`` among them; frozen, antenna,
 rebuilt and faults had nothing to judge, and the record itself is what the
 runs wrote. A first top run on the layout of commit 55dba30 also passed, with
-a drop of 0.71% against release 1.0's 0.66%; commit 1ab0396 then kept the
-output bank and the clock root off the die's edges (see its message), and
-that run's record was replaced.
+a drop of 0.71% against release 1.0's 0.66%, 4.9 mV at a clock leaf buffer
+of the output bank, which the placer had pulled to its pins on the north
+edge, 42 um beyond the last row of VDD bumps. A soft blockage over the
+spine's north 21.6 um then moved the bank down, and a ``--only
+power,ir,slack`` run of that layout dropped 0.80%, 5.6 mV on VSS at the core
+clock's root buffer, which the tree now stood on the south edge, 48 um from
+the first row of VSS bumps. Commit 1ab0396 keeps both: the blockage, and the
+root moved up to y = 43.2 um; that layout drops 0.60%, and its run replaced
+the first top run's record.
 
 .. list-table::
    :header-rows: 1
