@@ -307,8 +307,8 @@ controls work only with the GUI:
 
 .. figure:: images/tdc_partition.png
 
-   The partition as laid out, from the layout of the current build at commit
-   c0b54f6. Placed cells are grey and the eight SRAMs light green, numbered
+   The partition as laid out, from the layout of run release-2 (commit
+   cf6248b). Placed cells are grey and the eight SRAMs light green, numbered
    by channel, each pair in its black halo. Of the wires, only the nets of
    the pins are drawn: the spine pins (yellow) low on the west edge and the
    raw-hit pins (cyan) along the east edge, each band with a ruler. The power
