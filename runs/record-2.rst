@@ -28,11 +28,15 @@ the first top run's record.
      - partition
      - top
    * - setup slack, worst (ps)
-     - +69.4 (func SS, the SRAM read-modify-write loop)
-     - +140.8 (func SS)
+     - +69.4 (func SS, the calibrator's prefix sum,
+       ``u_calibrator.sampled_count[0]`` to ``prefix[20]``)
+     - +140.8 (func SS, ``u_output_bank.ts_data[134]``, the last flop of
+       chain 3, to ``scan_out[3]``)
    * - hold slack, worst (ps)
-     - +4.0 (func FF)
-     - +5.2 (func FF)
+     - +4.0 (func FF, ``u_phase_decoder.bin[1]`` to the SRAM's
+       ``waddr_in[1]``)
+     - +5.2 (func FF, a scan shift from ``south_err_wrap[57]`` into the
+       wrap-error counters)
    * - static drop, worst rail
      - 0.54% (3.8 mV)
      - 0.60% (4.2 mV)
