@@ -11,20 +11,16 @@ wires. The function and the ports are specified in the specification (TDC
 calibration subsystem) and the interface document (Interface of the TDC
 calibration subsystem).
 
-Figures below name the run that made them. The final layouts are those of
-run record-1, the whole sign-off of both levels with ``signoff run --record``
-on a clean checkout of commit f483b89 (see the run records). The partition's
-layout is the same as in partition-signoff-2. The views were built from the
-final layouts by ``make handoff`` and ``make handoff-boundary`` at commit
-ef875a8, which is called the hand-off build below. Commit ef875a8 has the same
-design and flow as f483b89. The release run release-1 (``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit ef875a8) repeated the
-sign-off of both levels on the same layouts and ended in SIGNOFF PASS at both
-levels, with the same figures, and its own checks and flat timing passed.
-The timing models and their comparison with the routed blocks (section
-Timing models) come from ``make handoff handoff-boundary`` on commit 5864314,
-on the final layouts then current, which is called the hand-off build on
-5864314 below.
+These notes describe release 1.1. Figures below name the run that made
+them. The final layouts are those of run record-2, the whole sign-off of both
+levels with ``signoff run --record``: the partition's layout of commit 55dba30
+and the top's of commit 1ab0396 (see the run records). The release run
+release-2 (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit cf6248b) builds exactly these layouts again, because the flow writes
+the same DEF from the same sources, and the release commit carries its
+record. The views, the timing models and their comparison with the routed
+blocks come from ``make handoff`` and ``make handoff-boundary`` on record-2's
+layouts, which is called the hand-off build below.
 
 Outline and pins
 ----------------
@@ -94,6 +90,13 @@ of channels 8 *p* to 8 *p* + 7. Its 41 pins start at x = 91.452 + 3.936 *p* um,
 ``apb_pslverr``, ``clk``, ``rst_n``, ``shot_strobe``, ``scan_en``,
 ``scan_in`` and ``scan_out``, each bus from bit 0.
 
+The output bank that drives the north pins is placed in the spine from
+y = 160 to 299 um, just north of the keep-out. The spine's north 21.6 um is
+kept free of the top's logic, apart from taps and the buffers of the north
+pins, so that the bank stays within reach of the last row of VDD bumps. For
+the same reason the root buffer of the ``clk`` tree stands at y = 43.2 um and
+not on the south edge (record-2).
+
 Keep-out
 --------
 
@@ -101,8 +104,8 @@ The keep-out holds the chip's process and temperature monitor at the thermal
 centre of the TDC arrays. It spans the spine from x = 85.536 to 128.736 um and
 y = 119.3 to 159.3 um (record-1), so it stands beside row 3 alone, flush with
 its north edge. The top places no cell there and routes only on M7 across it,
-so M1 to M6, M8 and M9 are yours inside it. In the final layout, 287 of the
-top's nets cross it, all on M7 (hand-off build).
+so M1 to M6, M8 and M9 are yours inside it. In record-2's layout, 294 of
+the top's nets cross it, all on M7.
 
 The LEF abstract leaves the keep-out open on every layer but M7, and blocks
 M1 to M7 over the rest of the die. A LEF outline cannot have a hole, so you
@@ -155,23 +158,24 @@ specification assumes.
      - run
    * - ``tdc_partition``
      - 1%
-     - 0.69% (4.82 mV) on VDD
-     - record-1
-   * - ``tdc_top``, each partition a load of 13.26 mW
+     - 0.54% (3.78 mV) on VSS, 0.52% (3.66 mV) on VDD
+     - record-2
+   * - ``tdc_top``, each partition a load of 12.92 mW
      - 2%
-     - 0.66% (4.65 mV) on VDD, 0.62% (4.32 mV) on VSS
-     - record-1
+     - 0.60% (4.18 mV) on VDD, 0.50% (3.53 mV) on VSS
+     - record-2
    * - both
      - 3%
-     - 1.35% on VDD
+     - 1.12% on VDD, 1.04% on VSS
      - sum of the two
 
 The drop of your package, bumps and chip grid up to the M9 straps comes on
-top of these figures. A partition drew 60.0 mW on the workload with the
-abstract's SRAM power, 54.7 mW of it in the SRAMs (record-1). Counted with its
-SRAMs at 1.0 mW each in place of the abstract's figure, it is a load of
-13.26 mW. With the partitions at that load, the top drew 111.1 mW on the
-workload (record-1).
+top of these figures. A partition drew 59.6 mW on the workload with the
+abstract's SRAM power, 54.7 mW of it in the SRAMs and 1.08 mW of it leakage
+(record-2). Counted with its SRAMs at 1.0 mW each in place of the abstract's
+figure, it is a load of 12.92 mW. With the partitions at that load, the top
+drew 108.4 mW on the workload, 0.025 mW of it leakage in the top's own cells
+(record-2).
 
 Clocks
 ------
@@ -207,17 +211,17 @@ budgets below to hold as written.
      - TT
      - FF
    * - ``clk``
-     - 249.6 to 284.4
-     - 191.4 to 220.6
-     - 155.1 to 186.8
+     - 251.6 to 284.1
+     - 192.8 to 219.4
+     - 159.2 to 184.9
    * - ``apb_pclk``
-     - 47.9 to 53.5
-     - 36.9 to 41.3
-     - 30.8 to 34.6
+     - 51.6 to 57.7
+     - 39.6 to 44.2
+     - 32.9 to 36.9
 
 Driven by ``BUFx4_ASAP7_75t_L`` as in the constraints, the mean arrival at the
-top's registers is 288.2 ps at SS and 171.1 ps at FF for ``clk``, and 69.4 ps
-and 40.9 ps for ``apb_pclk`` (hand-off build, routed top on its own extracted
+top's registers is 288.6 ps at SS and 174.0 ps at FF for ``clk``, and 70.6 ps
+and 42.0 ps for ``apb_pclk`` (hand-off build, routed top on its own extracted
 wires).
 
 Port budgets
@@ -314,25 +318,26 @@ Time a model as follows.
   any check, so ``scripts/latency_bounds.py`` adds it back into the written
   Liberty, and a comment near the top of each model says how many tables it
   corrected. Timed as ordinary inputs against the clock, these pins read too
-  tight by that latency (244.7 ps on ``rst_n`` and 46.6 ps on ``scan_en`` at
-  SS), as ``scan_en`` does in ``shift``, where it is also an input on
-  ``apb_pclk`` with a budget of 5 ns.
+  tight by that latency (252.6 ps on ``rst_n`` and 49.1 ps on ``scan_en`` at
+  SS, hand-off build), as ``scan_en`` does in ``shift``, where it is also an
+  input on ``apb_pclk`` with a budget of 5 ns.
 * The setup and hold arcs of each input are corrected for a driver of
   ``BUFx4_ASAP7_75t_L``, the drive of the constraints. An input pin of a
   model is a lumped capacitance, and the writer times the block from an ideal
   ramp at the pin, so a driver reads slower into the model than into the
-  resistance of a long routed port net. The partition's ``scan_en`` net has
-  4.2 ps of wire delay to its root buffer at SS, and as written the model's
-  path from ``scan_en`` ran 1.7 ps (early) to 3.5 ps (late) behind the routed
-  block's, so its hold read kinder and its setup tighter.
+  resistance of a long routed port net. In the hand-off build the
+  partition's ``scan_en`` net has 6.0 ps of wire delay to its root buffer at
+  SS, and as written the model's path from ``scan_en`` ran 2.1 ps (early) to
+  4.2 ps (late) behind the routed block's, so its hold read kinder and its
+  setup tighter.
   ``scripts/port_drive.tcl`` times each input's worst paths both ways, the
   model's driver into the lumped pin followed by the ideal ramp, and the
   constraints' driver into the routed net, and ``scripts/port_drive.py``
   adds the difference to the input's hold tables and takes it from its
   setup tables, where it is 0.05 ps or more. A comment near the top of
-  each model gives the count. The largest corrections are 3.5 ps on the
-  partition's ``scan_en`` and 2.3 ps on the top's ``scan_in[5]``, both at SS
-  and late. The corrections hold for that driver alone.
+  each model gives the count. The largest corrections are 4.2 ps on the
+  partition's ``scan_en`` and 2.6 ps on the top's ``scan_in[6]``, both at SS
+  and late (hand-off build). The corrections hold for that driver alone.
 * The insertion delay arcs give the nominal earliest and latest register at
   zero slew, the partitions' registers included at the top (section Clocks).
   The budgets count from the mean arrival at the top's own registers.
@@ -347,8 +352,9 @@ Both sessions count the budgets from the routed block's reference register,
 whose early and late arrival the model's session takes over. Neither removes
 the pessimism of shared clock paths, because the routed block's reference
 register shares part of its tree with the registers at the outputs, a credit
-of up to 16 ps (the partition's ``err_wrap``) that no chip timing the model
-gets. The routed figures at the outputs are therefore up to 16 ps below
+that no chip timing the model gets. In the hand-off build the credit is up to
+13.7 ps, on the partition's ``err_wrap``, ``err_drop`` and ``ready`` in setup
+at SS, so the routed figures at the outputs read up to that much below
 sign-off's. The report, ``build/handoff/boundary/report.txt``, has one table
 a level and mode. It fails when a model reads more than 2 ps kinder or more
 than 10 ps tighter than its routed block at any group, or when either side
@@ -357,7 +363,7 @@ test-handoff-boundary`` shows it failing on a partition model whose
 ``scan_en`` setup arcs were loosened by 10 ps, and on the partition's
 ``func`` constraints with a 300 ps clock.
 
-.. list-table:: ``tdc_top``, worst slack at the pins in ``func`` (ps), hand-off build on 5864314
+.. list-table:: ``tdc_top``, worst slack at the pins in ``func`` (ps), hand-off build of record-2's layouts
    :header-rows: 1
 
    * - ports
@@ -370,106 +376,106 @@ test-handoff-boundary`` shows it failing on a partition model whose
      - FF hold, model
      - FF hold, routed
    * - ``hit_*``
-     - 289.4
-     - 289.3
-     - 64.2
-     - 64.3
-     - 414.7
-     - 414.7
-     - 14.1
-     - 14.2
+     - 316.1
+     - 316.4
+     - 63.3
+     - 63.4
+     - 424.5
+     - 425.1
+     - 13.4
+     - 13.2
    * - ``shot_strobe``
-     - 329.1
-     - 328.6
-     - 34.7
-     - 34.9
-     - 402.4
-     - 402.0
-     - 11.6
-     - 11.6
+     - 323.5
+     - 323.6
+     - 40.5
+     - 40.5
+     - 397.0
+     - 397.3
+     - 16.8
+     - 16.7
    * - APB inputs
-     - 4607.7
-     - 4607.6
-     - 22.4
-     - 22.6
-     - 4773.7
-     - 4773.6
-     - 5.7
-     - 5.6
+     - 4556.4
+     - 4556.5
+     - 26.4
+     - 26.5
+     - 4749.7
+     - 4750.0
+     - 6.0
+     - 5.9
    * - ``rst_n``
-     - 898.3
-     - 898.1
+     - 913.6
+     - 913.1
      - none
      - none
-     - 919.7
-     - 919.5
+     - 927.9
+     - 927.4
      - none
      - none
    * - ``apb_presetn``
      - 4913.8
-     - 4914.1
+     - 4914.4
      - none
      - none
-     - 4949.8
-     - 4950.2
+     - 4949.7
+     - 4950.3
      - none
      - none
    * - ``scan_in[7:0]``
-     - 218.9
-     - 218.1
-     - 50.6
-     - 50.8
-     - 336.7
-     - 336.0
-     - 10.2
-     - 10.3
+     - 239.1
+     - 239.0
+     - 40.6
+     - 40.7
+     - 344.3
+     - 344.4
+     - 6.9
+     - 6.8
    * - ``scan_in[8]``
-     - 4878.1
-     - 4878.1
+     - 4877.8
+     - 4877.8
      - 29.0
-     - 29.2
-     - 4919.6
-     - 4919.7
-     - 9.0
+     - 29.1
+     - 4919.2
+     - 4919.4
+     - 9.1
      - 9.0
    * - ``ts_valid``, ``ts_data``
-     - 90.8
-     - 91.5
-     - 60.1
-     - 60.2
-     - 257.9
-     - 258.2
-     - 31.8
-     - 31.9
+     - 112.3
+     - 112.7
+     - 68.4
+     - 69.0
+     - 247.5
+     - 247.5
+     - 33.1
+     - 33.6
    * - APB outputs
-     - 4742.7
-     - 4743.1
-     - 113.0
-     - 113.1
+     - 4744.6
+     - 4744.9
+     - 104.2
+     - 104.3
+     - 4852.0
      - 4852.1
-     - 4852.3
-     - 54.8
-     - 55.1
+     - 50.1
+     - 50.4
    * - ``scan_out[7:0]``
-     - 103.4
-     - 103.7
-     - 155.5
-     - 155.8
-     - 259.9
-     - 260.0
-     - 88.3
-     - 88.4
+     - 104.8
+     - 105.1
+     - 148.8
+     - 149.4
+     - 243.2
+     - 243.2
+     - 86.4
+     - 87.1
    * - ``scan_out[8]``
-     - 4791.5
-     - 4791.9
-     - 126.8
+     - 4790.6
+     - 4790.9
      - 127.1
-     - 4875.9
-     - 4875.9
-     - 62.2
-     - 62.4
+     - 127.4
+     - 4875.2
+     - 4875.2
+     - 63.0
+     - 63.3
 
-.. list-table:: ``tdc_top``, worst slack at the pins in ``shift`` (ps), hand-off build on 5864314
+.. list-table:: ``tdc_top``, worst slack at the pins in ``shift`` (ps), hand-off build of record-2's layouts
    :header-rows: 1
 
    * - ports
@@ -482,191 +488,124 @@ test-handoff-boundary`` shows it failing on a partition model whose
      - FF hold, model
      - FF hold, routed
    * - ``hit_*``
-     - 4726.4
-     - 4726.3
-     - 64.2
-     - 64.3
-     - 4851.7
-     - 4851.7
-     - 14.1
-     - 14.2
+     - 4753.1
+     - 4753.4
+     - 63.3
+     - 63.4
+     - 4861.5
+     - 4862.1
+     - 13.4
+     - 13.2
    * - ``shot_strobe``
-     - 4806.1
-     - 4805.6
-     - 34.7
-     - 34.9
-     - 4879.4
-     - 4879.0
-     - 11.6
-     - 11.6
+     - 4800.5
+     - 4800.6
+     - 40.5
+     - 40.5
+     - 4874.0
+     - 4874.3
+     - 16.8
+     - 16.7
    * - APB inputs
-     - 4607.7
-     - 4607.6
-     - 22.4
-     - 22.6
-     - 4773.7
-     - 4773.6
-     - 5.7
-     - 5.6
+     - 4556.4
+     - 4556.5
+     - 26.4
+     - 26.5
+     - 4749.7
+     - 4750.0
+     - 6.0
+     - 5.9
    * - ``rst_n``
-     - 4653.1
-     - 4652.9
+     - 4661.0
+     - 4661.4
      - none
      - none
-     - 4794.7
-     - 4794.5
+     - 4798.3
+     - 4798.8
      - none
      - none
    * - ``apb_presetn``
      - 4913.8
-     - 4914.1
+     - 4914.4
      - none
      - none
-     - 4949.8
-     - 4950.2
+     - 4949.7
+     - 4950.3
      - none
      - none
    * - ``scan_en``, to ``clk``
-     - 4024.5
-     - 4024.4
-     - 164.9
-     - 165.0
-     - 4484.9
-     - 4484.8
-     - 84.1
-     - 84.2
+     - 4024.0
+     - 4024.2
+     - 169.7
+     - 169.7
+     - 4477.2
+     - 4477.7
+     - 92.6
+     - 92.4
    * - ``scan_en``, to chain 8 on ``apb_pclk``
-     - 4095.3
-     - 4095.3
-     - 272.0
-     - 272.2
-     - 4495.4
-     - 4495.4
-     - 144.0
-     - 144.0
-   * - ``scan_in[7:0]``
-     - 4747.4
-     - 4746.6
-     - 50.6
-     - 50.8
-     - 4865.2
-     - 4864.5
-     - 10.2
-     - 10.3
-   * - ``scan_in[8]``
-     - 4878.1
-     - 4878.1
-     - 29.0
-     - 29.2
-     - 4919.6
-     - 4919.7
-     - 9.0
-     - 9.0
-   * - ``ts_valid``, ``ts_data``
-     - 4617.8
-     - 4618.5
-     - 60.1
-     - 60.2
-     - 4784.9
-     - 4785.2
-     - 31.8
-     - 31.9
-   * - APB outputs
-     - 4742.7
-     - 4743.1
-     - 113.0
-     - 113.1
-     - 4852.1
-     - 4852.3
-     - 54.8
-     - 55.1
-   * - ``scan_out[7:0]``
-     - 4631.9
-     - 4632.2
-     - 155.5
-     - 155.8
-     - 4788.4
-     - 4788.5
-     - 88.3
-     - 88.4
-   * - ``scan_out[8]``
-     - 4791.5
-     - 4791.9
-     - 126.8
-     - 127.1
-     - 4875.9
-     - 4875.9
-     - 62.2
-     - 62.4
-
-.. list-table:: ``tdc_partition``, worst slack at the pins in ``func`` (ps), hand-off build on 5864314
-   :header-rows: 1
-
-   * - ports
-     - SS setup, model
-     - SS setup, routed
-     - SS hold, model
-     - SS hold, routed
-     - FF setup, model
-     - FF setup, routed
-     - FF hold, model
-     - FF hold, routed
-   * - ``hit_*``
-     - 269.5
-     - 271.4
-     - 46.6
-     - 45.9
-     - 363.5
-     - 365.0
-     - 10.1
-     - 9.5
-   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
-     - 646.1
-     - 648.0
-     - 11.6
-     - 10.9
-     - 700.9
-     - 702.4
-     - 6.0
-     - 5.4
-   * - ``scan_in``
-     - 201.2
+     - 4201.3
+     - 4202.2
      - 203.0
-     - 20.3
-     - 19.6
-     - 267.4
-     - 268.8
-     - 10.1
-     - 9.5
+     - 203.1
+     - 4550.2
+     - 4551.2
+     - 108.7
+     - 108.6
+   * - ``scan_in[7:0]``
+     - 4767.6
+     - 4767.5
+     - 40.6
+     - 40.7
+     - 4872.8
+     - 4872.9
+     - 6.9
+     - 6.8
+   * - ``scan_in[8]``
+     - 4877.8
+     - 4877.8
+     - 29.0
+     - 29.1
+     - 4919.2
+     - 4919.4
+     - 9.1
+     - 9.0
    * - ``ts_valid``, ``ts_data``
-     - 553.1
-     - 552.6
-     - 51.6
-     - 53.5
-     - 677.6
-     - 677.2
-     - 10.9
-     - 12.5
-   * - ``err_wrap``, ``err_drop``, ``ready``
-     - 474.6
-     - 473.9
-     - 51.4
-     - 53.3
-     - 635.3
-     - 635.1
-     - 11.4
-     - 13.0
-   * - ``scan_out``
-     - 124.5
-     - 123.8
-     - 48.1
-     - 50.0
-     - 224.0
-     - 223.6
-     - 8.5
-     - 10.0
+     - 4639.4
+     - 4639.7
+     - 68.4
+     - 69.0
+     - 4774.5
+     - 4774.5
+     - 33.1
+     - 33.6
+   * - APB outputs
+     - 4744.6
+     - 4744.9
+     - 104.2
+     - 104.3
+     - 4852.0
+     - 4852.1
+     - 50.1
+     - 50.4
+   * - ``scan_out[7:0]``
+     - 4633.3
+     - 4633.6
+     - 148.8
+     - 149.4
+     - 4771.7
+     - 4771.7
+     - 86.4
+     - 87.1
+   * - ``scan_out[8]``
+     - 4790.6
+     - 4790.9
+     - 127.1
+     - 127.4
+     - 4875.2
+     - 4875.2
+     - 63.0
+     - 63.3
 
-.. list-table:: ``tdc_partition``, worst slack at the pins in ``shift`` (ps), hand-off build on 5864314
+.. list-table:: ``tdc_partition``, worst slack at the pins in ``func`` (ps), hand-off build of record-2's layouts
    :header-rows: 1
 
    * - ports
@@ -679,79 +618,146 @@ test-handoff-boundary`` shows it failing on a partition model whose
      - FF hold, model
      - FF hold, routed
    * - ``hit_*``
-     - 4706.5
-     - 4708.4
-     - 46.6
-     - 45.9
-     - 4800.5
-     - 4802.0
-     - 10.1
-     - 9.5
-   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
-     - 9703.1
-     - 9705.0
-     - 11.6
-     - 10.9
-     - 9757.9
-     - 9759.4
-     - 6.0
-     - 5.4
-   * - ``scan_en``
-     - 4313.8
-     - 4313.9
-     - 167.5
-     - 166.9
-     - 4510.3
-     - 4510.5
-     - 85.5
-     - 84.9
-   * - ``scan_in``
-     - 4728.2
-     - 4730.0
-     - 20.3
-     - 19.6
-     - 4794.4
-     - 4795.8
-     - 10.1
-     - 9.5
-   * - ``ts_valid``, ``ts_data``
-     - 9610.1
-     - 9609.6
-     - 51.6
-     - 53.5
-     - 9734.6
-     - 9734.2
-     - 10.9
-     - 12.5
-   * - ``err_wrap``, ``err_drop``, ``ready``
-     - 9531.6
-     - 9530.9
-     - 51.4
-     - 53.3
-     - 9692.3
-     - 9692.1
-     - 11.4
-     - 13.0
-   * - ``scan_out``
-     - 4651.5
-     - 4650.8
+     - 291.5
+     - 292.9
      - 48.1
-     - 50.0
-     - 4751.0
-     - 4750.6
+     - 47.5
+     - 373.3
+     - 374.4
+     - 9.1
+     - 8.7
+   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
+     - 662.9
+     - 664.3
+     - 15.4
+     - 14.8
+     - 706.6
+     - 707.7
+     - 6.0
+     - 5.7
+   * - ``scan_in``
+     - 215.9
+     - 217.3
+     - 9.8
+     - 9.2
+     - 270.8
+     - 271.8
+     - 4.6
+     - 4.2
+   * - ``ts_valid``, ``ts_data``
+     - 557.4
+     - 557.0
+     - 50.8
+     - 52.3
+     - 677.0
+     - 676.9
+     - 8.9
+     - 10.1
+   * - ``err_wrap``, ``err_drop``, ``ready``
+     - 521.0
+     - 520.6
+     - 51.4
+     - 52.9
+     - 661.1
+     - 660.9
      - 8.5
-     - 10.0
+     - 9.7
+   * - ``scan_out``
+     - 129.3
+     - 129.0
+     - 50.0
+     - 51.4
+     - 220.5
+     - 220.5
+     - 7.4
+     - 8.5
 
-Every model reads at most 0.8 ps kinder and 1.9 ps tighter than its routed
+.. list-table:: ``tdc_partition``, worst slack at the pins in ``shift`` (ps), hand-off build of record-2's layouts
+   :header-rows: 1
+
+   * - ports
+     - SS setup, model
+     - SS setup, routed
+     - SS hold, model
+     - SS hold, routed
+     - FF setup, model
+     - FF setup, routed
+     - FF hold, model
+     - FF hold, routed
+   * - ``hit_*``
+     - 4728.5
+     - 4729.9
+     - 48.1
+     - 47.5
+     - 4810.3
+     - 4811.4
+     - 9.1
+     - 8.7
+   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
+     - 9719.9
+     - 9721.3
+     - 15.4
+     - 14.8
+     - 9763.6
+     - 9764.7
+     - 6.0
+     - 5.7
+   * - ``scan_en``
+     - 4317.9
+     - 4317.3
+     - 170.0
+     - 169.4
+     - 4509.1
+     - 4508.7
+     - 89.5
+     - 89.1
+   * - ``scan_in``
+     - 4742.9
+     - 4744.3
+     - 9.8
+     - 9.2
+     - 4797.8
+     - 4798.8
+     - 4.6
+     - 4.2
+   * - ``ts_valid``, ``ts_data``
+     - 9614.4
+     - 9614.0
+     - 50.8
+     - 52.3
+     - 9734.0
+     - 9733.9
+     - 8.9
+     - 10.1
+   * - ``err_wrap``, ``err_drop``, ``ready``
+     - 9578.0
+     - 9577.6
+     - 51.4
+     - 52.9
+     - 9718.1
+     - 9717.9
+     - 8.5
+     - 9.7
+   * - ``scan_out``
+     - 4656.3
+     - 4656.0
+     - 50.0
+     - 51.4
+     - 4747.5
+     - 4747.5
+     - 7.4
+     - 8.5
+
+Every model reads at most 0.6 ps kinder and 1.5 ps tighter than its routed
 block, and no group has negative slack in a mode that times it. Before the
-drive correction the partition's ``scan_en`` read 2.3 ps kinder in hold at SS
-and 2.2 ps at FF. The setup figures of ``shift`` are large because its
-clocks have a period of 10 ns. At SS the model's midpoint
-insertion delay for ``clk``, with the driver, is 278.0 ps against a mean
-arrival of 281.6 ps at the top's registers, and at FF 176.3 ps against
-170.5 ps. The smallest hold slacks are at FF, 5.4 ps on the partition's
-station inputs and 5.6 ps on the top's APB inputs (routed), so their
-minimum budgets must be met as written.
+drive correction (run handoff-boundary-2) the partition's ``scan_en`` read
+2.3 ps kinder in hold at SS and 2.2 ps at FF. The setup figures of ``shift``
+are large because its clocks have a period of 10 ns. At SS the model's
+midpoint insertion delay for ``clk``, with the driver, is 286.0 ps against a
+mean arrival of 288.6 ps at the top's registers, and at FF 180.2 ps against
+174.0 ps. The smallest hold slacks are at FF, 4.2 ps on the partition's
+``scan_in`` and 5.9 ps on the top's APB inputs (routed), so their minimum
+budgets must be met as written.
 
 Resets
 ------
@@ -797,9 +803,9 @@ The block has nine mux-D scan chains, shifted at 10 ns on both clocks with
 flops alone, so no chain crosses between the clocks. The flops have an
 inverting scan output, so some chains return the complement of what you shift
 in. The final netlists of the hand-off build hold the chains below. Every
-chain shifted a pattern through the routed netlists in the project's scan
-shift check of release-1 on the final layouts, through every partition in
-both orientations.
+chain shifted a pattern through the routed netlists of record-2's layouts in
+the project's scan shift check, through every partition in both
+orientations.
 
 .. list-table:: Chains, final netlists (hand-off build)
    :header-rows: 1
@@ -871,15 +877,15 @@ Latency and throughput
    * - raw-hit pin to north pin, no contention
      - at most 12 cycles, the same on all 64 channels
      - 7 cycles, spread 0, on the RTL and both final netlists
-     - bench ``workload``, record-1
+     - bench ``workload``, record-2
    * - raw-hit pin to north pin, worst contention
      - stated as an interface number
      - 70 cycles (8 x ``FIFO_DEPTH`` + 6)
-     - bench ``workload``, record-1
+     - bench ``workload``, record-2
    * - throughput
      - one timestamp per cycle per partition, one hit per 8 cycles per channel
      - 1000 timestamps in 1000 cycles, 0 drops
-     - bench ``workload``, record-1
+     - bench ``workload``, record-2
 
 The histogram engine can therefore close a shot 70 cycles after the last hit
 that it accepts for it. A channel may take up to 8 hits back to back, and one
@@ -917,10 +923,9 @@ was not measured on the final layouts. Views are built, not committed.
        whether the work tree was clean
 
 A manifest records the commit that gathered the views, not the one that drew
-the layout. In the hand-off build the top's manifest gives commit ef875a8 and
-a clean tree. The partition's views were already up to date and were not
-gathered again, so its manifest still gives commit 9b20710. Both name the
-final layouts.
+the layout. In the hand-off build both manifests give commit 1ab0396, with
+``runs/signoff.csv`` changed by the record of record-2, and name the final
+layouts.
 
 ``build/handoff/tdc_partition`` holds the same views of the partition. The
 timing models are described in section Timing models. The kit has one set of extraction rules,
@@ -936,35 +941,32 @@ blocks at their pins and writes ``build/handoff/boundary/report.txt``.
 Sign-off and flat timing
 ------------------------
 
-In record-1 the partition ended in SIGNOFF PASS. The top passed every check
-but ``levels``, which asks that a sign-off run of the partition has judged the
-partition's GDS. The two runs were started side by side, and a run copies the
-project when it starts, so the top's run found no finished run of the
-partition. The release run release-1 took the partition first and the top
-after it, and both ended in SIGNOFF PASS with the release bars.
+In record-2 the partition ran first and the top after it, and both ended in
+SIGNOFF PASS, the top's ``levels`` check included.
 
-.. list-table:: Sign-off figures, record-1
+.. list-table:: Sign-off figures, record-2
    :header-rows: 1
 
    * - figure
      - ``tdc_partition``
      - ``tdc_top``
    * - worst setup slack
-     - +2.4 ps (``func`` SS)
-     - +7.9 ps (``func`` SS, ``scan_en`` to ``u_partition_w0``)
+     - +69.4 ps (``func`` SS, in the calibrator's prefix sum)
+     - +140.8 ps (``func`` SS, output bank to ``scan_out[3]``)
    * - worst hold slack
-     - +5.3 ps (``func`` FF)
-     - +1.2 ps (FF, ``scan_in[3]`` to ``u_partition_w3/scan_in[3]``)
+     - +4.0 ps (``func`` FF, phase decoder to an SRAM write address)
+     - +5.2 ps (FF, into a wrap-error counter's scan input)
    * - cell area
-     - 2,564.9 um2
-     - 2,045 um2, the partitions not counted
+     - 2,389.4 um2
+     - 2,037.9 um2, the partitions not counted
    * - cells after synthesis
      - 11,193
-     - 9,379 of its own
+     - 9,364 of its own
 
 The top's sign-off times the partitions by their Liberty views. The flat
 timing links the top's final netlist with the partitions' netlists and reads
-the wires of both levels.
+the wires of both levels. The table below is of release-1, on the layouts of
+release 1.0. On record-2's layouts the flat timing runs in release-2 alone.
 
 .. list-table:: Worst slack of the flat design (ps), release-1, wires extracted by sign-off
    :header-rows: 1
@@ -995,11 +997,11 @@ Estimates and what was not run
 * The SRAM has only a typical timing view. The timing of the bin
   read-modify-write loop, the power and the IR drop rest on it and are
   estimates.
-* Sign-off ran on the same layouts as the views, and release-1 ended in
+* Sign-off ran on the same layouts as the views, and record-2 ended in
   SIGNOFF PASS at both levels.
 * The kit has no LVS deck, so sign-off's LVS traced the GDS's metal and vias
   to the cells' pins and extracted no device. DRC ran on a sample of windows,
-  146 of the top's 726 and 36 of the partition's 63 (record-1).
+  146 of the top's 726 and 36 of the partition's 63 (record-2).
 * The timing models carry no path exception. You apply them at the pins, as
   section Timing models lists.
 * The models are not timed at the pins at TT. Sign-off timed the routed
