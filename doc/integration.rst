@@ -965,31 +965,33 @@ SIGNOFF PASS, the top's ``levels`` check included.
 
 The top's sign-off times the partitions by their Liberty views. The flat
 timing links the top's final netlist with the partitions' netlists and reads
-the wires of both levels. The table below is of release-1, on the layouts of
-release 1.0. On record-2's layouts the flat timing runs in release-2 alone.
+the wires of both levels as the sign-off extracted them. The table below is
+of release-2, on record-2's layouts.
 
-.. list-table:: Worst slack of the flat design (ps), release-1, wires extracted by sign-off
+.. list-table:: Worst slack of the flat design (ps), release-2, wires extracted by sign-off
    :header-rows: 1
 
    * - mode and corner
      - setup
      - hold
    * - ``func`` SS
-     - +4.8
-     - +16.3
+     - +69.4
+     - +9.8
    * - ``func`` FF
-     - +151.4
-     - +2.1
+     - +248.5
+     - +4.9
    * - ``shift`` SS
-     - +4595.1
-     - +16.3
+     - +4049.4
+     - +9.8
    * - ``shift`` FF
-     - +4763.8
-     - +2.1
+     - +4482.5
+     - +4.9
 
-The worst setup runs from ``scan_en`` to the scan enables of
-``u_partition_w0``, and the worst hold at FF from ``apb_pwdata[20]`` to the
-APB write-data holding register.
+The worst setup at SS runs through a partition's calibrator, from
+``u_calibrator.sampled_count[0]`` to ``u_calibrator.prefix[20]``, as inside
+the partition alone. The worst hold at FF runs inside a partition from the
+phase decoder's ``bin[1]`` to its SRAM's write address, and at SS along a
+scan shift of the top's wrap-error counters.
 
 Estimates and what was not run
 ------------------------------

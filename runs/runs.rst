@@ -382,3 +382,14 @@ decided something is in this folder under the run's name.
      - 0
      - 2389.4 / 2037.9
      - :doc:`record-2`
+   * - release-2
+     - both levels
+     - cf6248b (design and flow of release 1.1)
+     - ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS at both levels, own checks, long windows, hand-off views and boundary timing
+     - +69.4 / +140.8
+     - 0
+     - +4.0 / +5.2
+     - 0
+     - 0
+     - 2389.4 / 2037.9
+     - :doc:`release-2`
