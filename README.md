@@ -129,8 +129,10 @@ documents:
   top, +4.9 ps flat, against the target of +3 ps.
 * The partition's clock tree has 405 buffers, all SLVT, against 254 in
   release 1.0 (274 `BUFx12f` against 152); they are most of its SLVT cells,
-  its clock power is 1.89 mW against 1.86 mW, and the cause of the growth was
-  not found. The top's clock skew at SS is
+  and its clock power is 1.89 mW against 1.86 mW. The tree builder aims the
+  leaves at 32.6 ps of slew where the rows have room (its own log): 1.0's
+  fuller rows left its tree at 40.6 ps with 254 buffers, 1.1's emptier rows
+  let it reach 32.7 ps with 405. A slew aim of about 40 ps was not tried. The top's clock skew at SS is
   13.7 ps against 9.4 ps in release 1.0 (sign-off's clocks check passes).
 * The output bank stands clear of the spine's north 21.6 um and the core
   clock's root is held above y = 43.2 um, because the bumps leave the north
