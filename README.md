@@ -78,9 +78,10 @@ small LVT cells and no scan flop is swapped to SLVT for its enable; the
 chains follow the clock tree's leaves; hold repair uses delay cells at FF;
 both flows have an ECO stage on the routed database; the hand-off models are
 timed against their routed blocks. The function did not change. Figures of
-1.0 come from release-1 (and, where release-1 gave no count, from a rebuild
-of its commit 37d657b in a clean clone, which gave the same layouts), those
-of 1.1 from release-2.
+1.0 come from release-1 and, where release-1 gave no count (hold and SLVT
+cells by cause, the top's SLVT and hold cells, leakage), from a rebuild of
+its commit 37d657b in a clean clone, whose cell counts, power and drop equal
+release-1's; those of 1.1 come from release-2.
 
 | figure | release 1.0 (release-1) | release 1.1 (release-2) |
 |---|---|---|
@@ -190,8 +191,10 @@ release run of both levels" (37d657b), which holds the record of its run,
 commit f483b89, and its figures come from run release-1, `make signoff
 SIGNOFF_FLAGS=--release` once on a clean checkout of commit ef875a8 (the same
 design and flow). It stays buildable from its commit: a clean clone of
-37d657b rebuilt both levels to the same layouts (partition 15,672 cells, 2,835
-SLVT, 2,843 hold cells; top 16,024 cells, 346 SLVT).
+37d657b rebuilt both levels with release-1's cell counts (partition 15,672
+placed, 2,835 SLVT, 2,843 hold cells; top 16,024 placed, 346 SLVT), and the
+sign-off's power check there gave release-1's 60.0 mW and 111.1 mW and its
+drop check the top's 0.66%.
 
 ## Using the repository
 
