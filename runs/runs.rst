@@ -393,3 +393,14 @@ decided something is in this folder under the run's name.
      - 0
      - 2389.4 / 2037.9
      - :doc:`release-2`
+   * - release-1-rebuild
+     - both levels
+     - 37d657b (release 1.0), clean clone
+     - layouts of release 1.0 rebuilt to GDS; cost counts, power and drop for the comparison with 1.1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`release-1-rebuild`

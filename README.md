@@ -81,7 +81,7 @@ timed against their routed blocks. The function did not change. Figures of
 1.0 come from release-1 and, where release-1 gave no count (hold and SLVT
 cells by cause, the top's SLVT and hold cells, leakage), from a rebuild of
 its commit 37d657b in a clean clone, whose cell counts, power and drop equal
-release-1's; those of 1.1 come from release-2.
+release-1's (run release-1-rebuild); those of 1.1 come from release-2.
 
 | figure | release 1.0 (release-1) | release 1.1 (release-2) |
 |---|---|---|
