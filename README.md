@@ -164,7 +164,7 @@ and cause, and the design is not signed off while a row stands.
 ## Release 1.1
 
 Release 1.1 is the commit whose message begins "Release 1.1: record the
-release run of both levels", which holds the record of its run,
+release run of both levels" (59699b0), which holds the record of its run,
 [runs/release-2.rst](runs/release-2.rst). The repository carries no tags: a
 release is known by its commit message and its run record. Its design and
 flow are those of commit cf6248b. Its figures come from run release-2:
@@ -218,8 +218,8 @@ rebuilds both levels from a clean checkout to GDS, through the ECO stage on
 each routed database (`make eco`, `make top-eco`), and runs the whole
 sign-off of the partition, then of the top, then the project's own scan
 shift, four-state, SLVT and flat timing checks and the long windows. `make
-mutant-proofs`, outside CI, runs the proofs behind the surviving mutants. `make handoff` builds the hand-off
-views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+mutant-proofs`, outside CI, runs the proofs behind the surviving mutants.
+`make handoff` builds the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
 the SDC of each mode, with a manifest) into `build/handoff`, and
 [doc/integration.rst](doc/integration.rst) tells the chip's integrator how to
 use them. `make picture`, `make top-picture` and `make top-congestion` need
