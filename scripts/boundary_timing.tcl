@@ -12,6 +12,7 @@ set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 unset -nocomplain ::env(TIMING_VIEW)
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+source flow/lib/views.tcl
 
 # Port groups by interface, each with the side of the paths that it starts or
 # ends, the clock that captures them where one group reaches two clocks, and
@@ -126,23 +127,16 @@ if {$view eq "model"} {
     close $channel
     read_liberty $library
 
-    # Wrap the model in a design with the block's own ports
-    set channel [open $env(NETLIST)]
-    set declarations [regexp -all -inline -line {^\s*(?:input|output)\s[^;]*;} [read $channel]]
-    close $channel
-    set ports [lmap line $declarations { string trimright [lindex $line end] ";" }]
-    set wrapper [file rootname $env(REPORT)]_pins.v
-    set channel [open $wrapper w]
-    puts $channel "module ${level}_pins ([join $ports {, }]);"
-    puts $channel [join $declarations \n]
-    puts $channel "$level u_block ([join [lmap port $ports { format .%s(%s) $port $port }] {, }]);"
+    # Wrap the model in a design with the block's own ports, and one reference
+    # register a clock behind the model's insertion delay
+    set lines {}
     foreach clock $clocks {
-        puts $channel "wire ${clock}_reference;"
-        puts $channel "${clock}_latency u_${clock}_latency (.A($clock), .Y(${clock}_reference));"
-        puts $channel "DFFHQNx1_ASAP7_75t_L u_${clock}_reference (.CLK(${clock}_reference), .D(1'b0));"
+        lappend lines "wire ${clock}_reference;" \
+            "${clock}_latency u_${clock}_latency (.A($clock), .Y(${clock}_reference));" \
+            "DFFHQNx1_ASAP7_75t_L u_${clock}_reference (.CLK(${clock}_reference), .D(1'b0));"
     }
-    puts $channel "endmodule"
-    close $channel
+    set wrapper [file rootname $env(REPORT)]_pins.v
+    write_model_wrapper $env(NETLIST) $wrapper $level $lines
     read_verilog $wrapper
     link_design ${level}_pins
     set ::clock_tree_built 1

@@ -9,6 +9,7 @@ set corner $env(CORNER)
 set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+source flow/lib/views.tcl
 
 # Data inputs of the design, in the order of the netlist
 proc data_inputs {} {
@@ -40,17 +41,8 @@ if {$view eq "model"} {
     read_liberty $env(MODEL)
 
     # Wrap the model in a design with the block's own ports
-    set channel [open $env(NETLIST)]
-    set declarations [regexp -all -inline -line {^\s*(?:input|output)\s[^;]*;} [read $channel]]
-    close $channel
-    set ports [lmap line $declarations { string trimright [lindex $line end] ";" }]
     set wrapper [file rootname $env(DRIVES)]_pins.v
-    set channel [open $wrapper w]
-    puts $channel "module ${level}_pins ([join $ports {, }]);"
-    puts $channel [join $declarations \n]
-    puts $channel "$level u_block ([join [lmap port $ports { format .%s(%s) $port $port }] {, }]);"
-    puts $channel "endmodule"
-    close $channel
+    write_model_wrapper $env(NETLIST) $wrapper $level
     read_verilog $wrapper
     link_design ${level}_pins
     read_constraints $env(SDC)

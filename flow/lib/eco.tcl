@@ -26,6 +26,19 @@ proc eco_figures {} {
     return $figures
 }
 
+# Time the repaired layout on wires extracted again, add the figures to
+# report, and save the stage
+proc eco_finish {report} {
+    eco_extract
+    set figures [eco_figures]
+    puts "eco: after $figures"
+    set channel [open $report a]
+    puts $channel "after: $figures"
+    close $channel
+    check_placement -verbose
+    save_stage eco
+}
+
 # Extract the routed wires and time every corner on them
 proc eco_extract {} {
     global kit build

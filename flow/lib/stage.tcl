@@ -10,6 +10,26 @@ proc open_stage {name} {
     source $kit/setRC.tcl
 }
 
+# Load a saved stage with the slow and the fast libraries, so that repair
+# keeps setup at SS and hold at FF in one session. The level's macro_views
+# gives the views of its macros or blocks for a corner.
+proc open_stage_corners {name} {
+    global kit build sdc dont_use
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        foreach flavour {LVT SLVT} {
+            foreach group {INVBUF SIMPLE AO OA SEQ} {
+                read_liberty -corner $corner [lindex [glob $kit/lib/asap7sc7p5t_${group}_${flavour}_${tag}_*] 0]
+            }
+        }
+        foreach view [macro_views $tag] { read_liberty -corner $corner $view }
+    }
+    read_db $build/$name.odb
+    set_dont_use $dont_use
+    read_constraints $sdc
+    source $kit/setRC.tcl
+}
+
 # Write the database and a DEF for the next stage and for other tools
 proc save_stage {name} {
     global build

@@ -1,5 +1,21 @@
 # Timing views
 
+# Write a Verilog wrapper with the ports of a level's netlist around one
+# instance of the level's model, and lines of its own before endmodule
+proc write_model_wrapper {netlist wrapper level {lines {}}} {
+    set channel [open $netlist]
+    set declarations [regexp -all -inline -line {^\s*(?:input|output)\s[^;]*;} [read $channel]]
+    close $channel
+    set ports [lmap line $declarations { string trimright [lindex $line end] ";" }]
+    set channel [open $wrapper w]
+    puts $channel "module ${level}_pins ([join $ports {, }]);"
+    puts $channel [join $declarations \n]
+    puts $channel "$level u_block ([join [lmap port $ports { format .%s(%s) $port $port }] {, }]);"
+    foreach line $lines { puts $channel $line }
+    puts $channel "endmodule"
+    close $channel
+}
+
 # Keep the max-delay bounds that leave out the clock latency, as the
 # constraints set them. The model writer times those paths as ordinary
 # checks, so its setup arcs there subtract the capture clock's latency.

@@ -10,14 +10,5 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 # Time the extracted wires at SS and FF, with the partitions' views of each,
 # and repair what misses the sign-off margins
-set changes [eco_repair $eco_setup_margin $eco_hold_margin $fill_cells $build/eco_changes.rpt]
-
-# Time the result on wires extracted again
-eco_extract
-set figures [eco_figures]
-puts "eco: after $figures"
-set channel [open $build/eco_changes.rpt a]
-puts $channel "after: $figures"
-close $channel
-check_placement -verbose
-save_stage eco
+eco_repair $eco_setup_margin $eco_hold_margin $fill_cells $build/eco_changes.rpt
+eco_finish $build/eco_changes.rpt
