@@ -173,7 +173,10 @@ which ended in SIGNOFF PASS at both levels with the release bars, and passed
 the flat timing, the project's own checks and the long windows; `make handoff
 handoff-boundary` then built the hand-off views from the same layouts. The
 sign-off record that the release bars compare against (`runs/signoff.csv`)
-was written by run record-2 on the same layouts.
+was written by run record-2 on the same layouts. Commit e432ebc later moved
+three pieces of flow code that both levels repeated into `flow/lib`;
+rebuilt from scratch after it, both final DEFs, both ECO reports, the SS and
+FF models and the boundary report were byte-identical to release-2's.
 
 The hand-off views are built, not committed: `make handoff` writes the GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes of each
