@@ -181,7 +181,8 @@ check-floorplan: $(PARTITION)/place.odb
 vt-share: $(PARTITION)/place.odb
 	python3 scripts/vt_share.py --max 35 $(PARTITION)/place.def
 
-# Hold buffers by source and SLVT cells by cause in the final partition
+# Hold buffers by source, SLVT cells by cause and spare cells in the final
+# partition
 partition-costs: $(PARTITION)/final.odb
 	python3 scripts/netlist_costs.py $(PARTITION)/final.v $(PARTITION)/synth.v | tee $(PARTITION)/costs.rpt
 
@@ -251,3 +252,6 @@ include scripts/handoff.mk
 
 # Proofs of the mutants that the testbench leaves alive
 include tests/formal/mutant_proofs.mk
+
+# Revision 2 of the top
+include eco/revision2.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Partition repair costs"""
+"""Repair and spare cell costs of a level"""
 import argparse
 import re
 import sys
@@ -132,6 +132,19 @@ def main():
     for cause, count in slvt.most_common():
         print(f"  {cause:40s} {count:6d}")
     print(f"  {'all':40s} {sum(slvt.values()):6d} of {len(cells)} cells")
+
+    spares = Counter()
+    groups = set()
+    for name, (master, pins) in cells.items():
+        if name.startswith("spare_"):
+            spares[master] += 1
+            groups.add(name.rsplit("_", 2)[0] if not name.endswith(("_tie", "_flop")) else name.rsplit("_", 1)[0])
+    placed = sum(1 for name, (master, pins) in cells.items() if not master.startswith(("TAPCELL", "FILLER", "DECAP")))
+    print(f"spare cells by cell, in {len(groups)} groups")
+    for master, count in sorted(spares.items()):
+        print(f"  {master:40s} {count:6d}")
+    share = 100.0 * sum(spares.values()) / placed if placed else 0.0
+    print(f"  {'all':40s} {sum(spares.values()):6d} of {placed} placed cells ({share:.1f}%)")
 
 
 if __name__ == "__main__":

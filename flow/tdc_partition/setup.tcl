@@ -11,6 +11,7 @@ source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/pins.tcl
+source flow/lib/spares.tcl
 
 # Cells: no flop without a scan twin, no latch, and none of the small cells
 # that block pin access. The clock gates keep to the plain sizes, because the
@@ -55,6 +56,20 @@ foreach flavour {L SL} {
         dict set scan_twins DFFHQNx${size}_ASAP7_75t_$flavour SDFHx${size}_ASAP7_75t_$flavour
     }
 }
+
+# Spare cells: groups of one mix, two across each channel's logic and two
+# across the calibrator's, all LVT, each with its own tie cell
+set spare_gates {}
+foreach gate {INVx1 INVx1 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 XNOR2x1 AOI21x1 OAI21x1 AO22x1} {
+    lappend spare_gates ${gate}_ASAP7_75t_L
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_plan {}
+for {set channel 0} {$channel < 8} {incr channel} {
+    lappend spare_plan [list channel$channel [list "g_channel\\\[$channel\\\]."] 2 clk]
+}
+lappend spare_plan {calibrator {u_calibrator.} 2 clk}
 
 # Placement
 set placement_density 0.70

@@ -12,6 +12,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/tdc_top/scan.tcl
 
 # Floorplan, derived from the partition's size
@@ -65,6 +66,26 @@ set south_reach 32.4
 # the placer pulled to its pins there, dropped 0.70% against 0.66% when it
 # stood lower in release 1.0
 set north_clearance 21.6
+
+# Spare cells: groups of one mix along the spine's logic, all LVT, each
+# with its own tie cell. The register file and the core side of the APB
+# interface get the most, the APB side two on its own clock.
+set spare_gates {}
+foreach gate {INVx1 INVx1 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 XNOR2x1 AOI21x1 OAI21x1 AO22x1} {
+    lappend spare_gates ${gate}_ASAP7_75t_L
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_plan {
+    {registers {u_register_file. u_apb_interface.access u_apb_interface.respon u_apb_interface.acknowledge} 6 clk}
+    {apb {u_apb_interface.held_ u_apb_interface.read_data_q u_apb_interface.error_q u_apb_interface.request} 2 apb_pclk}
+    {wrap {u_wrap_error_counters. u_shot_epoch.} 2 clk}
+    {row1 {u_station_row1.} 2 clk}
+    {row2 {u_station_row2.} 2 clk}
+    {row3 {u_station_row3.} 2 clk}
+    {row4 {u_station_row4.} 2 clk}
+    {output {u_output_bank.} 2 clk}
+}
 
 # Placement and repair
 set placement_density 0.60

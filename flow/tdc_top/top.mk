@@ -15,7 +15,7 @@ TOP_PARTITION_LIB ?= $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition_ss.lib
 TOP_PARTITION_GDS ?= $(PARTITION)/views/tdc_partition.gds
 TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/corners.tcl $(FLOW_LIB) $(TOP_SDC) $(KIT)/files.txt $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
 
-.PHONY: top-sources check-top-sources test-top-sources top-congestion top-synth top-floorplan top-global-place top-place top-clock top-route top-eco top-finish top-gds top-picture check-top-floorplan test-top-floorplan clean-top
+.PHONY: top-sources check-top-sources test-top-sources top-congestion top-synth top-floorplan top-global-place top-place top-clock top-route top-eco top-finish top-gds top-picture top-costs check-top-floorplan test-top-floorplan clean-top
 
 # Four threads for every top stage, so that a top run beside a partition run
 # stays within the machine and repeats exactly. The thread count and the
@@ -93,6 +93,10 @@ top-eco: $(TOP)/eco.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-picture: doc/images/tdc_top.png
+
+# Hold buffers, SLVT cells and spare cells in the final top
+top-costs: $(TOP)/final.odb
+	python3 scripts/netlist_costs.py $(TOP)/final.v $(TOP)/synth.v | tee $(TOP)/costs.rpt
 
 # Global route of the clocked top, drawn as a congestion map of the spine
 # below the keep-out, where the south block and the stations of rows 3 and 4 sit
