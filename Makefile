@@ -241,6 +241,7 @@ signoff-top: $(TOP)/final.def $(TOP)/final.gds
 signoff: signoff-partition
 	$(MAKE) signoff-top
 	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan long-runs
+	$(MAKE) signoff-revision2
 
 # Windows of 2^17 to 2^20 hits and the shot time's top bit, too long for the
 # sign-off's bench
@@ -248,10 +249,10 @@ long-runs:
 	tests/long/run.sh $(BUILD)/long $(THREADS)
 
 .PHONY: signoff-top signoff long-runs
+
+# Revision 2 of the top, a metal-only ECO on the base
+include eco/revision2.mk
 include scripts/handoff.mk
 
 # Proofs of the mutants that the testbench leaves alive
 include tests/formal/mutant_proofs.mk
-
-# Revision 2 of the top
-include eco/revision2.mk

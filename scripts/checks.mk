@@ -139,11 +139,13 @@ FLAT_OUT ?= $(CHECKS)/flat
 FLAT_SDC ?=
 signoff_views = $(if $(wildcard $(FLAT_SIGNOFF)/$(1)/parasitics/SS.spef),$(shell \
                 [ $(FLAT_SIGNOFF)/$(1)/parasitics/SS.spef -nt $(2) ] && echo yes))
-FLAT_TOP_SIGNOFF := $(call signoff_views,tdc_top,$(TOP_LAYOUT))
+# Sign-off configuration of the top that is timed: the base or a revision
+TOP_SIGNOFF_NAME ?= tdc_top
+FLAT_TOP_SIGNOFF := $(call signoff_views,$(TOP_SIGNOFF_NAME),$(TOP_LAYOUT))
 FLAT_PARTITION_SIGNOFF := $(call signoff_views,tdc_partition,$(PARTITION_LAYOUT))
-FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_SIGNOFF),$(FLAT_SIGNOFF)/tdc_top/layout/final.v,$(CHECKS)/tdc_top/layout.v)
+FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_SIGNOFF),$(FLAT_SIGNOFF)/$(TOP_SIGNOFF_NAME)/layout/final.v,$(CHECKS)/tdc_top/layout.v)
 FLAT_PARTITION_NETLIST ?= $(if $(FLAT_PARTITION_SIGNOFF),$(FLAT_SIGNOFF)/tdc_partition/layout/final.v,$(CHECKS)/tdc_partition/layout.v)
-flat_top_spef = $(if $(FLAT_TOP_SIGNOFF),$(FLAT_SIGNOFF)/tdc_top/parasitics/$(1).spef,$(CHECKS)/tdc_top/layout.spef)
+flat_top_spef = $(if $(FLAT_TOP_SIGNOFF),$(FLAT_SIGNOFF)/$(TOP_SIGNOFF_NAME)/parasitics/$(1).spef,$(CHECKS)/tdc_top/layout.spef)
 flat_partition_spef = $(if $(FLAT_PARTITION_SIGNOFF),$(FLAT_SIGNOFF)/tdc_partition/parasitics/$(1).spef,$(CHECKS)/tdc_partition/layout.spef)
 flat_wires = $(if $(FLAT_$(1)_SIGNOFF),extracted by sign-off,$$(cat $(CHECKS)/$(2)/layout.spef.source))
 FLAT_PARASITICS ?= top wires $(call flat_wires,TOP,tdc_top), partition wires $(call flat_wires,PARTITION,tdc_partition)

@@ -1,0 +1,108 @@
+# Revision 2 of the top, a metal-only ECO on the base top
+
+REVISION2 := $(BUILD)/tdc_top_rev2
+REVISION2_SOURCE := $(REVISION2)/source
+REVISION2_COPIED := rtl model tb macros
+
+.PHONY: revision2-source
+
+# Copy the base sources and apply the revision's patch to the copy
+$(REVISION2_SOURCE)/patched: eco/revision2.patch $(shell find $(REVISION2_COPIED) -type f 2>/dev/null)
+	@echo "revision2: patching a copy of $(REVISION2_COPIED)"
+	rm -rf $(REVISION2_SOURCE)
+	mkdir -p $(REVISION2_SOURCE)
+	cp -r $(REVISION2_COPIED) $(REVISION2_SOURCE)/
+	patch -p1 -d $(REVISION2_SOURCE) --no-backup-if-mismatch < eco/revision2.patch
+	touch $@
+
+revision2-source: $(REVISION2_SOURCE)/patched
+
+# Synthesize the patched RTL, which the revision's layout must equal
+$(REVISION2)/tdc_top.f: $(REVISION2_SOURCE)/patched $(TOP_RTL)
+	sed 's|^rtl/|$(REVISION2_SOURCE)/rtl/|' $(TOP_RTL) > $@
+
+$(REVISION2)/synth.v: private export BLOCK_LIBS := $(TOP_PARTITION_LIB)
+$(REVISION2)/synth.v: private THREADS := 4
+$(REVISION2)/synth.inputs: $(REVISION2)/tdc_top.f $(REVISION2_SOURCE)/patched $(TOP_SDC) tools/synth.tcl \
+                           $(KIT)/files.txt $(TOP_PARTITION_LIB)
+$(REVISION2)/synth.v: $(REVISION2)/synth.inputs
+	$(call synthesize,tdc_top,$(REVISION2)/tdc_top.f,$(TOP_SDC),$(REVISION2))
+
+# Map the change onto the base top's spare cells and take the wires off
+# every net whose pins changed
+$(REVISION2)/patched.def: private THREADS := 4
+$(REVISION2)/patched.def: export LOGIC := eco/revision2_logic.tcl
+$(REVISION2)/patched.def: export BASE_ODB := $(TOP)/final.odb
+$(REVISION2)/patched.def: export CHANGED_NETS := $(REVISION2)/changed_nets.txt
+$(REVISION2)/patched.def: export MAP_REPORT := $(REVISION2)/map.rpt
+$(REVISION2)/patched.def: export PATCHED_DEF := $(REVISION2)/patched.def
+$(REVISION2)/patched.inputs: $(TOP)/final.odb eco/revision2.tcl eco/revision2_logic.tcl
+$(REVISION2)/patched.def: $(REVISION2)/patched.inputs
+	$(call layout,eco/revision2.tcl,tdc_top,$(REVISION2),patched)
+
+# Route the changed nets alone, with every other wire held, and splice them
+# into the patched layout
+$(REVISION2)/routed.def: private THREADS := 4
+$(REVISION2)/routed.def: export BLOCK_LEF := $(TOP_PARTITION_LEF)
+$(REVISION2)/routed.def: export PATCHED_DEF := $(REVISION2)/patched.def
+$(REVISION2)/routed.def: export CHANGED_NETS := $(REVISION2)/changed_nets.txt
+$(REVISION2)/routed.def: export MAX_LAYER := M4
+$(REVISION2)/routed.def: export ROUTED_DEF := $(REVISION2)/routed.def
+$(REVISION2)/routed.def: export ROUTE_REPORT := $(REVISION2)/route.rpt
+$(REVISION2)/routed.inputs: $(REVISION2)/patched.def eco/route_changed.tcl $(wildcard eco/*.py)
+$(REVISION2)/routed.def: $(REVISION2)/routed.inputs
+	$(call layout,eco/route_changed.tcl,tdc_top,$(REVISION2),routed)
+
+# Final database, netlist, wires and timing of the revision
+$(REVISION2)/final.odb: private THREADS := 4
+$(REVISION2)/final.odb: export SDC := $(TOP_SDC)
+$(REVISION2)/final.odb: export PARTITION_LEF := $(TOP_PARTITION_LEF)
+$(REVISION2)/final.odb: export PARTITION_LIB := $(TOP_PARTITION_LIB)
+$(REVISION2)/final.odb: export ROUTED_DEF := $(REVISION2)/routed.def
+$(REVISION2)/final.inputs: $(REVISION2)/routed.def eco/revision2_finish.tcl $(TOP_SETUP)
+$(REVISION2)/final.odb: $(REVISION2)/final.inputs
+	$(call layout,eco/revision2_finish.tcl,tdc_top,$(REVISION2),final)
+$(REVISION2)/final.def $(REVISION2)/final.v: $(REVISION2)/final.odb ;
+
+# GDS with the base partition's GDS and the kit's cells
+$(REVISION2)/final.gds: $(REVISION2)/final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
+	@echo "gds: tdc_top revision 2"
+	klayout -zz -r $(TOP_FLOW)/merge_gds.py -rd tech_file=$(KIT_SOURCE)/KLayout/asap7.lyt -rd def_file=$(REVISION2)/final.def \
+	    -rd lef_files="$(TOP_LEFS)" -rd block_gds=$(TOP_PARTITION_GDS) \
+	    -rd cell_gds="$(foreach flavour,L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+	    -rd allow_empty=fakeregfile_32x46 -rd out_file=$(REVISION2)/final_new.gds 2>&1 | tee $(REVISION2)/gds.log
+	mv $(REVISION2)/final_new.gds $@
+
+.PHONY: revision2-synth revision2-patch revision2-route revision2 revision2-gds
+revision2-synth: $(REVISION2)/synth.v
+revision2-patch: $(REVISION2)/patched.def
+revision2-route: $(REVISION2)/routed.def
+revision2: $(REVISION2)/final.odb
+revision2-gds: $(REVISION2)/final.gds
+
+# Sign-off of the revision, then the project's own checks on its layout with
+# the base partition
+REVISION2_CHECKS := $(BUILD)/checks/revision2
+REVISION2_ON := CHECKS=$(REVISION2_CHECKS) TOP_LAYOUT=$(REVISION2)/final.def TOP_SIGNOFF_NAME=tdc_top_rev2 \
+                FINAL_TOP_DEF=$(REVISION2)/final.def TOP_RTL=$(REVISION2)/tdc_top.f XPROP_TOP_NETLIST=$(REVISION2)/synth.v
+
+.PHONY: signoff-revision2 revision2-checks
+signoff-revision2: $(REVISION2)/final.def $(REVISION2)/final.gds $(REVISION2)/synth.v
+	signoff run signoff/tdc_top_rev2.toml $(SIGNOFF_FLAGS)
+	$(MAKE) revision2-checks
+
+revision2-checks: $(REVISION2)/final.def $(REVISION2)/synth.v
+	$(MAKE) revision2-wiring test-revision2-wiring
+	$(MAKE) scan-shift-top xprop-top-rtl xprop-top-netlist xprop-layout vt-share-levels flat-timing final-floorplan \
+	    $(REVISION2_ON)
+
+# Every net that the change did not touch keeps the base top's wiring, and
+# every cell, pin and special net stays as it was
+.PHONY: revision2-wiring test-revision2-wiring
+revision2-wiring: $(REVISION2)/final.def
+	python3 eco/compare_wiring.py $(TOP)/final.def $(REVISION2)/final.def --changed $(REVISION2)/changed_nets.txt \
+	    | tee $(REVISION2)/wiring.rpt
+
+# The comparison must fail on a moved wire and on a moved cell
+test-revision2-wiring: $(TOP)/final.def
+	tests/cases/compare_wiring.sh $(TOP)/final.def $(REVISION2)/cases
