@@ -10,3 +10,9 @@
 proc hold_repair_options {} {
     return {-hold_missed_only}
 }
+
+# Opens, dead ends and loops in the ordinary nets' metal, by laypnr's own
+# check_wiring, as a count
+proc wiring_faults {} {
+    return [check_wiring -verbose]
+}
