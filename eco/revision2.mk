@@ -92,7 +92,7 @@ signoff-revision2: $(REVISION2)/final.def $(REVISION2)/final.gds $(REVISION2)/sy
 	$(MAKE) revision2-checks
 
 revision2-checks: $(REVISION2)/final.def $(REVISION2)/synth.v
-	$(MAKE) revision2-wiring test-revision2-wiring
+	$(MAKE) revision2-wiring test-revision2-wiring test-revision2-route
 	$(MAKE) scan-shift-top xprop-top-rtl xprop-top-netlist xprop-layout vt-share-levels flat-timing final-floorplan \
 	    $(REVISION2_ON)
 
@@ -106,3 +106,21 @@ revision2-wiring: $(REVISION2)/final.def
 # The comparison must fail on a moved wire and on a moved cell
 test-revision2-wiring: $(TOP)/final.def
 	tests/cases/compare_wiring.sh $(TOP)/final.def $(REVISION2)/cases
+
+# The wiring check that the ECO's route relies on must find a changed net
+# whose wires were taken off, and nothing in the revision's layout
+REVISION2_CASES := $(REVISION2)/cases
+WIRING_CHECK = KIT_DIR=$(KIT) BLOCK_LEF=$(TOP_PARTITION_LEF) CHECK_DEF=$(1) $(PLACE_ROUTE) tests/cases/wiring_faults.tcl
+
+.PHONY: test-revision2-route
+test-revision2-route: $(REVISION2)/final.def
+	@mkdir -p $(REVISION2_CASES)
+	echo eco_id_read > $(REVISION2_CASES)/open_net.txt
+	python3 tests/cases/spoil_def.py strip $(REVISION2)/final.def $(REVISION2_CASES)/open_net.def \
+	    --nets $(REVISION2_CASES)/open_net.txt
+	$(call WIRING_CHECK,$(REVISION2)/final.def) 2>&1 | tee $(REVISION2_CASES)/clean.log | grep "^wiring faults"
+	grep -q "^wiring faults: 0 " $(REVISION2_CASES)/clean.log
+	$(call WIRING_CHECK,$(REVISION2_CASES)/open_net.def) 2>&1 | tee $(REVISION2_CASES)/open_net.log | grep "^wiring faults"
+	if grep -q "^wiring faults: 0 " $(REVISION2_CASES)/open_net.log; then \
+	    echo "test: the wiring check passed an open net"; exit 1; fi
+	@echo "test: the wiring check finds the open net eco_id_read"

@@ -224,8 +224,8 @@ sources.VSS = [
 ]
 
 # The ECO starts from the base top's final layout and may change only the
-# wires of the nets that it reconnects, on the layers below M4. Every cell
-# stays where it is, spares included.
+# wires of the nets that it reconnects, on M2 to M4. Every cell stays where
+# it is, spares included.
 [frozen]
 start = "build/tdc_top/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -247,3 +247,21 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The 40 nets whose pins the change moved (build/tdc_top_rev2/changed_nets.txt)
+[[goal]]
+figure = "nets_rerouted"
+max = 40
+
+# Each part of the change, undone in the patched copy, must fail the bench
+[[fault]]
+patch = "tests/faults/revision2_status_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision2_read_error.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision2_id_value.patch"
+fails = "bench"
