@@ -11,10 +11,21 @@ set_wire_rc -clock -layer M5
 # Build the tree with its skew bounded, since skew bought for one path costs
 # the scan enable and port paths
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -max_skew $clock_max_skew
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_slew $clock_max_slew -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement
+
+# Lock the tree's buffers and clock gates where they stand. Setup repair
+# otherwise moves them off sagging rails and back for wire, which added about
+# 1.5 ps of skew.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { [$term getInst] setPlacementStatus FIRM }
+    }
+}
 
 # Chains follow the tree's leaf nets
 reorder_scan_chains $scan_chains scan_in scan_out

@@ -84,12 +84,19 @@ set scan_enable_levels {
 }
 set max_fanout 24
 
-# Clock tree, and hold kept 5 ps clear at FF: the sign-off's extraction read
-# hold 0.8 ps worse than the flow's, and the flat timing of both levels read
-# the partition's own paths as the partition does
-set clock_root_buffer BUFx12f_ASAP7_75t_SL
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Clock tree, all LVT. Leaves aim at 40 ps of slew at SS, well under the
+# 60 ps limit, because the spread between leaves grows with the aim. A leaf
+# takes at most 40 sinks within 30 um, what a BUFx12f drives at that slew.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew 40
+set clock_cluster_size 40
+set clock_cluster_diameter 30
 set clock_max_skew 10
+
+# Hold kept 5 ps clear at FF: the sign-off's extraction read hold 0.8 ps
+# worse than the flow's, and the flat timing of both levels read the
+# partition's own paths as the partition does
 set hold_margin 5
 # Delay cells, free for hold repair alone: one stands for several buffers
 set hold_cells {HB*xp67_ASAP7_75t_L}
