@@ -72,7 +72,8 @@ $(PARTITION)/clock.inputs: $(PARTITION)/place.odb $(PARTITION_SETUP) $(PARTITION
 $(PARTITION)/clock.odb: $(PARTITION)/clock.inputs
 	$(call layout,$(PARTITION_FLOW)/clock.tcl,tdc_partition,$(PARTITION),clock)
 
-$(PARTITION)/route.inputs: $(PARTITION)/clock.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/route.tcl $(PARTITION_FLOW)/corners.tcl
+$(PARTITION)/route.inputs: $(PARTITION)/clock.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/route.tcl $(PARTITION_FLOW)/corners.tcl \
+                           $(PARTITION_FLOW)/clock_balance.tcl
 $(PARTITION)/route.odb: $(PARTITION)/route.inputs
 	$(call layout,$(PARTITION_FLOW)/route.tcl,tdc_partition,$(PARTITION),route)
 

@@ -13,8 +13,12 @@ global_route -congestion_report_file $build/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
 
-# Repair on the global routes, with the routes following each change
+# Balance the tree's leaves on the global routes, where the spread that the
+# builder's own estimate hides first shows, then repair, with the routes
+# following each change
 global_route -start_incremental
+source flow/tdc_partition/clock_balance.tcl
+balance_clock_leaves $clock_buffers $clock_leaf_band $clock_balance_rounds
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_hold $hold_margin

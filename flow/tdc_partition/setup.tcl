@@ -93,6 +93,8 @@ set clock_max_slew 40
 set clock_cluster_size 40
 set clock_cluster_diameter 30
 set clock_max_skew 10
+set clock_leaf_band 5
+set clock_balance_rounds 3
 
 # Hold kept 5 ps clear at FF: the sign-off's extraction read hold 0.8 ps
 # worse than the flow's, and the flat timing of both levels read the
