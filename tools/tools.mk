@@ -55,3 +55,33 @@ endef
 
 comma := ,
 space := $(empty) $(empty)
+
+# Prove netlist $(5) of top level $(1) equal to the RTL of file list $(2),
+# with the blocks $(4) taken as boxes from their views $(3), in folder $(6),
+# for the clocks $(7). With several clocks the checker's control rule is
+# off, so glitches and crossings are left to the sign-off's crossing check.
+define prove_top_equal
+	@echo "equivalence: $(1)"
+	rm -rf $(6) && mkdir -p $(6)/in
+	cp $(5) $(6)/in/net.v
+	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(3),--lib $(lib)) --blackbox fakeregfile_32x46 \
+	    $(foreach block,$(4),--blackbox $(block)) --remove-port scan_out --findings $(6)/in/ref.found \
+	    -o $(6)/in/ref.v $$(cat $(2))
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(1)'" \
+	    "verilog_design2_top: '$(1)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(3),'$(realpath $(lib))'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(7),'$(clock)'))]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "report_json: 'report.json'" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 900" > $(6)/job.yaml
+	cd $$(realpath $(6)) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee equivalence.log
+endef
