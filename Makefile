@@ -223,7 +223,8 @@ top-early: $(TOP)/place.odb
 	signoff run signoff/tdc_top.toml --early $(TOP)/place.def \
 	    -D partition_views=$(PARTITION)/$(TOP_PARTITION_VIEWS)
 
-ci-top-place: top-place check-top-floorplan test-top-floorplan check-top-sources test-top-sources top-early
+ci-top-place: top-place check-top-floorplan test-top-floorplan check-top-sources test-top-sources top-early \
+              revision2-proof test-revision2-proof
 
 # Every check that runs on each landing
 ci:

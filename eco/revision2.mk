@@ -124,3 +124,35 @@ test-revision2-route: $(REVISION2)/final.def
 	if grep -q "^wiring faults: 0 " $(REVISION2_CASES)/open_net.log; then \
 	    echo "test: the wiring check passed an open net"; exit 1; fi
 	@echo "test: the wiring check finds the open net eco_id_read"
+
+# The change mapped onto the placed base top, proved equal to the patched
+# RTL, so that CI checks the gate-level change as well as the revision's RTL
+REVISION2_PROOF := $(REVISION2)/proof
+REVISION2_LOGIC ?= eco/revision2_logic.tcl
+
+.PHONY: revision2-proof test-revision2-proof
+revision2-proof: private THREADS := 4
+revision2-proof: export LOGIC := $(REVISION2_LOGIC)
+revision2-proof: export BASE_ODB := $(TOP)/place.odb
+revision2-proof: export CHANGED_NETS := $(REVISION2_PROOF)/changed_nets.txt
+revision2-proof: export MAP_REPORT := $(REVISION2_PROOF)/map.rpt
+revision2-proof: export PATCHED_DEF := $(REVISION2_PROOF)/placed.def
+revision2-proof: export PATCHED_NETLIST := $(REVISION2_PROOF)/placed.v
+revision2-proof: $(TOP)/place.odb $(REVISION2)/tdc_top.f
+	mkdir -p $(REVISION2_PROOF)
+	$(call layout,eco/revision2.tcl,tdc_top,$(REVISION2_PROOF),map)
+	$(call prove_top_equal,tdc_top,$(REVISION2)/tdc_top.f,$(TOP_PARTITION_LIB),tdc_partition,$(REVISION2_PROOF)/placed.v,$(REVISION2_PROOF)/equivalence,clk apb_pclk)
+
+# The proof must fail on a change whose ID decode reads address bit 0 for
+# bit 1
+test-revision2-proof: $(TOP)/place.odb $(REVISION2)/tdc_top.f
+	@mkdir -p $(REVISION2_CASES)
+	sed 's|B u_apb_interface.access_address\[1\]/QN|B u_apb_interface.access_address[0]/QN|' \
+	    eco/revision2_logic.tcl > $(REVISION2_CASES)/swapped_bit.tcl
+	cmp -s eco/revision2_logic.tcl $(REVISION2_CASES)/swapped_bit.tcl && { echo "test: nothing swapped"; exit 1; } || true
+	@echo "test: proof of a change with a swapped address bit, which must fail"
+	if $(MAKE) --no-print-directory revision2-proof REVISION2_LOGIC=$(REVISION2_CASES)/swapped_bit.tcl \
+	    REVISION2_PROOF=$(REVISION2_CASES)/swapped_bit > $(REVISION2_CASES)/swapped_bit.log 2>&1; then \
+	    echo "test: the proof passed a swapped address bit"; exit 1; fi
+	grep -q "NOT-EQUIVALENT" $(REVISION2_CASES)/swapped_bit.log
+	@echo "test: the proof fails on the swapped address bit"

@@ -150,3 +150,10 @@ close $channel
 puts "eco: [llength $patch_gates] gates on spares, [dict size $changed] nets to route"
 
 write_def $::env(PATCHED_DEF)
+
+# Write the netlist for a proof against the patched RTL, without the scan
+# outputs, which the RTL lacks
+if {[info exists ::env(PATCHED_NETLIST)]} {
+    foreach bit [get_ports scan_out*] { odb::dbBTerm_destroy [$block findBTerm [get_name $bit]] }
+    write_verilog $::env(PATCHED_NETLIST)
+}
