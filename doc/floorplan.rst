@@ -259,6 +259,52 @@ pin. Repeaters are inserted every 70 um at most, and setup repair keeps them.
 Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along each row, inside the
 kit's 30 um rule.
 
+Spare cells
+-----------
+
+The top carries 20 groups of spare cells along the spine's logic, so that a
+change of the top's function can be made in metal alone. The groups hold the
+same LVT mix as the partition's (two ``INVx1``, a ``BUFx2``, two ``NAND2x1``,
+two ``NOR2x1``, an ``XNOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AO22x1``,
+an ``SDFHx1`` and a ``TIELOx1`` for the gates' inputs), added after the first
+global placement at the centres of slices of the registers that they may
+serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - spare flop's clock
+   * - register file and the core side of the APB interface
+     - 6
+     - ``clk``
+   * - APB side of the APB interface
+     - 2
+     - ``apb_pclk``
+   * - wrap-error counters and shot epoch
+     - 2
+     - ``clk``
+   * - each station (rows 1 to 4)
+     - 2
+     - ``clk``
+   * - north output bank
+     - 2
+     - ``clk``
+
+The register file and the APB interface get the most, because the register
+map is the part most likely to change. Revision 2 (see the specification,
+section Revisions) takes 18 gates, and the eight groups there hold 16 NAND2, 16 NOR2 and 16
+inverters, and 8 each of the XNOR2, AOI21, OAI21 and AO22, so a second change
+of that size still fits. Gates, tie cells and tie nets are
+don't-touch; the spare flops are clocked from their tree, tied at D and
+stitched into chain 8 (``apb_pclk``) or the lanes of chains 0 to 7 (``clk``).
+
+In run spares-1 the 20 groups hold 260 cells, 1.6% of the top's 16,549 placed
+cells, with 29.2 um2 of cell area and about 0.14 uW of leakage by the Liberty
+tables at TT. Each group lies within about 4 um after legalization.
+``make top-costs`` counts them by cell.
+
 Scan and clock
 --------------
 

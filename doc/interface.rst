@@ -166,7 +166,8 @@ acknowledge handshake, so a transfer takes 4 cycles in its access phase, or 5
 when it follows another transfer at once. Each synchronizer that resolves late
 adds one cycle, up to 7. Addresses not in the table answer with
 ``apb_pslverr`` = 1, read 0 and have no effect. A write to ``ID`` or
-``STATUS`` completes without ``apb_pslverr`` and has no effect.
+``STATUS`` completes without ``apb_pslverr`` and has no effect. Revision 2
+answers such a write with an error (see `Revisions`_).
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +181,7 @@ adds one cycle, up to 7. Addresses not in the table answer with
      - ``ID``
      - R
      - 0x7DC0_0001
-     - identification
+     - identification of revision 1 (see `Revisions`_)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -261,6 +262,27 @@ Contention and ordering
      - ``apb_pready`` stays 0 for up to four ``apb_pclk`` cycles, until the
        interface has left reset and sees the state of the core again. The
        transfer then completes normally.
+
+Revisions
+---------
+
+The top is built in two revisions around the same partition. This document
+describes revision 1. Revision 2 differs in the register file alone, in the
+two cases below, and every other port, register and outcome is the same.
+You can tell the revisions apart by reading ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - revision 1
+     - revision 2
+   * - a read of ``ID``
+     - 0x7DC0_0001
+     - 0x7DC0_0002
+   * - a write to ``ID`` or ``STATUS``
+     - completes without ``apb_pslverr`` and has no effect
+     - completes with ``apb_pslverr`` = 1 and has no effect
 
 Partition ports
 ---------------

@@ -138,6 +138,68 @@ logic (run partition-place-3). The flow finds the SRAMs by their master and read
 the instance name. Rows are cut 2.16 um to each side of an SRAM and 1.08 um
 above or below it.
 
+Spare cells
+-----------
+
+The partition carries 18 groups of spare cells, so that a later change of
+its logic can be made in metal alone. Every group holds one mix of LVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - use
+   * - ``INVx1``
+     - 2
+     - inversions, which a QN-only flop needs often
+   * - ``BUFx2``
+     - 1
+     - a repeater or a delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input function with the inverters
+   * - ``XNOR2x1``
+     - 1
+     - compares and parity
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an AND-OR or OR-AND term in one cell
+   * - ``AO22x1``
+     - 1
+     - a two-way select, or an OR into an existing term
+   * - ``SDFHx1``
+     - 1
+     - a register
+   * - ``TIELOx1``
+     - 1
+     - the tie of the group's gate inputs
+
+The gates' inputs are tied low through the group's tie cell and their outputs
+are open. Gates, tie cells and tie nets are don't-touch, so that no repair
+takes them. The spare flop is not: it is clocked from the root ``clk`` net and
+so counts as a sink of the clock tree, its D is on the tie net, its enable on
+``scan_en``, and the stitch takes it into a chain like any other scan flop.
+A change that uses it then moves only its D and QN nets. A flop with its clock
+tied off would be an unclocked register, which stops the constraint check and
+the tree builder, and a scan flop outside the chains fails the floorplan check
+and the scan shift.
+
+The groups are added after the first global placement, when the units'
+registers stand where they will stay (``add_spares`` in
+``flow/lib/spares.tcl``, plan in ``flow/tdc_partition/setup.tcl``). The
+registers of each unit are sorted along the longer side of their box and cut
+into slices of equal count, and a group stands at the centre of each slice:
+two for each channel, one in each half of its registers from the decoder end
+to the FIFO end, and two for the calibrator. The groups stay fixed while
+the placer spreads the other cells again, and legalization then sets them
+into the rows, each within about 4 um.
+
+In run spares-1 the 18 groups hold 234 cells, 1.7% of the 13,509 placed
+cells. Their cell area is 26.2 um2 (1.1% of the cells' area). Their leakage
+by the Liberty tables at TT is about 0.13 uW, which is within the rounding of
+the partition's leakage figure. ``make partition-costs`` counts them by cell.
+
 Power and taps
 --------------
 
@@ -193,30 +255,186 @@ partition's setup at +2.4 ps on this path (run partition-signoff-2).
 Clock tree
 ----------
 
-The tree is built from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in SLVT, with a
-``BUFx12f`` root, and it is timed on M5 during the build, whose resistance is
-well under the kit's default for clock wires. Its skew is bounded at 10 ps
-while it is built,
-because skew that the builder buys for one path is lost on the port and scan
-enable paths. After the tree the constraints are read again, so that the port
-budgets count from the mean clock arrival.
+The tree of ``clk`` reaches 3,961 sinks: 3,945 flops, 18 of them spare, and
+the read and write clocks of the eight SRAMs. Of the flops, 2,176 sit behind
+the 64 clock gates of the FIFO entries, 34 to a gate, and 1,769 hang on the
+tree directly. The tree is built of LVT buffers (``BUFx4``, ``BUFx6f``,
+``BUFx8``, ``BUFx10`` and ``BUFx12f``) under a ``BUFx12f`` root, and it is
+timed on M5 during the build, whose resistance is well under the kit's
+default for clock wires. The tree builder sizes the clock gates itself and
+made 45 of the 64 SLVT (37 in release 1.1). The settings are the clock tree lines of
+``flow/tdc_partition/setup.tcl``, and they follow from the limits below, all
+at SS unless a corner is named.
 
-.. list-table:: Tree of the layout of run record-2
+.. list-table:: Settings of the tree and where they come from
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - slew aim at the sinks
+     - 40 ps
+     - at most 48 ps from the slew limit, lowered for skew
+   * - largest leaf cluster
+     - 40 sinks within 30 um
+     - the load that a ``BUFx12f`` drives at the aim
+   * - cells
+     - LVT, ``BUFx4`` to ``BUFx12f``, ``BUFx12f`` root
+     - the derates and the setup margin allow the slower cells
+   * - skew bound during the build
+     - 10 ps
+     - 12 ps at sign-off, less what routing adds
+
+Slew aim
+~~~~~~~~
+
+The sign-off allows 60 ps of slew at the clock pins at TT. Edges at SS are
+about 1.3 times slower than at TT (31.5 against 24.5 ps in run release-2),
+so the tree is built to hold 60 ps at SS and meets the limit at TT with
+room. The tree builder keeps a fifth of a slew limit in hand for routing,
+which puts the highest aim at 48 ps.
+
+Skew sets the aim lower. At SS the delay of a leaf buffer rises by about
+0.47 ps for every ps of slew that it drives (``BUFx6f_ASAP7_75t_L`` between
+25 and 44 ps), and the builder cannot load every leaf alike, so the spread
+that it leaves between leaves grows with the aim. Built on the same
+placement, the tree spread its flops over 15.7 ps at an aim of 48 ps and
+over 12.1 ps at 40 ps, in the flow's estimate before routing (trial builds
+of run partition-clock-5). The tree built at 40 ps read 11.0 ps at sign-off
+once routed (run partition-clock-6), against the target of 12 ps. An aim of
+36 ps spread the flops over 7.4 ps but took 360 buffers. The aim is
+therefore 40 ps.
+
+Leaf clusters and cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At an aim of 40 ps a ``BUFx12f_ASAP7_75t_L`` drives about 33 fF, a
+``BUFx10`` about 27 fF and a ``BUFx6f`` about 18 fF. A flop's clock pin
+loads 0.46 fF, so 40 flops and about 80 um of wire at 0.17 fF/um fill a
+``BUFx12f``, and 40 sinks within 30 um are the most that a leaf takes. The
+34 flops behind one clock gate spread over about 29 by 13 um, so each gate
+drives one or two leaves. With its own bounds and an aim of 48 ps, the
+builder made leaves of about 12 flops, about three to a gate, and built 348
+to 372 buffers (trial builds of run partition-clock-5).
+
+Note that the builder's result changes in steps with these bounds. At the same
+aim, diameters of 25, 28, 32 and 40 um gave 338 to 357 buffers, with a buffer
+under many gates ahead of their leaves, where 30 and 35 um gave 241 and 249
+(trial builds of run partition-clock-5). The tree built at 35 um read 14.6 ps
+of skew at sign-off (run partition-clock-7), so 30 um is kept. A small change
+of the placement moves the tree from one form to the other with the same
+bounds: with the spare cells of release 1.2 the 30 um bound gives 355
+buffers, and 35 um gives 235 with 13.9 ps of spread in the builder's
+estimate (run partition-clock-8). After any change to the placement or to
+the clocked cells, check the buffer count in the clock stage's log
+(``Created N clock buffers``) and the skew at sign-off.
+
+Leaf balance
+~~~~~~~~~~~~
+
+The builder's estimate before routing hides part of the spread. On the
+release 1.2 placement it read 8.9 ps, and sign-off 14.6 ps: the single SRAM
+clock pins under ``BUFx12f`` leaves came about 186 ps after the clock pin at
+SS and the small leaves under some clock gates about 203 ps. The route stage
+therefore sizes the leaf buffers on the global routes before it repairs
+timing (``balance_clock_leaves`` in ``flow/tdc_partition/clock_balance.tcl``):
+a leaf whose last sink is more than 5 ps after the mean arrival takes the next
+larger buffer of the list, and one whose first sink is as far ahead the next
+smaller, in up to three rounds. The resized buffers are legalized and locked
+again. This brought the skew at sign-off to 12.24 ps with 50 resizes. A band
+of 4 ps read 14.7 ps, and one of 3 ps oscillated, because one size step moves
+a leaf by more than the band. The clock gates' own arrivals, which the leaves'
+sizes do not move, set the late end (run partition-clock-8).
+
+Insertion delay and derates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is about 170 ps long at SS. Two flops in different branches share
+only the root stage, about 48 ps, so the 5% derates take about 12 ps of setup
+from a path between them, 5% of the 120 ps unshared on each side. SLVT cells
+made a tree of 152 ps, which cost about 1 ps less. Port paths count from the
+mean arrival, so the derates take 5% of the whole latency from them, also
+about 1 ps more than with SLVT cells. The setup margin is above 60 ps, so the
+tree is LVT throughout, which keeps its leakage low and leaves the SLVT budget
+to setup repair. At FF the tree is about 100 ps (95 ps in SLVT), and its
+derates take about 0.5 ps more of hold between branches, which hold repair
+pays with delay cells.
+
+Skew bound and locked cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built with a skew bound of 10 ps, because skew that the builder
+buys for one path is lost on the port and scan enable paths. Once the tree is
+legalized, the clock stage fixes its buffers and clock gates in place
+(placement status ``FIRM``). Without the lock, setup repair moved 28 of them
+off sagging rails and back for wire, and the skew at sign-off was 12.4 ps
+against 11.0 ps with it (runs partition-clock-5 and partition-clock-6). The
+locked cells stay where the tree put them, and the worst static drop is 0.66%
+at a leaf buffer 1.35 um below the north edge (0.54% in release 1.1), against
+the limit of 1%. After the tree the constraints are read again, so that the
+port budgets count from the mean clock arrival.
+
+.. list-table:: The tree of release 1.1 and the derived tree, sign-off figures
    :header-rows: 1
 
    * - figure
-     - value
-   * - sinks
-     - 3,943 clock pins of flops and SRAMs
-   * - buffers
-     - 405
-   * - latency at SS, as the tree builder read it
-     - 160 to 169 ps
-   * - latency and skew at SS, sign-off (run record-2)
-     - 152 ps, 10.3 ps
+     - release 1.1 (run release-2)
+     - derived tree on release 1.1's placement (run partition-clock-6)
+     - release 1.2, with spare cells and leaf balance (run record-3)
+   * - clock buffers, of them SLVT
+     - 405, 405
+     - 241, 0
+     - 355, 0
+   * - buffer cells
+     - 274 ``BUFx12f``, 10 ``BUFx8``, 121 ``BUFx4``
+     - 49 ``BUFx12f``, 51 ``BUFx10``, 141 ``BUFx6f``
+     - 64 ``BUFx12f``, 55 ``BUFx10``, 15 ``BUFx8``, 218 ``BUFx6f``, 3 ``BUFx4``
+   * - mean latency at SS, FF
+     - 152 ps, 95 ps
+     - 170 ps, 100 ps
+     - 179 ps, 105 ps
+   * - skew at SS
+     - 10.3 ps
+     - 11.0 ps
+     - 12.24 ps
+   * - largest slew at the clock pins, TT
+     - 24.5 ps
+     - 28.8 ps
+     - 30.4 ps
+   * - clock power on the workload
+     - 1.89 mW
+     - 1.65 mW
+     - 1.68 mW
+   * - worst setup at SS, hold at FF
+     - +69.4 ps, +4.0 ps
+     - +62.3 ps, +5.1 ps
+     - +33.9 ps, +4.0 ps
+   * - SLVT cells of the partition
+     - 585
+     - 185
+     - 174
+   * - hold cells (``make partition-costs``)
+     - 446
+     - 567
+     - 687
+   * - static drop, worst rail
+     - 0.54%
+     - 0.66%
+     - 0.54%
 
-The SLVT tree was 17 ps faster than the LVT one (runs partition-route-1 and
-partition-route-2), so the 5% derates take 2 ps less of every port path.
+The targets of release 1.2 for the tree were at most 254 buffers, at most 100
+of them SLVT, at most 1.86 mW of clock power and at most 12 ps of skew at SS.
+The SLVT count and the power are met. The buffer count and the skew are not:
+on the placement with spare cells the builder takes the form with a buffer
+under many clock gates (355 buffers), and the leaf balance leaves 12.24 ps.
+The 35 um leaf bound gives 235 buffers but more skew (run partition-clock-8).
+
+In run partition-clock-6 the clock power fell mostly in the buffers'
+internal power (0.76 to 0.55 mW) and leakage (0.022 to 0.001 mW). The switching power stayed near
+1.05 mW, because the flops' clock pins carry most of the load. The flops'
+own power rose by 0.01 mW with the slower edges. There the worst setup path
+was the SRAM's read-modify-write loop, and the worst hold path a scan shift
+between two FIFO entries at FF.
 
 The clock and routing stages load SS and FF together, so that setup is
 repaired at SS and hold at FF in one session. Setup repair sizes and buffers

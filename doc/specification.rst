@@ -523,3 +523,33 @@ and no logic is added to reach a size.
      - 239.328 x 360.72 um
      - 214.272 x 321.3 um, at most 69,000 um2
      - 214.272 x 321.3 um
+
+Revisions
+---------
+
+The top is built in two revisions around the same partition. Revision 1 is
+the base that this document and the interface document describe. Revision 2
+changes the top's register file and nothing else. It refuses a write to
+``ID`` or ``STATUS`` with ``apb_pslverr``, and its ``ID`` reads a new value,
+so you can tell the revisions apart by reading ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - a write to ``ID`` or ``STATUS``
+   * - 1
+     - 0x7DC0_0001
+     - completes without ``apb_pslverr``, no effect
+   * - 2
+     - 0x7DC0_0002
+     - completes with ``apb_pslverr`` = 1, no effect
+
+Revision 2 is a metal-only ECO on revision 1's final layout. The frozen RTL
+and scripts stay as they are, so make still rebuilds revision 1.
+``make revision2-source`` copies the sources and applies the patch in
+``eco/``, which changes the register file, the reference model and the
+testbench. The change is mapped onto the top's spare cells, and only the nets
+whose pins it changes are routed again, on M4 and below. No cell may be
+added, removed, resized or moved.
