@@ -33,6 +33,13 @@ function_checks() {
         --only lock,design,bench --out build/ci/signoff_partition
 }
 
+# Revision 2 of the top gets the same function checks as the base top, on
+# its patched copy of the sources
+revision2_checks() {
+    step signoff-revision2-function bash -c "make revision2-source && signoff run signoff/tdc_top_rev2.toml \
+        --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_revision2"
+}
+
 layout_checks() {
     step partition-place make ci-partition-place
     # Place the top on the partition's placed abstract, as CI routes nothing
@@ -41,6 +48,7 @@ layout_checks() {
 
 step unit-tests make unit
 function_checks &
+revision2_checks &
 layout_checks
 wait
 
@@ -48,4 +56,4 @@ passed=$(grep -lx passed "$results"/* 2>/dev/null | wc -l)
 failed=$(grep -lx failed "$results"/* 2>/dev/null | wc -l)
 [ "$failed" -eq 0 ] || echo "ci: failed steps: $(grep -lx failed "$results"/* | xargs -n 1 basename | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 5 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]
