@@ -41,6 +41,16 @@ set height [microns [$die yMax]]
 gui::add_ruler -1 [microns $spine_low] -1 [microns $spine_high] "spine pins" spine_pins
 gui::add_ruler [expr {$width + 1}] [microns $outer_low] [expr {$width + 1}] [microns $outer_high] "raw hits" raw_hit_pins
 
+# Mark the spare cells magenta
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 3
+        incr spares
+    }
+}
+puts "picture: $spares spare cells"
+
 # Number each SRAM with its channel
 set srams 0
 foreach inst [$block getInsts] {

@@ -31,18 +31,33 @@ gui::set_display_controls "Layers/M5" color "#ff306060"
 gui::set_display_controls "Layers/M6" color "#00c0ff60"
 gui::set_display_controls "Layers/M7" color "#ffa000a0"
 
-# Fill the partitions blue and mark the top's flops green
+# Fill the partitions blue, mark the top's flops green and the spare cells
+# magenta
 set partitions {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "tdc_partition"} {
         gui::highlight_inst [$inst getName] 7
         lappend partitions $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 3
     } elseif {[regexp {DFF|SDF} $master]} {
         gui::highlight_inst [$inst getName] 0
     }
 }
 puts "picture: [llength $partitions] partitions"
+
+# Mark each spare group with a white cross at its flop, since the groups are
+# smaller than a few pixels at this scale
+set groups 0
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop [$inst getName]]} continue
+    set box [$inst getBBox]
+    gui::add_label [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        x center white 14 [$inst getName]
+    incr groups
+}
+puts "picture: $groups spare groups"
 
 # Measure the keep-out from its hard placement blockage
 foreach blockage [$block getBlockages] {
