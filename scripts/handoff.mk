@@ -2,7 +2,11 @@
 
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
-TOP_VIEWS := $(TOP)/views
+
+# The top that is handed off: revision 2, the metal-only ECO on the base top.
+# HANDOFF_TOP=$(TOP) hands off the base.
+HANDOFF_TOP ?= $(REVISION2)
+TOP_VIEWS := $(HANDOFF_TOP)/views
 TOP_VIEW_FILES := $(addprefix tdc_top,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 PARTITION_VIEW_FILES := $(addprefix tdc_partition,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
@@ -15,21 +19,21 @@ $(addprefix $(VIEWS)/tdc_partition_,$(addsuffix .spef,$(VIEW_CORNERS))): $(VIEWS
 # each with the partition's view of the same corner, and each model corrected
 # for the bounds that its writer can't carry and for the drive of its routed
 # input nets
-$(TOP_VIEWS)/tdc_top.lef: $(TOP)/final.odb $(TOP_SETUP) $(TOP_FLOW)/abstract.tcl scripts/latency_bounds.py \
+$(TOP_VIEWS)/tdc_top.lef: $(HANDOFF_TOP)/final.odb $(TOP_SETUP) $(TOP_FLOW)/abstract.tcl scripts/latency_bounds.py \
                           scripts/port_drive.tcl scripts/port_drive.py \
                           $(foreach corner,$(VIEW_CORNERS),$(subst _ss.lib,_$(corner).lib,$(TOP_PARTITION_LIB)))
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	    lower=$$(echo $$corner | tr A-Z a-z); \
 	    echo "layout: tdc_top views $$corner"; \
-	    CORNER=$$corner VIEW_DIR=$(@D) DESIGN=tdc_top BUILD_DIR=$(TOP) KIT_DIR=$(KIT) THREADS=$(THREADS) \
+	    CORNER=$$corner VIEW_DIR=$(@D) DESIGN=tdc_top BUILD_DIR=$(HANDOFF_TOP) KIT_DIR=$(KIT) THREADS=$(THREADS) \
 	        SDC=$(TOP_SDC) PARTITION_LEF=$(TOP_PARTITION_LEF) \
 	        PARTITION_LIB=$(subst _ss.lib,_$$lower.lib,$(TOP_PARTITION_LIB)) \
 	        $(PLACE_ROUTE) $(TOP_FLOW)/abstract.tcl > $(@D)/views_$$corner.log 2>&1 \
 	        || { tail -5 $(@D)/views_$$corner.log; exit 1; }; \
 	    python3 scripts/latency_bounds.py --model $(@D)/written/tdc_top_$$lower.lib \
 	        --bounds $(@D)/written/tdc_top_$$lower.bounds --out $(@D)/tdc_top_$$lower.lib >> $(@D)/views_$$corner.log; \
-	    $(call port_drive,tdc_top,$(@D),$(TOP)/final.v,$(TOP_SDC),$(subst _ss.lib,_$$lower.lib,$(TOP_PARTITION_LIB)),$(@D)/views_$$corner.log) \
+	    $(call port_drive,tdc_top,$(@D),$(HANDOFF_TOP)/final.v,$(TOP_SDC),$(subst _ss.lib,_$$lower.lib,$(TOP_PARTITION_LIB)),$(@D)/views_$$corner.log) \
 	done
 $(addprefix $(TOP_VIEWS)/,$(filter-out tdc_top.lef,$(TOP_VIEW_FILES))): $(TOP_VIEWS)/tdc_top.lef ;
 
@@ -45,14 +49,14 @@ $(HANDOFF)/tdc_partition/manifest.txt: $(addprefix $(VIEWS)/,$(PARTITION_VIEW_FI
 	    constraints/tdc_partition/shift.sdc $(@D)/
 	python3 scripts/manifest.py --level tdc_partition --folder $(@D) --layout $(PARTITION)/final.odb
 
-$(HANDOFF)/tdc_top/manifest.txt: $(addprefix $(TOP_VIEWS)/,$(TOP_VIEW_FILES)) $(TOP)/final.gds $(TOP)/final.v \
+$(HANDOFF)/tdc_top/manifest.txt: $(addprefix $(TOP_VIEWS)/,$(TOP_VIEW_FILES)) $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.v \
                                  $(wildcard constraints/tdc_top/*.sdc) scripts/manifest.py
 	@echo "handoff: tdc_top"
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(addprefix $(TOP_VIEWS)/,$(TOP_VIEW_FILES)) constraints/tdc_top/func.sdc constraints/tdc_top/shift.sdc $(@D)/
-	cp $(TOP)/final.gds $(@D)/tdc_top.gds
-	cp $(TOP)/final.v $(@D)/tdc_top.v
-	python3 scripts/manifest.py --level tdc_top --folder $(@D) --layout $(TOP)/final.odb \
+	cp $(HANDOFF_TOP)/final.gds $(@D)/tdc_top.gds
+	cp $(HANDOFF_TOP)/final.v $(@D)/tdc_top.v
+	python3 scripts/manifest.py --level tdc_top --folder $(@D) --layout $(HANDOFF_TOP)/final.odb \
 	    --layout $(PARTITION)/final.odb
 
 handoff: $(HANDOFF)/tdc_partition/manifest.txt $(HANDOFF)/tdc_top/manifest.txt
