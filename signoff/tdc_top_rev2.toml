@@ -248,10 +248,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 41 nets whose pins the change moved (build/tdc_top_rev2/changed_nets.txt)
+# The 40 nets whose pins the change moved (build/tdc_top_rev2/changed_nets.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 41
+max = 40
 
 # Each part of the change, undone in the patched copy, must fail the bench
 [[fault]]

@@ -161,6 +161,19 @@ proc reorder_scan_chains {count scan_in scan_out} {
         foreach flop $flops {
             dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
         }
+
+        # End the chain on a spare flop where it has one: its data input is
+        # tied, so scan_out is known from the first clock edge in the
+        # functional mode, where the last data flop can hold an unknown
+        # value read from an SRAM. Its leaf net's group goes last.
+        foreach flop $flops {
+            if {![string match spare_*_flop [$flop getName]]} continue
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            set group [lsearch -all -inline -not -exact [dict get $groups $leaf] $flop]
+            dict unset groups $leaf
+            dict set groups $leaf [concat $group [list $flop]]
+            break
+        }
         set order [concat {*}[dict values $groups]]
         if {$order eq $flops} continue
 

@@ -1,8 +1,10 @@
 # Partition clock leaf balance
 
 # Size leaf buffers toward the mean arrival at SS: one size up where a leaf's
-# last sink is more than band ps late, one down where its first is as early.
-# Resized cells are freed for legalization and locked again after it.
+# last flop is more than band ps late, one down where its first is as early.
+# The SRAMs' clock pins are left out: a later SRAM clock eats the 50 ps of
+# hold that their inputs need. Resized cells are freed for legalization and
+# locked again after it.
 proc balance_clock_leaves {sizes band rounds} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -12,6 +14,7 @@ proc balance_clock_leaves {sizes band rounds} {
         set arrivals {}
         set leaves {}
         foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+            if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
             set arrival [get_property $pin arrival_max_rise]
             lappend arrivals $arrival
             dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $arrival
