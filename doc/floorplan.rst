@@ -292,13 +292,13 @@ serve:
      - 2
      - ``clk``
 
-The register file and the APB interface get the most, because the register
-map is the part most likely to change. Revision 2 (see the specification,
-section Revisions) takes 18 gates, and the eight groups there hold 16 NAND2, 16 NOR2 and 16
-inverters, and 8 each of the XNOR2, AOI21, OAI21 and AO22, so a second change
-of that size still fits. Gates, tie cells and tie nets are
-don't-touch; the spare flops are clocked from their tree, tied at D and
-stitched into chain 8 (``apb_pclk``) or the lanes of chains 0 to 7 (``clk``).
+The register file and the APB interface get the most, because the register map
+is the part most likely to change. Revision 2 (see the specification, section
+Revisions) takes 18 gates, and the eight groups there hold 16 NAND2, 16 NOR2
+and 16 inverters, and 8 each of the XNOR2, AOI21, OAI21 and AO22, so a second
+change of that size still fits. Gates, tie cells and tie nets are don't-touch;
+the spare flops are clocked from their tree, tied at D and stitched into chain
+8 (``apb_pclk``) or the lanes of chains 0 to 7 (``clk``).
 
 In run spares-1 the 20 groups hold 260 cells, 1.6% of the top's 16,549 placed
 cells, with 29.2 um2 of cell area and about 0.14 uW of leakage by the Liberty

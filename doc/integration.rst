@@ -11,16 +11,24 @@ wires. The function and the ports are specified in the specification (TDC
 calibration subsystem) and the interface document (Interface of the TDC
 calibration subsystem).
 
-These notes describe release 1.1. Figures below name the run that made
-them. The final layouts are those of run record-2, the whole sign-off of both
-levels with ``signoff run --record``: the partition's layout of commit 55dba30
-and the top's of commit 1ab0396 (see the run records). The release run
-release-2 (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
-commit cf6248b) builds exactly these layouts again, because the flow writes
-the same DEF from the same sources, and the release commit carries its
-record. The views, the timing models and their comparison with the routed
-blocks come from ``make handoff`` and ``make handoff-boundary`` on record-2's
-layouts, which is called the hand-off build below.
+These notes describe release 1.2, whose hand-off top is revision 2. Revision
+2 differs from the base top in its register file alone: ``ID`` reads
+0x7DC0_0002, and a write to ``ID`` or ``STATUS`` answers with
+``apb_pslverr`` = 1 (interface document, section Revisions). Its ports, pins,
+outline, keep-out, clock tree and every layer from V4 up are those of the
+base top, and its partition is the base's, so nothing in these notes differs
+between the two revisions. ``make handoff`` writes revision 2's views beside
+the partition's; ``HANDOFF_TOP=build/tdc_top`` writes the base's.
+
+Figures below name the run that made them. Where a figure comes from release
+1.1 (runs record-2 and release-2, and the hand-off build of record-2's
+layouts), it is marked so. The per-pin tables of the timing models below are
+release 1.1's. For release 1.2 the same comparison ran in run RELEASE_RUN
+(``make handoff-boundary`` on its layouts) and passed at every group within
++2 and -10 ps, but its tables were not transcribed here. Release 1.2 moved
+the partition's clock latency at SS from 152 to 181 ps and its skew from
+10.3 to 15.8 ps, and added spare cells to both levels; the ports, budgets
+and pin places did not change.
 
 Outline and pins
 ----------------

@@ -333,18 +333,19 @@ Leaf balance
 ~~~~~~~~~~~~
 
 The builder's estimate before routing hides part of the spread. On the
-release 1.2 placement it read 8.9 ps, and sign-off 14.6 ps: the single SRAM
-clock pins under ``BUFx12f`` leaves came about 186 ps after the clock pin at
-SS and the small leaves under some clock gates about 203 ps. The route stage
-therefore sizes the leaf buffers on the global routes before it repairs
-timing (``balance_clock_leaves`` in ``flow/tdc_partition/clock_balance.tcl``):
-a leaf whose last sink is more than 5 ps after the mean arrival takes the next
-larger buffer of the list, and one whose first sink is as far ahead the next
-smaller, in up to three rounds. The resized buffers are legalized and locked
-again. This brought the skew at sign-off to 12.24 ps with 50 resizes. A band
-of 4 ps read 14.7 ps, and one of 3 ps oscillated, because one size step moves
-a leaf by more than the band. The clock gates' own arrivals, which the leaves'
-sizes do not move, set the late end (run partition-clock-8).
+release 1.2 placement it read 8.9 ps, and sign-off 14.6 ps: the small leaves
+under some clock gates came about 17 ps after the earliest leaves at SS, which
+only the routed wires show. The route stage therefore sizes the leaf buffers
+on the global routes before it repairs timing (``balance_clock_leaves`` in
+``flow/tdc_partition/clock_balance.tcl``): a leaf whose last flop is more than
+5 ps after the mean arrival takes the next larger buffer of the list, and one
+whose first flop is as far ahead the next smaller, in up to three rounds. The
+resized buffers are legalized and locked again. The SRAMs' clock pins are left
+out, because a later SRAM clock takes from the 50 ps of hold that their
+inputs need: with them in, one SRAM's write data kept only +1.6 ps of hold at
+FF. A band of 4 ps overshot and one of 3 ps oscillated, because one size step
+moves a leaf by more than the band. The clock gates' own arrivals, which the
+leaves' sizes do not move, set the late end (run partition-clock-8).
 
 Insertion delay and derates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -388,46 +389,47 @@ port budgets count from the mean clock arrival.
    * - buffer cells
      - 274 ``BUFx12f``, 10 ``BUFx8``, 121 ``BUFx4``
      - 49 ``BUFx12f``, 51 ``BUFx10``, 141 ``BUFx6f``
-     - 64 ``BUFx12f``, 55 ``BUFx10``, 15 ``BUFx8``, 218 ``BUFx6f``, 3 ``BUFx4``
+     - 96 ``BUFx12f``, 36 ``BUFx10``, 17 ``BUFx8``, 203 ``BUFx6f``, 3 ``BUFx4``
    * - mean latency at SS, FF
      - 152 ps, 95 ps
      - 170 ps, 100 ps
-     - 179 ps, 105 ps
+     - 181 ps, 106 ps
    * - skew at SS
      - 10.3 ps
      - 11.0 ps
-     - 12.24 ps
+     - 15.8 ps
    * - largest slew at the clock pins, TT
      - 24.5 ps
      - 28.8 ps
-     - 30.4 ps
+     - 30.3 ps
    * - clock power on the workload
      - 1.89 mW
      - 1.65 mW
-     - 1.68 mW
+     - 1.71 mW
    * - worst setup at SS, hold at FF
      - +69.4 ps, +4.0 ps
      - +62.3 ps, +5.1 ps
-     - +33.9 ps, +4.0 ps
+     - +64.8 ps, +4.6 ps
    * - SLVT cells of the partition
      - 585
      - 185
-     - 174
+     - 179
    * - hold cells (``make partition-costs``)
      - 446
      - 567
-     - 687
+     - 682
    * - static drop, worst rail
      - 0.54%
      - 0.66%
-     - 0.54%
+     - 0.59%
 
 The targets of release 1.2 for the tree were at most 254 buffers, at most 100
 of them SLVT, at most 1.86 mW of clock power and at most 12 ps of skew at SS.
 The SLVT count and the power are met. The buffer count and the skew are not:
 on the placement with spare cells the builder takes the form with a buffer
-under many clock gates (355 buffers), and the leaf balance leaves 12.24 ps.
-The 35 um leaf bound gives 235 buffers but more skew (run partition-clock-8).
+under many clock gates (355 buffers), and the leaf balance leaves 15.8 ps,
+against 16.3 ps without it. The 35 um leaf bound gives 235 buffers but no
+less skew in the builder's estimate (run partition-clock-8).
 
 In run partition-clock-6 the clock power fell mostly in the buffers'
 internal power (0.76 to 0.55 mW) and leakage (0.022 to 0.001 mW). The switching power stayed near

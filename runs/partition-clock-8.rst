@@ -56,10 +56,44 @@ Attempts
        a round), not signed off
      - not run
 
-The sizing with a 5 ps band was kept (``clock_balance.tcl``, called by the
-route stage): 50 leaf buffers resized in three rounds, clock power 1.68 mW.
-Both the buffer count and the skew target stay missed, with 355 buffers and
-12.24 ps at best. Narrower bands oscillate, because one size step moves a
-leaf by more than the band, and the clock gates' own arrivals, which sizing
-of the leaves does not move, set the late end. Setup fell from +54.1 to
-+33.9 ps; which path the resizes shortened was not read.
+Narrower bands oscillate, because one size step moves a leaf by more than
+the band, and the clock gates' own arrivals, which sizing of the leaves does
+not move, set the late end.
+
+The SRAM clocks and the chain ends
+----------------------------------
+
+The four-state check of the layout then failed on ``scan_out[5]``: the new
+chain order ended chain 5 on a bypass register that holds an unknown value
+read from an SRAM. Once each chain ended on a spare flop, the same sign-off
+read 14.75 ps of skew but hold +1.6 ps at FF, into an SRAM's write data::
+
+    hold/func/FF 0.001569 ns, u_calibrator.write_center[13]$_SDFF_PP0_/QN to
+        g_channel[1].u_channel.u_bin_update.u_bin_memory.u_sram/wdata_in[37]
+    clkbuf_3_4_0_clk/Y (BUFx4_ASAP7_75t_L) ... u_sram/wclk
+
+The balance had taken the SRAM's single clock leaf down to a ``BUFx4``, so
+the SRAM was clocked later against its 50 ps of hold time. With the SRAM
+clock pins left out of the balance, and without the balance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - skew at SS
+     - setup SS, hold FF
+   * - balance with the SRAM clocks
+     - 14.75 ps
+     - +52.2, +1.6 ps
+   * - balance without the SRAM clocks (kept)
+     - 15.8 ps
+     - +64.8, +4.6 ps
+   * - no balance
+     - 16.3 ps
+     - +33.2, +4.4 ps
+
+The balance without the SRAM clocks was kept, for its setup and hold. The
+buffer count (355) and the skew both stay missed; the skew of the release
+layout is in run record-3. Each of these layouts differs from the others in
+a few placements and repairs, and the skew moved by more than 1 ps with
+each, so no figure here is better than about 1 ps.

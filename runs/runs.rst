@@ -404,3 +404,58 @@ decided something is in this folder under the run's name.
      - not run
      - not run
      - :doc:`release-1-rebuild`
+   * - spares-1
+     - both levels
+     - 050dcce
+     - spare cells placed; CI's placement checks, scan shift, partition's whole sign-off: all but ``record`` (wire length) passed
+     - +56.2 (partition)
+     - 0
+     - +4.8 (partition)
+     - 0
+     - 0
+     - 2389.3 (partition)
+     - :doc:`spares-1`
+   * - revision2-1
+     - revision 2
+     - 050dcce with a71d723
+     - ECO on the base top's final layout: 18 spare gates, 40 nets routed alone; sign-off of its logic and frozen layout passed
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - no cell changed
+     - :doc:`revision2-1`
+   * - partition-clock-5 to -7
+     - ``tdc_partition``
+     - 55f4cba with the tree settings of cef80dd, work tree
+     - derived LVT clock tree on release 1.1's placement, to GDS, sign-off of slack, clocks, power and drop
+     - +62.3 (clock-6)
+     - 0
+     - +5.1 (clock-6)
+     - 0
+     - 0
+     - not kept
+     - :doc:`partition-clock-6`
+   * - partition-clock-8
+     - ``tdc_partition``
+     - cef80dd to b8f27ce
+     - the derived tree on the placement with spare cells, leaf balance by sizing, SRAM clocks left out; sign-off of clocks and slack
+     - +64.8 (kept)
+     - 0
+     - +4.6 (kept)
+     - 0
+     - 0
+     - not kept
+     - :doc:`partition-clock-8`
+   * - record-3
+     - both levels and revision 2
+     - b8f27ce
+     - whole sign-off with ``--record`` of ``tdc_partition``, ``tdc_top`` and ``tdc_top_rev2``: SIGNOFF PASS for all three
+     - +64.8 / +180.6 / +180.6
+     - 0
+     - +4.6 / +4.5 / +4.4
+     - 0
+     - 0
+     - 2406.6 / 2087.8 / 2087.8
+     - :doc:`record-3`
