@@ -156,3 +156,111 @@ or says that the covering test has not run yet.
      - top floorplan check: keep-out within row 3's span, over the spine, no
        partition pin beside it; its spoiled copy fails on both
      - passes at placement and on the final layout (top-signoff-3)
+
+Release 1.2: spare cells and revision 2
+---------------------------------------
+
+The plan of release 1.2 (spare cells in both levels, the partition's clock
+tree to a derived plan, and revision 2 of the top as a metal-only change)
+was reviewed in the same way before it was built, and the implemented plan
+once more before its sign-off. The first four rows were found in the plan,
+the others in the implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-17
+     - A spare scan flop with its clock tied off and don't-touch is an
+       unclocked register. The constraint check stops the partition flow and
+       CI, the tree builder stops on a don't-touch flop, and a scan flop on no
+       chain fails the floorplan check and the scan shift.
+     - serious
+     - Spare flops are clocked from the root clock net, their D tied, their
+       enable on ``scan_en``, stitched into the chains, and not don't-touch.
+       Only spare gates, tie cells and tie nets are don't-touch.
+     - CI's placement with the constraint and floorplan checks; the scan
+       shift through every chain at both levels in ``make signoff``
+     - passes: CI at b8f27ce; scan shift and floorplan checks in release-3
+   * - DR-18
+     - The ECO reroutes its nets by an incremental route of the whole
+       database, which may also move neighbouring wires and the clock trunks
+       on M4 to M7. The frozen layers then fail, ``nets_rerouted`` counts
+       untouched nets and the signed-off skew moves.
+     - medium
+     - Every untouched net is held as special wiring of its own shapes, the
+       changed nets are routed alone on M2 to M4 and spliced into the patched
+       DEF. Every layer above M4 is frozen, and the goal ``nets_rerouted`` is
+       the number of changed nets.
+     - the revision's sign-off (frozen check, goals, clocks); ``make
+       revision2-wiring``, which fails on a moved wire or cell
+     - passes: frozen 16 of 16, 40 nets routed again, wiring compare (record-3, release-3)
+   * - DR-19
+     - CI runs coverage and mutants only on the base top, so a bench that
+       half-tests the new write errors stays green until ``make signoff``.
+     - medium
+     - CI runs lock, design, bench, coverage and mutants on the revision's
+       configuration as a job of its own.
+     - CI log of the landing
+     - passes: CI at b8f27ce, revision job 649 s
+   * - DR-20
+     - The ID value and the error rule also live in the reference model,
+       which the testbench compares every access with. A patch of the RTL
+       and testbench alone fails the first ID read and the existing write
+       test of ``ID``.
+     - medium
+     - The patch covers the RTL, the model and the tests that assert
+       revision 1's outcome of a write to ``ID``; the revision's design file
+       names the patched model and bench.
+     - the revision's bench in CI and in ``make signoff``
+     - passes: revision bench, 11 runs (record-3, release-3)
+   * - DR-21
+     - The revision's mutant draw and coverage never reach the new error term
+       or the ID value: of 53 mutants drawn, none lies on them, and any access
+       covers the new line. A bench that dropped the STATUS write check would
+       still pass both checks.
+     - medium
+     - Three faults in the revision's configuration, each undoing one part
+       of the change in the patched copy (no error on a STATUS write, an
+       error on every ID or STATUS access, revision 1's ID), must fail the
+       bench.
+     - the revision's faults check in ``make signoff``
+     - passes: 3 of 3 faults caught (record-3, release-3)
+   * - DR-22
+     - CI never runs the gate-level change. A swapped input in
+       ``eco/revision2_logic.tcl`` (address bit 0 for bit 1) gives wrong ID
+       and STATUS answers and leaves CI green.
+     - medium
+     - CI maps the change onto the spares of the placed base top and proves
+       that netlist equal to the patched RTL, with the partitions as boxes.
+       The revision's sign-off proves the final netlist again (equiv, rtl)
+       and simulates it (gatesim).
+     - ``make revision2-proof`` in CI, and ``make test-revision2-proof``,
+       in which the proof fails on the swapped bit
+     - passes: CI at b8f27ce; the swapped bit fails
+   * - DR-23
+     - Held as special wiring, the clock nets lose their non-default rule, so
+       the router keeps only the layer's spacing from them. Three ECO wires
+       came within 18 nm of clock shapes on M3 and 24 nm on M4, where the rule
+       asks 36 and 48 nm. No DRC rule sees it.
+     - minor
+     - Obstructions over the held shapes of each net with a rule, grown by
+       the rule's extra spacing, stand in for the rule during the ECO route.
+     - a count of ECO wires against clock shapes on the revision's layout
+     - no ECO wire under the rule on record-3's layout, by a count outside the flow
+   * - DR-24
+     - The route's gate took a changed net as routed if it had any wire, so a
+       net joined to two of its three pins would be spliced in, and only the
+       sign-off's routing check would find the open.
+     - minor
+     - The route fails on any open, dead end or loop in the changed nets, by
+       the layout tool's own wiring check.
+     - ``make test-revision2-route``, in which the check finds a changed net
+       with its wires taken off
+     - passes: test-revision2-route in release-3

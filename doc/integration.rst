@@ -23,7 +23,7 @@ the partition's; ``HANDOFF_TOP=build/tdc_top`` writes the base's.
 Figures below name the run that made them. Where a figure comes from release
 1.1 (runs record-2 and release-2, and the hand-off build of record-2's
 layouts), it is marked so. The per-pin tables of the timing models below are
-release 1.1's. For release 1.2 the same comparison ran in run RELEASE_RUN
+release 1.1's. For release 1.2 the same comparison ran in run release-3
 (``make handoff-boundary`` on its layouts) and passed at every group within
 +2 and -10 ps, but its tables were not transcribed here. Release 1.2 moved
 the partition's clock latency at SS from 152 to 181 ps and its skew from
