@@ -300,9 +300,9 @@ change of that size still fits. Gates, tie cells and tie nets are don't-touch;
 the spare flops are clocked from their tree, tied at D and stitched into chain
 8 (``apb_pclk``) or the lanes of chains 0 to 7 (``clk``).
 
-In run spares-1 the 20 groups hold 260 cells, 1.6% of the top's 16,549 placed
-cells, with 29.2 um2 of cell area and about 0.14 uW of leakage by the Liberty
-tables at TT. Each group lies within about 4 um after legalization.
+In run record-3 the 20 groups hold 260 cells, 1.5% of the top's 16,867
+placed cells, with 29.2 um2 of cell area and about 0.14 uW of leakage by the
+Liberty tables at TT. Each group lies within about 5 um after legalization.
 ``make top-costs`` counts them by cell.
 
 Scan and clock

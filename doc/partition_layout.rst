@@ -193,9 +193,9 @@ into slices of equal count, and a group stands at the centre of each slice:
 two for each channel, one in each half of its registers from the decoder end
 to the FIFO end, and two for the calibrator. The groups stay fixed while
 the placer spreads the other cells again, and legalization then sets them
-into the rows, each within about 4 um.
+into the rows, each within about 5 um.
 
-In run spares-1 the 18 groups hold 234 cells, 1.7% of the 13,509 placed
+In run record-3 the 18 groups hold 234 cells, 1.7% of the 13,899 placed
 cells. Their cell area is 26.2 um2 (1.1% of the cells' area). Their leakage
 by the Liberty tables at TT is about 0.13 uW, which is within the rounding of
 the partition's leakage figure. ``make partition-costs`` counts them by cell.
