@@ -150,6 +150,8 @@ documents:
   revision's bench, coverage and mutants and proves its gate-level change on
   the placed top; the faults, its gate simulation and its layout checks run
   only in `make signoff`.
+* The long windows (W = 17 to 20) run on the base RTL alone, not on
+  revision 2's, which differs only in the answers to `ID` and `STATUS`.
 * The ECO route holds the clock nets as special wiring, which carries no
   non-default rule; obstructions grown by the rule's extra spacing stand in
   for it. That spacing was counted once on the revision's layout by a script
