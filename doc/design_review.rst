@@ -208,7 +208,7 @@ the others in the implementation.
      - CI runs lock, design, bench, coverage and mutants on the revision's
        configuration as a job of its own.
      - CI log of the landing
-     - passes: CI at b8f27ce, revision job 649 s
+     - passes: CI at b8f27ce and e718881, revision job 649 and 846 s
    * - DR-20
      - The ID value and the error rule also live in the reference model,
        which the testbench compares every access with. A patch of the RTL
@@ -263,4 +263,4 @@ the others in the implementation.
        the layout tool's own wiring check.
      - ``make test-revision2-route``, in which the check finds a changed net
        with its wires taken off
-     - passes: test-revision2-route in release-3
+     - passes: ``test-revision2-route`` in release-3

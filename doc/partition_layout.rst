@@ -527,12 +527,13 @@ controls work only with the GUI:
 
 .. figure:: images/tdc_partition.png
 
-   The partition as laid out, from the layout of run release-2 (commit
-   cf6248b). Placed cells are grey and the eight SRAMs light green, numbered
-   by channel, each pair in its black halo. Of the wires, only the nets of
-   the pins are drawn: the spine pins (yellow) low on the west edge and the
-   raw-hit pins (cyan) along the east edge, each band with a ruler. The power
-   grid, fill and taps are left out.
+   The partition as laid out, from the layout of commit b8f27ce, which run
+   release-3 built again byte for byte. Placed cells are grey, the 18 spare
+   groups magenta, and the eight SRAMs light green, numbered by channel, each
+   pair in its black halo. Of the wires, only the nets of the pins are drawn:
+   the spine pins (yellow) low on the west edge and the raw-hit pins (cyan)
+   along the east edge, each band with a ruler. The power grid, fill and taps
+   are left out.
 
 ECO
 ---

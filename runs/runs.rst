@@ -459,3 +459,14 @@ decided something is in this folder under the run's name.
      - 0
      - 2406.6 / 2087.8 / 2087.8
      - :doc:`record-3`
+   * - release-3
+     - both levels and revision 2
+     - 2dce6dd (design and flow of release 1.2)
+     - ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS for ``tdc_partition``, ``tdc_top`` and ``tdc_top_rev2``, own checks of both revisions, long windows, hand-off views and boundary timing
+     - +64.8 / +180.6 / +180.6
+     - 0
+     - +4.6 / +4.5 / +4.4
+     - 0
+     - 0
+     - 2406.6 / 2087.8 / 2087.8
+     - :doc:`release-3`

@@ -15,7 +15,7 @@ revision 2.
 ![Top layout: eight partitions in two columns, the spine between them and the keep-out beside row 3](doc/images/tdc_top.png)
 
 *The base top as laid out, drawn by `make top-picture` from the layouts of
-run release-3 (commit 2dce6dd). The eight partitions are blue and the
+commit b8f27ce, which run release-3 built again byte for byte. The eight partitions are blue and the
 channels between them black. Wires are drawn on M4 (yellow), M5 (red), M6
 (cyan) and M7 (orange), so the spine buses run north in the middle column and
 cross the 40 um keep-out beside row 3 on M7 alone, which fills it orange. The
@@ -180,12 +180,13 @@ documents:
 * The models' drive correction holds for the `BUFx4` driver that the
   constraints assume at every input ([doc/integration.rst](doc/integration.rst)).
 * CI (`.ci/run` on a clean clone with an empty home) passed its six steps in
-  13 min 26 s on commit b8f27ce, beside the record run of the top; the
-  revision's function checks took 649 s of it, in parallel with the base
-  top's 632 s. To stay near 20 minutes it leaves to `make signoff` the routed
-  layouts, the whole sign-off of each configuration, the revision's faults
-  and gate simulation, the own checks on the final layouts and the long
-  windows.
+  13 min 26 s on commit b8f27ce, beside the record run of the top, and in
+  17 min 22 s on commit e718881, beside the release run's sign-off of
+  revision 2; there the revision's function checks took 846 s, in parallel
+  with the base top's 849 s, and the partition's 192 s followed. To stay near
+  20 minutes CI leaves to `make signoff` the routed layouts, the whole
+  sign-off of each configuration, the revision's faults and gate
+  simulation, the own checks on the final layouts and the long windows.
 
 A miss in a later run goes into `tb/pending`, a row each, with its figure
 and cause, and the design is not signed off while a row stands.
