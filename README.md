@@ -194,8 +194,8 @@ and cause, and the design is not signed off while a row stands.
 ## Release 1.2
 
 Release 1.2 is the commit whose message begins "Release 1.2: record the
-release run of both levels and revision 2", which holds the record of its
-run, [runs/release-3.rst](runs/release-3.rst). Its design and flow are
+release run of both levels and revision 2" (87970e6), which holds the record
+of its run, [runs/release-3.rst](runs/release-3.rst). Its design and flow are
 those of commit 2dce6dd. Its figures come from run release-3: `make
 signoff SIGNOFF_FLAGS=--release` once on a clean checkout of 2dce6dd,
 which built both levels and revision 2 and ended in SIGNOFF PASS for all
