@@ -113,9 +113,9 @@ flat timing across both levels meets in both modes for both revisions, and
 the project's own checks pass on the final layouts of both: the scan shift
 through all 8 partition chains and all 9 top chains in both partition
 orientations, the four-state check of the control outputs after reset, the
-SLVT share, the floorplan checks and the long windows, and for revision 2
-the comparison of its wiring with the base (only the 40 changed nets
-differ) and the wiring check of its route. `make handoff handoff-boundary`
+SLVT share and the floorplan checks, and for revision 2 the comparison of
+its wiring with the base (only the 40 changed nets differ) and the wiring
+check of its route. The long windows passed on the base RTL. `make handoff handoff-boundary`
 built the views of the partition and of revision 2's top from the same
 layouts, with every model within +2 and -10 ps of its routed block. The RTL
 of the base is frozen at commit 097cdaf; revision 2 is the patch in `eco/`.
@@ -141,7 +141,7 @@ documents:
 * The top's clock skew at SS is 17.1 ps (13.7 ps in 1.1); the sign-off's
   clocks check passes.
 * Hold is the thinnest margin: +4.6 ps in the partition at FF, +4.5 ps at the
-  top, +4.1 ps flat, against the target of +3 ps.
+  base top, +4.4 ps at revision 2, +4.1 ps flat, against the target of +3 ps.
 * The partitions count in the top's power at release 1.1's 12.92 mW each;
   this partition gives 12.77 mW, so the top's figure is about 1.2 mW high.
 * Revision 2's mutant draw and coverage do not reach its change (no mutant
