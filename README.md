@@ -180,10 +180,10 @@ documents:
 * The models' drive correction holds for the `BUFx4` driver that the
   constraints assume at every input ([doc/integration.rst](doc/integration.rst)).
 * CI (`.ci/run` on a clean clone with an empty home) passed its six steps in
-  13 min 26 s on commit b8f27ce, beside the record run of the top, and in
-  17 min 22 s on commit e718881, beside the release run's sign-off of
-  revision 2; there the revision's function checks took 846 s, in parallel
-  with the base top's 849 s, and the partition's 192 s followed. To stay near
+  12 min 46 s on commit 7466075 with the machine otherwise idle: the
+  revision's function checks took 631 s, in parallel with the base top's
+  591 s, which the partition's 175 s followed. Beside sign-off runs it took
+  13 min 26 s (b8f27ce) and 17 min 22 s (e718881). To stay near
   20 minutes CI leaves to `make signoff` the routed layouts, the whole
   sign-off of each configuration, the revision's faults and gate
   simulation, the own checks on the final layouts and the long windows.
