@@ -23,65 +23,49 @@ define layout
 	    $(PLACE_ROUTE) $(1) 2>&1 | tee $(3)/$(4).log
 endef
 
-# Prove netlist $(4) of level $(1) equal to the RTL of file list $(2), with
-# the synthesis stages $(3) as hints, in folder $(5). The checker refuses
-# paths through links and inputs in its own folder, so it runs in the real
-# folder with its inputs one level down.
-define prove_equal
+# Prove netlist $(3) of level $(1) equal to the RTL of file list $(2), in
+# folder $(4), for the clocks $(5), with the blocks $(7) taken as boxes from
+# their views $(6) and, where given, the synthesis stages $(8) as hints. The
+# checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down. With several
+# clocks its control rule is off, so glitches and crossings are left to the
+# sign-off's crossing check.
+define prove_netlist
 	@echo "equivalence: $(1)"
-	rm -rf $(5) && mkdir -p $(5)/in
-	cp -r $(3) $(5)/in/stages
-	cp $(4) $(5)/in/net.v
-	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --blackbox fakeregfile_32x46 \
-	    --remove-port scan_out --findings $(5)/in/ref.found -o $(5)/in/ref.v $$(cat $(2))
+	rm -rf $(4) && mkdir -p $(4)/in
+	$(if $(8),cp -r $(8) $(4)/in/stages)
+	cp $(3) $(4)/in/net.v
+	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(6),--lib $(lib)) --blackbox fakeregfile_32x46 \
+	    $(foreach block,$(7),--blackbox $(block)) --remove-port scan_out --findings $(4)/in/ref.found \
+	    -o $(4)/in/ref.v $$(cat $(2))
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$(1)'" \
 	    "verilog_design2_top: '$(1)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(realpath $(lib))'))]" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(6),'$(realpath $(lib))'))]" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
-	    "clock: ['clk']" \
+	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(5),'$(clock)'))]" \
+	    $(if $(word 2,$(5)),"control_rule: off") \
 	    "constants: {scan_en: 0}" \
-	    "hints: ['in/stages']" \
+	    $(if $(8),"hints: ['in/stages']") \
 	    "report_json: 'report.json'" \
 	    "threads: $(THREADS)" \
-	    "budget_wall_s: 900" > $(5)/job.yaml
-	cd $$(realpath $(5)) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee equivalence.log
+	    "budget_wall_s: 900" > $(4)/job.yaml
+	cd $$(realpath $(4)) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee equivalence.log
 endef
 
-comma := ,
-space := $(empty) $(empty)
+# Prove netlist $(4) of a partition level $(1) equal to the RTL of file list
+# $(2), with the synthesis stages $(3) as hints, in folder $(5)
+prove_equal = $(call prove_netlist,$(1),$(2),$(4),$(5),clk,,,$(3))
 
 # Prove netlist $(5) of top level $(1) equal to the RTL of file list $(2),
 # with the blocks $(4) taken as boxes from their views $(3), in folder $(6),
-# for the clocks $(7). With several clocks the checker's control rule is
-# off, so glitches and crossings are left to the sign-off's crossing check.
-define prove_top_equal
-	@echo "equivalence: $(1)"
-	rm -rf $(6) && mkdir -p $(6)/in
-	cp $(5) $(6)/in/net.v
-	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SYNTH_LIBS) $(3),--lib $(lib)) --blackbox fakeregfile_32x46 \
-	    $(foreach block,$(4),--blackbox $(block)) --remove-port scan_out --findings $(6)/in/ref.found \
-	    -o $(6)/in/ref.v $$(cat $(2))
-	printf '%s\n' \
-	    "input_paths:" \
-	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$(1)'" \
-	    "verilog_design2_top: '$(1)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS) $(3),'$(realpath $(lib))'))]" \
-	    "mode: replace" \
-	    "golden_x: free" \
-	    "coarse_cells: true" \
-	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(7),'$(clock)'))]" \
-	    "control_rule: off" \
-	    "constants: {scan_en: 0}" \
-	    "report_json: 'report.json'" \
-	    "threads: $(THREADS)" \
-	    "budget_wall_s: 900" > $(6)/job.yaml
-	cd $$(realpath $(6)) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee equivalence.log
-endef
+# for the clocks $(7)
+prove_top_equal = $(call prove_netlist,$(1),$(2),$(5),$(6),$(7),$(3),$(4))
+
+comma := ,
+space := $(empty) $(empty)
