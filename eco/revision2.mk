@@ -149,7 +149,7 @@ test-revision2-proof: $(TOP)/place.odb $(REVISION2)/tdc_top.f
 	@mkdir -p $(REVISION2_CASES)
 	sed 's|B u_apb_interface.access_address\[1\]/QN|B u_apb_interface.access_address[0]/QN|' \
 	    eco/revision2_logic.tcl > $(REVISION2_CASES)/swapped_bit.tcl
-	cmp -s eco/revision2_logic.tcl $(REVISION2_CASES)/swapped_bit.tcl && { echo "test: nothing swapped"; exit 1; } || true
+	if cmp -s eco/revision2_logic.tcl $(REVISION2_CASES)/swapped_bit.tcl; then echo "test: nothing swapped"; exit 1; fi
 	@echo "test: proof of a change with a swapped address bit, which must fail"
 	if $(MAKE) --no-print-directory revision2-proof REVISION2_LOGIC=$(REVISION2_CASES)/swapped_bit.tcl \
 	    REVISION2_PROOF=$(REVISION2_CASES)/swapped_bit > $(REVISION2_CASES)/swapped_bit.log 2>&1; then \
