@@ -121,7 +121,9 @@ layouts, with every model within +2 and -10 ps of its routed block. The RTL
 of the base is frozen at commit 097cdaf; revision 2 is the patch in `eco/`.
 No sign-off item is open. `signoff/pending` holds two rows of the
 project's own, for the partition's clock buffer count and skew that stay
-missed (below); they were added after run release-3.
+missed (below). They were added after run release-3; the partition's whole
+sign-off with `--release` on the same layout, with the rows in place, ended
+in SIGNOFF PASS again (development build, commit 9cb429f).
 
 These points differ from the plan or are weak, and are stated in the
 documents:
@@ -185,7 +187,8 @@ documents:
   12 min 46 s on commit 7466075 with the machine otherwise idle: the
   revision's function checks took 631 s, in parallel with the base top's
   591 s, which the partition's 175 s followed. Beside sign-off runs it took
-  13 min 26 s (b8f27ce) and 17 min 22 s (e718881). To stay near
+  13 min 26 s (b8f27ce), 17 min 22 s (e718881) and 12 min 44 s (9cb429f,
+  after the shared proof recipe and the pending rows). To stay near
   20 minutes CI leaves to `make signoff` the routed layouts, the whole
   sign-off of each configuration, the revision's faults and gate
   simulation, the own checks on the final layouts and the long windows.
