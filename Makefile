@@ -37,11 +37,18 @@ $(KIT)/files.txt:
 	@printf "%s\n" $(KIT_FILES) > $@
 
 # Record the content of a stage's inputs, so that a file that was touched but
-# not changed restarts nothing
-%.inputs: FORCE
+# not changed restarts nothing. The record and the stage's outputs made since
+# it (same name, other extensions) then take the present time, so that a
+# question-mode make finds them up to date.
+%.inputs:
 	@mkdir -p $(@D)
-	@sha1sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@sha1sum $^ > $@.new
+	@if cmp -s $@.new $@; then \
+	    rm $@.new; \
+	    made=$$(for file in $(filter-out $@,$(wildcard $(basename $@).*)); do [ $$file -nt $@ ] && echo $$file; done); \
+	    touch $@; \
+	    [ -z "$$made" ] || touch -d "$$(date '+%Y-%m-%d %H:%M:%S.%N')" $$made; \
+	else mv $@.new $@; echo "inputs changed: $@"; fi
 
 # Partition
 PARTITION := $(BUILD)/tdc_partition
