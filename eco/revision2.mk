@@ -36,9 +36,9 @@ $(REVISION2)/patched.def: export BASE_ODB := $(TOP)/final.odb
 $(REVISION2)/patched.def: export CHANGED_NETS := $(REVISION2)/changed_nets.txt
 $(REVISION2)/patched.def: export MAP_REPORT := $(REVISION2)/map.rpt
 $(REVISION2)/patched.def: export PATCHED_DEF := $(REVISION2)/patched.def
-$(REVISION2)/patched.inputs: $(TOP)/final.odb eco/revision2.tcl eco/revision2_logic.tcl
+$(REVISION2)/patched.inputs: $(TOP)/final.odb eco/map_spares.tcl eco/revision2_logic.tcl
 $(REVISION2)/patched.def: $(REVISION2)/patched.inputs
-	$(call layout,eco/revision2.tcl,tdc_top,$(REVISION2),patched)
+	$(call layout,eco/map_spares.tcl,tdc_top,$(REVISION2),patched)
 
 # Route the changed nets alone, with every other wire held, and splice them
 # into the patched layout
@@ -49,7 +49,7 @@ $(REVISION2)/routed.def: export CHANGED_NETS := $(REVISION2)/changed_nets.txt
 $(REVISION2)/routed.def: export MAX_LAYER := M4
 $(REVISION2)/routed.def: export ROUTED_DEF := $(REVISION2)/routed.def
 $(REVISION2)/routed.def: export ROUTE_REPORT := $(REVISION2)/route.rpt
-$(REVISION2)/routed.inputs: $(REVISION2)/patched.def eco/route_changed.tcl $(wildcard eco/*.py)
+$(REVISION2)/routed.inputs: $(REVISION2)/patched.def eco/route_changed.tcl eco/rule_spacing.tcl $(wildcard eco/*.py)
 $(REVISION2)/routed.def: $(REVISION2)/routed.inputs
 	$(call layout,eco/route_changed.tcl,tdc_top,$(REVISION2),routed)
 
@@ -59,9 +59,9 @@ $(REVISION2)/final.odb: export SDC := $(TOP_SDC)
 $(REVISION2)/final.odb: export PARTITION_LEF := $(TOP_PARTITION_LEF)
 $(REVISION2)/final.odb: export PARTITION_LIB := $(TOP_PARTITION_LIB)
 $(REVISION2)/final.odb: export ROUTED_DEF := $(REVISION2)/routed.def
-$(REVISION2)/final.inputs: $(REVISION2)/routed.def eco/revision2_finish.tcl $(TOP_SETUP)
+$(REVISION2)/final.inputs: $(REVISION2)/routed.def eco/finish.tcl $(TOP_SETUP)
 $(REVISION2)/final.odb: $(REVISION2)/final.inputs
-	$(call layout,eco/revision2_finish.tcl,tdc_top,$(REVISION2),final)
+	$(call layout,eco/finish.tcl,tdc_top,$(REVISION2),final)
 $(REVISION2)/final.def $(REVISION2)/final.v: $(REVISION2)/final.odb ;
 
 # GDS with the base partition's GDS and the kit's cells
@@ -138,9 +138,11 @@ revision2-proof: export CHANGED_NETS := $(REVISION2_PROOF)/changed_nets.txt
 revision2-proof: export MAP_REPORT := $(REVISION2_PROOF)/map.rpt
 revision2-proof: export PATCHED_DEF := $(REVISION2_PROOF)/placed.def
 revision2-proof: export PATCHED_NETLIST := $(REVISION2_PROOF)/placed.v
+revision2-proof: export PATCHED_ODB := $(REVISION2_PROOF)/placed.odb
+revision2-proof: export STRIP_PORTS := scan_out*
 revision2-proof: $(TOP)/place.odb $(REVISION2)/tdc_top.f
 	mkdir -p $(REVISION2_PROOF)
-	$(call layout,eco/revision2.tcl,tdc_top,$(REVISION2_PROOF),map)
+	$(call layout,eco/map_spares.tcl,tdc_top,$(REVISION2_PROOF),map)
 	$(call prove_top_equal,tdc_top,$(REVISION2)/tdc_top.f,$(TOP_PARTITION_LIB),tdc_partition,$(REVISION2_PROOF)/placed.v,$(REVISION2_PROOF)/equivalence,clk apb_pclk)
 
 # The proof must fail on a change whose ID decode reads address bit 0 for

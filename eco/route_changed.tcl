@@ -15,7 +15,7 @@ set patched_def $env(PATCHED_DEF)
 set routed_def $env(ROUTED_DEF)
 file delete -force $routed_def
 read_kit_lefs $env(KIT_DIR)
-read_lef $env(BLOCK_LEF)
+if {[info exists env(BLOCK_LEF)] && $env(BLOCK_LEF) ne ""} { read_lef $env(BLOCK_LEF) }
 read_def $patched_def
 set block [ord::get_db_block]
 
@@ -178,6 +178,13 @@ foreach {name net} $changed {
 if {![llength [info commands wiring_faults]]} { error "eco: the layout tool has no wiring check" }
 set opens [wiring_faults]
 
+# Check that no new wire comes closer to a clock net than the clock's rule
+# allows, since the obstructions that stood in for that spacing may have
+# been reached through a via or a pin
+source eco/rule_spacing.tcl
+set rule_report [file rootname $report]_rule_spacing.rpt
+set too_close [rule_spacing_faults $block $changed $rule_report]
+
 # Write the report
 set channel [open $report w]
 puts $channel "patched layout: $patched_def"
@@ -187,18 +194,19 @@ puts $channel "held nets:      $held_nets ($held_shapes shapes)"
 puts $channel "changed nets:   [dict size $changed], [llength $unrouted] unrouted"
 puts $channel "DRC markers:    $markers on changed nets ($other_markers others, against held shapes)"
 puts $channel "wiring faults:  $opens"
+puts $channel "rule spacing:   $too_close wires closer to a clock net than its rule"
 puts $channel "route time:     [elapsed] s"
 puts $channel ""
 puts $channel [format "%-40s %5s %14s" net pins "length um"]
 puts $channel [join $lines \n]
 close $channel
 puts "eco: [dict size $changed] changed nets, [llength $unrouted] unrouted, $markers DRC markers,\
-    $opens wiring faults ([elapsed] s)"
+    $opens wiring faults, $too_close rule spacing faults ([elapsed] s)"
 
 # Write the held layout for inspection, and stop here unless the route is clean
 set held_def [file rootname $routed_def]_held.def
 write_def $held_def
-if {$markers || [llength $unrouted] || $opens} {
+if {$markers || [llength $unrouted] || $opens || $too_close} {
     error "eco: routing of the changed nets is not clean, see $report"
 }
 
