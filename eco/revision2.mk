@@ -93,6 +93,7 @@ signoff-revision2: $(REVISION2)/final.def $(REVISION2)/final.gds $(REVISION2)/sy
 
 revision2-checks: $(REVISION2)/final.def $(REVISION2)/synth.v
 	$(MAKE) revision2-wiring test-revision2-wiring test-revision2-route
+	$(MAKE) check-partition-power PARTITION_POWER_CONFIG=signoff/tdc_top_rev2.toml
 	$(MAKE) scan-shift-top xprop-top-rtl xprop-top-netlist xprop-layout vt-share-levels flat-timing final-floorplan \
 	    $(REVISION2_ON)
 

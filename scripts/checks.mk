@@ -7,7 +7,8 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: scan-shift scan-shift-partition scan-shift-top xprop xprop-rtl xprop-netlist xprop-layout \
         xprop-partition-rtl xprop-top-rtl xprop-partition-netlist xprop-top-netlist flat-timing vt-share-levels \
-        final-floorplan test-own-checks test-scan-shift test-xprop test-flat-timing test-vt-share-levels
+        final-floorplan check-partition-power test-own-checks test-scan-shift test-xprop test-flat-timing \
+        test-vt-share-levels test-partition-power
 
 # Layouts: the latest stage of each level, routed, with its clock tree, or placed
 latest_layout = $(firstword $(wildcard $(1)/final.def $(1)/clock.def) $(1)/place.def)
@@ -142,11 +143,12 @@ signoff_views = $(if $(wildcard $(FLAT_SIGNOFF)/$(1)/parasitics/SS.spef),$(shell
 # Sign-off configuration of the top that is timed: the base or a revision
 TOP_SIGNOFF_NAME ?= tdc_top
 FLAT_TOP_SIGNOFF := $(call signoff_views,$(TOP_SIGNOFF_NAME),$(TOP_LAYOUT))
-FLAT_PARTITION_SIGNOFF := $(call signoff_views,tdc_partition,$(PARTITION_LAYOUT))
+PARTITION_SIGNOFF_NAME ?= tdc_partition
+FLAT_PARTITION_SIGNOFF := $(call signoff_views,$(PARTITION_SIGNOFF_NAME),$(PARTITION_LAYOUT))
 FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_SIGNOFF),$(FLAT_SIGNOFF)/$(TOP_SIGNOFF_NAME)/layout/final.v,$(CHECKS)/tdc_top/layout.v)
-FLAT_PARTITION_NETLIST ?= $(if $(FLAT_PARTITION_SIGNOFF),$(FLAT_SIGNOFF)/tdc_partition/layout/final.v,$(CHECKS)/tdc_partition/layout.v)
+FLAT_PARTITION_NETLIST ?= $(if $(FLAT_PARTITION_SIGNOFF),$(FLAT_SIGNOFF)/$(PARTITION_SIGNOFF_NAME)/layout/final.v,$(CHECKS)/tdc_partition/layout.v)
 flat_top_spef = $(if $(FLAT_TOP_SIGNOFF),$(FLAT_SIGNOFF)/$(TOP_SIGNOFF_NAME)/parasitics/$(1).spef,$(CHECKS)/tdc_top/layout.spef)
-flat_partition_spef = $(if $(FLAT_PARTITION_SIGNOFF),$(FLAT_SIGNOFF)/tdc_partition/parasitics/$(1).spef,$(CHECKS)/tdc_partition/layout.spef)
+flat_partition_spef = $(if $(FLAT_PARTITION_SIGNOFF),$(FLAT_SIGNOFF)/$(PARTITION_SIGNOFF_NAME)/parasitics/$(1).spef,$(CHECKS)/tdc_partition/layout.spef)
 flat_wires = $(if $(FLAT_$(1)_SIGNOFF),extracted by sign-off,$$(cat $(CHECKS)/$(2)/layout.spef.source))
 FLAT_PARASITICS ?= top wires $(call flat_wires,TOP,tdc_top), partition wires $(call flat_wires,PARTITION,tdc_partition)
 FLAT_CLOCK_TREE ?= $(if $(filter %/place.def,$(PARTITION_LAYOUT) $(TOP_LAYOUT)),0,1)
@@ -187,19 +189,31 @@ vt-share-levels:
 FINAL_PARTITION_DEF ?= $(PARTITION)/final.def
 FINAL_TOP_DEF ?= $(TOP)/final.def
 FINAL_OUT ?= $(CHECKS)/final
+FINAL_PARTITION_SYNTH ?= $(PARTITION)/synth.v
 
 final-floorplan:
-	$(call need,$(FINAL_PARTITION_DEF) $(FINAL_TOP_DEF) $(PARTITION)/synth.v $(TOP_PARTITION_LEF),final floorplan)
+	$(call need,$(FINAL_PARTITION_DEF) $(FINAL_TOP_DEF) $(FINAL_PARTITION_SYNTH) $(TOP_PARTITION_LEF),final floorplan)
 	@mkdir -p $(FINAL_OUT)
 	KIT_DIR=$(KIT) LAYOUT_DEF=$(FINAL_PARTITION_DEF) COPY_DEF=$(FINAL_OUT)/tdc_partition.def \
 	    $(CHECK_PLACE_ROUTE) scripts/unfilled_copy.tcl | grep "^unfilled copy"
 	KIT_DIR=$(KIT) LAYOUT_DEF=$(FINAL_TOP_DEF) BLOCK_LEF=$(TOP_PARTITION_LEF) COPY_DEF=$(FINAL_OUT)/tdc_top.def \
 	    $(CHECK_PLACE_ROUTE) scripts/unfilled_copy.tcl | grep "^unfilled copy"
-	KIT_DIR=$(KIT) PLACED_DEF=$(FINAL_OUT)/tdc_partition.def SYNTH_NETLIST=$(PARTITION)/synth.v \
+	KIT_DIR=$(KIT) PLACED_DEF=$(FINAL_OUT)/tdc_partition.def SYNTH_NETLIST=$(FINAL_PARTITION_SYNTH) \
 	    FLOW_SETUP=$(PARTITION_FLOW)/setup.tcl \
 	    openroad -no_splash -exit -no_init scripts/check_floorplan.tcl | tee $(FINAL_OUT)/tdc_partition.log
 	$(TOP_CHECK) CHECK_DEF=$(FINAL_OUT)/tdc_top.def \
 	    openroad -no_splash -exit -no_init scripts/check_top_floorplan.tcl | tee $(FINAL_OUT)/tdc_top.log
+
+# Partition power that a top configuration counts, against the partition's
+# own sign-off run
+PARTITION_POWER_CONFIG ?= signoff/tdc_top.toml
+PARTITION_POWER_REPORT ?= $(BUILD)/signoff/tdc_partition/report.json
+PARTITION_POWER_TOLERANCE ?= 1
+
+check-partition-power:
+	@echo "partition power: $(PARTITION_POWER_CONFIG) against $(PARTITION_POWER_REPORT)"
+	python3 scripts/partition_power.py $(PARTITION_POWER_REPORT) --config $(PARTITION_POWER_CONFIG) \
+	    --tolerance-pct $(PARTITION_POWER_TOLERANCE)
 
 # The checks above must fail on spoiled inputs
 CASES := $(CHECKS)/cases
@@ -249,4 +263,56 @@ test-vt-share-levels:
 	@mkdir -p $(CASES)
 	$(call expect_failure,vt_share,vt-share-levels VT_MAX=1,vt share: FAIL)
 
-test-own-checks: test-scan-shift test-xprop test-flat-timing test-vt-share-levels
+# Count the partition 5% above its run in a copy of the configuration
+test-partition-power:
+	@mkdir -p $(CASES)
+	$(call need,$(PARTITION_POWER_REPORT),test)
+	figure=$$(python3 scripts/partition_power.py $(PARTITION_POWER_REPORT) | sed -n 's/.* = \([0-9.]*\) mW for each.*/\1/p'); \
+	    if [ -z "$$figure" ]; then echo "test: no figure from $(PARTITION_POWER_REPORT)"; exit 1; fi; \
+	    high=$$(awk -v figure=$$figure 'BEGIN { printf "%.2f", figure * 1.05 }'); \
+	    sed "s/^macro_mw.tdc_partition = .*/macro_mw.tdc_partition = $$high/" $(PARTITION_POWER_CONFIG) \
+	    > $(CASES)/partition_power_high.toml; \
+	    grep -q "^macro_mw.tdc_partition = $$high$$" $(CASES)/partition_power_high.toml \
+	    || { echo "test: no power.macro_mw.tdc_partition line in $(PARTITION_POWER_CONFIG)"; exit 1; }; \
+	    echo "test: the copy counts $$high mW against the run's $$figure mW"
+	$(call expect_failure,partition_power_high,check-partition-power \
+	    PARTITION_POWER_CONFIG=$(CASES)/partition_power_high.toml,partition power: FAIL)
+
+test-own-checks: test-scan-shift test-xprop test-flat-timing test-vt-share-levels test-partition-power
+
+# Abstract of revision 3 of the partition, a metal-only ECO, against the base's
+BASE_LEF ?= $(VIEWS)/tdc_partition.lef
+REVISION_LEF ?= $(BUILD)/tdc_partition_rev3/views/tdc_partition.lef
+
+.PHONY: compare-partition-lef test-compare-partition-lef
+
+compare-partition-lef:
+	$(call need,$(BASE_LEF) $(REVISION_LEF),compare lef)
+	python3 scripts/compare_lef.py --macro tdc_partition $(BASE_LEF) $(REVISION_LEF)
+
+# The base must match itself and differ from copies with one pin one M4
+# track along the edge, without a pin, or cut short
+LEF_CASES := $(CASES)/partition_lef
+MOVED_PIN := cfg_cal_enable
+REMOVED_PIN := scan_en
+lef_case = compare-partition-lef REVISION_LEF=$(LEF_CASES)/$(1).lef
+
+test-compare-partition-lef:
+	$(call need,$(BASE_LEF) $(KIT)/make_tracks.tcl,test)
+	@mkdir -p $(LEF_CASES)
+	@echo "test: base_lef, which must pass"
+	$(CHECKS_MAKE) compare-partition-lef REVISION_LEF=$(BASE_LEF) > $(CASES)/base_lef.log 2>&1 \
+	    || { echo "test: base_lef failed, see $(CASES)/base_lef.log"; exit 1; }
+	@echo "test: base_lef passed: $$(tail -1 $(CASES)/base_lef.log)"
+	pitch=$$(awk '$$1 == "make_tracks" && $$2 == "M4" { for (i = 3; i < NF; i++) if ($$i == "-y_pitch") print $$(i + 1) }' \
+	    $(KIT)/make_tracks.tcl); \
+	awk -v pin=$(MOVED_PIN) -v step=$$pitch '$$1 == "PIN" { inside = $$2 == pin } \
+	    inside && $$1 == "RECT" && !moved { $$3 += step; $$5 += step; $$0 = "        " $$0; moved = 1 } { print }' \
+	    $(BASE_LEF) > $(LEF_CASES)/moved_pin.lef
+	if cmp -s $(BASE_LEF) $(LEF_CASES)/moved_pin.lef; then echo "test: $(MOVED_PIN) was not moved"; exit 1; fi
+	$(call expect_failure,moved_pin_lef,$(call lef_case,moved_pin),pin $(MOVED_PIN): M4 RECT .* only in the revision)
+	awk -v pin=$(REMOVED_PIN) '$$1 == "PIN" && $$2 == pin { skip = 1 } !skip { print } $$1 == "END" && $$2 == pin { skip = 0 }' \
+	    $(BASE_LEF) > $(LEF_CASES)/removed_pin.lef
+	$(call expect_failure,removed_pin_lef,$(call lef_case,removed_pin),pin $(REMOVED_PIN) only in the base)
+	head -n 100 $(BASE_LEF) > $(LEF_CASES)/cut_short.lef
+	$(call expect_failure,cut_short_lef,$(call lef_case,cut_short),cannot read $(LEF_CASES)/cut_short.lef)

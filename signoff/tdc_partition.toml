@@ -1,26 +1,8 @@
 # TDC partition sign-off
-include = ["signoff/tdc_partition.limits.toml", "signoff/tdc_partition.budgets.toml"]
+include = ["signoff/tdc_partition.limits.toml", "signoff/tdc_partition.budgets.toml", "signoff/tdc_partition.common.toml"]
 design = "designs/tdc_partition.json"
 
 [files]
 synth = "build/tdc_partition/synth.v"
 def = "build/tdc_partition/final.def"
 gds = "build/tdc_partition/final.gds"
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["macros/fakeregfile_32x46.v"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tdc_partition/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tdc_partition/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after a first global placement"

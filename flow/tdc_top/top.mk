@@ -136,15 +136,15 @@ test-top-floorplan: $(TOP)/place.odb
 # Sources of the drop analysis, which the sign-off configuration takes from
 # the bumps that the floorplan placed
 top-sources: $(TOP)/floorplan.odb
-	python3 scripts/bump_sources.py $(TOP)/bumps.csv signoff/tdc_top.toml
+	python3 scripts/bump_sources.py $(TOP)/bumps.csv signoff/tdc_top.common.toml
 
 check-top-sources: $(TOP)/floorplan.odb
-	python3 scripts/bump_sources.py $(TOP)/bumps.csv signoff/tdc_top.toml --check
+	python3 scripts/bump_sources.py $(TOP)/bumps.csv signoff/tdc_top.common.toml --check
 
 test-top-sources: $(TOP)/floorplan.odb
 	@echo "test: a bump moved by 1 um must fail the sources check"
 	awk -F, 'NR == 2 { $$4 = $$4 + 1 } 1' OFS=, $(TOP)/bumps.csv > $(TOP)/bumps_moved.csv
-	if python3 scripts/bump_sources.py $(TOP)/bumps_moved.csv signoff/tdc_top.toml --check; then \
+	if python3 scripts/bump_sources.py $(TOP)/bumps_moved.csv signoff/tdc_top.common.toml --check; then \
 	    echo "test: the sources check passed a moved bump"; exit 1; fi
 	@echo "test: the sources check fails on a moved bump"
 
