@@ -124,18 +124,18 @@ $(addprefix $(PARTITION)/abstract/tdc_partition_,ss.lib tt.lib ff.lib): $(PARTIT
 # Hand-off views of the final layout: abstract, timing models and wires for
 # each corner, netlist, constraints and GDS. Each model is corrected for the
 # bounds that its writer can't carry, and the final ones for the drive of
-# their routed input nets.
+# their routed input nets. A revision's layout gives its folder as $(3).
 define write_views
 	for corner in SS TT FF; do \
 	    lower=$$(echo $$corner | tr A-Z a-z); \
 	    echo "layout: tdc_partition views $$corner from $(1)"; \
-	    CORNER=$$corner ABSTRACT_SOURCE=$(1) VIEW_DIR=$(2) DESIGN=tdc_partition BUILD_DIR=$(PARTITION) \
+	    CORNER=$$corner ABSTRACT_SOURCE=$(1) VIEW_DIR=$(2) DESIGN=tdc_partition BUILD_DIR=$(or $(3),$(PARTITION)) \
 	        KIT_DIR=$(KIT) THREADS=$(THREADS) $(PLACE_ROUTE) $(PARTITION_FLOW)/abstract.tcl \
 	        > $(2)_$$corner.log 2>&1 || { tail -5 $(2)_$$corner.log; exit 1; }; \
 	    python3 scripts/latency_bounds.py --model $(2)/written/tdc_partition_$$lower.lib \
 	        --bounds $(2)/written/tdc_partition_$$lower.bounds --out $(2)/tdc_partition_$$lower.lib \
 	        >> $(2)_$$corner.log; \
-	    $(if $(filter final,$(1)),$(call port_drive,tdc_partition,$(2),$(PARTITION)/final.v,$(PARTITION_SDC),,$(2)_$$corner.log)) \
+	    $(if $(filter final,$(1)),$(call port_drive,tdc_partition,$(2),$(or $(3),$(PARTITION))/final.v,$(PARTITION_SDC),,$(2)_$$corner.log)) \
 	done
 endef
 
@@ -247,20 +247,28 @@ include scripts/checks.mk
 signoff-top: $(TOP)/final.def $(TOP)/final.gds
 	signoff run signoff/tdc_top.toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-partition
-	$(MAKE) signoff-top
-	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan long-runs
-	$(MAKE) signoff-revision2
+# The layouts are built first, one stage at a time. The partitions' runs then
+# go side by side, and the three tops' runs after them, since each top's
+# levels check reads its partition's run.
+signoff:
+	$(MAKE) $(PARTITION)/final.gds $(VIEWS)/tdc_partition.lef $(TOP)/final.gds $(REVISION2)/final.gds \
+	    $(REVISION2)/synth.v revision3
+	$(MAKE) -j 2 --output-sync=line signoff-partition signoff-revision3-partition
+	$(MAKE) -j 3 --output-sync=line signoff-base-top signoff-revision2 signoff-revision3-top
+
+signoff-base-top: signoff-top
+	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan check-partition-power long-runs
 
 # Windows of 2^17 to 2^20 hits and the shot time's top bit, too long for the
 # sign-off's bench
 long-runs:
 	tests/long/run.sh $(BUILD)/long $(THREADS)
 
-.PHONY: signoff-top signoff long-runs
+.PHONY: signoff-top signoff signoff-base-top long-runs
 
 # Revision 2 of the top, a metal-only ECO on the base
 include eco/revision2.mk
+include eco/revision3.mk
 include scripts/handoff.mk
 
 # Proofs of the mutants that the testbench leaves alive

@@ -225,7 +225,7 @@ M9 is obstructed, is left out. The floorplan stage checks that every bump
 lies on its rail's M9 strap and writes the feed points to
 ``build/tdc_top/bumps.csv``: the bump centre and the points 6 um north and
 south of it along the strap under the pad, where the strap reaches them.
-These are the sources of the drop analysis in ``signoff/tdc_top.toml``, which
+These are the sources of the drop analysis in ``signoff/tdc_top.common.toml``, which
 you write from that file with ``make top-sources`` when the floorplan moves.
 CI fails when the two differ (``make check-top-sources``). The floorplan has
 23 VDD and 23 VSS bumps, and one of each rail falls into the keep-out and is
@@ -296,7 +296,10 @@ The register file and the APB interface get the most, because the register map
 is the part most likely to change. Revision 2 (see the specification, section
 Revisions) takes 18 gates, and the eight groups there hold 16 NAND2, 16 NOR2
 and 16 inverters, and 8 each of the XNOR2, AOI21, OAI21 and AO22, so a second
-change of that size still fits. Gates, tie cells and tie nets are don't-touch;
+change of that size still fits. Revision 3 takes one AO22 there and returns
+revision 2's inverter and AOI21 on ``response_data[0]`` to the pool, so 17
+gates are in use and 49 left in the six groups by the register file, with
+all 22 of the two groups by the APB interface (``make revision3-costs``). Gates, tie cells and tie nets are don't-touch;
 the spare flops are clocked from their tree, tied at D and stitched into chain
 8 (``apb_pclk``) or the lanes of chains 0 to 7 (``clk``).
 

@@ -166,8 +166,8 @@ acknowledge handshake, so a transfer takes 4 cycles in its access phase, or 5
 when it follows another transfer at once. Each synchronizer that resolves late
 adds one cycle, up to 7. Addresses not in the table answer with
 ``apb_pslverr`` = 1, read 0 and have no effect. A write to ``ID`` or
-``STATUS`` completes without ``apb_pslverr`` and has no effect. Revision 2
-answers such a write with an error (see `Revisions`_).
+``STATUS`` completes without ``apb_pslverr`` and has no effect. Revisions 2
+and 3 answer such a write with an error (see `Revisions`_).
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +180,8 @@ answers such a write with an error (see `Revisions`_).
    * - 0x000
      - ``ID``
      - R
-     - 0x7DC0_0001
-     - identification of revision 1 (see `Revisions`_)
+     - by revision
+     - identification of the revision, a constant (see `Revisions`_)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -266,10 +266,13 @@ Contention and ordering
 Revisions
 ---------
 
-The top is built in two revisions around the same partition. This document
-describes revision 1. Revision 2 differs in the register file alone, in the
-two cases below, and every other port, register and outcome is the same.
-You can tell the revisions apart by reading ``ID``.
+The subsystem is built in three revisions, and this document describes
+revision 1. Revision 2 differs from it in the top's register file alone.
+Revision 3 keeps revision 2's behaviour and also applies the partition's wrap
+check only where both counts have settled six bins after each step, as the
+specification gives under Coarse resolver. Every other port, register and
+outcome is the same in all three, and you can tell them apart by reading
+``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -277,12 +280,30 @@ You can tell the revisions apart by reading ``ID``.
    * - case
      - revision 1
      - revision 2
+     - revision 3
    * - a read of ``ID``
      - 0x7DC0_0001
      - 0x7DC0_0002
+     - 0x7DC0_0003
    * - a write to ``ID`` or ``STATUS``
      - completes without ``apb_pslverr`` and has no effect
      - completes with ``apb_pslverr`` = 1 and has no effect
+     - as revision 2
+   * - a hit whose counts disagree, in bins 0 to 3 or 16 to 19
+     - no ``err_wrap`` pulse, not counted
+     - as revision 1
+     - as revision 1
+   * - a hit whose counts disagree, in bins 4, 5, 20 or 21
+     - ``err_wrap`` pulses and ``WRAP_COUNT`` *c* counts it
+     - as revision 1
+     - no ``err_wrap`` pulse, not counted
+   * - a hit whose counts disagree, in bins 6 to 15 or 22 to 31
+     - ``err_wrap`` pulses and ``WRAP_COUNT`` *c* counts it
+     - as revision 1
+     - as revision 1
+
+In every revision the hit itself is timestamped and counted in its bin in the
+same way, whatever its wrap check gives.
 
 Partition ports
 ---------------

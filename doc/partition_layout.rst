@@ -200,6 +200,11 @@ cells. Their cell area is 26.2 um2 (1.1% of the cells' area). Their leakage
 by the Liberty tables at TT is about 0.13 uW, which is within the rounding of
 the partition's leakage figure. ``make partition-costs`` counts them by cell.
 
+Revision 3 takes 3 of the 22 gates in each channel's two groups (two NAND2
+and an inverter), 24 in all, and leaves 19 in each channel and all 22 of the
+calibrator's: 174 of the 198 gates. ``make revision3-costs`` counts them by
+unit from the revision's netlist.
+
 Power and taps
 --------------
 
@@ -580,6 +585,61 @@ the tree's latency.
 
 For flat timing of the top, read ``tdc_partition.v`` and the SPEF of the
 corner with ``read_spef -path`` for each instance.
+
+Revision 3
+----------
+
+Revision 3 changes the wrap check of every channel (see the specification,
+section Revisions) in metal alone, on the base partition's final database.
+``make revision3-partition`` builds it into ``build/tdc_partition_rev3``
+from the patched copy of the sources in ``build/revision3/source``; the
+base's RTL and scripts are untouched, so ``make`` still builds the base as
+released.
+
+Each channel's ``err_wrap`` register takes its old input masked by
+``bin[3] | bin[1]``. The old input is already zero outside the old window
+(``bin[3] | bin[2]``), and inside it the new window is exactly those bins,
+so two ``bin`` bits are tapped rather than three. Each tapped net is routed
+again whole, and the ``bin`` bits also drive the SRAM write address, so the
+fewer the better. ``eco/revision3_partition_logic.tcl`` gives the change
+as two NAND2 and an inverter a channel, and ``eco/map_spares.tcl`` takes
+them from that channel's own groups, nearest first. Channel 5's window gate
+is kept in its second group, since the first group's nearest NAND2 left an
+end-of-line spacing fault at its output pin in the router.
+
+The stages, each saving its result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - result
+   * - map
+     - ``eco/map_spares.tcl``
+     - ``patched.def``, the changed nets without wires
+   * - route
+     - ``eco/route_changed.tcl``
+     - ``trial.def``: the changed nets routed alone on M2 to M4, every other
+       net held as special wiring, checked for markers, opens and the
+       clock rule's spacing
+   * - hold
+     - ``eco/hold_check.tcl``
+     - ``routed.def``, once every endpoint through a rerouted net holds
+       +3 ps at FF in both modes, in the block and flat with revision 2's
+       top
+   * - finish
+     - ``eco/finish.tcl``
+     - database, netlist and wires
+   * - GDS and views
+     - ``flow/tdc_partition/stream.py``, ``flow/tdc_partition/abstract.tcl``
+     - ``final.gds`` and ``views/``, written as the base's
+
+The abstract must not change, since all eight instances at the top take it:
+``make compare-partition-lef`` compares it with the base's and fails on any
+difference. ``make compare-partition-liberty`` holds every port arc of the
+timing models within 5 ps of the base's, the partition's setup margin; the
+rerouted nets move them by their coupling alone.
 
 Sign-off
 --------

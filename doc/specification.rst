@@ -121,11 +121,32 @@ The resolver chooses the count that is far from its own step:
      - B
 
 The wrap check compares (A - B) modulo 4096 with 1 in bins 0 to 15 and with 0 in
-bins 16 to 31. It is applied only where both counts are settled, which is at
-least four bins after each step: bins 4 to 15 and 20 to 31. A failed check
-raises the channel's ``err_wrap`` for one cycle. The hit is still timestamped
-with the chosen count. The bin boundaries of these rules are parameters of the
-resolver, because they follow the front end's latch phases.
+bins 16 to 31. It is applied only in bins where both counts have settled after
+their steps, and revision 3 waits two bins longer than revisions 1 and 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - counts settled
+     - bins checked
+     - ``CHECK_LOW_FIRST_BIN``, ``CHECK_HIGH_FIRST_BIN``
+   * - 1 and 2
+     - four bins after each step
+     - 4 to 15 and 20 to 31
+     - 4, 20
+   * - 3
+     - six bins after each step
+     - 6 to 15 and 22 to 31
+     - 6, 22
+
+A failed check raises the channel's ``err_wrap`` for one cycle, and the top
+counts the pulse in the channel's ``WRAP_COUNT``. A disagreement in a bin that
+is not checked raises nothing, so in revision 3 a disagreement in bins 4, 5, 20
+or 21 is not counted. The chosen count, the epoch extension, the counting of
+the hit in its bin and the timestamp do not depend on the check, and are the
+same in every revision. The bin boundaries of these rules are parameters of
+the resolver, because they follow the front end's latch phases.
 
 Epoch extension
 ---------------
@@ -527,11 +548,13 @@ and no logic is added to reach a size.
 Revisions
 ---------
 
-The top is built in two revisions around the same partition. Revision 1 is
-the base that this document and the interface document describe. Revision 2
-changes the top's register file and nothing else. It refuses a write to
-``ID`` or ``STATUS`` with ``apb_pslverr``, and its ``ID`` reads a new value,
-so you can tell the revisions apart by reading ``ID``.
+The subsystem is built in three revisions. Revision 1 is the base that this
+document and the interface document describe. Revision 2 changes the top's
+register file and nothing else: it refuses a write to ``ID`` or ``STATUS``
+with ``apb_pslverr``. Revision 3 keeps revision 2's behaviour and changes the
+partition's wrap check, which waits six bins after each step instead of four
+(see `Coarse resolver`_). Each revision's ``ID`` reads its own value, so you
+can tell the revisions apart by reading ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -539,17 +562,35 @@ so you can tell the revisions apart by reading ``ID``.
    * - revision
      - ``ID``
      - a write to ``ID`` or ``STATUS``
+     - wrap check
    * - 1
      - 0x7DC0_0001
      - completes without ``apb_pslverr``, no effect
+     - from bins 4 and 20
    * - 2
      - 0x7DC0_0002
      - completes with ``apb_pslverr`` = 1, no effect
+     - from bins 4 and 20
+   * - 3
+     - 0x7DC0_0003
+     - completes with ``apb_pslverr`` = 1, no effect
+     - from bins 6 and 22
 
-Revision 2 is a metal-only ECO on revision 1's final layout. The frozen RTL
-and scripts stay as they are, so make still rebuilds revision 1.
-``make revision2-source`` copies the sources and applies the patch in
-``eco/``, which changes the register file, the reference model and the
-testbench. The change is mapped onto the top's spare cells, and only the nets
-whose pins it changes are routed again, on M4 and below. No cell may be
-added, removed, resized or moved.
+Revisions 2 and 3 are metal-only ECOs, so the frozen RTL and scripts stay as
+they are and make still rebuilds revision 1. Each change is mapped onto its
+level's spare cells, and only the nets whose pins it changes are routed
+again. No cell may be added, removed, resized or moved.
+
+Revision 2 starts from revision 1's final layout of the top, and its nets are
+routed on M4 and below. ``make revision2-source`` copies the sources and
+applies the patch in ``eco/``, which changes the register file, the reference
+model and the testbench.
+
+Revision 3 starts from the base partition's final layout and from revision
+2's final layout of the top. ``make revision3-source`` copies the sources and
+applies revision 2's patch and then revision 3's, which changes the resolver's
+parameters, the register file, the reference model, the testbench and the
+resolver's unit test. Both levels of revision 3 are built and checked from
+that one copy, so their benches simulate the changed partition inside the
+changed top. The partition's pins, outline and abstract do not change, and
+its one layout serves all eight instances.

@@ -316,3 +316,58 @@ test-compare-partition-lef:
 	$(call expect_failure,removed_pin_lef,$(call lef_case,removed_pin),pin $(REMOVED_PIN) only in the base)
 	head -n 100 $(BASE_LEF) > $(LEF_CASES)/cut_short.lef
 	$(call expect_failure,cut_short_lef,$(call lef_case,cut_short),cannot read $(LEF_CASES)/cut_short.lef)
+
+# Timing models of revision 3 of the partition against the base's, at each
+# corner
+BASE_VIEWS ?= $(PARTITION)/views
+REVISION_VIEWS ?= $(PARTITION3_VIEWS)
+LIBERTY_CORNERS := ss tt ff
+liberty_models = $(foreach corner,$(LIBERTY_CORNERS),$(1)/tdc_partition_$(corner).lib)
+
+.PHONY: compare-partition-liberty test-compare-partition-liberty
+
+# A metal-only change inside the partition moves its port arcs only through
+# the coupling and load of the rerouted nets, by a few picoseconds; a move of
+# more than the partition's 5 ps setup margin means the change reached the
+# boundary logic or the models were written another way
+LIBERTY_TOLERANCE ?= 5
+
+compare-partition-liberty:
+	$(call need,$(call liberty_models,$(BASE_VIEWS)) $(call liberty_models,$(REVISION_VIEWS)),compare liberty)
+	failed=""; \
+	for corner in $(LIBERTY_CORNERS); do \
+	    echo "compare liberty: $$corner"; \
+	    python3 scripts/compare_liberty.py --cell tdc_partition --time-tolerance $(LIBERTY_TOLERANCE) \
+	        $(BASE_VIEWS)/tdc_partition_$$corner.lib $(REVISION_VIEWS)/tdc_partition_$$corner.lib \
+	        || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "compare liberty: FAIL at$$failed"; exit 1; fi
+	@echo "compare liberty: PASS at $(LIBERTY_CORNERS)"
+
+# The base must match itself and differ from a copy whose SS model has the
+# scan_en setup arc loosened by 10 ps, and from one whose SS model is cut
+# short. The cases read copies of the base's models, since a rebuild may
+# write the views meanwhile.
+LIBERTY_CASES := $(CASES)/partition_liberty
+LOOSENED_PIN := scan_en
+LOOSENED_LINE := pin $(LOOSENED_PIN). clk setup_rising: rise_constraint: worst -10.000 ps
+CUT_SHORT_LINE := cannot read $(LIBERTY_CASES)/cut_short/tdc_partition_ss.lib: .* the file ends inside
+liberty_case = compare-partition-liberty BASE_VIEWS=$(LIBERTY_CASES)/base REVISION_VIEWS=$(LIBERTY_CASES)/$(1)
+
+test-compare-partition-liberty:
+	$(call need,$(call liberty_models,$(BASE_VIEWS)),test)
+	@rm -rf $(LIBERTY_CASES)
+	for case in base loosened cut_short; do \
+	    mkdir -p $(LIBERTY_CASES)/$$case && cp $(call liberty_models,$(BASE_VIEWS)) $(LIBERTY_CASES)/$$case/; \
+	done
+	@echo "test: base_liberty, which must pass"
+	$(CHECKS_MAKE) $(call liberty_case,base) > $(CASES)/base_liberty.log 2>&1 \
+	    || { echo "test: base_liberty failed, see $(CASES)/base_liberty.log"; exit 1; }
+	@echo "test: base_liberty passed: $$(tail -1 $(CASES)/base_liberty.log)"
+	python3 tests/cases/loosen_model.py $(LIBERTY_CASES)/base/tdc_partition_ss.lib \
+	    $(LIBERTY_CASES)/loosened/tdc_partition_ss.lib --pin $(LOOSENED_PIN) --by 10
+	$(call expect_failure,loosened_liberty,$(call liberty_case,loosened),$(LOOSENED_LINE))
+	lines=$$(wc -l < $(LIBERTY_CASES)/base/tdc_partition_ss.lib); \
+	    head -n $$((lines / 2)) $(LIBERTY_CASES)/base/tdc_partition_ss.lib \
+	    > $(LIBERTY_CASES)/cut_short/tdc_partition_ss.lib
+	$(call expect_failure,cut_short_liberty,$(call liberty_case,cut_short),$(CUT_SHORT_LINE))

@@ -146,6 +146,28 @@ def main():
     share = 100.0 * sum(spares.values()) / placed if placed else 0.0
     print(f"  {'all':40s} {sum(spares.values()):6d} of {placed} placed cells ({share:.1f}%)")
 
+    # Count the spare gates that a change took, those with an input off
+    # their group's tie net, and those left, by the unit that they serve
+    taken = Counter()
+    left = Counter()
+    taken_cells = Counter()
+    for name, (master, pins) in cells.items():
+        if not name.startswith("spare_") or name.endswith(("_tie", "_flop")):
+            continue
+        unit = name.rsplit("_", 3)[0]
+        inputs = [net for pin, net in pins.items() if pin != "Y"]
+        if all(net.endswith("_tie_lo") for net in inputs):
+            left[unit] += 1
+        else:
+            taken[unit] += 1
+            taken_cells[master] += 1
+    print("spare gates taken and left, by unit")
+    for unit in sorted(set(taken) | set(left)):
+        print(f"  {unit:40s} {taken[unit]:6d} taken {left[unit]:6d} left")
+    print(f"  {'all':40s} {sum(taken.values()):6d} taken {sum(left.values()):6d} left")
+    for master, count in sorted(taken_cells.items()):
+        print(f"  taken {master:34s} {count:6d}")
+
 
 if __name__ == "__main__":
     main()

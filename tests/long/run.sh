@@ -16,7 +16,7 @@ mkdir -p "$build"
 cd "$root"
 
 # Take the sources, include folders and clock period from the top's design file
-design=designs/tdc_top.json
+design=${3:-designs/tdc_top.json}
 read -r -a sources < <(python3 -c 'import json, sys
 d = json.load(open(sys.argv[1]))
 print(" ".join(d["files"] + d["bench"]["files"]))' "$design") || exit 1

@@ -1,0 +1,313 @@
+# Revision 3 of both levels, a metal-only ECO on the partition and on
+# revision 2 of the top
+
+REVISION3 := $(BUILD)/revision3
+REVISION3_SOURCE := $(REVISION3)/source
+REVISION3_COPIED := rtl model tb macros tests/unit
+REVISION3_PATCHES := eco/revision2.patch eco/revision3.patch
+
+.PHONY: revision3-source
+
+# Copy the base sources and apply both revisions' patches to the copy
+$(REVISION3)/source.inputs: $(REVISION3_PATCHES) $(shell find $(REVISION3_COPIED) -type f 2>/dev/null)
+$(REVISION3_SOURCE)/patched: $(REVISION3)/source.inputs
+	@echo "revision3: patching a copy of $(REVISION3_COPIED)"
+	rm -rf $(REVISION3_SOURCE)
+	mkdir -p $(REVISION3_SOURCE)/tests
+	cp -r $(filter-out tests/%,$(REVISION3_COPIED)) $(REVISION3_SOURCE)/
+	cp -r $(filter tests/%,$(REVISION3_COPIED)) $(REVISION3_SOURCE)/tests/
+	$(foreach patch,$(REVISION3_PATCHES),patch -p1 -d $(REVISION3_SOURCE) --no-backup-if-mismatch < $(patch) &&) true
+	touch $@
+
+revision3-source: $(REVISION3_SOURCE)/patched
+
+# Revision 3's RTL, as file lists of the patched copy
+$(REVISION3)/%.f: $(REVISION3_SOURCE)/patched rtl/%.f
+	sed 's|^rtl/|$(REVISION3_SOURCE)/rtl/|' rtl/$*.f > $@
+
+# Partition
+
+PARTITION3 := $(BUILD)/tdc_partition_rev3
+PARTITION3_VIEWS := $(PARTITION3)/views
+
+$(PARTITION3)/synth.inputs: $(REVISION3)/tdc_partition.f $(REVISION3_SOURCE)/patched $(PARTITION_SDC) tools/synth.tcl \
+                            $(KIT)/files.txt
+$(PARTITION3)/synth.v: $(PARTITION3)/synth.inputs
+	$(call synthesize,tdc_partition,$(REVISION3)/tdc_partition.f,$(PARTITION_SDC),$(PARTITION3))
+
+# Map each channel's change onto its own spares on the base partition's
+# final database, and take the wires off every net whose pins changed
+$(PARTITION3)/patched.def: export LOGIC := eco/revision3_partition_logic.tcl
+$(PARTITION3)/patched.def: export BASE_ODB := $(PARTITION)/final.odb
+$(PARTITION3)/patched.def: export CHANGED_NETS := $(PARTITION3)/changed_nets.txt
+$(PARTITION3)/patched.def: export MAP_REPORT := $(PARTITION3)/map.rpt
+$(PARTITION3)/patched.def: export PATCHED_DEF := $(PARTITION3)/patched.def
+$(PARTITION3)/patched.inputs: $(PARTITION)/final.odb eco/map_spares.tcl eco/revision3_partition_logic.tcl
+$(PARTITION3)/patched.def: $(PARTITION3)/patched.inputs
+	$(call layout,eco/map_spares.tcl,tdc_partition,$(PARTITION3),patched)
+
+# Route the changed nets alone on M2 to M4, every other wire held, into a
+# trial layout
+$(PARTITION3)/trial.def: export PATCHED_DEF := $(PARTITION3)/patched.def
+$(PARTITION3)/trial.def: export CHANGED_NETS := $(PARTITION3)/changed_nets.txt
+$(PARTITION3)/trial.def: export MAX_LAYER := M4
+$(PARTITION3)/trial.def: export ROUTED_DEF := $(PARTITION3)/trial.def
+$(PARTITION3)/trial.def: export ROUTE_REPORT := $(PARTITION3)/route.rpt
+$(PARTITION3)/trial.inputs: $(PARTITION3)/patched.def eco/route_changed.tcl eco/rule_spacing.tcl $(wildcard eco/*.py)
+$(PARTITION3)/trial.def: $(PARTITION3)/trial.inputs
+	$(call layout,eco/route_changed.tcl,tdc_partition,$(PARTITION3),trial)
+
+# Hold at FF on every endpoint through a rerouted net, in the block and flat
+# with the top of $(5) and the partition of $(6), each mode in a session of
+# its own; the trial becomes the routed layout only once every one passes.
+# Arguments: level $(1), folder $(2), block views $(3) (LEF, FF Liberty),
+# margin $(4).
+define eco_hold
+	@rm -f $(2)/routed.def $(2)/hold_*.rpt
+	for mode in func shift; do \
+	    for scope in block flat; do \
+	        DESIGN=$(1) SCOPE=$$scope MODE=$$mode BUILD_DIR=$(2) KIT_DIR=$(KIT) THREADS=$(THREADS) MARGIN=$(4) \
+	            CHANGED_NETS=$(2)/changed_nets.txt TRIAL_DEF=$(2)/trial.def REPORT=$(2)/hold_$${scope}_$$mode.rpt \
+	            TRIAL_SPEF=$(2)/trial.spef TRIAL_NETLIST=$(2)/trial.v \
+	            $(if $(3),PARTITION_LEF=$(word 1,$(3)) PARTITION_LIB=$(word 2,$(3)) BLOCK_LIB=$(word 2,$(3))) \
+	            TOP_NETLIST=$(word 1,$(5)) TOP_SPEF=$(word 2,$(5)) \
+	            PARTITION_NETLIST=$(word 1,$(6)) PARTITION_SPEF=$(word 2,$(6)) \
+	            $(PLACE_ROUTE) eco/hold_check.tcl > $(2)/hold_$${scope}_$$mode.log 2>&1; \
+	        grep "^eco hold" $(2)/hold_$${scope}_$$mode.log; \
+	        grep -q "^eco hold: .*: PASS" $(2)/hold_$${scope}_$$mode.log || exit 1; \
+	    done; \
+	done
+	cp $(2)/trial.def $(2)/routed.def
+endef
+
+REVISION3_HOLD_MARGIN := 3
+$(PARTITION3)/routed.def: private THREADS := 4
+$(PARTITION3)/routed.inputs: $(PARTITION3)/trial.def eco/hold_check.tcl $(REVISION2)/final.v
+$(PARTITION3)/routed.def: $(PARTITION3)/routed.inputs
+	$(call eco_hold,tdc_partition,$(PARTITION3),,$(REVISION3_HOLD_MARGIN),$(REVISION2)/final.v $(REVISION2)/final.spef,$(PARTITION3)/trial.v $(PARTITION3)/trial.spef)
+
+# Final database, netlist and wires, GDS and views of the revision
+$(PARTITION3)/final.odb: export ROUTED_DEF := $(PARTITION3)/routed.def
+$(PARTITION3)/final.inputs: $(PARTITION3)/routed.def eco/finish.tcl $(PARTITION_SETUP)
+$(PARTITION3)/final.odb: $(PARTITION3)/final.inputs
+	$(call layout,eco/finish.tcl,tdc_partition,$(PARTITION3),final)
+$(PARTITION3)/final.def $(PARTITION3)/final.v: $(PARTITION3)/final.odb ;
+
+$(PARTITION3)/final.gds: $(PARTITION3)/final.def $(PARTITION_FLOW)/stream.py
+	@echo "stream: tdc_partition revision 3"
+	klayout -zz -r $(PARTITION_FLOW)/stream.py -rd design=$(PARTITION3)/final.def -rd tech=$(KIT_TECH) \
+	    -rd lefs="$(realpath $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef))" \
+	    -rd libraries="$(KIT_GDS)" -rd allow_empty=fakeregfile -rd output=$(PARTITION3)/final_new.gds \
+	    2>&1 | tee $(PARTITION3)/stream.log
+	mv $(PARTITION3)/final_new.gds $@
+
+$(PARTITION3_VIEWS)/tdc_partition.lef: $(PARTITION3)/final.odb $(PARTITION3)/final.gds $(PARTITION_SETUP) \
+                                       $(PARTITION_FLOW)/abstract.tcl scripts/latency_bounds.py scripts/port_drive.tcl \
+                                       scripts/port_drive.py
+	mkdir -p $(PARTITION3_VIEWS)
+	$(call write_views,final,$(PARTITION3_VIEWS),$(PARTITION3))
+	cp $(PARTITION3)/final.v $(PARTITION3_VIEWS)/tdc_partition.v
+	cp $(PARTITION3)/final.gds $(PARTITION3_VIEWS)/tdc_partition.gds
+	cp constraints/tdc_partition/func.sdc constraints/tdc_partition/shift.sdc $(PARTITION3_VIEWS)/
+$(addprefix $(PARTITION3_VIEWS)/tdc_partition,_ss.lib _tt.lib _ff.lib .v .gds): $(PARTITION3_VIEWS)/tdc_partition.lef ;
+
+# Top
+
+TOP3 := $(BUILD)/tdc_top_rev3
+TOP3_PARTITION_LEF := $(PARTITION3_VIEWS)/tdc_partition.lef
+TOP3_PARTITION_LIB := $(PARTITION3_VIEWS)/tdc_partition_ss.lib
+TOP3_PARTITION_GDS := $(PARTITION3_VIEWS)/tdc_partition.gds
+$(TOP3)/%: private THREADS := 4
+
+$(TOP3)/synth.v: private export BLOCK_LIBS := $(TOP3_PARTITION_LIB)
+$(TOP3)/synth.inputs: $(REVISION3)/tdc_top.f $(REVISION3_SOURCE)/patched $(TOP_SDC) tools/synth.tcl \
+                      $(KIT)/files.txt $(TOP3_PARTITION_LIB)
+$(TOP3)/synth.v: $(TOP3)/synth.inputs
+	$(call synthesize,tdc_top,$(REVISION3)/tdc_top.f,$(TOP_SDC),$(TOP3))
+
+# Map the ID change onto the register file's spares on revision 2's final
+# database
+$(TOP3)/patched.def: export LOGIC := eco/revision3_top_logic.tcl
+$(TOP3)/patched.def: export BASE_ODB := $(REVISION2)/final.odb
+$(TOP3)/patched.def: export CHANGED_NETS := $(TOP3)/changed_nets.txt
+$(TOP3)/patched.def: export MAP_REPORT := $(TOP3)/map.rpt
+$(TOP3)/patched.def: export PATCHED_DEF := $(TOP3)/patched.def
+$(TOP3)/patched.inputs: $(REVISION2)/final.odb eco/map_spares.tcl eco/revision3_top_logic.tcl
+$(TOP3)/patched.def: $(TOP3)/patched.inputs
+	$(call layout,eco/map_spares.tcl,tdc_top,$(TOP3),patched)
+
+$(TOP3)/trial.def: export BLOCK_LEF := $(TOP3_PARTITION_LEF)
+$(TOP3)/trial.def: export PATCHED_DEF := $(TOP3)/patched.def
+$(TOP3)/trial.def: export CHANGED_NETS := $(TOP3)/changed_nets.txt
+$(TOP3)/trial.def: export MAX_LAYER := M4
+$(TOP3)/trial.def: export ROUTED_DEF := $(TOP3)/trial.def
+$(TOP3)/trial.def: export ROUTE_REPORT := $(TOP3)/route.rpt
+$(TOP3)/trial.inputs: $(TOP3)/patched.def $(TOP3_PARTITION_LEF) eco/route_changed.tcl eco/rule_spacing.tcl \
+                      $(wildcard eco/*.py)
+$(TOP3)/trial.def: $(TOP3)/trial.inputs
+	$(call layout,eco/route_changed.tcl,tdc_top,$(TOP3),trial)
+
+$(TOP3)/routed.inputs: $(TOP3)/trial.def eco/hold_check.tcl $(TOP3_PARTITION_LEF) $(PARTITION3_VIEWS)/tdc_partition_ff.lib \
+                       $(PARTITION3)/final.v
+$(TOP3)/routed.def: $(TOP3)/routed.inputs
+	$(call eco_hold,tdc_top,$(TOP3),$(TOP3_PARTITION_LEF) $(PARTITION3_VIEWS)/tdc_partition_ff.lib,$(REVISION3_HOLD_MARGIN),$(TOP3)/trial.v $(TOP3)/trial.spef,$(PARTITION3)/final.v $(PARTITION3)/final.spef)
+
+$(TOP3)/final.odb: export SDC := $(TOP_SDC)
+$(TOP3)/final.odb: export PARTITION_LEF := $(TOP3_PARTITION_LEF)
+$(TOP3)/final.odb: export PARTITION_LIB := $(TOP3_PARTITION_LIB)
+$(TOP3)/final.odb: export ROUTED_DEF := $(TOP3)/routed.def
+$(TOP3)/final.inputs: $(TOP3)/routed.def eco/finish.tcl $(TOP_FLOW)/setup.tcl $(TOP3_PARTITION_LEF) $(TOP3_PARTITION_LIB)
+$(TOP3)/final.odb: $(TOP3)/final.inputs
+	$(call layout,eco/finish.tcl,tdc_top,$(TOP3),final)
+$(TOP3)/final.def $(TOP3)/final.v: $(TOP3)/final.odb ;
+
+TOP3_LEFS := $(filter-out $(abspath $(TOP_PARTITION_LEF)),$(TOP_LEFS)) $(abspath $(TOP3_PARTITION_LEF))
+$(TOP3)/final.gds: $(TOP3)/final.def $(TOP3_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
+	@echo "gds: tdc_top revision 3"
+	klayout -zz -r $(TOP_FLOW)/merge_gds.py -rd tech_file=$(KIT_SOURCE)/KLayout/asap7.lyt -rd def_file=$(TOP3)/final.def \
+	    -rd lef_files="$(TOP3_LEFS)" -rd block_gds=$(TOP3_PARTITION_GDS) \
+	    -rd cell_gds="$(foreach flavour,L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+	    -rd allow_empty=fakeregfile_32x46 -rd out_file=$(TOP3)/final_new.gds 2>&1 | tee $(TOP3)/gds.log
+	mv $(TOP3)/final_new.gds $@
+
+.PHONY: revision3-partition revision3-partition-views revision3-top revision3 revision3-gds
+revision3-partition: $(PARTITION3)/final.odb
+revision3-partition-views: $(PARTITION3_VIEWS)/tdc_partition.lef
+revision3-top: $(TOP3)/final.odb
+revision3: $(PARTITION3)/final.gds $(PARTITION3_VIEWS)/tdc_partition.lef $(TOP3)/final.gds $(PARTITION3)/synth.v \
+           $(TOP3)/synth.v
+revision3-gds: $(PARTITION3)/final.gds $(TOP3)/final.gds
+
+# Proofs: each level's change mapped onto its placed base, proved equal to
+# revision 3's RTL, so that CI checks the gate-level changes. The top's
+# change refers to revision 2's nets, so revision 2 is mapped first.
+REVISION3_PROOF := $(REVISION3)/proof
+PARTITION3_LOGIC ?= eco/revision3_partition_logic.tcl
+TOP3_LOGIC ?= eco/revision3_top_logic.tcl
+
+.PHONY: revision3-proof revision3-partition-proof revision3-top-proof test-revision3-proof
+revision3-proof: revision3-partition-proof revision3-top-proof
+
+revision3-partition-proof: private THREADS := 4
+revision3-partition-proof: export LOGIC := $(PARTITION3_LOGIC)
+revision3-partition-proof: export BASE_ODB := $(PARTITION)/place.odb
+revision3-partition-proof: export CHANGED_NETS := $(REVISION3_PROOF)/partition/changed_nets.txt
+revision3-partition-proof: export MAP_REPORT := $(REVISION3_PROOF)/partition/map.rpt
+revision3-partition-proof: export PATCHED_DEF := $(REVISION3_PROOF)/partition/placed.def
+revision3-partition-proof: export PATCHED_NETLIST := $(REVISION3_PROOF)/partition/placed.v
+revision3-partition-proof: export REMOVE_CELLS := TAPCELL_ASAP7_75t_L
+revision3-partition-proof: export STRIP_PORTS := scan_out*
+revision3-partition-proof: $(PARTITION)/place.odb $(REVISION3)/tdc_partition.f $(PARTITION3)/synth.v
+	mkdir -p $(REVISION3_PROOF)/partition
+	$(call layout,eco/map_spares.tcl,tdc_partition,$(REVISION3_PROOF)/partition,map)
+	$(call prove_equal,tdc_partition,$(REVISION3)/tdc_partition.f,$(PARTITION3)/synth_stages,$(REVISION3_PROOF)/partition/placed.v,$(REVISION3_PROOF)/partition/equivalence)
+
+revision3-top-proof: private THREADS := 4
+revision3-top-proof: export LOGIC := $(TOP3_LOGIC)
+revision3-top-proof: export BASE_ODB := $(REVISION2_PROOF)/placed.odb
+revision3-top-proof: export CHANGED_NETS := $(REVISION3_PROOF)/top/changed_nets.txt
+revision3-top-proof: export MAP_REPORT := $(REVISION3_PROOF)/top/map.rpt
+revision3-top-proof: export PATCHED_DEF := $(REVISION3_PROOF)/top/placed.def
+revision3-top-proof: export PATCHED_NETLIST := $(REVISION3_PROOF)/top/placed.v
+revision3-top-proof: export STRIP_PORTS := scan_out*
+revision3-top-proof: $(TOP)/place.odb $(REVISION3)/tdc_top.f
+	[ -f $(REVISION2_PROOF)/placed.odb ] || $(MAKE) --no-print-directory revision2-proof
+	mkdir -p $(REVISION3_PROOF)/top
+	$(call layout,eco/map_spares.tcl,tdc_top,$(REVISION3_PROOF)/top,map)
+	$(call prove_top_equal,tdc_top,$(REVISION3)/tdc_top.f,$(TOP_PARTITION_LIB),tdc_partition,$(REVISION3_PROOF)/top/placed.v,$(REVISION3_PROOF)/top/equivalence,clk apb_pclk)
+
+# Each proof must fail on a change with one input swapped: bin[0] for bin[1]
+# in the partition, the registered write for the read in the top
+REVISION3_CASES := $(REVISION3)/cases
+define expect_unequal
+	if cmp -s $(2) $(REVISION3_CASES)/$(1).tcl; then echo "test: nothing swapped in $(1)"; exit 1; fi
+	@echo "test: proof of $(1), which must fail"
+	if $(MAKE) --no-print-directory $(3) REVISION3_PROOF=$(REVISION3_CASES)/$(1) \
+	    > $(REVISION3_CASES)/$(1).log 2>&1; then echo "test: the proof passed $(1)"; exit 1; fi
+	grep -q "NOT-EQUIVALENT" $(REVISION3_CASES)/$(1).log
+	@echo "test: the proof fails on $(1)"
+endef
+
+test-revision3-proof: $(PARTITION)/place.odb $(TOP)/place.odb $(REVISION3)/tdc_partition.f $(REVISION3)/tdc_top.f
+	@mkdir -p $(REVISION3_CASES)
+	sed 's|B $$decoder.bin\\\[1\\\]/QN|B $$decoder.bin\\\[0\\\]/QN|' $(PARTITION3_LOGIC) > $(REVISION3_CASES)/partition_swapped_bit.tcl
+	$(call expect_unequal,partition_swapped_bit,$(PARTITION3_LOGIC),revision3-partition-proof PARTITION3_LOGIC=$(REVISION3_CASES)/partition_swapped_bit.tcl)
+	sed 's|A1 eco_respond_read|A1 eco_respond_write|' $(TOP3_LOGIC) > $(REVISION3_CASES)/top_swapped_bit.tcl
+	$(call expect_unequal,top_swapped_bit,$(TOP3_LOGIC),revision3-top-proof TOP3_LOGIC=$(REVISION3_CASES)/top_swapped_bit.tcl)
+
+# The ECO stage's own checks must fail on bad input: the rule spacing on a
+# wire placed inside a clock rule, and the hold gate on a margin above the
+# trial's worst hold
+.PHONY: test-eco-rule-spacing test-eco-hold
+test-eco-rule-spacing: $(PARTITION3)/final.def $(TOP3)/final.def
+	@mkdir -p $(REVISION3_CASES)/rule_spacing_partition $(REVISION3_CASES)/rule_spacing_top
+	KIT_DIR=$(KIT) CHECK_DEF=$(PARTITION3)/final.def CHANGED_NETS=$(PARTITION3)/changed_nets.txt \
+	    REPORT_DIR=$(REVISION3_CASES)/rule_spacing_partition $(PLACE_ROUTE) tests/cases/rule_spacing.tcl \
+	    2>&1 | tee $(REVISION3_CASES)/rule_spacing_partition.log | grep "^rule spacing"
+	grep -q "^rule spacing: PASS" $(REVISION3_CASES)/rule_spacing_partition.log
+	KIT_DIR=$(KIT) BLOCK_LEF=$(TOP3_PARTITION_LEF) CHECK_DEF=$(TOP3)/final.def CHANGED_NETS=$(TOP3)/changed_nets.txt \
+	    REPORT_DIR=$(REVISION3_CASES)/rule_spacing_top $(PLACE_ROUTE) tests/cases/rule_spacing.tcl \
+	    2>&1 | tee $(REVISION3_CASES)/rule_spacing_top.log | grep "^rule spacing"
+	grep -q "^rule spacing: PASS" $(REVISION3_CASES)/rule_spacing_top.log
+
+test-eco-hold: $(PARTITION3)/trial.def
+	@mkdir -p $(REVISION3_CASES)/hold
+	if DESIGN=tdc_partition SCOPE=block MODE=func BUILD_DIR=$(REVISION3_CASES)/hold KIT_DIR=$(KIT) THREADS=4 MARGIN=40 \
+	    CHANGED_NETS=$(PARTITION3)/changed_nets.txt TRIAL_DEF=$(PARTITION3)/trial.def REPORT=$(REVISION3_CASES)/hold/hold.rpt \
+	    TRIAL_SPEF=$(REVISION3_CASES)/hold/trial.spef TRIAL_NETLIST=$(REVISION3_CASES)/hold/trial.v \
+	    $(PLACE_ROUTE) eco/hold_check.tcl > $(REVISION3_CASES)/hold/hold.log 2>&1; then \
+	    echo "test: the hold gate passed a 40 ps margin"; exit 1; fi
+	grep "^eco hold" $(REVISION3_CASES)/hold/hold.log
+	grep -q "^eco hold: block func: FAIL" $(REVISION3_CASES)/hold/hold.log
+	@echo "test: the hold gate fails below a 40 ps margin"
+
+# Sign-off of both levels of the revision, then the project's own checks on
+# its layouts, each taking revision 3's partition files by explicit path
+REVISION3_CHECKS := $(BUILD)/checks/revision3
+REVISION3_ON := CHECKS=$(REVISION3_CHECKS) PARTITION_LAYOUT=$(PARTITION3)/final.def TOP_LAYOUT=$(TOP3)/final.def \
+                PARTITION_SIGNOFF_NAME=tdc_partition_rev3 TOP_SIGNOFF_NAME=tdc_top_rev3 \
+                FINAL_PARTITION_DEF=$(PARTITION3)/final.def FINAL_TOP_DEF=$(TOP3)/final.def \
+                FINAL_PARTITION_SYNTH=$(PARTITION3)/synth.v \
+                TOP_PARTITION_LEF=$(TOP3_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP3_PARTITION_LIB) \
+                PARTITION_RTL=$(REVISION3)/tdc_partition.f TOP_RTL=$(REVISION3)/tdc_top.f \
+                XPROP_PARTITION_NETLIST=$(PARTITION3)/synth.v XPROP_TOP_NETLIST=$(TOP3)/synth.v
+
+.PHONY: signoff-revision3 signoff-revision3-partition signoff-revision3-top revision3-checks revision3-wiring \
+        long-runs-revision3
+signoff-revision3: signoff-revision3-partition
+	$(MAKE) signoff-revision3-top
+
+signoff-revision3-partition: revision3
+	signoff run signoff/tdc_partition_rev3.toml $(SIGNOFF_FLAGS)
+
+signoff-revision3-top: revision3
+	signoff run signoff/tdc_top_rev3.toml $(SIGNOFF_FLAGS)
+	$(MAKE) revision3-checks
+
+revision3-checks: revision3
+	$(MAKE) revision3-wiring compare-partition-lef test-compare-partition-lef compare-partition-liberty \
+	    test-compare-partition-liberty test-eco-rule-spacing test-eco-hold \
+	    revision3-proof test-revision3-proof revision3-costs
+	$(MAKE) check-partition-power PARTITION_POWER_CONFIG=signoff/tdc_top_rev3.toml \
+	    PARTITION_POWER_REPORT=$(BUILD)/signoff/tdc_partition_rev3/report.json
+	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan $(REVISION3_ON)
+	$(MAKE) long-runs-revision3
+
+# Every net that the change did not touch keeps its starting layout's wiring,
+# at both levels
+revision3-wiring: $(PARTITION3)/final.def $(TOP3)/final.def
+	python3 eco/compare_wiring.py $(PARTITION)/final.def $(PARTITION3)/final.def \
+	    --changed $(PARTITION3)/changed_nets_touched.txt | tee $(PARTITION3)/wiring.rpt
+	python3 eco/compare_wiring.py $(REVISION2)/final.def $(TOP3)/final.def \
+	    --changed $(TOP3)/changed_nets_touched.txt | tee $(TOP3)/wiring.rpt
+
+# Windows of 2^17 to 2^20 hits on revision 3's RTL
+long-runs-revision3: $(REVISION3_SOURCE)/patched
+	tests/long/run.sh $(BUILD)/long_revision3 $(THREADS) designs/tdc_top_rev3.json
+
+# Hold buffers, SLVT cells and spare gates taken and left at both levels
+.PHONY: revision3-costs
+revision3-costs: $(PARTITION3)/final.odb $(TOP3)/final.odb
+	python3 scripts/netlist_costs.py $(PARTITION3)/final.v $(PARTITION3)/synth.v | tee $(PARTITION3)/costs.rpt
+	python3 scripts/netlist_costs.py $(TOP3)/final.v $(TOP3)/synth.v | tee $(TOP3)/costs.rpt
