@@ -371,6 +371,10 @@ test-handoff-boundary`` shows it failing on a partition model whose
 ``scan_en`` setup arcs were loosened by 10 ps, and on the partition's
 ``func`` constraints with a 300 ps clock.
 
+.. boundary tables begin. The tables up to "boundary tables end" are written by
+   make boundary-tables (scripts/boundary_tables.py) from build/handoff/boundary.
+   Edit the script, not the tables.
+
 .. list-table:: ``tdc_top``, worst slack at the pins in ``func`` (ps), hand-off build of record-2's layouts
    :header-rows: 1
 
@@ -755,6 +759,8 @@ test-handoff-boundary`` shows it failing on a partition model whose
      - 4747.5
      - 7.4
      - 8.5
+
+.. boundary tables end
 
 Every model reads at most 0.6 ps kinder and 1.5 ps tighter than its routed
 block, and no group has negative slack in a mode that times it. Before the

@@ -80,7 +80,7 @@ def main():
         if not os.path.isfile(layout):
             raise SystemExit(f"manifest: no layout {layout}")
         written = datetime.datetime.fromtimestamp(os.path.getmtime(layout), datetime.timezone.utc)
-        lines.append(f"layout:  {os.path.abspath(layout)}, written {written:%Y-%m-%d %H:%M} UTC")
+        lines.append(f"layout:  {os.path.abspath(layout)}, written {written:%Y-%m-%d %H:%M} UTC, sha1 {sha1(layout)}")
     lines.append(f"commit:  {commit} ({described})")
     lines.append(f"tree:    {tree}")
     for path in changed + untracked:
