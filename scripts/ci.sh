@@ -33,22 +33,31 @@ function_checks() {
         --only lock,design,bench --out build/ci/signoff_partition
 }
 
-# Revision 2 of the top gets the same function checks as the base top, on
-# its patched copy of the sources
-revision2_checks() {
-    step signoff-revision2-function bash -c "make revision2-source && signoff run signoff/tdc_top_rev2.toml \
-        --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_revision2"
+# The revisions run on their patched copies of the sources. Revision 3 gets
+# the base's function checks, and revision 2, which it contains, its lock,
+# design and bench; the whole sign-off runs revision 2's coverage and mutants.
+revision_checks() {
+    step signoff-revision2-function signoff run signoff/tdc_top_rev2.toml \
+        --only lock,design,bench --out build/ci/signoff_revision2
+    step signoff-revision3-function signoff run signoff/tdc_top_rev3.toml \
+        --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_revision3
+    step signoff-revision3-partition-function signoff run signoff/tdc_partition_rev3.toml \
+        --only lock,design,bench --out build/ci/signoff_revision3_partition
 }
 
 layout_checks() {
     step partition-place make ci-partition-place
     # Place the top on the partition's placed abstract, as CI routes nothing
     step top-place make ci-top-place TOP_PARTITION_VIEWS=abstract
+    # Map revision 3's changes onto both placed levels and prove them
+    step revision3-proofs make revision3-proof test-revision3-proof TOP_PARTITION_VIEWS=abstract
 }
 
 step unit-tests make unit
+# Patch the revisions' copies of the sources once, ahead of the steps that read them
+step revision-sources make revision2-source revision3-source
 function_checks &
-revision2_checks &
+revision_checks &
 layout_checks
 wait
 
@@ -56,4 +65,4 @@ passed=$(grep -lx passed "$results"/* 2>/dev/null | wc -l)
 failed=$(grep -lx failed "$results"/* 2>/dev/null | wc -l)
 [ "$failed" -eq 0 ] || echo "ci: failed steps: $(grep -lx failed "$results"/* | xargs -n 1 basename | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
