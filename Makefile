@@ -249,12 +249,17 @@ signoff-top: $(TOP)/final.def $(TOP)/final.gds
 
 # The layouts are built first, one stage at a time. The partitions' runs then
 # go side by side, and the three tops' runs after them, since each top's
-# levels check reads its partition's run.
+# levels check reads its partition's run. Each runs in a make of its own
+# without a job server, because their own checks share folders within a
+# revision.
+side_by_side = pids=""; for target in $(1); do $(MAKE) -j 1 $$target & pids="$$pids $$!"; done; \
+               failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
+
 signoff:
 	$(MAKE) $(PARTITION)/final.gds $(VIEWS)/tdc_partition.lef $(TOP)/final.gds $(REVISION2)/final.gds \
 	    $(REVISION2)/synth.v revision3
-	$(MAKE) -j 2 --output-sync=line signoff-partition signoff-revision3-partition
-	$(MAKE) -j 3 --output-sync=line signoff-base-top signoff-revision2 signoff-revision3-top
+	$(call side_by_side,signoff-partition signoff-revision3-partition)
+	$(call side_by_side,signoff-base-top signoff-revision2 signoff-revision3-top)
 
 signoff-base-top: signoff-top
 	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan check-partition-power long-runs
