@@ -2,8 +2,11 @@
 # Unit tests
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-logs="$root/build/unit"
+# A revision's patched copy of the sources may be given, with its log folder
+if [ -n "$1" ]; then root=$(cd "$1" && pwd); fi
+logs=${2:-$root/build/unit}
 mkdir -p "$logs"
+logs=$(cd "$logs" && pwd)
 passed=0
 failed=0
 
