@@ -288,7 +288,7 @@ signoff-revision3-top: revision3
 revision3-checks: revision3
 	$(MAKE) revision3-wiring compare-partition-lef test-compare-partition-lef compare-partition-liberty \
 	    test-compare-partition-liberty test-eco-rule-spacing test-eco-hold \
-	    revision3-proof test-revision3-proof revision3-costs
+	    revision3-proof test-revision3-proof revision3-costs unit-revision3
 	$(MAKE) check-partition-power PARTITION_POWER_CONFIG=signoff/tdc_top_rev3.toml \
 	    PARTITION_POWER_REPORT=$(BUILD)/signoff/tdc_partition_rev3/report.json
 	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan $(REVISION3_ON)
@@ -311,3 +311,9 @@ long-runs-revision3: $(REVISION3_SOURCE)/patched
 revision3-costs: $(PARTITION3)/final.odb $(TOP3)/final.odb
 	python3 scripts/netlist_costs.py $(PARTITION3)/final.v $(PARTITION3)/synth.v | tee $(PARTITION3)/costs.rpt
 	python3 scripts/netlist_costs.py $(TOP3)/final.v $(TOP3)/synth.v | tee $(TOP3)/costs.rpt
+
+# Unit benches of the patched copy, the resolver's and the APB register's
+# among them
+.PHONY: unit-revision3
+unit-revision3: $(REVISION3_SOURCE)/patched
+	tools/unit_tests.sh $(REVISION3_SOURCE) $(BUILD)/unit_revision3

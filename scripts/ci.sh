@@ -54,9 +54,9 @@ layout_checks() {
         --only lock,design,bench --out build/ci/signoff_revision2
 }
 
-step unit-tests make unit
 # Patch the revisions' copies of the sources once, ahead of the steps that read them
 step revision-sources make revision2-source revision3-source
+step unit-tests make unit unit-revision3
 function_checks &
 revision_checks &
 layout_checks
