@@ -253,7 +253,8 @@ the others in the implementation.
      - Obstructions over the held shapes of each net with a rule, grown by
        the rule's extra spacing, stand in for the rule during the ECO route.
      - a count of ECO wires against clock shapes on the revision's layout
-     - no ECO wire under the rule on record-3's layout, by a count outside the flow
+     - no ECO wire under the rule on record-3's layout, by a count outside the
+       flow; the ECO route checks it since release 1.3 (DR-33)
    * - DR-24
      - The route's gate took a changed net as routed if it had any wire, so a
        net joined to two of its three pins would be spliced in, and only the
@@ -264,3 +265,164 @@ the others in the implementation.
      - ``make test-revision2-route``, in which the check finds a changed net
        with its wires taken off
      - passes: ``test-revision2-route`` in release-3
+
+Release 1.3: revision 3
+-----------------------
+
+Revision 3 changes the partition's wrap check and the top's ``ID`` as
+metal-only changes on both levels. Its plan was reviewed in the same way
+before it was built, by working cases through the plan alone; the last three
+rows come from building it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-25
+     - The revision's top configuration names revision 3's partition views,
+       but the flat timing, the scan shift, the four-state check, the GDS
+       merge, the ECO's own flat hold check and the hand-off read the base
+       partition's netlist, wires and views. The rerouted ``bin`` nets are
+       then never timed flat, and the hand-off pairs revision 3's top with
+       the base partition, whose ``err_wrap`` still pulses in bins 4, 5, 20
+       and 21. A shared file holding the partition's views would do the
+       same inside the sign-off.
+     - serious
+     - The shared files hold no partition view. Each top configuration
+       names its own partition's LEF, Liberty, GDS and report, and every own
+       check and the hand-off take revision 3's partition files by explicit
+       path (``REVISION3_ON`` in ``eco/revision3.mk``, ``HANDOFF_PARTITION``).
+     - the top's ``levels`` check on revision 3's partition run; the flat
+       timing log naming revision 3's netlist; the hand-off manifest's SHA-1
+       of revision 3's partition GDS
+     - pending release-4
+   * - DR-26
+     - A source tree for each level lets the partition's bench run the new
+       partition in a revision 1 top and the top's bench the base partition,
+       so that no bench simulates what ships. With one tree, the netlist
+       benches still simulate each level's netlist with the other level as
+       RTL.
+     - medium
+     - One tree (``make revision3-source``) that both design files name.
+       The pair of final netlists is simulated together only by the scan
+       shift and the four-state check, not on the workload: listed as open.
+     - both configurations' benches on one tree; scan shift and four-state
+       check of both final netlists
+     - pending release-4; the workload on both netlists is not run
+   * - DR-27
+     - The change taps ``bin``, whose bits also drive the SRAM write address,
+       the partition's thinnest hold path at release 1.2. Each tapped net is
+       routed again whole, since the held-net route keeps no part of a net
+       that it routes, and a shorter route loses hold that only the sign-off
+       would see.
+     - medium
+     - The mask is ``bin[3] | bin[1]`` (DR-28), so two bits are tapped. The
+       route is taken only once hold at FF through every rerouted net, to
+       every endpoint that it reaches (the SRAM write address among them),
+       passes +3 ps in the block and flat, in both modes. The SRAM has a
+       typical-only view, so its hold figures are estimates.
+     - ``eco/hold_check.tcl`` in the ECO; ``make test-eco-hold``, in which
+       the gate fails at a 40 ps margin; the sign-off's hold
+     - worst +19.5 ps through a rerouted net (channel 5's SRAM
+       ``waddr_in[3]``), revision3-1
+   * - DR-28
+     - The plan masks the old check input with ``bin[3] | bin[2] & bin[1]``.
+       The old input is already zero outside ``bin[3] | bin[2]``, so
+       ``bin[3] | bin[1]`` gives the same function in all 32 bins and taps
+       one net less in each channel.
+     - medium
+     - Mask with ``bin[3] | bin[1]``: two NAND2 and an inverter a channel,
+       59 nets in place of 68.
+     - proof of the mapped partition against revision 3's RTL; the proof
+       fails with ``bin[0]`` for ``bin[1]``
+     - passes: ``make revision3-proof test-revision3-proof`` (revision3-1)
+   * - DR-29
+     - Generalising revision 2's mapping, routing and finishing scripts for
+       both levels changes the inputs of revision 2's build, so make rebuilds
+       it, and revision 3's top would start from a layout other than
+       release 1.2's.
+     - medium
+     - The shared scripts keep revision 2's results: revision 2 is rebuilt
+       with them and compared byte for byte.
+     - ``cmp`` of revision 2's final DEF with release-3's; ``make -q`` of the
+       base top's and revision 2's final databases after revision 3 is built
+     - passes: identical DEF and ``make -q`` returns 0 (revision3-1)
+   * - DR-30
+     - The top counts each partition at release 1.1's 12.92 mW while the
+       partition gives 12.77 mW; a figure compared with the partition's raw
+       59.49 mW could never agree.
+     - medium
+     - The figure is derived from the partition's run as the run's power
+       less its SRAMs' plus 1.0 mW a SRAM, and an own check fails where a
+       configuration's figure differs from its partition's run by over 1%.
+     - ``make check-partition-power`` for each top; ``make
+       test-partition-power``, in which a figure 5% off fails
+     - pending release-4
+   * - DR-31
+     - A bench whose disagreements fall only in bins 4 and 12 catches the
+       restored window, but passes a window one bin off at either boundary.
+     - medium
+     - The bench drives a disagreement in bins 4, 5, 6, 20, 21 and 22 on a
+       west and an east channel and at the count wrap, and two more faults
+       move both boundaries one bin early and one bin late.
+     - the faults check of both revision 3 configurations (four faults
+       each)
+     - pending release-4
+   * - DR-32
+     - CI has no routed revision 2 database to map revision 3's top change
+       on, and two more jobs of revision 2's size take CI past 20 minutes.
+     - minor
+     - CI maps revision 2 onto the placed top first and revision 3 on that,
+       and revision 3's top change names revision 2's nets, not its cells.
+       Revision 2 keeps lock, design and bench in CI, its coverage and
+       mutants in ``make signoff``.
+     - ``.ci/run`` on a clean clone, timed idle and beside a sign-off run
+     - pending
+   * - DR-33
+     - The clock rule's spacing of the ECO's wires was counted once by a
+       script outside the flow, so a later change could break it unseen.
+     - minor
+     - The ECO route fails on a new wire within a clock rule's spacing of a
+       clock shape, at both levels.
+     - ``eco/rule_spacing.tcl`` in every ECO route; ``make
+       test-eco-rule-spacing``, in which a wire placed at the layer's own
+       spacing beside a clock wire fails
+     - passes: 0 faults at both levels, and the spoiled copies fail
+       (revision3-1)
+   * - DR-34
+     - Only the partition's LEF is compared with the base's, so a timing
+       model written another way (without the port corrections) reaches the
+       top unseen.
+     - minor
+     - Every port arc of revision 3's models must lie within 5 ps of the
+       base's, the partition's setup margin.
+     - ``make compare-partition-liberty``; ``make
+       test-compare-partition-liberty``, in which an arc loosened by 10 ps
+       fails
+     - passes: worst +4.4 ps (``err_wrap`` clock to output at SS),
+       revision3-1
+   * - DR-35
+     - Revision 2's inverter and AOI21 on ``response_data[0]`` lose their load
+       when revision 3 sets the bit with an AO22. Left in place they are dead
+       logic with open outputs; and the two nets that vanish count as
+       rerouted.
+     - minor
+     - The mapping returns them to the spare pool with their inputs tied,
+       and ``nets_rerouted`` allows the 9 touched nets, the 2 removed among
+       them.
+     - the top's ``structure`` and ``goals`` checks
+     - pending release-4
+   * - DR-36
+     - The router left channel 5's window gate, taken from the first group's
+       nearest NAND2, with end-of-line spacing faults at its output pin,
+       between a ``bin`` net and the group's tie net on M2.
+     - minor
+     - That gate comes from channel 5's second group.
+     - the ECO route's marker count
+     - passes: 0 markers on changed nets (revision3-1)

@@ -11,24 +11,28 @@ wires. The function and the ports are specified in the specification (TDC
 calibration subsystem) and the interface document (Interface of the TDC
 calibration subsystem).
 
-These notes describe release 1.2, whose hand-off top is revision 2. Revision
-2 differs from the base top in its register file alone: ``ID`` reads
-0x7DC0_0002, and a write to ``ID`` or ``STATUS`` answers with
-``apb_pslverr`` = 1 (interface document, section Revisions). Its ports, pins,
-outline, keep-out, clock tree and every layer from V4 up are those of the
-base top, and its partition is the base's, so nothing in these notes differs
-between the two revisions. ``make handoff`` writes revision 2's views beside
-the partition's; ``HANDOFF_TOP=build/tdc_top`` writes the base's.
+These notes describe release 1.3, whose hand-off is revision 3 of both
+levels. Revision 3's partition checks the counts of each hit only from bins
+6 and 22 on, and its top answers ``ID`` with 0x7DC0_0003 and a write to
+``ID`` or ``STATUS`` with ``apb_pslverr`` = 1, as revision 2 did
+(interface document, section Revisions). Both levels are metal-only changes:
+the ports, pins, outline, keep-out, clock trees and every layer above the
+changed wires are those of release 1.2's layouts, and the partition's
+abstract is the base's, so nothing in these notes differs between the
+revisions but the timing figures. ``make handoff`` writes revision 3's views
+of both levels; ``HANDOFF_PARTITION=build/tdc_partition`` with
+``HANDOFF_TOP=build/tdc_top_rev2`` writes revision 2's, and with
+``HANDOFF_TOP=build/tdc_top`` the base's. Take a top's views together with
+its own partition's views, since the revisions' partitions differ in
+function.
 
 Figures below name the run that made them. Where a figure comes from release
 1.1 (runs record-2 and release-2, and the hand-off build of record-2's
 layouts), it is marked so. The per-pin tables of the timing models below are
-release 1.1's. For release 1.2 the same comparison ran in run release-3
-(``make handoff-boundary`` on its layouts) and passed at every group within
-+2 and -10 ps, but its tables were not transcribed here. Release 1.2 moved
-the partition's clock latency at SS from 152 to 181 ps and its skew from
-10.3 to 15.8 ps, and added spare cells to both levels; the ports, budgets
-and pin places did not change.
+written by ``make boundary-tables`` from the boundary comparison of the views
+that are handed off. Release 1.2 moved the partition's clock latency at SS
+from 152 to 181 ps and its skew from 10.3 to 15.8 ps, and added spare cells to
+both levels; the ports, budgets and pin places did not change.
 
 Outline and pins
 ----------------

@@ -16,6 +16,23 @@ tdc_partition,setup_slack_ns,0.064805
 tdc_partition,synth_cells,11193
 tdc_partition,timed_endpoints,21101
 tdc_partition,wire_length_um,92867.4
+tdc_partition_rev3,bench_contended_latency_cycles,70
+tdc_partition_rev3,bench_dropped_hits,0
+tdc_partition_rev3,bench_latency_cycles,7
+tdc_partition_rev3,bench_latency_spread_cycles,0
+tdc_partition_rev3,bench_stamps_per_kcycle,1000
+tdc_partition_rev3,cell_area_um2,2406.62
+tdc_partition_rev3,core_area_um2,5163.42
+tdc_partition_rev3,die_area_um2,5163.42
+tdc_partition_rev3,excepted_endpoints,0
+tdc_partition_rev3,exceptions,1
+tdc_partition_rev3,hold_slack_ns,0.00428
+tdc_partition_rev3,period_ns,0.943
+tdc_partition_rev3,power_mw,59.4907
+tdc_partition_rev3,setup_slack_ns,0.064762
+tdc_partition_rev3,synth_cells,11187
+tdc_partition_rev3,timed_endpoints,21101
+tdc_partition_rev3,wire_length_um,93450.9
 tdc_top,bench_contended_latency_cycles,70
 tdc_top,bench_dropped_hits,0
 tdc_top,bench_latency_cycles,7
@@ -52,3 +69,21 @@ tdc_top_rev2,setup_slack_ns,0.180639
 tdc_top_rev2,synth_cells,9357
 tdc_top_rev2,timed_endpoints,17928
 tdc_top_rev2,wire_length_um,147692
+tdc_top_rev3,bench_contended_latency_cycles,70
+tdc_top_rev3,bench_dropped_hits,0
+tdc_top_rev3,bench_latency_cycles,7
+tdc_top_rev3,bench_latency_spread_cycles,0
+tdc_top_rev3,bench_stamps_per_kcycle,1000
+tdc_top_rev3,cell_area_um2,2087.75
+tdc_top_rev3,core_area_um2,68845.6
+tdc_top_rev3,die_area_um2,68845.6
+tdc_top_rev3,excepted_endpoints,4984
+tdc_top_rev3,exceptions,14
+tdc_top_rev3,hold_slack_ns,0.004381
+tdc_top_rev3,max_delays_ns,10.943
+tdc_top_rev3,period_ns,0.943
+tdc_top_rev3,power_mw,107.174
+tdc_top_rev3,setup_slack_ns,0.180639
+tdc_top_rev3,synth_cells,9365
+tdc_top_rev3,timed_endpoints,17928
+tdc_top_rev3,wire_length_um,147709
