@@ -33,14 +33,12 @@ function_checks() {
         --only lock,design,bench --out build/ci/signoff_partition
 }
 
-# The revisions run on their patched copies of the sources. Revision 3 gets
-# the base's function checks; the whole sign-off runs revision 2's coverage
-# and mutants.
+# The revisions run on their patched copies of the sources. Revision 3's top
+# gets the base top's function checks; the whole sign-off runs revision 2's
+# coverage and mutants.
 revision_checks() {
     step signoff-revision3-function signoff run signoff/tdc_top_rev3.toml \
         --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_revision3
-    step signoff-revision3-partition-function signoff run signoff/tdc_partition_rev3.toml \
-        --only lock,design,bench --out build/ci/signoff_revision3_partition
 }
 
 layout_checks() {
@@ -49,9 +47,12 @@ layout_checks() {
     step top-place make ci-top-place TOP_PARTITION_VIEWS=abstract
     # Map revision 3's changes onto both placed levels and prove them
     step revision3-proofs make revision3-proof test-revision3-proof TOP_PARTITION_VIEWS=abstract
-    # Revision 2, which revision 3 contains, gets its lock, design and bench
+    # Revision 2, which revision 3 contains, and revision 3's partition get
+    # lock, design and bench, as the base partition does
     step signoff-revision2-function signoff run signoff/tdc_top_rev2.toml \
         --only lock,design,bench --out build/ci/signoff_revision2
+    step signoff-revision3-partition-function signoff run signoff/tdc_partition_rev3.toml \
+        --only lock,design,bench --out build/ci/signoff_revision3_partition
 }
 
 # Patch the revisions' copies of the sources once, ahead of the steps that read them
