@@ -245,13 +245,16 @@ include scripts/checks.mk
 # SIGNOFF_FLAGS=--release, after the record was written in a run of its own
 # with --record, since the two flags do not go together.
 signoff-top: $(TOP)/final.def $(TOP)/final.gds
-	signoff run signoff/tdc_top.toml $(SIGNOFF_FLAGS)
+	$(TOP_SIGNOFF_TURN) signoff run signoff/tdc_top.toml $(SIGNOFF_FLAGS)
 
 # The layouts are built first, one stage at a time. The partitions' runs then
 # go side by side, and the three tops' runs after them, since each top's
 # levels check reads its partition's run. Each runs in a make of its own
 # without a job server, because their own checks share folders within a
-# revision.
+# revision. The tops' sign-off runs take turns, and so do the long windows:
+# three top runs at once outgrew the machine's 47 GB in their routing checks.
+TOP_SIGNOFF_TURN := flock $(BUILD)/top_signoff.lock
+LONG_RUN_TURN := flock $(BUILD)/long_runs.lock
 side_by_side = pids=""; for target in $(1); do $(MAKE) -j 1 $$target & pids="$$pids $$!"; done; \
                failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
 
@@ -267,7 +270,7 @@ signoff-base-top: signoff-top
 # Windows of 2^17 to 2^20 hits and the shot time's top bit, too long for the
 # sign-off's bench
 long-runs:
-	tests/long/run.sh $(BUILD)/long $(THREADS)
+	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long $(THREADS)
 
 .PHONY: signoff-top signoff signoff-base-top long-runs
 

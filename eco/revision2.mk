@@ -88,7 +88,7 @@ REVISION2_ON := CHECKS=$(REVISION2_CHECKS) TOP_LAYOUT=$(REVISION2)/final.def TOP
 
 .PHONY: signoff-revision2 revision2-checks
 signoff-revision2: $(REVISION2)/final.def $(REVISION2)/final.gds $(REVISION2)/synth.v
-	signoff run signoff/tdc_top_rev2.toml $(SIGNOFF_FLAGS)
+	$(TOP_SIGNOFF_TURN) signoff run signoff/tdc_top_rev2.toml $(SIGNOFF_FLAGS)
 	$(MAKE) revision2-checks
 
 revision2-checks: $(REVISION2)/final.def $(REVISION2)/synth.v

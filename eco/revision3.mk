@@ -282,7 +282,7 @@ signoff-revision3-partition: revision3
 	signoff run signoff/tdc_partition_rev3.toml $(SIGNOFF_FLAGS)
 
 signoff-revision3-top: revision3
-	signoff run signoff/tdc_top_rev3.toml $(SIGNOFF_FLAGS)
+	$(TOP_SIGNOFF_TURN) signoff run signoff/tdc_top_rev3.toml $(SIGNOFF_FLAGS)
 	$(MAKE) revision3-checks
 
 revision3-checks: revision3
@@ -304,7 +304,7 @@ revision3-wiring: $(PARTITION3)/final.def $(TOP3)/final.def
 
 # Windows of 2^17 to 2^20 hits on revision 3's RTL
 long-runs-revision3: $(REVISION3_SOURCE)/patched
-	tests/long/run.sh $(BUILD)/long_revision3 $(THREADS) designs/tdc_top_rev3.json
+	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long_revision3 $(THREADS) designs/tdc_top_rev3.json
 
 # Hold buffers, SLVT cells and spare gates taken and left at both levels
 .PHONY: revision3-costs
