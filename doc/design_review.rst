@@ -301,7 +301,8 @@ rows come from building it.
      - the top's ``levels`` check on revision 3's partition run; the flat
        timing log naming revision 3's netlist; the hand-off manifest's SHA-1
        of revision 3's partition GDS
-     - pending release-4
+     - passes: release-4 (``levels`` of ``tdc_top_rev3``, flat timing of
+       revision 3 +57.9 / +4.2 ps on its own netlists)
    * - DR-26
      - A source tree for each level lets the partition's bench run the new
        partition in a revision 1 top and the top's bench the base partition,
@@ -314,7 +315,7 @@ rows come from building it.
        shift and the four-state check, not on the workload: listed as open.
      - both configurations' benches on one tree; scan shift and four-state
        check of both final netlists
-     - pending release-4; the workload on both netlists is not run
+     - passes: release-4; the workload on both netlists is not run (open)
    * - DR-27
      - The change taps ``bin``, whose bits also drive the SRAM write address,
        the partition's thinnest hold path at release 1.2. Each tapped net is
@@ -330,7 +331,7 @@ rows come from building it.
      - ``eco/hold_check.tcl`` in the ECO; ``make test-eco-hold``, in which
        the gate fails at a 40 ps margin; the sign-off's hold
      - worst +19.5 ps through a rerouted net (channel 5's SRAM
-       ``waddr_in[3]``), revision3-1
+       ``waddr_in[3]``); sign-off hold +4.3 ps (release-4)
    * - DR-28
      - The plan masks the old check input with ``bin[3] | bin[2] & bin[1]``.
        The old input is already zero outside ``bin[3] | bin[2]``, so
@@ -363,7 +364,7 @@ rows come from building it.
        configuration's figure differs from its partition's run by over 1%.
      - ``make check-partition-power`` for each top; ``make
        test-partition-power``, in which a figure 5% off fails
-     - pending release-4
+     - passes: every top within 0.06% of its partition's run (release-4)
    * - DR-31
      - A bench whose disagreements fall only in bins 4 and 12 catches the
        restored window, but passes a window one bin off at either boundary.
@@ -373,7 +374,7 @@ rows come from building it.
        move both boundaries one bin early and one bin late.
      - the faults check of both revision 3 configurations (four faults
        each)
-     - pending release-4
+     - passes: 4 of 4 faults caught in each (release-4)
    * - DR-32
      - CI has no routed revision 2 database to map revision 3's top change
        on, and two more jobs of revision 2's size take CI past 20 minutes.
@@ -383,7 +384,8 @@ rows come from building it.
        Revision 2 keeps lock, design and bench in CI, its coverage and
        mutants in ``make signoff``.
      - ``.ci/run`` on a clean clone, timed idle and beside a sign-off run
-     - pending
+     - 15 min 33 s idle (7e1e845); 24 min 4 s beside the first release
+       run's three tops (087abdf), over the aim
    * - DR-33
      - The clock rule's spacing of the ECO's wires was counted once by a
        script outside the flow, so a later change could break it unseen.
@@ -417,7 +419,7 @@ rows come from building it.
        and ``nets_rerouted`` allows the 9 touched nets, the 2 removed among
        them.
      - the top's ``structure`` and ``goals`` checks
-     - pending release-4
+     - passes: ``nets_rerouted`` 9 (release-4)
    * - DR-36
      - The router left channel 5's window gate, taken from the first group's
        nearest NAND2, with end-of-line spacing faults at its output pin,

@@ -225,8 +225,9 @@ M9 is obstructed, is left out. The floorplan stage checks that every bump
 lies on its rail's M9 strap and writes the feed points to
 ``build/tdc_top/bumps.csv``: the bump centre and the points 6 um north and
 south of it along the strap under the pad, where the strap reaches them.
-These are the sources of the drop analysis in ``signoff/tdc_top.common.toml``, which
-you write from that file with ``make top-sources`` when the floorplan moves.
+These are the sources of the drop analysis in
+``signoff/tdc_top.common.toml``, which you write from that file with ``make
+top-sources`` when the floorplan moves.
 CI fails when the two differ (``make check-top-sources``). The floorplan has
 23 VDD and 23 VSS bumps, and one of each rail falls into the keep-out and is
 left out.

@@ -168,26 +168,28 @@ specification assumes.
      - share
      - measured
      - run
-   * - ``tdc_partition``
+   * - ``tdc_partition``, revision 3
      - 1%
-     - 0.54% (3.78 mV) on VSS, 0.52% (3.66 mV) on VDD
-     - record-2
-   * - ``tdc_top``, each partition a load of 12.92 mW
+     - 0.59% (4.11 mV) on VDD, 0.54% (3.78 mV) on VSS
+     - release-4
+   * - ``tdc_top``, revision 3, each partition a load of 12.77 mW
      - 2%
-     - 0.60% (4.18 mV) on VDD, 0.50% (3.53 mV) on VSS
-     - record-2
+     - 0.57% (3.98 mV) on VDD, 0.48% (3.37 mV) on VSS
+     - release-4
    * - both
      - 3%
-     - 1.12% on VDD, 1.04% on VSS
+     - 1.16% on VDD, 1.02% on VSS
      - sum of the two
 
 The drop of your package, bumps and chip grid up to the M9 straps comes on
-top of these figures. A partition drew 59.6 mW on the workload with the
-abstract's SRAM power, 54.7 mW of it in the SRAMs and 1.08 mW of it leakage
-(record-2). Counted with its SRAMs at 1.0 mW each in place of the abstract's
-figure, it is a load of 12.92 mW. With the partitions at that load, the top
-drew 108.4 mW on the workload, 0.025 mW of it leakage in the top's own cells
-(record-2).
+top of these figures, which are the same for every revision. A partition
+drew 59.49 mW on the workload with the abstract's SRAM power, 54.71 mW of it
+in the SRAMs and 1.056 mW of it leakage (release-4, the same in both
+revisions). Counted with its SRAMs at 1.0 mW each in place of the abstract's
+figure, it is a load of 12.77 mW, which ``make check-partition-power`` holds
+each top's configuration to within 1%. With the partitions at that load, the
+top drew 107.17 mW on the workload, 0.025 mW of it leakage in the top's own
+cells (release-4, every revision).
 
 Clocks
 ------
@@ -364,8 +366,8 @@ Both sessions count the budgets from the routed block's reference register,
 whose early and late arrival the model's session takes over. Neither removes
 the pessimism of shared clock paths, because the routed block's reference
 register shares part of its tree with the registers at the outputs, a credit
-that no chip timing the model gets. In the hand-off build the credit is up to
-13.7 ps, on the partition's ``err_wrap``, ``err_drop`` and ``ready`` in setup
+that no chip timing the model gets. In the hand-off build of record-2's
+layouts the credit was up to 13.7 ps, on the partition's ``err_wrap``, ``err_drop`` and ``ready`` in setup
 at SS, so the routed figures at the outputs read up to that much below
 sign-off's. The report, ``build/handoff/boundary/report.txt``, has one table
 a level and mode. It fails when a model reads more than 2 ps kinder or more
@@ -376,10 +378,10 @@ test-handoff-boundary`` shows it failing on a partition model whose
 ``func`` constraints with a 300 ps clock.
 
 .. boundary tables begin. The tables up to "boundary tables end" are written by
-   make boundary-tables (scripts/boundary_tables.py) from build/handoff/boundary.
+   make boundary-tables (scripts/boundary_tables.py) from /work/release4/build/handoff/boundary.
    Edit the script, not the tables.
 
-.. list-table:: ``tdc_top``, worst slack at the pins in ``func`` (ps), hand-off build of record-2's layouts
+.. list-table:: ``tdc_top``, worst slack at the pins in ``func`` (ps), release-4, revision 3's views
    :header-rows: 1
 
    * - ports
@@ -392,106 +394,106 @@ test-handoff-boundary`` shows it failing on a partition model whose
      - FF hold, model
      - FF hold, routed
    * - ``hit_*``
-     - 316.1
-     - 316.4
-     - 63.3
-     - 63.4
-     - 424.5
-     - 425.1
-     - 13.4
-     - 13.2
+     - 290.1
+     - 290.5
+     - 49.8
+     - 49.7
+     - 411.3
+     - 411.9
+     - 10.1
+     - 9.8
    * - ``shot_strobe``
-     - 323.5
-     - 323.6
-     - 40.5
-     - 40.5
-     - 397.0
-     - 397.3
-     - 16.8
-     - 16.7
+     - 320.1
+     - 320.2
+     - 33.2
+     - 33.2
+     - 398.8
+     - 399.1
+     - 10.9
+     - 10.7
    * - APB inputs
-     - 4556.4
-     - 4556.5
-     - 26.4
-     - 26.5
-     - 4749.7
-     - 4750.0
-     - 6.0
-     - 5.9
+     - 4585.4
+     - 4585.5
+     - 21.1
+     - 21.2
+     - 4762.7
+     - 4763.0
+     - 4.7
+     - 4.5
    * - ``rst_n``
-     - 913.6
-     - 913.1
+     - 887.5
+     - 887.3
      - none
      - none
-     - 927.9
-     - 927.4
+     - 913.9
+     - 913.8
      - none
      - none
    * - ``apb_presetn``
-     - 4913.8
-     - 4914.4
+     - 4912.0
+     - 4912.8
      - none
      - none
+     - 4948.8
      - 4949.7
-     - 4950.3
      - none
      - none
    * - ``scan_in[7:0]``
-     - 239.1
-     - 239.0
-     - 40.6
-     - 40.7
-     - 344.3
-     - 344.4
-     - 6.9
-     - 6.8
+     - 245.5
+     - 245.7
+     - 23.4
+     - 23.4
+     - 340.7
+     - 341.0
+     - 3.5
+     - 3.3
    * - ``scan_in[8]``
-     - 4877.8
-     - 4877.8
-     - 29.0
-     - 29.1
-     - 4919.2
-     - 4919.4
-     - 9.1
-     - 9.0
+     - 4866.2
+     - 4866.4
+     - 34.9
+     - 35.0
+     - 4914.1
+     - 4914.5
+     - 13.1
+     - 12.9
    * - ``ts_valid``, ``ts_data``
-     - 112.3
-     - 112.7
-     - 68.4
-     - 69.0
-     - 247.5
-     - 247.5
-     - 33.1
-     - 33.6
+     - 156.5
+     - 156.8
+     - 68.0
+     - 68.7
+     - 276.0
+     - 276.0
+     - 30.0
+     - 30.8
    * - APB outputs
-     - 4744.6
-     - 4744.9
-     - 104.2
-     - 104.3
-     - 4852.0
-     - 4852.1
-     - 50.1
-     - 50.4
+     - 4696.6
+     - 4697.0
+     - 109.8
+     - 110.2
+     - 4828.8
+     - 4828.9
+     - 53.1
+     - 53.7
    * - ``scan_out[7:0]``
-     - 104.8
-     - 105.1
-     - 148.8
-     - 149.4
-     - 243.2
-     - 243.2
-     - 86.4
-     - 87.1
+     - 152.2
+     - 152.5
+     - 87.7
+     - 88.2
+     - 280.5
+     - 280.4
+     - 41.3
+     - 42.2
    * - ``scan_out[8]``
-     - 4790.6
-     - 4790.9
-     - 127.1
-     - 127.4
-     - 4875.2
-     - 4875.2
-     - 63.0
-     - 63.3
+     - 4773.0
+     - 4773.3
+     - 140.8
+     - 141.3
+     - 4867.5
+     - 4867.4
+     - 69.7
+     - 70.3
 
-.. list-table:: ``tdc_top``, worst slack at the pins in ``shift`` (ps), hand-off build of record-2's layouts
+.. list-table:: ``tdc_top``, worst slack at the pins in ``shift`` (ps), release-4, revision 3's views
    :header-rows: 1
 
    * - ports
@@ -504,124 +506,124 @@ test-handoff-boundary`` shows it failing on a partition model whose
      - FF hold, model
      - FF hold, routed
    * - ``hit_*``
-     - 4753.1
-     - 4753.4
-     - 63.3
-     - 63.4
-     - 4861.5
-     - 4862.1
-     - 13.4
-     - 13.2
+     - 4727.1
+     - 4727.5
+     - 49.8
+     - 49.7
+     - 4848.3
+     - 4848.9
+     - 10.1
+     - 9.8
    * - ``shot_strobe``
-     - 4800.5
-     - 4800.6
-     - 40.5
-     - 40.5
-     - 4874.0
-     - 4874.3
-     - 16.8
-     - 16.7
+     - 4797.1
+     - 4797.2
+     - 33.2
+     - 33.2
+     - 4875.8
+     - 4876.1
+     - 10.9
+     - 10.7
    * - APB inputs
-     - 4556.4
-     - 4556.5
-     - 26.4
-     - 26.5
-     - 4749.7
-     - 4750.0
-     - 6.0
-     - 5.9
+     - 4585.4
+     - 4585.5
+     - 21.1
+     - 21.2
+     - 4762.7
+     - 4763.0
+     - 4.7
+     - 4.5
    * - ``rst_n``
-     - 4661.0
-     - 4661.4
+     - 4601.0
+     - 4601.9
      - none
      - none
-     - 4798.3
-     - 4798.8
+     - 4767.9
+     - 4769.0
      - none
      - none
    * - ``apb_presetn``
-     - 4913.8
-     - 4914.4
+     - 4912.0
+     - 4912.8
      - none
      - none
+     - 4948.8
      - 4949.7
-     - 4950.3
      - none
      - none
    * - ``scan_en``, to ``clk``
-     - 4024.0
-     - 4024.2
-     - 169.7
-     - 169.7
-     - 4477.2
-     - 4477.7
-     - 92.6
-     - 92.4
+     - 4027.5
+     - 4027.9
+     - 143.4
+     - 143.4
+     - 4475.6
+     - 4476.3
+     - 76.1
+     - 75.9
    * - ``scan_en``, to chain 8 on ``apb_pclk``
-     - 4201.3
-     - 4202.2
-     - 203.0
-     - 203.1
-     - 4550.2
-     - 4551.2
-     - 108.7
-     - 108.6
+     - 4165.4
+     - 4166.5
+     - 231.7
+     - 231.7
+     - 4529.6
+     - 4530.8
+     - 124.7
+     - 124.6
    * - ``scan_in[7:0]``
-     - 4767.6
-     - 4767.5
-     - 40.6
-     - 40.7
-     - 4872.8
-     - 4872.9
-     - 6.9
-     - 6.8
+     - 4774.0
+     - 4774.2
+     - 23.4
+     - 23.4
+     - 4869.2
+     - 4869.5
+     - 3.5
+     - 3.3
    * - ``scan_in[8]``
-     - 4877.8
-     - 4877.8
-     - 29.0
-     - 29.1
-     - 4919.2
-     - 4919.4
-     - 9.1
-     - 9.0
+     - 4866.2
+     - 4866.4
+     - 34.9
+     - 35.0
+     - 4914.1
+     - 4914.5
+     - 13.1
+     - 12.9
    * - ``ts_valid``, ``ts_data``
-     - 4639.4
-     - 4639.7
-     - 68.4
-     - 69.0
-     - 4774.5
-     - 4774.5
-     - 33.1
-     - 33.6
+     - 4683.5
+     - 4683.8
+     - 68.0
+     - 68.7
+     - 4803.0
+     - 4803.0
+     - 30.0
+     - 30.8
    * - APB outputs
-     - 4744.6
-     - 4744.9
-     - 104.2
-     - 104.3
-     - 4852.0
-     - 4852.1
-     - 50.1
-     - 50.4
+     - 4696.6
+     - 4697.0
+     - 109.8
+     - 110.2
+     - 4828.8
+     - 4828.9
+     - 53.1
+     - 53.7
    * - ``scan_out[7:0]``
-     - 4633.3
-     - 4633.6
-     - 148.8
-     - 149.4
-     - 4771.7
-     - 4771.7
-     - 86.4
-     - 87.1
+     - 4680.7
+     - 4681.0
+     - 87.7
+     - 88.2
+     - 4809.0
+     - 4808.9
+     - 41.3
+     - 42.2
    * - ``scan_out[8]``
-     - 4790.6
-     - 4790.9
-     - 127.1
-     - 127.4
-     - 4875.2
-     - 4875.2
-     - 63.0
-     - 63.3
+     - 4773.0
+     - 4773.3
+     - 140.8
+     - 141.3
+     - 4867.5
+     - 4867.4
+     - 69.7
+     - 70.3
 
-.. list-table:: ``tdc_partition``, worst slack at the pins in ``func`` (ps), hand-off build of record-2's layouts
+.. list-table:: ``tdc_partition``, worst slack at the pins in ``func`` (ps), release-4, revision 3's views
    :header-rows: 1
 
    * - ports
@@ -634,61 +636,61 @@ test-handoff-boundary`` shows it failing on a partition model whose
      - FF hold, model
      - FF hold, routed
    * - ``hit_*``
-     - 291.5
-     - 292.9
-     - 48.1
-     - 47.5
-     - 373.3
-     - 374.4
-     - 9.1
-     - 8.7
-   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
-     - 662.9
-     - 664.3
-     - 15.4
-     - 14.8
-     - 706.6
-     - 707.7
+     - 261.8
+     - 263.1
+     - 39.3
+     - 39.1
+     - 360.9
+     - 361.9
      - 6.0
-     - 5.7
+     - 5.8
+   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
+     - 639.8
+     - 641.0
+     - 20.3
+     - 20.0
+     - 699.9
+     - 701.0
+     - 6.9
+     - 6.7
    * - ``scan_in``
-     - 215.9
-     - 217.3
-     - 9.8
-     - 9.2
-     - 270.8
-     - 271.8
-     - 4.6
-     - 4.2
+     - 197.7
+     - 199.0
+     - 16.8
+     - 16.5
+     - 264.6
+     - 265.6
+     - 8.7
+     - 8.5
    * - ``ts_valid``, ``ts_data``
-     - 557.4
-     - 557.0
-     - 50.8
-     - 52.3
-     - 677.0
-     - 676.9
-     - 8.9
-     - 10.1
+     - 522.4
+     - 522.5
+     - 44.4
+     - 45.6
+     - 665.1
+     - 665.1
+     - 9.6
+     - 10.8
    * - ``err_wrap``, ``err_drop``, ``ready``
-     - 521.0
-     - 520.6
-     - 51.4
-     - 52.9
-     - 661.1
-     - 660.9
-     - 8.5
-     - 9.7
+     - 486.4
+     - 486.7
+     - 44.8
+     - 46.3
+     - 646.4
+     - 646.4
+     - 10.4
+     - 11.5
    * - ``scan_out``
-     - 129.3
-     - 129.0
-     - 50.0
-     - 51.4
-     - 220.5
-     - 220.5
-     - 7.4
-     - 8.5
+     - 99.7
+     - 99.7
+     - 71.6
+     - 72.9
+     - 207.4
+     - 207.4
+     - 16.0
+     - 17.0
 
-.. list-table:: ``tdc_partition``, worst slack at the pins in ``shift`` (ps), hand-off build of record-2's layouts
+.. list-table:: ``tdc_partition``, worst slack at the pins in ``shift`` (ps), release-4, revision 3's views
    :header-rows: 1
 
    * - ports
@@ -701,81 +703,81 @@ test-handoff-boundary`` shows it failing on a partition model whose
      - FF hold, model
      - FF hold, routed
    * - ``hit_*``
-     - 4728.5
-     - 4729.9
-     - 48.1
-     - 47.5
-     - 4810.3
-     - 4811.4
-     - 9.1
-     - 8.7
-   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
-     - 9719.9
-     - 9721.3
-     - 15.4
-     - 14.8
-     - 9763.6
-     - 9764.7
+     - 4698.8
+     - 4700.1
+     - 39.3
+     - 39.1
+     - 4797.9
+     - 4798.9
      - 6.0
-     - 5.7
+     - 5.8
+   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
+     - 9696.8
+     - 9698.0
+     - 20.3
+     - 20.0
+     - 9756.9
+     - 9758.0
+     - 6.9
+     - 6.7
    * - ``scan_en``
-     - 4317.9
-     - 4317.3
-     - 170.0
-     - 169.4
-     - 4509.1
-     - 4508.7
-     - 89.5
-     - 89.1
+     - 4275.3
+     - 4273.6
+     - 174.6
+     - 174.4
+     - 4491.4
+     - 4490.7
+     - 92.7
+     - 92.6
    * - ``scan_in``
-     - 4742.9
-     - 4744.3
-     - 9.8
-     - 9.2
-     - 4797.8
-     - 4798.8
-     - 4.6
-     - 4.2
+     - 4724.7
+     - 4726.0
+     - 16.8
+     - 16.5
+     - 4791.6
+     - 4792.6
+     - 8.7
+     - 8.5
    * - ``ts_valid``, ``ts_data``
-     - 9614.4
-     - 9614.0
-     - 50.8
-     - 52.3
-     - 9734.0
-     - 9733.9
-     - 8.9
-     - 10.1
+     - 9579.4
+     - 9579.5
+     - 44.4
+     - 45.6
+     - 9722.1
+     - 9722.1
+     - 9.6
+     - 10.8
    * - ``err_wrap``, ``err_drop``, ``ready``
-     - 9578.0
-     - 9577.6
-     - 51.4
-     - 52.9
-     - 9718.1
-     - 9717.9
-     - 8.5
-     - 9.7
+     - 9543.4
+     - 9543.7
+     - 44.8
+     - 46.3
+     - 9703.4
+     - 9703.4
+     - 10.4
+     - 11.5
    * - ``scan_out``
-     - 4656.3
-     - 4656.0
-     - 50.0
-     - 51.4
-     - 4747.5
-     - 4747.5
-     - 7.4
-     - 8.5
+     - 4626.7
+     - 4626.7
+     - 71.6
+     - 72.9
+     - 4734.4
+     - 4734.4
+     - 16.0
+     - 17.0
 
 .. boundary tables end
 
-Every model reads at most 0.6 ps kinder and 1.5 ps tighter than its routed
-block, and no group has negative slack in a mode that times it. Before the
-drive correction (run handoff-boundary-2) the partition's ``scan_en`` read
-2.3 ps kinder in hold at SS and 2.2 ps at FF. The setup figures of ``shift``
-are large because its clocks have a period of 10 ns. At SS the model's
-midpoint insertion delay for ``clk``, with the driver, is 286.0 ps against a
-mean arrival of 288.6 ps at the top's registers, and at FF 180.2 ps against
-174.0 ps. The smallest hold slacks are at FF, 4.2 ps on the partition's
-``scan_in`` and 5.9 ps on the top's APB inputs (routed), so their minimum
-budgets must be met as written.
+In release-4 every model reads at most 1.7 ps kinder (the partition's
+``scan_en`` in setup at SS) and 1.5 ps tighter than its routed block, and no
+group has negative slack in a mode that times it. The setup figures of
+``shift`` are large because its clocks have a period of 10 ns. The top's
+reference for ``clk``, the model's midpoint insertion delay with the driver,
+is 323.7 ps at SS against a mean arrival of 319.7 ps at the routed top's
+registers, and 196.6 ps at FF against 189.1 ps. The smallest hold slacks are
+at FF, 3.3 ps on the top's ``scan_in[7:0]`` and 4.5 ps on its APB inputs
+(routed), and 5.8 ps on the partition's raw hits, so their minimum budgets
+must be met as written.
 
 Resets
 ------
@@ -941,9 +943,10 @@ was not measured on the final layouts. Views are built, not committed.
        whether the work tree was clean
 
 A manifest records the commit that gathered the views, not the one that drew
-the layout. In the hand-off build both manifests give commit 1ab0396, with
-``runs/signoff.csv`` changed by the record of record-2, and name the final
-layouts.
+the layout, and each layout that they come from with its SHA-1; the top's
+names revision 3's top database, its partition's database and the partition
+GDS merged into the top's. In release-4 both manifests give commit 7e1e845
+with a clean work tree.
 
 ``build/handoff/tdc_partition`` holds the same views of the partition. The
 timing models are described in section Timing models. The kit has one set of extraction rules,

@@ -470,3 +470,36 @@ decided something is in this folder under the run's name.
      - 0
      - 2406.6 / 2087.8 / 2087.8
      - :doc:`release-3`
+   * - revision3-1
+     - ``tdc_partition_rev3``, ``tdc_top_rev3``
+     - work tree of 25e1c7d to 30c8c09
+     - revision 3 built on release 1.2's layouts, trial sign-off of timing, frozen and logic, proofs
+     - +64.8 / +180.6
+     - 0
+     - +4.3 / +4.4
+     - 0
+     - 0 markers on the changed nets
+     - 2406.6 / 2087.8
+     - :doc:`revision3-1`
+   * - record-4
+     - both revision 3 configurations
+     - 30c8c09
+     - ``signoff run --record``: SIGNOFF PASS for ``tdc_partition_rev3`` and ``tdc_top_rev3``
+     - +64.8 / +180.6
+     - 0
+     - +4.3 / +4.4
+     - 0
+     - 0
+     - 2406.6 / 2087.8
+     - :doc:`record-4`
+   * - release-4
+     - both levels, revisions 2 and 3
+     - 7e1e845 (design and flow of release 1.3)
+     - ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS for ``tdc_partition``, ``tdc_partition_rev3``, ``tdc_top``, ``tdc_top_rev2`` and ``tdc_top_rev3``, own checks of every revision, long windows on the base and revision 3, hand-off of revision 3 and boundary timing
+     - +64.8 / +64.8 / +180.6 / +180.6 / +180.6
+     - 0
+     - +4.6 / +4.3 / +4.5 / +4.4 / +4.4
+     - 0
+     - 0
+     - 2406.6 / 2406.6 / 2087.8 / 2087.8 / 2087.8
+     - :doc:`release-4`
