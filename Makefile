@@ -97,13 +97,18 @@ $(PARTITION)/final.def $(PARTITION)/final.v: $(PARTITION)/final.odb ;
 # layout and stays empty
 KIT_TECH := $(KIT_SOURCE)/KLayout/asap7.lyt
 KIT_GDS := $(foreach flavour,L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-$(PARTITION)/final.gds: $(PARTITION)/final.def $(PARTITION_FLOW)/stream.py
-	@echo "stream: tdc_partition"
-	klayout -zz -r $(PARTITION_FLOW)/stream.py -rd design=$(PARTITION)/final.def -rd tech=$(KIT_TECH) \
+# Stream the partition layout in folder $(1)
+define stream_partition
+	klayout -zz -r $(PARTITION_FLOW)/stream.py -rd design=$(1)/final.def -rd tech=$(KIT_TECH) \
 	    -rd lefs="$(realpath $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef))" \
-	    -rd libraries="$(KIT_GDS)" -rd allow_empty=fakeregfile -rd output=$(PARTITION)/final_new.gds 2>&1 | tee $(PARTITION)/stream.log
-	mv $(PARTITION)/final_new.gds $@
+	    -rd libraries="$(KIT_GDS)" -rd allow_empty=fakeregfile -rd output=$(1)/final_new.gds 2>&1 | tee $(1)/stream.log
+	mv $(1)/final_new.gds $(1)/final.gds
+endef
+
+$(PARTITION)/final.gds: $(PARTITION)/final.def $(PARTITION_FLOW)/stream.py
+	@echo "stream: tdc_partition"
+	$(call stream_partition,$(PARTITION))
 
 # Picture of the final layout. OpenROAD takes display controls only with its
 # GUI started, so the GUI runs offscreen.

@@ -67,11 +67,7 @@ $(REVISION2)/final.def $(REVISION2)/final.v: $(REVISION2)/final.odb ;
 # GDS with the base partition's GDS and the kit's cells
 $(REVISION2)/final.gds: $(REVISION2)/final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
 	@echo "gds: tdc_top revision 2"
-	klayout -zz -r $(TOP_FLOW)/merge_gds.py -rd tech_file=$(KIT_SOURCE)/KLayout/asap7.lyt -rd def_file=$(REVISION2)/final.def \
-	    -rd lef_files="$(TOP_LEFS)" -rd block_gds=$(TOP_PARTITION_GDS) \
-	    -rd cell_gds="$(foreach flavour,L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
-	    -rd allow_empty=fakeregfile_32x46 -rd out_file=$(REVISION2)/final_new.gds 2>&1 | tee $(REVISION2)/gds.log
-	mv $(REVISION2)/final_new.gds $@
+	$(call merge_top_gds,$(REVISION2),$(TOP_LEFS),$(TOP_PARTITION_GDS))
 
 .PHONY: revision2-synth revision2-patch revision2-route revision2 revision2-gds
 revision2-synth: $(REVISION2)/synth.v

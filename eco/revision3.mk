@@ -95,12 +95,7 @@ $(PARTITION3)/final.def $(PARTITION3)/final.v: $(PARTITION3)/final.odb ;
 
 $(PARTITION3)/final.gds: $(PARTITION3)/final.def $(PARTITION_FLOW)/stream.py
 	@echo "stream: tdc_partition revision 3"
-	klayout -zz -r $(PARTITION_FLOW)/stream.py -rd design=$(PARTITION3)/final.def -rd tech=$(KIT_TECH) \
-	    -rd lefs="$(realpath $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-	              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef))" \
-	    -rd libraries="$(KIT_GDS)" -rd allow_empty=fakeregfile -rd output=$(PARTITION3)/final_new.gds \
-	    2>&1 | tee $(PARTITION3)/stream.log
-	mv $(PARTITION3)/final_new.gds $@
+	$(call stream_partition,$(PARTITION3))
 
 $(PARTITION3_VIEWS)/tdc_partition.lef: $(PARTITION3)/final.odb $(PARTITION3)/final.gds $(PARTITION_SETUP) \
                                        $(PARTITION_FLOW)/abstract.tcl scripts/latency_bounds.py scripts/port_drive.tcl \
@@ -165,11 +160,7 @@ $(TOP3)/final.def $(TOP3)/final.v: $(TOP3)/final.odb ;
 TOP3_LEFS := $(filter-out $(abspath $(TOP_PARTITION_LEF)),$(TOP_LEFS)) $(abspath $(TOP3_PARTITION_LEF))
 $(TOP3)/final.gds: $(TOP3)/final.def $(TOP3_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
 	@echo "gds: tdc_top revision 3"
-	klayout -zz -r $(TOP_FLOW)/merge_gds.py -rd tech_file=$(KIT_SOURCE)/KLayout/asap7.lyt -rd def_file=$(TOP3)/final.def \
-	    -rd lef_files="$(TOP3_LEFS)" -rd block_gds=$(TOP3_PARTITION_GDS) \
-	    -rd cell_gds="$(foreach flavour,L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
-	    -rd allow_empty=fakeregfile_32x46 -rd out_file=$(TOP3)/final_new.gds 2>&1 | tee $(TOP3)/gds.log
-	mv $(TOP3)/final_new.gds $@
+	$(call merge_top_gds,$(TOP3),$(TOP3_LEFS),$(TOP3_PARTITION_GDS))
 
 .PHONY: revision3-partition revision3-partition-views revision3-top revision3 revision3-gds
 revision3-partition: $(PARTITION3)/final.odb
