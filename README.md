@@ -223,7 +223,10 @@ base and on revision 3; `make handoff handoff-boundary` then built revision
 release bars compare against (`runs/signoff.csv`) holds record-3's rows for
 the base and revision 2 and record-4's for revision 3. The first run of
 087abdf failed when three tops' sign-offs at once ran the machine out of
-memory; the tops now take turns (run release-4 records it).
+memory; the tops now take turns (run release-4 records it). A later commit
+(the one after the release commit) shares the GDS recipes between the
+levels and revisions; rebuilt with it, all five GDS equal release-4's in
+content by KLayout's layout comparison, their date stamps aside.
 
 The hand-off views are built, not committed: `make handoff` writes the GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes of
