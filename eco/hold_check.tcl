@@ -97,6 +97,12 @@ puts $report [format "worst: %.1f ps, %s" $worst $worst_line]
 close $report
 puts [format "eco hold: %s %s: %d nets timed, %d untimed, worst %.1f ps, %s" $scope $mode \
     [llength $lines] [llength $untimed] $worst $worst_line]
+# Only a spare group's tie net may carry no timed path
+set unexplained [lsearch -all -inline -not -glob $untimed *_tie_lo]
+if {[llength $unexplained]} {
+    puts "eco hold: $scope $mode: FAIL, no timed path through [join $unexplained {, }]"
+    exit 1
+}
 if {$worst < $env(MARGIN)} {
     puts "eco hold: $scope $mode: FAIL, below $env(MARGIN) ps"
     exit 1

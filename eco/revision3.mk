@@ -229,7 +229,7 @@ test-revision3-proof: $(PARTITION)/place.odb $(TOP)/place.odb $(REVISION3)/tdc_p
 
 # The ECO stage's own checks must fail on bad input: the rule spacing on a
 # wire placed inside a clock rule, and the hold gate on a margin above the
-# trial's worst hold
+# trial's worst hold and on a net with no timed path
 .PHONY: test-eco-rule-spacing test-eco-hold
 test-eco-rule-spacing: $(PARTITION3)/final.def $(TOP3)/final.def
 	@mkdir -p $(REVISION3_CASES)/rule_spacing_partition $(REVISION3_CASES)/rule_spacing_top
@@ -252,6 +252,15 @@ test-eco-hold: $(PARTITION3)/trial.def
 	grep "^eco hold" $(REVISION3_CASES)/hold/hold.log
 	grep -q "^eco hold: block func: FAIL" $(REVISION3_CASES)/hold/hold.log
 	@echo "test: the hold gate fails below a 40 ps margin"
+	echo scan_en > $(REVISION3_CASES)/hold/untimed_nets.txt
+	if DESIGN=tdc_partition SCOPE=block MODE=func BUILD_DIR=$(REVISION3_CASES)/hold KIT_DIR=$(KIT) THREADS=4 MARGIN=3 \
+	    CHANGED_NETS=$(REVISION3_CASES)/hold/untimed_nets.txt TRIAL_DEF=$(PARTITION3)/trial.def \
+	    REPORT=$(REVISION3_CASES)/hold/untimed.rpt TRIAL_SPEF=$(REVISION3_CASES)/hold/trial.spef \
+	    TRIAL_NETLIST=$(REVISION3_CASES)/hold/trial.v \
+	    $(PLACE_ROUTE) eco/hold_check.tcl > $(REVISION3_CASES)/hold/untimed.log 2>&1; then \
+	    echo "test: the hold gate passed a net without a timed path"; exit 1; fi
+	grep -q "^eco hold: block func: FAIL, no timed path through scan_en" $(REVISION3_CASES)/hold/untimed.log
+	@echo "test: the hold gate fails on a net without a timed path (scan_en, held at 0 in func)"
 
 # Sign-off of both levels of the revision, then the project's own checks on
 # its layouts, each taking revision 3's partition files by explicit path
