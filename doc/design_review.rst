@@ -329,7 +329,8 @@ rows come from building it.
        passes +3 ps in the block and flat, in both modes. The SRAM has a
        typical-only view, so its hold figures are estimates.
      - ``eco/hold_check.tcl`` in the ECO; ``make test-eco-hold``, in which
-       the gate fails at a 40 ps margin; the sign-off's hold
+       the gate fails at a 40 ps margin and on a net with no timed path;
+       the sign-off's hold
      - worst +19.5 ps through a rerouted net (channel 5's SRAM
        ``waddr_in[3]``); sign-off hold +4.3 ps (release-4)
    * - DR-28
