@@ -194,7 +194,7 @@ documents:
   15 min 33 s on 7e1e845 with the machine otherwise idle (the base top's
   function checks 721 s and the base partition's bench 210 s in one chain,
   revision 3's top function checks 718 s, the placement, proofs and the
-  other benches 707 s), and in 24 min 4 s on 087abdf
+  other benches 707 s) and in 14 min 26 s on cb90c8b, and in 24 min 4 s on 087abdf
   beside the release run's sign-off of three tops, which is over the aim of
   20 minutes; revision 3's top function checks (933 s) and its partition's
   bench (509 s) then ran in one chain, and the partition's bench now follows
