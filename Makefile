@@ -57,8 +57,26 @@ PARTITION_SDC := constraints/tdc_partition/func.sdc
 PARTITION_FLOW := flow/tdc_partition
 PARTITION_SETUP := $(PARTITION_FLOW)/setup.tcl $(FLOW_LIB) $(PARTITION_SDC) $(KIT)/files.txt
 
+# Speed grades. GRADE=fast builds the 1.2 GHz grade of revision 3 into
+# folders of its own, with the settings of flow/tdc_partition/fast.tcl and
+# flow/tdc_top/fast.tcl read after the base's; the constraints take the
+# grade's period from CORE_PERIOD. Without GRADE the 1.06 GHz grade is built.
+GRADE ?=
+ifneq ($(GRADE),)
+PARTITION := $(BUILD)/tdc_partition_$(GRADE)
+PARTITION_RTL := $(BUILD)/revision3/tdc_partition.f
+PARTITION_GRADE := $(PARTITION_FLOW)/$(GRADE).tcl
+PARTITION_SETUP += $(PARTITION_GRADE)
+grade_period = $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(1))
+export GRADE
+export CORE_PERIOD := $(call grade_period,$(PARTITION_FLOW)/$(GRADE).tcl)
+ifneq ($(CORE_PERIOD),$(call grade_period,flow/tdc_top/$(GRADE).tcl))
+$(error grade $(GRADE): the partition's and the top's settings give different periods)
+endif
+endif
+
 $(PARTITION)/synth.inputs: $(PARTITION_RTL) $(shell cat $(PARTITION_RTL) 2>/dev/null) $(PARTITION_SDC) \
-                           tools/synth.tcl $(KIT)/files.txt
+                           tools/synth.tcl $(KIT)/files.txt $(PARTITION_GRADE)
 $(PARTITION)/synth.v: $(PARTITION)/synth.inputs
 	$(call synthesize,tdc_partition,$(PARTITION_RTL),$(PARTITION_SDC),$(PARTITION))
 

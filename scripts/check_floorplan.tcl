@@ -60,7 +60,16 @@ foreach line [split [read $netlist] "\n"] {
 close $netlist
 set sized [expr {$synthesized / $core_area}]
 set grid_share [expr {(0.432 * [um [$core dy]] + 0.27 * [um [$core dx]]) / 2 / $core_area}]
-if {abs($sized - 0.52) > $grid_share} {
+if {[info exists core_outline]} {
+    # A grade with the base's outline may grow its logic to 54% of the core
+    if {abs($width - 80.352) > 1e-6 || abs($height - 64.26) > 1e-6} {
+        fault [format "outline %.3f x %.3f um is not the base's 80.352 x 64.260 um" $width $height]
+    }
+    if {$sized > 0.54} {
+        fault [format "synthesized cells fill %.1f%% of the core, over 54%%" [expr {100 * $sized}]]
+    }
+    pass [format "grade outline, synthesized share %.1f%% against 52%%" [expr {100 * $sized}]]
+} elseif {abs($sized - 0.52) > $grid_share} {
     fault [format "synthesized cells fill %.1f%% of the core, not 52%%" [expr {100 * $sized}]]
 }
 set used 0.0

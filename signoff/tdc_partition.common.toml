@@ -4,14 +4,6 @@
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/tdc_partition/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tdc_partition/shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -57,3 +57,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/revision3_check_late.patch"
 fails = "bench"
+
+# Modes at the 1.06 GHz grade's period, the constraints' default
+[[mode]]
+name = "func"
+sdc = ["constraints/tdc_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdc_partition/shift.sdc"]

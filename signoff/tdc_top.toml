@@ -26,3 +26,12 @@ lib = { slow = "$partition_views/tdc_partition_ss.lib", typical = "$partition_vi
 # 59.49 - 54.71 + 8 = 12.77 mW (release-3). make check-partition-power
 # compares it with the partition's last run.
 macro_mw.tdc_partition = 12.77
+
+# Modes at the 1.06 GHz grade's period, the constraints' default
+[[mode]]
+name = "func"
+sdc = ["constraints/tdc_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdc_top/shift.sdc"]

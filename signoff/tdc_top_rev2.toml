@@ -69,3 +69,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/revision2_id_value.patch"
 fails = "bench"
+
+# Modes at the 1.06 GHz grade's period, the constraints' default
+[[mode]]
+name = "func"
+sdc = ["constraints/tdc_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdc_top/shift.sdc"]

@@ -2,8 +2,11 @@
 
 source /opt/signoff/sdc.tcl
 
-# Core clock
-create_clock -name clk -period 943 [get_ports clk]
+# Core clock. A speed grade gives its period in ps as CORE_PERIOD; without
+# it the period is 943 ps. The scan ports' budgets below derive from it.
+set core_period 943
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) }
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -54,13 +57,17 @@ set_output_delay {*}$outside -min -25 $station_outputs
 # gates' test enables through buffers alone, with no register on the way, so
 # the port is the one place to hold it. The shift mode times its changes on
 # the test clock. Timing views for the top leave it free, so that one view
-# serves both of the top's modes.
-set_input_delay {*}$outside -max 700 [get_ports scan_en]
+# serves both of the top's modes. Each budget is half the core period at the
+# top's south pins plus the trip up the spine (Partition port budgets),
+# rounded up to 10 ps: 700 and 580 ps at 943 ps.
+set scan_en_max [expr {int(ceil(($core_period / 2.0 + 226.85) / 10.0)) * 10}]
+set scan_chain_max [expr {int(ceil(($core_period / 2.0 + 100.875) / 10.0)) * 10}]
+set_input_delay {*}$outside -max $scan_en_max [get_ports scan_en]
 set_input_delay {*}$outside -min 5 [get_ports scan_en]
 if {![info exists ::env(TIMING_VIEW)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
-set_input_delay {*}$outside -max 580 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $scan_chain_max [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 15 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 580 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_chain_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -25 [get_ports {scan_out[*]}]

@@ -2,8 +2,13 @@
 
 source /opt/signoff/sdc.tcl
 
-# Core clock
-create_clock -name clk -period 943 [get_ports clk]
+# Core clock. A speed grade gives its period in ps as CORE_PERIOD; without
+# it the period is 943 ps. The one-period bounds and the scan ports' half
+# period below derive from it.
+set core_period 943
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) }
+set core_half [expr {$core_period / 2.0}]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # APB clock
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
@@ -13,8 +18,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # The APB handshake carries data held stable under a synchronized request or
 # acknowledge, so each way is bounded to one core period and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk] 943
-set_max_delay -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk] 943
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk] $core_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 
@@ -70,10 +75,10 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # Scan, timed as ordinary ports while scan_en is low. Chain 8 holds the APB
 # flops alone, so its ends are on apb_pclk.
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -max 471.5 $core_scan_inputs
+set_input_delay {*}$core -max $core_half $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core -max 471.5 $core_scan_outputs
+set_output_delay {*}$core -max $core_half $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$apb -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
@@ -96,6 +101,6 @@ if {![info exists ::env(TIMING_VIEW)]} {
 
 # Both resets are asynchronous and enter through their synchronizers, so each
 # is bounded to one period of its clock and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 943
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 10000
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]

@@ -27,21 +27,26 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $sram_area) / $utilization}]
 
-# Outline: whole rows high and whole width steps wide, filled to the
-# utilization or up to size_tolerance above it, and of those the one nearest
-# the aspect ratio
-set best {}
-set rows_middle [expr {round(sqrt($core_area / $aspect_ratio) / $height_step)}]
-for {set rows [expr {$rows_middle - 20}]} {$rows <= $rows_middle + 20} {incr rows} {
-    set h [expr {$rows * $height_step}]
-    set steps [expr {int(floor($core_area / $h / $width_step + 1e-9))}]
-    set w [expr {$steps * $width_step}]
-    if {$w * $h < (1 - $size_tolerance) * $core_area} continue
-    set miss [expr {abs($w / $h / $aspect_ratio - 1)}]
-    if {$best eq "" || $miss < [lindex $best 0] - 1e-9} { set best [list $miss $w $h] }
+# Outline: a grade's settings may give it, and it then stands; otherwise
+# whole rows high and whole width steps wide, filled to the utilization or
+# up to size_tolerance above it, and of those the one nearest the aspect
+# ratio
+if {[info exists core_outline]} {
+    lassign $core_outline width height
+} else {
+    set best {}
+    set rows_middle [expr {round(sqrt($core_area / $aspect_ratio) / $height_step)}]
+    for {set rows [expr {$rows_middle - 20}]} {$rows <= $rows_middle + 20} {incr rows} {
+        set h [expr {$rows * $height_step}]
+        set steps [expr {int(floor($core_area / $h / $width_step + 1e-9))}]
+        set w [expr {$steps * $width_step}]
+        if {$w * $h < (1 - $size_tolerance) * $core_area} continue
+        set miss [expr {abs($w / $h / $aspect_ratio - 1)}]
+        if {$best eq "" || $miss < [lindex $best 0] - 1e-9} { set best [list $miss $w $h] }
+    }
+    if {$best eq ""} { error "no outline within [expr {100 * $size_tolerance}]% of $core_area um2" }
+    lassign $best miss width height
 }
-if {$best eq ""} { error "no outline within [expr {100 * $size_tolerance}]% of $core_area um2" }
-lassign $best miss width height
 set height [format %.3f $height]
 set width [format %.3f $width]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %s x %s um, utilization %.1f%%" \

@@ -115,3 +115,8 @@ set route_iterations 64
 set eco_setup_margin 6
 set eco_hold_margin 5
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# A speed grade's settings, read last so that they replace the ones above
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/tdc_partition/$::env(GRADE).tcl
+}

@@ -125,3 +125,8 @@ foreach flavour {L SL} {
     }
 }
 
+
+# A speed grade's settings, read last so that they replace the ones above
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/tdc_top/$::env(GRADE).tcl
+}

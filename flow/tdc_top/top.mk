@@ -4,6 +4,10 @@ TOP := $(BUILD)/tdc_top
 TOP_RTL := rtl/tdc_top.f
 TOP_SDC := constraints/tdc_top/func.sdc
 TOP_FLOW := flow/tdc_top
+ifneq ($(GRADE),)
+TOP := $(BUILD)/tdc_top_$(GRADE)
+TOP_RTL := $(BUILD)/revision3/tdc_top.f
+endif
 
 # The partition's hand-off views of its routed layout. A run that stops at
 # placement, as in CI, can take the placed abstract with
@@ -14,6 +18,10 @@ TOP_PARTITION_LEF ?= $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition.lef
 TOP_PARTITION_LIB ?= $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition_ss.lib
 TOP_PARTITION_GDS ?= $(PARTITION)/views/tdc_partition.gds
 TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/corners.tcl $(FLOW_LIB) $(TOP_SDC) $(KIT)/files.txt $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+ifneq ($(GRADE),)
+TOP_GRADE := $(TOP_FLOW)/$(GRADE).tcl
+TOP_SETUP += $(TOP_GRADE)
+endif
 
 .PHONY: top-sources check-top-sources test-top-sources top-congestion top-synth top-floorplan top-global-place top-place top-clock top-route top-eco top-finish top-gds top-picture top-costs check-top-floorplan test-top-floorplan clean-top
 
@@ -31,7 +39,7 @@ $(TOP)/%.odb: export PARTITION_LEF := $(TOP_PARTITION_LEF)
 $(TOP)/%.odb: export PARTITION_LIB := $(TOP_PARTITION_LIB)
 
 $(TOP)/synth.inputs: $(TOP_RTL) $(shell cat $(TOP_RTL) 2>/dev/null) $(TOP_SDC) tools/synth.tcl \
-                     $(KIT)/files.txt $(TOP_PARTITION_LIB)
+                     $(KIT)/files.txt $(TOP_PARTITION_LIB) $(TOP_GRADE)
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call synthesize,tdc_top,$(TOP_RTL),$(TOP_SDC),$(TOP))
 

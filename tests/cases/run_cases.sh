@@ -25,6 +25,29 @@ floorplan_case() {
 floorplan_case moved_pin "moved pin" "pin ts_valid at 44.556 um lies outside the spine band"
 floorplan_case cut_chain "cut chain" "FAIL chain 0 ends at .* not at scan_out\[0\]"
 
+# A grade keeps the base's outline and at most 54% of it synthesized
+if [ -n "${GRADE:-}" ]; then
+    echo "case grade outline: floorplan check on the outline that synthesis would derive"
+    sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 80784 64530 ) ;/' "$build/place.def" > "$cases/grade_outline.def"
+    if KIT_DIR=$kit PLACED_DEF=$cases/grade_outline.def SYNTH_NETLIST=$build/synth.v FLOW_SETUP=flow/tdc_partition/setup.tcl \
+        openroad -no_splash -exit -no_init scripts/check_floorplan.tcl > "$cases/grade_outline_check.log" 2>&1; then
+        echo "case grade outline: the check passed on a bad DEF"
+        exit 1
+    fi
+    grep -q "is not the base's 80.352 x 64.260 um" "$cases/grade_outline_check.log"
+    echo "case grade outline: the check failed as it should"
+
+    echo "case grade share: floorplan check with one SRAM's area more synthesized"
+    sed '/^endmodule/i \  fakeregfile_32x46 spoiled_extra ();' "$build/synth.v" > "$cases/grade_share.v"
+    if KIT_DIR=$kit PLACED_DEF=$build/place.def SYNTH_NETLIST=$cases/grade_share.v FLOW_SETUP=flow/tdc_partition/setup.tcl \
+        openroad -no_splash -exit -no_init scripts/check_floorplan.tcl > "$cases/grade_share_check.log" 2>&1; then
+        echo "case grade share: the check passed on a bad netlist"
+        exit 1
+    fi
+    grep -q "of the core, over 54%" "$cases/grade_share_check.log"
+    echo "case grade share: the check failed as it should"
+fi
+
 echo "case SLVT share: limit of 1% on the placed DEF"
 if python3 scripts/vt_share.py --max 1 "$build/place.def"; then
     echo "case SLVT share: the check passed over its limit"

@@ -1,0 +1,8 @@
+# Partition settings of the 1.2 GHz grade, read after the base's
+
+# Core clock period in ps, which the constraints read as CORE_PERIOD
+set core_period 833
+set ::env(CORE_PERIOD) $core_period
+
+# The base's outline, which stands ahead of one derived from synthesis
+set core_outline {80.352 64.26}
