@@ -62,6 +62,9 @@ PARTITION_SETUP := $(PARTITION_FLOW)/setup.tcl $(FLOW_LIB) $(PARTITION_SDC) $(KI
 # flow/tdc_top/fast.tcl read after the base's; the constraints take the
 # grade's period from CORE_PERIOD. Without GRADE the 1.06 GHz grade is built.
 GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+PARTITION_CONFIG := signoff/tdc_partition$(GRADE_SUFFIX).toml
+TOP_CONFIG := signoff/tdc_top$(GRADE_SUFFIX).toml
 ifneq ($(GRADE),)
 PARTITION := $(BUILD)/tdc_partition_$(GRADE)
 PARTITION_RTL := $(BUILD)/revision3/tdc_partition.f
@@ -223,15 +226,15 @@ equivalence: $(PARTITION)/place.odb
 
 # Constraints and taps of the placed partition
 early: $(PARTITION)/place.odb
-	signoff run signoff/tdc_partition.toml --early $(PARTITION)/place.def
+	signoff run $(PARTITION_CONFIG) --early $(PARTITION)/place.def
 
 # Whole sign-off of the final layout, and its timing alone between layouts
 SIGNOFF_FLAGS ?=
 signoff-partition: $(PARTITION)/final.def $(PARTITION)/final.gds
-	signoff run signoff/tdc_partition.toml $(SIGNOFF_FLAGS)
+	signoff run $(PARTITION_CONFIG) $(SIGNOFF_FLAGS)
 
 slack-partition: $(PARTITION)/final.def
-	signoff run signoff/tdc_partition.toml --only slack,electrical --out $(BUILD)/signoff/tdc_partition.slack
+	signoff run $(PARTITION_CONFIG) --only slack,electrical --out $(BUILD)/signoff/tdc_partition$(GRADE_SUFFIX).slack
 
 # Checks that must fail on bad input
 test-checks: $(PARTITION)/place.odb
@@ -250,7 +253,7 @@ unit:
 
 # Constraints and taps of the placed top
 top-early: $(TOP)/place.odb
-	signoff run signoff/tdc_top.toml --early $(TOP)/place.def \
+	signoff run $(TOP_CONFIG) --early $(TOP)/place.def \
 	    -D partition_views=$(PARTITION)/$(TOP_PARTITION_VIEWS)
 
 ci-top-place: top-place check-top-floorplan test-top-floorplan check-top-sources test-top-sources top-early \
@@ -268,7 +271,7 @@ include scripts/checks.mk
 # SIGNOFF_FLAGS=--release, after the record was written in a run of its own
 # with --record, since the two flags do not go together.
 signoff-top: $(TOP)/final.def $(TOP)/final.gds
-	$(TOP_SIGNOFF_TURN) signoff run signoff/tdc_top.toml $(SIGNOFF_FLAGS)
+	$(TOP_SIGNOFF_TURN) signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS)
 
 # The layouts are built first, one stage at a time. The partitions' runs then
 # go side by side, and the three tops' runs after them, since each top's

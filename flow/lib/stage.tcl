@@ -97,10 +97,13 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 # Repair hold with a margin. The delay cells named in hold_cells, which the
 # level's dont_use list bars from every other repair, are free for this one.
 # A hook may add options of the tool's own.
+# A level's hold_setup_margin keeps that much setup slack on the paths that
+# get hold cells.
 proc repair_hold {margin} {
-    global hold_cells
+    global hold_cells hold_setup_margin
     set options {}
     if {[llength [info commands hold_repair_options]]} { set options [hold_repair_options] }
+    if {[info exists hold_setup_margin]} { lappend options -setup_margin $hold_setup_margin }
     if {[info exists hold_cells] && [llength $hold_cells]} { unset_dont_use $hold_cells }
     repair_timing -hold -hold_margin $margin {*}$options
     if {[info exists hold_cells] && [llength $hold_cells]} { set_dont_use $hold_cells }
