@@ -10,3 +10,10 @@ define simulate
 	$(SIMULATOR) sim $(if $(filter netlist,$(1)),-nospecify) --threads 1 --seed 1 -f $(2) --top $(3) 2>&1 \
 	    | tee $(4) | grep --line-buffered -E "^(scan shift|xprop):|[Ee]rror"
 endef
+
+# Run the testbench of file list $(1), top $(2) and plusargs $(3) on
+# netlists, logging to $(4). Its progress and figures are shown as it runs.
+define simulate_bench
+	$(SIMULATOR) sim -nospecify --threads 1 --seed 1 -f $(1) --top $(2) $(3) 2>&1 \
+	    | tee $(4) | grep --line-buffered -E "^\[[0-9]+\] |^FIGURE |^BENCH |[Ee]rror"
+endef
