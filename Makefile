@@ -76,6 +76,9 @@ export CORE_PERIOD := $(call grade_period,$(PARTITION_FLOW)/$(GRADE).tcl)
 ifneq ($(CORE_PERIOD),$(call grade_period,flow/tdc_top/$(GRADE).tcl))
 $(error grade $(GRADE): the partition's and the top's settings give different periods)
 endif
+else
+# The 1.06 GHz grade times at the constraints' default, whatever the shell holds
+unexport CORE_PERIOD
 endif
 
 $(PARTITION)/synth.inputs: $(PARTITION_RTL) $(shell cat $(PARTITION_RTL) 2>/dev/null) $(PARTITION_SDC) \

@@ -2,7 +2,7 @@
 
 include tools/checks_tools.mk
 
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(GRADE_SUFFIX)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: scan-shift scan-shift-partition scan-shift-top xprop xprop-rtl xprop-netlist xprop-layout \
@@ -138,12 +138,14 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_OUT ?= $(CHECKS)/flat
 FLAT_SDC ?=
+# A core period in ps other than the grade's, for the failing case
+FLAT_CORE_PERIOD ?=
 signoff_views = $(if $(wildcard $(FLAT_SIGNOFF)/$(1)/parasitics/SS.spef),$(shell \
                 [ $(FLAT_SIGNOFF)/$(1)/parasitics/SS.spef -nt $(2) ] && echo yes))
 # Sign-off configuration of the top that is timed: the base or a revision
-TOP_SIGNOFF_NAME ?= tdc_top
+TOP_SIGNOFF_NAME ?= tdc_top$(GRADE_SUFFIX)
 FLAT_TOP_SIGNOFF := $(call signoff_views,$(TOP_SIGNOFF_NAME),$(TOP_LAYOUT))
-PARTITION_SIGNOFF_NAME ?= tdc_partition
+PARTITION_SIGNOFF_NAME ?= tdc_partition$(GRADE_SUFFIX)
 FLAT_PARTITION_SIGNOFF := $(call signoff_views,$(PARTITION_SIGNOFF_NAME),$(PARTITION_LAYOUT))
 FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_SIGNOFF),$(FLAT_SIGNOFF)/$(TOP_SIGNOFF_NAME)/layout/final.v,$(CHECKS)/tdc_top/layout.v)
 FLAT_PARTITION_NETLIST ?= $(if $(FLAT_PARTITION_SIGNOFF),$(FLAT_SIGNOFF)/$(PARTITION_SIGNOFF_NAME)/layout/final.v,$(CHECKS)/tdc_partition/layout.v)
@@ -162,6 +164,7 @@ flat-timing: $(filter $(CHECKS)/%,$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST))
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
 	        KIT_DIR=$(KIT) MODE=$$mode CORNER=$$corner SDC=$(or $(FLAT_SDC),constraints/tdc_top/$$mode.sdc) \
+	            $(if $(FLAT_CORE_PERIOD),CORE_PERIOD=$(FLAT_CORE_PERIOD)) \
 	            TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	            TOP_SPEF=$(call flat_top_spef,$$corner) PARTITION_SPEF=$(call flat_partition_spef,$$corner) \
 	            PARASITICS="$(FLAT_PARASITICS)" CLOCK_TREE=$(FLAT_CLOCK_TREE) REPORT=$(FLAT_OUT)/$${mode}_$$corner.tsv \
@@ -206,8 +209,8 @@ final-floorplan:
 
 # Partition power that a top configuration counts, against the partition's
 # own sign-off run
-PARTITION_POWER_CONFIG ?= signoff/tdc_top.toml
-PARTITION_POWER_REPORT ?= $(BUILD)/signoff/tdc_partition/report.json
+PARTITION_POWER_CONFIG ?= signoff/tdc_top$(GRADE_SUFFIX).toml
+PARTITION_POWER_REPORT ?= $(BUILD)/signoff/tdc_partition$(GRADE_SUFFIX)/report.json
 PARTITION_POWER_TOLERANCE ?= 1
 
 check-partition-power:
@@ -249,13 +252,12 @@ test-xprop: $(CELL_MODELS)
 	python3 tests/cases/spoil_netlist.py undriven $(XPROP_PARTITION_NETLIST) $(CASES)/undriven_ready.v --port ready
 	$(call expect_failure,undriven_ready,$(UNDRIVEN_READY),ready is x)
 
-FAST_CLOCK := flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_SDC=$(CASES)/fast_clock.sdc FLAT_OUT=$(CASES)/fast_clock
+FAST_CLOCK := flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_CORE_PERIOD=300 FLAT_OUT=$(CASES)/fast_clock
 MISSING_WIRES := flat-timing FLAT_MODES=func FLAT_CORNERS=FF flat_partition_spef=$(CASES)/missing.spef \
                  FLAT_OUT=$(CASES)/missing_wires
 
 test-flat-timing: $(filter $(CHECKS)/%,$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST))
 	@mkdir -p $(CASES)
-	sed 's/-period 943 /-period 300 /' constraints/tdc_top/func.sdc > $(CASES)/fast_clock.sdc
 	$(call expect_failure,fast_clock,$(FAST_CLOCK),func SS: FAIL north_bank to timestamps setup)
 	$(call expect_failure,missing_wires,$(MISSING_WIRES),no parasitics $(CASES)/missing.spef)
 
@@ -278,7 +280,8 @@ test-partition-power:
 	$(call expect_failure,partition_power_high,check-partition-power \
 	    PARTITION_POWER_CONFIG=$(CASES)/partition_power_high.toml,partition power: FAIL)
 
-test-own-checks: test-scan-shift test-xprop test-flat-timing test-vt-share-levels test-partition-power
+test-own-checks: test-scan-shift test-xprop test-flat-timing test-vt-share-levels test-partition-power \
+                 test-workload-netlists
 
 # Abstract of revision 3 of the partition, a metal-only ECO, against the base's
 BASE_LEF ?= $(VIEWS)/tdc_partition.lef
@@ -371,3 +374,89 @@ test-compare-partition-liberty:
 	    head -n $$((lines / 2)) $(LIBERTY_CASES)/base/tdc_partition_ss.lib \
 	    > $(LIBERTY_CASES)/cut_short/tdc_partition_ss.lib
 	$(call expect_failure,cut_short_liberty,$(call liberty_case,cut_short),$(CUT_SHORT_LINE))
+
+# Sustained workload of the testbench on the final netlists of both levels,
+# eight partitions in the top. A monitor bound into the testbench prints the
+# latency of every channel and the timestamps of every stream.
+WORKLOAD_TOP_NETLIST ?= $(BUILD)/tdc_top_rev3/final.v
+WORKLOAD_PARTITION_NETLIST ?= $(BUILD)/tdc_partition_rev3/final.v
+WORKLOAD_OUT ?= $(CHECKS)/workload_rev3
+WORKLOAD_SOURCE ?= $(BUILD)/revision3/source
+WORKLOAD_PLUSARGS ?= +test=workload +seed=1
+design_period = $(shell python3 -c 'import json, sys; \
+                print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"))' $(1))
+WORKLOAD_PERIOD ?= $(call design_period,designs/tdc_top_rev3.json)
+WORKLOAD_BENCH := $(addprefix $(WORKLOAD_SOURCE)/,rtl/tdc_pkg.sv model/tdc_model.sv tb/tdc_tb.sv) \
+                  tests/workload/workload_figures.sv
+
+# P1 to P5 in the partition and the two spine stages, and one timestamp a
+# cycle on every stream
+WORKLOAD_LATENCY := 7
+WORKLOAD_STAMPS := 1000
+workload_report = python3 scripts/workload_report.py --latency $(WORKLOAD_LATENCY) --stamps $(WORKLOAD_STAMPS)
+
+.PHONY: workload-netlists workload-netlists-rev3 workload-netlists-fast workload-report test-workload-netlists
+
+workload-netlists: $(CELL_MODELS) $(WORKLOAD_SOURCE)/patched
+	@echo "workload netlists: $(WORKLOAD_TOP_NETLIST) with $(WORKLOAD_PARTITION_NETLIST), clk $(WORKLOAD_PERIOD) ns"
+	$(call need,$(WORKLOAD_TOP_NETLIST) $(WORKLOAD_PARTITION_NETLIST) $(WORKLOAD_BENCH),workload netlists)
+	@mkdir -p $(WORKLOAD_OUT)
+	sha1sum $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_PARTITION_NETLIST) | tee $(WORKLOAD_OUT)/netlists.sha1
+	printf '%s\n' $$(cat $(CELL_MODELS)) $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_PARTITION_NETLIST) \
+	    +incdir+$(WORKLOAD_SOURCE)/tb $(WORKLOAD_BENCH) > $(WORKLOAD_OUT)/files.f
+	status=0; \
+	$(call simulate_bench,$(WORKLOAD_OUT)/files.f,tdc_tb,$(WORKLOAD_PLUSARGS) +period_ns=$(WORKLOAD_PERIOD),$(WORKLOAD_OUT)/simulation.log) \
+	    || status=$$?; \
+	$(workload_report) --status $$status --name "$(WORKLOAD_TOP_NETLIST) with $(WORKLOAD_PARTITION_NETLIST)" \
+	    $(WORKLOAD_OUT)/simulation.log | tee $(WORKLOAD_OUT)/report.txt
+
+workload-netlists-rev3:
+	$(CHECKS_MAKE) workload-netlists WORKLOAD_OUT=$(CHECKS)/workload_rev3
+
+workload-netlists-fast:
+	$(CHECKS_MAKE) workload-netlists WORKLOAD_TOP_NETLIST=$(BUILD)/tdc_top_fast/final.v \
+	    WORKLOAD_PARTITION_NETLIST=$(BUILD)/tdc_partition_fast/final.v \
+	    WORKLOAD_PERIOD=$(call design_period,designs/tdc_top_fast.json) WORKLOAD_OUT=$(CHECKS)/workload_fast
+
+# Figures of a log alone
+WORKLOAD_LOG ?= $(WORKLOAD_OUT)/simulation.log
+
+workload-report:
+	$(workload_report) $(WORKLOAD_LOG)
+
+# A run of revision 3 must pass, and copies of its log with one channel a
+# cycle late, with a dropped hit and cut before the verdict must fail, as
+# must a top whose stream 5 has an undriven ts_valid
+WORKLOAD_CASES := $(CHECKS)/workload_cases
+WORKLOAD_LATE_CHANNEL := 12
+WORKLOAD_LATE_LINE := workload netlists: FAIL .*cycles on channel $(WORKLOAD_LATE_CHANNEL), $(WORKLOAD_LATENCY) required
+WORKLOAD_DROPPED_LINE := workload netlists: FAIL .*1 dropped
+WORKLOAD_CUT_LINE := workload netlists: FAIL .*bench gave no verdict
+WORKLOAD_UNDRIVEN_LINE := workload netlists: FAIL .*stream 5 at 0 stamps per 1000 cycles
+workload_case = workload-report WORKLOAD_LOG=$(WORKLOAD_CASES)/$(1)_simulation.log
+WORKLOAD_UNDRIVEN := workload-netlists WORKLOAD_TOP_NETLIST=$(WORKLOAD_CASES)/undriven_stream.v \
+                     WORKLOAD_OUT=$(WORKLOAD_CASES)/undriven_stream
+
+test-workload-netlists: CASES := $(WORKLOAD_CASES)
+test-workload-netlists: $(CELL_MODELS)
+	$(call need,$(WORKLOAD_TOP_NETLIST) $(WORKLOAD_PARTITION_NETLIST),test)
+	@rm -rf $(WORKLOAD_CASES)
+	@mkdir -p $(WORKLOAD_CASES)
+	@echo "test: workload_good, which must pass"
+	$(CHECKS_MAKE) workload-netlists WORKLOAD_OUT=$(WORKLOAD_CASES)/good > $(WORKLOAD_CASES)/good.log 2>&1 \
+	    || { echo "test: workload_good failed, see $(WORKLOAD_CASES)/good.log"; exit 1; }
+	@echo "test: workload_good passed: $$(tail -1 $(WORKLOAD_CASES)/good.log)"
+	latency=$(WORKLOAD_LATENCY); \
+	sed -e "s/^LATENCY channel $(WORKLOAD_LATE_CHANNEL): $$latency cycles\$$/LATENCY channel $(WORKLOAD_LATE_CHANNEL): $$((latency + 1)) cycles/" \
+	    -e "s/^FIGURE latency_cycles $$latency\$$/FIGURE latency_cycles $$((latency + 1))/" \
+	    -e "s/^FIGURE latency_spread_cycles 0\$$/FIGURE latency_spread_cycles 1/" \
+	    $(WORKLOAD_CASES)/good/simulation.log > $(WORKLOAD_CASES)/late_channel_simulation.log
+	$(call expect_failure,late_channel,$(call workload_case,late_channel),$(WORKLOAD_LATE_LINE))
+	sed 's/^FIGURE dropped_hits 0$$/FIGURE dropped_hits 1/' $(WORKLOAD_CASES)/good/simulation.log \
+	    > $(WORKLOAD_CASES)/dropped_hit_simulation.log
+	$(call expect_failure,dropped_hit,$(call workload_case,dropped_hit),$(WORKLOAD_DROPPED_LINE))
+	sed '/^BENCH PASS$$/,$$d' $(WORKLOAD_CASES)/good/simulation.log > $(WORKLOAD_CASES)/cut_short_simulation.log
+	$(call expect_failure,cut_short,$(call workload_case,cut_short),$(WORKLOAD_CUT_LINE))
+	python3 tests/cases/spoil_netlist.py undriven $(WORKLOAD_TOP_NETLIST) $(WORKLOAD_CASES)/undriven_stream.v \
+	    --port 'ts_valid[5]'
+	$(call expect_failure,undriven_stream,$(WORKLOAD_UNDRIVEN),$(WORKLOAD_UNDRIVEN_LINE))
