@@ -182,14 +182,19 @@ for view in model layout; do \
 	        --corrections $(2)/written/$(1)_$$lower.corrections --out $(2)/$(1)_$$lower.lib >> $(6);
 endef
 VIEWS := $(PARTITION)/views
-$(VIEWS)/tdc_partition.lef: $(PARTITION)/final.odb $(PARTITION)/final.gds $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl \
+$(VIEWS)/tdc_partition.lef: $(PARTITION)/final.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl \
                             scripts/latency_bounds.py scripts/port_drive.tcl scripts/port_drive.py
 	mkdir -p $(VIEWS)
 	$(call write_views,final,$(VIEWS))
 	cp $(PARTITION)/final.v $(VIEWS)/tdc_partition.v
-	cp $(PARTITION)/final.gds $(VIEWS)/tdc_partition.gds
 	cp constraints/tdc_partition/func.sdc constraints/tdc_partition/shift.sdc $(VIEWS)/
-$(addprefix $(VIEWS)/tdc_partition,_ss.lib _tt.lib _ff.lib .v .gds): $(VIEWS)/tdc_partition.lef ;
+$(addprefix $(VIEWS)/tdc_partition,_ss.lib _tt.lib _ff.lib .v): $(VIEWS)/tdc_partition.lef ;
+
+# The GDS is copied in a rule of its own, so that a GDS streamed again leaves
+# the other views, and the top stages that read them, as they are.
+$(VIEWS)/tdc_partition.gds: $(PARTITION)/final.gds
+	mkdir -p $(VIEWS)
+	cp $(PARTITION)/final.gds $(VIEWS)/tdc_partition.gds
 
 synth: $(PARTITION)/synth.v
 floorplan: $(PARTITION)/floorplan.odb
@@ -202,7 +207,7 @@ finish: $(PARTITION)/final.odb
 gds: $(PARTITION)/final.gds
 picture: doc/images/tdc_partition.png
 abstract: $(PARTITION)/abstract/tdc_partition.lef
-views: $(VIEWS)/tdc_partition.lef
+views: $(VIEWS)/tdc_partition.lef $(VIEWS)/tdc_partition.gds
 
 # Global route of the placed partition, for congestion near the SRAMs
 congestion: $(PARTITION)/place.odb
@@ -290,8 +295,10 @@ side_by_side = pids=""; for target in $(1); do $(MAKE) -j 1 $$target & pids="$$p
 signoff:
 	$(MAKE) $(PARTITION)/final.gds $(VIEWS)/tdc_partition.lef $(TOP)/final.gds $(REVISION2)/final.gds \
 	    $(REVISION2)/synth.v revision3
-	$(call side_by_side,signoff-partition signoff-revision3-partition)
-	$(call side_by_side,signoff-base-top signoff-revision2 signoff-revision3-top)
+	$(MAKE) fast-layouts
+	$(MAKE) check-released-layouts test-released-layouts
+	$(call side_by_side,signoff-partition signoff-revision3-partition signoff-fast-partition)
+	$(call side_by_side,signoff-base-top signoff-revision2 signoff-revision3-top signoff-fast-top)
 
 signoff-base-top: signoff-top
 	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan check-partition-power long-runs
@@ -302,6 +309,45 @@ long-runs:
 	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long $(THREADS)
 
 .PHONY: signoff-top signoff signoff-base-top long-runs
+
+# The 1.2 GHz grade, each step in a make of the grade's own
+FAST_MAKE := $(MAKE) GRADE=fast
+.PHONY: fast-layouts signoff-fast-partition signoff-fast-top fast-checks check-released-layouts \
+        test-released-layouts
+
+fast-layouts:
+	$(FAST_MAKE) finish views gds top-finish top-gds
+
+signoff-fast-partition:
+	$(FAST_MAKE) signoff-partition
+
+signoff-fast-top:
+	$(FAST_MAKE) signoff-top
+	$(FAST_MAKE) fast-checks
+
+# The grade's own checks, run in its make. Its RTL is revision 3's, whose
+# long windows run on the 1.06 GHz grade.
+fast-checks:
+	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan check-partition-power \
+	    check-floorplan workload-netlists-fast
+
+# Release 1.3's five final layouts, which every later commit must rebuild as
+# they were: each DEF by its SHA-1, each GDS without its date stamps
+RELEASED_LAYOUTS := runs/release-1.3.digest
+
+check-released-layouts:
+	python3 scripts/layout_digest.py --check $(RELEASED_LAYOUTS)
+
+# A DEF with one wire moved up a layer must fail
+test-released-layouts:
+	@mkdir -p $(BUILD)/checks/cases
+	sed '0,/ROUTED M2 /s//ROUTED M3 /' $(PARTITION)/final.def > $(BUILD)/checks/cases/released.def
+	sed 's|build/tdc_partition/final.def|$(BUILD)/checks/cases/released.def|' $(RELEASED_LAYOUTS) \
+	    > $(BUILD)/checks/cases/released.digest
+	if python3 scripts/layout_digest.py --check $(BUILD)/checks/cases/released.digest \
+	    > $(BUILD)/checks/cases/released.log; then echo "test: the released layouts passed a changed DEF"; exit 1; fi
+	grep -q "FAIL $(BUILD)/checks/cases/released.def differs" $(BUILD)/checks/cases/released.log
+	@echo "test: released layouts failed as they should on a changed DEF"
 
 # Revision 2 of the top, a metal-only ECO on the base
 include eco/revision2.mk

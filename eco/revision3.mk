@@ -97,15 +97,18 @@ $(PARTITION3)/final.gds: $(PARTITION3)/final.def $(PARTITION_FLOW)/stream.py
 	@echo "stream: tdc_partition revision 3"
 	$(call stream_partition,$(PARTITION3))
 
-$(PARTITION3_VIEWS)/tdc_partition.lef: $(PARTITION3)/final.odb $(PARTITION3)/final.gds $(PARTITION_SETUP) \
-                                       $(PARTITION_FLOW)/abstract.tcl scripts/latency_bounds.py scripts/port_drive.tcl \
-                                       scripts/port_drive.py
+$(PARTITION3_VIEWS)/tdc_partition.lef: $(PARTITION3)/final.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl \
+                                       scripts/latency_bounds.py scripts/port_drive.tcl scripts/port_drive.py
 	mkdir -p $(PARTITION3_VIEWS)
 	$(call write_views,final,$(PARTITION3_VIEWS),$(PARTITION3))
 	cp $(PARTITION3)/final.v $(PARTITION3_VIEWS)/tdc_partition.v
-	cp $(PARTITION3)/final.gds $(PARTITION3_VIEWS)/tdc_partition.gds
 	cp constraints/tdc_partition/func.sdc constraints/tdc_partition/shift.sdc $(PARTITION3_VIEWS)/
-$(addprefix $(PARTITION3_VIEWS)/tdc_partition,_ss.lib _tt.lib _ff.lib .v .gds): $(PARTITION3_VIEWS)/tdc_partition.lef ;
+$(addprefix $(PARTITION3_VIEWS)/tdc_partition,_ss.lib _tt.lib _ff.lib .v): $(PARTITION3_VIEWS)/tdc_partition.lef ;
+
+# GDS copied apart from the other views, as for the base
+$(PARTITION3_VIEWS)/tdc_partition.gds: $(PARTITION3)/final.gds
+	mkdir -p $(PARTITION3_VIEWS)
+	cp $(PARTITION3)/final.gds $(PARTITION3_VIEWS)/tdc_partition.gds
 
 # Top
 
@@ -164,7 +167,7 @@ $(TOP3)/final.gds: $(TOP3)/final.def $(TOP3_PARTITION_GDS) $(TOP_FLOW)/merge_gds
 
 .PHONY: revision3-partition revision3-partition-views revision3-top revision3 revision3-gds
 revision3-partition: $(PARTITION3)/final.odb
-revision3-partition-views: $(PARTITION3_VIEWS)/tdc_partition.lef
+revision3-partition-views: $(PARTITION3_VIEWS)/tdc_partition.lef $(PARTITION3_VIEWS)/tdc_partition.gds
 revision3-top: $(TOP3)/final.odb
 revision3: $(PARTITION3)/final.gds $(PARTITION3_VIEWS)/tdc_partition.lef $(TOP3)/final.gds $(PARTITION3)/synth.v \
            $(TOP3)/synth.v

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Layout digests"""
+import argparse
+import hashlib
+import struct
+import sys
+
+# GDS records whose data are date stamps
+STAMPED = {0x0102, 0x0502}
+
+
+def gds_digest(path):
+    digest = hashlib.sha1()
+    with open(path, "rb") as stream:
+        data = stream.read()
+    offset = 0
+    while offset + 4 <= len(data):
+        length, kind = struct.unpack(">HH", data[offset:offset + 4])
+        if length < 4:
+            break
+        record = data[offset:offset + length]
+        if kind in STAMPED:
+            record = record[:4] + bytes(length - 4)
+        digest.update(record)
+        offset += length
+        if kind == 0x0400:
+            break
+    return digest.hexdigest()
+
+
+def file_digest(path):
+    if path.endswith(".gds"):
+        return gds_digest(path)
+    with open(path, "rb") as stream:
+        return hashlib.sha1(stream.read()).hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="digest layouts, GDS without their date stamps")
+    parser.add_argument("--check", help="list of digests and paths to compare with")
+    parser.add_argument("files", nargs="*")
+    arguments = parser.parse_args()
+
+    if not arguments.check:
+        for path in arguments.files:
+            print(f"{file_digest(path)}  {path}")
+        return 0
+
+    failures = 0
+    with open(arguments.check) as listing:
+        entries = [line.split() for line in listing if line.strip() and not line.startswith("#")]
+    for expected, path in entries:
+        try:
+            found = file_digest(path)
+        except OSError as error:
+            print(f"released layouts: FAIL {path}: {error.strerror}")
+            failures += 1
+            continue
+        if found != expected:
+            print(f"released layouts: FAIL {path} differs from the release")
+            failures += 1
+        else:
+            print(f"released layouts: same {path}")
+    if not entries:
+        print(f"released layouts: FAIL no entries in {arguments.check}")
+        return 1
+    if failures:
+        print(f"released layouts: FAIL, {failures} of {len(entries)} differ")
+        return 1
+    print(f"released layouts: PASS, {len(entries)} of {len(entries)} as released")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
