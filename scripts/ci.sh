@@ -39,6 +39,10 @@ function_checks() {
 revision_checks() {
     step signoff-revision3-function signoff run signoff/tdc_top_rev3.toml \
         --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_revision3
+    # The 1.2 GHz grade's RTL is revision 3's, so its bench runs once, on the
+    # top; its coverage and mutants run in the whole sign-off
+    step signoff-fast-function signoff run signoff/tdc_top_fast.toml \
+        --only lock,design,bench --out build/ci/signoff_fast
 }
 
 layout_checks() {
@@ -53,6 +57,12 @@ layout_checks() {
         --only lock,design,bench --out build/ci/signoff_revision2
     step signoff-revision3-partition-function signoff run signoff/tdc_partition_rev3.toml \
         --only lock,design,bench --out build/ci/signoff_revision3_partition
+    # The 1.2 GHz grade: its partition placed, checked and proved, its top
+    # placed on that partition's abstract, and both levels' early checks
+    step fast-partition-place make GRADE=fast ci-partition-place
+    step fast-top-place make GRADE=fast top-place top-early TOP_PARTITION_VIEWS=abstract
+    step signoff-fast-partition-function signoff run signoff/tdc_partition_fast.toml \
+        --only lock,design --out build/ci/signoff_fast_partition
 }
 
 # Patch the revisions' copies of the sources once, ahead of the steps that read them
@@ -67,4 +77,4 @@ passed=$(grep -lx passed "$results"/* 2>/dev/null | wc -l)
 failed=$(grep -lx failed "$results"/* 2>/dev/null | wc -l)
 [ "$failed" -eq 0 ] || echo "ci: failed steps: $(grep -lx failed "$results"/* | xargs -n 1 basename | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
