@@ -136,11 +136,17 @@ $(PARTITION)/final.gds: $(PARTITION)/final.def $(PARTITION_FLOW)/stream.py
 
 # Picture of the final layout. OpenROAD takes display controls only with its
 # GUI started, so the GUI runs offscreen.
-doc/images/tdc_partition.png: $(PARTITION)/final.def $(PARTITION_FLOW)/picture.tcl
+# Each grade and revision draws into a file of its own, from folder $(1).
+define draw_partition
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) FINAL_DEF=$(PARTITION)/final.def PICTURE_RESOLUTION=0.1 IMAGE=$@ \
-	    openroad -gui -no_splash -exit $(PARTITION_FLOW)/picture.tcl > $(PARTITION)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) FINAL_DEF=$(1)/final.def PICTURE_RESOLUTION=0.1 IMAGE=$@ \
+	    openroad -gui -no_splash -exit $(PARTITION_FLOW)/picture.tcl > $(1)/picture.log 2>&1
 	convert $@ -colors 32 $@
+endef
+PARTITION_PICTURE := doc/images/tdc_partition$(GRADE_SUFFIX).png
+
+$(PARTITION_PICTURE): $(PARTITION)/final.def $(PARTITION_FLOW)/picture.tcl
+	$(call draw_partition,$(PARTITION))
 
 # Views for the top, one corner a session
 ABSTRACT_SOURCE ?= place
@@ -205,7 +211,7 @@ route: $(PARTITION)/route.odb
 eco: $(PARTITION)/eco.odb
 finish: $(PARTITION)/final.odb
 gds: $(PARTITION)/final.gds
-picture: doc/images/tdc_partition.png
+picture: $(PARTITION_PICTURE)
 abstract: $(PARTITION)/abstract/tdc_partition.lef
 views: $(VIEWS)/tdc_partition.lef $(VIEWS)/tdc_partition.gds
 

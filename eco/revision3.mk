@@ -320,3 +320,13 @@ revision3-costs: $(PARTITION3)/final.odb $(TOP3)/final.odb
 .PHONY: unit-revision3
 unit-revision3: $(REVISION3_SOURCE)/patched
 	tools/unit_tests.sh $(REVISION3_SOURCE) $(BUILD)/unit_revision3
+
+# Pictures of revision 3's final layouts, the 1.06 GHz grade that is handed off
+.PHONY: revision3-pictures
+revision3-pictures: doc/images/tdc_partition_rev3.png doc/images/tdc_top_rev3.png
+
+doc/images/tdc_partition_rev3.png: $(PARTITION3)/final.def $(PARTITION_FLOW)/picture.tcl
+	$(call draw_partition,$(PARTITION3))
+
+doc/images/tdc_top_rev3.png: $(TOP3)/final.def $(TOP_FLOW)/picture.tcl
+	$(call draw_top,$(TOP3),$(TOP3_PARTITION_LEF))

@@ -91,11 +91,18 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
 	$(call merge_top_gds,$(TOP),$(TOP_LEFS),$(TOP_PARTITION_GDS))
 
 # Small picture of the final layout, with the GUI offscreen as for the partition
-doc/images/tdc_top.png: $(TOP)/final.def $(TOP_FLOW)/picture.tcl
+# Each grade and revision draws into a file of its own, from folder $(1) with
+# the partition's abstract $(2).
+define draw_top
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) PARTITION_LEF=$(TOP_PARTITION_LEF) PICTURE_DEF=$(TOP)/final.def \
-	    PICTURE_RESOLUTION=0.4 PICTURE_FILE=$@ openroad -gui -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT) PARTITION_LEF=$(2) PICTURE_DEF=$(1)/final.def \
+	    PICTURE_RESOLUTION=0.4 PICTURE_FILE=$@ openroad -gui -no_splash -exit $(TOP_FLOW)/picture.tcl > $(1)/picture.log 2>&1
 	convert $@ -colors 32 $@
+endef
+TOP_PICTURE := doc/images/tdc_top$(GRADE_SUFFIX).png
+
+$(TOP_PICTURE): $(TOP)/final.def $(TOP_FLOW)/picture.tcl
+	$(call draw_top,$(TOP),$(TOP_PARTITION_LEF))
 
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
@@ -106,7 +113,7 @@ top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
-top-picture: doc/images/tdc_top.png
+top-picture: $(TOP_PICTURE)
 
 # Hold buffers, SLVT cells and spare cells in the final top
 top-costs: $(TOP)/final.odb
