@@ -25,8 +25,16 @@ package tdc_model_pkg;
     localparam int CONFIG_DELAY = 8;
     localparam int ERROR_DELAY = 12;
     localparam int STATUS_DELAY = 12;
-    localparam int APB_SEES_RESET = 34;
-    localparam int APB_RECOVERY = 64;
+
+    // Core cycles of figures that the specification gives in apb_pclk cycles,
+    // at the run's core period (+period_ns): 34 and 64 at 0.943 ns
+    function automatic int core_cycles(real apb_cycles, int margin);
+        real period_ns = 0.943;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        return int'($ceil(apb_cycles * 10.0 / period_ns)) + margin;
+    endfunction
+    int APB_SEES_RESET = core_cycles(3.0, 2);
+    int APB_RECOVERY = core_cycles(6.0, 0);
 
     // Register map
     localparam logic [11:0] ADDR_ID = 12'h000;
