@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--out", required=True, help="report to write")
     parser.add_argument("--kinder", type=float, default=2.0, help="ps that a model may read kinder than its layout")
     parser.add_argument("--tighter", type=float, default=10.0, help="ps that a model may read tighter than its layout")
+    parser.add_argument("--period", type=float, help="core clock period in func, in ps")
     parser.add_argument("tables", nargs="+", help="tables of the timing sessions")
     arguments = parser.parse_args()
 
@@ -50,6 +51,8 @@ def main():
         f"The difference is model minus routed; it must lie within +{arguments.kinder:g} and -{arguments.tighter:g} ps,",
         "and no slack may be negative.",
     ]
+    if arguments.period:
+        lines.insert(1, f"clk period in func: {arguments.period:g} ps")
     faults = []
     negative = []
     for (level, mode), (corners, groups) in tables.items():

@@ -7,7 +7,11 @@ set view $env(VIEW)
 set level $env(LEVEL)
 set mode $env(MODE)
 set corner $env(CORNER)
-set tag "$level $view $mode $corner"
+
+# The views of a grade may name the level's module otherwise
+set module $level
+if {[info exists env(MODULE)] && $env(MODULE) ne ""} { set module $env(MODULE) }
+set tag "$module $view $mode $corner"
 set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 unset -nocomplain ::env(TIMING_VIEW)
 source flow/lib/kit.tcl
@@ -136,9 +140,9 @@ if {$view eq "model"} {
             "DFFHQNx1_ASAP7_75t_L u_${clock}_reference (.CLK(${clock}_reference), .D(1'b0));"
     }
     set wrapper [file rootname $env(REPORT)]_pins.v
-    write_model_wrapper $env(NETLIST) $wrapper $level $lines
+    write_model_wrapper $env(NETLIST) $wrapper $module $lines
     read_verilog $wrapper
-    link_design ${level}_pins
+    link_design ${module}_pins
     set ::clock_tree_built 1
     foreach clock $clocks {
         lassign [dict get $latencies $clock] early late
@@ -159,7 +163,7 @@ if {$view eq "model"} {
         read_liberty $env(BLOCK_LIB)
     }
     read_verilog $env(NETLIST)
-    link_design $level
+    link_design $module
     read_spef $env(SPEF)
     set ::clock_tree_built 1
     read_constraints $env(SDC)
@@ -212,7 +216,7 @@ foreach clock $clocks {
 set report [open $env(REPORT) w]
 puts $report "level\tview\tmode\tcorner\tgroup\tsetup_ps\thold_ps"
 foreach clock $clocks {
-    puts $report [format "%s\t%s\t%s\t%s\t%s reference\t%.1f\t" $level $view $mode $corner $clock $references($clock)]
+    puts $report [format "%s\t%s\t%s\t%s\t%s reference\t%.1f\t" $module $view $mode $corner $clock $references($clock)]
 }
 foreach {group side patterns clock modes} [dict get $groups $level] {
     if {$mode ni $modes} continue
@@ -227,7 +231,7 @@ foreach {group side patterns clock modes} [dict get $groups $level] {
             lappend slacks none
         }
     }
-    puts $report [join [list $level $view $mode $corner $group {*}$slacks] \t]
+    puts $report [join [list $module $view $mode $corner $group {*}$slacks] \t]
     puts [format "boundary timing: %s: %-18s setup %7s ps, hold %7s ps" $tag $group {*}$slacks]
 }
 close $report
