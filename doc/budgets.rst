@@ -3,10 +3,11 @@ Partition port budgets
 
 Every port of ``tdc_partition`` is timed against the mean clock arrival at the
 partition's own registers. The budgets below say how much of the 943 ps core
-period the top may use outside the partition. They are derived from the top
-floorplan of the specification (section Floorplan) and from the slow-corner
-Liberty of the LVT cells, and they are the input and output delays of the
-partition's constraints and of its sign-off configuration.
+period of the 1.06 GHz grade the top may use outside the partition, and `The
+1.2 GHz grade`_ gives them at 833 ps. They are derived from the top floorplan
+of the specification (section Floorplan) and from the slow-corner Liberty of
+the LVT cells, and they are the input and output delays of the partition's
+constraints and of its sign-off configuration.
 
 Outside paths
 -------------
@@ -191,3 +192,63 @@ partition-signoff-2), smaller than the 97.2 x 77.76 um that the first top
 floorplan assumed, and its spine pins now end 21.6 um above its south edge.
 Both shorten the outside paths, so these budgets stay safe. Derive them again
 if the spine, the stations or the pin band move.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade runs ``clk`` at 833 ps on the same top floorplan, row
+stations and pin band, so every outside path above keeps its delay. A budget
+that starts from a station register, or from an absolute time at the top pins
+(the raw hits' 380 ps), keeps its value. Only the scan budgets in ``func``
+start from half the core period at the top's south pins, 416.5 ps in place of
+471.5 ps, so they are derived again. The grade's own sign-off configuration
+holds the budgets below, and the constraints derive the scan budgets from the
+core period in the same way.
+
+.. list-table:: Budgets in ``func`` at 833 ps (ps, from the mean clock arrival)
+   :header-rows: 1
+
+   * - ports
+     - kind
+     - max
+     - min
+     - derivation of the maximum
+   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
+     - input
+     - 150
+     - 15
+     - as at 943 ps
+   * - ``hit_valid``, ``hit_phase``, ``hit_count_a``, ``hit_count_b``
+     - input
+     - 450
+     - -15
+     - as at 943 ps
+   * - ``ts_valid``, ``ts_data``, ``err_wrap``, ``err_drop``, ``ready``
+     - output
+     - 100
+     - -25
+     - as at 943 ps
+   * - ``scan_en``
+     - input
+     - 650
+     - 5
+     - 416.5 at the top pin + (35 + 324 um x 0.5) x 1.05 + 20 = 643.4
+   * - ``scan_in``
+     - input
+     - 520
+     - 15
+     - 416.5 at the top pin + (35 + 65 um x 0.5) x 1.05 + 30 = 517.4
+   * - ``scan_out``
+     - output
+     - 520
+     - -25
+     - as ``scan_in``, towards the top's south pins
+
+The minimum delays and every budget in ``shift`` are those of the 1.06 GHz
+grade, because none of them depends on the core period. After the 30 ps of
+uncertainty the partition keeps 653 ps from a spine input pin to its register,
+353 ps from a raw-hit pin to its register and 703 ps from a register to an
+output pin. At 943 ps the flat slack from the raw-hit pins and between the
+row stations and the partitions (see `Check against flat timing`_) is larger
+than the 110 ps by which the period shrinks, so these budgets are expected to
+hold in the placed context. The grade's own flat timing has not been run.

@@ -429,3 +429,196 @@ rows come from building it.
      - That gate comes from channel 5's second group.
      - the ECO route's marker count
      - passes: 0 markers on changed nets (revision3-1)
+
+Release 1.4: the 1.2 GHz grade
+------------------------------
+
+The 1.2 GHz grade implements revision 3 again with the core clock at 833 ps.
+Its plan was reviewed in the same way before it was built, by working cases
+through the plan and the released sources, constraints, configurations, flow
+scripts, make targets and run records. No layout of the grade was read. The
+port budgets recomputed at 833 ps, the skew allowed at port registers (30 ps
+in both grades), the latency of 7 cycles and the static IR drop scaled with
+the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
+2%) showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-37
+     - The floorplan script takes the outline nearest 5:4 that holds 99 to
+       100% of the synthesized area at 52%. The base's 2,695.2 um2 gives
+       80.352 x 64.26 um. At 833 ps, 4.3 um2 more (0.23% of the cells) gives
+       80.352 x 64.53 um and moves every row of the top, and 15.6 um2 more
+       (0.83%) gives 80.784 x 64.53 um = 5,213 um2 against the partition's
+       5,200 um2, with a top of 215.136 x 321.57 um = 69,181 um2 against
+       69,000 um2. Giving the base's outline instead fails the floorplan
+       check, which holds the share to 52% within 0.48%.
+     - serious
+     - The grade's settings give 80.352 x 64.26 um, which the floorplan
+       script takes ahead of the derived outline. The grade's floorplan check
+       holds that outline and a synthesized share of at most 54% (2,788 um2,
+       or 5.0% more cell area than the base), and reports the share against
+       52%.
+     - ``make GRADE=fast check-floorplan`` in CI and on the final layout;
+       its cases in ``test-checks`` (the derived outline, one SRAM more);
+       the ``die_area_um2`` goals of both grade configurations
+     - not run yet
+   * - DR-38
+     - The requirements and the specification size the partition at 52%
+       utilization. The grade's check accepts a synthesized share up to 54%,
+       so a synthesis of 2,780 um2 (53.8%) passes with the target missed by
+       1.8 points, and nothing records the miss.
+     - minor
+     - The check fails above 54% and reports the share against 52%. A share
+       over 52.48% (2,710 um2), the base's grid tolerance, is a missed
+       target and stands in ``signoff/pending`` with its figure.
+     - ``make GRADE=fast check-floorplan``; the pending list
+     - not run yet
+   * - DR-39
+     - The constraints set ``-period 943``, and the modes sit in the shared
+       configuration files, which both grades' configurations include and
+       neither can override. A period set in the grade's flow settings never
+       reaches the sign-off, so the grade is timed at 943 ps and fails the
+       sdc check against 0.833 ns; vars on the shared modes would time
+       release 1.3's layouts at 833 ps instead. The scan budgets and
+       one-period bounds, written as 700, 580, 471.5 and 943 ps, keep the
+       base's figures.
+     - serious
+     - The constraints read the core period from ``CORE_PERIOD``, 943 ps by
+       default, and derive the scan budgets and one-period bounds from it.
+       The modes move into each configuration, and the grade's pass
+       ``CORE_PERIOD = 833`` through their vars. Synthesis and the flow take
+       the period from the grade's settings, and make stops where the two
+       levels' settings differ. The hand-off's constraints are DR-44.
+     - the sdc check of all seven configurations; release 1.3's five final
+       layouts rebuilt and compared byte for byte
+     - not run yet
+   * - DR-40
+     - ``test-flat-timing`` and ``test-handoff-boundary`` make their bad
+       input by changing ``-period 943`` to 300 ps with sed. With the period
+       read from ``CORE_PERIOD`` the edit matches nothing, the copy is timed
+       at 943 ps and passes, and both tests stop on a check that passed a
+       bad input, so neither check is any longer seen to fail on negative
+       slack.
+     - medium
+     - Both cases set ``CORE_PERIOD`` to 300 for the check instead of
+       editing a copy of the constraints.
+     - ``make test-flat-timing test-handoff-boundary``, each failing on its
+       300 ps case
+     - not run yet
+   * - DR-41
+     - The period is not a file, so make's input records do not see it. A
+       base build from a shell that holds ``CORE_PERIOD=833`` builds the
+       1.06 GHz grade at 833 ps without a message, and a later build without
+       it finds that netlist up to date.
+     - minor
+     - Without ``GRADE`` the Makefile sets ``CORE_PERIOD`` to 943 for its
+       recipes, and the base configurations pass ``CORE_PERIOD = 943``
+       through their modes' vars.
+     - base synthesis with ``CORE_PERIOD=833`` in the environment, whose log
+       must give the 943 ps clock; the byte-for-byte rebuild of DR-39
+     - not run yet
+   * - DR-42
+     - With ``GRADE=fast``, ``early``, ``signoff-partition``, ``top-early``
+       and ``signoff-top`` still run the base's configurations. The early
+       checks judge the grade's placed layouts against the base's limits,
+       the whole sign-off judges the base's files after building the
+       grade's, and a partition run empties the base partition's sign-off
+       folder, whose report ``check-partition-power`` reads. The own checks
+       keep their defaults: ``flat-timing`` takes the base's sign-off
+       netlists and wires whenever they are newer than the grade's layout,
+       every check writes into the base's check folder, and
+       ``check-partition-power`` compares the base top's 12.77 mW with the
+       base partition's run. The grade top's 14.0 mW is then never compared,
+       although the base's 4.78 mW of logic scaled to 833 ps and eight SRAMs
+       at 1.14 mW make about 14.5 mW.
+     - serious
+     - With ``GRADE`` set, every sign-off target names the grade's
+       configuration, and the own checks take the grade's check folder,
+       sign-off names, partition files and top configuration by explicit
+       path, as revision 3's do.
+     - the first line of every grade sign-off run in CI and ``make
+       signoff``; the flat timing log naming the grade's netlists;
+       ``check-partition-power`` of ``tdc_top_fast`` against the grade
+       partition's run
+     - not run yet
+   * - DR-43
+     - Both grades hand off a LEF macro, Liberty cell, GDS structure and
+       netlist module named ``tdc_partition`` (and ``tdc_top``), with the
+       same outline and pins, into the same folders. A chip that moves to
+       the 1.2 GHz grade but keeps one old file, the GDS for example, passes
+       placement, merge, DRC, black-box LVS and chip timing through the new
+       Liberty, while its silicon carries bin loops about 45 ps too long for
+       833 ps. Renaming the grade's definitions alone is not enough: its
+       top's netlist and GDS still refer to ``tdc_partition``, which a
+       library holding both grades resolves to the 1.06 GHz partition.
+     - medium
+     - Each grade's views carry names of their own (``tdc_partition_fast``,
+       ``tdc_top_fast`` in LEF, Liberty, GDS and netlist, the top's
+       references to its partition included) and go to folders of their
+       own, each with a manifest that gives the grade, period, revision and
+       the SHA-1 of every file. A check fails where one grade's views define
+       or refer to a cell of the other grade.
+     - the grade's hand-off manifests; ``make check-handoff-grades``;
+       ``make test-check-handoff-grades``, whose views of the other grade
+       (a partition GDS, an instance in the top's netlist, a LEF macro)
+       fail
+     - not run yet
+   * - DR-44
+     - The hand-off copies the shared constraint files, whose period is
+       943 ps unless the reading session holds ``CORE_PERIOD``. The grade's
+       integrator then times the 1.2 GHz grade 110 ps loose, and an
+       integrator whose own flow sets a ``CORE_PERIOD`` (in ns, say) sets
+       the block's clock with it in either grade. No check reads the
+       handed-off files, since the boundary check reads the repository's
+       constraints.
+     - medium
+     - Each grade's hand-off folder holds, for each mode, a short file that
+       sets the grade's period (943 or 833 ps) and reads the shared
+       constraints copied beside it. A check reads each folder's functional
+       constraints back and fails unless they give the grade's period, and
+       the boundary check times each grade at its own period.
+     - ``make check-handoff-grades``; ``make test-check-handoff-grades``,
+       whose 1.2 GHz constraints set to 943 ps fail; ``make
+       handoff-boundary`` of both grades
+     - not run yet
+   * - DR-45
+     - CI took 15 min 33 s idle, in chains of 931 s (the base top's function
+       checks 721 s, then the base partition's bench 210 s), 718 s and
+       707 s, and 24 min 4 s beside a release run. The grade adds two
+       configurations and two levels. Its bench alone, about 210 s as the
+       partition's bench of the same tests, makes the layout chain 917 s
+       before the grade's synthesis, placement and early checks. A second
+       top's full function checks (721 s for the base top) would add a
+       fourth chain as long as the longest.
+     - medium
+     - The grade's bench runs once, on its top configuration, beside
+       revision 3's top checks (about 928 s idle). Lock and design run on
+       both grade configurations, the early checks on both grade levels, and
+       the grade's partition is placed with its floorplan check on the
+       layout chain. Its coverage and mutants run in ``make signoff``. CI is
+       timed idle and beside a sign-off run, and a time over 20 minutes is
+       recorded.
+     - ``.ci/run`` on a clean clone, timed idle and beside a sign-off run
+     - not run yet
+   * - DR-46
+     - The specification gives the longest shot as 247 us, which is 2^18
+       cycles at 943 ps. At 833 ps the 18-bit shot time wraps after
+       218.4 us, so a 230 us shot, within the stated figure, stamps its late
+       returns 2^18 cycles early. The clock tables gave 943 ps alone.
+     - minor
+     - The specification and the interface give every figure in time in
+       cycles, with its time in each grade: the longest shot 2^18 cycles
+       (247 us and 218 us), the contended latency 70 cycles (66.0 ns and
+       58.3 ns), and the timestamp's units.
+     - ``make long-runs`` on the grade's design file, which crosses bit 17
+       and the 2^18 wrap in every row
+     - not run yet

@@ -23,7 +23,7 @@ All ports except the APB group are synchronous to ``clk``.
      - in
      - 1
      - south
-     - core clock, 943 ps
+     - core clock, 943 ps (1.06 GHz grade) or 833 ps (1.2 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -68,7 +68,7 @@ All ports except the APB group are synchronous to ``clk``.
      - in
      - 1
      - south
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 10 ns (100 MHz) in both grades, asynchronous to ``clk``
    * - ``apb_presetn``
      - in
      - 1
@@ -147,15 +147,44 @@ backpressure.
    * - 15:0
      - fine time within the period, in units of 2^-16 period (bin center)
 
+Both times count ``clk`` periods, so the time that a timestamp stands for
+depends on the speed grade. A shot must be shorter than 2^18 cycles for its
+timestamps to be unique.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit or range
+     - cycles
+     - 1.06 GHz grade (943 ps)
+     - 1.2 GHz grade (833 ps)
+   * - one coarse count
+     - 1
+     - 943 ps
+     - 833 ps
+   * - one fine bin
+     - 1/32
+     - 29.5 ps
+     - 26.0 ps
+   * - one unit of fine time
+     - 2^-16
+     - 14.4 fs
+     - 12.7 fs
+   * - coarse time range, longest shot
+     - 2^18
+     - 247 us
+     - 218 us
+
 A hit presented in cycle *n* has the coarse time of its own ring period,
 (*n* - *s* - 3) where ``shot_strobe`` was high in cycle *s*. Without contention
-its timestamp is on the north pins in cycle *n* + 7, the same for all 64
-channels. With contention the timestamp appears no later than cycle
+its timestamp is on the north pins in cycle *n* + 7 (7 cycles, 6.60 ns at
+1.06 GHz and 5.83 ns at 1.2 GHz), the same for all 64 channels. With
+contention the timestamp appears no later than cycle
 *n* + 8 x ``FIFO_DEPTH`` + 6 (*n* + 70). The histogram engine can close a shot
-70 cycles after the last hit that it accepts for it. ``ts_data`` is 0 whenever
-``ts_valid`` is 0. The timestamps of one
-channel leave in the order of its hits; timestamps of different channels in one
-partition leave in the merge's round-robin order.
+70 cycles after the last hit that it accepts for it, which is 66.0 ns at
+1.06 GHz and 58.3 ns at 1.2 GHz. ``ts_data`` is 0 whenever ``ts_valid`` is 0.
+The timestamps of one channel leave in the order of its hits; timestamps of
+different channels in one partition leave in the merge's round-robin order.
 
 Registers
 ---------
@@ -304,6 +333,11 @@ outcome is the same in all three, and you can tell them apart by reading
 
 In every revision the hit itself is timestamped and counted in its bin in the
 same way, whatever its wrap check gives.
+
+The 1.2 GHz grade is revision 3 built for ``clk`` at 833 ps. Its ports,
+registers and outcomes are those of revision 3, and only the figures given in
+time differ (see `Timestamps`_). Its levels are handed off as
+``tdc_partition_fast`` and ``tdc_top_fast``.
 
 Partition ports
 ---------------

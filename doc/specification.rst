@@ -4,7 +4,8 @@ TDC calibration subsystem
 The subsystem takes raw hits from the 64 channels of a lidar receiver's TDC
 front end, decodes and calibrates them, and sends 40-bit timestamps north to
 the time-of-flight histogram engine. It is built in ASAP7 for a core clock of
-1.06 GHz (943 ps) and is laid out as two levels: the hardened partition
+1.06 GHz (943 ps), and revision 3 also for 1.2 GHz (833 ps, see `Speed
+grades`_). It is laid out as two levels: the hardened partition
 ``tdc_partition`` with eight channels, placed eight times, and the top
 ``tdc_top``, which holds the spine between the two partition columns, the APB
 registers and the shot time base.
@@ -170,8 +171,8 @@ The rule is correct while the epoch seen by the resolver is between 0 and 2047
 cycles newer than the hit's count. The pipeline above makes the difference
 exactly zero. An epoch that is older than the count, even by one cycle, would
 stamp one count in 4096 early by 4096 cycles, so the bench checks every row at
-the count wrap from 4095 to 0. A shot must be shorter than 2^18 cycles (247 us)
-for its timestamps to be unique.
+the count wrap from 4095 to 0. A shot must be shorter than 2^18 cycles (247 us
+at 1.06 GHz, 218 us at 1.2 GHz) for its timestamps to be unique.
 
 Because the strobe restarts both *k* and T at the same point of the pipeline,
 a hit from the previous shot that is still in flight when the strobe arrives is
@@ -307,7 +308,7 @@ sustains one hit every 8 cycles. Under that load no hit is dropped: a burst of
 each is the worst case. With contention a timestamp waits for at most 8 grants
 for every entry ahead of it and for itself, so the worst-case latency from the
 raw-hit pins to the north pins is 8 x ``FIFO_DEPTH`` + 6 cycles (70 cycles at a
-depth of 8).
+depth of 8, which is 66.0 ns at 1.06 GHz and 58.3 ns at 1.2 GHz).
 
 Top
 ---
@@ -340,7 +341,7 @@ Clocks and modes
      - ``shift``
    * - ``clk``
      - ``clk``
-     - 0.943 ns
+     - 0.943 ns (1.06 GHz grade), 0.833 ns (1.2 GHz grade)
      - 10 ns
    * - ``apb_pclk``
      - ``apb_pclk``
@@ -350,10 +351,10 @@ Clocks and modes
 ``func`` is the functional mode and no test mode: it holds ``scan_en`` at 0 at
 the port, which is the one place to hold it, since it reaches the scan flops
 and the clock gates through buffers alone, and it times every other path at
-0.943 ns. ``shift`` runs every clock at the tester's 10 ns and times
-``scan_en`` as a data input on them, so both the shift paths and the change of
-``scan_en`` into and out of capture are timed at 10 ns. There is no at-speed
-scan mode. ``scan_en`` keeps its declared port delays in both modes.
+the grade's core period. ``shift`` runs every clock at the tester's 10 ns and
+times ``scan_en`` as a data input on them, so both the shift paths and the
+change of ``scan_en`` into and out of capture are timed at 10 ns. There is no
+at-speed scan mode. ``scan_en`` keeps its declared port delays in both modes.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps for every clock in every
 mode. Timing is signed off at SS (0.63 V, 100 C) with maximum RC and at FF with
@@ -403,6 +404,7 @@ synchronous ``rst_n``.
 The lengths cover the synchronizers of both domains and the handshake: the APB
 side needs three ``apb_pclk`` cycles to see the core's reset and end a transfer
 in flight, and the core must still be in reset when the request falls.
+``apb_pclk`` runs at 10 ns in both grades, so the lengths are the same in both.
 
 No port accepts a transfer while the logic behind it is in reset. While the core
 domain is in reset, raw hits and the strobe are ignored and the APB interface
@@ -594,3 +596,19 @@ resolver's unit test. Both levels of revision 3 are built and checked from
 that one copy, so their benches simulate the changed partition inside the
 changed top. The partition's pins, outline and abstract do not change, and
 its one layout serves all eight instances.
+
+Speed grades
+------------
+
+Revision 3 is built in two speed grades, which differ in the core clock alone.
+The 1.06 GHz grade runs ``clk`` at 943 ps. The 1.2 GHz grade is revision 3
+implemented again from the same sources with ``clk`` at 833 ps. Its function,
+ports, registers, ``ID`` (0x7DC0_0003), outlines and floorplan are those of
+revision 3, and it keeps the partition outline of 80.352 x 64.26 um rather
+than deriving one from its own synthesis. Every figure in this document that
+is given in cycles holds for both grades, and a figure given in time is given
+for each grade.
+
+The two grades share outline and pins, so the 1.2 GHz grade's levels are
+handed off under names of their own, ``tdc_partition_fast`` and
+``tdc_top_fast``, and cannot be mistaken for the 1.06 GHz grade's views.
