@@ -16,6 +16,23 @@ tdc_partition,setup_slack_ns,0.064805
 tdc_partition,synth_cells,11193
 tdc_partition,timed_endpoints,21101
 tdc_partition,wire_length_um,92867.4
+tdc_partition_fast,bench_contended_latency_cycles,70
+tdc_partition_fast,bench_dropped_hits,0
+tdc_partition_fast,bench_latency_cycles,7
+tdc_partition_fast,bench_latency_spread_cycles,0
+tdc_partition_fast,bench_stamps_per_kcycle,1000
+tdc_partition_fast,cell_area_um2,2405.8
+tdc_partition_fast,core_area_um2,5163.42
+tdc_partition_fast,die_area_um2,5163.42
+tdc_partition_fast,excepted_endpoints,0
+tdc_partition_fast,exceptions,1
+tdc_partition_fast,hold_slack_ns,0.006656
+tdc_partition_fast,period_ns,0.833
+tdc_partition_fast,power_mw,67.2632
+tdc_partition_fast,setup_slack_ns,0.046815
+tdc_partition_fast,synth_cells,11245
+tdc_partition_fast,timed_endpoints,21101
+tdc_partition_fast,wire_length_um,91854.9
 tdc_partition_rev3,bench_contended_latency_cycles,70
 tdc_partition_rev3,bench_dropped_hits,0
 tdc_partition_rev3,bench_latency_cycles,7

@@ -23,8 +23,9 @@ report = "build/signoff/tdc_partition_fast/report.json"
 [power]
 # Each partition counts with its logic's power from the grade partition's
 # own run and 1.14 mW for each SRAM, as the specification assumes at
-# 1.2 GHz. make check-partition-power compares it with that run.
-macro_mw.tdc_partition = 14.0
+# 1.2 GHz: 67.26 - 61.86 + 8 x 1.14 = 14.52 mW (record-5). make
+# check-partition-power compares it with that run.
+macro_mw.tdc_partition = 14.52
 
 # Modes at the grade's period, which the constraints read from CORE_PERIOD
 [[mode]]
