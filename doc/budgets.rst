@@ -248,7 +248,22 @@ The minimum delays and every budget in ``shift`` are those of the 1.06 GHz
 grade, because none of them depends on the core period. After the 30 ps of
 uncertainty the partition keeps 653 ps from a spine input pin to its register,
 353 ps from a raw-hit pin to its register and 703 ps from a register to an
-output pin. At 943 ps the flat slack from the raw-hit pins and between the
-row stations and the partitions (see `Check against flat timing`_) is larger
-than the 110 ps by which the period shrinks, so these budgets are expected to
-hold in the placed context. The grade's own flat timing has not been run.
+output pin. The grade's flat timing of both final levels (run grade-1, on the wires
+extracted from the routes) confirms them in the placed context of all eight
+partitions.
+
+.. list-table:: Worst flat slack across the partition edge at 833 ps, over all eight partitions (ps)
+   :header-rows: 1
+
+   * - paths
+     - setup at SS
+     - hold at FF
+   * - raw-hit pins into the partitions
+     - 182.7
+     - 20.0
+   * - row stations into the partitions
+     - 358.9
+     - 32.9
+   * - partitions into the row stations
+     - 188.7
+     - 32.2

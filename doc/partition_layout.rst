@@ -641,6 +641,269 @@ difference. ``make compare-partition-liberty`` holds every port arc of the
 timing models within 5 ps of the base's, the partition's setup margin; the
 rerouted nets move them by their coupling alone.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is revision 3 laid out again with ``clk`` at 833 ps. You
+build it with the targets above under ``GRADE=fast`` (``make GRADE=fast
+finish views gds``, or ``make fast-layouts`` for both levels), which run the
+same stages on revision 3's sources (``build/revision3/tdc_partition.f``) into
+``build/tdc_partition_fast``. The settings of ``flow/tdc_partition/fast.tcl``
+are read after ``setup.tcl`` and replace its values, and make passes the
+period to synthesis and the constraints as ``CORE_PERIOD``. Revision 3's
+change is part of the synthesized logic here, so the grade takes no spare
+gate and all 198 stay free.
+
+.. list-table:: Settings of the grade that differ from the base's
+   :header-rows: 1
+
+   * - setting
+     - 1.06 GHz
+     - 1.2 GHz
+   * - ``core_period``
+     - 943 ps (the constraints' default)
+     - 833 ps
+   * - ``core_outline``
+     - none, derived from synthesis at 52%
+     - 80.352 x 64.26 um, the base's
+   * - ``hold_margin``, in the flow
+     - 5 ps
+     - 8 ps
+   * - ``eco_hold_margin``, in the ECO
+     - 5 ps
+     - 7 ps
+   * - ``hold_setup_margin``
+     - none
+     - 40 ps
+
+Every other setting is the base's, the clock tree's among them.
+
+Outline
+~~~~~~~
+
+The floorplan script takes a given outline ahead of the one that it derives.
+Synthesis at 833 ps gives 1,883.1 um2 of cells (11,245) against the base's
+1,878.0 um2 (11,193), and the script would derive a larger outline from it:
+4.3 um2 more than the base's already gives 80.352 x 64.53 um, which moves
+every row of the top. The grade's settings therefore give the base's
+outline. The floorplan check reports the synthesized share against 52% and
+fails above 54%, so synthesis at 833 ps may grow the logic by no more than
+about 4% to buy its timing. In run grade-1 the synthesized cells and SRAMs
+fill 52.3% of the core and the placed cells 63.1% (52.2% and 63.1% in
+revision 3).
+
+Hold margins
+~~~~~~~~~~~~
+
+With the base's hold margin of 5 ps, the sign-off read +3.1 ps of hold into
+the SRAMs' write inputs, just over its +3 ps, and +25.0 ps of setup. The
+grade therefore repairs hold to 8 ps in the flow and to 7 ps in the ECO. At
+8 ps, hold repair put a delay cell onto the last stage of a bin
+read-modify-write loop, into its SRAM's write data, because a short path
+from the SRAM's read data through the same gates needed hold there. The loop
+became the worst path, and setup fell from +25.0 to +11.2 ps (run grade-1).
+
+Hold repair now leaves every path alone whose setup slack is less than
+``hold_setup_margin``. At 40 ps the delay cells went onto the short
+branches instead, and the partition signed off at +46.8 ps of setup and
++6.7 ps of hold (run record-5). The base sets none, so the base's layouts
+do not change. A delay cell can still stand on a loop whose slack was over
+40 ps when hold was repaired: channel 0's loop has one before its last gate
+and signs off at +46.8 ps, as the worst path does. The ECO stage added three delay cells and
+moved hold at FF from +6.9 to +7.4 ps in the flow's extraction.
+
+Worst paths
+~~~~~~~~~~~
+
+.. list-table:: Worst setup paths at SS in ``func``, run record-5
+   :header-rows: 1
+
+   * - path
+     - slack
+     - delay
+   * - bin read-modify-write loop of channel 2, from its SRAM's
+       ``rdata_out[0]`` to its ``wdata_in[22]``
+     - +46.8 ps
+     - SRAM access 305.2 ps, 12 gates of bypass select and increment (9 of
+       them SLVT) 376.9 ps, SRAM setup 70 ps
+   * - calibrator's prefix sum, from ``u_calibrator.sampled_count[0]`` to
+       ``u_calibrator.prefix[20]``
+     - +48.7 ps
+     - 720.4 ps from the flop's clock pin to D, through a carry chain of 17
+       full adders and 2 majority gates, nearly all SLVT
+
+The SRAM's derated access and setup take 375 ps, which leaves 428 ps of the
+period for the loop's logic and its clock after the 30 ps of uncertainty.
+The five worst paths lie between +46.8 and +49.7 ps, all of them bin loops
+(channels 0, 2 and 5) or the prefix sum.
+
+Clock tree at 833 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The grade builds the tree with the base's settings. Its aims are the
+base's, taken at the same share of the period where a figure depends on it.
+The buffer count and the SLVT buffers do not depend on the period, so they
+stay at most 254 and at most 100. The skew aim of 12 ps at 943 ps is 1.27%
+of the period, which gives at most 10.6 ps at 833 ps. Clock power grows with
+the clock's rate, so its aim of 1.86 mW becomes at most 2.11 mW. The sign-off
+also bounds the skew at the port registers to 5% of the period, 41.65 ps at
+833 ps against 47.15 ps at 943 ps.
+
+The grade meets the SLVT and power aims and misses the other two, as the
+base does. It has 322 buffers against 254, because with the spare cells in
+the placement the builder puts a buffer under many clock gates, and 22.0 ps
+of skew at SS against 10.6 ps. Two attempts on the grade's layout did not
+lower the skew (run grade-1). A skew bound of 5 ps in place of 10 ps built
+the same tree. A leaf balance with a band of 3 ps and six rounds oscillated,
+resizing 134 to 215 leaves a round, and gave 24.3 ps: the balance works on
+the flow's estimate from the global routes, which puts the mean arrival at
+204 ps against the sign-off's 169 ps. Both misses stand in
+``signoff/pending``. The 5% derates take about 12 ps of setup from a path
+between two branches, 1.4% of the period against 1.3% at 943 ps, so the tree
+stays LVT, as in the base.
+
+.. list-table:: The tree in both grades, sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - revision 3 at 943 ps (run record-4)
+     - 1.2 GHz grade (run record-5)
+   * - clock buffers, of them SLVT
+     - 355, 0
+     - 322, 0
+   * - buffer cells
+     - 96 ``BUFx12f``, 36 ``BUFx10``, 17 ``BUFx8``, 203 ``BUFx6f``, 3 ``BUFx4``
+     - 70 ``BUFx12f``, 2 ``BUFx10``, 39 ``BUFx8``, 210 ``BUFx6f``, 1 ``BUFx4``
+   * - clock gates, of them SLVT
+     - 64, 45
+     - 64, 61
+   * - mean latency at SS, FF
+     - 181.0 ps, 106.3 ps
+     - 168.8 ps, 100.0 ps
+   * - skew at SS
+     - 15.8 ps
+     - 22.0 ps
+   * - skew at the port registers in ``func`` at SS, and its bound
+     - 5.5 ps, 47.15 ps
+     - 10.9 ps, 41.65 ps
+   * - largest slew at the clock pins, TT
+     - 30.3 ps
+     - 37.1 ps
+   * - clock power on the workload
+     - 1.71 mW
+     - 1.92 mW
+
+The buffers are counted in each final DEF as the cells that drive a clock
+net, all of them named ``clkbuf*``. The clock power rises about as the clock
+does (1.71 mW x 943 / 833 = 1.94 mW).
+
+SLVT cells and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: SLVT cells of the final layout (``scripts/vt_share.py`` and ``scripts/netlist_costs.py``)
+   :header-rows: 1
+
+   * - figure
+     - revision 3 at 943 ps (run record-4)
+     - 1.2 GHz grade (run grade-1)
+   * - SLVT cells, share of the cells
+     - 179 of 13,899, 1.3%
+     - 266 of 13,803, 1.9%
+   * - chosen by synthesis
+     - 80
+     - 154
+   * - swapped by setup repair
+     - 94
+     - 94
+   * - buffers of setup repair
+     - 4
+     - 17
+   * - others
+     - 1
+     - 1 (a hold cell)
+
+The limit is 35%. Revision 3's layout is the base's with a change in
+metal, so its cells are counted against the base's synthesized netlist.
+Synthesis at 833 ps chose about twice as many SLVT cells, and setup repair
+swapped as many as at 943 ps.
+
+.. list-table:: Hold cells by what they delay (``scripts/netlist_costs.py``)
+   :header-rows: 1
+
+   * - class
+     - revision 3 at 943 ps (run record-4)
+     - 1.2 GHz grade (run grade-1)
+   * - raw hits
+     - 530
+     - 346
+   * - between neighbouring scan flops
+     - 73
+     - 112
+   * - register to register
+     - 74
+     - 85
+   * - ``scan_in`` and station inputs
+     - 5
+     - 7
+   * - all
+     - 682
+     - 550
+
+Pins
+~~~~
+
+No pin moved. Every one of the 424 pins of the grade's final DEF, the supply
+pins included, has the layer, shapes, place and orientation of the base's,
+by a comparison of the ``PINS`` sections of both final DEFs. The grade's
+abstract (``views/tdc_partition.lef``) is the base's byte for byte, before
+the hand-off renames it (see Integrating tdc_top, section Speed grades).
+
+Sign-off at 833 ps
+~~~~~~~~~~~~~~~~~~
+
+``make signoff-fast-partition`` runs the whole sign-off of
+``signoff/tdc_partition_fast.toml`` on the grade's final layout, into
+``build/signoff/tdc_partition_fast``. Run record-5 ended in SIGNOFF PASS.
+
+.. list-table:: Sign-off figures of the partition in both grades
+   :header-rows: 1
+
+   * - figure
+     - revision 3 at 943 ps (run record-4)
+     - 1.2 GHz grade (run record-5)
+   * - worst setup at SS, hold at FF
+     - +64.8 ps, +4.3 ps
+     - +46.8 ps, +6.7 ps
+   * - cell area, placed cells
+     - 2,406.6 um2, 13,899
+     - 2,405.8 um2, 13,803
+   * - power on the workload, SRAMs at the abstract's power
+     - 59.49 mW
+     - 67.26 mW
+   * - leakage
+     - 1.056 mW
+     - 1.058 mW
+   * - static drop, worst rail
+     - 0.59%
+     - 0.78%
+
+Pictures
+~~~~~~~~
+
+.. figure:: images/tdc_partition_fast.png
+
+   The 1.2 GHz grade's partition as laid out in run grade-1, drawn by ``make
+   GRADE=fast picture`` with the colours of the base's picture above. The
+   SRAMs and the pin bands stand where the base has them, and the spare
+   groups where the grade's own placement put the units' registers.
+
+.. figure:: images/tdc_partition_rev3.png
+
+   Revision 3 at 1.06 GHz, the partition of release 1.3, drawn in the same
+   way by ``make revision3-pictures`` from the layout that run record-4
+   signed off and run release-4 rebuilt byte for byte. It is the base's
+   layout with the change's wires, its gates taken from the spare groups.
+
 Sign-off
 --------
 

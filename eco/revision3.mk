@@ -295,7 +295,7 @@ revision3-checks: revision3
 	$(MAKE) check-partition-power PARTITION_POWER_CONFIG=signoff/tdc_top_rev3.toml \
 	    PARTITION_POWER_REPORT=$(BUILD)/signoff/tdc_partition_rev3/report.json
 	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan $(REVISION3_ON)
-	$(MAKE) workload-netlists-rev3 test-workload-netlists
+	$(MAKE) workload-netlists-rev3 test-workload-netlists CHECKS=$(REVISION3_CHECKS)
 	$(MAKE) long-runs-revision3
 
 # Every net that the change did not touch keeps its starting layout's wiring,
