@@ -68,6 +68,24 @@ tdc_top,setup_slack_ns,0.180639
 tdc_top,synth_cells,9366
 tdc_top,timed_endpoints,17928
 tdc_top,wire_length_um,147457
+tdc_top_fast,bench_contended_latency_cycles,70
+tdc_top_fast,bench_dropped_hits,0
+tdc_top_fast,bench_latency_cycles,7
+tdc_top_fast,bench_latency_spread_cycles,0
+tdc_top_fast,bench_stamps_per_kcycle,1000
+tdc_top_fast,cell_area_um2,2081.73
+tdc_top_fast,core_area_um2,68845.6
+tdc_top_fast,die_area_um2,68845.6
+tdc_top_fast,excepted_endpoints,4984
+tdc_top_fast,exceptions,14
+tdc_top_fast,hold_slack_ns,0.00491
+tdc_top_fast,max_delays_ns,10.833
+tdc_top_fast,period_ns,0.833
+tdc_top_fast,power_mw,121.897
+tdc_top_fast,setup_slack_ns,0.068561
+tdc_top_fast,synth_cells,9327
+tdc_top_fast,timed_endpoints,17928
+tdc_top_fast,wire_length_um,144018
 tdc_top_rev2,bench_contended_latency_cycles,70
 tdc_top_rev2,bench_dropped_hits,0
 tdc_top_rev2,bench_latency_cycles,7
