@@ -399,3 +399,92 @@ Checking the floorplan
 the grid, a west partition in R0, the keep-out moved 30 um south over row 3's
 south edge and its pins, opened on M9 and closed on M7, a raw-hit pin on the
 wrong edge) and passes only if the check fails and names each fault.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade's top is revision 3's top laid out again with ``clk`` at 833
+ps, by the ``top-*`` targets under ``GRADE=fast`` into ``build/tdc_top_fast``.
+``flow/tdc_top/fast.tcl`` gives the period, and make stops if it differs from
+the partition's. It also repairs hold to 8 ps in the flow and 7 ps in the ECO,
+on paths with at least 40 ps of setup slack, as the grade's partition does:
+with the base's 5 and 4 ps the sign-off read +2.2 ps of hold at FF from
+``scan_in[1]`` into ``u_partition_w3``'s model, where the ECO's extraction
+had read +4.4 ps (run grade-1). Every other margin above is the base's, and
+so is the grade
+partition's outline and abstract (see Partition layout, section The 1.2 GHz
+grade), so the floorplan comes out as the base's: the die of 214.272 x 321.3
+um, the row pitch of 75.6 um, the partition origins and orientations, the
+keep-out, the channels and the bumps. All 3,059 pins of the grade's final DEF
+have the layer, shape and place of revision 3's, and no partition pin moved.
+The floorplan check of the final layout meets every target (run grade-1).
+
+Revision 2's and revision 3's changes are part of the synthesized logic
+here, so the grade takes no spare gate and all 220 of the 20 groups stay
+free. The clock tree is built with the base's settings, which do not depend
+on the period: a skew bound of 30 ps during the build, and a delay on any
+partition whose registers would be clocked more than 15 ps ahead of the
+top's. The sign-off bounds the skew at the port registers to 5% of the
+period, 41.65 ps at 833 ps against 47.15 ps at 943 ps.
+
+.. list-table:: The top in both grades
+   :header-rows: 1
+
+   * - figure
+     - revision 3 at 943 ps (run record-4)
+     - 1.2 GHz grade (run grade-1)
+   * - clock buffers, of them SLVT
+     - 130, 0
+     - 159, 0
+   * - buffer cells
+     - 34 ``BUFx12f``, 89 ``BUFx8``, 7 ``BUFx4``
+     - 20 ``BUFx12f``, 134 ``BUFx8``, 5 ``BUFx4``
+   * - SLVT cells, share of the cells (``scripts/vt_share.py``)
+     - 116 of 16,867, 0.7%
+     - 161 of 16,740, 1.0%
+   * - skew and mean latency at SS, sign-off
+     - 17.1 ps, 322.2 ps
+     - 23.7 ps, 301.7 ps (run record-5)
+   * - skew at the port registers in ``func`` at SS, and its bound
+     - 7.9 ps, 47.15 ps
+     - 3.2 ps, 41.65 ps (run record-5)
+   * - clock power on the workload, sign-off
+     - 1.52 mW
+     - 1.83 mW (run record-5)
+   * - worst setup at SS and hold at FF, sign-off
+     - +180.6 ps, +4.4 ps
+     - +68.6 ps, +4.9 ps (run record-5)
+   * - power on the workload, static drop, sign-off
+     - 107.17 mW, 0.57%
+     - 121.90 mW, 0.64% (run record-5)
+   * - flat worst slack in ``func``, setup at SS and hold at FF
+     - +57.9 ps, +4.2 ps
+     - +44.5 ps, +7.4 ps
+
+The buffers are counted in each final DEF as the cells that drive a clock net,
+all of them named ``clkbuf*``. ``make signoff-fast-top`` runs the sign-off of
+``signoff/tdc_top_fast.toml``, which counts each partition at the grade
+partition's own run, and then the grade's own checks. Run record-5 ended in
+SIGNOFF PASS for the partition; the top's run passed every check but the
+levels check, which found that the partition's GDS had been streamed again,
+with new date stamps, after the partition's own run (run record-5). The sign-off times the partitions by their
+Liberty views, the flat timing (run grade-1) with their netlists and the wires
+that the flow extracted. The bus plan (Long buses of the top, section Flat
+slack by segment) gives the flat slack of every segment in both grades.
+
+.. figure:: images/tdc_top_fast.png
+
+   The 1.2 GHz grade's top as laid out in run grade-1, drawn by ``make
+   GRADE=fast top-picture``. The eight partitions are blue and the channels
+   between them black. Wires are drawn on M4 (yellow), M5 (red), M6 (cyan)
+   and M7 (orange), so the spine buses run north in the middle column and
+   cross the keep-out on M7 alone. The top's own flops are green, and a
+   white cross marks each of the 20 spare-cell groups. Rulers give the
+   keep-out's height, the channel above ``u_partition_e3`` and that
+   partition's spine pin band.
+
+.. figure:: images/tdc_top_rev3.png
+
+   Revision 3 at 1.06 GHz, the top of release 1.3, drawn in the same way by
+   ``make revision3-pictures`` from the layout that run record-4 signed off
+   and run release-4 rebuilt byte for byte.

@@ -3,13 +3,13 @@ Integrating tdc_top
 
 ``tdc_top`` is a hard block for ASAP7 that takes the raw hits of 64 TDC
 channels and sends 40-bit timestamps north to the time-of-flight histogram
-engine, at a core clock of 1.06 GHz (943 ps). It holds eight copies of the
-hardened partition ``tdc_partition`` in two columns, the spine between them and
-a south block with the APB registers. You place it as one block with its LEF
-abstract and time it with its Liberty models, or flat with its netlists and
-wires. The function and the ports are specified in the specification (TDC
-calibration subsystem) and the interface document (Interface of the TDC
-calibration subsystem).
+engine, at a core clock of 1.06 GHz (943 ps) or, in the 1.2 GHz grade, 833 ps.
+It holds eight copies of the hardened partition ``tdc_partition`` in two
+columns, the spine between them and a south block with the APB registers. You
+place it as one block with its LEF abstract and time it with its Liberty
+models, or flat with its netlists and wires. The function and the ports are
+specified in the specification (TDC calibration subsystem) and the interface
+document (Interface of the TDC calibration subsystem).
 
 These notes describe release 1.3, whose hand-off is revision 3 of both
 levels. Revision 3's partition checks the counts of each hit only from bins
@@ -20,11 +20,16 @@ the ports, pins, outline, keep-out, clock trees and every layer above the
 changed wires are those of release 1.2's layouts, and the partition's
 abstract is the base's, so nothing in these notes differs between the
 revisions but the timing figures. ``make handoff`` writes revision 3's views
-of both levels; ``HANDOFF_PARTITION=build/tdc_partition`` with
-``HANDOFF_TOP=build/tdc_top_rev2`` writes revision 2's, and with
-``HANDOFF_TOP=build/tdc_top`` the base's. Take a top's views together with
-its own partition's views, since the revisions' partitions differ in
-function.
+of both levels in both speed grades (see `Speed grades`_);
+``HANDOFF_PARTITION=build/tdc_partition`` with
+``HANDOFF_TOP=build/tdc_top_rev2`` writes revision 2's 1.06 GHz views in
+place of revision 3's, and with ``HANDOFF_TOP=build/tdc_top`` the base's.
+Take a top's views together with its own partition's views, since the
+revisions' partitions differ in function and the grades' in timing.
+
+The figures of these notes are those of the 1.06 GHz grade. The 1.2 GHz grade
+has the same function, ports, pins, outline, keep-out and power grid, and
+section Speed grades gives how it differs.
 
 Figures below name the run that made them. Where a figure comes from release
 1.1 (runs record-2 and release-2, and the hand-off build of record-2's
@@ -915,9 +920,11 @@ hits).
 Views
 -----
 
-``make handoff`` builds both levels from a clean checkout, if they are not
-built yet, and writes one folder a level under ``build/handoff``. Its time
-was not measured on the final layouts. Views are built, not committed.
+``make handoff`` builds both levels of the 1.06 GHz grade from a clean
+checkout, if they are not built yet, and writes one folder a level and grade
+under ``build/handoff``. It stops if the 1.2 GHz grade's layouts are missing,
+which ``make fast-layouts`` builds (see `Speed grades`_). Its time was not
+measured on the final layouts. Views are built, not committed.
 
 .. list-table:: ``build/handoff/tdc_top``
    :header-rows: 1
@@ -937,10 +944,13 @@ was not measured on the final layouts. Views are built, not committed.
    * - ``tdc_top.v``
      - final netlist of the top, the partitions as cells
    * - ``func.sdc``, ``shift.sdc``
-     - constraints of both modes
+     - constraints of each mode: the grade's core period, then the shared
+       file beside it
+   * - ``func_shared.sdc``, ``shift_shared.sdc``
+     - the project's constraints of each mode, which both grades share
    * - ``manifest.txt``
-     - each file with its SHA-1 and content, the layouts, the commit and
-       whether the work tree was clean
+     - the grade, its period and the revision, each file with its SHA-1 and
+       content, the layouts, the commit and whether the work tree was clean
 
 A manifest records the commit that gathered the views, not the one that drew
 the layout, and each layout that they come from with its SHA-1; the top's
@@ -958,6 +968,100 @@ top's SPEF and the partition's SPEF once for each instance with ``-path``, as
 
 ``make handoff-boundary`` times the models of both levels and the routed
 blocks at their pins and writes ``build/handoff/boundary/report.txt``.
+
+Speed grades
+------------
+
+Revision 3 comes in two speed grades. The 1.06 GHz grade is release 1.3's
+layouts, with ``clk`` at 943 ps. The 1.2 GHz grade is the same revision laid
+out again from the same sources with ``clk`` at 833 ps. Both have the same
+function, ``ID`` (0x7DC0_0003), ports, outline, keep-out, power grid and
+bumps. No partition pin moved in the 1.2 GHz grade: all 424 pins of its
+partition and all 3,059 pins of its top lie where the 1.06 GHz grade has
+them, so the pin tables above hold for both grades.
+
+.. list-table:: What differs in ``func``
+   :header-rows: 1
+
+   * - figure
+     - 1.06 GHz
+     - 1.2 GHz
+   * - ``clk`` period
+     - 943 ps
+     - 833 ps
+   * - bound of ``rst_n``, and of the paths between ``clk`` and
+       ``apb_pclk``
+     - 943 ps
+     - 833 ps
+   * - budgets of ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``
+     - 471.5 ps
+     - 416.5 ps
+
+Every other budget, the uncertainty, the derates, ``apb_pclk`` and the whole
+``shift`` mode are the same in both grades, because they are absolute times or
+bound to ``apb_pclk`` and the 10 ns test clocks. Cycle counts, the latency of
+7 cycles among them, are the same too, and the interface document gives each
+figure in time for both grades.
+
+Both grades share outline and pins, so a view of one grade would place and
+link where the other's is meant. Each grade is therefore handed off in
+folders and under names of its own:
+
+.. list-table:: Hand-off folders under ``build/handoff``
+   :header-rows: 1
+
+   * - grade
+     - folders
+     - names in the views
+     - period in ``func.sdc``
+     - layouts
+   * - 1.06 GHz
+     - ``tdc_partition``, ``tdc_top``
+     - ``tdc_partition``, ``tdc_top``
+     - 943 ps
+     - ``build/tdc_partition_rev3``, ``build/tdc_top_rev3``
+   * - 1.2 GHz
+     - ``tdc_partition_fast``, ``tdc_top_fast``
+     - ``tdc_partition_fast``, ``tdc_top_fast``
+     - 833 ps
+     - ``build/tdc_partition_fast``, ``build/tdc_top_fast``
+
+The 1.2 GHz grade's views are renamed as they are copied into their folders:
+the LEF macro and its ``FOREIGN``, the Liberty library and cell, the GDS
+structures, the netlist's modules and the SPEF's design carry the grade's
+names, and so do the file names (``tdc_top_fast_ss.lib``, for example). Its
+top's netlist, SPEF and GDS place ``tdc_partition_fast``. Each folder's
+``func.sdc`` and ``shift.sdc`` set the grade's period in the variable
+``CORE_PERIOD`` and read ``func_shared.sdc`` or ``shift_shared.sdc`` beside
+them. ``func_shared.sdc`` takes the core period and what derives from it (the
+scan budgets and the bounds above) from that variable, and times at 943 ps
+without it, so read ``func.sdc`` and ``shift.sdc``, never a shared file alone.
+Each manifest gives the grade, its period, the revision (3) and the SHA-1 of
+every file and of each layout that the views come from.
+
+``make handoff`` runs without ``GRADE`` and writes all four folders. You
+build the 1.2 GHz grade's layouts first with ``make fast-layouts``, which
+runs ``make GRADE=fast`` through the final layouts, views and GDS of both
+levels. The hand-off then runs ``make check-handoff-grades``, which fails
+where a view of one grade defines or names a cell, macro, module or
+structure of the other, where a view does not name its own level, where a
+top does not place its own grade's partition, where a file is missing from
+its manifest or differs from its SHA-1, where a constraints file sets
+another period than the manifest's, and where ``func.sdc`` read back in a
+timing session gives ``clk`` another period than the grade's. ``make
+test-check-handoff-grades`` shows it failing on a copy of the folders with
+a view of the other grade in each: the 1.06 GHz partition's GDS in the
+1.2 GHz folder, a 1.2 GHz top that places ``tdc_partition``, a 1.06 GHz
+abstract whose macro is ``tdc_partition_fast``, and 1.2 GHz constraints at
+943 ps.
+
+``make handoff-boundary`` compares each grade's models with its own routed
+blocks at its own period (see `Timing models`_), the 1.06 GHz grade into
+``build/handoff/boundary`` and the 1.2 GHz grade into
+``build/handoff/boundary_fast``. In the hand-off build of grade-1's layouts
+the 1.2 GHz grade's models read within +0.5 and -3.1 ps of its routed blocks,
+with no negative slack, and the report passed. The per-pin tables above are
+those of the 1.06 GHz grade.
 
 Sign-off and flat timing
 ------------------------
