@@ -319,7 +319,7 @@ long-runs:
 # The 1.2 GHz grade, each step in a make of the grade's own
 FAST_MAKE := $(MAKE) GRADE=fast
 .PHONY: fast-layouts signoff-fast-partition signoff-fast-top fast-checks check-released-layouts \
-        test-released-layouts
+        test-released-layouts long-runs-fast
 
 fast-layouts:
 	$(FAST_MAKE) finish views gds top-finish top-gds
@@ -331,11 +331,15 @@ signoff-fast-top:
 	$(FAST_MAKE) signoff-top
 	$(FAST_MAKE) fast-checks
 
-# The grade's own checks, run in its make. Its RTL is revision 3's, whose
-# long windows run on the 1.06 GHz grade.
+# The grade's own checks, run in its make
 fast-checks:
 	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan check-partition-power \
 	    check-floorplan workload-netlists-fast
+	$(MAKE) long-runs-fast
+
+# Windows of 2^17 to 2^20 hits on revision 3's RTL at the grade's period
+long-runs-fast: $(BUILD)/revision3/source/patched
+	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long_fast $(THREADS) designs/tdc_top_fast.json
 
 # Release 1.3's five final layouts, which every later commit must rebuild as
 # they were: each DEF by its SHA-1, each GDS without its date stamps
