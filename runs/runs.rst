@@ -503,3 +503,36 @@ decided something is in this folder under the run's name.
      - 0
      - 2406.6 / 2406.6 / 2087.8 / 2087.8 / 2087.8
      - :doc:`release-4`
+   * - grade-1
+     - ``tdc_partition_fast``, ``tdc_top_fast``
+     - work tree of 99700b7 to 64a031b
+     - the 1.2 GHz grade to GDS at both levels in three builds; sign-off timing of each (``--only slack``), flat timing, own checks
+     - +25.0, +11.2, +46.8 / +68.6 (sign-off's timing)
+     - 0
+     - +3.1, +5.2, +6.7 / +4.9
+     - 0
+     - 0 (router)
+     - 2405.8 / 2081.7
+     - :doc:`grade-1`
+   * - record-5
+     - both grade configurations
+     - 1565d44, 8760911
+     - ``signoff run --record``: SIGNOFF PASS for ``tdc_partition_fast``; ``tdc_top_fast`` passed every check but ``levels`` (a GDS streamed again)
+     - +46.8 / +68.6
+     - 0
+     - +6.7 / +4.9
+     - 0
+     - 0
+     - 2405.8 / 2081.7
+     - :doc:`record-5`
+   * - long-fast-1
+     - revision 3's RTL at 833 ps
+     - work tree of 9803939
+     - long windows W = 17 to 20 and the shot time's wrap: 4 passed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - :doc:`long-fast-1`
