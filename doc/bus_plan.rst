@@ -192,83 +192,194 @@ Flat slack by segment
 ---------------------
 
 The project's flat timing check times the top's final netlist with all eight
-partitions' final netlists and the wires that the sign-off runs extracted
-from both levels (run flat-2, on the layouts of top-signoff-3 and
-partition-signoff-2). A segment's figure is the worst of its paths. The table
-gives the west column's partitions, and the check's report
-(build/checks/flat/func_SS.tsv and func_FF.tsv) gives the east column's too. From the north bank to the timestamp pins the worst setup is
-147.5 ps at SS and the worst hold 41.1 ps at FF.
+partitions' final netlists and the wires of both levels as the sign-off
+extracted them. A segment's figure is the worst of its paths. The tables give
+each segment of the west column's rows at 943 ps, revision 3 on release 1.3's
+layouts, and at 833 ps, the 1.2 GHz grade's final layouts, both from run
+release-6; the check's reports (``func_SS.tsv`` and ``func_FF.tsv`` in
+``build/checks/revision3/flat`` and ``build/checks_fast/flat``) give the east
+column's too. ``scripts/bus_table.py`` writes the tables from those reports.
 
-.. list-table:: Flat worst slack by segment, setup at SS and hold at FF (ps), run flat-2
+.. bus-table begin
+
+.. Written by scripts/bus_table.py from the flat timing reports of run release-6.
+
+.. list-table:: Flat worst slack by segment in ``func``, setup at SS and hold at FF (ps), run release-6
    :header-rows: 1
 
    * - segment
-     - row 1
-     - row 2
-     - row 3
-     - row 4
+     - row 1, 943 ps
+     - row 1, 833 ps
+     - row 2, 943 ps
+     - row 2, 833 ps
+     - row 3, 943 ps
+     - row 3, 833 ps
+     - row 4, 943 ps
+     - row 4, 833 ps
    * - south register to station, setup
-     - 528.2
-     - 585.2
-     - 686.9
-     - 679.5
+     - 495.2
+     - 399.1
+     - 565.7
+     - 469.2
+     - 628.4
+     - 556.2
+     - 577.0
+     - 483.2
    * - south register to station, hold
-     - 16.9
-     - 16.0
-     - 8.3
-     - 11.4
-   * - station to south register, setup
-     - 641.1
-     - 639.6
-     - 704.3
-     - 725.6
-   * - station to south register, hold
-     - 15.9
-     - 12.5
-     - 13.1
-     - 16.2
-   * - station to north bank, setup
-     - 479.9
-     - 730.8
-     - 702.8
-     - 696.3
-   * - station to north bank, hold
-     - 12.0
-     - 8.5
-     - 13.4
+     - 13.8
+     - 15.1
      - 14.4
+     - 14.2
+     - 7.4
+     - 14.9
+     - 18.9
+     - 14.7
+   * - station to south register, setup
+     - 685.2
+     - 557.0
+     - 644.2
+     - 534.5
+     - 766.1
+     - 644.3
+     - 718.9
+     - 651.9
+   * - station to south register, hold
+     - 9.6
+     - 11.3
+     - 14.1
+     - 14.8
+     - 8.2
+     - 8.7
+     - 12.4
+     - 11.9
+   * - station to north bank, setup
+     - 266.1
+     - 218.2
+     - 499.0
+     - 648.3
+     - 668.0
+     - 565.2
+     - 527.9
+     - 505.5
+   * - station to north bank, hold
+     - 8.9
+     - 11.1
+     - 11.2
+     - 11.1
+     - 12.8
+     - 14.5
+     - 9.8
+     - 18.8
    * - station to west partition, setup
-     - 597.6
-     - 587.3
-     - 620.7
-     - 510.2
+     - 528.1
+     - 457.5
+     - 531.1
+     - 401.0
+     - 597.1
+     - 525.8
+     - 385.6
+     - 365.4
    * - station to west partition, hold
-     - 31.8
-     - 30.8
-     - 27.7
-     - 41.6
+     - 43.0
+     - 33.7
+     - 45.5
+     - 43.3
+     - 30.5
+     - 38.5
+     - 49.1
+     - 37.2
    * - west partition to station, setup
-     - 551.5
-     - 563.8
-     - 547.6
-     - 491.8
+     - 449.2
+     - 367.7
+     - 501.4
+     - 428.2
+     - 370.7
+     - 302.0
+     - 296.0
+     - 264.4
    * - west partition to station, hold
-     - 49.6
-     - 57.3
-     - 49.2
-     - 47.6
+     - 35.5
+     - 39.1
+     - 45.8
+     - 41.9
+     - 52.1
+     - 46.0
+     - 27.9
+     - 35.3
    * - raw-hit pins to west partition, setup
-     - 304.9
-     - 300.4
-     - 316.8
-     - 296.4
+     - 293.2
+     - 190.7
+     - 290.0
+     - 190.0
+     - 297.4
+     - 185.6
+     - 287.5
+     - 190.6
    * - raw-hit pins to west partition, hold
-     - 18.2
-     - 22.2
-     - 18.1
-     - 27.8
+     - 15.5
+     - 19.6
+     - 19.5
+     - 27.7
+     - 11.3
+     - 26.8
+     - 24.5
+     - 20.5
 
-The worst setup of the whole flat design in ``func`` at SS is 10.7 ps, on
-``scan_en`` into the scan enables of ``u_partition_w0``, and the worst hold is
-2.9 ps at FF. In ``shift`` the worst setup is 4587.1 ps and the worst hold
-2.9 ps.
+.. list-table:: North bank to the timestamp pins in ``func`` (ps), run release-6
+   :header-rows: 1
+
+   * - figure
+     - 943 ps
+     - 833 ps
+   * - setup at SS
+     - 167.3
+     - 47.9
+   * - hold at FF
+     - 34.7
+     - 27.0
+
+.. list-table:: Worst slack of the whole flat design (ps), run release-6
+   :header-rows: 1
+
+   * - mode and corner
+     - setup, 943 ps
+     - hold, 943 ps
+     - setup, 833 ps
+     - hold, 833 ps
+   * - ``func`` SS
+     - 57.9
+     - 16.1
+     - 46.6
+     - 23.4
+   * - ``func`` FF
+     - 285.8
+     - 4.2
+     - 183.9
+     - 6.6
+   * - ``shift`` SS
+     - 4039.5
+     - 16.1
+     - 4044.2
+     - 23.4
+   * - ``shift`` FF
+     - 4475.1
+     - 4.2
+     - 4462.7
+     - 6.6
+
+.. bus-table end
+
+The period is 110 ps shorter, and the median segment loses 95 ps of setup
+with it. The grade's top is placed and routed anew, so a few segments move
+further either way: row 2's station to the north bank gains 149.3 ps, and
+row 2's east partition to its station loses 151.6 ps. Every segment keeps at
+least 184.7 ps of setup outside the timestamp pins and 8.7 ps of hold, so
+the stations and the latency of 7 cycles stay as they are. The timestamp
+pins are the closest, at 47.9 ps, because their output budget of 470 ps is
+an absolute time and does not shrink with the period.
+
+In both grades the worst setup in ``func`` at SS is a partition's bin
+read-modify-write loop, from an SRAM's read data to its write data, and in
+``func`` at FF the north bank into the ``ts_data`` pins. The worst hold at FF
+is an APB address input into the APB interface at 943 ps, and a scan path
+between two FIFO entries inside ``u_partition_w1`` at 833 ps.
