@@ -248,22 +248,23 @@ The minimum delays and every budget in ``shift`` are those of the 1.06 GHz
 grade, because none of them depends on the core period. After the 30 ps of
 uncertainty the partition keeps 653 ps from a spine input pin to its register,
 353 ps from a raw-hit pin to its register and 703 ps from a register to an
-output pin. The grade's flat timing of both final levels (run grade-1, on the wires
-extracted from the routes) confirms them in the placed context of all eight
-partitions.
+output pin. The grade's flat timing of both final levels (run release-6, on
+the wires that the sign-off extracted) confirms them in the placed context
+of all eight partitions. Run grade-1, on the wires extracted from the
+routes, had read 182.7, 358.9 and 188.7 ps of setup.
 
-.. list-table:: Worst flat slack across the partition edge at 833 ps, over all eight partitions (ps)
+.. list-table:: Worst flat slack across the partition edge at 833 ps, over all eight partitions (ps), run release-6
    :header-rows: 1
 
    * - paths
      - setup at SS
      - hold at FF
    * - raw-hit pins into the partitions
-     - 182.7
-     - 20.0
+     - 184.7
+     - 19.6
    * - row stations into the partitions
-     - 358.9
-     - 32.9
+     - 365.4
+     - 33.7
    * - partitions into the row stations
-     - 188.7
-     - 32.2
+     - 195.7
+     - 29.3

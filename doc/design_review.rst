@@ -470,7 +470,9 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
      - ``make GRADE=fast check-floorplan`` in CI and on the final layout;
        its cases in ``test-checks`` (the derived outline, one SRAM more);
        the ``die_area_um2`` goals of both grade configurations
-     - not run yet
+     - passes: the base's outline and a share of 52.3% on the grade's final
+       layout (release-6) and placed layout (CI on 0ebd489); both cases fail
+       (CI); the die-area goals of both grade configurations pass (release-6)
    * - DR-38
      - The requirements and the specification size the partition at 52%
        utilization. The grade's check accepts a synthesized share up to 54%,
@@ -481,7 +483,7 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
        over 52.48% (2,710 um2), the base's grid tolerance, is a missed
        target and stands in ``signoff/pending`` with its figure.
      - ``make GRADE=fast check-floorplan``; the pending list
-     - not run yet
+     - passes: 52.3%, within the 52.48% tolerance, so no row (release-6)
    * - DR-39
      - The constraints set ``-period 943``, and the modes sit in the shared
        configuration files, which both grades' configurations include and
@@ -500,7 +502,8 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
        levels' settings differ. The hand-off's constraints are DR-44.
      - the sdc check of all seven configurations; release 1.3's five final
        layouts rebuilt and compared byte for byte
-     - not run yet
+     - passes: the sdc check of all seven configurations, and release 1.3's
+       five final layouts, 10 of 10 (release-6)
    * - DR-40
      - ``test-flat-timing`` and ``test-handoff-boundary`` make their bad
        input by changing ``-period 943`` to 300 ps with sed. With the period
@@ -513,19 +516,26 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
        editing a copy of the constraints.
      - ``make test-flat-timing test-handoff-boundary``, each failing on its
        300 ps case
-     - not run yet
+     - passes: ``make test-flat-timing`` of both grades and ``make
+       test-handoff-boundary`` failed on their 300 ps cases (-474.7, -485.1
+       and -381.2 ps), on release-6's tree
    * - DR-41
      - The period is not a file, so make's input records do not see it. A
        base build from a shell that holds ``CORE_PERIOD=833`` builds the
        1.06 GHz grade at 833 ps without a message, and a later build without
        it finds that netlist up to date.
      - minor
-     - Without ``GRADE`` the Makefile sets ``CORE_PERIOD`` to 943 for its
-       recipes, and the base configurations pass ``CORE_PERIOD = 943``
-       through their modes' vars.
+     - Without ``GRADE`` the Makefile takes ``CORE_PERIOD`` out of its
+       recipes' environment, so synthesis, the flow, the checks and the
+       sign-off of the base time at the constraints' 943 ps. The base
+       configurations' modes pass no period, so ``signoff run`` of a base
+       configuration started by hand from such a shell still times at its
+       ``CORE_PERIOD``; the README lists this.
      - base synthesis with ``CORE_PERIOD=833`` in the environment, whose log
        must give the 943 ps clock; the byte-for-byte rebuild of DR-39
-     - not run yet
+     - passes: the base's synthesis with ``CORE_PERIOD=833`` in the
+       environment gave the 943 ps clock (0ebd489), and the rebuild of DR-39
+       (release-6)
    * - DR-42
      - With ``GRADE=fast``, ``early``, ``signoff-partition``, ``top-early``
        and ``signoff-top`` still run the base's configurations. The early
@@ -549,7 +559,9 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
        signoff``; the flat timing log naming the grade's netlists;
        ``check-partition-power`` of ``tdc_top_fast`` against the grade
        partition's run
-     - not run yet
+     - passes: every grade run named its configuration, the flat timing read
+       the grade's sign-off netlists, and ``tdc_top_fast`` counts 14.52 mW
+       against its partition's run (release-6)
    * - DR-43
      - Both grades hand off a LEF macro, Liberty cell, GDS structure and
        netlist module named ``tdc_partition`` (and ``tdc_top``), with the
@@ -571,7 +583,8 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
        ``make test-check-handoff-grades``, whose views of the other grade
        (a partition GDS, an instance in the top's netlist, a LEF macro)
        fail
-     - not run yet
+     - passes: both grades' manifests, ``check-handoff-grades``, and its
+       failing cases (release-6)
    * - DR-44
      - The hand-off copies the shared constraint files, whose period is
        943 ps unless the reading session holds ``CORE_PERIOD``. The grade's
@@ -589,7 +602,9 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
      - ``make check-handoff-grades``; ``make test-check-handoff-grades``,
        whose 1.2 GHz constraints set to 943 ps fail; ``make
        handoff-boundary`` of both grades
-     - not run yet
+     - passes: ``check-handoff-grades`` read 943 and 833 ps back, its 943 ps
+       case failed, and each grade's boundary comparison passed at its own
+       period (release-6)
    * - DR-45
      - CI took 15 min 33 s idle, in chains of 931 s (the base top's function
        checks 721 s, then the base partition's bench 210 s), 718 s and
@@ -608,7 +623,8 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
        timed idle and beside a sign-off run, and a time over 20 minutes is
        recorded.
      - ``.ci/run`` on a clean clone, timed idle and beside a sign-off run
-     - not run yet
+     - passes: 16 min 18 s idle on 0ebd489, its longest chain 976 s; 20 min
+       2 s on 64a031b beside a sign-off run, 2 s over the aim
    * - DR-46
      - The specification gives the longest shot as 247 us, which is 2^18
        cycles at 943 ps. At 833 ps the 18-bit shot time wraps after
@@ -621,4 +637,4 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
        58.3 ns), and the timestamp's units.
      - ``make long-runs`` on the grade's design file, which crosses bit 17
        and the 2^18 wrap in every row
-     - not run yet
+     - passes: the four long windows at 833 ps (release-6)

@@ -457,9 +457,11 @@ period, 41.65 ps at 833 ps against 47.15 ps at 943 ps.
    * - power on the workload, static drop, sign-off
      - 107.17 mW, 0.57%
      - 121.90 mW, 0.64% (run record-5)
-   * - flat worst slack in ``func``, setup at SS and hold at FF
+   * - flat worst slack in ``func``, setup at SS and hold at FF, on the
+       sign-off's extraction
      - +57.9 ps, +4.2 ps
-     - +44.5 ps, +7.4 ps
+     - +46.6 ps, +6.6 ps (run release-6; +44.5 ps, +7.4 ps in run grade-1 on
+       the flow's extraction)
 
 The buffers are counted in each final DEF as the cells that drive a clock net,
 all of them named ``clkbuf*``. ``make signoff-fast-top`` runs the sign-off of
@@ -467,15 +469,19 @@ all of them named ``clkbuf*``. ``make signoff-fast-top`` runs the sign-off of
 partition's own run, and then the grade's own checks. Run record-5 ended in
 SIGNOFF PASS for the partition; the top's run passed every check but the
 levels check, which found that the partition's GDS had been streamed again,
-with new date stamps, after the partition's own run (run record-5). The sign-off times the partitions by their
-Liberty views, the flat timing (run grade-1) with their netlists and the wires
-that the flow extracted. The bus plan (Long buses of the top, section Flat
+with new date stamps, after the partition's own run (run record-5). Run
+release-6 built both grade levels once from a clean checkout of 0ebd489 and
+ended in SIGNOFF PASS for both with the release bars, the top's levels check
+included, with record-5's figures. The sign-off times the partitions by their
+Liberty views, the flat timing (run release-6) with their netlists and the
+wires that the sign-off extracted. The bus plan (Long buses of the top, section Flat
 slack by segment) gives the flat slack of every segment in both grades.
 
 .. figure:: images/tdc_top_fast.png
 
    The 1.2 GHz grade's top as laid out in run grade-1, drawn by ``make
-   GRADE=fast top-picture``. The eight partitions are blue and the channels
+   GRADE=fast top-picture``; drawn again from run release-6's layout, no
+   pixel differs. The eight partitions are blue and the channels
    between them black. Wires are drawn on M4 (yellow), M5 (red), M6 (cyan)
    and M7 (orange), so the spine buses run north in the middle column and
    cross the keep-out on M7 alone. The top's own flops are green, and a
@@ -487,4 +493,4 @@ slack by segment) gives the flat slack of every segment in both grades.
 
    Revision 3 at 1.06 GHz, the top of release 1.3, drawn in the same way by
    ``make revision3-pictures`` from the layout that run record-4 signed off
-   and run release-4 rebuilt byte for byte.
+   and runs release-4 and release-6 rebuilt byte for byte.

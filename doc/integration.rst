@@ -1058,9 +1058,10 @@ abstract whose macro is ``tdc_partition_fast``, and 1.2 GHz constraints at
 ``make handoff-boundary`` compares each grade's models with its own routed
 blocks at its own period (see `Timing models`_), the 1.06 GHz grade into
 ``build/handoff/boundary`` and the 1.2 GHz grade into
-``build/handoff/boundary_fast``. In the hand-off build of grade-1's layouts
-the 1.2 GHz grade's models read within +0.5 and -3.1 ps of its routed blocks,
-with no negative slack, and the report passed. The per-pin tables above are
+``build/handoff/boundary_fast``. In run release-6 the 1.2 GHz grade's models
+read within +0.5 and -3.1 ps of its routed blocks and the 1.06 GHz grade's
+within +1.7 and -1.5 ps, with no negative slack, and both reports passed, as
+they had in the hand-off build of grade-1's layouts. The per-pin tables above are
 those of the 1.06 GHz grade.
 
 Sign-off and flat timing

@@ -767,7 +767,7 @@ stays LVT, as in the base.
 
    * - figure
      - revision 3 at 943 ps (run record-4)
-     - 1.2 GHz grade (run record-5)
+     - 1.2 GHz grade (runs record-5 and release-6)
    * - clock buffers, of them SLVT
      - 355, 0
      - 322, 0
@@ -863,14 +863,16 @@ Sign-off at 833 ps
 
 ``make signoff-fast-partition`` runs the whole sign-off of
 ``signoff/tdc_partition_fast.toml`` on the grade's final layout, into
-``build/signoff/tdc_partition_fast``. Run record-5 ended in SIGNOFF PASS.
+``build/signoff/tdc_partition_fast``. Run record-5 ended in SIGNOFF PASS, and
+so did run release-6 with the release bars, on the layout built again from a
+clean checkout of 0ebd489, with the same figures.
 
 .. list-table:: Sign-off figures of the partition in both grades
    :header-rows: 1
 
    * - figure
      - revision 3 at 943 ps (run record-4)
-     - 1.2 GHz grade (run record-5)
+     - 1.2 GHz grade (runs record-5 and release-6)
    * - worst setup at SS, hold at FF
      - +64.8 ps, +4.3 ps
      - +46.8 ps, +6.7 ps
@@ -893,7 +895,8 @@ Pictures
 .. figure:: images/tdc_partition_fast.png
 
    The 1.2 GHz grade's partition as laid out in run grade-1, drawn by ``make
-   GRADE=fast picture`` with the colours of the base's picture above. The
+   GRADE=fast picture`` with the colours of the base's picture above; drawn
+   again from run release-6's layout, no pixel differs. The
    SRAMs and the pin bands stand where the base has them, and the spare
    groups where the grade's own placement put the units' registers.
 
@@ -901,7 +904,7 @@ Pictures
 
    Revision 3 at 1.06 GHz, the partition of release 1.3, drawn in the same
    way by ``make revision3-pictures`` from the layout that run record-4
-   signed off and run release-4 rebuilt byte for byte. It is the base's
+   signed off and runs release-4 and release-6 rebuilt byte for byte. It is the base's
    layout with the change's wires, its gates taken from the spare groups.
 
 Sign-off

@@ -17,6 +17,6 @@ the testbench took 929 s to build on the loaded machine::
     long: 4 passed, 0 failed
 
 The reference model derives its APB reset figures from the period since
-988704c, so these runs also time the APB side at 833 ps. The release run of
-8760911 did not run these windows; later ``make signoff`` runs do, as the
-grade's last own check.
+988704c, so these runs also time the APB side at 833 ps. Since 9803939
+``make signoff`` runs these windows as the grade's last own check; run
+release-6 ran them there again.

@@ -536,3 +536,25 @@ decided something is in this folder under the run's name.
      - not run
      - not run
      - :doc:`long-fast-1`
+   * - release-5
+     - all seven configurations
+     - 8760911
+     - ``make signoff SIGNOFF_FLAGS=--release``, ended with the machine after five configurations had passed; no report kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`release-6` (section What went before)
+   * - release-6
+     - all seven configurations
+     - 0ebd489 (design and flow of release 1.4)
+     - ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS for ``tdc_partition``, ``tdc_partition_rev3``, ``tdc_partition_fast``, ``tdc_top``, ``tdc_top_rev2``, ``tdc_top_rev3`` and ``tdc_top_fast``; release 1.3's layouts as released; own checks of every revision and the grade; long windows on the base, revision 3 and at 833 ps; hand-off of both grades and boundary timing
+     - +64.8 / +64.8 / +46.8 / +180.6 / +180.6 / +180.6 / +68.6
+     - 0
+     - +4.6 / +4.3 / +6.7 / +4.5 / +4.4 / +4.4 / +4.9
+     - 0
+     - 0
+     - 2406.6 / 2406.6 / 2405.8 / 2087.8 / 2087.8 / 2087.8 / 2081.7
+     - :doc:`release-6`
