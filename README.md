@@ -450,9 +450,9 @@ each grade's models beside its own routed blocks at its own period.
 `HANDOFF_PARTITION=build/tdc_partition` with `HANDOFF_TOP=build/tdc_top_rev2`
 hands off revision 2 at 1.06 GHz, and with `HANDOFF_TOP=build/tdc_top` the
 base. [doc/integration.rst](doc/integration.rst) tells the chip's integrator
-how to use them. `make picture`, `make top-picture`, `make
-revision3-pictures` and `make top-congestion` (each also with `GRADE=fast`)
-need ImageMagick's `convert`.
+how to use them. `make picture` and `make top-picture` (each also with
+`GRADE=fast`), `make revision3-pictures` and `make top-congestion` need
+ImageMagick's `convert`.
 
 ## Tools
 
