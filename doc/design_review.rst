@@ -623,8 +623,9 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
        timed idle and beside a sign-off run, and a time over 20 minutes is
        recorded.
      - ``.ci/run`` on a clean clone, timed idle and beside a sign-off run
-     - passes: 16 min 18 s idle on 0ebd489, its longest chain 976 s; 20 min
-       2 s on 64a031b beside a sign-off run, 2 s over the aim
+     - idle within the aim: 16 min 18 s on 0ebd489 (longest chain 976 s)
+       and 18 min 7 s on the release commit; beside a sign-off run 20 min
+       2 s on 64a031b, 2 s over the aim, recorded in the README
    * - DR-46
      - The specification gives the longest shot as 247 us, which is 2^18
        cycles at 943 ps. At 833 ps the 18-bit shot time wraps after

@@ -163,7 +163,9 @@ These ran after the run, on its tree; CI ran first, alone on the machine.
 * ``make -q`` of the final GDS of the base, revision 2 and revision 3 of both
   levels returned 0, and ``make -q GRADE=fast`` of the grade's two returned 0.
 * CI (``.ci/run`` on a clean clone of 0ebd489 with an empty home) passed its
-  14 steps in 978 s (16 min 18 s).
+  14 steps in 978 s (16 min 18 s). On the release commit, which adds this
+  record and the documents to 0ebd489, it passed again in 1,087 s (18 min
+  7 s), also alone on the machine.
 * ``make GRADE=fast picture top-picture`` and ``make revision3-pictures``
   drew the four pictures of the grade and of revision 3 again from this
   run's layouts: each has 0 pixels that differ from the committed picture

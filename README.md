@@ -214,7 +214,8 @@ documents:
   release-6, in three chains of 960 s (the base top's function checks 723 s,
   then the base partition's bench 237 s), 976 s (revision 3's top function
   checks 750 s, then the grade top's bench 226 s) and 934 s (the placements
-  of both grades, the proofs and the other benches); and in 20 min 2 s
+  of both grades, the proofs and the other benches), and in 18 min 7 s
+  (1,087 s) on the release commit, also idle; and in 20 min 2 s
   (1,202 s) on 64a031b beside a sign-off run of the grade's top (run
   record-5), 2 s over the aim of 20 minutes. CI leaves to `make signoff` the routed layouts, the
   whole sign-off of each configuration, the revisions' faults and gate
