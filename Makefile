@@ -36,19 +36,20 @@ $(KIT)/files.txt:
 	@$(foreach file,$(KIT_FILES),cp $(call kit_source,$(file)) $(KIT)/$(file);)
 	@printf "%s\n" $(KIT_FILES) > $@
 
-# Record the content of a stage's inputs, so that a file that was touched but
-# not changed restarts nothing. The record and the stage's outputs made since
-# it (same name, other extensions) then take the present time, so that a
-# question-mode make finds them up to date.
+# Record the content of a stage's inputs. A record whose content is unchanged
+# only takes the present time, and the stage then keeps its outputs: make
+# runs a stage after any of its prerequisites, so the stage itself compares
+# the record with the one of its last run. A kept stage's outputs, named as
+# the record with other extensions or given as $(2), take the present time,
+# so that a question-mode make finds them up to date.
 %.inputs:
 	@mkdir -p $(@D)
 	@sha1sum $^ > $@.new
-	@if cmp -s $@.new $@; then \
-	    rm $@.new; \
-	    made=$$(for file in $(filter-out $@,$(wildcard $(basename $@).*)); do [ $$file -nt $@ ] && echo $$file; done); \
-	    touch $@; \
-	    [ -z "$$made" ] || touch -d "$$(date '+%Y-%m-%d %H:%M:%S.%N')" $$made; \
-	else mv $@.new $@; echo "inputs changed: $@"; fi
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; echo "inputs changed: $@"; fi
+
+stage_kept = { [ -e $@ ] && [ -f $(1).done ] && cmp -s $(1).inputs $(1).done && \
+               echo "kept: $(1), inputs unchanged" && touch $(or $(2),$(1).*); }
+stage_done = { [ ! -f $(1).inputs ] || cp $(1).inputs $(1).done; }
 
 # Partition
 PARTITION := $(BUILD)/tdc_partition
@@ -121,16 +122,19 @@ $(PARTITION)/final.def $(PARTITION)/final.v: $(PARTITION)/final.odb ;
 # layout and stays empty
 KIT_TECH := $(KIT_SOURCE)/KLayout/asap7.lyt
 KIT_GDS := $(foreach flavour,L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-# Stream the partition layout in folder $(1)
+# Stream the partition layout in folder $(1), unless the record of its inputs
+# is that of its last stream
 define stream_partition
-	klayout -zz -r $(PARTITION_FLOW)/stream.py -rd design=$(1)/final.def -rd tech=$(KIT_TECH) \
+	$(call stage_kept,$(1)/stream,$(1)/stream.* $(1)/final.gds) || { \
+	    klayout -zz -r $(PARTITION_FLOW)/stream.py -rd design=$(1)/final.def -rd tech=$(KIT_TECH) \
 	    -rd lefs="$(realpath $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef))" \
-	    -rd libraries="$(KIT_GDS)" -rd allow_empty=fakeregfile -rd output=$(1)/final_new.gds 2>&1 | tee $(1)/stream.log
-	mv $(1)/final_new.gds $(1)/final.gds
+	    -rd libraries="$(KIT_GDS)" -rd allow_empty=fakeregfile -rd output=$(1)/final_new.gds 2>&1 | tee $(1)/stream.log && \
+	    mv $(1)/final_new.gds $(1)/final.gds && $(call stage_done,$(1)/stream); }
 endef
 
-$(PARTITION)/final.gds: $(PARTITION)/final.def $(PARTITION_FLOW)/stream.py
+$(PARTITION)/stream.inputs: $(PARTITION)/final.def $(PARTITION_FLOW)/stream.py
+$(PARTITION)/final.gds: $(PARTITION)/stream.inputs
 	@echo "stream: tdc_partition"
 	$(call stream_partition,$(PARTITION))
 
@@ -153,7 +157,8 @@ ABSTRACT_SOURCE ?= place
 $(PARTITION)/abstract.inputs: $(PARTITION)/$(ABSTRACT_SOURCE).odb $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl \
                               scripts/latency_bounds.py
 $(PARTITION)/abstract/tdc_partition.lef: $(PARTITION)/abstract.inputs
-	$(call write_views,$(ABSTRACT_SOURCE),$(PARTITION)/abstract)
+	$(call stage_kept,$(PARTITION)/abstract,$(PARTITION)/abstract.* $(PARTITION)/abstract/*) || { \
+	    $(call write_views,$(ABSTRACT_SOURCE),$(PARTITION)/abstract) && $(call stage_done,$(PARTITION)/abstract); }
 $(addprefix $(PARTITION)/abstract/tdc_partition_,ss.lib tt.lib ff.lib): $(PARTITION)/abstract/tdc_partition.lef ;
 
 # Hand-off views of the final layout: abstract, timing models and wires for
@@ -188,12 +193,20 @@ for view in model layout; do \
 	        --corrections $(2)/written/$(1)_$$lower.corrections --out $(2)/$(1)_$$lower.lib >> $(6);
 endef
 VIEWS := $(PARTITION)/views
-$(VIEWS)/tdc_partition.lef: $(PARTITION)/final.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl \
-                            scripts/latency_bounds.py scripts/port_drive.tcl scripts/port_drive.py
-	mkdir -p $(VIEWS)
-	$(call write_views,final,$(VIEWS))
-	cp $(PARTITION)/final.v $(VIEWS)/tdc_partition.v
-	cp constraints/tdc_partition/func.sdc constraints/tdc_partition/shift.sdc $(VIEWS)/
+PARTITION_VIEW_INPUTS := $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl scripts/latency_bounds.py \
+                         scripts/port_drive.tcl scripts/port_drive.py constraints/tdc_partition/shift.sdc
+# Write the views of the final layout in folder $(1) into folder $(2),
+# unless the record of their inputs is that of their last writing
+define write_final_views
+	$(call stage_kept,$(1)/views,$(1)/views.* $(2)/*) || { mkdir -p $(2) && \
+	    $(call write_views,final,$(2),$(1)) && \
+	    cp $(1)/final.v $(2)/tdc_partition.v && \
+	    cp constraints/tdc_partition/func.sdc constraints/tdc_partition/shift.sdc $(2)/ && \
+	    $(call stage_done,$(1)/views); }
+endef
+$(PARTITION)/views.inputs: $(PARTITION)/final.odb $(PARTITION_VIEW_INPUTS)
+$(VIEWS)/tdc_partition.lef: $(PARTITION)/views.inputs
+	$(call write_final_views,$(PARTITION),$(VIEWS))
 $(addprefix $(VIEWS)/tdc_partition,_ss.lib _tt.lib _ff.lib .v): $(VIEWS)/tdc_partition.lef ;
 
 # The GDS is copied in a rule of its own, so that a GDS streamed again leaves
@@ -340,6 +353,14 @@ fast-checks:
 # Windows of 2^17 to 2^20 hits on revision 3's RTL at the grade's period
 long-runs-fast: $(BUILD)/revision3/source/patched
 	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long_fast $(THREADS) designs/tdc_top_fast.json
+
+# Touch every committed input of the built layouts of each grade, and see
+# every stage keep its outputs unchanged
+touched-inputs:
+	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) $(PARTITION)/final.gds $(VIEWS)/tdc_partition.lef \
+	    $(TOP)/final.gds $(REVISION2)/final.gds $(REVISION2)/synth.v revision3
+	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=fast finish views gds top-finish top-gds
+.PHONY: touched-inputs
 
 # Release 1.3's five final layouts, which every later commit must rebuild as
 # they were: each DEF by its SHA-1, each GDS without its date stamps

@@ -65,7 +65,8 @@ $(REVISION2)/final.odb: $(REVISION2)/final.inputs
 $(REVISION2)/final.def $(REVISION2)/final.v: $(REVISION2)/final.odb ;
 
 # GDS with the base partition's GDS and the kit's cells
-$(REVISION2)/final.gds: $(REVISION2)/final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
+$(REVISION2)/gds.inputs: $(REVISION2)/final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
+$(REVISION2)/final.gds: $(REVISION2)/gds.inputs
 	@echo "gds: tdc_top revision 2"
 	$(call merge_top_gds,$(REVISION2),$(TOP_LEFS),$(TOP_PARTITION_GDS))
 

@@ -61,9 +61,10 @@ $(PARTITION3)/trial.def: $(PARTITION3)/trial.inputs
 # with the top of $(5) and the partition of $(6), each mode in a session of
 # its own; the trial becomes the routed layout only once every one passes.
 # Arguments: level $(1), folder $(2), block views $(3) (LEF, FF Liberty),
-# margin $(4).
+# margin $(4). The checks are not run again while the record of their inputs
+# is that of their last run.
 define eco_hold
-	@rm -f $(2)/routed.def $(2)/hold_*.rpt
+	$(call stage_kept,$(2)/routed,$(2)/routed.* $(2)/hold_*) || { rm -f $(2)/routed.def $(2)/hold_*.rpt && \
 	for mode in func shift; do \
 	    for scope in block flat; do \
 	        DESIGN=$(1) SCOPE=$$scope MODE=$$mode BUILD_DIR=$(2) KIT_DIR=$(KIT) THREADS=$(THREADS) MARGIN=$(4) \
@@ -76,8 +77,8 @@ define eco_hold
 	        grep "^eco hold" $(2)/hold_$${scope}_$$mode.log; \
 	        grep -q "^eco hold: .*: PASS" $(2)/hold_$${scope}_$$mode.log || exit 1; \
 	    done; \
-	done
-	cp $(2)/trial.def $(2)/routed.def
+	done && \
+	cp $(2)/trial.def $(2)/routed.def && $(call stage_done,$(2)/routed); }
 endef
 
 REVISION3_HOLD_MARGIN := 3
@@ -93,16 +94,14 @@ $(PARTITION3)/final.odb: $(PARTITION3)/final.inputs
 	$(call layout,eco/finish.tcl,tdc_partition,$(PARTITION3),final)
 $(PARTITION3)/final.def $(PARTITION3)/final.v: $(PARTITION3)/final.odb ;
 
-$(PARTITION3)/final.gds: $(PARTITION3)/final.def $(PARTITION_FLOW)/stream.py
+$(PARTITION3)/stream.inputs: $(PARTITION3)/final.def $(PARTITION_FLOW)/stream.py
+$(PARTITION3)/final.gds: $(PARTITION3)/stream.inputs
 	@echo "stream: tdc_partition revision 3"
 	$(call stream_partition,$(PARTITION3))
 
-$(PARTITION3_VIEWS)/tdc_partition.lef: $(PARTITION3)/final.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/abstract.tcl \
-                                       scripts/latency_bounds.py scripts/port_drive.tcl scripts/port_drive.py
-	mkdir -p $(PARTITION3_VIEWS)
-	$(call write_views,final,$(PARTITION3_VIEWS),$(PARTITION3))
-	cp $(PARTITION3)/final.v $(PARTITION3_VIEWS)/tdc_partition.v
-	cp constraints/tdc_partition/func.sdc constraints/tdc_partition/shift.sdc $(PARTITION3_VIEWS)/
+$(PARTITION3)/views.inputs: $(PARTITION3)/final.odb $(PARTITION_VIEW_INPUTS)
+$(PARTITION3_VIEWS)/tdc_partition.lef: $(PARTITION3)/views.inputs
+	$(call write_final_views,$(PARTITION3),$(PARTITION3_VIEWS))
 $(addprefix $(PARTITION3_VIEWS)/tdc_partition,_ss.lib _tt.lib _ff.lib .v): $(PARTITION3_VIEWS)/tdc_partition.lef ;
 
 # GDS copied apart from the other views, as for the base
@@ -161,7 +160,8 @@ $(TOP3)/final.odb: $(TOP3)/final.inputs
 $(TOP3)/final.def $(TOP3)/final.v: $(TOP3)/final.odb ;
 
 TOP3_LEFS := $(filter-out $(abspath $(TOP_PARTITION_LEF)),$(TOP_LEFS)) $(abspath $(TOP3_PARTITION_LEF))
-$(TOP3)/final.gds: $(TOP3)/final.def $(TOP3_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
+$(TOP3)/gds.inputs: $(TOP3)/final.def $(TOP3_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
+$(TOP3)/final.gds: $(TOP3)/gds.inputs
 	@echo "gds: tdc_top revision 3"
 	$(call merge_top_gds,$(TOP3),$(TOP3_LEFS),$(TOP3_PARTITION_GDS))
 

@@ -42,5 +42,9 @@ if missing:
 # Drop the library cells that nothing places, then write
 for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
     cell.prune_cell()
-layout.write(output)
+
+# Write without date stamps, so that an unchanged layout streams to the same bytes
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print(f"stream: wrote {output}, top cell {top.name}")

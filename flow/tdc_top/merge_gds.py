@@ -49,9 +49,11 @@ for index in top.called_cells():
 if empty:
     raise RuntimeError(f"gds: no drawing for {', '.join(sorted(empty))}")
 
-# Write the top and what it calls
+# Write the top and what it calls, without date stamps, so that an unchanged
+# layout merges to the same bytes
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_all_cells = False
 save.select_cell(top.cell_index())
 layout.write(out_file, save)

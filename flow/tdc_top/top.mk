@@ -77,16 +77,18 @@ $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 TOP_LEFS := $(abspath $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
               asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)) $(abspath $(TOP_PARTITION_LEF))
 # Merge the top layout in folder $(1) with the LEFs $(2) and the partition's
-# GDS $(3)
+# GDS $(3), unless the record of its inputs is that of its last merge
 define merge_top_gds
-	klayout -zz -r $(TOP_FLOW)/merge_gds.py -rd tech_file=$(KIT_SOURCE)/KLayout/asap7.lyt -rd def_file=$(1)/final.def \
+	$(call stage_kept,$(1)/gds,$(1)/gds.* $(1)/final.gds) || { \
+	    klayout -zz -r $(TOP_FLOW)/merge_gds.py -rd tech_file=$(KIT_SOURCE)/KLayout/asap7.lyt -rd def_file=$(1)/final.def \
 	    -rd lef_files="$(2)" -rd block_gds=$(3) \
 	    -rd cell_gds="$(foreach flavour,L SL,$(KIT_SOURCE)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
-	    -rd allow_empty=fakeregfile_32x46 -rd out_file=$(1)/final_new.gds 2>&1 | tee $(1)/gds.log
-	mv $(1)/final_new.gds $(1)/final.gds
+	    -rd allow_empty=fakeregfile_32x46 -rd out_file=$(1)/final_new.gds 2>&1 | tee $(1)/gds.log && \
+	    mv $(1)/final_new.gds $(1)/final.gds && $(call stage_done,$(1)/gds); }
 endef
 
-$(TOP)/final.gds: $(TOP)/final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
+$(TOP)/gds.inputs: $(TOP)/final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
+$(TOP)/final.gds: $(TOP)/gds.inputs
 	@echo "gds: tdc_top"
 	$(call merge_top_gds,$(TOP),$(TOP_LEFS),$(TOP_PARTITION_GDS))
 
