@@ -8,19 +8,21 @@ PLACE_ROUTE := env LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -no_splash
 EQUIVALENCE := eqcheck
 SIMULATOR := poppy
 
-# Synthesize $(1) from file list $(2) under constraints $(3) into folder $(4)
+# Synthesize $(1) from file list $(2) under constraints $(3) into folder $(4),
+# unless the record of its inputs is that of its last run
 define synthesize
 	@echo "synthesis: $(1)"
-	rm -rf $(4)/synth_stages
-	TOP=$(1) RTL_LIST=$(2) SDC=$(3) OUT_DIR=$(4) KIT_DIR=$(KIT) THREADS=$(THREADS) \
-	    $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(4)/synth.log
+	$(call stage_kept,$(4)/synth) || { rm -rf $(4)/synth_stages && \
+	    TOP=$(1) RTL_LIST=$(2) SDC=$(3) OUT_DIR=$(4) KIT_DIR=$(KIT) THREADS=$(THREADS) \
+	    $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(4)/synth.log && $(call stage_done,$(4)/synth); }
 endef
 
-# Run layout script $(1) for level $(2) in folder $(3), logging to $(3)/$(4).log
+# Run layout script $(1) for level $(2) in folder $(3), logging to $(3)/$(4).log,
+# unless the record of its inputs is that of its last run
 define layout
 	@echo "layout: $(2) $(4)"
-	DESIGN=$(2) BUILD_DIR=$(3) KIT_DIR=$(KIT) THREADS=$(THREADS) \
-	    $(PLACE_ROUTE) $(1) 2>&1 | tee $(3)/$(4).log
+	$(call stage_kept,$(3)/$(4)) || { DESIGN=$(2) BUILD_DIR=$(3) KIT_DIR=$(KIT) THREADS=$(THREADS) \
+	    $(PLACE_ROUTE) $(1) 2>&1 | tee $(3)/$(4).log && $(call stage_done,$(3)/$(4)); }
 endef
 
 # Prove netlist $(3) of level $(1) equal to the RTL of file list $(2), in
