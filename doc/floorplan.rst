@@ -110,10 +110,11 @@ The keep-out for the process and temperature monitor spans the spine's full
 width and is 40 um tall. It stands flush with the north edge of row 3, so it
 lies wholly beside row 3 (x = 85.536 to 128.736 um and y = 119.3 to
 159.3 um). The partitions' spine pins lie between 4.32 and 21.6 um above
-their south edge, so its base stands 2.66 um above the last pin of row 3. It
-has a hard placement blockage and routing obstructions on M1 to M6, M8 and
-M9, so that only M7 crosses it. The rows that reach or touch it are cut, so
-that no tap or rail is drawn inside it.
+their south edge, so its base stands 2.66 um above the band and 2.73 um
+above the highest pin of row 3 (``scan_out[7]``). It has a hard placement
+blockage and routing obstructions on M1 to M6, M8 and M9, so that only M7
+crosses it. The rows that reach or touch it are cut, so that no tap or rail
+is drawn inside it.
 
 Note that the spine pins first spread from 4.32 to 34.56 um above the
 partition's south edge. A keep-out flush with row 3's north edge then
@@ -225,12 +226,14 @@ M9 is obstructed, is left out. The floorplan stage checks that every bump
 lies on its rail's M9 strap and writes the feed points to
 ``build/tdc_top/bumps.csv``: the bump centre and the points 6 um north and
 south of it along the strap under the pad, where the strap reaches them.
-These are the sources of the drop analysis in
-``signoff/tdc_top.common.toml``, which you write from that file with ``make
-top-sources`` when the floorplan moves.
-CI fails when the two differ (``make check-top-sources``). The floorplan has
-23 VDD and 23 VSS bumps, and one of each rail falls into the keep-out and is
-left out.
+These are the sources of the drop analysis. Each die has them in a sign-off
+file of its own, ``signoff/tdc_top.sources.toml`` for the base's die, which
+the base, its revisions and the 1.2 GHz grade include. You write it from the
+bumps with ``make top-sources`` when the floorplan moves, and CI fails when
+the two differ (``make check-top-sources``). ``make test-top-sources`` moves
+one bump by 1 um and expects that check to fail. The floorplan has 23 VDD
+and 23 VSS bumps, and one of each rail falls into the keep-out and is left
+out. The floorplan stage stops if the two rails get different counts.
 
 The static drop limit is 3% per rail, shared as 2% in the top and 1% in the
 partition. The sign-off analysis counts each partition with the power of its
@@ -390,6 +393,9 @@ Checking the floorplan
 * one hard placement blockage, 40 um tall, spans the spine within row 3's
   span, obstructions cover it on M1 to M6, M8 and M9, none on M7, no cell
   stands in it and no partition pin lies beside it,
+* the keep-out stands at least ``keepout_pin_clearance`` above row 3's
+  highest spine pin, where the product's settings give that clearance (the
+  base gives none and stands 2.73 um above it),
 * raw-hit pins of partition *p* lie on its outer edge within its rows,
   ``ts_*`` pins on the north edge and the others on the south edge, both
   within the spine,
@@ -494,3 +500,304 @@ slack by segment) gives the flat slack of every segment in both grades.
    Revision 3 at 1.06 GHz, the top of release 1.3, drawn in the same way by
    ``make revision3-pictures`` from the layout that run record-4 signed off
    and runs release-4 and release-6 rebuilt byte for byte.
+
+The FIFO-depth-4 derivative
+---------------------------
+
+The derivative's top is laid out by the same scripts from the derivative
+partition's abstract, with the base's margins, by the ``top-*`` targets under
+``GRADE=depth4`` into ``build/tdc_top_depth4``. Before the partition is
+routed, you place the top on the placed partition's abstract with ``make
+GRADE=depth4 abstract`` and ``make GRADE=depth4 TOP_PARTITION_VIEWS=abstract
+top-place``. ``flow/tdc_top/depth4.tcl`` gives the period, the keep-out's
+clearance and the bump grid's offset, and every other setting is the base's.
+
+Sizes
+~~~~~
+
+The partition is 73.44 x 58.32 um (216 rows, see Partition layout, section
+The FIFO-depth-4 derivative), and the formulas above give the die.
+
+.. list-table:: The derivative's floorplan against the base's
+   :header-rows: 1
+
+   * - figure
+     - base
+     - derivative
+   * - partition (um)
+     - 80.352 x 64.26
+     - 73.44 x 58.32
+   * - die (um)
+     - 214.272 x 321.3
+     - 200.448 x 295.92 (59,317 um2)
+   * - tall to wide
+     - 1.500
+     - 1.476
+   * - row pitch and channel (um)
+     - 75.6 and 11.34
+     - 69.12 and 10.8
+   * - spine (um)
+     - 85.536 to 128.736
+     - 78.624 to 121.824
+   * - row origins y, rows 4 to 1 (um)
+     - 19.44, 95.04, 170.64, 246.24
+     - 19.44, 88.56, 157.68, 226.8
+   * - keep-out y (um)
+     - 119.3 to 159.3
+     - 106.88 to 146.88
+   * - keep-out above row 3's highest spine pin (um)
+     - 2.73
+     - 3.08
+   * - bumps, VDD and VSS
+     - 23 and 23
+     - 23 and 23
+   * - feed points, VDD and VSS
+     - 69 and 69
+     - 65 and 65
+
+The channel depends on the partition's height alone. The partition script
+takes only heights that leave at most 12 um (see Partition layout, section
+Floorplan), and the table below, written by ``scripts/outline_table.py``
+from the flow's settings, gives the outline that it derives with and without
+that rule over the cell areas that the derivative's synthesis may reach. You
+run the script again after a change of the outline settings and paste its
+output here. Note that the partition passes its die-area limit of 4,500 um2
+between 1,520 and 1,530 um2 of cells, and the top stays within its
+62,000 um2 over the whole range.
+
+.. Written by scripts/outline_table.py from the flow's settings
+
+.. list-table:: Partition outline and top channel by synthesized cell area
+   :header-rows: 1
+
+   * - cells (um2)
+     - outline without the rule (um)
+     - channel (um)
+     - outline with the rule (um)
+     - channel (um)
+     - partition (um2)
+     - die (um)
+     - die (um2)
+   * - 1,300
+     - 71.280 x 56.97
+     - 12.15, over
+     - 70.848 x 57.24
+     - 11.88
+     - 4,055
+     - 195.264 x 294.84
+     - 57,572
+   * - 1,310
+     - 71.280 x 57.24
+     - 11.88
+     - 71.280 x 57.24
+     - 11.88
+     - 4,080
+     - 196.128 x 294.84
+     - 57,826
+   * - 1,320
+     - 71.712 x 57.24
+     - 11.88
+     - 71.712 x 57.24
+     - 11.88
+     - 4,105
+     - 196.992 x 294.84
+     - 58,081
+   * - 1,330
+     - 71.712 x 57.24
+     - 11.88
+     - 71.712 x 57.24
+     - 11.88
+     - 4,105
+     - 196.992 x 294.84
+     - 58,081
+   * - 1,340
+     - 71.712 x 57.51
+     - 11.61
+     - 71.712 x 57.51
+     - 11.61
+     - 4,124
+     - 196.992 x 295.11
+     - 58,134
+   * - 1,350
+     - 72.144 x 57.51
+     - 11.61
+     - 72.144 x 57.51
+     - 11.61
+     - 4,149
+     - 197.856 x 295.11
+     - 58,389
+   * - 1,360
+     - 72.144 x 57.78
+     - 11.34
+     - 72.144 x 57.78
+     - 11.34
+     - 4,168
+     - 197.856 x 295.38
+     - 58,443
+   * - 1,370
+     - 72.576 x 57.78
+     - 11.34
+     - 72.576 x 57.78
+     - 11.34
+     - 4,193
+     - 198.720 x 295.38
+     - 58,698
+   * - 1,380
+     - 72.576 x 58.05
+     - 11.07
+     - 72.576 x 58.05
+     - 11.07
+     - 4,213
+     - 198.720 x 295.65
+     - 58,752
+   * - 1,390
+     - 72.576 x 58.32
+     - 10.80
+     - 72.576 x 58.32
+     - 10.80
+     - 4,233
+     - 198.720 x 295.92
+     - 58,805
+   * - 1,400
+     - 73.008 x 58.32
+     - 10.80
+     - 73.008 x 58.32
+     - 10.80
+     - 4,258
+     - 199.584 x 295.92
+     - 59,061
+   * - 1,410
+     - 73.008 x 58.32
+     - 10.80
+     - 73.008 x 58.32
+     - 10.80
+     - 4,258
+     - 199.584 x 295.92
+     - 59,061
+   * - 1,420
+     - 73.008 x 58.59
+     - 12.69, over
+     - 73.440 x 58.32
+     - 10.80
+     - 4,283
+     - 200.448 x 295.92
+     - 59,317
+   * - 1,430
+     - 73.440 x 58.59
+     - 12.69, over
+     - 73.872 x 58.32
+     - 10.80
+     - 4,308
+     - 201.312 x 295.92
+     - 59,572
+   * - 1,440
+     - 73.440 x 58.86
+     - 12.42, over
+     - 73.008 x 59.40
+     - 11.88
+     - 4,337
+     - 199.584 x 303.48
+     - 60,570
+   * - 1,450
+     - 73.872 x 58.86
+     - 12.42, over
+     - 73.008 x 59.40
+     - 11.88
+     - 4,337
+     - 199.584 x 303.48
+     - 60,570
+   * - 1,460
+     - 73.872 x 59.13
+     - 12.15, over
+     - 73.440 x 59.40
+     - 11.88
+     - 4,362
+     - 200.448 x 303.48
+     - 60,832
+   * - 1,470
+     - 73.872 x 59.40
+     - 11.88
+     - 73.872 x 59.40
+     - 11.88
+     - 4,388
+     - 201.312 x 303.48
+     - 61,094
+   * - 1,480
+     - 74.304 x 59.40
+     - 11.88
+     - 74.304 x 59.40
+     - 11.88
+     - 4,414
+     - 202.176 x 303.48
+     - 61,356
+   * - 1,490
+     - 74.304 x 59.40
+     - 11.88
+     - 74.304 x 59.40
+     - 11.88
+     - 4,414
+     - 202.176 x 303.48
+     - 61,356
+   * - 1,500
+     - 74.304 x 59.67
+     - 11.61
+     - 74.304 x 59.67
+     - 11.61
+     - 4,434
+     - 202.176 x 303.75
+     - 61,411
+   * - 1,510
+     - 74.736 x 59.67
+     - 11.61
+     - 74.736 x 59.67
+     - 11.61
+     - 4,459
+     - 203.040 x 303.75
+     - 61,673
+   * - 1,520
+     - 74.736 x 59.94
+     - 11.34
+     - 74.736 x 59.94
+     - 11.34
+     - 4,480
+     - 203.040 x 304.02
+     - 61,728
+   * - 1,530
+     - 75.168 x 59.94
+     - 11.34
+     - 75.168 x 59.94
+     - 11.34
+     - 4,506
+     - 203.904 x 304.02
+     - 61,991
+
+Keep-out
+~~~~~~~~
+
+The keep-out stands flush with row 3's north edge, from 106.88 to 146.88 um,
+with only M7 across it. The derivative's settings set
+``keepout_pin_clearance`` to 3 um, so the floorplan check fails if the
+keep-out stands less than 3 um above row 3's highest spine pin. The
+partition ends its band 43 um below its north edge for this reason, and the
+keep-out stands 3.08 um above ``scan_out[7]``. On the base's placed top with
+the derivative's settings (``GRADE=depth4``) the check fails at 2.73 um.
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+Centred by the base's rule, the bump grid takes 7 columns and 11 rows on the
+derivative's die, which give 24 VDD bumps and 14 VSS bumps, one of them lost
+to the keep-out. The derivative's settings therefore move the grid 12.5 um
+south and west, half the spacing of a VDD and a VSS line (``bump_offset``),
+and the floorplan fills the die again from the first bump at (12.724,
+10.46) um: 8 columns and 12 rows. One bump of each rail falls into the
+keep-out and is left out, which gives 23 VDD and 23 VSS bumps. The first VDD
+row and the last VSS row lie 10.46 um from the die's edge, and their outer
+feed points fall beyond the ends of their M9 straps, which stop at the
+rail's outermost M8 strap. Each rail thus has 65 feed points.
+
+The derivative's feed points stand in ``signoff/tdc_top_depth4.sources.toml``,
+which ``make GRADE=depth4 top-sources`` writes and ``make GRADE=depth4
+check-top-sources`` checks. The derivative's sign-off configuration includes
+that file and not the base's. The sign-off command refuses a configuration
+whose included files set the sources twice with different values.

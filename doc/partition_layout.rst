@@ -98,6 +98,17 @@ of the area asked for, the script takes the one nearest 5:4. The top puts the
 partition's origins on a grid of 0.432 by 2.16 um, which lands its pins on the
 top's tracks whatever the partition's height.
 
+The height also sets the channel between the top's rows. The top rounds its
+row pitch, the partition's height and a 10.8 um channel, up to 2.16 um, which
+is 8 rows. A partition of *n* rows therefore leaves a channel of 10.8 + 0.27
+(8 ceil(*n*/8) - *n*) um, and one of 1, 2 or 3 rows past a multiple of 8
+leaves 12.69, 12.42 or 12.15 um, over the specification's 12 um. The script
+takes only heights whose channel stays within 12 um, and the floorplan stage
+stops with an error on any other height, an outline given by a product's
+settings included. The base's 238 rows leave 11.34 um. The floorplan check
+holds the placed outline to the same rule, and ``make test-checks`` shows
+that the stage stops on an outline of 219 rows.
+
 .. list-table:: Outline of run partition-signoff-2
    :header-rows: 1
 
@@ -125,7 +136,10 @@ channel 0 at the north, and every other pin lies on the west edge between
 4.32 and 21.6 um, with the inputs lowest, ``clk`` in the middle of the band
 and the outputs above it. The 94 pins there take about four M4 tracks each.
 The band ends low on the edge, so that the top's keep-out can stand beside
-row 3 above it. All pins are on M4 tracks.
+row 3 above it. All pins are on M4 tracks. A product's settings can end the
+band a fixed distance below the north edge instead (``spine_band_clearance``),
+and the floorplan check then takes the band that this gives at the placed
+height.
 
 The SRAMs of channels 0 to 3 stand along the north edge and those of channels
 4 to 7 along the south edge, flush with the core edge, as back-to-back pairs.
@@ -906,6 +920,64 @@ Pictures
    way by ``make revision3-pictures`` from the layout that run record-4
    signed off and runs release-4 and release-6 rebuilt byte for byte. It is the base's
    layout with the change's wires, its gates taken from the spare groups.
+
+The FIFO-depth-4 derivative
+---------------------------
+
+The derivative is revision 3 with each channel's FIFO at 4 entries. You
+build it with the targets above under ``GRADE=depth4`` (for example ``make
+GRADE=depth4 place``), which run the same stages on its patched sources
+(``build/depth4/tdc_partition.f``) into ``build/tdc_partition_depth4``, with
+the settings of ``flow/tdc_partition/depth4.tcl`` read after ``setup.tcl``.
+
+Floorplan
+~~~~~~~~~
+
+These figures come from the derivative's first placement, on its first
+synthesis. The outline is derived from the derivative's own synthesis at
+52%, as for the base, and the channel rule above decides it. Synthesis gives 1,419.3 um2
+of cells (9,004 cells). Without the rule the search would take 73.008 x
+58.59 um, 217 rows, which leaves the top a channel of 12.69 um. With it the
+script takes 73.44 x 58.32 um, 216 rows and a channel of 10.8 um. The table
+in Top floorplan, section The FIFO-depth-4 derivative, gives the outline
+over the range of cell areas that synthesis may reach.
+
+.. list-table:: Outline of the derivative's placement
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells after synthesis
+     - 1,419.3 um2 (9,004 cells)
+   * - core
+     - 73.44 x 58.32 um (4,283 um2, 1.259 wide to tall, 216 rows)
+   * - channel between the top's rows
+     - 10.8 um
+   * - utilization after synthesis and after placement
+     - 52.2% and 60.6%
+   * - spine band
+     - 4.32 to 15.32 um, 229 M4 tracks for 94 pins (2.4 a pin, against 3.8 in the base)
+
+The macro arrangement, orientations and pin sides are the base's. The SRAM
+pairs stand at a quarter and three quarters of the width, so channel 4's
+SRAM is at x = 12.096 um with its pins facing the band.
+
+The derivative's settings end the spine band 43 um below the north edge. The
+top's keep-out is 40 um tall and flush with row 3's north edge, and it must
+stand at least 3 um above row 3's spine pins. The band thus ends at 15.32 um,
+and its highest pin (``scan_out[7]``) stands 3.08 um below the keep-out. The
+floorplan check holds the band at 4.32 um to the height less 43 um for the
+derivative and at 4.32 to 21.6 um for the base, and ``make GRADE=depth4
+test-checks`` moves ``ts_valid`` half a micron above the band, where the
+base's band would still take it, and expects the check to fail.
+
+The band escapes past channel 4's SRAM without overflow. A global route of
+the placement (``make GRADE=depth4 congestion``) ends with no overflow on M2
+to M5. Its tightest spot is 111% of what detailed routing can fill, at the
+north-west corner of channel 4's SRAM (11.4 to 13.7 um by 17.1 to 19.4 um),
+and 1.1% of the partition is over 100%. The base reads 111% too, at the
+north-east corner of the same pair, with 1.4% over 100%. Along the band
+itself the routes stay well under capacity.
 
 Sign-off
 --------

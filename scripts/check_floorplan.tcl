@@ -27,22 +27,43 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 proc um {value} { expr {$value / $::dbu} }
 
+# Read the outline
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+
+# Take the spine band from the settings. The base's ends 21.6 um above the
+# south edge. A product that sets a clearance ends its band that far below
+# the north edge, and the top's 40 um keep-out must stand 3 um clear of it.
+set band_target {4.32 21.6}
+if {[info exists spine_band_clearance]} {
+    lset spine_band 1 [format %.3f [expr {$height - $spine_band_clearance}]]
+    set band_target [list 4.32 [format %.3f [expr {$height - 43.0}]]]
+}
+
 # Hold the settings to the targets
 foreach {name value target} [list \
     utilization $utilization 0.52 aspect_ratio $aspect_ratio 1.25 max_routing_layer $max_routing_layer M5 \
-    pin_layer $pin_layer M4 spine_band $spine_band {4.32 21.6} scan_chains $scan_chains 8] {
+    pin_layer $pin_layer M4 spine_band $spine_band $band_target scan_chains $scan_chains 8] {
     if {$value ne $target} { fault "setting $name is $value, not $target" } else { pass "setting $name $value" }
 }
 
 # Outline 5:4 within 3%, whole rows of 0.27 um high and 0.432 um steps wide
-set die [$block getDieArea]
-set width [um [$die dx]]
-set height [um [$die dy]]
 set ratio [expr {$width / $height}]
 if {abs($ratio / 1.25 - 1) > 0.03} { fault "outline $width x $height um is $ratio wide to tall, not 5:4" }
 if {abs($width / 0.432 - round($width / 0.432)) > 1e-6} { fault "width $width um is off the 0.432 um grid" }
 if {abs($height / 0.27 - round($height / 0.27)) > 1e-6} { fault "height $height um is not a whole number of rows" }
 pass [format "outline %.3f x %.3f um, %.3f wide to tall" $width $height $ratio]
+
+# Channel between the top's rows: the height and 10.8 um, rounded up to the
+# top's 2.16 um row grid, may exceed the height by at most 12 um
+set pitch [expr {ceil(($height + 10.8) / 2.16 - 1e-6) * 2.16}]
+set channel [expr {$pitch - $height}]
+if {$channel > 12.0 + 1e-6} {
+    fault [format "height %.3f um leaves a channel of %.3f um between the top's rows, over 12 um" $height $channel]
+} else {
+    pass [format "channel %.3f um between the top's rows" $channel]
+}
 
 # Utilization: the synthesized cells and SRAMs fill 52% of the core, within
 # what the 0.432 by 0.27 um grid allows; scan flops, port buffers, taps and

@@ -3,7 +3,11 @@
 set kit $::env(KIT_DIR)
 set def $::env(CHECK_DEF)
 set settings $::env(CHECK_SETTINGS)
-puts "check_top_floorplan: $def against $settings"
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    puts "check_top_floorplan: $def against $settings and the settings of $::env(GRADE)"
+} else {
+    puts "check_top_floorplan: $def against $settings"
+}
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -33,14 +37,22 @@ proc fail {message} {
     incr faults
 }
 
-# Read a flow setting from its set command
-proc setting {name} {
+# Read a flow setting from its set command, in the product's settings first
+# where make names a product, with a default for one that only a product sets
+proc setting {name args} {
     global settings
-    set file [open $settings]
-    set text [read $file]
-    close $file
-    if {![regexp -line "^set $name (.+)$" $text -> value]} { error "$settings sets no $name" }
-    return [string trim $value]
+    set files [list $settings]
+    if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+        set files [linsert $files 0 [file join [file dirname $settings] $::env(GRADE).tcl]]
+    }
+    foreach path $files {
+        set file [open $path]
+        set text [read $file]
+        close $file
+        if {[regexp -line "^set $name (.+)$" $text -> value]} { return [string trim $value] }
+    }
+    if {[llength $args]} { return [lindex $args 0] }
+    error "[join $files { and }] set no $name"
 }
 
 # Check the outline
@@ -156,6 +168,7 @@ foreach inst [$block getInsts] {
         fail "cell [$inst getName] lies in the keep-out"
     }
 }
+set highest {}
 foreach column {w e} {
     foreach index {0 1 2 3} {
         set inst [$block findInst u_partition_$column$index]
@@ -166,11 +179,33 @@ foreach column {w e} {
             if {[$box yMax] > $bottom && [$box yMin] < $top} {
                 fail "pin [$inst getName]/[[$term getMTerm] getName] lies beside the keep-out"
             }
+            if {$index == $row_index && [$box yMax] <= $bottom && ($highest eq "" || [$box yMax] > [lindex $highest 0])} {
+                set highest [list [$box yMax] [$inst getName]/[[$term getMTerm] getName]]
+            }
         }
     }
 }
 puts [format "keep-out: %.3f to %.3f um high over the spine, obstructed on %s" \
     [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}] [lsort $blocked_layers]]
+
+# Check the keep-out's clearance above row 3's spine pins. The base's highest
+# pin stands 2.73 um below it and the base sets no clearance. A product that
+# ends its band a fixed distance below the partition's north edge sets one.
+set clearance [setting keepout_pin_clearance none]
+if {$highest eq ""} {
+    fail "row $keepout_row has no spine pin below the keep-out"
+} else {
+    lassign $highest pin_top pin
+    set gap [expr {double($bottom - $pin_top) / $dbu}]
+    set text [format "%.3f um above %s, the highest spine pin of row %d" $gap $pin $keepout_row]
+    if {$clearance eq "none"} {
+        puts "keep-out: $text"
+    } elseif {$gap < $clearance - 1e-6} {
+        fail "keep-out stands $text, under $clearance um"
+    } else {
+        puts "keep-out: $text, at least $clearance um"
+    }
+}
 
 # Check the pins: raw hits beside their partition's rows on the outer edge,
 # timestamps north and the rest south, both over the spine

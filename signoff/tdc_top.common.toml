@@ -1,4 +1,4 @@
-# TDC top sign-off, shared by its revisions
+# TDC top sign-off, shared by every revision and product
 
 [[macro]]
 name = "fakeregfile_32x46"
@@ -43,151 +43,3 @@ scheme = "qualified"
 from = ["u_apb_interface.response_data", "u_apb_interface.response_error"]
 to = ["u_apb_interface.read_data_q", "u_apb_interface.error_q"]
 reason = "the core holds its answer stable while the acknowledge crosses, and the APB side takes it on the synchronized acknowledge"
-
-# The bumps of each rail, as the floorplan places them on their M9 straps
-# (build/tdc_top/bumps.csv), each fed at up to three points along the strap
-# under its pad
-[power]
-# Sources written by scripts/bump_sources.py from build/tdc_top/bumps.csv
-sources.VDD = [
-    ["M9", 19.636, 17.150],
-    ["M9", 19.636, 23.150],
-    ["M9", 19.636, 29.150],
-    ["M9", 19.636, 67.150],
-    ["M9", 19.636, 73.150],
-    ["M9", 19.636, 79.150],
-    ["M9", 19.636, 117.150],
-    ["M9", 19.636, 123.150],
-    ["M9", 19.636, 129.150],
-    ["M9", 19.636, 167.150],
-    ["M9", 19.636, 173.150],
-    ["M9", 19.636, 179.150],
-    ["M9", 19.636, 217.150],
-    ["M9", 19.636, 223.150],
-    ["M9", 19.636, 229.150],
-    ["M9", 19.636, 267.150],
-    ["M9", 19.636, 273.150],
-    ["M9", 19.636, 279.150],
-    ["M9", 69.636, 17.150],
-    ["M9", 69.636, 23.150],
-    ["M9", 69.636, 29.150],
-    ["M9", 69.636, 67.150],
-    ["M9", 69.636, 73.150],
-    ["M9", 69.636, 79.150],
-    ["M9", 69.636, 117.150],
-    ["M9", 69.636, 123.150],
-    ["M9", 69.636, 129.150],
-    ["M9", 69.636, 167.150],
-    ["M9", 69.636, 173.150],
-    ["M9", 69.636, 179.150],
-    ["M9", 69.636, 217.150],
-    ["M9", 69.636, 223.150],
-    ["M9", 69.636, 229.150],
-    ["M9", 69.636, 267.150],
-    ["M9", 69.636, 273.150],
-    ["M9", 69.636, 279.150],
-    ["M9", 119.636, 17.150],
-    ["M9", 119.636, 23.150],
-    ["M9", 119.636, 29.150],
-    ["M9", 119.636, 67.150],
-    ["M9", 119.636, 73.150],
-    ["M9", 119.636, 79.150],
-    ["M9", 119.636, 167.150],
-    ["M9", 119.636, 173.150],
-    ["M9", 119.636, 179.150],
-    ["M9", 119.636, 217.150],
-    ["M9", 119.636, 223.150],
-    ["M9", 119.636, 229.150],
-    ["M9", 119.636, 267.150],
-    ["M9", 119.636, 273.150],
-    ["M9", 119.636, 279.150],
-    ["M9", 169.636, 17.150],
-    ["M9", 169.636, 23.150],
-    ["M9", 169.636, 29.150],
-    ["M9", 169.636, 67.150],
-    ["M9", 169.636, 73.150],
-    ["M9", 169.636, 79.150],
-    ["M9", 169.636, 117.150],
-    ["M9", 169.636, 123.150],
-    ["M9", 169.636, 129.150],
-    ["M9", 169.636, 167.150],
-    ["M9", 169.636, 173.150],
-    ["M9", 169.636, 179.150],
-    ["M9", 169.636, 217.150],
-    ["M9", 169.636, 223.150],
-    ["M9", 169.636, 229.150],
-    ["M9", 169.636, 267.150],
-    ["M9", 169.636, 273.150],
-    ["M9", 169.636, 279.150]
-]
-sources.VSS = [
-    ["M9", 44.636, 42.150],
-    ["M9", 44.636, 48.150],
-    ["M9", 44.636, 54.150],
-    ["M9", 44.636, 92.150],
-    ["M9", 44.636, 98.150],
-    ["M9", 44.636, 104.150],
-    ["M9", 44.636, 142.150],
-    ["M9", 44.636, 148.150],
-    ["M9", 44.636, 154.150],
-    ["M9", 44.636, 192.150],
-    ["M9", 44.636, 198.150],
-    ["M9", 44.636, 204.150],
-    ["M9", 44.636, 242.150],
-    ["M9", 44.636, 248.150],
-    ["M9", 44.636, 254.150],
-    ["M9", 44.636, 292.150],
-    ["M9", 44.636, 298.150],
-    ["M9", 44.636, 304.150],
-    ["M9", 94.636, 42.150],
-    ["M9", 94.636, 48.150],
-    ["M9", 94.636, 54.150],
-    ["M9", 94.636, 92.150],
-    ["M9", 94.636, 98.150],
-    ["M9", 94.636, 104.150],
-    ["M9", 94.636, 192.150],
-    ["M9", 94.636, 198.150],
-    ["M9", 94.636, 204.150],
-    ["M9", 94.636, 242.150],
-    ["M9", 94.636, 248.150],
-    ["M9", 94.636, 254.150],
-    ["M9", 94.636, 292.150],
-    ["M9", 94.636, 298.150],
-    ["M9", 94.636, 304.150],
-    ["M9", 144.636, 42.150],
-    ["M9", 144.636, 48.150],
-    ["M9", 144.636, 54.150],
-    ["M9", 144.636, 92.150],
-    ["M9", 144.636, 98.150],
-    ["M9", 144.636, 104.150],
-    ["M9", 144.636, 142.150],
-    ["M9", 144.636, 148.150],
-    ["M9", 144.636, 154.150],
-    ["M9", 144.636, 192.150],
-    ["M9", 144.636, 198.150],
-    ["M9", 144.636, 204.150],
-    ["M9", 144.636, 242.150],
-    ["M9", 144.636, 248.150],
-    ["M9", 144.636, 254.150],
-    ["M9", 144.636, 292.150],
-    ["M9", 144.636, 298.150],
-    ["M9", 144.636, 304.150],
-    ["M9", 194.636, 42.150],
-    ["M9", 194.636, 48.150],
-    ["M9", 194.636, 54.150],
-    ["M9", 194.636, 92.150],
-    ["M9", 194.636, 98.150],
-    ["M9", 194.636, 104.150],
-    ["M9", 194.636, 142.150],
-    ["M9", 194.636, 148.150],
-    ["M9", 194.636, 154.150],
-    ["M9", 194.636, 192.150],
-    ["M9", 194.636, 198.150],
-    ["M9", 194.636, 204.150],
-    ["M9", 194.636, 242.150],
-    ["M9", 194.636, 248.150],
-    ["M9", 194.636, 254.150],
-    ["M9", 194.636, 292.150],
-    ["M9", 194.636, 298.150],
-    ["M9", 194.636, 304.150]
-]

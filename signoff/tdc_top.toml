@@ -1,5 +1,5 @@
 # TDC top sign-off
-include = ["signoff/tdc_top.limits.toml", "signoff/tdc_top.common.toml"]
+include = ["signoff/tdc_top.limits.toml", "signoff/tdc_top.common.toml", "signoff/tdc_top.sources.toml"]
 design = "designs/tdc_top.json"
 
 [files]

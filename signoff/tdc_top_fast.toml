@@ -1,5 +1,5 @@
 # TDC top sign-off, 1.2 GHz grade of revision 3
-include = ["signoff/tdc_top_fast.limits.toml", "signoff/tdc_top.common.toml"]
+include = ["signoff/tdc_top_fast.limits.toml", "signoff/tdc_top.common.toml", "signoff/tdc_top.sources.toml"]
 design = "designs/tdc_top_fast.json"
 
 [files]

@@ -1,5 +1,5 @@
 # TDC top sign-off, revision 3: revision 2's top with a metal-only ECO
-include = ["signoff/tdc_top.limits.toml", "signoff/tdc_top.common.toml"]
+include = ["signoff/tdc_top.limits.toml", "signoff/tdc_top.common.toml", "signoff/tdc_top.sources.toml"]
 design = "designs/tdc_top_rev3.json"
 
 [files]

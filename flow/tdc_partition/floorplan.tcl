@@ -27,10 +27,23 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $sram_area) / $utilization}]
 
-# Outline: a grade's settings may give it, and it then stands; otherwise
+# Channel that a partition of this height leaves between the top's rows. The
+# top rounds its row pitch, the height and a 10.8 um channel, up to its
+# 2.16 um row grid, so 1 to 3 rows past a multiple of 8 widen the channel
+# over the specification's 12 um.
+set top_channel 10.8
+set top_row_step 2.16
+set max_channel 12.0
+proc channel_below {height} {
+    global top_channel top_row_step
+    set pitch [expr {ceil(($height + $top_channel) / $top_row_step - 1e-6) * $top_row_step}]
+    expr {$pitch - $height}
+}
+
+# Outline: a product's settings may give it, and it then stands; otherwise
 # whole rows high and whole width steps wide, filled to the utilization or
 # up to size_tolerance above it, and of those the one nearest the aspect
-# ratio
+# ratio whose channel stays within the limit
 if {[info exists core_outline]} {
     lassign $core_outline width height
 } else {
@@ -38,6 +51,7 @@ if {[info exists core_outline]} {
     set rows_middle [expr {round(sqrt($core_area / $aspect_ratio) / $height_step)}]
     for {set rows [expr {$rows_middle - 20}]} {$rows <= $rows_middle + 20} {incr rows} {
         set h [expr {$rows * $height_step}]
+        if {[channel_below $h] > $max_channel + 1e-6} continue
         set steps [expr {int(floor($core_area / $h / $width_step + 1e-9))}]
         set w [expr {$steps * $width_step}]
         if {$w * $h < (1 - $size_tolerance) * $core_area} continue
@@ -51,6 +65,20 @@ set height [format %.3f $height]
 set width [format %.3f $width]
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %s x %s um, utilization %.1f%%" \
     $cell_area $sram_area $width $height [expr {100 * ($cell_area + $sram_area) / $width / $height}]]
+
+# Stop on a height that widens the top's channels, a given one too
+set channel [channel_below $height]
+if {$channel > $max_channel + 1e-6} {
+    error [format "height %s um leaves a channel of %.3f um between the top's rows, over %.1f um" \
+        $height $channel $max_channel]
+}
+puts [format "floorplan: %d rows, channel %.3f um between the top's rows" \
+    [expr {round($height / $height_step)}] $channel]
+
+# A product's spine band may end a fixed distance below the north edge
+if {[info exists spine_band_clearance]} {
+    lset spine_band 1 [format %.3f [expr {$height - $spine_band_clearance}]]
+}
 
 # Outline, rows and tracks
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site

@@ -165,11 +165,26 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Bump grids of each rail, VSS half a pitch off VDD in both directions
+# Bump grids of each rail, VSS half a pitch off VDD in both directions,
+# centred on the die
 set columns [expr {int(floor(($width - $mesh_width) / $bump_pitch * 2))}]
 set bump_x [expr {($width - ($columns - 1) * $bump_pitch / 2) / 2}]
 set rows [expr {int(floor(($height - $mesh_width) / $bump_pitch * 2))}]
 set bump_y [expr {($height - ($rows - 1) * $bump_pitch / 2) / 2}]
+
+# Move the grid by a product's offset and fill the die again from its first
+# bump. An odd count of columns or rows gives VDD one more line of bumps
+# than VSS, which the offset can mend.
+if {[info exists bump_offset]} {
+    set bump_x [expr {$bump_x + [lindex $bump_offset 0]}]
+    set bump_y [expr {$bump_y + [lindex $bump_offset 1]}]
+    if {$bump_x < $mesh_width || $bump_y < $mesh_width} {
+        error [format "bump offset %s puts the first bump at (%.3f, %.3f), off the die" $bump_offset $bump_x $bump_y]
+    }
+    set columns [expr {int(floor(($width - $mesh_width - $bump_x) / $bump_pitch * 2)) + 1}]
+    set rows [expr {int(floor(($height - $mesh_width - $bump_y) / $bump_pitch * 2)) + 1}]
+}
+puts [format "floorplan: bump grid of %d columns and %d rows from (%.3f, %.3f)" $columns $rows $bump_x $bump_y]
 # The grid's offset places a strap's centre line, so each bump lands on the
 # middle of its strap
 set mesh_offset_x [expr {fmod($bump_x, $mesh_pitch)}]
@@ -240,6 +255,12 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 close $bumps
 puts "floorplan: [dict get $count VDD] VDD and [dict get $count VSS] VSS bumps in $build/bumps.csv"
+
+# Stop on rails with unequal bump counts, which the drop analysis would
+# feed unevenly
+if {[dict get $count VDD] != [dict get $count VSS]} {
+    error "VDD has [dict get $count VDD] bumps and VSS [dict get $count VSS]: move the bump grid"
+}
 
 # Scan flops in place of the plain ones
 swap_scan_flops $scan_twins scan_en

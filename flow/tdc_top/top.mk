@@ -157,18 +157,25 @@ test-top-floorplan: $(TOP)/place.odb
 	@echo "test: check_top_floorplan fails on the spoiled copy"
 
 # Sources of the drop analysis, which the sign-off configuration takes from
-# the bumps that the floorplan placed
+# the bumps that the floorplan placed. Each die has a file of its own, and the
+# 1.2 GHz grade has the base's die.
+TOP_SOURCES := signoff/tdc_top.sources.toml
+ifeq ($(GRADE),depth4)
+TOP_SOURCES := signoff/tdc_top_depth4.sources.toml
+endif
+
 top-sources: $(TOP)/floorplan.odb
-	python3 scripts/bump_sources.py $(TOP)/bumps.csv signoff/tdc_top.common.toml
+	python3 scripts/bump_sources.py $(TOP)/bumps.csv $(TOP_SOURCES)
 
 check-top-sources: $(TOP)/floorplan.odb
-	python3 scripts/bump_sources.py $(TOP)/bumps.csv signoff/tdc_top.common.toml --check
+	python3 scripts/bump_sources.py $(TOP)/bumps.csv $(TOP_SOURCES) --check
 
 test-top-sources: $(TOP)/floorplan.odb
-	@echo "test: a bump moved by 1 um must fail the sources check"
+	@echo "test: a bump moved by 1 um must fail the sources check of $(TOP_SOURCES)"
 	awk -F, 'NR == 2 { $$4 = $$4 + 1 } 1' OFS=, $(TOP)/bumps.csv > $(TOP)/bumps_moved.csv
-	if python3 scripts/bump_sources.py $(TOP)/bumps_moved.csv signoff/tdc_top.common.toml --check; then \
+	if python3 scripts/bump_sources.py $(TOP)/bumps_moved.csv $(TOP_SOURCES) --check > $(TOP)/bumps_moved.log 2>&1; then \
 	    echo "test: the sources check passed a moved bump"; exit 1; fi
+	grep "FAIL, $(TOP_SOURCES) differs" $(TOP)/bumps_moved.log
 	@echo "test: the sources check fails on a moved bump"
 
 clean-top:

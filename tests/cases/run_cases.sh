@@ -25,8 +25,38 @@ floorplan_case() {
 floorplan_case moved_pin "moved pin" "pin ts_valid at 44.556 um lies outside the spine band"
 floorplan_case cut_chain "cut chain" "FAIL chain 0 ends at .* not at scan_out\[0\]"
 
-# A grade keeps the base's outline and at most 54% of it synthesized
-if [ -n "${GRADE:-}" ]; then
+# A product whose band ends 43 um below the north edge must fail a pin above
+# it that the base's band would take
+product=${GRADE:+flow/tdc_partition/$GRADE.tcl}
+if [ -n "$product" ] && grep -q "^set spine_band_clearance 43.0$" "$product"; then
+    floorplan_case band_pin "pin above the band" "pin ts_valid at .* um lies outside the spine band"
+fi
+
+# The floorplan stage must stop on a height that widens the top's channels.
+# It runs without the product's settings, which may give an outline of their own.
+echo "case channel: floorplan stage on an outline of 219 rows"
+mkdir -p "$cases/channel"
+ln -sf "$(realpath "$build/synth.v")" "$cases/channel/synth.v"
+if env -u GRADE BUILD_DIR=$cases/channel KIT_DIR=$kit THREADS=${THREADS:-8} $PLACE_ROUTE tests/cases/channel_height.tcl \
+    > "$cases/channel.log" 2>&1; then
+    echo "case channel: the floorplan stage took a height of 219 rows"
+    exit 1
+fi
+grep -q "height 59.130 um leaves a channel of 12.150 um between the top's rows, over 12.0 um" "$cases/channel.log"
+echo "case channel: the floorplan stage stopped as it should"
+
+echo "case channel check: floorplan check on the placed DEF made 219 rows high"
+sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) [0-9]+ \) ;/DIEAREA ( 0 0 ) ( \1 59130 ) ;/' "$build/place.def" > "$cases/channel.def"
+if KIT_DIR=$kit PLACED_DEF=$cases/channel.def SYNTH_NETLIST=$build/synth.v FLOW_SETUP=flow/tdc_partition/setup.tcl \
+    openroad -no_splash -exit -no_init scripts/check_floorplan.tcl > "$cases/channel_check.log" 2>&1; then
+    echo "case channel check: the check passed on a bad DEF"
+    exit 1
+fi
+grep -q "FAIL height 59.130 um leaves a channel of 12.150 um" "$cases/channel_check.log"
+echo "case channel check: the check failed as it should"
+
+# A grade that keeps the base's outline holds at most 54% of it synthesized
+if [ -n "$product" ] && grep -q "^set core_outline" "$product"; then
     echo "case grade outline: floorplan check on the outline that synthesis would derive"
     sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 80784 64530 ) ;/' "$build/place.def" > "$cases/grade_outline.def"
     if KIT_DIR=$kit PLACED_DEF=$cases/grade_outline.def SYNTH_NETLIST=$build/synth.v FLOW_SETUP=flow/tdc_partition/setup.tcl \
