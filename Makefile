@@ -58,27 +58,42 @@ PARTITION_SDC := constraints/tdc_partition/func.sdc
 PARTITION_FLOW := flow/tdc_partition
 PARTITION_SETUP := $(PARTITION_FLOW)/setup.tcl $(FLOW_LIB) $(PARTITION_SDC) $(KIT)/files.txt
 
-# Speed grades. GRADE=fast builds the 1.2 GHz grade of revision 3 into
-# folders of its own, with the settings of flow/tdc_partition/fast.tcl and
-# flow/tdc_top/fast.tcl read after the base's; the constraints take the
-# grade's period from CORE_PERIOD. Without GRADE the 1.06 GHz grade is built.
+# Products. GRADE=fast builds the 1.2 GHz grade of revision 3 and
+# GRADE=depth4 the FIFO-depth-4 derivative of revision 3, each from its own
+# patched copy of the sources into folders of its own, with the settings of
+# flow/tdc_partition/GRADE.tcl and flow/tdc_top/GRADE.tcl read after the
+# base's. The constraints take the product's period from CORE_PERIOD, which
+# those settings give. Without GRADE the base of 1.06 GHz is built.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 PARTITION_CONFIG := signoff/tdc_partition$(GRADE_SUFFIX).toml
 TOP_CONFIG := signoff/tdc_top$(GRADE_SUFFIX).toml
+PRODUCT_SOURCE_fast := revision3
+PRODUCT_SOURCE_depth4 := depth4
 ifneq ($(GRADE),)
+PRODUCT_SOURCE := $(PRODUCT_SOURCE_$(GRADE))
+ifeq ($(PRODUCT_SOURCE),)
+$(error GRADE=$(GRADE) names no product: fast or depth4)
+endif
 PARTITION := $(BUILD)/tdc_partition_$(GRADE)
-PARTITION_RTL := $(BUILD)/revision3/tdc_partition.f
+PARTITION_RTL := $(BUILD)/$(PRODUCT_SOURCE)/tdc_partition.f
 PARTITION_GRADE := $(PARTITION_FLOW)/$(GRADE).tcl
 PARTITION_SETUP += $(PARTITION_GRADE)
 grade_period = $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(1))
 export GRADE
 export CORE_PERIOD := $(call grade_period,$(PARTITION_FLOW)/$(GRADE).tcl)
+ifeq ($(CORE_PERIOD),)
+$(error GRADE=$(GRADE): $(PARTITION_FLOW)/$(GRADE).tcl sets no core_period)
+endif
 ifneq ($(CORE_PERIOD),$(call grade_period,flow/tdc_top/$(GRADE).tcl))
 $(error grade $(GRADE): the partition's and the top's settings give different periods)
 endif
+# The derivative's netlist must hold FIFOs of 4 entries
+ifeq ($(GRADE),depth4)
+PARTITION_SYNTH_CHECK = $(DEPTH4_FIFO_CHECK) $(PARTITION)/synth.v
+endif
 else
-# The 1.06 GHz grade times at the constraints' default, whatever the shell holds
+# The base times at the constraints' default, whatever the shell holds
 unexport CORE_PERIOD
 endif
 
@@ -86,6 +101,7 @@ $(PARTITION)/synth.inputs: $(PARTITION_RTL) $(shell cat $(PARTITION_RTL) 2>/dev/
                            tools/synth.tcl $(KIT)/files.txt $(PARTITION_GRADE)
 $(PARTITION)/synth.v: $(PARTITION)/synth.inputs
 	$(call synthesize,tdc_partition,$(PARTITION_RTL),$(PARTITION_SDC),$(PARTITION))
+	$(PARTITION_SYNTH_CHECK)
 
 $(PARTITION)/floorplan.inputs: $(PARTITION)/synth.v $(PARTITION_SETUP) $(PARTITION_FLOW)/floorplan.tcl
 $(PARTITION)/floorplan.odb: $(PARTITION)/floorplan.inputs
@@ -314,10 +330,10 @@ side_by_side = pids=""; for target in $(1); do $(MAKE) -j 1 $$target & pids="$$p
 signoff:
 	$(MAKE) $(PARTITION)/final.gds $(VIEWS)/tdc_partition.lef $(TOP)/final.gds $(REVISION2)/final.gds \
 	    $(REVISION2)/synth.v revision3
-	$(MAKE) fast-layouts
+	$(MAKE) fast-layouts depth4-layouts
 	$(MAKE) check-released-layouts test-released-layouts
-	$(call side_by_side,signoff-partition signoff-revision3-partition signoff-fast-partition)
-	$(call side_by_side,signoff-base-top signoff-revision2 signoff-revision3-top signoff-fast-top)
+	$(call side_by_side,signoff-partition signoff-revision3-partition signoff-fast-partition signoff-depth4-partition)
+	$(call side_by_side,signoff-base-top signoff-revision2 signoff-revision3-top signoff-fast-top signoff-depth4-top)
 
 signoff-base-top: signoff-top
 	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan check-partition-power long-runs
@@ -354,12 +370,33 @@ fast-checks:
 long-runs-fast: $(BUILD)/revision3/source/patched
 	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long_fast $(THREADS) designs/tdc_top_fast.json
 
-# Touch every committed input of the built layouts of each grade, and see
+# The FIFO-depth-4 derivative, each step in a make of its own, as for the grade
+DEPTH4_MAKE := $(MAKE) GRADE=depth4
+.PHONY: depth4-layouts signoff-depth4-partition signoff-depth4-top depth4-checks
+
+depth4-layouts:
+	$(DEPTH4_MAKE) finish views gds top-finish top-gds
+
+signoff-depth4-partition:
+	$(DEPTH4_MAKE) signoff-partition
+
+signoff-depth4-top:
+	$(DEPTH4_MAKE) signoff-top
+	$(DEPTH4_MAKE) depth4-checks
+
+# The derivative's own checks, run in its make
+depth4-checks:
+	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan check-partition-power \
+	    check-floorplan check-top-sources workload-netlists-depth4 unit-depth4 test-fifo-depth
+	$(MAKE) long-runs-depth4
+
+# Touch every committed input of the built layouts of each product, and see
 # every stage keep its outputs unchanged
 touched-inputs:
 	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) $(PARTITION)/final.gds $(VIEWS)/tdc_partition.lef \
 	    $(TOP)/final.gds $(REVISION2)/final.gds $(REVISION2)/synth.v revision3
 	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=fast finish views gds top-finish top-gds
+	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=depth4 finish views gds top-finish top-gds
 .PHONY: touched-inputs
 
 # Release 1.3's five final layouts, which every later commit must rebuild as
@@ -383,6 +420,7 @@ test-released-layouts:
 # Revision 2 of the top, a metal-only ECO on the base
 include eco/revision2.mk
 include eco/revision3.mk
+include eco/depth4.mk
 include scripts/handoff.mk
 
 # Proofs of the mutants that the testbench leaves alive

@@ -301,7 +301,9 @@ Revision 3 keeps revision 2's behaviour and also applies the partition's wrap
 check only where both counts have settled six bins after each step, as the
 specification gives under Coarse resolver. Every other port, register and
 outcome is the same in all three, and you can tell them apart by reading
-``ID``.
+``ID``. The FIFO-depth-4 derivative is revision 3 with a FIFO of 4 entries in
+each channel, and its ``ID`` tells you the depth and with it the latency under
+contention.
 
 .. list-table::
    :header-rows: 1
@@ -310,26 +312,42 @@ outcome is the same in all three, and you can tell them apart by reading
      - revision 1
      - revision 2
      - revision 3
+     - depth-4 derivative
    * - a read of ``ID``
      - 0x7DC0_0001
      - 0x7DC0_0002
      - 0x7DC0_0003
+     - 0x7DC4_0003
    * - a write to ``ID`` or ``STATUS``
      - completes without ``apb_pslverr`` and has no effect
      - completes with ``apb_pslverr`` = 1 and has no effect
      - as revision 2
+     - as revision 2
    * - a hit whose counts disagree, in bins 0 to 3 or 16 to 19
      - no ``err_wrap`` pulse, not counted
+     - as revision 1
      - as revision 1
      - as revision 1
    * - a hit whose counts disagree, in bins 4, 5, 20 or 21
      - ``err_wrap`` pulses and ``WRAP_COUNT`` *c* counts it
      - as revision 1
      - no ``err_wrap`` pulse, not counted
+     - as revision 3
    * - a hit whose counts disagree, in bins 6 to 15 or 22 to 31
      - ``err_wrap`` pulses and ``WRAP_COUNT`` *c* counts it
      - as revision 1
      - as revision 1
+     - as revision 1
+   * - ``FIFO_DEPTH``, the longest burst of back-to-back hits on a channel
+     - 8
+     - 8
+     - 8
+     - 4
+   * - latest timestamp under contention for a hit in cycle *n*
+     - *n* + 70
+     - as revision 1
+     - as revision 1
+     - *n* + 38 (8 x 4 + 6 cycles, 35.8 ns at 943 ps)
 
 In every revision the hit itself is timestamped and counted in its bin in the
 same way, whatever its wrap check gives.
@@ -338,6 +356,15 @@ The 1.2 GHz grade is revision 3 built for ``clk`` at 833 ps. Its ports,
 registers and outcomes are those of revision 3, and only the figures given in
 time differ (see `Timestamps`_). Its levels are handed off as
 ``tdc_partition_fast`` and ``tdc_top_fast``.
+
+The depth-4 derivative runs ``clk`` at 943 ps. Each channel sustains one hit
+every 8 cycles, as in every revision. A hit that finds its FIFO full and not
+popped in that cycle is dropped, and the channel's ``err_drop`` pulses and
+sets its sticky flag. Without contention a timestamp reaches the north pins 7
+cycles after its hit on every one of the 64 channels, a spread of 0. The
+histogram engine can close a shot 38 cycles after the last hit that it accepts
+for it. The derivative's levels are handed off as ``tdc_partition_depth4`` and
+``tdc_top_depth4``.
 
 Partition ports
 ---------------

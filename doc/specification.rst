@@ -555,8 +555,9 @@ document and the interface document describe. Revision 2 changes the top's
 register file and nothing else: it refuses a write to ``ID`` or ``STATUS``
 with ``apb_pslverr``. Revision 3 keeps revision 2's behaviour and changes the
 partition's wrap check, which waits six bins after each step instead of four
-(see `Coarse resolver`_). Each revision's ``ID`` reads its own value, so you
-can tell the revisions apart by reading ``ID``.
+(see `Coarse resolver`_). The FIFO-depth-4 derivative is revision 3 with
+smaller FIFOs (see `FIFO-depth-4 derivative`_). Each revision's ``ID`` reads
+its own value, so you can tell the revisions apart by reading ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -565,18 +566,27 @@ can tell the revisions apart by reading ``ID``.
      - ``ID``
      - a write to ``ID`` or ``STATUS``
      - wrap check
+     - ``FIFO_DEPTH``
    * - 1
      - 0x7DC0_0001
      - completes without ``apb_pslverr``, no effect
      - from bins 4 and 20
+     - 8
    * - 2
      - 0x7DC0_0002
      - completes with ``apb_pslverr`` = 1, no effect
      - from bins 4 and 20
+     - 8
    * - 3
      - 0x7DC0_0003
      - completes with ``apb_pslverr`` = 1, no effect
      - from bins 6 and 22
+     - 8
+   * - 3, depth-4 derivative
+     - 0x7DC4_0003
+     - completes with ``apb_pslverr`` = 1, no effect
+     - from bins 6 and 22
+     - 4
 
 Revisions 2 and 3 are metal-only ECOs, so the frozen RTL and scripts stay as
 they are and make still rebuilds revision 1. Each change is mapped onto its
@@ -596,6 +606,46 @@ resolver's unit test. Both levels of revision 3 are built and checked from
 that one copy, so their benches simulate the changed partition inside the
 changed top. The partition's pins, outline and abstract do not change, and
 its one layout serves all eight instances.
+
+FIFO-depth-4 derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is revision 3 with a FIFO of 4 entries in every channel, the
+depth first planned, for a smaller die. It runs ``clk`` at 943 ps and is
+implemented in full at both levels from its own synthesis, not as a change in
+metal. The RTL modules keep their names, and the levels are handed off as
+``tdc_partition_depth4`` and ``tdc_top_depth4``.
+
+``make depth4-source`` copies the sources and applies revision 2's and
+revision 3's patches and then the derivative's. That patch sets ``FIFO_DEPTH``
+to 4 and changes ``ID`` in the register file, the reference model and the
+register unit test. It also sets the testbench's depth to 4 in place of the
+package's value, so an RTL built at another depth fails the FIFO test. Every
+width that depends on the depth follows ``FIFO_DEPTH``: the one-hot pointers
+have 4 bits, the fill level 3 bits, and each channel has 4 entry clock gates.
+The derivative's synthesis fails unless every channel's FIFO in the netlist
+holds exactly 4 entries (``scripts/check_fifo_depth.py``).
+
+The FIFO rules of `Timestamp and FIFO`_ hold with a depth of 4. A channel takes
+bursts of up to 4 back-to-back hits and sustains one hit every 8 cycles. A hit
+that finds its FIFO full and not popped in that cycle is dropped and raises
+the channel's ``err_drop``, as in revision 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 3
+     - derivative
+   * - burst of back-to-back hits per channel
+     - 8
+     - 4
+   * - latency without contention, spread over the 64 channels
+     - 7 cycles, 0
+     - 7 cycles, 0
+   * - worst latency with contention, 8 x ``FIFO_DEPTH`` + 6
+     - 70 cycles (66.0 ns)
+     - 38 cycles (35.8 ns)
 
 Speed grades
 ------------

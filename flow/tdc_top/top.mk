@@ -6,7 +6,7 @@ TOP_SDC := constraints/tdc_top/func.sdc
 TOP_FLOW := flow/tdc_top
 ifneq ($(GRADE),)
 TOP := $(BUILD)/tdc_top_$(GRADE)
-TOP_RTL := $(BUILD)/revision3/tdc_top.f
+TOP_RTL := $(BUILD)/$(PRODUCT_SOURCE)/tdc_top.f
 endif
 
 # The partition's hand-off views of its routed layout. A run that stops at
