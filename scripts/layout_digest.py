@@ -37,7 +37,7 @@ def file_digest(path):
 
 def main():
     parser = argparse.ArgumentParser(description="digest layouts, GDS without their date stamps")
-    parser.add_argument("--check", help="list of digests and paths to compare with")
+    parser.add_argument("--check", action="append", help="list of digests and paths to compare with, once a listing")
     parser.add_argument("files", nargs="*")
     arguments = parser.parse_args()
 
@@ -47,8 +47,14 @@ def main():
         return 0
 
     failures = 0
-    with open(arguments.check) as listing:
-        entries = [line.split() for line in listing if line.strip() and not line.startswith("#")]
+    entries = []
+    for name in arguments.check:
+        with open(name) as listing:
+            found_here = [line.split() for line in listing if line.strip() and not line.startswith("#")]
+        if not found_here:
+            print(f"released layouts: FAIL no entries in {name}")
+            return 1
+        entries += found_here
     for expected, path in entries:
         try:
             found = file_digest(path)
@@ -61,9 +67,6 @@ def main():
             failures += 1
         else:
             print(f"released layouts: same {path}")
-    if not entries:
-        print(f"released layouts: FAIL no entries in {arguments.check}")
-        return 1
     if failures:
         print(f"released layouts: FAIL, {failures} of {len(entries)} differ")
         return 1
