@@ -25,24 +25,29 @@ step() {
 
 # Run the function checks beside the layout, which use other cores. The goals
 # include the die area, which only the routed layout gives, so the whole
-# sign-off judges them.
+# sign-off judges them. A partition's bench is its top's, with the same
+# sources, tests and clock, so the partitions get lock and design only.
 function_checks() {
     step signoff-top-function signoff run signoff/tdc_top.toml \
         --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top
     step signoff-partition-function signoff run signoff/tdc_partition.toml \
-        --only lock,design,bench --out build/ci/signoff_partition
+        --only lock,design --out build/ci/signoff_partition
+    # The 1.2 GHz grade runs revision 3's RTL at its own period
+    step signoff-fast-function signoff run signoff/tdc_top_fast.toml \
+        --only lock,design,bench --out build/ci/signoff_fast
 }
 
 # The revisions run on their patched copies of the sources. Revision 3's top
-# gets the base top's function checks; the whole sign-off runs revision 2's
-# coverage and mutants.
+# gets the base top's function checks. Revision 2's change is contained in
+# revision 3, whose bench covers it, so revision 2 gets lock and design, and
+# the whole sign-off runs its bench, coverage and mutants.
 revision_checks() {
     step signoff-revision3-function signoff run signoff/tdc_top_rev3.toml \
         --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_revision3
-    # The 1.2 GHz grade's RTL is revision 3's, so its bench runs once, on the
-    # top; its coverage and mutants run in the whole sign-off
-    step signoff-fast-function signoff run signoff/tdc_top_fast.toml \
-        --only lock,design,bench --out build/ci/signoff_fast
+    step signoff-revision2-function signoff run signoff/tdc_top_rev2.toml \
+        --only lock,design --out build/ci/signoff_revision2
+    step signoff-revision3-partition-function signoff run signoff/tdc_partition_rev3.toml \
+        --only lock,design --out build/ci/signoff_revision3_partition
 }
 
 layout_checks() {
@@ -51,23 +56,27 @@ layout_checks() {
     step top-place make ci-top-place TOP_PARTITION_VIEWS=abstract
     # Map revision 3's changes onto both placed levels and prove them
     step revision3-proofs make revision3-proof test-revision3-proof TOP_PARTITION_VIEWS=abstract
-    # Revision 2, which revision 3 contains, and revision 3's partition get
-    # lock, design and bench, as the base partition does
-    step signoff-revision2-function signoff run signoff/tdc_top_rev2.toml \
-        --only lock,design,bench --out build/ci/signoff_revision2
-    step signoff-revision3-partition-function signoff run signoff/tdc_partition_rev3.toml \
-        --only lock,design,bench --out build/ci/signoff_revision3_partition
     # The 1.2 GHz grade: its partition placed, checked and proved, its top
     # placed on that partition's abstract, and both levels' early checks
     step fast-partition-place make GRADE=fast ci-partition-place
     step fast-top-place make GRADE=fast top-place top-early TOP_PARTITION_VIEWS=abstract
     step signoff-fast-partition-function signoff run signoff/tdc_partition_fast.toml \
         --only lock,design --out build/ci/signoff_fast_partition
+    # The FIFO-depth-4 derivative, from its own RTL: both levels placed and
+    # checked as the grade's, and its bench once, on the top; its coverage
+    # and mutants run in the whole sign-off
+    step depth4-partition-place make GRADE=depth4 ci-partition-place
+    step depth4-top-place make GRADE=depth4 top-place check-top-floorplan check-top-sources top-early \
+        TOP_PARTITION_VIEWS=abstract
+    step signoff-depth4-partition-function signoff run signoff/tdc_partition_depth4.toml \
+        --only lock,design --out build/ci/signoff_depth4_partition
+    step signoff-depth4-function signoff run signoff/tdc_top_depth4.toml \
+        --only lock,design,bench --out build/ci/signoff_depth4
 }
 
 # Patch the revisions' copies of the sources once, ahead of the steps that read them
-step revision-sources make revision2-source revision3-source
-step unit-tests make unit unit-revision3
+step revision-sources make revision2-source revision3-source depth4-source
+step unit-tests make unit unit-revision3 unit-depth4
 function_checks &
 revision_checks &
 layout_checks
@@ -77,4 +86,4 @@ passed=$(grep -lx passed "$results"/* 2>/dev/null | wc -l)
 failed=$(grep -lx failed "$results"/* 2>/dev/null | wc -l)
 [ "$failed" -eq 0 ] || echo "ci: failed steps: $(grep -lx failed "$results"/* | xargs -n 1 basename | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
