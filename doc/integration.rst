@@ -19,13 +19,14 @@ levels. Revision 3's partition checks the counts of each hit only from bins
 the ports, pins, outline, keep-out, clock trees and every layer above the
 changed wires are those of release 1.2's layouts, and the partition's
 abstract is the base's, so nothing in these notes differs between the
-revisions but the timing figures. ``make handoff`` writes revision 3's views
-of both levels in both speed grades (see `Speed grades`_);
+revisions but the timing figures. ``make handoff`` writes the views of both
+levels of each product of revision 3 (see `Views`_);
 ``HANDOFF_PARTITION=build/tdc_partition`` with
 ``HANDOFF_TOP=build/tdc_top_rev2`` writes revision 2's 1.06 GHz views in
 place of revision 3's, and with ``HANDOFF_TOP=build/tdc_top`` the base's.
 Take a top's views together with its own partition's views, since the
-revisions' partitions differ in function and the grades' in timing.
+revisions' partitions differ in function, the grades' in timing and the
+derivative's in function and layout.
 
 The figures of these notes are those of the 1.06 GHz grade. The 1.2 GHz grade
 has the same function, ports, pins, outline, keep-out and power grid, and
@@ -920,11 +921,37 @@ hits).
 Views
 -----
 
-``make handoff`` builds both levels of the 1.06 GHz grade from a clean
-checkout, if they are not built yet, and writes one folder a level and grade
-under ``build/handoff``. It stops if the 1.2 GHz grade's layouts are missing,
-which ``make fast-layouts`` builds (see `Speed grades`_). Its time was not
-measured on the final layouts. Views are built, not committed.
+Three products of revision 3 are handed off, each in one folder a level
+under ``build/handoff``. They differ in period, FIFO depth and layout.
+
+.. list-table:: Hand-off folders under ``build/handoff``
+   :header-rows: 1
+
+   * - product
+     - folders, and the names in their views
+     - period in ``func.sdc``
+     - FIFO depth
+     - layouts
+   * - 1.06 GHz grade
+     - ``tdc_partition``, ``tdc_top``
+     - 943 ps
+     - 8
+     - ``build/tdc_partition_rev3``, ``build/tdc_top_rev3``
+   * - 1.2 GHz grade
+     - ``tdc_partition_fast``, ``tdc_top_fast``
+     - 833 ps
+     - 8
+     - ``build/tdc_partition_fast``, ``build/tdc_top_fast``
+   * - FIFO-depth-4 derivative
+     - ``tdc_partition_depth4``, ``tdc_top_depth4``
+     - 943 ps
+     - 4
+     - ``build/tdc_partition_depth4``, ``build/tdc_top_depth4``
+
+Every product hands off the same views of each level, listed below for the
+1.06 GHz top. The derivative has an outline, pin places and power grid of
+its own, so its views do not stand in for the 1.06 GHz grade's, although
+both run at 943 ps.
 
 .. list-table:: ``build/handoff/tdc_top``
    :header-rows: 1
@@ -944,13 +971,19 @@ measured on the final layouts. Views are built, not committed.
    * - ``tdc_top.v``
      - final netlist of the top, the partitions as cells
    * - ``func.sdc``, ``shift.sdc``
-     - constraints of each mode: the grade's core period, then the shared
+     - constraints of each mode: the product's core period, then the shared
        file beside it
    * - ``func_shared.sdc``, ``shift_shared.sdc``
-     - the project's constraints of each mode, which both grades share
+     - the project's constraints of each mode, which every product shares
    * - ``manifest.txt``
-     - the grade, its period and the revision, each file with its SHA-1 and
-       content, the layouts, the commit and whether the work tree was clean
+     - the grade, its period, the revision and the FIFO depth, each file
+       with its SHA-1 and content, the layouts, the commit and whether the
+       work tree was clean
+
+The manifest's FIFO depth is read from ``FIFO_DEPTH`` in the package
+(``tdc_pkg.sv``) of the source tree that the product was built from, which
+is revision 3's patched copy for the grades and the derivative's own patched
+copy for the derivative. The hand-off stops if the package gives no depth.
 
 A manifest records the commit that gathered the views, not the one that drew
 the layout, and each layout that they come from with its SHA-1; the top's
@@ -966,8 +999,59 @@ For flat timing you link ``tdc_top.v`` with ``tdc_partition.v``, and read the
 top's SPEF and the partition's SPEF once for each instance with ``-path``, as
 ``make flat-timing`` does.
 
-``make handoff-boundary`` times the models of both levels and the routed
-blocks at their pins and writes ``build/handoff/boundary/report.txt``.
+The views of the 1.2 GHz grade and of the derivative are renamed as they
+are copied into their folders. The LEF macro and its ``FOREIGN``, the
+Liberty library and cell, the GDS structures, the netlist's modules and the
+SPEF's design carry the product's names, and so do the file names
+(``tdc_top_depth4_ss.lib``, for example). A top's netlist, SPEF and GDS
+place its own product's partition (``tdc_partition_fast`` or
+``tdc_partition_depth4``). Each folder's ``func.sdc`` and ``shift.sdc`` set
+the product's period in the variable ``CORE_PERIOD`` and read
+``func_shared.sdc`` or ``shift_shared.sdc`` beside them.
+``func_shared.sdc`` takes the core period and what derives from it (the
+scan budgets and the bounds in section `Speed grades`_) from that variable,
+and times at 943 ps without it, so read ``func.sdc`` and ``shift.sdc``,
+never a shared file alone.
+
+``make handoff`` runs without ``GRADE``. It builds both levels of the
+1.06 GHz grade from a clean checkout, if they are not built yet, and stops
+if the layouts of the 1.2 GHz grade or of the derivative are missing. You
+build those first with ``make fast-layouts`` and ``make depth4-layouts``,
+which run ``make GRADE=fast`` and ``make GRADE=depth4`` through the final
+layouts, views and GDS of both levels. Its time was not measured on the
+final layouts. Views are built, not committed.
+
+The hand-off then runs ``make check-handoff-grades`` on all six folders. It
+fails where a view of one product defines or names a cell, macro, module or
+structure of another, where a view does not name its own level, where a top
+does not place its own product's partition, where a file is missing from
+its manifest or differs from its SHA-1, where the two folders of a product
+give different FIFO depths, where a constraints file sets another period
+than the manifest's, and where ``func.sdc`` read back in a timing session
+gives ``clk`` another period than the product's. ``make
+test-check-handoff-grades`` shows it failing on a copy of the folders with
+these faults:
+
+* the 1.06 GHz partition's GDS in the 1.2 GHz and the derivative's folders,
+* a 1.2 GHz top that places ``tdc_partition``, and a derivative top that
+  places ``tdc_partition_fast``,
+* a 1.06 GHz abstract whose macro is ``tdc_partition_fast``,
+* 1.2 GHz constraints at 943 ps and derivative constraints at 833 ps,
+* a derivative top whose manifest gives a FIFO depth of 8.
+
+``make handoff-boundary`` compares each product's models with its own
+routed blocks at its own period (see `Timing models`_), the 1.06 GHz grade
+into ``build/handoff/boundary``, the 1.2 GHz grade into
+``build/handoff/boundary_fast`` and the derivative into
+``build/handoff/boundary_depth4``, each with a ``report.txt``. In run
+release-6 the 1.2 GHz grade's models read within +0.5 and -3.1 ps of its
+routed blocks and the 1.06 GHz grade's within +1.7 and -1.5 ps, with no
+negative slack, and both reports passed, as they had in the hand-off build
+of grade-1's layouts. In a hand-off build of the derivative's development
+layouts its models read within +0.5 and -4.4 ps of its routed blocks
+(``scan_en`` into chain 8 at the top, ``shift`` SS setup), with no negative
+slack, and its report passed. The per-pin tables above are those of the
+1.06 GHz grade.
 
 Speed grades
 ------------
@@ -1005,64 +1089,7 @@ figure in time for both grades.
 
 Both grades share outline and pins, so a view of one grade would place and
 link where the other's is meant. Each grade is therefore handed off in
-folders and under names of its own:
-
-.. list-table:: Hand-off folders under ``build/handoff``
-   :header-rows: 1
-
-   * - grade
-     - folders
-     - names in the views
-     - period in ``func.sdc``
-     - layouts
-   * - 1.06 GHz
-     - ``tdc_partition``, ``tdc_top``
-     - ``tdc_partition``, ``tdc_top``
-     - 943 ps
-     - ``build/tdc_partition_rev3``, ``build/tdc_top_rev3``
-   * - 1.2 GHz
-     - ``tdc_partition_fast``, ``tdc_top_fast``
-     - ``tdc_partition_fast``, ``tdc_top_fast``
-     - 833 ps
-     - ``build/tdc_partition_fast``, ``build/tdc_top_fast``
-
-The 1.2 GHz grade's views are renamed as they are copied into their folders:
-the LEF macro and its ``FOREIGN``, the Liberty library and cell, the GDS
-structures, the netlist's modules and the SPEF's design carry the grade's
-names, and so do the file names (``tdc_top_fast_ss.lib``, for example). Its
-top's netlist, SPEF and GDS place ``tdc_partition_fast``. Each folder's
-``func.sdc`` and ``shift.sdc`` set the grade's period in the variable
-``CORE_PERIOD`` and read ``func_shared.sdc`` or ``shift_shared.sdc`` beside
-them. ``func_shared.sdc`` takes the core period and what derives from it (the
-scan budgets and the bounds above) from that variable, and times at 943 ps
-without it, so read ``func.sdc`` and ``shift.sdc``, never a shared file alone.
-Each manifest gives the grade, its period, the revision (3) and the SHA-1 of
-every file and of each layout that the views come from.
-
-``make handoff`` runs without ``GRADE`` and writes all four folders. You
-build the 1.2 GHz grade's layouts first with ``make fast-layouts``, which
-runs ``make GRADE=fast`` through the final layouts, views and GDS of both
-levels. The hand-off then runs ``make check-handoff-grades``, which fails
-where a view of one grade defines or names a cell, macro, module or
-structure of the other, where a view does not name its own level, where a
-top does not place its own grade's partition, where a file is missing from
-its manifest or differs from its SHA-1, where a constraints file sets
-another period than the manifest's, and where ``func.sdc`` read back in a
-timing session gives ``clk`` another period than the grade's. ``make
-test-check-handoff-grades`` shows it failing on a copy of the folders with
-a view of the other grade in each: the 1.06 GHz partition's GDS in the
-1.2 GHz folder, a 1.2 GHz top that places ``tdc_partition``, a 1.06 GHz
-abstract whose macro is ``tdc_partition_fast``, and 1.2 GHz constraints at
-943 ps.
-
-``make handoff-boundary`` compares each grade's models with its own routed
-blocks at its own period (see `Timing models`_), the 1.06 GHz grade into
-``build/handoff/boundary`` and the 1.2 GHz grade into
-``build/handoff/boundary_fast``. In run release-6 the 1.2 GHz grade's models
-read within +0.5 and -3.1 ps of its routed blocks and the 1.06 GHz grade's
-within +1.7 and -1.5 ps, with no negative slack, and both reports passed, as
-they had in the hand-off build of grade-1's layouts. The per-pin tables above are
-those of the 1.06 GHz grade.
+folders and under names of its own (see `Views`_).
 
 Sign-off and flat timing
 ------------------------

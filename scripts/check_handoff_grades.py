@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Names of the speed grades in the hand-off folders."""
+"""Names of the products in the hand-off folders."""
 
 import argparse
 import hashlib
@@ -67,7 +67,7 @@ def check_manifest(folder, files):
     faults = []
     path = os.path.join(folder, "manifest.txt")
     if not os.path.isfile(path):
-        return [f"{path}: no manifest"], None
+        return [f"{path}: no manifest"], None, None
     with open(path) as stream:
         text = stream.read()
     listed = dict(re.findall(r"^([^\s:]+)\s+([0-9a-f]{40})\s", text, flags=re.M))
@@ -78,23 +78,27 @@ def check_manifest(folder, files):
             faults.append(f"{path}: lists {name}, which is missing")
         elif sha1(os.path.join(folder, name)) != listed[name]:
             faults.append(f"{path}: {name} differs from its sha1 {listed[name]}")
-    fields = dict(re.findall(r"^(grade|period|revision):\s+(.+)$", text, flags=re.M))
-    for field in ("grade", "period", "revision"):
+    fields = dict(re.findall(r"^(grade|period|revision|fifo depth):\s+(.+)$", text, flags=re.M))
+    for field in ("grade", "period", "revision", "fifo depth"):
         if field not in fields:
             faults.append(f"{path}: no {field}")
     period = re.match(r"(\d+(?:\.\d+)?) ps", fields.get("period", ""))
-    return faults, period.group(1) if period else None
+    depth = fields.get("fifo depth", "")
+    if depth and not depth.isdigit():
+        faults.append(f"{path}: FIFO depth {depth} is not a number")
+    return faults, period.group(1) if period else None, depth if depth.isdigit() else None
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", action="append", required=True, help="level name without a grade, such as tdc_top")
+    parser.add_argument("--level", action="append", required=True,
+                        help="level name without a product suffix, such as tdc_top")
     parser.add_argument("--holds", nargs=2, action="append", default=[], metavar=("LEVEL", "BLOCK"),
-                        help="level whose views must place the block of their own grade")
-    parser.add_argument("folders", nargs="+", help="hand-off folders, each named for its level and grade")
+                        help="level whose views must place the block of their own product")
+    parser.add_argument("folders", nargs="+", help="hand-off folders, each named for its level and product")
     arguments = parser.parse_args()
 
-    # Grade of each folder, from the suffix of its name
+    # Product of each folder, from the suffix of its name
     grades = {}
     for folder in arguments.folders:
         name = os.path.basename(os.path.normpath(folder))
@@ -106,6 +110,7 @@ def main():
 
     faults = []
     checked = 0
+    depths = {}
     for folder, (own, suffix) in grades.items():
         theirs = {level + other for level in arguments.level for other in suffixes if other != suffix}
         blocks = [block + suffix for level, block in arguments.holds if own == level + suffix]
@@ -113,8 +118,9 @@ def main():
             faults.append(f"{folder}: no folder")
             continue
         files = sorted(name for name in os.listdir(folder) if name != "manifest.txt")
-        manifest_faults, period = check_manifest(folder, files)
+        manifest_faults, period, depth = check_manifest(folder, files)
         faults += manifest_faults
+        depths.setdefault(suffix, []).append((own, depth))
 
         # Names that each view gives its cells, macros, modules and structures
         for file in files:
@@ -143,14 +149,20 @@ def main():
                     found = set(TEXT[kind](stream.read()))
             for what, name in sorted(found):
                 if name in theirs:
-                    faults.append(f"{path}: {what} {name} is a name of another grade")
+                    faults.append(f"{path}: {what} {name} is a name of another product")
             if (OWN[kind], own) not in found:
                 faults.append(f"{path}: no {OWN[kind]} {own}")
             for block in blocks:
                 if kind in HELD and (HELD[kind], block) not in found:
                     faults.append(f"{path}: no {HELD[kind]} {block}")
             checked += 1
-        print(f"handoff grades: {own}, {len(files)} files, period {period} ps")
+        print(f"handoff grades: {own}, {len(files)} files, period {period} ps, FIFO depth {depth}")
+
+    # One FIFO depth in both levels of a product
+    for suffix, levels in depths.items():
+        if len({depth for own, depth in levels}) > 1:
+            listed = ", ".join(f"{own} {depth}" for own, depth in sorted(levels))
+            faults.append(f"FIFO depth differs within a product: {listed}")
 
     for fault in faults:
         print(f"handoff grades: FAIL {fault}")

@@ -1,4 +1,4 @@
-# Hand-off views of both levels in both speed grades
+# Hand-off views of both levels of every product
 
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
@@ -21,6 +21,28 @@ HANDOFF_FAST_TOP ?= $(BUILD)/tdc_top_fast
 HANDOFF_FAST_REVISION := 3
 HANDOFF_FAST_PERIOD := $(call settings_period,$(PARTITION_FLOW)/fast.tcl)
 
+# The FIFO-depth-4 derivative of revision 3, built with GRADE=depth4 and
+# handed off under names of its own
+HANDOFF_DEPTH4_PARTITION ?= $(BUILD)/tdc_partition_depth4
+HANDOFF_DEPTH4_TOP ?= $(BUILD)/tdc_top_depth4
+HANDOFF_DEPTH4_REVISION := 3
+HANDOFF_DEPTH4_PERIOD := $(call settings_period,$(PARTITION_FLOW)/depth4.tcl)
+
+# Package of the sources that each product was built from, whose FIFO_DEPTH
+# the manifests give
+HANDOFF_PACKAGE := $(word $(HANDOFF_REVISION),rtl $(REVISION2_SOURCE)/rtl $(REVISION3_SOURCE)/rtl)/tdc_pkg.sv
+HANDOFF_FAST_PACKAGE := $(REVISION3_SOURCE)/rtl/tdc_pkg.sv
+HANDOFF_DEPTH4_PACKAGE := $(DEPTH4_SOURCE)/rtl/tdc_pkg.sv
+
+# Packages of the patched copies
+$(REVISION2_SOURCE)/rtl/tdc_pkg.sv: | $(REVISION2_SOURCE)/patched ;
+$(REVISION3_SOURCE)/rtl/tdc_pkg.sv: | $(REVISION3_SOURCE)/patched ;
+$(DEPTH4_SOURCE)/rtl/tdc_pkg.sv: | $(DEPTH4_SOURCE)/patched ;
+
+# Read the FIFO depth that package $(1) gives into the shell variable depth
+read_fifo_depth = depth=$$(sed -n 's/^ *localparam int FIFO_DEPTH = \([0-9]\+\);.*/\1/p' $(1)); \
+                  [ "$$depth" -gt 0 ] 2>/dev/null || { echo "handoff: FAIL, $(1) gives no FIFO_DEPTH"; exit 1; };
+
 TOP_VIEW_FILES := $(addprefix tdc_top,.lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 PARTITION_VIEW_FILES := $(addprefix tdc_partition,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 partition_views = $(addprefix $(1)/views/,$(PARTITION_VIEW_FILES))
@@ -37,34 +59,42 @@ without_wires = $(filter-out %.spef,$(1))
 $(addprefix $(VIEWS)/tdc_partition_,$(addsuffix .spef,$(VIEW_CORNERS))): $(VIEWS)/tdc_partition.lef ;
 $(addprefix $(PARTITION3_VIEWS)/tdc_partition_,$(addsuffix .spef,$(VIEW_CORNERS))): $(PARTITION3_VIEWS)/tdc_partition.lef ;
 
-# Without GRADE, make has no rules for the 1.2 GHz grade's layouts, which
-# make GRADE=fast builds, so a missing one stops the hand-off
+# Without GRADE, make has no rules for the layouts of the 1.2 GHz grade and
+# of the derivative, which make GRADE=fast and make GRADE=depth4 build, so a
+# missing one stops the hand-off
 HANDOFF_FAST_LAYOUTS := $(call partition_views,$(HANDOFF_FAST_PARTITION)) $(HANDOFF_FAST_PARTITION)/final.odb \
                         $(addprefix $(HANDOFF_FAST_TOP)/final.,odb gds v)
+HANDOFF_DEPTH4_LAYOUTS := $(call partition_views,$(HANDOFF_DEPTH4_PARTITION)) $(HANDOFF_DEPTH4_PARTITION)/final.odb \
+                          $(addprefix $(HANDOFF_DEPTH4_TOP)/final.,odb gds v)
 ifeq ($(GRADE),)
 $(HANDOFF_FAST_LAYOUTS):
 	@echo "handoff: no $@, build it with make GRADE=fast"
 	@exit 1
+$(HANDOFF_DEPTH4_LAYOUTS):
+	@echo "handoff: no $@, build it with make GRADE=depth4"
+	@exit 1
 endif
 
-# Abstract, timing models and wires of each grade's final top, one corner a
-# session, each with its partition's view of the same corner, and each model
-# corrected for the bounds that its writer can't carry and for the drive of
-# its routed input nets. They are written at the grade's period, into a
-# folder named for the top's layout.
+# Abstract, timing models and wires of each product's final top, one corner
+# a session, each with its partition's view of the same corner, and each
+# model corrected for the bounds that its writer can't carry and for the
+# drive of its routed input nets. They are written at the product's period,
+# into a folder named for the top's layout, beside a record of their inputs.
 HANDOFF_VIEWS := $(BUILD)/handoff_views
 TOP_VIEWS := $(HANDOFF_VIEWS)/$(notdir $(HANDOFF_TOP))
 FAST_TOP_VIEWS := $(HANDOFF_VIEWS)/$(notdir $(HANDOFF_FAST_TOP))
+DEPTH4_TOP_VIEWS := $(HANDOFF_VIEWS)/$(notdir $(HANDOFF_DEPTH4_TOP))
 TOP_VIEW_INPUTS := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/corners.tcl $(FLOW_LIB) $(TOP_SDC) \
                    $(KIT)/files.txt $(TOP_FLOW)/abstract.tcl scripts/latency_bounds.py scripts/port_drive.tcl \
                    scripts/port_drive.py
 $(HANDOFF_VIEWS)/%: private THREADS := 4
 
 # Write the views of the top in folder $(1) with the partition's views in
-# folder $(2) into folder $(3), for grade $(4) at period $(5) ps
+# folder $(2) into folder $(3), for grade $(4) at period $(5) ps, unless the
+# record of their inputs is that of their last writing
 define write_top_views
-	mkdir -p $(3)
-	export GRADE=$(4) CORE_PERIOD=$(5); \
+	$(call stage_kept,$(3),$(3).* $(3)/*) || { mkdir -p $(3) && \
+	export GRADE=$(4) CORE_PERIOD=$(5) && \
 	for corner in SS TT FF; do \
 	    lower=$$(echo $$corner | tr A-Z a-z); \
 	    echo "layout: tdc_top views $$corner from $(1) at $(5) ps"; \
@@ -75,26 +105,37 @@ define write_top_views
 	    python3 scripts/latency_bounds.py --model $(3)/written/tdc_top_$$lower.lib \
 	        --bounds $(3)/written/tdc_top_$$lower.bounds --out $(3)/tdc_top_$$lower.lib >> $(3)/views_$$corner.log; \
 	    $(call port_drive,tdc_top,$(3),$(1)/final.v,$(TOP_SDC),$(2)/tdc_partition_$$lower.lib,$(3)/views_$$corner.log) \
-	done
+	done && \
+	$(call stage_done,$(3)); }
 endef
 
-$(TOP_VIEWS)/tdc_top.lef: $(HANDOFF_TOP)/final.odb $(TOP_VIEW_INPUTS) \
-                          $(call without_wires,$(call partition_views,$(HANDOFF_PARTITION)))
+$(TOP_VIEWS).inputs: $(HANDOFF_TOP)/final.odb $(TOP_VIEW_INPUTS) \
+                      $(call without_wires,$(call partition_views,$(HANDOFF_PARTITION)))
+$(TOP_VIEWS)/tdc_top.lef: $(TOP_VIEWS).inputs
 	$(call write_top_views,$(HANDOFF_TOP),$(HANDOFF_PARTITION)/views,$(@D),,$(HANDOFF_PERIOD))
 $(addprefix $(TOP_VIEWS)/,$(filter-out tdc_top.lef,$(TOP_VIEW_FILES))): $(TOP_VIEWS)/tdc_top.lef ;
 
-$(FAST_TOP_VIEWS)/tdc_top.lef: $(HANDOFF_FAST_TOP)/final.odb $(TOP_VIEW_INPUTS) $(TOP_FLOW)/fast.tcl \
-                               $(call without_wires,$(call partition_views,$(HANDOFF_FAST_PARTITION)))
+$(FAST_TOP_VIEWS).inputs: $(HANDOFF_FAST_TOP)/final.odb $(TOP_VIEW_INPUTS) $(TOP_FLOW)/fast.tcl \
+                           $(call without_wires,$(call partition_views,$(HANDOFF_FAST_PARTITION)))
+$(FAST_TOP_VIEWS)/tdc_top.lef: $(FAST_TOP_VIEWS).inputs
 	$(call write_top_views,$(HANDOFF_FAST_TOP),$(HANDOFF_FAST_PARTITION)/views,$(@D),fast,$(HANDOFF_FAST_PERIOD))
 $(addprefix $(FAST_TOP_VIEWS)/,$(filter-out tdc_top.lef,$(TOP_VIEW_FILES))): $(FAST_TOP_VIEWS)/tdc_top.lef ;
 
-top-views: $(TOP_VIEWS)/tdc_top.lef $(FAST_TOP_VIEWS)/tdc_top.lef
+$(DEPTH4_TOP_VIEWS).inputs: $(HANDOFF_DEPTH4_TOP)/final.odb $(TOP_VIEW_INPUTS) $(TOP_FLOW)/depth4.tcl \
+                             $(call without_wires,$(call partition_views,$(HANDOFF_DEPTH4_PARTITION)))
+$(DEPTH4_TOP_VIEWS)/tdc_top.lef: $(DEPTH4_TOP_VIEWS).inputs
+	$(call write_top_views,$(HANDOFF_DEPTH4_TOP),$(HANDOFF_DEPTH4_PARTITION)/views,$(@D),depth4,$(HANDOFF_DEPTH4_PERIOD))
+$(addprefix $(DEPTH4_TOP_VIEWS)/,$(filter-out tdc_top.lef,$(TOP_VIEW_FILES))): $(DEPTH4_TOP_VIEWS)/tdc_top.lef ;
 
-# One folder a level and grade, named as the grade names the level, with the
-# GDS, the views and the netlist, the constraints of both modes and a
-# manifest of where they come from. The 1.2 GHz grade's views are renamed
-# in the folder. Each mode's constraints are a short file that sets the
-# grade's period and reads the shared file, copied beside it.
+top-views: $(TOP_VIEWS)/tdc_top.lef $(FAST_TOP_VIEWS)/tdc_top.lef $(DEPTH4_TOP_VIEWS)/tdc_top.lef
+
+# One folder a level and product, named as the product names the level,
+# with the GDS, the views and the netlist, the constraints of both modes and
+# a manifest of where they come from and of the FIFO depth. The views of the
+# 1.2 GHz grade and of the derivative are renamed in the folder. Each mode's
+# constraints are a short file that sets the product's period and reads the
+# shared file, copied beside it. The short file's comment names a grade for
+# every product, as in the released folders, so that theirs keep their bytes.
 HANDOFF_INPUTS := $(wildcard constraints/tdc_partition/*.sdc constraints/tdc_top/*.sdc) scripts/manifest.py \
                   scripts/rename_views.py
 
@@ -116,20 +157,21 @@ endef
 rename_views = python3 scripts/rename_views.py --folder $(@D) --rename $(1)$(if $(2), --rename $(2))
 
 # Hand off the partition of layout folder $(1) at period $(2) ps as revision
-# $(3)
+# $(3), built from package $(4)
 define hand_off_partition
 	@echo "handoff: $(notdir $(@D)) from $(1), $(2) ps"
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(call partition_views,$(1)) $(@D)/
 	$(if $(filter-out tdc_partition,$(notdir $(@D))),$(call rename_views,tdc_partition $(notdir $(@D))))
 	$(call grade_constraints,tdc_partition,$(2))
+	$(call read_fifo_depth,$(4)) \
 	python3 scripts/manifest.py --level $(notdir $(@D)) --folder $(@D) --period $(2) --revision $(3) \
-	    --layout $(1)/final.odb
+	    --fifo-depth $$depth --layout $(1)/final.odb
 endef
 
 # Hand off the top of layout folder $(1), with its views in folder $(2) and
 # the partition of layout folder $(3), at period $(4) ps as revision $(5),
-# the partition named $(6)
+# the partition named $(6), built from package $(7)
 define hand_off_top
 	@echo "handoff: $(notdir $(@D)) from $(1), $(4) ps"
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -138,8 +180,9 @@ define hand_off_top
 	cp $(1)/final.v $(@D)/tdc_top.v
 	$(if $(filter-out tdc_top,$(notdir $(@D))),$(call rename_views,tdc_top $(notdir $(@D)),tdc_partition $(6)))
 	$(call grade_constraints,tdc_top,$(4))
+	$(call read_fifo_depth,$(7)) \
 	python3 scripts/manifest.py --level $(notdir $(@D)) --folder $(@D) --period $(4) --revision $(5) \
-	    --layout $(1)/final.odb --layout $(3)/final.odb --layout $(3)/views/tdc_partition.gds
+	    --fifo-depth $$depth --layout $(1)/final.odb --layout $(3)/final.odb --layout $(3)/views/tdc_partition.gds
 endef
 
 # Record the layouts that each folder comes from, so that another
@@ -152,42 +195,55 @@ $(HANDOFF_SOURCES)/tdc_partition: SOURCE := $(HANDOFF_PARTITION)
 $(HANDOFF_SOURCES)/tdc_top: SOURCE := $(HANDOFF_TOP) $(HANDOFF_PARTITION)
 $(HANDOFF_SOURCES)/tdc_partition_fast: SOURCE := $(HANDOFF_FAST_PARTITION)
 $(HANDOFF_SOURCES)/tdc_top_fast: SOURCE := $(HANDOFF_FAST_TOP) $(HANDOFF_FAST_PARTITION)
+$(HANDOFF_SOURCES)/tdc_partition_depth4: SOURCE := $(HANDOFF_DEPTH4_PARTITION)
+$(HANDOFF_SOURCES)/tdc_top_depth4: SOURCE := $(HANDOFF_DEPTH4_TOP) $(HANDOFF_DEPTH4_PARTITION)
 
 $(HANDOFF)/tdc_partition/manifest.txt: $(call without_wires,$(call partition_views,$(HANDOFF_PARTITION))) $(HANDOFF_INPUTS) \
-                                       $(HANDOFF_SOURCES)/tdc_partition
-	$(call hand_off_partition,$(HANDOFF_PARTITION),$(HANDOFF_PERIOD),$(HANDOFF_REVISION))
+                                       $(HANDOFF_SOURCES)/tdc_partition $(HANDOFF_PACKAGE)
+	$(call hand_off_partition,$(HANDOFF_PARTITION),$(HANDOFF_PERIOD),$(HANDOFF_REVISION),$(HANDOFF_PACKAGE))
 
 $(HANDOFF)/tdc_top/manifest.txt: $(call without_wires,$(addprefix $(TOP_VIEWS)/,$(TOP_VIEW_FILES))) $(HANDOFF_TOP)/final.gds \
-                                 $(HANDOFF_TOP)/final.v $(HANDOFF_INPUTS) $(HANDOFF_SOURCES)/tdc_top
-	$(call hand_off_top,$(HANDOFF_TOP),$(TOP_VIEWS),$(HANDOFF_PARTITION),$(HANDOFF_PERIOD),$(HANDOFF_REVISION),tdc_partition)
+                                 $(HANDOFF_TOP)/final.v $(HANDOFF_INPUTS) $(HANDOFF_SOURCES)/tdc_top $(HANDOFF_PACKAGE)
+	$(call hand_off_top,$(HANDOFF_TOP),$(TOP_VIEWS),$(HANDOFF_PARTITION),$(HANDOFF_PERIOD),$(HANDOFF_REVISION),tdc_partition,$(HANDOFF_PACKAGE))
 
 $(HANDOFF)/tdc_partition_fast/manifest.txt: $(call without_wires,$(call partition_views,$(HANDOFF_FAST_PARTITION))) \
-                                            $(HANDOFF_INPUTS) $(HANDOFF_SOURCES)/tdc_partition_fast
-	$(call hand_off_partition,$(HANDOFF_FAST_PARTITION),$(HANDOFF_FAST_PERIOD),$(HANDOFF_FAST_REVISION))
+                                            $(HANDOFF_INPUTS) $(HANDOFF_SOURCES)/tdc_partition_fast $(HANDOFF_FAST_PACKAGE)
+	$(call hand_off_partition,$(HANDOFF_FAST_PARTITION),$(HANDOFF_FAST_PERIOD),$(HANDOFF_FAST_REVISION),$(HANDOFF_FAST_PACKAGE))
 
 $(HANDOFF)/tdc_top_fast/manifest.txt: $(call without_wires,$(addprefix $(FAST_TOP_VIEWS)/,$(TOP_VIEW_FILES))) \
-                                      $(HANDOFF_FAST_TOP)/final.gds \
-                                      $(HANDOFF_FAST_TOP)/final.v $(HANDOFF_INPUTS) $(HANDOFF_SOURCES)/tdc_top_fast
-	$(call hand_off_top,$(HANDOFF_FAST_TOP),$(FAST_TOP_VIEWS),$(HANDOFF_FAST_PARTITION),$(HANDOFF_FAST_PERIOD),$(HANDOFF_FAST_REVISION),tdc_partition_fast)
+                                      $(HANDOFF_FAST_TOP)/final.gds $(HANDOFF_FAST_TOP)/final.v $(HANDOFF_INPUTS) \
+                                      $(HANDOFF_SOURCES)/tdc_top_fast $(HANDOFF_FAST_PACKAGE)
+	$(call hand_off_top,$(HANDOFF_FAST_TOP),$(FAST_TOP_VIEWS),$(HANDOFF_FAST_PARTITION),$(HANDOFF_FAST_PERIOD),$(HANDOFF_FAST_REVISION),tdc_partition_fast,$(HANDOFF_FAST_PACKAGE))
 
-HANDOFF_FOLDERS := tdc_partition tdc_top tdc_partition_fast tdc_top_fast
+$(HANDOFF)/tdc_partition_depth4/manifest.txt: $(call without_wires,$(call partition_views,$(HANDOFF_DEPTH4_PARTITION))) \
+                                              $(HANDOFF_INPUTS) $(HANDOFF_SOURCES)/tdc_partition_depth4 $(HANDOFF_DEPTH4_PACKAGE)
+	$(call hand_off_partition,$(HANDOFF_DEPTH4_PARTITION),$(HANDOFF_DEPTH4_PERIOD),$(HANDOFF_DEPTH4_REVISION),$(HANDOFF_DEPTH4_PACKAGE))
 
-# The grades share outline and pins, so every hand-off runs the check of
-# their names. Under GRADE the levels and the rules of the fast grade's
-# layouts change, so the hand-off runs without it.
+$(HANDOFF)/tdc_top_depth4/manifest.txt: $(call without_wires,$(addprefix $(DEPTH4_TOP_VIEWS)/,$(TOP_VIEW_FILES))) \
+                                        $(HANDOFF_DEPTH4_TOP)/final.gds $(HANDOFF_DEPTH4_TOP)/final.v $(HANDOFF_INPUTS) \
+                                        $(HANDOFF_SOURCES)/tdc_top_depth4 $(HANDOFF_DEPTH4_PACKAGE)
+	$(call hand_off_top,$(HANDOFF_DEPTH4_TOP),$(DEPTH4_TOP_VIEWS),$(HANDOFF_DEPTH4_PARTITION),$(HANDOFF_DEPTH4_PERIOD),$(HANDOFF_DEPTH4_REVISION),tdc_partition_depth4,$(HANDOFF_DEPTH4_PACKAGE))
+
+HANDOFF_FOLDERS := tdc_partition tdc_top tdc_partition_fast tdc_top_fast tdc_partition_depth4 tdc_top_depth4
+
+# The products share module names, and the grades outline and pins, so
+# every hand-off runs the check of their names. Under GRADE the levels and
+# the rules of the other products' layouts change, so the hand-off runs
+# without it.
 ifeq ($(GRADE),)
 handoff: $(addprefix $(HANDOFF)/,$(addsuffix /manifest.txt,$(HANDOFF_FOLDERS)))
 	$(CHECKS_MAKE) check-handoff-grades
 else
 handoff:
-	@echo "handoff: FAIL, run it without GRADE, since it hands off both grades"
+	@echo "handoff: FAIL, run it without GRADE, since it hands off every product"
 	@exit 1
 endif
 
-# No view of one grade may name a cell, macro, module or structure of the
-# other, each view must name its own level and a top its own grade's
-# partition, every file must match its manifest, and each folder's
-# functional constraints must give the grade's period when read back
+# No view of one product may name a cell, macro, module or structure of
+# another, each view must name its own level and a top its own product's
+# partition, every file must match its manifest, both folders of a product
+# must give the same FIFO depth, and each folder's functional constraints
+# must give the product's period when read back
 HANDOFF_CHECKED ?= $(HANDOFF)
 HANDOFF_SDC_LOGS := $(HANDOFF_CHECKED)/sdc
 
@@ -210,21 +266,31 @@ check-handoff-grades:
 	$(call read_back_sdc,tdc_top,$(HANDOFF_PERIOD),$(HANDOFF_CHECKED)/tdc_partition/tdc_partition_ss.lib) \
 	$(call read_back_sdc,tdc_partition_fast,$(HANDOFF_FAST_PERIOD)) \
 	$(call read_back_sdc,tdc_top_fast,$(HANDOFF_FAST_PERIOD),$(HANDOFF_CHECKED)/tdc_partition_fast/tdc_partition_fast_ss.lib) \
+	$(call read_back_sdc,tdc_partition_depth4,$(HANDOFF_DEPTH4_PERIOD)) \
+	$(call read_back_sdc,tdc_top_depth4,$(HANDOFF_DEPTH4_PERIOD),$(HANDOFF_CHECKED)/tdc_partition_depth4/tdc_partition_depth4_ss.lib) \
 	if [ $$failed = 1 ]; then echo "check-handoff-grades: FAIL"; exit 1; fi; \
 	echo "check-handoff-grades: PASS"
 
-# The check must fail on a copy of the folders with a view of the other
-# grade in each: the 1.06 GHz partition's GDS in the fast folder, a fast top
-# that places a plain tdc_partition, a 1.06 GHz partition abstract whose
-# macro is tdc_partition_fast, and fast constraints at 943 ps
+# The check must fail on a copy of the folders with a view of another
+# product in each: the 1.06 GHz partition's GDS in the fast and the
+# derivative's folders, a fast top that places a plain tdc_partition, a
+# derivative top that places tdc_partition_fast, a 1.06 GHz partition
+# abstract whose macro is tdc_partition_fast, fast constraints at 943 ps,
+# derivative constraints at 833 ps, and a derivative top of FIFO depth 8
 GRADE_CASE := $(CASES)/handoff_grades
-GRADE_FAULTS := "tdc_partition_fast.gds: top structure tdc_partition is a name of another grade" \
+GRADE_FAULTS := "tdc_partition_fast.gds: top structure tdc_partition is a name of another product" \
                 "tdc_partition_fast.gds: no top structure tdc_partition_fast" \
-                "tdc_top_fast.v: instance of tdc_partition is a name of another grade" \
-                "tdc_partition.lef: macro tdc_partition_fast is a name of another grade" \
+                "tdc_top_fast.v: instance of tdc_partition is a name of another product" \
+                "tdc_partition.lef: macro tdc_partition_fast is a name of another product" \
                 "tdc_partition.lef differs from its sha1" \
                 "tdc_top_fast/func.sdc: sets CORE_PERIOD to 943" \
-                "handoff sdc: tdc_top_fast: FAIL, func.sdc gives clk 943 ps"
+                "handoff sdc: tdc_top_fast: FAIL, func.sdc gives clk 943 ps" \
+                "tdc_partition_depth4.gds: top structure tdc_partition is a name of another product" \
+                "tdc_partition_depth4.gds: no top structure tdc_partition_depth4" \
+                "tdc_top_depth4.v: instance of tdc_partition_fast is a name of another product" \
+                "tdc_partition_depth4/func.sdc: sets CORE_PERIOD to 833" \
+                "handoff sdc: tdc_partition_depth4: FAIL, func.sdc gives clk 833 ps" \
+                "FIFO depth differs within a product: tdc_partition_depth4 4, tdc_top_depth4 8"
 
 test-check-handoff-grades:
 	$(call need,$(addprefix $(HANDOFF)/,$(addsuffix /manifest.txt,$(HANDOFF_FOLDERS))),test)
@@ -235,20 +301,25 @@ test-check-handoff-grades:
 	sed -i '0,/^ *tdc_partition_fast /s//  tdc_partition /' $(GRADE_CASE)/tdc_top_fast/tdc_top_fast.v
 	sed -i 's/^\(MACRO\|  FOREIGN\) tdc_partition\b/\1 tdc_partition_fast/' $(GRADE_CASE)/tdc_partition/tdc_partition.lef
 	sed -i 's/^set ::env(CORE_PERIOD) .*/set ::env(CORE_PERIOD) 943/' $(GRADE_CASE)/tdc_top_fast/func.sdc
+	cp $(HANDOFF)/tdc_partition/tdc_partition.gds $(GRADE_CASE)/tdc_partition_depth4/tdc_partition_depth4.gds
+	sed -i '0,/^ *tdc_partition_depth4 /s//  tdc_partition_fast /' $(GRADE_CASE)/tdc_top_depth4/tdc_top_depth4.v
+	sed -i 's/^set ::env(CORE_PERIOD) .*/set ::env(CORE_PERIOD) 833/' $(GRADE_CASE)/tdc_partition_depth4/func.sdc
+	sed -i 's/^\(fifo depth: *\)4$$/\18/' $(GRADE_CASE)/tdc_top_depth4/manifest.txt
 	$(call expect_failure,handoff_grades,check-handoff-grades HANDOFF_CHECKED=$(GRADE_CASE),^check-handoff-grades: FAIL)
 	for fault in $(GRADE_FAULTS); do \
 	    grep -q -- "$$fault" $(CASES)/handoff_grades.log || { echo "test: fault not reported: $$fault"; exit 1; }; \
 	    echo "test: reported: $$fault"; \
 	done
 
-# Port timing of each grade's models beside its routed layout's own timing,
-# at the grade's period, in each mode at SS and FF, each in a session of its
-# own. The routed session goes first, since the model's session counts the
-# budgets from the same reference register. handoff-boundary-grade times the
-# folders of one grade, named for the levels with BOUNDARY_GRADE after them,
-# at the period CORE_PERIOD.
+# Port timing of each product's models beside its routed layout's own
+# timing, at the product's period, in each mode at SS and FF, each in a
+# session of its own. The routed session goes first, since the model's
+# session counts the budgets from the same reference register.
+# handoff-boundary-grade times the folders of one product, named for the
+# levels with BOUNDARY_GRADE after them, at the period CORE_PERIOD.
 BOUNDARY ?= $(HANDOFF)/boundary
 BOUNDARY_FAST ?= $(HANDOFF)/boundary_fast
+BOUNDARY_DEPTH4 ?= $(HANDOFF)/boundary_depth4
 BOUNDARY_GRADE ?=
 BOUNDARY_LEVELS ?= tdc_partition tdc_top
 BOUNDARY_MODES ?= func shift
@@ -260,9 +331,11 @@ handoff-boundary: handoff
 	$(CHECKS_MAKE) handoff-boundary-grade BOUNDARY=$(BOUNDARY) BOUNDARY_GRADE= CORE_PERIOD=$(HANDOFF_PERIOD)
 	$(CHECKS_MAKE) handoff-boundary-grade BOUNDARY=$(BOUNDARY_FAST) BOUNDARY_GRADE=_fast \
 	    CORE_PERIOD=$(HANDOFF_FAST_PERIOD)
+	$(CHECKS_MAKE) handoff-boundary-grade BOUNDARY=$(BOUNDARY_DEPTH4) BOUNDARY_GRADE=_depth4 \
+	    CORE_PERIOD=$(HANDOFF_DEPTH4_PERIOD)
 
 handoff-boundary-grade:
-	@if [ -z "$(CORE_PERIOD)" ]; then echo "boundary timing: FAIL, set CORE_PERIOD to the grade's period"; exit 1; fi
+	@if [ -z "$(CORE_PERIOD)" ]; then echo "boundary timing: FAIL, set CORE_PERIOD to the product's period"; exit 1; fi
 	@mkdir -p $(BOUNDARY)
 	@rm -f $(BOUNDARY)/*.tsv
 	@echo "boundary timing: $(addsuffix $(BOUNDARY_GRADE),$(BOUNDARY_LEVELS)) at $(CORE_PERIOD) ps"

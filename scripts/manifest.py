@@ -15,10 +15,10 @@ CONTENTS = [
     (r"_(ss|tt|ff)\.lib$", "timing model"),
     (r"_(ss|tt|ff)\.spef$", "extracted wires, one set of rules for every corner, for the model"),
     (r"\.v$", "final netlist, without taps, fill and decaps"),
-    (r"^func\.sdc$", "constraints, functional mode at the grade's period"),
+    (r"^func\.sdc$", "constraints, functional mode at the product's period"),
     (r"^shift\.sdc$", "constraints, scan shift mode"),
-    (r"^func_shared\.sdc$", "shared constraints of both grades, functional mode, read by func.sdc"),
-    (r"^shift_shared\.sdc$", "shared constraints of both grades, scan shift mode, read by shift.sdc"),
+    (r"^func_shared\.sdc$", "shared constraints of every product, functional mode, read by func.sdc"),
+    (r"^shift_shared\.sdc$", "shared constraints of every product, scan shift mode, read by shift.sdc"),
 ]
 
 
@@ -63,9 +63,12 @@ def main():
     parser.add_argument("--folder", required=True, help="folder of the views, where the manifest goes")
     parser.add_argument("--period", type=float, required=True, help="core clock period of the grade in ps")
     parser.add_argument("--revision", required=True, help="revision of the design")
+    parser.add_argument("--fifo-depth", type=int, required=True, help="entries of each channel's FIFO")
     parser.add_argument("--layout", action="append", required=True, help="layout that the views come from")
     parser.add_argument("--checkout", default=".", help="checkout that built the layout")
     arguments = parser.parse_args()
+    if arguments.fifo_depth < 1:
+        raise SystemExit(f"manifest: FIFO depth {arguments.fifo_depth} is not a depth")
 
     # Describe the checkout
     commit = git(arguments.checkout, "rev-parse", "HEAD").strip()
@@ -80,18 +83,19 @@ def main():
 
     # List the layouts and the views
     lines = [f"Hand-off views of {arguments.level}", ""]
-    lines.append(f"grade:    {1000 / arguments.period:.3g} GHz")
-    lines.append(f"period:   {arguments.period:g} ps (clk)")
-    lines.append(f"revision: {arguments.revision}")
+    lines.append(f"grade:      {1000 / arguments.period:.3g} GHz")
+    lines.append(f"period:     {arguments.period:g} ps (clk)")
+    lines.append(f"revision:   {arguments.revision}")
+    lines.append(f"fifo depth: {arguments.fifo_depth}")
     for layout in arguments.layout:
         if not os.path.isfile(layout):
             raise SystemExit(f"manifest: no layout {layout}")
         written = datetime.datetime.fromtimestamp(os.path.getmtime(layout), datetime.timezone.utc)
-        lines.append(f"layout:   {os.path.abspath(layout)}, written {written:%Y-%m-%d %H:%M} UTC, sha1 {sha1(layout)}")
-    lines.append(f"commit:   {commit} ({described})")
-    lines.append(f"tree:     {tree}")
+        lines.append(f"layout:     {os.path.abspath(layout)}, written {written:%Y-%m-%d %H:%M} UTC, sha1 {sha1(layout)}")
+    lines.append(f"commit:     {commit} ({described})")
+    lines.append(f"tree:       {tree}")
     for path in changed + untracked:
-        lines.append(f"          {path}")
+        lines.append(f"            {path}")
     lines.append("")
     files = sorted(name for name in os.listdir(arguments.folder) if name != "manifest.txt")
     if not files:
