@@ -21,9 +21,11 @@ lib = { slow = "$partition_views/tdc_partition_ss.lib", typical = "$partition_vi
 report = "build/signoff/tdc_partition_depth4/report.json"
 
 [power]
-# The base partition's figure stands in until the derivative partition's own
-# run replaces it.
-macro_mw.tdc_partition = 12.77
+# Each partition counts with its logic's power from the derivative
+# partition's own run and 1.0 mW for each SRAM, as in the base top:
+# 59.19 - 54.71 + 8 = 12.48 mW (run depth4-1). make check-partition-power
+# compares it with the partition's last run.
+macro_mw.tdc_partition = 12.48
 
 # Each part of the change, undone in the patched copy, must fail the bench
 [[fault]]

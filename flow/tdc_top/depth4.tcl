@@ -12,3 +12,9 @@ set keepout_pin_clearance 3.0
 # bumps against 14 VSS. Moved, it takes 8 columns and 12 rows, and each rail
 # loses one bump to the keep-out.
 set bump_offset {-12.5 -12.5}
+
+# Hold kept 7 ps clear at FF in the flow and 6 ps in the ECO: at 5 and 4 ps
+# the sign-off read +3.1 ps at FF from scan_in[8] into the APB interface's
+# first scan flop, which the ECO had put at +4.4 ps (run depth4-1)
+set hold_margin 7
+set eco_hold_margin 6
