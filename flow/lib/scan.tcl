@@ -107,6 +107,22 @@ proc scan_successor {net passed} {
     return ""
 }
 
+# The end of a chain whose last flop reaches port along the inputs of path:
+# the first input past which every cell drives only the next one and the
+# port, or the port itself
+proc scan_ending {port path} {
+    set ending [list bterm $port]
+    foreach term [lreverse $path] {
+        set net [[[$term getInst] findITerm Y] getNet]
+        set loads [expr {[llength [$net getBTerms]] + [llength [lmap load [$net getITerms] {
+            if {[$load isInputSignal]} { set load } else { continue }
+        }]]}]
+        if {$loads != 1} break
+        set ending [list iterm $term]
+    }
+    return $ending
+}
+
 # Order each chain's flops anew once the clock tree stands, so that flops on
 # one leaf net of the tree follow each other. A shift between them then
 # shares every clock cell but the last wire, and needs no hold cell. Leaf
@@ -130,7 +146,9 @@ proc reorder_scan_chains {count scan_in scan_out} {
         set tail_net [[[lindex $flops end] findITerm QN] getNet]
 
         # The end of the chain on the last flop's output: the scan_out port
-        # itself, or the input of the buffers that lead to it
+        # itself, or the input of the buffers that lead to it. Where a cell
+        # on that path also drives other logic, the chain ends past it, so
+        # that the new last flop never takes that logic's input.
         set port [$block findBTerm "$scan_out\[$chain\]"]
         set ending ""
         if {[$port getNet] eq $tail_net} {
@@ -138,16 +156,20 @@ proc reorder_scan_chains {count scan_in scan_out} {
         } else {
             foreach term [$tail_net getITerms] {
                 if {![$term isInputSignal] || ![regexp {^(BUF|INV|HB)} [[[$term getInst] getMaster] getName]]} continue
-                set reach [list [[$term getInst] findITerm Y]]
+                set first [[$term getInst] findITerm Y]
+                set reach [list $first]
+                set path [dict create $first [list $term]]
                 while {[llength $reach] && $ending eq ""} {
                     set out [lindex $reach 0]
                     set reach [lrange $reach 1 end]
                     set net [$out getNet]
                     if {$net eq "NULL"} continue
-                    if {[$port getNet] eq $net} { set ending [list iterm $term]; break }
+                    if {[$port getNet] eq $net} { set ending [scan_ending $port [dict get $path $out]]; break }
                     foreach next [$net getITerms] {
                         if {[$next isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$next getInst] getMaster] getName]]} {
-                            lappend reach [[$next getInst] findITerm Y]
+                            set next_out [[$next getInst] findITerm Y]
+                            dict set path $next_out [concat [dict get $path $out] [list $next]]
+                            lappend reach $next_out
                         }
                     }
                 }
