@@ -7,13 +7,13 @@ REVISION2_COPIED := rtl model tb macros
 .PHONY: revision2-source
 
 # Copy the base sources and apply the revision's patch to the copy
-$(REVISION2_SOURCE)/patched: eco/revision2.patch $(shell find $(REVISION2_COPIED) -type f 2>/dev/null)
+$(REVISION2)/source.inputs: eco/revision2.patch $(shell find $(REVISION2_COPIED) -type f 2>/dev/null)
+$(REVISION2_SOURCE)/patched: $(REVISION2)/source.inputs
 	@echo "revision2: patching a copy of $(REVISION2_COPIED)"
-	rm -rf $(REVISION2_SOURCE)
-	mkdir -p $(REVISION2_SOURCE)
-	cp -r $(REVISION2_COPIED) $(REVISION2_SOURCE)/
-	patch -p1 -d $(REVISION2_SOURCE) --no-backup-if-mismatch < eco/revision2.patch
-	touch $@
+	$(call stage_kept,$(REVISION2)/source,$@) || { rm -rf $(REVISION2_SOURCE) && mkdir -p $(REVISION2_SOURCE) && \
+	    cp -r $(REVISION2_COPIED) $(REVISION2_SOURCE)/ && \
+	    patch -p1 -d $(REVISION2_SOURCE) --no-backup-if-mismatch < eco/revision2.patch && \
+	    touch $@ && $(call stage_done,$(REVISION2)/source); }
 
 revision2-source: $(REVISION2_SOURCE)/patched
 
