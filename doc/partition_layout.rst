@@ -979,9 +979,54 @@ and 1.1% of the partition is over 100%. The base reads 111% too, at the
 north-east corner of the same pair, with 1.4% over 100%. Along the band
 itself the routes stay well under capacity.
 
+Clock tree
+~~~~~~~~~~
+
+The derivative's tree is planned from its own sinks and clock gates, and the
+base's settings meet every aim there. The tree of ``clk`` reaches 2,793 clock
+pins: 2,767 flops, 18 of them spare, the eight SRAMs' read and write clocks
+and the 32 clock gates of the FIFO entries, four to a channel, each gating
+the 34 flops of one entry. Leaves of at most 40 sinks within 30 um then take
+about 1,700 ungated sinks in some 45 clusters and each gate's 34 flops in a
+cluster of their own, so about 80 leaf buffers and their upper levels stand
+against the aim of 254 buffers. The base's 64 gates and 3,961 sinks gave
+355.
+
+.. list-table:: The derivative's clock tree at 943 ps (run record-6)
+   :header-rows: 1
+
+   * - figure
+     - aim
+     - derivative
+     - base (release-6)
+   * - buffers
+     - at most 254
+     - 176
+     - 355
+   * - SLVT buffers
+     - at most 100
+     - 0
+     - 0
+   * - skew at SS
+     - at most 12 ps
+     - 9.07 ps
+     - 15.8 ps
+   * - power
+     - at most 1.86 mW
+     - 1.61 mW
+     - 1.71 mW
+   * - latency at SS
+     - stated
+     - 180.6 ps
+     - 180.9 ps
+
+The derivative's top builds its tree with the top's settings: 110 buffers,
+13.2 ps of skew at SS, 1.58 mW and 314.1 ps of latency at SS (run
+depth4-1).
+
 Sign-off
 --------
 
 ``make signoff-partition`` runs the sign-off command on ``final.def``,
 ``final.gds`` and the synthesized netlist. What it does not pass is listed in
-``tb/pending`` with its figure and cause; run record-2 passed every check.
+``signoff/pending`` with its figure and cause; run record-2 passed every check.

@@ -558,3 +558,14 @@ decided something is in this folder under the run's name.
      - 0
      - 2406.6 / 2406.6 / 2405.8 / 2087.8 / 2087.8 / 2087.8 / 2081.7
      - :doc:`release-6`
+   * - depth4-1
+     - ``tdc_partition_depth4``, ``tdc_top_depth4``
+     - work tree of 1a939f2 to 9a1846b
+     - the FIFO-depth-4 derivative to GDS at both levels, the top in two builds; sign-off's layout and timing checks (``--only``), flat timing, own checks
+     - +104.6 / +149.8, +150.0 (sign-off's timing)
+     - 0
+     - +5.7 / +3.1, +6.5
+     - 0
+     - 0 (router)
+     - 1822.6 / 2051.5
+     - :doc:`depth4-1`
