@@ -569,3 +569,14 @@ decided something is in this folder under the run's name.
      - 0 (router)
      - 1822.6 / 2051.5
      - :doc:`depth4-1`
+   * - record-6
+     - both derivative configurations
+     - c3a718a
+     - ``signoff run --record``: SIGNOFF PASS for ``tdc_partition_depth4`` and ``tdc_top_depth4``
+     - +57.1 / +170.1
+     - 0
+     - +4.8 / +5.4
+     - 0
+     - 0
+     - 1822.6 / 2078.5
+     - :doc:`record-6`

@@ -16,6 +16,23 @@ tdc_partition,setup_slack_ns,0.064805
 tdc_partition,synth_cells,11193
 tdc_partition,timed_endpoints,21101
 tdc_partition,wire_length_um,92867.4
+tdc_partition_depth4,bench_contended_latency_cycles,38
+tdc_partition_depth4,bench_dropped_hits,0
+tdc_partition_depth4,bench_latency_cycles,7
+tdc_partition_depth4,bench_latency_spread_cycles,0
+tdc_partition_depth4,bench_stamps_per_kcycle,1000
+tdc_partition_depth4,cell_area_um2,1822.57
+tdc_partition_depth4,core_area_um2,4283.02
+tdc_partition_depth4,die_area_um2,4283.02
+tdc_partition_depth4,excepted_endpoints,0
+tdc_partition_depth4,exceptions,1
+tdc_partition_depth4,hold_slack_ns,0.004788
+tdc_partition_depth4,period_ns,0.943
+tdc_partition_depth4,power_mw,59.2021
+tdc_partition_depth4,setup_slack_ns,0.057078
+tdc_partition_depth4,synth_cells,8996
+tdc_partition_depth4,timed_endpoints,15205
+tdc_partition_depth4,wire_length_um,69909.7
 tdc_partition_fast,bench_contended_latency_cycles,70
 tdc_partition_fast,bench_dropped_hits,0
 tdc_partition_fast,bench_latency_cycles,7
@@ -68,6 +85,24 @@ tdc_top,setup_slack_ns,0.180639
 tdc_top,synth_cells,9366
 tdc_top,timed_endpoints,17928
 tdc_top,wire_length_um,147457
+tdc_top_depth4,bench_contended_latency_cycles,38
+tdc_top_depth4,bench_dropped_hits,0
+tdc_top_depth4,bench_latency_cycles,7
+tdc_top_depth4,bench_latency_spread_cycles,0
+tdc_top_depth4,bench_stamps_per_kcycle,1000
+tdc_top_depth4,cell_area_um2,2078.48
+tdc_top_depth4,core_area_um2,59316.6
+tdc_top_depth4,die_area_um2,59316.6
+tdc_top_depth4,excepted_endpoints,4984
+tdc_top_depth4,exceptions,14
+tdc_top_depth4,hold_slack_ns,0.0054
+tdc_top_depth4,max_delays_ns,10.943
+tdc_top_depth4,period_ns,0.943
+tdc_top_depth4,power_mw,104.809
+tdc_top_depth4,setup_slack_ns,0.17008
+tdc_top_depth4,synth_cells,9367
+tdc_top_depth4,timed_endpoints,17928
+tdc_top_depth4,wire_length_um,138834
 tdc_top_fast,bench_contended_latency_cycles,70
 tdc_top_fast,bench_dropped_hits,0
 tdc_top_fast,bench_latency_cycles,7
