@@ -11,7 +11,7 @@ after=$(mktemp)
 
 # Hash the build folder
 hash_build() {
-    find "$build" -type f ! -name '*.log' ! -name '*.inputs' ! -name '*.done' ! -path "$build/touch_inputs*" \
+    find "$build/" -type f ! -name '*.log' ! -name '*.inputs' ! -name '*.done' ! -path "$build/touch_inputs*" \
         ! -path "$build/ci/*" ! -path "$build/signoff/*" ! -path "$build/checks*" -print0 \
         | sort -z | xargs -0 sha1sum
 }
@@ -28,7 +28,7 @@ fi
 sleep 1
 start=$(mktemp)
 git ls-files -z | xargs -0 touch
-find "$build/asap7" -type f -exec touch {} +
+find "$build/asap7/" -type f -exec touch {} +
 echo "touched inputs: touched $(git ls-files | wc -l) committed files and the kit's copy"
 
 echo "touched inputs: make $*"
@@ -52,7 +52,7 @@ while read -r record; do
         echo "touched inputs: FAIL, ${record%.inputs} ran again"
         failed=1
     }
-done < <(find "$build" -name '*.inputs' -newer "$start" | sort)
+done < <(find "$build/" -name '*.inputs' -newer "$start" | sort)
 echo "touched inputs: $records stages took their records again, $(grep -c '^kept: ' "$log") kept"
 if [ "$records" -eq 0 ]; then
     echo "touched inputs: FAIL, no stage took its record again"
