@@ -195,150 +195,207 @@ The project's flat timing check times the top's final netlist with all eight
 partitions' final netlists and the wires of both levels as the sign-off
 extracted them. A segment's figure is the worst of its paths. The tables give
 each segment of the west column's rows at 943 ps, revision 3 on release 1.3's
-layouts, and at 833 ps, the 1.2 GHz grade's final layouts, both from run
-release-6; the check's reports (``func_SS.tsv`` and ``func_FF.tsv`` in
-``build/checks/revision3/flat`` and ``build/checks_fast/flat``) give the east
-column's too. ``scripts/bus_table.py`` writes the tables from those reports.
+layouts, at 833 ps, the 1.2 GHz grade's final layouts, and for the
+FIFO-depth-4 derivative at 943 ps (``depth 4``), all from run release-8; the
+check's reports (``func_SS.tsv`` and ``func_FF.tsv`` in
+``build/checks/revision3/flat``, ``build/checks_fast/flat`` and
+``build/checks_depth4/flat``) give the east column's too.
+``scripts/bus_table.py`` writes the tables from those reports.
 
 .. bus-table begin
 
-.. Written by scripts/bus_table.py from the flat timing reports of run release-6.
+.. Written by scripts/bus_table.py from the flat timing reports of run release-8.
 
-.. list-table:: Flat worst slack by segment in ``func``, setup at SS and hold at FF (ps), run release-6
+.. list-table:: Flat worst slack by segment in ``func``, setup at SS and hold at FF (ps), run release-8
    :header-rows: 1
 
    * - segment
      - row 1, 943 ps
      - row 1, 833 ps
+     - row 1, depth 4
      - row 2, 943 ps
      - row 2, 833 ps
+     - row 2, depth 4
      - row 3, 943 ps
      - row 3, 833 ps
+     - row 3, depth 4
      - row 4, 943 ps
      - row 4, 833 ps
+     - row 4, depth 4
    * - south register to station, setup
      - 495.2
      - 399.1
+     - 522.8
      - 565.7
      - 469.2
+     - 568.6
      - 628.4
      - 556.2
+     - 657.0
      - 577.0
      - 483.2
+     - 598.2
    * - south register to station, hold
      - 13.8
      - 15.1
+     - 7.5
      - 14.4
      - 14.2
+     - 12.2
      - 7.4
      - 14.9
+     - 14.5
      - 18.9
      - 14.7
+     - 12.0
    * - station to south register, setup
      - 685.2
      - 557.0
+     - 681.3
      - 644.2
      - 534.5
+     - 683.2
      - 766.1
      - 644.3
+     - 760.0
      - 718.9
      - 651.9
+     - 763.4
    * - station to south register, hold
      - 9.6
      - 11.3
+     - 14.4
      - 14.1
      - 14.8
+     - 12.7
      - 8.2
      - 8.7
+     - 12.0
      - 12.4
      - 11.9
+     - 11.8
    * - station to north bank, setup
      - 266.1
      - 218.2
+     - 308.2
      - 499.0
      - 648.3
+     - 437.5
      - 668.0
      - 565.2
+     - 590.5
      - 527.9
      - 505.5
+     - 479.8
    * - station to north bank, hold
      - 8.9
      - 11.1
+     - 9.9
      - 11.2
      - 11.1
+     - 13.4
      - 12.8
      - 14.5
+     - 12.9
      - 9.8
      - 18.8
+     - 18.2
    * - station to west partition, setup
      - 528.1
      - 457.5
+     - 601.6
      - 531.1
      - 401.0
+     - 580.4
      - 597.1
      - 525.8
+     - 553.5
      - 385.6
      - 365.4
+     - 405.3
    * - station to west partition, hold
      - 43.0
      - 33.7
+     - 23.5
      - 45.5
      - 43.3
+     - 25.8
      - 30.5
      - 38.5
+     - 21.9
      - 49.1
      - 37.2
+     - 18.4
    * - west partition to station, setup
      - 449.2
      - 367.7
+     - 342.6
      - 501.4
      - 428.2
+     - 434.4
      - 370.7
      - 302.0
+     - 355.0
      - 296.0
      - 264.4
+     - 302.7
    * - west partition to station, hold
      - 35.5
      - 39.1
+     - 49.9
      - 45.8
      - 41.9
+     - 52.7
      - 52.1
      - 46.0
+     - 53.9
      - 27.9
      - 35.3
+     - 51.0
    * - raw-hit pins to west partition, setup
      - 293.2
      - 190.7
+     - 287.7
      - 290.0
      - 190.0
+     - 300.7
      - 297.4
      - 185.6
+     - 295.6
      - 287.5
      - 190.6
+     - 290.5
    * - raw-hit pins to west partition, hold
      - 15.5
      - 19.6
+     - 24.8
      - 19.5
      - 27.7
+     - 25.2
      - 11.3
      - 26.8
+     - 23.7
      - 24.5
      - 20.5
+     - 23.8
 
-.. list-table:: North bank to the timestamp pins in ``func`` (ps), run release-6
+.. list-table:: North bank to the timestamp pins in ``func`` (ps), run release-8
    :header-rows: 1
 
    * - figure
      - 943 ps
      - 833 ps
+     - depth 4
    * - setup at SS
      - 167.3
      - 47.9
+     - 161.3
    * - hold at FF
      - 34.7
      - 27.0
+     - 18.9
 
-.. list-table:: Worst slack of the whole flat design (ps), run release-6
+.. list-table:: Worst slack of the whole flat design (ps), run release-8
    :header-rows: 1
 
    * - mode and corner
@@ -346,26 +403,36 @@ column's too. ``scripts/bus_table.py`` writes the tables from those reports.
      - hold, 943 ps
      - setup, 833 ps
      - hold, 833 ps
+     - setup, depth 4
+     - hold, depth 4
    * - ``func`` SS
      - 57.9
      - 16.1
      - 46.6
      - 23.4
+     - 54.1
+     - 22.2
    * - ``func`` FF
      - 285.8
      - 4.2
      - 183.9
      - 6.6
+     - 287.8
+     - 4.8
    * - ``shift`` SS
      - 4039.5
      - 16.1
      - 4044.2
      - 23.4
+     - 4062.5
+     - 22.2
    * - ``shift`` FF
      - 4475.1
      - 4.2
      - 4462.7
      - 6.6
+     - 4497.5
+     - 4.8
 
 .. bus-table end
 
@@ -377,6 +444,13 @@ least 184.7 ps of setup outside the timestamp pins and 8.7 ps of hold, so
 the stations and the latency of 7 cycles stay as they are. The timestamp
 pins are the closest, at 47.9 ps, because their output budget of 470 ps is
 an absolute time and does not shrink with the period.
+
+The derivative keeps the stations and the latency of 7 cycles. Its
+partitions are 6.9 um narrower and its rows 6.48 um closer, and the
+repeaters were placed again. Against revision 3 at the same period its
+segments' setup moves by -106.6 to +78.0 ps (median -1.8 ps), and every
+segment keeps at least 201.4 ps of setup outside the timestamp pins and
+7.5 ps of hold.
 
 In both grades the worst setup in ``func`` at SS is a partition's bin
 read-modify-write loop, from an SRAM's read data to its write data, and in

@@ -639,3 +639,226 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
      - ``make long-runs`` on the grade's design file, which crosses bit 17
        and the 2^18 wrap in every row
      - passes: the four long windows at 833 ps (release-6)
+
+Release 1.5: the FIFO-depth-4 derivative
+----------------------------------------
+
+The derivative implements revision 3 again at 943 ps with FIFOs of 4 entries
+in a smaller die, at both levels and beside the two products of depth 8. Its
+plan was reviewed before it was built against the requirements, the
+derivative's locked limits and the released sources, testbench, floorplan
+scripts and settings, configurations, make files, CI and run records. The
+floorplan scripts' arithmetic was worked again for partitions of 1,300 to
+1,530 um2 of cells, and the FIFO and merge were followed cycle by cycle
+through the workload. The die-area limits (4,500 um2 reached at about
+1,523 um2 of cells, 62,000 um2 at about 1,526), the top's shape, the 94
+spine pins, the contended latency of 38 cycles with no drop at 1,000 stamps
+per 1,000 cycles, the uncontended 7 cycles, the widths that follow the
+depth and the new ``ID`` showed no fault. The first eight rows were found in
+the plan, the others while building it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-47
+     - The top rounds its row pitch, the partition's height and a 10.8 um
+       channel, up to 2.16 um (8 rows). A partition of n rows leaves a
+       channel of 10.8 + 0.27 x (8 ceil(n/8) - n) um, so 1, 2 or 3 rows
+       past a multiple of 8 give 12.69, 12.42 or 12.15 um, over the 12 um
+       limit. At about 1,454 um2 of cells the outline search would take
+       73.872 x 59.13 um (219 rows) and a 12.15 um channel.
+     - serious
+     - The outline search takes only heights whose channel stays within
+       12 um, and the partition's floorplan stage and floorplan check stop on
+       any other height, a given outline too.
+     - the table of ``scripts/outline_table.py`` in the floorplan document;
+       the cases ``channel`` and ``channel check`` in ``make test-checks``;
+       the derivative's partition and top floorplan checks
+     - passes: the derivative's outline is 73.44 x 58.32 um (216 rows) with a
+       10.8 um channel (release-8); both cases fail as they should (CI on
+       743a9b6); the floorplan checks pass on every final layout
+       (release-8)
+   * - DR-48
+     - The spine band {4.32 21.6} was a fixed setting that the partition's
+       floorplan check held literally. On a partition 57.78 um tall the
+       keep-out's south edge stands 17.78 um above row 3's, so 21 pins
+       (``err_wrap[3]`` to ``scan_out[7]``) would lie beside the keep-out,
+       where M1 to M6 are blocked, and a corrected band would fail the check
+       in CI.
+     - serious
+     - The derivative's settings end the band 43 um below the north edge.
+       The check takes the band from the settings of the product that it
+       checks, and the top check measures the keep-out's clearance above row
+       3's highest spine pin. The band, which faces channel 4's south-west
+       SRAM, is judged at global routing.
+     - ``make check-floorplan`` on each product and its ``band_pin`` case;
+       ``make check-top-floorplan`` on the derivative; the congestion report
+       of the derivative's partition
+     - passes: band 4.32 to 15.32 um, the keep-out 3.08 um above the highest
+       pin (release-8); ``band_pin`` fails as it should (CI on 743a9b6);
+       global routing without overflow, the band's path among the least used
+       areas (depth4-1)
+   * - DR-49
+     - The IR-drop feed points sat in the tops' shared sign-off file. On the
+       derivative's die, about 200 um wide, the base's VDD points fall on VSS
+       straps and the VSS points on VDD straps, and 8 VSS points lie above the
+       die. Writing the points for the derivative would rewrite the file that
+       the four released tops include. The base's bump rule gives 24 VDD and
+       14 VSS bumps on that die.
+     - serious
+     - The feed points stand in a sign-off file for each die. The released
+       tops include the base die's with its values unchanged. The derivative
+       moves its bump grid 12.5 um south and west, which gives each rail 23
+       bumps, and the top floorplan stops on rails with unequal counts.
+     - ``make check-top-sources test-top-sources`` for both dies; the
+       derivative top's ``ir`` item; the released tops' sign-off
+     - passes: 23 and 23 bumps and 65 and 65 feed points on the derivative's
+       die, the base's 69 and 69 unchanged; both checks and both moved-bump
+       cases (CI on 743a9b6); the derivative top's drop 0.65% and the four
+       released tops' sign-off (release-8)
+   * - DR-50
+     - The released-layout digest held release 1.3's ten files only. The
+       derivative changes the product switch, the top's make include, the
+       settings and the checks' outline branch, so a slip that changed
+       release 1.4's grade layouts would still pass
+       ``check-released-layouts``.
+     - serious
+     - Before any shared script changed, the release 1.4 commit's grade
+       layouts were built again and matched with its hand-off manifests, and
+       their digest was committed. The check reads both digests (14 files),
+       and its failing case moves a wire in a grade DEF as well as in the
+       base's.
+     - ``make check-released-layouts test-released-layouts``
+     - passes: 14 of 14, and the failing case on a base and on a grade
+       partition DEF (release-7 and release-8)
+   * - DR-51
+     - The one product switch built revision 3's tree for any grade, so a
+       derivative set through it would synthesize ``FIFO_DEPTH`` 8 and derive
+       the base's outline, and every floorplan check in CI would pass on it.
+       A grade without a period exported ``CORE_PERIOD`` empty.
+     - medium
+     - Each product names its own patched tree (``PRODUCT_SOURCE``), the
+       derivative's synthesis fails unless every channel FIFO holds 4
+       entries, make stops on a product without a period, and the
+       derivative's settings give 943 ps.
+     - ``make test-fifo-depth``, which sees the check fail on revision 3's
+       netlist; the derivative's synthesis and floorplan logs
+     - passes: the derivative's synthesis reads ``build/depth4`` and gives
+       1,419.3 um2 of cells with 4 entries in every FIFO, and ``make
+       test-fifo-depth`` sees the check fail on revision 3's netlist
+       (release-8)
+   * - DR-52
+     - CI took 978 s idle and 1,202 s beside a sign-off run in release 1.4.
+       The derivative's bench (about 270 s), its partition's placement with
+       early checks and its top's early checks make the shortest chain at
+       least 1,220 s idle, before any coverage or mutants of the new RTL.
+     - medium
+     - A bench that another configuration's bench contains leaves CI for
+       ``make signoff``: revision 2's (within revision 3's) and the two
+       1.06 GHz partitions' (each its top's bench, with the same sources,
+       tests and clock). The derivative's bench runs once, on its top; its
+       coverage and mutants run in ``make signoff``.
+     - ``.ci/run`` on a clean clone, timed idle and beside a sign-off run
+     - missed beside a sign-off run: 2,649 s on 743a9b6 beside release-7,
+       whose coverage build then ran out of memory (release-7); 1,132 s on
+       587fb28 beside a development sign-off (depth4-1); not timed alone
+   * - DR-53
+     - The partition's clock aims are ones that the base misses (355 buffers
+       against 254, 15.8 ps against 12 ps). Scaling the buffers by about
+       1,160 fewer sinks gives about 257, and the recorded causes of the skew
+       remain at depth 4.
+     - medium
+     - The tree is planned from the derivative's own sinks and clock gates,
+       and an aim still missed is listed with its figure and cause.
+     - the derivative partition's ``clocks`` item and its clock figures in
+       the run record
+     - met: 176 buffers, 0 SLVT, 9.07 ps of skew and 1.61 mW with the base's
+       settings (record-6, release-8)
+   * - DR-54
+     - Revision 3's tree holds a third copy of the ``ID`` value in the APB
+       register unit bench, and revision 3's ``ID`` fault patch does not
+       apply to the derivative's tree.
+     - minor
+     - The derivative's patch covers the register file, the model and the
+       unit bench, and the derivative has fault patches of its own.
+     - ``make unit-depth4``; the derivative's ``faults`` item
+     - passes: ``make unit-depth4`` (the APB register bench with the new
+       ``ID``); each of the five faults fails the bench (record-6,
+       release-8)
+   * - DR-55
+     - The testbench took ``FIFO_DEPTH`` from the package, so a tree built at
+       depth 8 with the derivative's ``ID`` behaves as revision 3 and passes
+       the derivative's bench, and a fault that puts the depth back to 8
+       survives.
+     - medium
+     - The derivative's bench states the specification's depth of 4 rather
+       than the package's.
+     - the fault ``depth4_fifo_depth.patch`` in the derivative's ``faults``
+       item
+     - passes: ``depth4_fifo_depth.patch`` fails the bench (record-6,
+       release-8)
+   * - DR-56
+     - The released base's keep-out stands 2.73 um above row 3's highest
+       spine pin (``u_partition_w2/scan_out[7]``), under the 3 um that the
+       plan gives. The released layouts may not change.
+     - minor
+     - The derivative holds 3 um in its top floorplan check. The base's
+       check reports its figure, and the released layouts keep it.
+     - ``make check-top-floorplan`` on both dies
+     - the derivative stands 3.08 um clear (release-8); the base keeps
+       2.73 um, which its check reports
+   * - DR-57
+     - A stage whose inputs were touched with unchanged content ran again
+       within the same make run, because the record of its inputs took the
+       present time, and a GDS streamed again carried new date stamps, on
+       which a levels check failed in an earlier record run.
+     - medium
+     - Each stage compares its record of inputs with the one of its last
+       run and keeps its outputs when they are equal. The views, GDS
+       streams and merges and the revisions' hold checks have records too,
+       and the GDS are written without date stamps.
+     - ``make touched-inputs`` on a built tree (``scripts/touch_inputs.sh``)
+     - passes: on a full build of c3a718a every stage of the three products
+       kept its outputs (39, 20 and 20 stages, 725 files unchanged); with one
+       stage's last record deleted the check failed on that stage. On
+       release-8's tree the depth-8 products' stages were kept, the first
+       pass's question-mode make found work left (cause not traced), and the
+       derivative's synthesis records, written on the fresh build without
+       its source files, changed; fixed after the release commit
+   * - DR-58
+     - The proof that stands in for partition mutant 21
+       (``tests/formal/fifo_entry_reset.sv``) assumes a depth of 8 and reads
+       the base's RTL, so it cannot cover the derivative if that mutant
+       survives there.
+     - minor
+     - The derivative's mutants are drawn and judged by the sign-off on its
+       own configurations.
+     - the ``mutants`` item of both derivative configurations
+     - the derivative's draws left three survivors, the same mutants as
+       revision 3's (the core reset synchronizer, the APB request condition
+       and a bin reset), whose proofs (proofs-1) read the base's RTL and were
+       not run on the derivative's; no FIFO mutant survived (record-6)
+   * - DR-59
+     - The scan chains are ordered anew after the clock tree. A chain whose
+       last flop reached ``scan_out`` through an inverter was ended by moving
+       that inverter's input to the new last flop. In the derivative's
+       partition that inverter also drove the logic of a window counter, so
+       45 registers got another next state. Only the sign-off's ``equiv``
+       and ``rtl`` items found it, since the proof in CI runs on the placed
+       netlist, ahead of the new order.
+     - serious
+     - A chain now ends past every cell on the path to ``scan_out`` that
+       drives other logic as well, or at the port itself. Where the path
+       drives nothing else, the chain ends where it did, so the released
+       layouts are unchanged.
+     - the ``equiv`` and ``rtl`` items of every partition configuration;
+       ``make check-released-layouts``
+     - passes: ``equiv`` and ``rtl`` on both derivative configurations and
+       on every released one, and 14 of 14 released layouts (release-8)

@@ -512,6 +512,13 @@ GRADE=depth4 abstract`` and ``make GRADE=depth4 TOP_PARTITION_VIEWS=abstract
 top-place``. ``flow/tdc_top/depth4.tcl`` gives the period, the keep-out's
 clearance and the bump grid's offset, and every other setting is the base's.
 
+.. figure:: images/tdc_top_depth4.png
+
+   The derivative's top as laid out in run release-8, drawn by ``make
+   GRADE=depth4 top-picture`` with the colours of the base's picture. The
+   die is 200.448 x 295.92 um, the rows 69.12 um apart with channels of
+   10.8 um, and the keep-out stands beside row 3 with only M7 across.
+
 Sizes
 ~~~~~
 

@@ -1024,6 +1024,13 @@ The derivative's top builds its tree with the top's settings: 110 buffers,
 13.2 ps of skew at SS, 1.58 mW and 314.1 ps of latency at SS (run
 depth4-1).
 
+.. figure:: images/tdc_partition_depth4.png
+
+   The derivative's partition as laid out in run release-8, drawn by ``make
+   GRADE=depth4 picture`` with the colours of the base's picture. The SRAM
+   pairs keep their places at a quarter and three quarters of the width, and
+   the spine pin band on the west edge ends 43 um below the north edge.
+
 Sign-off
 --------
 

@@ -12,17 +12,92 @@ are in the README.
 Release 1.5
 -----------
 
+Release 1.5 is the commit whose message begins "Release 1.5: record the
+release run of the FIFO-depth-4 derivative", which holds the record of its
+run, release-8. Its design and flow are those of commit 743a9b6. Run
+release-8 built, from a clean checkout of 743a9b6, both levels of the base,
+revision 2, revision 3, the 1.2 GHz grade and the derivative, checked that
+release 1.3's five layouts and release 1.4's two came out as released (14
+files), and ended in SIGNOFF PASS for all nine configurations with the
+release bars. ``make handoff handoff-boundary`` then built the views of the
+three products from the same layouts. A first release run of the same commit
+(release-7) stopped after the partitions, because CI beside it took the
+memory that a coverage build needed.
+
 Release 1.5 adds the FIFO-depth-4 derivative of revision 3 at 1.06 GHz
 (943 ps). It is revision 3 with ``FIFO_DEPTH`` at 4 and ``ID`` reading
-0x7DC4_0003, laid out again at both levels in a smaller die, as
-``tdc_partition_depth4`` (planned about 73.4 x 59.4 um) and ``tdc_top_depth4``
-(planned about 200.4 x 303.5 um). You build it with ``make GRADE=depth4``, and
-it is handed off in ``build/handoff`` as ``tdc_partition_depth4`` and
-``tdc_top_depth4``. The two products of depth 8 keep the layouts of releases
-1.3 and 1.4.
+0x7DC4_0003, built from a patched tree of its own and laid out again at both
+levels in a smaller die, as ``tdc_partition_depth4`` and ``tdc_top_depth4``.
+You build it with ``make GRADE=depth4``. The two products of depth 8 keep the
+layouts of releases 1.3 and 1.4.
 
-The release run has not been made, so the derivative's figures are pending and
-it is not signed off.
+.. list-table:: The derivative beside revision 3 at 1.06 GHz
+   :header-rows: 1
+
+   * - figure
+     - revision 3, depth 8 (release-6)
+     - derivative, depth 4 (release-8)
+   * - partition outline, top die
+     - 80.352 x 64.26 um, 214.272 x 321.3 um
+     - 73.44 x 58.32 um, 200.448 x 295.92 um
+   * - channel between the top's rows
+     - 11.34 um
+     - 10.8 um
+   * - partition setup, hold
+     - +64.8 ps, +4.3 ps
+     - +57.1 ps, +4.8 ps
+   * - top setup, hold
+     - +180.6 ps, +4.4 ps
+     - +170.1 ps, +5.4 ps
+   * - flat ``func`` setup, hold
+     - +57.9 ps, +4.2 ps
+     - +54.1 ps, +4.8 ps
+   * - partition cells after synthesis
+     - 11,187
+     - 8,996
+   * - partition SLVT, hold cells
+     - 179, 682
+     - 189, 449
+   * - top's own SLVT, hold cells
+     - 116, 27
+     - 46, 337
+   * - partition clock tree
+     - 355 buffers, 15.8 ps, 1.71 mW
+     - 176 buffers, 9.1 ps, 1.61 mW
+   * - partition power, leakage
+     - 59.49 mW, 1.056 mW
+     - 59.20 mW, 1.051 mW
+   * - top power, each partition counted at
+     - 107.17 mW, 12.77 mW
+     - 104.81 mW, 12.48 mW
+   * - static IR drop, partition and top
+     - 0.59%, 0.57%
+     - 0.77%, 0.65%
+   * - contended latency
+     - 70 cycles, 66.0 ns
+     - 38 cycles, 35.8 ns
+
+What changed in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``GRADE`` names a product, each with its own patched tree of sources, and
+  the derivative's synthesis fails unless every channel FIFO holds 4
+  entries.
+* The partition's outline search takes only heights that leave the top a
+  channel of at most 12 um, and the floorplan stage and check stop on any
+  other. The derivative's spine band ends 43 um below its north edge, and
+  the partition check takes its band from the product's settings.
+* Each die has its own file of IR-drop feed points, and the derivative moves
+  its bump grid so that both rails get 23 bumps.
+* A chain ordered anew after the clock tree ends past any cell that also
+  drives logic (the derivative's first layout lost a window counter's logic
+  there).
+* A stage whose inputs' content is unchanged keeps its outputs, and GDS are
+  written without date stamps, so touching every input of a built tree
+  reruns nothing.
+* Release 1.4's grade layouts were added to the released-layout digests, and
+  the hand-off covers three products, with the FIFO depth in each manifest.
+* The README was cut to what is handed off now, and the history moved here.
 
 Release 1.4
 -----------

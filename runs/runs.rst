@@ -580,3 +580,25 @@ decided something is in this folder under the run's name.
      - 0
      - 1822.6 / 2078.5
      - :doc:`record-6`
+   * - release-7
+     - all nine configurations
+     - 743a9b6 (design and flow of release 1.5)
+     - ``make signoff SIGNOFF_FLAGS=--release`` with CI beside it: layouts, released layouts 14 of 14, SIGNOFF PASS for three partitions; ``tdc_partition_rev3`` failed its coverage item when its compiler ran out of memory, and the run stopped before the tops
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - :doc:`release-7`
+   * - release-8
+     - all nine configurations
+     - 743a9b6 (design and flow of release 1.5)
+     - ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS for all nine configurations; release 1.3's and 1.4's layouts as released, 14 of 14; own checks of every revision, the grade and the derivative; long windows on the base, revision 3, at 833 ps and on the derivative; hand-off of the three products and boundary timing
+     - +64.8 / +64.8 / +46.8 / +57.1 / +180.6 / +180.6 / +180.6 / +68.6 / +170.1
+     - 0
+     - +4.6 / +4.3 / +6.7 / +4.8 / +4.5 / +4.4 / +4.4 / +4.9 / +5.4
+     - 0
+     - 0
+     - 2406.6 / 2406.6 / 2405.8 / 1822.6 / 2087.8 / 2087.8 / 2087.8 / 2081.7 / 2078.5
+     - :doc:`release-8`
