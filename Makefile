@@ -51,6 +51,11 @@ stage_kept = { [ -e $@ ] && [ -f $(1).done ] && cmp -s $(1).inputs $(1).done && 
                echo "kept: $(1), inputs unchanged" && touch $(or $(2),$(1).*); }
 stage_done = { [ ! -f $(1).inputs ] || cp $(1).inputs $(1).done; }
 
+# A patched copy of the sources ends in a file named patched that lists the
+# digest of every file of the copy, so that the records of the stages that
+# read the copy change with its content
+tree_digest = (cd $(1) && find . -type f ! -name patched -print0 | sort -z | xargs -0 sha1sum) > $(1)/patched
+
 # Partition
 PARTITION := $(BUILD)/tdc_partition
 PARTITION_RTL := rtl/tdc_partition.f
@@ -77,6 +82,7 @@ $(error GRADE=$(GRADE) names no product: fast or depth4)
 endif
 PARTITION := $(BUILD)/tdc_partition_$(GRADE)
 PARTITION_RTL := $(BUILD)/$(PRODUCT_SOURCE)/tdc_partition.f
+PRODUCT_TREE := $(BUILD)/$(PRODUCT_SOURCE)/source/patched
 PARTITION_GRADE := $(PARTITION_FLOW)/$(GRADE).tcl
 PARTITION_SETUP += $(PARTITION_GRADE)
 grade_period = $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(1))
@@ -98,7 +104,7 @@ unexport CORE_PERIOD
 endif
 
 $(PARTITION)/synth.inputs: $(PARTITION_RTL) $(shell cat $(PARTITION_RTL) 2>/dev/null) $(PARTITION_SDC) \
-                           tools/synth.tcl $(KIT)/files.txt $(PARTITION_GRADE)
+                           tools/synth.tcl $(KIT)/files.txt $(PARTITION_GRADE) $(PRODUCT_TREE)
 $(PARTITION)/synth.v: $(PARTITION)/synth.inputs
 	$(call synthesize,tdc_partition,$(PARTITION_RTL),$(PARTITION_SDC),$(PARTITION))
 	$(PARTITION_SYNTH_CHECK)

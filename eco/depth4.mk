@@ -16,7 +16,7 @@ $(DEPTH4_SOURCE)/patched: $(DEPTH4)/source.inputs
 	    cp -r $(filter-out tests/%,$(DEPTH4_COPIED)) $(DEPTH4_SOURCE)/ && \
 	    cp -r $(filter tests/%,$(DEPTH4_COPIED)) $(DEPTH4_SOURCE)/tests/ && \
 	    $(foreach patch,$(DEPTH4_PATCHES),patch -p1 -d $(DEPTH4_SOURCE) --no-backup-if-mismatch < $(patch) &&) \
-	    touch $@ && $(call stage_done,$(DEPTH4)/source); }
+	    $(call tree_digest,$(@D)) && $(call stage_done,$(DEPTH4)/source); }
 
 depth4-source: $(DEPTH4_SOURCE)/patched
 

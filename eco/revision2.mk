@@ -13,7 +13,7 @@ $(REVISION2_SOURCE)/patched: $(REVISION2)/source.inputs
 	$(call stage_kept,$(REVISION2)/source,$@) || { rm -rf $(REVISION2_SOURCE) && mkdir -p $(REVISION2_SOURCE) && \
 	    cp -r $(REVISION2_COPIED) $(REVISION2_SOURCE)/ && \
 	    patch -p1 -d $(REVISION2_SOURCE) --no-backup-if-mismatch < eco/revision2.patch && \
-	    touch $@ && $(call stage_done,$(REVISION2)/source); }
+	    $(call tree_digest,$(@D)) && $(call stage_done,$(REVISION2)/source); }
 
 revision2-source: $(REVISION2_SOURCE)/patched
 

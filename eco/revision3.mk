@@ -16,7 +16,7 @@ $(REVISION3_SOURCE)/patched: $(REVISION3)/source.inputs
 	    cp -r $(filter-out tests/%,$(REVISION3_COPIED)) $(REVISION3_SOURCE)/ && \
 	    cp -r $(filter tests/%,$(REVISION3_COPIED)) $(REVISION3_SOURCE)/tests/ && \
 	    $(foreach patch,$(REVISION3_PATCHES),patch -p1 -d $(REVISION3_SOURCE) --no-backup-if-mismatch < $(patch) &&) \
-	    touch $@ && $(call stage_done,$(REVISION3)/source); }
+	    $(call tree_digest,$(@D)) && $(call stage_done,$(REVISION3)/source); }
 
 revision3-source: $(REVISION3_SOURCE)/patched
 

@@ -39,7 +39,7 @@ $(TOP)/%.odb: export PARTITION_LEF := $(TOP_PARTITION_LEF)
 $(TOP)/%.odb: export PARTITION_LIB := $(TOP_PARTITION_LIB)
 
 $(TOP)/synth.inputs: $(TOP_RTL) $(shell cat $(TOP_RTL) 2>/dev/null) $(TOP_SDC) tools/synth.tcl \
-                     $(KIT)/files.txt $(TOP_PARTITION_LIB) $(TOP_GRADE)
+                     $(KIT)/files.txt $(TOP_PARTITION_LIB) $(TOP_GRADE) $(PRODUCT_TREE)
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call synthesize,tdc_top,$(TOP_RTL),$(TOP_SDC),$(TOP))
 
