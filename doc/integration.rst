@@ -1047,10 +1047,9 @@ into ``build/handoff/boundary``, the 1.2 GHz grade into
 release-6 the 1.2 GHz grade's models read within +0.5 and -3.1 ps of its
 routed blocks and the 1.06 GHz grade's within +1.7 and -1.5 ps, with no
 negative slack, and both reports passed, as they had in the hand-off build
-of grade-1's layouts. In a hand-off build of the derivative's development
-layouts its models read within +0.5 and -4.4 ps of its routed blocks
-(``scan_en`` into chain 8 at the top, ``shift`` SS setup), with no negative
-slack, and its report passed. The per-pin tables above are those of the
+of grade-1's layouts. In run release-8 the derivative's models read within
++0.4 and -2.3 ps of its routed blocks, with no negative slack, and all three
+reports passed, the two grades' with release-6's figures. The per-pin tables above are those of the
 1.06 GHz grade.
 
 Speed grades

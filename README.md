@@ -19,7 +19,7 @@ on the base partition's layout and on revision 2's top, with `ID` reading
 * the 1.2 GHz grade (833 ps, depth 8, release 1.4), revision 3 laid out again
   with the same outlines, floorplan and pins, as `tdc_partition_fast` and
   `tdc_top_fast`;
-* the FIFO-depth-4 derivative at 1.06 GHz (release 1.5, not yet run), revision
+* the FIFO-depth-4 derivative at 1.06 GHz (release 1.5), revision
   3 with `FIFO_DEPTH` at 4 and `ID` reading 0x7DC4_0003 in a smaller die, as
   `tdc_partition_depth4` and `tdc_top_depth4`.
 
@@ -35,8 +35,9 @@ groups (six by the register file). The pin markers on the west and east edges
 are the raw hits, and rulers give the keep-out's height, the channel above
 `u_partition_e3` and that partition's spine pin band. The power grid, fill
 and layers below M4 are left out. The other pictures are in
-[doc/floorplan.rst](doc/floorplan.rst) (section The 1.2 GHz grade) and
-[doc/partition_layout.rst](doc/partition_layout.rst) (section Pictures).*
+[doc/floorplan.rst](doc/floorplan.rst) (sections The 1.2 GHz grade and The
+FIFO-depth-4 derivative) and [doc/partition_layout.rst](doc/partition_layout.rst)
+(sections Pictures and The FIFO-depth-4 derivative).*
 
 ## Targets and results
 
