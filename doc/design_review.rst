@@ -768,9 +768,8 @@ the plan, the others while building it.
      - ``.ci/run`` on a clean clone, timed idle and beside a sign-off run
      - missed beside a sign-off run: 2,649 s on 743a9b6 beside release-7,
        whose coverage build then ran out of memory (release-7); 1,132 s on
-       587fb28 beside a development sign-off (depth4-1); alone on b8af904,
-       982 s with two steps refused by files of an earlier, stopped CI run
-       in the same folder, so not a clean time
+       587fb28 beside a development sign-off (depth4-1); met alone: 1,133 s
+       on 1dea5bf
    * - DR-53
      - The partition's clock aims are ones that the base misses (355 buffers
        against 254, 15.8 ps against 12 ps). Scaling the buffers by about

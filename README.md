@@ -147,15 +147,11 @@ These points are open, weak or differ from the plan:
   without its source files. The commit after the release commit makes every
   patched copy's stamp a digest of the copy, which the synthesis records
   read; it changes no layout.
-* CI was not timed cleanly alone on the machine for release 1.5. Beside
-  release run release-7 it passed its 18 steps in 2,649 s, more than twice
-  the aim of 20 minutes, and its benches' compilers took the memory that the
-  release run's coverage build needed, which stopped that run (run
-  release-7). Beside a development sign-off of the derivative it took
-  1,132 s on 587fb28 (run depth4-1). Alone on b8af904 it ran 982 s, with 16
-  steps passed and two sign-off steps refused at once, because an earlier
-  CI run, stopped by hand in the same folder, had left files in their
-  output folders. Release 1.4's CI took 978 s alone.
+* CI passed its 18 steps in 1,133 s (18 min 53 s) alone on the machine on
+  1dea5bf, within the aim of 20 minutes. Beside release run release-7 it took
+  2,649 s, more than twice the aim, and its benches' compilers took the
+  memory that the release run's coverage build needed, which stopped that
+  run (run release-7).
 
 ## Building
 
