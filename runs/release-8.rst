@@ -3,7 +3,7 @@ release-8
 
 This is the run of release 1.5. ``make signoff SIGNOFF_FLAGS=--release`` ran
 once on a clean checkout of commit 743a9b6, with an empty home, into a build
-folder that began empty, with nothing else on the machine. It rebuilt from
+folder that began empty. Nothing else ran beside it but, in its first minutes, 70 s of the derivative's own checks on the development build. It rebuilt from
 the committed files, to GDS, both levels of the base, revision 2, revision 3,
 the 1.2 GHz grade and the FIFO-depth-4 derivative, and compared release
 1.3's five and release 1.4's two final layouts with their digests. The four
