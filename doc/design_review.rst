@@ -863,3 +863,219 @@ the plan, the others while building it.
        ``make check-released-layouts``
      - passes: ``equiv`` and ``rtl`` on both derivative configurations and
        on every released one, and 14 of 14 released layouts (release-8)
+
+Single-port SRAM derivative (withdrawn)
+---------------------------------------
+
+A derivative of the FIFO-depth-4 product was planned with the kit's 32 x 46
+single-port SRAM (``fakeram_32x46``) in place of each channel's two-port
+register file. Its plan was reviewed before anything was built, against the
+requirements, the locked testbench and the released RTL, and the port's
+schedule was followed cycle by cycle through the testbench's calibration
+tests. The count loop into a flop (about 500 ps left of 943 ps), the latency
+of 7 cycles with hits served first, about 66 port cycles a walk (eight walks
+within the testbench's 1,000 cycles), 32 cycles for the initial walk, the
+208-row outline with a 10.8 um channel, the pin band and the macro's power
+stripes showed no fault. DR-60 has no fix with one single-port macro a
+channel, so the derivative was withdrawn and every product keeps the
+two-port register file of the specification (section Bin memory and
+counting). DR-62 and DR-66 apply to the products that follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-60
+     - Every hit reads its bin, so a channel that takes a hit in every cycle
+       leaves the one port no cycle in which to write a count. The
+       testbench's ``calibration`` test fills a W = 10 window with a hit on
+       every channel of partitions 0 and 5 in each of 1,024 cycles, and
+       ``calibration_all`` and ``long`` (a hit in every cycle on channel 24)
+       load the port alike. A counted hit needs about 3 port cycles, so only
+       about 4 hits are counted, the window never closes and the bench's own
+       check of bin 31's center fails. Holding the counts in flops takes
+       about 32 x 11 x 8 = 2,816 flops a partition, far more area than the
+       272 um2 that the smaller macros save.
+     - serious
+     - The derivative is withdrawn, and the product keeps the two-port
+       register file.
+     - the testbench's ``calibration``, ``calibration_all`` and ``long``
+       tests, unchanged
+     - withdrawn, no test
+   * - DR-61
+     - A walk that starts when the increment queue is empty can start before
+       the window's last counted hit reaches the queue (counted in P1, pushed
+       from P2). The walk then reads bin b without that count, and the next
+       window holds 2^W + 1 counts.
+     - serious
+     - Withdrawn with DR-60.
+     - none
+     - withdrawn, no test
+   * - DR-62
+     - The derivative's top read +4.4 ps of hold at FF in its ECO where its
+       sign-off read +3.1 ps (run depth4-1), a gap of 1.3 ps. With the
+       base's 1 ps between the ECO's margin and the +3 ps target, a top can
+       sign off below +3 ps.
+     - minor
+     - A new top keeps its hold margins at least that gap above the target,
+       or repairs the measured path at its cause.
+     - the sign-off hold of each new top beside the flow's final figure, in
+       its run record
+     - each new top's run record gives the sign-off hold beside the flow's
+   * - DR-63
+     - The increment queue, its pointers and the write register were
+       estimated at 250 cells and 100 um2. Their flops alone come to about
+       232 (68 um2), and the logic to about 800 to 1,000 cells.
+     - minor
+     - Withdrawn with DR-60.
+     - none
+     - withdrawn, no test
+   * - DR-64
+     - A write register of one word loses an update when the increment reads
+       are pipelined and a hit takes the next slot.
+     - minor
+     - Withdrawn with DR-60.
+     - none
+     - withdrawn, no test
+   * - DR-65
+     - A partition width of 70.2 um is not on the 0.432 um grid, and the
+       floorplan script would give 70.416 x 56.16 um.
+     - minor
+     - Withdrawn with DR-60.
+     - none
+     - withdrawn, no test
+   * - DR-66
+     - The FIFO-depth-4 derivative's patch sets the testbench's depth to 4
+       in its patched copy (DR-55), so the bench that this product runs is
+       not the locked testbench byte for byte, although the change is one
+       stricter line.
+     - minor
+     - A later product runs the locked testbench files as they are and holds
+       its parameters by checks on its synthesis.
+     - the lock check, and a comparison of the product's bench files with
+       the locked ones
+     - the 1.333 GHz grade runs revision 3's testbench files unchanged
+
+Release 1.6: the 1.333 GHz grade
+--------------------------------
+
+The 1.333 GHz grade implements revision 3 at depth 8 again at both levels
+with ``clk`` at 750 ps, with the function, ports, registers, ``ID``,
+outlines and pins of the two released grades. Its plan was reviewed before
+it was built against the requirements, the grade's locked limits and the
+released records, RTL and constraints, and the 1.2 GHz grade's released
+paths were worked again at 750 ps. The raw hits (about +100 ps flat), the
+shot strobe (about +127 ps), 1.26 mW a SRAM, the partition's IR drop (about
+0.87% projected), the partition's clock power (about 2.13 mW projected
+against 2.34 mW) and the port cycles of a pipelined bin loop showed no
+fault. In that loop the two-deep bypass covers a walk's first read, and no
+calibrator write meets a counted hit's P4 write on the one write port. The
+covering runs are being built, so the result column is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - DR-67
+     - The ``ts_*`` outputs need about 35 ps more at 750 ps. Advancing the
+       clock of the 328 bank flops by 50 ps puts them 39 to 46 ps from the
+       mean arrival, outside the sign-off's window for port registers (5% of
+       750 ps, or 30 ps). It also takes about 29.5 ps at FF from the 27.0 ps
+       of flat ``ts_*`` hold (run release-8), which leaves about -2.5 ps. With
+       an advance of 40 ps, the +4.9 ps of setup left holds no hold cell.
+     - serious
+     - The time comes from the data path first, by SLVT and sizing on the
+       bank flops and their port buffers and by placement against the pins.
+       A clock offset of the bank comes last. It stays within the window or
+       is listed under ``[[timing.offset]]`` with its reason, and the bank's
+       hold at FF is stated.
+     - the ``clocks`` and ``timing`` items of the grade top's sign-off; flat
+       timing at FF on ``ts_*`` (``make GRADE=1333 flat-timing``)
+     - open: to be filled from run grade1333-1
+   * - DR-68
+     - At 833 ps the bin loop is 12 gates, 9 of them already SLVT
+       (+46.8 ps), and the calibrator's prefix sum is 17 full adders, nearly
+       all SLVT (+48.7 ps, run record-5). At 750 ps they read about -36 ps
+       and -34 ps, and making the bin loop's three other gates SLVT gains 13
+       to 18 ps. Closing the loops by placement first, then SLVT, then RTL
+       starts from a share of SLVT that is already spent.
+     - serious
+     - The grade has a patched source tree from its start, and the logic is
+       restructured before any pipeline stage is added.
+     - the grade partition's placed timing at SS on both loops, in run
+       grade1333-1
+     - open: to be filled from run grade1333-1
+   * - DR-69
+     - The accumulator ``prefix <= prefix + sampled_count`` is a recurrence
+       of one cycle, because a walk without hits reads one bin every cycle.
+       An adder over two cycles writes every center from bin 1 on a cycle
+       later, so a hit that reads on the write's edge gets the old center
+       (``ts_data[15:0]`` differs) and a hit in the cycle in which the window
+       opens is not counted (specification, section Calibration).
+     - serious
+     - The recurrence stays within one cycle as faster combinational logic
+       (a parallel-prefix or carry-save accumulator), proved equal to
+       revision 3's. The center's shift and saturation move into the write
+       cycle.
+     - the equivalence proof of the grade's RTL against revision 3's
+       (``make GRADE=1333 grade-proof``); the testbench's calibration tests
+     - open: to be filled from run grade1333-1
+   * - DR-70
+     - The base outline holds 1,971 um2 of cells at 54%, 88 um2 above the
+       1,883 um2 that synthesis gave at 833 ps. A P4 stage adds 248 flops a
+       partition, 102 um2 with resets or 81 um2 without, which makes 54.3%
+       or 53.9% before the tighter clock grows any logic, so the floorplan
+       check fails or has no room left.
+     - serious
+     - The data bits of a new stage take no reset, and only its valid bit
+       does. The grade's floorplan check holds the patched synthesis to at
+       most 56% of the base outline, with no overflow at global routing, and
+       reports the share.
+     - the grade partition's floorplan check (``make GRADE=1333
+       check-floorplan``) in CI, and its failing case above the 56% cap
+     - open: to be filled from run grade1333-1
+   * - DR-71
+     - The testbench's verdict depends on the period. The reset sweep with
+       seed 3 passed at 943 ps and failed at 833 ps on one RTL (run grade-1).
+       At 750 ps the bench's bound on a transfer in flight after a core
+       reset is 53 cycles (39.75 ns), against 50 (41.65 ns) at 833 ps, so
+       revision 3's bench at 943 ps cannot show a failure at 750 ps. CI
+       already takes 1,133 s of its 1,200 s aim.
+     - serious
+     - CI runs the grade's own top bench at 750 ps on its patched tree.
+       Independent steps run side by side, a step that leaves CI for ``make
+       signoff`` is named, and CI is timed alone.
+     - CI step ``grade1333-function`` (the grade's top bench at 750 ps);
+       CI's timing record
+     - open: to be filled from run grade1333-1
+   * - DR-72
+     - The hold gap of 1.3 ps in DR-62 leaves out the 2.2 ps measured at the
+       1.2 GHz grade's top, whose ECO read +4.4 ps and whose sign-off read
+       +2.2 ps (run grade-1).
+     - minor
+     - The grade's hold margins stay at least 2.2 ps above +3 ps, or the
+       path is repaired at its cause.
+     - the sign-off hold of each grade level beside the flow's final figure,
+       in its run record
+     - open: to be filled from run grade1333-1
+   * - DR-73
+     - After a 50 ps advance of the bank, row 1's station-to-bank segment
+       keeps about 85 ps, not about 100 ps.
+     - minor
+     - The bus plan charges the bank's advance to the station-to-bank
+       segments and gives row 1's about 85 ps.
+     - the 750 ps column of the bus plan (Long buses of the top, section
+       Flat slack by segment)
+     - open: to be filled from run grade1333-1

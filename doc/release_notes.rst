@@ -99,6 +99,78 @@ What changed in the flow
   the hand-off covers three products, with the FIFO depth in each manifest.
 * The README was cut to what is handed off now, and the history moved here.
 
+CI time
+~~~~~~~
+
+CI (``.ci/run`` on a clean clone with an empty home) passed its 18 steps in
+18 min 53 s (1,133 s) on 1dea5bf with the machine otherwise idle, within the
+aim of 20 minutes. Beside release run release-7 it took 44 min 9 s (2,649 s),
+more than twice the aim. Its two top function checks took 2,068 s and 2,107 s
+there, against about 800 s each idle, and their bench compilers took the
+memory that the release run's coverage build needed, which stopped that run
+(run release-7). Beside a development sign-off of the derivative it took
+1,132 s on 587fb28 (run depth4-1).
+
+CI runs the unit benches of the three source trees, lock and design on every
+configuration, the benches of the base top, revision 3's top, the grade's top
+and the derivative's top, and the coverage and mutants of the base top and
+revision 3's top. It takes each product's partition through placement with
+its floorplan checks and their failing cases, equivalence of the placed
+netlist and the early checks, places each top on its partition's abstract
+with its early checks, and runs the proofs of the metal-only changes. It
+leaves to ``make signoff`` the benches of revision 2 and of the partitions
+(each the same bench as its top's), the coverage and mutants of every other
+configuration, the faults, every layout stage past placement and every check
+of a routed layout.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+These points stood at release 1.5, in more detail than the README gives.
+
+- The partition's clock tree of depth 8 has 355 buffers (at most 254) and
+  15.8 ps of skew at SS (at most 12 ps) at 1.06 GHz after three attempts
+  (runs partition-clock-6 and partition-clock-8), and 322 buffers and
+  22.0 ps (at most 10.6 ps) at 1.2 GHz after two (run grade-1). The tree
+  builder puts a buffer under many of the 64 clock gates once the spare cells
+  are placed. The derivative, with 32 clock gates, meets every aim with the
+  same settings (176 buffers and 9.1 ps, run release-8). The four missed
+  aims stand in ``signoff/pending``.
+- Hold is the thinnest margin against +3 ps: +4.3 ps in revision 3's
+  partition at FF, +4.4 ps at its top and +4.2 ps flat, against +6.7, +4.9
+  and +6.6 ps in the grade and +4.8 and +5.4 ps in the derivative. The
+  derivative's first top signed off at +3.1 ps where its ECO had read
+  +4.4 ps (run depth4-1), so its top keeps hold 7 ps clear in the flow and
+  6 ps in the ECO. That gives it 337 hold cells against the base top's 27.
+- The sign-off's gate simulation takes the other level as RTL. Both levels'
+  final netlists run the workload together for revision 3, the grade and the
+  derivative, and for the base and revision 2 only the scan shift and the
+  four-state check.
+- Four mutants survive in the base (run bench-2), and ``make mutant-proofs``
+  proves why each is harmless (run proofs-1). The derivative's draws leave
+  three of the same mutants (the core reset synchronizer, the APB request
+  condition and a bin reset). The proofs read the base's RTL and were not run
+  again for releases 1.4 and 1.5.
+- The scan chains are ordered anew after the partition's clock tree. Until
+  this release that could move an inverter that also drove logic, which the
+  derivative's first layout did (DR-59 in the design review). CI proves the
+  placed netlist only, ahead of the new order, so only the sign-off's
+  ``equiv`` and ``rtl`` items see such a fault.
+- The base's keep-out stands 2.73 um above row 3's highest spine pin, under
+  the 3 um that the derivative holds (3.08 um). The released layouts keep it.
+- A stage reruns only when the content of its inputs changed, and a GDS
+  streamed again is equal in bytes. ``make touched-inputs`` touches every
+  committed file of a built tree and fails unless every stage keeps its
+  outputs. On a full build of commit c3a718a it kept 39, 20 and 20 stages of
+  the three products and left 725 files unchanged, and with one stage's last
+  record deleted it failed on that stage (DR-57). On release-8's tree it kept
+  every stage of the depth-8 products, but the first pass ended with a
+  question-mode make that found work left, whose cause was not traced, and
+  the derivative's two synthesis records had been written on the fresh build
+  without its source files. The commit after the release commit (b8af904)
+  makes every patched copy's stamp a digest of the copy, which the synthesis
+  records read. It changes no layout.
+
 Release 1.4
 -----------
 
