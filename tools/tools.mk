@@ -69,5 +69,9 @@ prove_equal = $(call prove_netlist,$(1),$(2),$(4),$(5),clk,,,$(3))
 # for the clocks $(7)
 prove_top_equal = $(call prove_netlist,$(1),$(2),$(5),$(6),$(7),$(3),$(4))
 
+# Succeed only where the proof in folder $(1) ended with a difference, and
+# not where it passed, gave no answer or did not run
+proof_unequal = grep "Verdict: NOT-EQUIVALENT (exit 1)" $(1)/equivalence.log
+
 comma := ,
 space := $(empty) $(empty)
