@@ -433,6 +433,7 @@ include eco/revision2.mk
 include eco/revision3.mk
 include eco/depth4.mk
 include scripts/handoff.mk
+include scripts/clock_proof.mk
 
 # Proofs of the mutants that the testbench leaves alive
 include tests/formal/mutant_proofs.mk
