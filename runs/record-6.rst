@@ -48,7 +48,7 @@ The partition's run took 1,557 s and the top's 2,018 s, on 10 cores.
 The bench gave 1000 stamps per 1000 cycles, no drop, 7 cycles with a spread
 of 0 and a contended latency of 38 cycles at both levels. Each of the five
 faults failed the bench. The mutants left three survivors, the same mutants
-as in revision 3's draws: the core reset synchronizer's second stage never
+as in revision 3's draws: the core reset synchronizer's first stage never
 reset and the APB request's condition inverted at the top, and a bin reset
 stuck at 1 in the partition. ``make mutant-proofs`` proves these harmless on
 the base's RTL (run proofs-1); it was not run on the derivative's tree.

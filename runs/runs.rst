@@ -602,3 +602,14 @@ decided something is in this folder under the run's name.
      - 0
      - 2406.6 / 2406.6 / 2405.8 / 1822.6 / 2087.8 / 2087.8 / 2087.8 / 2081.7 / 2078.5
      - :doc:`release-8`
+   * - proofs-2
+     - revision 3, the 1.2 GHz grade and the derivative, both levels
+     - work tree on 01cb203
+     - mutant draws of the six configurations again (four survivors in revision 3 and the grade, three in the derivative, none new); ``make mutant-proofs``, ``mutant-proofs-revision3`` and ``mutant-proofs-depth4``: every proof as required on each tree, the FIFO proof not applicable at depth 4
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`proofs-2`

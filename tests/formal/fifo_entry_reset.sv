@@ -8,6 +8,13 @@ module fifo_entry_reset (
     input  logic        next_pop
 );
 
+    // Stop at elaboration on a tree of another depth. The invariants are
+    // written for 8 entries, and at 6 or fewer the patched copy has no entry 6
+    // and equals the original.
+    if (tdc_pkg::FIFO_DEPTH != 8) begin : g_depth_check
+        $error("fifo_entry_reset is written for FIFO_DEPTH 8, not %0d", tdc_pkg::FIFO_DEPTH);
+    end
+
     logic        started = 1'b0;
     logic        rst_n;
     logic        push;

@@ -4,7 +4,18 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-$root/build/mutant_proofs}
+tree=${2:-$root}
 proofs=(fifo_entry_reset bin_valid_reset core_reset_release apb_write_data)
+
+# Take the modules under test from the given source tree
+if [ ! -d "$tree/rtl" ]; then
+    echo "mutant proofs: no rtl folder in $tree"
+    exit 1
+fi
+tree=$(cd "$tree" && pwd)
+export RTL_DIR=$tree/rtl
+echo "mutant proofs: RTL of $RTL_DIR"
+
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 cd "$root"
@@ -48,13 +59,39 @@ run_task() {
         >> "$build/results.txt"
 }
 
+# Compare each package value that a proof is written for with the tree's.
+# A proof is not applicable where one differs, and fails where one can't be
+# read.
+check_needs() {
+    local proof=$1 file name value found
+    while read -r file name value; do
+        found=$(sed -n -E "s/^[[:space:]]*localparam[[:space:]]+int[[:space:]]+$name[[:space:]]*=[[:space:]]*([0-9]+)[[:space:]]*;.*/\1/p" \
+            "$RTL_DIR/$file" 2>/dev/null)
+        if [ "$(echo "$found" | grep -c .)" -ne 1 ]; then
+            echo "$proof: cannot read $name from $RTL_DIR/$file"
+            printf '%s\t%s\t%s\t%s\t%s\t%s\n' "$proof" needs ERROR - FAIL 0 >> "$build/results.txt"
+            return 1
+        fi
+        if [ "$found" != "$value" ]; then
+            echo "$proof: not applicable, $name is $found in $RTL_DIR/$file and the proof is written for $value"
+            printf '%s\t%s\t%s\t%s\t%s\t%s\n' "$proof" needs "$name=$found" "$name=$value" N/A 0 \
+                >> "$build/results.txt"
+            return 1
+        fi
+    done < <(sed -n 's/^# needs //p' "tests/formal/$proof.sby")
+}
+
 rm -f "$build/results.txt"
+echo "$tree" > "$build/tree.txt"
 for proof in "${proofs[@]}"; do
+    rm -rf "${build:?}/$proof"
+    mkdir -p "$build/$proof"
+    check_needs "$proof" || continue
+
     # Copy the module under test with the mutant's change
     patch_file=tests/formal/$proof.patch
-    source=$(sed -n 's/^--- \(rtl\/[^[:space:]]*\).*/\1/p' "$patch_file")
+    source=$tree/$(sed -n 's/^--- \(rtl\/[^[:space:]]*\).*/\1/p' "$patch_file")
     mutant=$(sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' "$patch_file")
-    mkdir -p "$build/$proof"
     echo "$proof: mutant $mutant from $source"
     if ! patch --quiet --fuzz=0 -o "$build/$proof/$mutant" "$source" "$patch_file" > "$build/$proof/patch.log" 2>&1; then
         echo "$proof: the patch does not apply to $source"
@@ -75,8 +112,11 @@ for proof in "${proofs[@]}"; do
     done
 done
 
-# Summarize, and fail on any task that did not end as expected
-failed=$(awk -F'\t' '$5 != "PASS"' "$build/results.txt" | wc -l)
-total=$(wc -l < "$build/results.txt")
-echo "mutant proofs: $((total - failed)) of $total tasks as expected"
-[ "$failed" -eq 0 ]
+# Summarize, and fail on any task that did not end as expected or on a run
+# in which no proof applied
+failed=$(awk -F'\t' '$5 != "PASS" && $5 != "N/A"' "$build/results.txt" | wc -l)
+total=$(awk -F'\t' '$5 != "N/A"' "$build/results.txt" | wc -l)
+skipped=$(awk -F'\t' '$5 == "N/A" { printf "%s%s", separator, $1; separator = ", " }' "$build/results.txt")
+echo "mutant proofs: $((total - failed)) of $total tasks as expected on $RTL_DIR"
+[ -z "$skipped" ] || echo "mutant proofs: not applicable to this tree: $skipped"
+[ "$failed" -eq 0 ] && [ "$total" -gt 0 ]
