@@ -41,14 +41,18 @@ $(KIT)/files.txt:
 # runs a stage after any of its prerequisites, so the stage itself compares
 # the record with the one of its last run. A kept stage's outputs, named as
 # the record with other extensions or given as $(2), take the present time,
-# so that a question-mode make finds them up to date.
+# so that a question-mode make finds them up to date. They all take the time
+# of the stage's .done file, because one touch of several files can cross a
+# tick of the file system's clock and leave a target older than a file that
+# it reads (final.def than final.odb, patched.def than patched.inputs).
 %.inputs:
 	@mkdir -p $(@D)
 	@sha1sum $^ > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; echo "inputs changed: $@"; fi
 
 stage_kept = { [ -e $@ ] && [ -f $(1).done ] && cmp -s $(1).inputs $(1).done && \
-               echo "kept: $(1), inputs unchanged" && touch $(or $(2),$(1).*); }
+               echo "kept: $(1), inputs unchanged" && touch $(1).done && \
+               touch -r $(1).done $(or $(2),$(1).*); }
 stage_done = { [ ! -f $(1).inputs ] || cp $(1).inputs $(1).done; }
 
 # A patched copy of the sources ends in a file named patched that lists the
@@ -103,7 +107,9 @@ else
 unexport CORE_PERIOD
 endif
 
-$(PARTITION)/synth.inputs: $(PARTITION_RTL) $(shell cat $(PARTITION_RTL) 2>/dev/null) $(PARTITION_SDC) \
+# A product's record reads its sources through the stamp of its patched copy,
+# since its file list does not exist yet as a fresh build starts
+$(PARTITION)/synth.inputs: $(PARTITION_RTL) $(if $(PRODUCT_TREE),,$(shell cat $(PARTITION_RTL) 2>/dev/null)) $(PARTITION_SDC) \
                            tools/synth.tcl $(KIT)/files.txt $(PARTITION_GRADE) $(PRODUCT_TREE)
 $(PARTITION)/synth.v: $(PARTITION)/synth.inputs
 	$(call synthesize,tdc_partition,$(PARTITION_RTL),$(PARTITION_SDC),$(PARTITION))

@@ -613,3 +613,14 @@ decided something is in this folder under the run's name.
      - not run
      - not run
      - :doc:`proofs-2`
+   * - touched-inputs-1
+     - the three products of release 1.5, both levels
+     - 888034d in a checkout of its own, then with the fix
+     - full builds and ``make touched-inputs``, 31 passes a product: 3 of 30 failed in question mode before the fix (a kept stage's touch across a clock tick), 0 of 30 after it
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`touched-inputs-1`

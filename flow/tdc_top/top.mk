@@ -38,7 +38,7 @@ $(TOP)/%.odb: export SDC := $(TOP_SDC)
 $(TOP)/%.odb: export PARTITION_LEF := $(TOP_PARTITION_LEF)
 $(TOP)/%.odb: export PARTITION_LIB := $(TOP_PARTITION_LIB)
 
-$(TOP)/synth.inputs: $(TOP_RTL) $(shell cat $(TOP_RTL) 2>/dev/null) $(TOP_SDC) tools/synth.tcl \
+$(TOP)/synth.inputs: $(TOP_RTL) $(if $(PRODUCT_TREE),,$(shell cat $(TOP_RTL) 2>/dev/null)) $(TOP_SDC) tools/synth.tcl \
                      $(KIT)/files.txt $(TOP_PARTITION_LIB) $(TOP_GRADE) $(PRODUCT_TREE)
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call synthesize,tdc_top,$(TOP_RTL),$(TOP_SDC),$(TOP))
