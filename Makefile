@@ -411,10 +411,10 @@ touched-inputs:
 	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=depth4 finish views gds top-finish top-gds
 .PHONY: touched-inputs
 
-# Release 1.3's five final layouts and release 1.4's two, which every later
-# commit must rebuild as they were: each DEF by its SHA-1, each GDS without
+# Release 1.3's five final layouts, release 1.4's two and release 1.5's two,
+# which every later commit must rebuild as they were: each DEF by its SHA-1, each GDS without
 # its date stamps
-RELEASED_LAYOUTS := runs/release-1.3.digest runs/release-1.4.digest
+RELEASED_LAYOUTS := runs/release-1.3.digest runs/release-1.4.digest runs/release-1.5.digest
 
 check-released-layouts:
 	python3 scripts/layout_digest.py $(addprefix --check ,$(RELEASED_LAYOUTS))
@@ -423,14 +423,14 @@ check-released-layouts:
 RELEASED_CASES := $(BUILD)/checks/cases/released
 test-released-layouts:
 	@mkdir -p $(RELEASED_CASES)
-	for def in $(PARTITION)/final.def $(BUILD)/tdc_partition_fast/final.def; do \
+	for def in $(PARTITION)/final.def $(BUILD)/tdc_partition_fast/final.def $(BUILD)/tdc_top_depth4/final.def; do \
 	    case=$(RELEASED_CASES)/$$(basename $$(dirname $$def)).def; \
 	    sed '0,/ROUTED M2 /s//ROUTED M3 /' $$def > $$case; \
 	    sed "s|$$def|$$case|" $(RELEASED_LAYOUTS) > $(RELEASED_CASES)/released.digest; \
 	    if python3 scripts/layout_digest.py --check $(RELEASED_CASES)/released.digest \
 	        > $(RELEASED_CASES)/released.log; then echo "test: the released layouts passed a changed $$def"; exit 1; fi; \
 	    grep -q "FAIL $$case differs" $(RELEASED_CASES)/released.log; \
-	    grep -q "FAIL, 1 of 14 differ" $(RELEASED_CASES)/released.log; \
+	    grep -q "FAIL, 1 of 18 differ" $(RELEASED_CASES)/released.log; \
 	    echo "test: released layouts failed as they should on a changed $$def"; \
 	done
 
