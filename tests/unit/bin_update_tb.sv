@@ -29,6 +29,10 @@ module bin_update_tb;
     int          checks;
     int          failures;
 
+    // Largest count of a bin, a window of 2^20 hits all in one bin
+    localparam int LARGEST_COUNT = 1 << 20;
+    localparam int FAILURE_LIMIT = 10;
+
     bin_update dut (
         .clk               (clk),
         .rst_n             (rst_n),
@@ -66,6 +70,13 @@ module bin_update_tb;
             end
         end
 
+        // Stop after a few failures, because every later count differs too
+        if (failures >= FAILURE_LIMIT) begin
+            $display("bin update: stopped after %0d failures", failures);
+            $display("%0d passed, %0d failed", checks - failures, failures);
+            $finish;
+        end
+
         read_enable = (operation != IDLE);
         read_address = bin;
         hit_counted = (p3_operation == COUNTED_HIT);
@@ -83,6 +94,15 @@ module bin_update_tb;
 
         p3_operation = operation;
         p3_bin = bin;
+    endtask
+
+    // Confirm that the bench's own model reached the count it aimed at
+    task automatic check_model(input logic [4:0] bin, input logic [23:0] expected);
+        checks++;
+        if (model_count[bin] !== expected) begin
+            failures++;
+            $error("bench model of bin %0d holds %0d, expected %0d", bin, model_count[bin], expected);
+        end
     endtask
 
     initial begin
@@ -146,6 +166,30 @@ module bin_update_tb;
         end
         cycle(IDLE, '0, 1'b0, '0, '0);
         cycle(IDLE, '0, 1'b0, '0, '0);
+
+        // Count two bins in turn to the largest count, so that the memory
+        // serves every read
+        $display("bin update: counts to %0d read from the memory", LARGEST_COUNT);
+        for (int hit = 0; hit < LARGEST_COUNT; hit++) begin
+            cycle(COUNTED_HIT, 5'd20, 1'b0, '0, '0);
+            cycle(COUNTED_HIT, 5'd21, 1'b0, '0, '0);
+        end
+        cycle(READ_ONLY, 5'd20, 1'b0, '0, '0);
+        cycle(READ_ONLY, 5'd21, 1'b0, '0, '0);
+        cycle(IDLE, '0, 1'b0, '0, '0);
+        check_model(5'd20, 24'(LARGEST_COUNT));
+        check_model(5'd21, 24'(LARGEST_COUNT));
+
+        // Count one bin back to back, so that the bypass serves every read
+        // after the first
+        $display("bin update: counts to %0d read from the bypass", LARGEST_COUNT);
+        for (int hit = 0; hit < LARGEST_COUNT; hit++)
+            cycle(COUNTED_HIT, 5'd22, 1'b0, '0, '0);
+        cycle(READ_ONLY, 5'd22, 1'b0, '0, '0);
+        cycle(IDLE, '0, 1'b0, '0, '0);
+        cycle(READ_ONLY, 5'd22, 1'b0, '0, '0);
+        cycle(IDLE, '0, 1'b0, '0, '0);
+        check_model(5'd22, 24'(LARGEST_COUNT));
 
         $display("%0d passed, %0d failed", checks - failures, failures);
         $finish;
