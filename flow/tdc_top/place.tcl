@@ -85,6 +85,20 @@ dict for {branch terms} $branches {
     }
 }
 
+# A grade may give the output bank's flops a faster master of the same
+# footprint, since their clock-to-output starts the path to the ts pins
+if {[info exists bank_flop_master]} {
+    set bank_master [[ord::get_db] findMaster $bank_flop_master]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![string match u_output_bank.* [$inst getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        $inst swapMaster $bank_master
+        incr swapped
+    }
+    puts "place: $swapped output bank flops on $bank_flop_master"
+}
+
 # Repeaters on the spine buses, then slew, load and setup repair. Setup
 # repair keeps every buffer, or it would take the repeaters out again. The
 # fanout limit builds scan_en and the resets into buffer trees.

@@ -45,6 +45,23 @@ proc order_from {start flops partners} {
     return $order
 }
 
+# Order flops by nearest neighbour back from an end point, so that the last
+# flop stands nearest that end. A synchronizer's second stage still follows
+# its first.
+proc order_towards {end flops partners} {
+    set seconds [dict values $partners]
+    set backward {}
+    foreach inst [order_from $end $flops {}] {
+        if {$inst ni $seconds} { set backward [linsert $backward 0 $inst] }
+    }
+    set order {}
+    foreach inst $backward {
+        lappend order $inst
+        if {[dict exists $partners [$inst getName]]} { lappend order [dict get $partners [$inst getName]] }
+    }
+    return $order
+}
+
 # Thread a list of flops from a driving net to a sink pin or port
 proc thread_flops {net flops sink} {
     global block
@@ -83,7 +100,7 @@ proc free_tied_port {port} {
 # Stitch chains 0 to 7 through the partitions and the top's clk flops, and
 # chain 8 through the apb_pclk flops
 proc stitch_top_chains {} {
-    global block scan_partitions
+    global block scan_partitions scan_end_near_port
     set flops {}
     set partners {}
     foreach inst [$block getInsts] {
@@ -148,7 +165,14 @@ proc stitch_top_chains {} {
             set lane_flops [lrange $group [expr {$lane * $total / $chains}] [expr {($lane + 1) * $total / $chains - 1}]]
             set stops [dict get $ends $chain]
             set from [lindex $stops [expr {2 * $hop}]]
-            set order [order_from [lrange $start 1 2] $lane_flops $partners]
+            # A product that sets scan_end_near_port ends the chains of the
+            # top's own flops nearest their scan_out ports, so that the long
+            # wire lies between two flops and not on the port's budget
+            if {$hop == 8 && [info exists scan_end_near_port] && $scan_end_near_port} {
+                set order [order_towards [term_centre [lindex $stops [expr {2 * $hop + 1}]]] $lane_flops $partners]
+            } else {
+                set order [order_from [lrange $start 1 2] $lane_flops $partners]
+            }
             thread_flops [$from getNet] $order [lindex $stops [expr {2 * $hop + 1}]]
             lset counts $chain [expr {[lindex $counts $chain] + [llength $order]}]
             incr lane
