@@ -61,6 +61,8 @@ proc eco_repair {setup_margin hold_margin fillers report} {
     set figures_before [eco_figures]
     puts "eco: before $figures_before"
 
+    # A level may change its clock tree first, as part of the same change
+    if {[llength [info commands eco_clock_changes]]} { eco_clock_changes }
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_vt_swap -skip_pin_swap
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
