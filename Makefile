@@ -13,7 +13,7 @@ KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .PHONY: all kit synth floorplan global-place place clock route eco finish gds picture views abstract congestion \
-        check-floorplan vt-share signoff-partition slack-partition \
+        check-floorplan test-floorplan-cap vt-share signoff-partition slack-partition \
         equivalence early ci-partition-place test-checks clean-partition partition-costs FORCE
 all: place
 
@@ -67,8 +67,9 @@ PARTITION_SDC := constraints/tdc_partition/func.sdc
 PARTITION_FLOW := flow/tdc_partition
 PARTITION_SETUP := $(PARTITION_FLOW)/setup.tcl $(FLOW_LIB) $(PARTITION_SDC) $(KIT)/files.txt
 
-# Products. GRADE=fast builds the 1.2 GHz grade of revision 3 and
-# GRADE=depth4 the FIFO-depth-4 derivative of revision 3, each from its own
+# Products. GRADE=fast builds the 1.2 GHz grade of revision 3, GRADE=1333
+# its 1.333 GHz grade and GRADE=depth4 the FIFO-depth-4 derivative of
+# revision 3, each from its own
 # patched copy of the sources into folders of its own, with the settings of
 # flow/tdc_partition/GRADE.tcl and flow/tdc_top/GRADE.tcl read after the
 # base's. The constraints take the product's period from CORE_PERIOD, which
@@ -79,10 +80,11 @@ PARTITION_CONFIG := signoff/tdc_partition$(GRADE_SUFFIX).toml
 TOP_CONFIG := signoff/tdc_top$(GRADE_SUFFIX).toml
 PRODUCT_SOURCE_fast := revision3
 PRODUCT_SOURCE_depth4 := depth4
+PRODUCT_SOURCE_1333 := grade1333
 ifneq ($(GRADE),)
 PRODUCT_SOURCE := $(PRODUCT_SOURCE_$(GRADE))
 ifeq ($(PRODUCT_SOURCE),)
-$(error GRADE=$(GRADE) names no product: fast or depth4)
+$(error GRADE=$(GRADE) names no product: fast, depth4 or 1333)
 endif
 PARTITION := $(BUILD)/tdc_partition_$(GRADE)
 PARTITION_RTL := $(BUILD)/$(PRODUCT_SOURCE)/tdc_partition.f
@@ -137,7 +139,8 @@ $(PARTITION)/route.inputs: $(PARTITION)/clock.odb $(PARTITION_SETUP) $(PARTITION
 $(PARTITION)/route.odb: $(PARTITION)/route.inputs
 	$(call layout,$(PARTITION_FLOW)/route.tcl,tdc_partition,$(PARTITION),route)
 
-$(PARTITION)/eco.inputs: $(PARTITION)/route.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/eco.tcl $(PARTITION_FLOW)/corners.tcl
+$(PARTITION)/eco.inputs: $(PARTITION)/route.odb $(PARTITION_SETUP) $(PARTITION_FLOW)/eco.tcl $(PARTITION_FLOW)/corners.tcl \
+                         $(PARTITION_FLOW)/clock_balance.tcl
 $(PARTITION)/eco.odb: $(PARTITION)/eco.inputs
 	$(call layout,$(PARTITION_FLOW)/eco.tcl,tdc_partition,$(PARTITION),eco)
 
@@ -266,6 +269,20 @@ check-floorplan: $(PARTITION)/place.odb
 	    FLOW_SETUP=$(PARTITION_FLOW)/setup.tcl \
 	    openroad -no_splash -exit -no_init scripts/check_floorplan.tcl
 
+# A grade's synthesized netlist with two more SRAMs fills more of the base
+# outline than its cap allows, and must fail the floorplan check
+FLOORPLAN_CAP_CASE := $(BUILD)/checks$(GRADE_SUFFIX)/cases/floorplan_cap
+test-floorplan-cap: $(PARTITION)/place.odb
+	@echo "test: $(PARTITION)/synth.v with two more SRAMs must fail the grade's share cap"
+	mkdir -p $(FLOORPLAN_CAP_CASE)
+	{ cat $(PARTITION)/synth.v; printf '%s\n' "fakeregfile_32x46 extra_sram_0 ();" "fakeregfile_32x46 extra_sram_1 ();"; } \
+	    > $(FLOORPLAN_CAP_CASE)/synth.v
+	if KIT_DIR=$(KIT) PLACED_DEF=$(PARTITION)/place.def SYNTH_NETLIST=$(FLOORPLAN_CAP_CASE)/synth.v \
+	    FLOW_SETUP=$(PARTITION_FLOW)/setup.tcl openroad -no_splash -exit -no_init scripts/check_floorplan.tcl \
+	    > $(FLOORPLAN_CAP_CASE)/check.log 2>&1; then echo "test: the check passed a share over the cap"; exit 1; fi
+	grep "^FAIL synthesized cells fill .* of the core, over" $(FLOORPLAN_CAP_CASE)/check.log
+	@echo "test: the floorplan check fails above the grade's cap"
+
 # SLVT share of the placed partition
 vt-share: $(PARTITION)/place.odb
 	python3 scripts/vt_share.py --max 35 $(PARTITION)/place.def
@@ -342,10 +359,12 @@ side_by_side = pids=""; for target in $(1); do $(MAKE) -j 1 $$target & pids="$$p
 signoff:
 	$(MAKE) $(PARTITION)/final.gds $(VIEWS)/tdc_partition.lef $(TOP)/final.gds $(REVISION2)/final.gds \
 	    $(REVISION2)/synth.v revision3
-	$(MAKE) fast-layouts depth4-layouts
+	$(MAKE) fast-layouts depth4-layouts 1333-layouts
 	$(MAKE) check-released-layouts test-released-layouts
-	$(call side_by_side,signoff-partition signoff-revision3-partition signoff-fast-partition signoff-depth4-partition)
-	$(call side_by_side,signoff-base-top signoff-revision2 signoff-revision3-top signoff-fast-top signoff-depth4-top)
+	$(call side_by_side,signoff-partition signoff-revision3-partition signoff-fast-partition signoff-depth4-partition \
+	                    signoff-1333-partition)
+	$(call side_by_side,signoff-base-top signoff-revision2 signoff-revision3-top signoff-fast-top signoff-depth4-top \
+	                    signoff-1333-top)
 
 signoff-base-top: signoff-top
 	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan check-partition-power long-runs
@@ -402,6 +421,30 @@ depth4-checks:
 	    check-floorplan check-top-sources workload-netlists-depth4 unit-depth4 test-fifo-depth
 	$(MAKE) long-runs-depth4
 
+# The 1.333 GHz grade, each step in a make of its own, as for the 1.2 GHz grade
+GRADE1333_MAKE := $(MAKE) GRADE=1333
+.PHONY: 1333-layouts signoff-1333-partition signoff-1333-top 1333-checks long-runs-1333
+
+1333-layouts:
+	$(GRADE1333_MAKE) finish views gds top-finish top-gds
+
+signoff-1333-partition:
+	$(GRADE1333_MAKE) signoff-partition
+
+signoff-1333-top:
+	$(GRADE1333_MAKE) signoff-top
+	$(GRADE1333_MAKE) 1333-checks
+
+# The grade's own checks, run in its make
+1333-checks:
+	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan check-partition-power \
+	    check-floorplan workload-netlists-1333 unit-1333 grade-proof test-grade-mutants
+	$(MAKE) long-runs-1333
+
+# Windows of 2^17 to 2^20 hits on the grade's RTL at its period
+long-runs-1333: $(GRADE1333_SOURCE)/patched
+	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long_1333 $(THREADS) designs/tdc_top_1333.json
+
 # Touch every committed input of the built layouts of each product, and see
 # every stage keep its outputs unchanged
 touched-inputs:
@@ -409,11 +452,12 @@ touched-inputs:
 	    $(TOP)/final.gds $(REVISION2)/final.gds $(REVISION2)/synth.v revision3
 	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=fast finish views gds top-finish top-gds
 	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=depth4 finish views gds top-finish top-gds
+	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=1333 finish views gds top-finish top-gds
 .PHONY: touched-inputs
 
 # Release 1.3's five final layouts, release 1.4's two and release 1.5's two,
-# which every later commit must rebuild as they were: each DEF by its SHA-1, each GDS without
-# its date stamps
+# which every later commit must rebuild as they were: each DEF by its SHA-1,
+# each GDS without its date stamps
 RELEASED_LAYOUTS := runs/release-1.3.digest runs/release-1.4.digest runs/release-1.5.digest
 
 check-released-layouts:
@@ -438,6 +482,7 @@ test-released-layouts:
 include eco/revision2.mk
 include eco/revision3.mk
 include eco/depth4.mk
+include eco/grade1333.mk
 include scripts/handoff.mk
 include scripts/clock_proof.mk
 

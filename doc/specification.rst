@@ -4,8 +4,8 @@ TDC calibration subsystem
 The subsystem takes raw hits from the 64 channels of a lidar receiver's TDC
 front end, decodes and calibrates them, and sends 40-bit timestamps north to
 the time-of-flight histogram engine. It is built in ASAP7 for a core clock of
-1.06 GHz (943 ps), and revision 3 also for 1.2 GHz (833 ps, see `Speed
-grades`_). It is laid out as two levels: the hardened partition
+1.06 GHz (943 ps), and revision 3 also for 1.2 GHz (833 ps) and 1.333 GHz
+(750 ps, see `Speed grades`_). It is laid out as two levels: the hardened partition
 ``tdc_partition`` with eight channels, placed eight times, and the top
 ``tdc_top``, which holds the spine between the two partition columns, the APB
 registers and the shot time base.
@@ -172,7 +172,8 @@ cycles newer than the hit's count. The pipeline above makes the difference
 exactly zero. An epoch that is older than the count, even by one cycle, would
 stamp one count in 4096 early by 4096 cycles, so the bench checks every row at
 the count wrap from 4095 to 0. A shot must be shorter than 2^18 cycles (247 us
-at 1.06 GHz, 218 us at 1.2 GHz) for its timestamps to be unique.
+at 1.06 GHz, 218 us at 1.2 GHz, 197 us at 1.333 GHz) for its timestamps to be
+unique.
 
 Because the strobe restarts both *k* and T at the same point of the pipeline,
 a hit from the previous shot that is still in flight when the strobe arrives is
@@ -308,7 +309,8 @@ sustains one hit every 8 cycles. Under that load no hit is dropped: a burst of
 each is the worst case. With contention a timestamp waits for at most 8 grants
 for every entry ahead of it and for itself, so the worst-case latency from the
 raw-hit pins to the north pins is 8 x ``FIFO_DEPTH`` + 6 cycles (70 cycles at a
-depth of 8, which is 66.0 ns at 1.06 GHz and 58.3 ns at 1.2 GHz).
+depth of 8, which is 66.0 ns at 1.06 GHz, 58.3 ns at 1.2 GHz and 52.5 ns at
+1.333 GHz).
 
 Top
 ---
@@ -341,7 +343,8 @@ Clocks and modes
      - ``shift``
    * - ``clk``
      - ``clk``
-     - 0.943 ns (1.06 GHz grade), 0.833 ns (1.2 GHz grade)
+     - 0.943 ns (1.06 GHz grade), 0.833 ns (1.2 GHz grade), 0.750 ns (1.333 GHz
+       grade)
      - 10 ns
    * - ``apb_pclk``
      - ``apb_pclk``
@@ -650,15 +653,25 @@ the channel's ``err_drop``, as in revision 3.
 Speed grades
 ------------
 
-Revision 3 is built in two speed grades, which differ in the core clock alone.
-The 1.06 GHz grade runs ``clk`` at 943 ps. The 1.2 GHz grade is revision 3
-implemented again from the same sources with ``clk`` at 833 ps. Its function,
-ports, registers, ``ID`` (0x7DC0_0003), outlines and floorplan are those of
-revision 3, and it keeps the partition outline of 80.352 x 64.26 um rather
-than deriving one from its own synthesis. Every figure in this document that
-is given in cycles holds for both grades, and a figure given in time is given
+Revision 3 is built in three speed grades, which differ in the core clock
+alone. The 1.06 GHz grade runs ``clk`` at 943 ps. The 1.2 GHz grade is
+revision 3 implemented again from the same sources with ``clk`` at 833 ps.
+The 1.333 GHz grade is implemented again with ``clk`` at 750 ps from revision
+3's sources with two changes of logic between registers: the bin update
+increments the memory's word and the bypassed word side by side in groups of
+six bits and selects after the increment, and the calibrator adds its prefix
+through a parallel prefix of carries, tests the center's saturation against a
+mask decoded from the window exponent, and takes the picked channel's exponent
+through the one-hot grant. Every register, every cycle at the ports and every
+value is revision 3's, which an equivalence proof of the grade's partition
+against revision 3's RTL shows. The function, ports, registers, ``ID``
+(0x7DC0_0003), outlines and floorplan of both faster grades are those of
+revision 3, and both keep the partition outline of 80.352 x 64.26 um rather
+than deriving one from their own synthesis. Every figure in this document that
+is given in cycles holds for every grade, and a figure given in time is given
 for each grade.
 
-The two grades share outline and pins, so the 1.2 GHz grade's levels are
-handed off under names of their own, ``tdc_partition_fast`` and
-``tdc_top_fast``, and cannot be mistaken for the 1.06 GHz grade's views.
+The grades share outline and pins, so the 1.2 GHz grade's levels are handed
+off under names of their own, ``tdc_partition_fast`` and ``tdc_top_fast``, and
+the 1.333 GHz grade's as ``tdc_partition_1333`` and ``tdc_top_1333``, and
+cannot be mistaken for the 1.06 GHz grade's views.

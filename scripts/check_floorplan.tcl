@@ -82,14 +82,18 @@ close $netlist
 set sized [expr {$synthesized / $core_area}]
 set grid_share [expr {(0.432 * [um [$core dy]] + 0.27 * [um [$core dx]]) / 2 / $core_area}]
 if {[info exists core_outline]} {
-    # A grade with the base's outline may grow its logic to 54% of the core
+    # A grade with the base's outline may grow its logic to 54% of the core,
+    # or to the share that its settings give
+    if {![info exists outline_share_cap]} { set outline_share_cap 0.54 }
     if {abs($width - 80.352) > 1e-6 || abs($height - 64.26) > 1e-6} {
         fault [format "outline %.3f x %.3f um is not the base's 80.352 x 64.260 um" $width $height]
     }
-    if {$sized > 0.54} {
-        fault [format "synthesized cells fill %.1f%% of the core, over 54%%" [expr {100 * $sized}]]
+    if {$sized > $outline_share_cap} {
+        fault [format "synthesized cells fill %.1f%% of the core, over %.0f%%" [expr {100 * $sized}] \
+                   [expr {100 * $outline_share_cap}]]
     }
-    pass [format "grade outline, synthesized share %.1f%% against 52%%" [expr {100 * $sized}]]
+    pass [format "grade outline, synthesized share %.1f%% against 52%%, cap %.0f%%" [expr {100 * $sized}] \
+              [expr {100 * $outline_share_cap}]]
 } elseif {abs($sized - 0.52) > $grid_share} {
     fault [format "synthesized cells fill %.1f%% of the core, not 52%%" [expr {100 * $sized}]]
 }

@@ -395,7 +395,8 @@ WORKLOAD_LATENCY := 7
 WORKLOAD_STAMPS := 1000
 workload_report = python3 scripts/workload_report.py --latency $(WORKLOAD_LATENCY) --stamps $(WORKLOAD_STAMPS)
 
-.PHONY: workload-netlists workload-netlists-rev3 workload-netlists-fast workload-netlists-depth4 workload-report test-workload-netlists
+.PHONY: workload-netlists workload-netlists-rev3 workload-netlists-fast workload-netlists-depth4 workload-netlists-1333 \
+        workload-report test-workload-netlists
 
 workload-netlists: $(CELL_MODELS) $(WORKLOAD_SOURCE)/patched
 	@echo "workload netlists: $(WORKLOAD_TOP_NETLIST) with $(WORKLOAD_PARTITION_NETLIST), clk $(WORKLOAD_PERIOD) ns"
@@ -422,6 +423,11 @@ workload-netlists-depth4:
 	$(CHECKS_MAKE) workload-netlists WORKLOAD_TOP_NETLIST=$(BUILD)/tdc_top_depth4/final.v \
 	    WORKLOAD_PARTITION_NETLIST=$(BUILD)/tdc_partition_depth4/final.v WORKLOAD_SOURCE=$(BUILD)/depth4/source \
 	    WORKLOAD_PERIOD=$(call design_period,designs/tdc_top_depth4.json) WORKLOAD_OUT=$(CHECKS)/workload_depth4
+
+workload-netlists-1333:
+	$(CHECKS_MAKE) workload-netlists WORKLOAD_TOP_NETLIST=$(BUILD)/tdc_top_1333/final.v \
+	    WORKLOAD_PARTITION_NETLIST=$(BUILD)/tdc_partition_1333/final.v WORKLOAD_SOURCE=$(BUILD)/grade1333/source \
+	    WORKLOAD_PERIOD=$(call design_period,designs/tdc_top_1333.json) WORKLOAD_OUT=$(CHECKS)/workload_1333
 
 # Figures of a log alone
 WORKLOAD_LOG ?= $(WORKLOAD_OUT)/simulation.log

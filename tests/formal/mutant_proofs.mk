@@ -4,6 +4,7 @@
 # build/NAME/source. Revision 3's tree is the 1.2 GHz grade's too.
 MUTANT_PROOF_TREES := revision3
 MUTANT_PROOF_TREES += depth4
+MUTANT_PROOF_TREES += grade1333
 
 MUTANT_PROOF_TARGETS := $(addprefix mutant-proofs-,$(MUTANT_PROOF_TREES))
 

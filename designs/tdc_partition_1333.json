@@ -1,0 +1,87 @@
+{
+  "top": "tdc_partition",
+  "files": [
+    "build/grade1333/source/rtl/tdc_pkg.sv",
+    "build/grade1333/source/rtl/clock_gate.sv",
+    "build/grade1333/source/rtl/bin_memory.sv",
+    "build/grade1333/source/rtl/hit_capture.sv",
+    "build/grade1333/source/rtl/phase_decoder.sv",
+    "build/grade1333/source/rtl/coarse_resolver.sv",
+    "build/grade1333/source/rtl/bin_update.sv",
+    "build/grade1333/source/rtl/timestamp_composer.sv",
+    "build/grade1333/source/rtl/channel_fifo.sv",
+    "build/grade1333/source/rtl/window_counter.sv",
+    "build/grade1333/source/rtl/tdc_channel.sv",
+    "build/grade1333/source/rtl/bin_calibrator.sv",
+    "build/grade1333/source/rtl/stream_merge.sv",
+    "build/grade1333/source/rtl/tdc_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.750,
+      "target_ns": 0.750
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tdc_tb",
+    "files": [
+      "build/grade1333/source/rtl/bit_synchronizer.sv",
+      "build/grade1333/source/rtl/reset_synchronizer.sv",
+      "build/grade1333/source/rtl/shot_epoch.sv",
+      "build/grade1333/source/rtl/apb_interface.sv",
+      "build/grade1333/source/rtl/register_file.sv",
+      "build/grade1333/source/rtl/wrap_error_counters.sv",
+      "build/grade1333/source/rtl/spine_station.sv",
+      "build/grade1333/source/rtl/output_bank.sv",
+      "build/grade1333/source/rtl/tdc_top.sv",
+      "build/grade1333/source/model/tdc_model.sv",
+      "build/grade1333/source/tb/tdc_tb.sv"
+    ],
+    "inc": [
+      "build/grade1333/source/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_sweep +seed=3",
+      "+test=counts +seed=4",
+      "+test=calibration +seed=5",
+      "+test=calibration_all +seed=11",
+      "+test=fifo +seed=6",
+      "+test=strobe +seed=7",
+      "+test=registers +seed=8",
+      "+test=random +seed=9",
+      "+test=long +seed=10"
+    ],
+    "instance": "dut.u_partition_w0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/grade1333/source/model/tdc_model.sv",
+  "macros": [
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tdc_partition/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_stamps_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
