@@ -921,7 +921,7 @@ hits).
 Views
 -----
 
-Three products of revision 3 are handed off, each in one folder a level
+Four products of revision 3 are handed off, each in one folder a level
 under ``build/handoff``. They differ in period, FIFO depth and layout.
 
 .. list-table:: Hand-off folders under ``build/handoff``
@@ -942,6 +942,11 @@ under ``build/handoff``. They differ in period, FIFO depth and layout.
      - 833 ps
      - 8
      - ``build/tdc_partition_fast``, ``build/tdc_top_fast``
+   * - 1.333 GHz grade
+     - ``tdc_partition_1333``, ``tdc_top_1333``
+     - 750 ps
+     - 8
+     - ``build/tdc_partition_1333``, ``build/tdc_top_1333``
    * - FIFO-depth-4 derivative
      - ``tdc_partition_depth4``, ``tdc_top_depth4``
      - 943 ps
@@ -982,8 +987,9 @@ both run at 943 ps.
 
 The manifest's FIFO depth is read from ``FIFO_DEPTH`` in the package
 (``tdc_pkg.sv``) of the source tree that the product was built from, which
-is revision 3's patched copy for the grades and the derivative's own patched
-copy for the derivative. The hand-off stops if the package gives no depth.
+is revision 3's patched copy for the 1.06 GHz and 1.2 GHz grades, and the
+product's own patched copy for the 1.333 GHz grade and the derivative. The
+hand-off stops if the package gives no depth.
 
 A manifest records the commit that gathered the views, not the one that drew
 the layout, and each layout that they come from with its SHA-1; the top's
@@ -999,29 +1005,30 @@ For flat timing you link ``tdc_top.v`` with ``tdc_partition.v``, and read the
 top's SPEF and the partition's SPEF once for each instance with ``-path``, as
 ``make flat-timing`` does.
 
-The views of the 1.2 GHz grade and of the derivative are renamed as they
-are copied into their folders. The LEF macro and its ``FOREIGN``, the
-Liberty library and cell, the GDS structures, the netlist's modules and the
-SPEF's design carry the product's names, and so do the file names
-(``tdc_top_depth4_ss.lib``, for example). A top's netlist, SPEF and GDS
-place its own product's partition (``tdc_partition_fast`` or
-``tdc_partition_depth4``). Each folder's ``func.sdc`` and ``shift.sdc`` set
-the product's period in the variable ``CORE_PERIOD`` and read
-``func_shared.sdc`` or ``shift_shared.sdc`` beside them.
-``func_shared.sdc`` takes the core period and what derives from it (the
+The views of the 1.2 GHz and 1.333 GHz grades and of the derivative are
+renamed as they are copied into their folders. The LEF macro and its
+``FOREIGN``, the Liberty library and cell, the GDS structures, the netlist's
+modules and the SPEF's design carry the product's names, and so do the file
+names (``tdc_top_1333_ss.lib``, for example). A top's netlist, SPEF and GDS
+place its own product's partition (``tdc_partition_fast``,
+``tdc_partition_1333`` or ``tdc_partition_depth4``). Each folder's
+``func.sdc`` and ``shift.sdc`` set the product's period in the variable
+``CORE_PERIOD`` and read ``func_shared.sdc`` or ``shift_shared.sdc`` beside
+them. ``func_shared.sdc`` takes the core period and what derives from it (the
 scan budgets and the bounds in section `Speed grades`_) from that variable,
 and times at 943 ps without it, so read ``func.sdc`` and ``shift.sdc``,
 never a shared file alone.
 
 ``make handoff`` runs without ``GRADE``. It builds both levels of the
 1.06 GHz grade from a clean checkout, if they are not built yet, and stops
-if the layouts of the 1.2 GHz grade or of the derivative are missing. You
-build those first with ``make fast-layouts`` and ``make depth4-layouts``,
-which run ``make GRADE=fast`` and ``make GRADE=depth4`` through the final
-layouts, views and GDS of both levels. Its time was not measured on the
-final layouts. Views are built, not committed.
+if the layouts of the other grades or of the derivative are missing. You
+build those first with ``make fast-layouts``, ``make 1333-layouts`` and
+``make depth4-layouts``, which run ``make GRADE=fast``, ``make GRADE=1333``
+and ``make GRADE=depth4`` through the final layouts, views and GDS of both
+levels. Its time was not measured on the final layouts. Views are built,
+not committed.
 
-The hand-off then runs ``make check-handoff-grades`` on all six folders. It
+The hand-off then runs ``make check-handoff-grades`` on all eight folders. It
 fails where a view of one product defines or names a cell, macro, module or
 structure of another, where a view does not name its own level, where a top
 does not place its own product's partition, where a file is missing from
@@ -1033,17 +1040,21 @@ test-check-handoff-grades`` shows it failing on a copy of the folders with
 these faults:
 
 * the 1.06 GHz partition's GDS in the 1.2 GHz and the derivative's folders,
-* a 1.2 GHz top that places ``tdc_partition``, and a derivative top that
-  places ``tdc_partition_fast``,
+  and the 1.2 GHz partition's GDS in the 1.333 GHz folder,
+* a 1.2 GHz top that places ``tdc_partition``, derivative and 1.333 GHz tops
+  that place ``tdc_partition_fast``, and a 1.06 GHz top that places
+  ``tdc_partition_1333``,
 * a 1.06 GHz abstract whose macro is ``tdc_partition_fast``,
-* 1.2 GHz constraints at 943 ps and derivative constraints at 833 ps,
+* 1.2 GHz constraints at 943 ps, and derivative and 1.333 GHz constraints at
+  833 ps,
 * a derivative top whose manifest gives a FIFO depth of 8.
 
 ``make handoff-boundary`` compares each product's models with its own
 routed blocks at its own period (see `Timing models`_), the 1.06 GHz grade
 into ``build/handoff/boundary``, the 1.2 GHz grade into
-``build/handoff/boundary_fast`` and the derivative into
-``build/handoff/boundary_depth4``, each with a ``report.txt``. In run
+``build/handoff/boundary_fast``, the derivative into
+``build/handoff/boundary_depth4`` and the 1.333 GHz grade into
+``build/handoff/boundary_1333``, each with a ``report.txt``. In run
 release-6 the 1.2 GHz grade's models read within +0.5 and -3.1 ps of its
 routed blocks and the 1.06 GHz grade's within +1.7 and -1.5 ps, with no
 negative slack, and both reports passed, as they had in the hand-off build

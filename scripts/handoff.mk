@@ -28,16 +28,25 @@ HANDOFF_DEPTH4_TOP ?= $(BUILD)/tdc_top_depth4
 HANDOFF_DEPTH4_REVISION := 3
 HANDOFF_DEPTH4_PERIOD := $(call settings_period,$(PARTITION_FLOW)/depth4.tcl)
 
+# The 1.333 GHz grade of revision 3, built with GRADE=1333 from its own
+# patched tree and handed off under names of its own
+HANDOFF_1333_PARTITION ?= $(BUILD)/tdc_partition_1333
+HANDOFF_1333_TOP ?= $(BUILD)/tdc_top_1333
+HANDOFF_1333_REVISION := 3
+HANDOFF_1333_PERIOD := $(call settings_period,$(PARTITION_FLOW)/1333.tcl)
+
 # Package of the sources that each product was built from, whose FIFO_DEPTH
 # the manifests give
 HANDOFF_PACKAGE := $(word $(HANDOFF_REVISION),rtl $(REVISION2_SOURCE)/rtl $(REVISION3_SOURCE)/rtl)/tdc_pkg.sv
 HANDOFF_FAST_PACKAGE := $(REVISION3_SOURCE)/rtl/tdc_pkg.sv
 HANDOFF_DEPTH4_PACKAGE := $(DEPTH4_SOURCE)/rtl/tdc_pkg.sv
+HANDOFF_1333_PACKAGE := $(GRADE1333_SOURCE)/rtl/tdc_pkg.sv
 
 # Packages of the patched copies
 $(REVISION2_SOURCE)/rtl/tdc_pkg.sv: | $(REVISION2_SOURCE)/patched ;
 $(REVISION3_SOURCE)/rtl/tdc_pkg.sv: | $(REVISION3_SOURCE)/patched ;
 $(DEPTH4_SOURCE)/rtl/tdc_pkg.sv: | $(DEPTH4_SOURCE)/patched ;
+$(GRADE1333_SOURCE)/rtl/tdc_pkg.sv: | $(GRADE1333_SOURCE)/patched ;
 
 # Read the FIFO depth that package $(1) gives into the shell variable depth
 read_fifo_depth = depth=$$(sed -n 's/^ *localparam int FIFO_DEPTH = \([0-9]\+\);.*/\1/p' $(1)); \
@@ -59,19 +68,24 @@ without_wires = $(filter-out %.spef,$(1))
 $(addprefix $(VIEWS)/tdc_partition_,$(addsuffix .spef,$(VIEW_CORNERS))): $(VIEWS)/tdc_partition.lef ;
 $(addprefix $(PARTITION3_VIEWS)/tdc_partition_,$(addsuffix .spef,$(VIEW_CORNERS))): $(PARTITION3_VIEWS)/tdc_partition.lef ;
 
-# Without GRADE, make has no rules for the layouts of the 1.2 GHz grade and
-# of the derivative, which make GRADE=fast and make GRADE=depth4 build, so a
-# missing one stops the hand-off
+# Without GRADE, make has no rules for the layouts of the two faster grades
+# and of the derivative, which make GRADE=fast, make GRADE=1333 and make
+# GRADE=depth4 build, so a missing one stops the hand-off
 HANDOFF_FAST_LAYOUTS := $(call partition_views,$(HANDOFF_FAST_PARTITION)) $(HANDOFF_FAST_PARTITION)/final.odb \
                         $(addprefix $(HANDOFF_FAST_TOP)/final.,odb gds v)
 HANDOFF_DEPTH4_LAYOUTS := $(call partition_views,$(HANDOFF_DEPTH4_PARTITION)) $(HANDOFF_DEPTH4_PARTITION)/final.odb \
                           $(addprefix $(HANDOFF_DEPTH4_TOP)/final.,odb gds v)
+HANDOFF_1333_LAYOUTS := $(call partition_views,$(HANDOFF_1333_PARTITION)) $(HANDOFF_1333_PARTITION)/final.odb \
+                        $(addprefix $(HANDOFF_1333_TOP)/final.,odb gds v)
 ifeq ($(GRADE),)
 $(HANDOFF_FAST_LAYOUTS):
 	@echo "handoff: no $@, build it with make GRADE=fast"
 	@exit 1
 $(HANDOFF_DEPTH4_LAYOUTS):
 	@echo "handoff: no $@, build it with make GRADE=depth4"
+	@exit 1
+$(HANDOFF_1333_LAYOUTS):
+	@echo "handoff: no $@, build it with make GRADE=1333"
 	@exit 1
 endif
 
@@ -84,6 +98,7 @@ HANDOFF_VIEWS := $(BUILD)/handoff_views
 TOP_VIEWS := $(HANDOFF_VIEWS)/$(notdir $(HANDOFF_TOP))
 FAST_TOP_VIEWS := $(HANDOFF_VIEWS)/$(notdir $(HANDOFF_FAST_TOP))
 DEPTH4_TOP_VIEWS := $(HANDOFF_VIEWS)/$(notdir $(HANDOFF_DEPTH4_TOP))
+GRADE1333_TOP_VIEWS := $(HANDOFF_VIEWS)/$(notdir $(HANDOFF_1333_TOP))
 TOP_VIEW_INPUTS := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/corners.tcl $(FLOW_LIB) $(TOP_SDC) \
                    $(KIT)/files.txt $(TOP_FLOW)/abstract.tcl scripts/latency_bounds.py scripts/port_drive.tcl \
                    scripts/port_drive.py
@@ -127,15 +142,23 @@ $(DEPTH4_TOP_VIEWS)/tdc_top.lef: $(DEPTH4_TOP_VIEWS).inputs
 	$(call write_top_views,$(HANDOFF_DEPTH4_TOP),$(HANDOFF_DEPTH4_PARTITION)/views,$(@D),depth4,$(HANDOFF_DEPTH4_PERIOD))
 $(addprefix $(DEPTH4_TOP_VIEWS)/,$(filter-out tdc_top.lef,$(TOP_VIEW_FILES))): $(DEPTH4_TOP_VIEWS)/tdc_top.lef ;
 
-top-views: $(TOP_VIEWS)/tdc_top.lef $(FAST_TOP_VIEWS)/tdc_top.lef $(DEPTH4_TOP_VIEWS)/tdc_top.lef
+$(GRADE1333_TOP_VIEWS).inputs: $(HANDOFF_1333_TOP)/final.odb $(TOP_VIEW_INPUTS) $(TOP_FLOW)/1333.tcl \
+                                $(call without_wires,$(call partition_views,$(HANDOFF_1333_PARTITION)))
+$(GRADE1333_TOP_VIEWS)/tdc_top.lef: $(GRADE1333_TOP_VIEWS).inputs
+	$(call write_top_views,$(HANDOFF_1333_TOP),$(HANDOFF_1333_PARTITION)/views,$(@D),1333,$(HANDOFF_1333_PERIOD))
+$(addprefix $(GRADE1333_TOP_VIEWS)/,$(filter-out tdc_top.lef,$(TOP_VIEW_FILES))): $(GRADE1333_TOP_VIEWS)/tdc_top.lef ;
+
+top-views: $(TOP_VIEWS)/tdc_top.lef $(FAST_TOP_VIEWS)/tdc_top.lef $(DEPTH4_TOP_VIEWS)/tdc_top.lef \
+           $(GRADE1333_TOP_VIEWS)/tdc_top.lef
 
 # One folder a level and product, named as the product names the level,
 # with the GDS, the views and the netlist, the constraints of both modes and
 # a manifest of where they come from and of the FIFO depth. The views of the
-# 1.2 GHz grade and of the derivative are renamed in the folder. Each mode's
-# constraints are a short file that sets the product's period and reads the
-# shared file, copied beside it. The short file's comment names a grade for
-# every product, as in the released folders, so that theirs keep their bytes.
+# two faster grades and of the derivative are renamed in the folder. Each
+# mode's constraints are a short file that sets the product's period and
+# reads the shared file, copied beside it. The short file's comment names a
+# grade for every product, as in the released folders, so that theirs keep
+# their bytes.
 HANDOFF_INPUTS := $(wildcard constraints/tdc_partition/*.sdc constraints/tdc_top/*.sdc) scripts/manifest.py \
                   scripts/rename_views.py
 
@@ -197,6 +220,8 @@ $(HANDOFF_SOURCES)/tdc_partition_fast: SOURCE := $(HANDOFF_FAST_PARTITION)
 $(HANDOFF_SOURCES)/tdc_top_fast: SOURCE := $(HANDOFF_FAST_TOP) $(HANDOFF_FAST_PARTITION)
 $(HANDOFF_SOURCES)/tdc_partition_depth4: SOURCE := $(HANDOFF_DEPTH4_PARTITION)
 $(HANDOFF_SOURCES)/tdc_top_depth4: SOURCE := $(HANDOFF_DEPTH4_TOP) $(HANDOFF_DEPTH4_PARTITION)
+$(HANDOFF_SOURCES)/tdc_partition_1333: SOURCE := $(HANDOFF_1333_PARTITION)
+$(HANDOFF_SOURCES)/tdc_top_1333: SOURCE := $(HANDOFF_1333_TOP) $(HANDOFF_1333_PARTITION)
 
 $(HANDOFF)/tdc_partition/manifest.txt: $(call without_wires,$(call partition_views,$(HANDOFF_PARTITION))) $(HANDOFF_INPUTS) \
                                        $(HANDOFF_SOURCES)/tdc_partition $(HANDOFF_PACKAGE)
@@ -224,7 +249,17 @@ $(HANDOFF)/tdc_top_depth4/manifest.txt: $(call without_wires,$(addprefix $(DEPTH
                                         $(HANDOFF_SOURCES)/tdc_top_depth4 $(HANDOFF_DEPTH4_PACKAGE)
 	$(call hand_off_top,$(HANDOFF_DEPTH4_TOP),$(DEPTH4_TOP_VIEWS),$(HANDOFF_DEPTH4_PARTITION),$(HANDOFF_DEPTH4_PERIOD),$(HANDOFF_DEPTH4_REVISION),tdc_partition_depth4,$(HANDOFF_DEPTH4_PACKAGE))
 
-HANDOFF_FOLDERS := tdc_partition tdc_top tdc_partition_fast tdc_top_fast tdc_partition_depth4 tdc_top_depth4
+$(HANDOFF)/tdc_partition_1333/manifest.txt: $(call without_wires,$(call partition_views,$(HANDOFF_1333_PARTITION))) \
+                                            $(HANDOFF_INPUTS) $(HANDOFF_SOURCES)/tdc_partition_1333 $(HANDOFF_1333_PACKAGE)
+	$(call hand_off_partition,$(HANDOFF_1333_PARTITION),$(HANDOFF_1333_PERIOD),$(HANDOFF_1333_REVISION),$(HANDOFF_1333_PACKAGE))
+
+$(HANDOFF)/tdc_top_1333/manifest.txt: $(call without_wires,$(addprefix $(GRADE1333_TOP_VIEWS)/,$(TOP_VIEW_FILES))) \
+                                      $(HANDOFF_1333_TOP)/final.gds $(HANDOFF_1333_TOP)/final.v $(HANDOFF_INPUTS) \
+                                      $(HANDOFF_SOURCES)/tdc_top_1333 $(HANDOFF_1333_PACKAGE)
+	$(call hand_off_top,$(HANDOFF_1333_TOP),$(GRADE1333_TOP_VIEWS),$(HANDOFF_1333_PARTITION),$(HANDOFF_1333_PERIOD),$(HANDOFF_1333_REVISION),tdc_partition_1333,$(HANDOFF_1333_PACKAGE))
+
+HANDOFF_FOLDERS := tdc_partition tdc_top tdc_partition_fast tdc_top_fast tdc_partition_depth4 tdc_top_depth4 \
+                   tdc_partition_1333 tdc_top_1333
 
 # The products share module names, and the grades outline and pins, so
 # every hand-off runs the check of their names. Under GRADE the levels and
@@ -268,15 +303,19 @@ check-handoff-grades:
 	$(call read_back_sdc,tdc_top_fast,$(HANDOFF_FAST_PERIOD),$(HANDOFF_CHECKED)/tdc_partition_fast/tdc_partition_fast_ss.lib) \
 	$(call read_back_sdc,tdc_partition_depth4,$(HANDOFF_DEPTH4_PERIOD)) \
 	$(call read_back_sdc,tdc_top_depth4,$(HANDOFF_DEPTH4_PERIOD),$(HANDOFF_CHECKED)/tdc_partition_depth4/tdc_partition_depth4_ss.lib) \
+	$(call read_back_sdc,tdc_partition_1333,$(HANDOFF_1333_PERIOD)) \
+	$(call read_back_sdc,tdc_top_1333,$(HANDOFF_1333_PERIOD),$(HANDOFF_CHECKED)/tdc_partition_1333/tdc_partition_1333_ss.lib) \
 	if [ $$failed = 1 ]; then echo "check-handoff-grades: FAIL"; exit 1; fi; \
 	echo "check-handoff-grades: PASS"
 
 # The check must fail on a copy of the folders with a view of another
 # product in each: the 1.06 GHz partition's GDS in the fast and the
-# derivative's folders, a fast top that places a plain tdc_partition, a
-# derivative top that places tdc_partition_fast, a 1.06 GHz partition
-# abstract whose macro is tdc_partition_fast, fast constraints at 943 ps,
-# derivative constraints at 833 ps, and a derivative top of FIFO depth 8
+# derivative's folders and the fast partition's in the 1333 folder, a fast
+# top that places a plain tdc_partition, derivative and 1333 tops that
+# place tdc_partition_fast, a 1.06 GHz top that places tdc_partition_1333, a
+# 1.06 GHz partition abstract whose macro is tdc_partition_fast, fast
+# constraints at 943 ps, derivative and 1333 constraints at 833 ps, and a
+# derivative top of FIFO depth 8
 GRADE_CASE := $(CASES)/handoff_grades
 GRADE_FAULTS := "tdc_partition_fast.gds: top structure tdc_partition is a name of another product" \
                 "tdc_partition_fast.gds: no top structure tdc_partition_fast" \
@@ -290,7 +329,14 @@ GRADE_FAULTS := "tdc_partition_fast.gds: top structure tdc_partition is a name o
                 "tdc_top_depth4.v: instance of tdc_partition_fast is a name of another product" \
                 "tdc_partition_depth4/func.sdc: sets CORE_PERIOD to 833" \
                 "handoff sdc: tdc_partition_depth4: FAIL, func.sdc gives clk 833 ps" \
-                "FIFO depth differs within a product: tdc_partition_depth4 4, tdc_top_depth4 8"
+                "FIFO depth differs within a product: tdc_partition_depth4 4, tdc_top_depth4 8" \
+                "tdc_partition_1333.gds: top structure tdc_partition_fast is a name of another product" \
+                "tdc_partition_1333.gds: no top structure tdc_partition_1333" \
+                "tdc_partition_1333.gds differs from its sha1" \
+                "tdc_top_1333.v: instance of tdc_partition_fast is a name of another product" \
+                "tdc_top.v: instance of tdc_partition_1333 is a name of another product" \
+                "tdc_top_1333/func.sdc: sets CORE_PERIOD to 833" \
+                "handoff sdc: tdc_top_1333: FAIL, func.sdc gives clk 833 ps"
 
 test-check-handoff-grades:
 	$(call need,$(addprefix $(HANDOFF)/,$(addsuffix /manifest.txt,$(HANDOFF_FOLDERS))),test)
@@ -305,6 +351,10 @@ test-check-handoff-grades:
 	sed -i '0,/^ *tdc_partition_depth4 /s//  tdc_partition_fast /' $(GRADE_CASE)/tdc_top_depth4/tdc_top_depth4.v
 	sed -i 's/^set ::env(CORE_PERIOD) .*/set ::env(CORE_PERIOD) 833/' $(GRADE_CASE)/tdc_partition_depth4/func.sdc
 	sed -i 's/^\(fifo depth: *\)4$$/\18/' $(GRADE_CASE)/tdc_top_depth4/manifest.txt
+	cp $(HANDOFF)/tdc_partition_fast/tdc_partition_fast.gds $(GRADE_CASE)/tdc_partition_1333/tdc_partition_1333.gds
+	sed -i '0,/^ *tdc_partition_1333 /s//  tdc_partition_fast /' $(GRADE_CASE)/tdc_top_1333/tdc_top_1333.v
+	sed -i '0,/^ *tdc_partition /s//  tdc_partition_1333 /' $(GRADE_CASE)/tdc_top/tdc_top.v
+	sed -i 's/^set ::env(CORE_PERIOD) .*/set ::env(CORE_PERIOD) 833/' $(GRADE_CASE)/tdc_top_1333/func.sdc
 	$(call expect_failure,handoff_grades,check-handoff-grades HANDOFF_CHECKED=$(GRADE_CASE),^check-handoff-grades: FAIL)
 	for fault in $(GRADE_FAULTS); do \
 	    grep -q -- "$$fault" $(CASES)/handoff_grades.log || { echo "test: fault not reported: $$fault"; exit 1; }; \
@@ -320,6 +370,7 @@ test-check-handoff-grades:
 BOUNDARY ?= $(HANDOFF)/boundary
 BOUNDARY_FAST ?= $(HANDOFF)/boundary_fast
 BOUNDARY_DEPTH4 ?= $(HANDOFF)/boundary_depth4
+BOUNDARY_1333 ?= $(HANDOFF)/boundary_1333
 BOUNDARY_GRADE ?=
 BOUNDARY_LEVELS ?= tdc_partition tdc_top
 BOUNDARY_MODES ?= func shift
@@ -333,6 +384,8 @@ handoff-boundary: handoff
 	    CORE_PERIOD=$(HANDOFF_FAST_PERIOD)
 	$(CHECKS_MAKE) handoff-boundary-grade BOUNDARY=$(BOUNDARY_DEPTH4) BOUNDARY_GRADE=_depth4 \
 	    CORE_PERIOD=$(HANDOFF_DEPTH4_PERIOD)
+	$(CHECKS_MAKE) handoff-boundary-grade BOUNDARY=$(BOUNDARY_1333) BOUNDARY_GRADE=_1333 \
+	    CORE_PERIOD=$(HANDOFF_1333_PERIOD)
 
 handoff-boundary-grade:
 	@if [ -z "$(CORE_PERIOD)" ]; then echo "boundary timing: FAIL, set CORE_PERIOD to the product's period"; exit 1; fi

@@ -83,7 +83,7 @@ def main():
 
     # List the layouts and the views
     lines = [f"Hand-off views of {arguments.level}", ""]
-    lines.append(f"grade:      {1000 / arguments.period:.3g} GHz")
+    lines.append(f"grade:      {1000 / arguments.period:.4g} GHz")
     lines.append(f"period:     {arguments.period:g} ps (clk)")
     lines.append(f"revision:   {arguments.revision}")
     lines.append(f"fifo depth: {arguments.fifo_depth}")
