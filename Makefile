@@ -442,7 +442,7 @@ signoff-1333-top:
 	$(MAKE) long-runs-1333
 
 # Windows of 2^17 to 2^20 hits on the grade's RTL at its period
-long-runs-1333: $(GRADE1333_SOURCE)/patched
+long-runs-1333: $(BUILD)/grade1333/source/patched
 	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long_1333 $(THREADS) designs/tdc_top_1333.json
 
 # Touch every committed input of the built layouts of each product, and see

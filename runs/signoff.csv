@@ -16,6 +16,23 @@ tdc_partition,setup_slack_ns,0.064805
 tdc_partition,synth_cells,11193
 tdc_partition,timed_endpoints,21101
 tdc_partition,wire_length_um,92867.4
+tdc_partition_1333,bench_contended_latency_cycles,70
+tdc_partition_1333,bench_dropped_hits,0
+tdc_partition_1333,bench_latency_cycles,7
+tdc_partition_1333,bench_latency_spread_cycles,0
+tdc_partition_1333,bench_stamps_per_kcycle,1000
+tdc_partition_1333,cell_area_um2,2446.1
+tdc_partition_1333,core_area_um2,5163.42
+tdc_partition_1333,die_area_um2,5163.42
+tdc_partition_1333,excepted_endpoints,0
+tdc_partition_1333,exceptions,1
+tdc_partition_1333,hold_slack_ns,0.006485
+tdc_partition_1333,period_ns,0.75
+tdc_partition_1333,power_mw,74.3912
+tdc_partition_1333,setup_slack_ns,0.038659
+tdc_partition_1333,synth_cells,11614
+tdc_partition_1333,timed_endpoints,21101
+tdc_partition_1333,wire_length_um,94813.7
 tdc_partition_depth4,bench_contended_latency_cycles,38
 tdc_partition_depth4,bench_dropped_hits,0
 tdc_partition_depth4,bench_latency_cycles,7
@@ -85,6 +102,24 @@ tdc_top,setup_slack_ns,0.180639
 tdc_top,synth_cells,9366
 tdc_top,timed_endpoints,17928
 tdc_top,wire_length_um,147457
+tdc_top_1333,bench_contended_latency_cycles,70
+tdc_top_1333,bench_dropped_hits,0
+tdc_top_1333,bench_latency_cycles,7
+tdc_top_1333,bench_latency_spread_cycles,0
+tdc_top_1333,bench_stamps_per_kcycle,1000
+tdc_top_1333,cell_area_um2,2122.03
+tdc_top_1333,core_area_um2,68845.6
+tdc_top_1333,die_area_um2,68845.6
+tdc_top_1333,excepted_endpoints,4984
+tdc_top_1333,exceptions,14
+tdc_top_1333,hold_slack_ns,0.006302
+tdc_top_1333,max_delays_ns,10.75
+tdc_top_1333,period_ns,0.75
+tdc_top_1333,power_mw,133.784
+tdc_top_1333,setup_slack_ns,0.093331
+tdc_top_1333,synth_cells,9874
+tdc_top_1333,timed_endpoints,17928
+tdc_top_1333,wire_length_um,146097
 tdc_top_depth4,bench_contended_latency_cycles,38
 tdc_top_depth4,bench_dropped_hits,0
 tdc_top_depth4,bench_latency_cycles,7

@@ -22,10 +22,10 @@ report = "build/signoff/tdc_partition_1333/report.json"
 
 [power]
 # Each partition counts with its logic's power from the grade partition's
-# own run and 1.14 mW for each SRAM, as the specification assumes at
-# 1.2 GHz: 67.26 - 61.86 + 8 x 1.14 = 14.52 mW (record-5). make
+# own run and 1.26 mW for each SRAM, as the specification assumes at
+# 1.333 GHz: 74.39 - 68.56 + 8 x 1.26 = 15.92 mW (run grade1333-1). make
 # check-partition-power compares it with that run.
-macro_mw.tdc_partition = 15.94
+macro_mw.tdc_partition = 15.92
 
 # Modes at the grade's period, which the constraints read from CORE_PERIOD
 [[mode]]
