@@ -268,3 +268,73 @@ routes, had read 182.7, 358.9 and 188.7 ps of setup.
    * - partitions into the row stations
      - 195.7
      - 29.3
+
+The 1.333 GHz grade
+-------------------
+
+The 1.333 GHz grade runs ``clk`` at 750 ps on the same top floorplan, row
+stations and pin band. As for the 1.2 GHz grade, only the scan budgets in
+``func`` start from half the core period at the top's south pins, 375 ps, and
+the constraints derive them from the core period in the same way. The
+grade's own sign-off configuration holds the budgets below.
+
+.. list-table:: Budgets in ``func`` at 750 ps (ps, from the mean clock arrival)
+   :header-rows: 1
+
+   * - ports
+     - kind
+     - max
+     - min
+     - derivation of the maximum
+   * - ``rst_n``, ``partition_id``, ``epoch``, ``epoch_valid``, ``cfg_*``
+     - input
+     - 150
+     - 15
+     - as at 943 ps
+   * - ``hit_valid``, ``hit_phase``, ``hit_count_a``, ``hit_count_b``
+     - input
+     - 450
+     - -15
+     - as at 943 ps
+   * - ``ts_valid``, ``ts_data``, ``err_wrap``, ``err_drop``, ``ready``
+     - output
+     - 100
+     - -25
+     - as at 943 ps
+   * - ``scan_en``
+     - input
+     - 610
+     - 5
+     - 375 at the top pin + (35 + 324 um x 0.5) x 1.05 + 20 = 601.9
+   * - ``scan_in``
+     - input
+     - 480
+     - 15
+     - 375 at the top pin + (35 + 65 um x 0.5) x 1.05 + 30 = 475.9
+   * - ``scan_out``
+     - output
+     - 480
+     - -25
+     - as ``scan_in``, towards the top's south pins
+
+After the 30 ps of uncertainty the partition keeps 570 ps from a spine input
+pin to its register, 270 ps from a raw-hit pin to its register and 620 ps from
+a register to an output pin. The flat timing of both final levels, on the
+wires that the sign-off extracted (run grade1333-1), confirms them in the
+placed context of all eight partitions.
+
+.. list-table:: Worst flat slack across the partition edge at 750 ps, over all eight partitions (ps), run grade1333-1
+   :header-rows: 1
+
+   * - paths
+     - setup at SS
+     - hold at FF
+   * - raw-hit pins into the partitions
+     - 99.0
+     - 15.2
+   * - row stations into the partitions
+     - 312.3
+     - 33.8
+   * - partitions into the row stations
+     - 128.0
+     - 37.1

@@ -457,3 +457,126 @@ read-modify-write loop, from an SRAM's read data to its write data, and in
 ``func`` at FF the north bank into the ``ts_data`` pins. The worst hold at FF
 is an APB address input into the APB interface at 943 ps, and a scan path
 between two FIFO entries inside ``u_partition_w1`` at 833 ps.
+
+The 1.333 GHz grade
+-------------------
+
+The 1.333 GHz grade keeps the stations, the repeater rules and the latency of
+7 cycles at 750 ps. Its top is placed and routed anew, with the output bank's
+flops on SLVT and against the timestamp pins, and with the chains of the
+top's own flops ending next to their ``scan_out`` ports on the south edge
+rather than in the bank. The tables below come from the same flat timing,
+on the wires that the sign-off extracted, in run grade1333-1.
+
+.. bus-table 1333 begin
+
+.. Written by scripts/bus_table.py from the flat timing reports of run grade1333-1.
+
+.. list-table:: Flat worst slack by segment in ``func``, setup at SS and hold at FF (ps), run grade1333-1
+   :header-rows: 1
+
+   * - segment
+     - row 1, 750 ps
+     - row 2, 750 ps
+     - row 3, 750 ps
+     - row 4, 750 ps
+   * - south register to station, setup
+     - 309.2
+     - 385.2
+     - 414.6
+     - 378.0
+   * - south register to station, hold
+     - 15.1
+     - 11.0
+     - 16.1
+     - 14.6
+   * - station to south register, setup
+     - 391.8
+     - 463.5
+     - 548.1
+     - 571.6
+   * - station to south register, hold
+     - 15.7
+     - 14.5
+     - 8.4
+     - 10.8
+   * - station to north bank, setup
+     - 199.8
+     - 551.3
+     - 447.2
+     - 535.7
+   * - station to north bank, hold
+     - 8.6
+     - 9.8
+     - 26.9
+     - 25.7
+   * - station to west partition, setup
+     - 421.2
+     - 381.2
+     - 340.7
+     - 312.3
+   * - station to west partition, hold
+     - 42.2
+     - 48.2
+     - 40.7
+     - 34.9
+   * - west partition to station, setup
+     - 300.3
+     - 308.9
+     - 177.0
+     - 128.0
+   * - west partition to station, hold
+     - 45.4
+     - 43.9
+     - 42.7
+     - 43.0
+   * - raw-hit pins to west partition, setup
+     - 101.9
+     - 100.4
+     - 99.7
+     - 104.3
+   * - raw-hit pins to west partition, hold
+     - 19.3
+     - 21.6
+     - 20.0
+     - 15.2
+
+.. list-table:: North bank to the timestamp pins in ``func`` (ps), run grade1333-1
+   :header-rows: 1
+
+   * - figure
+     - 750 ps
+   * - setup at SS
+     - 100.7
+   * - hold at FF
+     - 17.6
+
+.. list-table:: Worst slack of the whole flat design (ps), run grade1333-1
+   :header-rows: 1
+
+   * - mode and corner
+     - setup, 750 ps
+     - hold, 750 ps
+   * - ``func`` SS
+     - 38.4
+     - 20.9
+   * - ``func`` FF
+     - 168.4
+     - 6.5
+   * - ``shift`` SS
+     - 4032.8
+     - 20.9
+   * - ``shift`` FF
+     - 4451.6
+     - 6.5
+
+.. bus-table 1333 end
+
+No clock offset was needed, so the bank is clocked with the tree and every
+segment into it keeps at least 199.8 ps of setup (row 1), where a bank
+advanced by 50 ps would have left about 85 ps. The timestamp pins keep
+100.7 ps of setup and the bank's paths to them 17.6 ps of hold at FF. Every
+other segment keeps at least 99.7 ps of setup, the raw hits being the
+closest, and 8.4 ps of hold. The worst setup in ``func`` at SS is again a
+partition's bin loop (+38.4 ps), and the worst hold at FF a path inside a
+partition (+6.5 ps).

@@ -829,10 +829,12 @@ the plan, the others while building it.
      - passes: on a full build of c3a718a every stage of the three products
        kept its outputs (39, 20 and 20 stages, 725 files unchanged); with one
        stage's last record deleted the check failed on that stage. On
-       release-8's tree the depth-8 products' stages were kept, the first
-       pass's question-mode make found work left (cause not traced), and the
+       release-8's tree the first pass's question-mode make found work left,
+       since a kept stage's one touch across a 4 ms tick of the file
+       system's clock left ``final.def`` older than ``final.odb``, and the
        derivative's synthesis records, written on the fresh build without
-       its source files, changed; fixed after the release commit
+       its file lists, changed. Both are fixed after the release commit: 0 of
+       30 passes failed, against 3 of 30 before (touched-inputs-1)
    * - DR-58
      - The proof that stands in for partition mutant 21
        (``tests/formal/fifo_entry_reset.sv``) assumes a depth of 8 and reads
@@ -844,8 +846,9 @@ the plan, the others while building it.
      - the ``mutants`` item of both derivative configurations
      - the derivative's draws left three survivors, the same mutants as
        revision 3's (the core reset synchronizer, the APB request condition
-       and a bin reset), whose proofs (proofs-1) read the base's RTL and were
-       not run on the derivative's; no FIFO mutant survived (record-6)
+       and a bin reset); no FIFO mutant survived (record-6). The proofs now
+       run on each product's tree, the FIFO entry's reported not applicable
+       at depth 4, and every other passes on the derivative's (proofs-2)
    * - DR-59
      - The scan chains are ordered anew after the clock tree. A chain whose
        last flop reached ``scan_out`` through an inverter was ended by moving
@@ -976,7 +979,7 @@ shot strobe (about +127 ps), 1.26 mW a SRAM, the partition's IR drop (about
 against 2.34 mW) and the port cycles of a pipelined bin loop showed no
 fault. In that loop the two-deep bypass covers a walk's first read, and no
 calibrator write meets a counted hit's P4 write on the one write port. The
-covering runs are being built, so the result column is still open.
+result column gives what the covering runs found.
 
 .. list-table::
    :header-rows: 1
@@ -1003,7 +1006,10 @@ covering runs are being built, so the result column is still open.
        hold at FF is stated.
      - the ``clocks`` and ``timing`` items of the grade top's sign-off; flat
        timing at FF on ``ts_*`` (``make GRADE=1333 flat-timing``)
-     - open: to be filled from run grade1333-1
+     - passes: no clock offset; the 328 bank flops on SLVT against the
+       pins and the top's chains ending at their ports gave ``ts_*`` +100.7 ps
+       of flat setup at SS and +17.6 ps of hold at FF, and the top's
+       ``clocks`` and ``slack`` items passed (run grade1333-1)
    * - DR-68
      - At 833 ps the bin loop is 12 gates, 9 of them already SLVT
        (+46.8 ps), and the calibrator's prefix sum is 17 full adders, nearly
@@ -1016,7 +1022,9 @@ covering runs are being built, so the result column is still open.
        restructured before any pipeline stage is added.
      - the grade partition's placed timing at SS on both loops, in run
        grade1333-1
-     - open: to be filled from run grade1333-1
+     - placed at SS: the bin loop +55.7 ps and the calibrator's center
+       +62.6 ps, against +47.5 and +55.2 ps on revision 3's RTL at 750 ps;
+       signed off at +38.7 ps (run grade1333-1)
    * - DR-69
      - The accumulator ``prefix <= prefix + sampled_count`` is a recurrence
        of one cycle, because a walk without hits reads one bin every cycle.
@@ -1031,7 +1039,9 @@ covering runs are being built, so the result column is still open.
        cycle.
      - the equivalence proof of the grade's RTL against revision 3's
        (``make GRADE=1333 grade-proof``); the testbench's calibration tests
-     - open: to be filled from run grade1333-1
+     - passes: ``grade-proof`` proves the synthesized partition equal to
+       revision 3's RTL, and ``test-grade-proof`` fails on a wrong carry; the
+       calibration tests pass at 750 ps (run grade1333-1)
    * - DR-70
      - The base outline holds 1,971 um2 of cells at 54%, 88 um2 above the
        1,883 um2 that synthesis gave at 833 ps. A P4 stage adds 248 flops a
@@ -1045,7 +1055,9 @@ covering runs are being built, so the result column is still open.
        reports the share.
      - the grade partition's floorplan check (``make GRADE=1333
        check-floorplan``) in CI, and its failing case above the 56% cap
-     - open: to be filled from run grade1333-1
+     - passes: 53.2% synthesized, no overflow at global routing of the
+       placed partition, and ``test-floorplan-cap`` fails at 57.2% (run
+       grade1333-1)
    * - DR-71
      - The testbench's verdict depends on the period. The reset sweep with
        seed 3 passed at 943 ps and failed at 833 ps on one RTL (run grade-1).
@@ -1057,9 +1069,10 @@ covering runs are being built, so the result column is still open.
      - CI runs the grade's own top bench at 750 ps on its patched tree.
        Independent steps run side by side, a step that leaves CI for ``make
        signoff`` is named, and CI is timed alone.
-     - CI step ``grade1333-function`` (the grade's top bench at 750 ps);
+     - CI step ``signoff-1333-function`` (the grade's top bench at 750 ps);
        CI's timing record
-     - open: to be filled from run grade1333-1
+     - passes: CI step ``signoff-1333-function`` runs the grade's bench at
+       750 ps; CI's time alone is in the README
    * - DR-72
      - The hold gap of 1.3 ps in DR-62 leaves out the 2.2 ps measured at the
        1.2 GHz grade's top, whose ECO read +4.4 ps and whose sign-off read
@@ -1069,13 +1082,15 @@ covering runs are being built, so the result column is still open.
        path is repaired at its cause.
      - the sign-off hold of each grade level beside the flow's final figure,
        in its run record
-     - open: to be filled from run grade1333-1
+     - partition: flow +5.3 ps, sign-off +6.5 ps; top: ECO +7.3 ps,
+       sign-off +6.3 ps (run grade1333-1)
    * - DR-73
      - After a 50 ps advance of the bank, row 1's station-to-bank segment
        keeps about 85 ps, not about 100 ps.
      - minor
      - The bus plan charges the bank's advance to the station-to-bank
        segments and gives row 1's about 85 ps.
-     - the 750 ps column of the bus plan (Long buses of the top, section
-       Flat slack by segment)
-     - open: to be filled from run grade1333-1
+     - the 750 ps tables of the bus plan (Long buses of the top, section
+       The 1.333 GHz grade)
+     - no advance was needed; row 1's station-to-bank segment keeps
+       +199.8 ps (run grade1333-1)

@@ -501,6 +501,52 @@ slack by segment) gives the flat slack of every segment in both grades.
    ``make revision3-pictures`` from the layout that run record-4 signed off
    and runs release-4 and release-6 rebuilt byte for byte.
 
+The 1.333 GHz grade
+-------------------
+
+The 1.333 GHz grade's top is laid out again with ``clk`` at 750 ps by the
+``top-*`` targets under ``GRADE=1333`` into ``build/tdc_top_1333``, on the
+grade partition's views, with the base's outline, die, row pitch, partition
+origins, keep-out, channels, bumps and pins (all 3,059 pins of its final DEF
+lie where the base's do). ``flow/tdc_top/1333.tcl`` gives the period, the
+hold margins of the 1.2 GHz grade and three settings for the output bank. At
+750 ps the ``ts_*`` outputs have 250 ps after the mean clock arrival and the
+uncertainty, and the chains' ``scan_out`` ports on the south edge 345 ps.
+The bank's 328 flops take ``SDFHx1_ASAP7_75t_SL`` (``bank_flop_master``),
+the strip that the placer keeps free along the spine's north edge shrinks
+from 21.6 um to 2.16 um (``north_clearance``), and the chains of the top's
+own flops end next to their ``scan_out`` ports (``scan_end_near_port``),
+ordered by nearest neighbour back from the port. Ordered from the last
+partition, as in the base, they ended in the bank, whose outputs then drove
+the chains' long wires as well as the pins. No clock offset of the bank is
+used, so the top lists no ``[[timing.offset]]``.
+
+.. list-table:: The 1.333 GHz grade's top (run grade1333-1)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock buffers, of them SLVT
+     - 113, 0
+   * - SLVT cells, share of the top's own cells
+     - 444 of 17,517, 2.5%, the 328 bank flops among them
+   * - skew at SS, sign-off's figure; clock power
+     - 12.8 ps; 2.03 mW
+   * - worst setup at SS and hold at FF, sign-off
+     - +93.3 ps, +6.3 ps
+   * - power on the workload, static drop
+     - 133.78 mW with each partition at 15.92 mW, 0.82%
+   * - flat worst slack in ``func``, setup at SS and hold at FF, on the
+       sign-off's extraction
+     - +38.4 ps, +6.5 ps; ``ts_*`` +100.7 ps and +17.6 ps
+
+.. figure:: images/tdc_top_1333.png
+
+   The 1.333 GHz grade's top as laid out in run grade1333-1, drawn by
+   ``make GRADE=1333 top-picture`` with the colours of the base's picture.
+   The output bank's flops (green) stand at the north edge against the
+   timestamp pins.
+
 The FIFO-depth-4 derivative
 ---------------------------
 

@@ -3,7 +3,8 @@ Integrating tdc_top
 
 ``tdc_top`` is a hard block for ASAP7 that takes the raw hits of 64 TDC
 channels and sends 40-bit timestamps north to the time-of-flight histogram
-engine, at a core clock of 1.06 GHz (943 ps) or, in the 1.2 GHz grade, 833 ps.
+engine, at a core clock of 1.06 GHz (943 ps) or, in the 1.2 GHz and 1.333 GHz
+grades, 833 ps and 750 ps.
 It holds eight copies of the hardened partition ``tdc_partition`` in two
 columns, the spine between them and a south block with the APB registers. You
 place it as one block with its LEF abstract and time it with its Liberty
@@ -1066,13 +1067,17 @@ reports passed, the two grades' with release-6's figures. The per-pin tables abo
 Speed grades
 ------------
 
-Revision 3 comes in two speed grades. The 1.06 GHz grade is release 1.3's
+Revision 3 comes in three speed grades. The 1.06 GHz grade is release 1.3's
 layouts, with ``clk`` at 943 ps. The 1.2 GHz grade is the same revision laid
-out again from the same sources with ``clk`` at 833 ps. Both have the same
-function, ``ID`` (0x7DC0_0003), ports, outline, keep-out, power grid and
-bumps. No partition pin moved in the 1.2 GHz grade: all 424 pins of its
-partition and all 3,059 pins of its top lie where the 1.06 GHz grade has
-them, so the pin tables above hold for both grades.
+out again from the same sources with ``clk`` at 833 ps, and the 1.333 GHz
+grade with ``clk`` at 750 ps from the same sources with two changes of logic
+between registers, which an equivalence proof shows equal to revision 3. All
+three have the same function, ``ID`` (0x7DC0_0003), ports, outline, keep-out,
+power grid and bumps. No pin moved in either faster grade: all 424 pins of
+each partition and all 3,059 pins of each top lie where the 1.06 GHz grade
+has them (the 1.333 GHz grade's partition abstract is equal to the base's,
+and its top's pins were compared with the base's DEF), so the pin tables
+above hold for every grade.
 
 .. list-table:: What differs in ``func``
    :header-rows: 1
@@ -1080,25 +1085,31 @@ them, so the pin tables above hold for both grades.
    * - figure
      - 1.06 GHz
      - 1.2 GHz
+     - 1.333 GHz
    * - ``clk`` period
      - 943 ps
      - 833 ps
+     - 750 ps
    * - bound of ``rst_n``, and of the paths between ``clk`` and
        ``apb_pclk``
      - 943 ps
      - 833 ps
+     - 750 ps
    * - budgets of ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``
      - 471.5 ps
      - 416.5 ps
+     - 375 ps
 
 Every other budget, the uncertainty, the derates, ``apb_pclk`` and the whole
-``shift`` mode are the same in both grades, because they are absolute times or
-bound to ``apb_pclk`` and the 10 ns test clocks. Cycle counts, the latency of
-7 cycles among them, are the same too, and the interface document gives each
-figure in time for both grades.
+``shift`` mode are the same in every grade, because they are absolute times or
+bound to ``apb_pclk`` and the 10 ns test clocks. At 750 ps the raw hits'
+380 ps, the shot strobe's 420 ps and the timestamps' 470 ps leave 340, 300
+and 250 ps after the 30 ps of uncertainty, and APB keeps half of its 10 ns.
+Cycle counts, the latency of 7 cycles among them, are the same too, and the
+interface document gives each figure in time for every grade.
 
-Both grades share outline and pins, so a view of one grade would place and
-link where the other's is meant. Each grade is therefore handed off in
+The grades share outline and pins, so a view of one grade would place and
+link where another's is meant. Each grade is therefore handed off in
 folders and under names of its own (see `Views`_).
 
 Sign-off and flat timing

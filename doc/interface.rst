@@ -23,7 +23,8 @@ All ports except the APB group are synchronous to ``clk``.
      - in
      - 1
      - south
-     - core clock, 943 ps (1.06 GHz grade) or 833 ps (1.2 GHz grade)
+     - core clock, 943 ps (1.06 GHz grade), 833 ps (1.2 GHz grade) or 750 ps
+       (1.333 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -158,31 +159,37 @@ timestamps to be unique.
      - cycles
      - 1.06 GHz grade (943 ps)
      - 1.2 GHz grade (833 ps)
+     - 1.333 GHz grade (750 ps)
    * - one coarse count
      - 1
      - 943 ps
      - 833 ps
+     - 750 ps
    * - one fine bin
      - 1/32
      - 29.5 ps
      - 26.0 ps
+     - 23.4 ps
    * - one unit of fine time
      - 2^-16
      - 14.4 fs
      - 12.7 fs
+     - 11.4 fs
    * - coarse time range, longest shot
      - 2^18
      - 247 us
      - 218 us
+     - 197 us
 
 A hit presented in cycle *n* has the coarse time of its own ring period,
 (*n* - *s* - 3) where ``shot_strobe`` was high in cycle *s*. Without contention
 its timestamp is on the north pins in cycle *n* + 7 (7 cycles, 6.60 ns at
-1.06 GHz and 5.83 ns at 1.2 GHz), the same for all 64 channels. With
+1.06 GHz, 5.83 ns at 1.2 GHz and 5.25 ns at 1.333 GHz), the same for all 64
+channels. With
 contention the timestamp appears no later than cycle
 *n* + 8 x ``FIFO_DEPTH`` + 6 (*n* + 70). The histogram engine can close a shot
 70 cycles after the last hit that it accepts for it, which is 66.0 ns at
-1.06 GHz and 58.3 ns at 1.2 GHz. ``ts_data`` is 0 whenever ``ts_valid`` is 0.
+1.06 GHz, 58.3 ns at 1.2 GHz and 52.5 ns at 1.333 GHz. ``ts_data`` is 0 whenever ``ts_valid`` is 0.
 The timestamps of one channel leave in the order of its hits; timestamps of
 different channels in one partition leave in the merge's round-robin order.
 
@@ -355,7 +362,9 @@ same way, whatever its wrap check gives.
 The 1.2 GHz grade is revision 3 built for ``clk`` at 833 ps. Its ports,
 registers and outcomes are those of revision 3, and only the figures given in
 time differ (see `Timestamps`_). Its levels are handed off as
-``tdc_partition_fast`` and ``tdc_top_fast``.
+``tdc_partition_fast`` and ``tdc_top_fast``. The 1.333 GHz grade is revision
+3 built for ``clk`` at 750 ps, likewise, and is handed off as
+``tdc_partition_1333`` and ``tdc_top_1333``.
 
 The depth-4 derivative runs ``clk`` at 943 ps. Each channel sustains one hit
 every 8 cycles, as in every revision. A hit that finds its FIFO full and not

@@ -1031,6 +1031,69 @@ depth4-1).
    pairs keep their places at a quarter and three quarters of the width, and
    the spine pin band on the west edge ends 43 um below the north edge.
 
+The 1.333 GHz grade
+-------------------
+
+The 1.333 GHz grade is revision 3 laid out again with ``clk`` at 750 ps
+(``make GRADE=1333 finish views gds``, or ``make 1333-layouts`` for both
+levels) from a tree of its own, revision 3's with ``eco/grade1333.patch``,
+into ``build/tdc_partition_1333``. The patch changes logic between registers
+only. The bin update increments the memory's word and the bypassed word side
+by side, in four groups of six bits that each take the carry into them, and
+selects after the increment, so the bypass select leaves the read-modify-write
+loop. The calibrator adds its prefix through a parallel prefix of carries,
+tests the center's saturation against a mask decoded from the window
+exponent, and takes the picked channel's exponent through its one-hot grant.
+``make GRADE=1333 grade-proof`` proves the synthesized partition, without its
+scan outputs, equal to revision 3's RTL, and ``test-grade-proof`` sees the
+proof fail on a copy whose carry enters each group one bit early.
+
+.. list-table:: Settings of the grade that differ from the base's
+   :header-rows: 1
+
+   * - setting
+     - 1.06 GHz
+     - 1.333 GHz
+   * - ``core_period``
+     - 943 ps (the constraints' default)
+     - 750 ps
+   * - ``core_outline``, ``outline_share_cap``
+     - none, derived from synthesis at 52%
+     - 80.352 x 64.26 um, the base's; at most 56% synthesized
+   * - ``hold_margin``, ``eco_hold_margin``
+     - 5 ps, 5 ps
+     - 8 ps, 7 ps
+   * - ``hold_setup_margin``
+     - none
+     - 80 ps
+   * - ``routed_clock_band``, ``routed_clock_rounds``
+     - none
+     - 4 ps, 4 rounds
+
+Synthesis at 750 ps gives 11,614 cells, a share of 53.2% of the base's
+outline, within the grade's cap of 56% (``make GRADE=1333
+test-floorplan-cap`` sees the check fail at 57.2%, on the netlist with two
+more SRAMs). At 40 ps of ``hold_setup_margin`` the clock stage's hold repair
+put two buffers (53 ps) on the bin loop's last net into the SRAM's write data,
+for the short path from the calibrator's write enable. At 80 ps the hold
+cells go onto that short branch, and the loop keeps its slack.
+
+The tree is built with the base's settings and then balanced again in the ECO
+on the routed, extracted wires (``balance_routed_clock`` in
+``flow/tdc_partition/clock_balance.tcl``): a leaf whose last register is more
+than 4 ps after the mean arrival at SS gets its buffer, then its clock gate,
+on SLVT, and an early leaf gets its buffer one size down. SLVT cells share the
+LVT cells' footprint and pins, so only the resized leaves' nets are routed
+again with the ECO's. The sign-off's skew at SS fell from 17.7 ps to 10.3 ps,
+against the aim of 9.5 ps, which stays open in ``signoff/pending``. The raw
+hits' capture flops sit on the earliest leaves, and a later clock there costs
+their input hold (run grade1333-1).
+
+.. figure:: images/tdc_partition_1333.png
+
+   The 1.333 GHz grade's partition as laid out in run grade1333-1, drawn by
+   ``make GRADE=1333 picture`` with the colours of the base's picture.
+
 Sign-off
 --------
 

@@ -624,3 +624,25 @@ decided something is in this folder under the run's name.
      - not run
      - not run
      - :doc:`touched-inputs-1`
+   * - grade1333-mutants
+     - ``tdc_partition_1333`` (unit bench of the bin update)
+     - work tree on b9d185c
+     - the bin update's unit bench counts bins to 2^20 by the memory and by the bypass; 208 variants of the grade's incrementer, 169 killed, 39 listed as unable to change bits 20:0 or only past 2^20; the draw's three survivors killed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`grade1333-mutants`
+   * - grade1333-1
+     - ``tdc_partition_1333``, ``tdc_top_1333``
+     - work tree on 97dfb4c to 0706e50
+     - whole sign-off with ``--record``, SIGNOFF PASS at both levels; own checks
+     - +38.7 / +93.3
+     - 0.0
+     - +6.5 / +6.3
+     - 0
+     - 0 judged markers
+     - 2446.1 / 2122.0
+     - :doc:`grade1333-1`

@@ -90,7 +90,10 @@ def main():
     parser.add_argument("--doc", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--grade", nargs=2, action="append", metavar=("NAME", "DIR"), required=True)
+    parser.add_argument("--block", default="", help="name of the marked block to write, for a document with several")
     args = parser.parse_args()
+    begin = f".. bus-table {args.block} begin" if args.block else BEGIN
+    end_mark = f".. bus-table {args.block} end" if args.block else END
     grades = []
     for name, folder in args.grade:
         reports = {(mode, corner): read_report(os.path.join(folder, f"{mode}_{corner}.tsv"))
@@ -98,12 +101,12 @@ def main():
         grades.append((name, reports))
     with open(args.doc) as handle:
         text = handle.read().split("\n")
-    if text.count(BEGIN) != 1 or text.count(END) != 1:
-        sys.exit(f"bus table: {args.doc} needs one '{BEGIN}' and one '{END}' line")
-    start, end = text.index(BEGIN), text.index(END)
+    if text.count(begin) != 1 or text.count(end_mark) != 1:
+        sys.exit(f"bus table: {args.doc} needs one '{begin}' and one '{end_mark}' line")
+    start, end = text.index(begin), text.index(end_mark)
     if end < start:
-        sys.exit(f"bus table: '{END}' comes before '{BEGIN}' in {args.doc}")
-    generated = [BEGIN, "", f".. Written by scripts/bus_table.py from the flat timing reports of run {args.run}.", ""]
+        sys.exit(f"bus table: '{end_mark}' comes before '{begin}' in {args.doc}")
+    generated = [begin, "", f".. Written by scripts/bus_table.py from the flat timing reports of run {args.run}.", ""]
     text[start:end] = generated + build(grades, args.run) + [""]
     with open(args.doc, "w") as handle:
         handle.write("\n".join(text))
