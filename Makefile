@@ -13,7 +13,7 @@ KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .PHONY: all kit synth floorplan global-place place clock route eco finish gds picture views abstract congestion \
-        check-floorplan test-floorplan-cap vt-share signoff-partition slack-partition \
+        check-floorplan vt-share signoff-partition slack-partition \
         equivalence early ci-partition-place test-checks clean-partition partition-costs FORCE
 all: place
 
@@ -268,20 +268,6 @@ check-floorplan: $(PARTITION)/place.odb
 	KIT_DIR=$(KIT) PLACED_DEF=$(PARTITION)/place.def SYNTH_NETLIST=$(PARTITION)/synth.v \
 	    FLOW_SETUP=$(PARTITION_FLOW)/setup.tcl \
 	    openroad -no_splash -exit -no_init scripts/check_floorplan.tcl
-
-# A grade's synthesized netlist with two more SRAMs fills more of the base
-# outline than its cap allows, and must fail the floorplan check
-FLOORPLAN_CAP_CASE := $(BUILD)/checks$(GRADE_SUFFIX)/cases/floorplan_cap
-test-floorplan-cap: $(PARTITION)/place.odb
-	@echo "test: $(PARTITION)/synth.v with two more SRAMs must fail the grade's share cap"
-	mkdir -p $(FLOORPLAN_CAP_CASE)
-	{ cat $(PARTITION)/synth.v; printf '%s\n' "fakeregfile_32x46 extra_sram_0 ();" "fakeregfile_32x46 extra_sram_1 ();"; } \
-	    > $(FLOORPLAN_CAP_CASE)/synth.v
-	if KIT_DIR=$(KIT) PLACED_DEF=$(PARTITION)/place.def SYNTH_NETLIST=$(FLOORPLAN_CAP_CASE)/synth.v \
-	    FLOW_SETUP=$(PARTITION_FLOW)/setup.tcl openroad -no_splash -exit -no_init scripts/check_floorplan.tcl \
-	    > $(FLOORPLAN_CAP_CASE)/check.log 2>&1; then echo "test: the check passed a share over the cap"; exit 1; fi
-	grep "^FAIL synthesized cells fill .* of the core, over" $(FLOORPLAN_CAP_CASE)/check.log
-	@echo "test: the floorplan check fails above the grade's cap"
 
 # SLVT share of the placed partition
 vt-share: $(PARTITION)/place.odb

@@ -468,7 +468,8 @@ the clock (about 0.67% in the partition and 0.65% in the top, against 1% and
        or 5.0% more cell area than the base), and reports the share against
        52%.
      - ``make GRADE=fast check-floorplan`` in CI and on the final layout;
-       its cases in ``test-checks`` (the derived outline, one SRAM more);
+       its cases in ``test-checks`` (the derived outline, and since the
+       1.333 GHz grade two SRAMs more);
        the ``die_area_um2`` goals of both grade configurations
      - passes: the base's outline and a share of 52.3% on the grade's final
        layout (release-6) and placed layout (CI on 0ebd489); both cases fail
@@ -1056,7 +1057,7 @@ result column gives what the covering runs found.
      - the grade partition's floorplan check (``make GRADE=1333
        check-floorplan``) in CI, and its failing case above the 56% cap
      - passes: 53.2% synthesized, no overflow at global routing of the
-       placed partition, and ``test-floorplan-cap`` fails at 57.2% (run
+       placed partition, and the grade share case of ``test-checks`` fails at 57.2% (run
        grade1333-1)
    * - DR-71
      - The testbench's verdict depends on the period. The reset sweep with

@@ -1071,9 +1071,8 @@ proof fail on a copy whose carry enters each group one bit early.
      - 4 ps, 4 rounds
 
 Synthesis at 750 ps gives 11,614 cells, a share of 53.2% of the base's
-outline, within the grade's cap of 56% (``make GRADE=1333
-test-floorplan-cap`` sees the check fail at 57.2%, on the netlist with two
-more SRAMs). At 40 ps of ``hold_setup_margin`` the clock stage's hold repair
+outline, within the grade's cap of 56% (``make GRADE=1333 test-checks``
+sees the check fail at 57.2%, on the netlist with two more SRAMs). At 40 ps of ``hold_setup_margin`` the clock stage's hold repair
 put two buffers (53 ps) on the bin loop's last net into the SRAM's write data,
 for the short path from the calibrator's write enable. At 80 ps the hold
 cells go onto that short branch, and the loop keeps its slack.

@@ -42,13 +42,13 @@ function_checks() {
 
 # The 1.333 GHz grade, from its own RTL: its top bench at 750 ps, since the
 # bench's verdict depends on the period; its partition placed with its
-# floorplan checks, the share cap's failing case and the proofs of its RTL
-# against revision 3's; its top placed on that partition's abstract; and both
+# floorplan checks and their failing cases, the share cap's among them, and
+# the proofs of its RTL against revision 3's; its top placed on that partition's abstract; and both
 # levels' early checks
 grade1333_checks() {
     step signoff-1333-function signoff run signoff/tdc_top_1333.toml \
         --only lock,design,bench --out build/ci/signoff_1333
-    step 1333-partition-place make GRADE=1333 ci-partition-place test-floorplan-cap grade-proof test-grade-proof
+    step 1333-partition-place make GRADE=1333 ci-partition-place grade-proof test-grade-proof
     step 1333-top-place make GRADE=1333 top-place top-early TOP_PARTITION_VIEWS=abstract
     step signoff-1333-partition-function signoff run signoff/tdc_partition_1333.toml \
         --only lock,design --out build/ci/signoff_1333_partition

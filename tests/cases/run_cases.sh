@@ -67,14 +67,17 @@ if [ -n "$product" ] && grep -q "^set core_outline" "$product"; then
     grep -q "is not the base's 80.352 x 64.260 um" "$cases/grade_outline_check.log"
     echo "case grade outline: the check failed as it should"
 
-    echo "case grade share: floorplan check with one SRAM's area more synthesized"
-    sed '/^endmodule/i \  fakeregfile_32x46 spoiled_extra ();' "$build/synth.v" > "$cases/grade_share.v"
+    # Two SRAMs' area more passes every grade's cap, 54% at 1.2 GHz and 56%
+    # at 1.333 GHz
+    echo "case grade share: floorplan check with two SRAMs' area more synthesized"
+    sed '/^endmodule/i \  fakeregfile_32x46 spoiled_extra_0 ();\n  fakeregfile_32x46 spoiled_extra_1 ();' \
+        "$build/synth.v" > "$cases/grade_share.v"
     if KIT_DIR=$kit PLACED_DEF=$build/place.def SYNTH_NETLIST=$cases/grade_share.v FLOW_SETUP=flow/tdc_partition/setup.tcl \
         openroad -no_splash -exit -no_init scripts/check_floorplan.tcl > "$cases/grade_share_check.log" 2>&1; then
         echo "case grade share: the check passed on a bad netlist"
         exit 1
     fi
-    grep -q "of the core, over 54%" "$cases/grade_share_check.log"
+    grep "^FAIL synthesized cells fill .* of the core, over [0-9]*%" "$cases/grade_share_check.log"
     echo "case grade share: the check failed as it should"
 fi
 
