@@ -9,6 +9,32 @@ handoff handoff-boundary`` on the same layouts, and every figure below names
 the run that made it. The products handed off now and their present figures
 are in the README.
 
+After release 1.5
+-----------------
+
+Work toward release 1.6 adds the 1.333 GHz grade of revision 3
+(``tdc_partition_1333``, ``tdc_top_1333``, 750 ps), with a patch of its own
+that changes only logic between registers and is proved equal to revision 3.
+Both of its levels passed the whole sign-off in development runs with
+``--record`` and its own checks (run grade1333-1); its release run is still to
+come. Beside it:
+
+* The partition's clock stage is proved equal to the RTL after it orders the
+  scan chains anew, before routing starts (DR-59).
+* The mutant proofs run on each product's source tree (run proofs-2).
+* The cause of the touched-inputs miss after release-8 was found and fixed: a
+  kept stage's single touch across a tick of the file system's clock (run
+  touched-inputs-1).
+* The derivative's record says which paths take its top's 337 hold cells
+  (run record-6).
+* Release 1.5's two final layouts joined the released-layouts digest, which
+  now covers 18 files.
+* CI runs the grade in a fourth chain beside the others and leaves the base
+  top's coverage and mutants to ``make signoff``. On a clean clone of
+  da0e440 with an empty home, alone on the machine, it passed 23 steps in
+  580 s with a peak of 14.2 GB. Its run on b51d18e failed one step, since the
+  grade share's failing case added too little area for the grade's cap.
+
 Release 1.5
 -----------
 
