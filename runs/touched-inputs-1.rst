@@ -99,3 +99,15 @@ because it is the only failure that these passes showed, and it behaves as
 that pass did. The pass was not run on any other file system or clock tick.
 The 1.333 GHz grade, the hand-off views (whose stage is kept the same way)
 and CI were not run.
+
+On main with the 1.333 GHz grade
+--------------------------------
+
+A pass on the development tree of commit 78939d9, with every product built,
+first found the clock stage's proof run again: it was a file target that
+followed the clock database's time, and a kept clock stage touches that
+database. The proof now keeps its result while the record of its inputs is
+that of its last pass, as a stage does. The next pass kept every stage of
+the four products (40, 21, 21 and 21 stages) and left 7,520 files unchanged
+in content, in 52 s, and ``make check-released-layouts`` found 18 of 18
+files as released.

@@ -7,23 +7,29 @@ CLOCK_PROOF_ODB ?= $(PARTITION)/clock.odb
 CLOCK_PROOF ?= $(PARTITION)/clock_proof
 CLOCK_PROOF_TAPS := $(shell sed -n 's/^set tap_master //p' $(PARTITION_FLOW)/setup.tcl)
 
-.PHONY: clock-proof test-clock-proof clock-proof-case
+.PHONY: clock-proof clock-proof-run test-clock-proof clock-proof-case
 
 clock-proof: $(CLOCK_PROOF)/passed
 
 # Routing starts only on a clock stage whose proof passed
 $(PARTITION)/route.odb: | $(PARTITION)/clock_proof/passed
 
-$(CLOCK_PROOF)/passed: $(CLOCK_PROOF_ODB)
+# The proof is kept, as a stage is, while the record of its inputs is that of
+# its last pass
+$(CLOCK_PROOF).inputs: $(CLOCK_PROOF_ODB) $(PARTITION_RTL) $(PRODUCT_TREE) scripts/clock_netlist.tcl tools/tools.mk
+$(CLOCK_PROOF)/passed: $(CLOCK_PROOF).inputs
+	$(call stage_kept,$(CLOCK_PROOF),$@) || { rm -f $@ && \
+	    $(MAKE) --no-print-directory clock-proof-run CLOCK_PROOF_ODB=$(CLOCK_PROOF_ODB) CLOCK_PROOF=$(CLOCK_PROOF) && \
+	    touch $@ && $(call stage_done,$(CLOCK_PROOF)); }
+
+clock-proof-run:
 	@echo "clock proof: writing the netlist of $(CLOCK_PROOF_ODB)"
-	rm -f $@
 	mkdir -p $(CLOCK_PROOF)
 	CLOCK_ODB=$(CLOCK_PROOF_ODB) NETLIST=$(CLOCK_PROOF)/clock_proof.v REMOVE_CELLS=$(CLOCK_PROOF_TAPS) \
 	    STRIP_PORTS='scan_out*' $(PLACE_ROUTE) scripts/clock_netlist.tcl > $(CLOCK_PROOF)/netlist.log 2>&1 || \
 	    { tail -5 $(CLOCK_PROOF)/netlist.log; exit 1; }
 	$(call prove_equal,tdc_partition,$(PARTITION_RTL),$(PARTITION)/synth_stages,$(CLOCK_PROOF)/clock_proof.v,$(CLOCK_PROOF)/equivalence)
 	@echo "clock proof: $(CLOCK_PROOF_ODB) is equal to $(PARTITION_RTL)"
-	touch $@
 
 # The proof must fail on the derivative's clock stage run again with the
 # chains' former ending, which gave the new last flop the input of the first
