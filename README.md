@@ -43,7 +43,7 @@ figures, and [runs](runs/runs.rst) lists every run.
 | contended latency | an interface number | 70 cycles (8 x FIFO_DEPTH + 6), 66.0 ns | 70 cycles, 58.3 ns | 38 cycles, 35.8 ns | 70 cycles, 52.5 ns | release-6, bench `workload` |
 | cells: partition; top's own | about 11,200 (limit 22,400), the derivative 9,300 (18,600), 8 SRAMs; about 9,400 (18,800) | 11,187 synthesized (layout the base's 11,193), 13,899 placed; 9,365, 16,867; with 234 and 260 spares | 11,245, 13,803; 9,327, 16,740 | 8,996, 11,179; 9,367, 16,949 | 11,614, 14,319; 9,874, 17,517 | release-6 |
 | whole design | first estimate about 206,000 cells, planned about 99,000 at depth 8; 64 SRAMs | 98,861 (8 x 11,187 + 9,365) | 99,287 (8 x 11,245 + 9,327) | 81,335 (8 x 8,996 + 9,367) | 102,786 (8 x 11,614 + 9,874) | release-6 |
-| partition outline, use | 5:4 wide, 52% synthesized (grades at most 54% and 56%), at most 5,200 um2; the derivative 4,500 um2 | 80.352 x 64.26 um (5,163.4 um2), 52.2% synthesized, 63.1% routed | the same, 52.3%, 63.1% | 73.44 x 58.32 um (4,283.0 um2), 52.2%, 62.3% | the same, 53.2% synthesized (cap 56%) | release-6, floorplan checks |
+| partition outline, use | 5:4 wide, 52% synthesized (grades at most 54% and 56%), at most 5,200 um2; the derivative 4,500 um2 | 80.352 x 64.26 um (5,163.4 um2), 52.2% synthesized, 63.1% routed | the same, 52.3%, 63.1% | 73.44 x 58.32 um (4,283.0 um2), 52.2%, 62.3% | the same, 53.2% synthesized (cap 56%), 63.9% routed | release-6, floorplan checks |
 | top die, keep-out, channels | about 3:2 tall, at most 69,000 um2 (the derivative 62,000 um2); 40 um keep-out by row 3; channels at most 12 um | 214.272 x 321.3 um (68,846 um2); keep-out y = 119.3 to 159.3 um, only M7 across; channels 11.34 um | the same, every pin where the base has it | 200.448 x 295.92 um (59,317 um2); keep-out y = 106.88 to 146.88 um, only M7 across, 3.08 um above row 3's spine pins; channels 10.8 um | the same, every pin where the base has it | release-6, top floorplan check |
 | SLVT share; hold cells | at most 35%; stated | partition 1.3% (179 cells), 682; top's own 0.7% (116), 27 | 1.9% (266), 550; 1.0% (161), 34 | 1.7% (189), 449; 0.3% (46), 337 | 2.3% (331), 842; 2.5% (444, the 328 bank flops among them), 141 | release-6, own check |
 | clock tree | partition at most 254 buffers, 100 SLVT, 12 ps skew, 1.86 mW (1.2 GHz 10.6 ps, 2.11 mW; 1.333 GHz 9.5 ps, 2.34 mW); top stated | partition 355 buffers, 0 SLVT, 15.8 ps at SS, 1.71 mW; top 130, 0, 17.1 ps, 1.52 mW | 322, 0, 22.0 ps, 1.92 mW; top 159, 0, 23.7 ps, 1.83 mW | 176, 0, 9.1 ps, 1.61 mW (every aim met); top 101, 0, 8.0 ps, 1.53 mW | 229, 28 SLVT, 10.3 ps at SS, 2.00 mW; top 113, 0, 12.8 ps, 2.03 mW | release-6; depth-8 partition buffers, skew missed (`signoff/pending`) |
@@ -82,7 +82,7 @@ stands.
 * A base configuration's `signoff run` started by hand times at the shell's `CORE_PERIOD` (make clears it without `GRADE`).
 * The kit has no LVS deck and no antenna rules, so LVS traces the metal to the cells' pins without device extraction.
 * DRC runs the kit's 258 rules on sample windows and does not judge rules that stock blocks break too.
-* CI took 580 s for 23 steps alone on the machine (clean clone of da0e440, empty HOME), and was not timed beside a sign-off run.
+* CI took 559 s for 23 steps alone on the machine (clean clone of 2d6faae, empty HOME), and was not timed beside a sign-off run.
 
 ## Building
 
@@ -119,7 +119,7 @@ Views).
 
 Peak memory (the machine has 47 GB):
 
-* `make ci`: 14.2 GB (da0e440, alone).
+* `make ci`: 16.3 GB (2d6faae, alone).
 * a top's `signoff run`: 17.5 GB (run grade1333-1); three at once beside CI ran out of memory (run release-4).
 * `make signoff`: not measured as a whole (one top's sign-off at a time); beside CI it ran out of memory (run release-7).
 * layout stages and own checks: under 2 GB each.
