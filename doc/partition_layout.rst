@@ -1086,7 +1086,10 @@ LVT cells' footprint and pins, so only the resized leaves' nets are routed
 again with the ECO's. The sign-off's skew at SS fell from 17.7 ps to 10.3 ps,
 against the aim of 9.5 ps, which stays open in ``signoff/pending``. The raw
 hits' capture flops sit on the earliest leaves, and a later clock there costs
-their input hold (run grade1333-1).
+their input hold. Sizing every buffer of the tree toward the mean read 9.7 ps
+with that hold under the flow's margins, and 10.2 ps once a second repair
+had mended it, since the sizing fitted the flow's clock wires (run
+grade1333-1).
 
 .. figure:: images/tdc_partition_1333.png
 

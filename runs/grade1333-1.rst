@@ -92,12 +92,23 @@ corner.
      - 11.1
      - 12.6
      - +37.5, +6.4
+   * - every buffer sized toward the mean at SS, three passes, and the ECO's
+       repair run again with hold cells kept off 40 ps of setup
+     - 10.2
+     - 10.5
+     - 12.7
+     - +37.0, +5.6
 
 The sizing of every buffer came nearest the aim at SS, but it moved the
 earliest leaves, the raw hits' capture flops, up to 15 ps later. Their hold
 at FF then fell to 1.1 ps in the ECO's own extraction, and a third pass and
 a second repair left it at 1.9 ps, since the repair could not mend the raw-hit
-inputs within its margin. The leaf balance keeps 28 buffers on SLVT and 16
+inputs within its margin of 80 ps of setup. With that margin at 40 ps in the
+ECO (under the bin loop's slack, so no cell went onto the loop) the second
+repair added 135 hold cells and the flow read +7.1 ps. The flow's own
+extraction then read a spread of 5.6 ps at SS, but the sign-off read 10.2 ps,
+no better than the leaf balance: the sizing had fitted the flow's clock wires,
+which the sign-off extracts differently. The leaf balance keeps 28 buffers on SLVT and 16
 one size down, and the flow's hold at 5.3 ps. The aim of 9.5 ps at SS stays
 open in ``signoff/pending``. The balance of every buffer is not kept in the
 flow.
