@@ -201,3 +201,15 @@ four-state checks passed, the floorplan checks passed on the final layouts,
 the partition's power matched the top's figure within 0.03%, the grade's
 proof against revision 3 passed, and the incrementer's 208 variants ended as
 the bin update's unit bench requires.
+
+Faults
+------
+
+Four faults in the grade's own logic were then listed in the partition's
+configuration, and ``signoff run signoff/tdc_partition_1333.toml --only
+faults`` (390 s) saw the bench fail on each, in its ``calibration`` test: the
+incrementer's carry into each group one bit early, the select after the
+increment inverted, the saturation mask from half the range, and the window
+exponent of the channel after the picked one (a center of 5200 where a400
+was expected). The whole sign-off above ran before they were listed, so its
+``faults`` item had nothing to judge.

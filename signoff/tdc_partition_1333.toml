@@ -17,3 +17,22 @@ vars = { CORE_PERIOD = "750" }
 name = "shift"
 sdc = ["constraints/tdc_partition/shift.sdc"]
 vars = { CORE_PERIOD = "750" }
+
+# Faults in the grade's own logic, each of which the bench must fail: the
+# incrementer's carry, the select after the increment, the saturation mask
+# and the picked channel's exponent
+[[fault]]
+patch = "tests/faults/grade1333_carry.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grade1333_bypass_select.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grade1333_saturation.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/grade1333_pick_exp.patch"
+fails = "bench"
