@@ -60,6 +60,18 @@ stage_done = { [ ! -f $(1).inputs ] || cp $(1).inputs $(1).done; }
 # read the copy change with its content
 tree_digest = (cd $(1) && find . -type f ! -name patched -print0 | sort -z | xargs -0 sha1sum) > $(1)/patched
 
+# Copy the paths $(2) into folder $(1)/source, tests/ under its tests, apply
+# the patches $(3) in order and stamp the copy, unless the record of its
+# inputs is that of its last copy
+define patched_copy
+	@echo "$(notdir $(1)): patching a copy of $(2)"
+	$(call stage_kept,$(1)/source,$@) || { rm -rf $(1)/source && mkdir -p $(1)/source/tests && \
+	    cp -r $(filter-out tests/%,$(2)) $(1)/source/ && \
+	    cp -r $(filter tests/%,$(2)) $(1)/source/tests/ && \
+	    $(foreach patch,$(3),patch -p1 -d $(1)/source --no-backup-if-mismatch < $(patch) &&) \
+	    $(call tree_digest,$(1)/source) && $(call stage_done,$(1)/source); }
+endef
+
 # Partition
 PARTITION := $(BUILD)/tdc_partition
 PARTITION_RTL := rtl/tdc_partition.f

@@ -11,12 +11,7 @@ DEPTH4_PATCHES := eco/revision2.patch eco/revision3.patch eco/depth4.patch
 # Copy the base sources and apply revision 3's patches, then the derivative's
 $(DEPTH4)/source.inputs: $(DEPTH4_PATCHES) $(shell find $(DEPTH4_COPIED) -type f 2>/dev/null)
 $(DEPTH4_SOURCE)/patched: $(DEPTH4)/source.inputs
-	@echo "depth4: patching a copy of $(DEPTH4_COPIED)"
-	$(call stage_kept,$(DEPTH4)/source,$@) || { rm -rf $(DEPTH4_SOURCE) && mkdir -p $(DEPTH4_SOURCE)/tests && \
-	    cp -r $(filter-out tests/%,$(DEPTH4_COPIED)) $(DEPTH4_SOURCE)/ && \
-	    cp -r $(filter tests/%,$(DEPTH4_COPIED)) $(DEPTH4_SOURCE)/tests/ && \
-	    $(foreach patch,$(DEPTH4_PATCHES),patch -p1 -d $(DEPTH4_SOURCE) --no-backup-if-mismatch < $(patch) &&) \
-	    $(call tree_digest,$(@D)) && $(call stage_done,$(DEPTH4)/source); }
+	$(call patched_copy,$(DEPTH4),$(DEPTH4_COPIED),$(DEPTH4_PATCHES))
 
 depth4-source: $(DEPTH4_SOURCE)/patched
 

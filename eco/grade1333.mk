@@ -11,12 +11,7 @@ GRADE1333_PATCHES := eco/revision2.patch eco/revision3.patch eco/grade1333.patch
 # Copy the base sources and apply revision 3's patches, then the grade's
 $(GRADE1333)/source.inputs: $(GRADE1333_PATCHES) $(shell find $(GRADE1333_COPIED) -type f 2>/dev/null)
 $(GRADE1333_SOURCE)/patched: $(GRADE1333)/source.inputs
-	@echo "grade1333: patching a copy of $(GRADE1333_COPIED)"
-	$(call stage_kept,$(GRADE1333)/source,$@) || { rm -rf $(GRADE1333_SOURCE) && mkdir -p $(GRADE1333_SOURCE)/tests && \
-	    cp -r $(filter-out tests/%,$(GRADE1333_COPIED)) $(GRADE1333_SOURCE)/ && \
-	    cp -r $(filter tests/%,$(GRADE1333_COPIED)) $(GRADE1333_SOURCE)/tests/ && \
-	    $(foreach patch,$(GRADE1333_PATCHES),patch -p1 -d $(GRADE1333_SOURCE) --no-backup-if-mismatch < $(patch) &&) \
-	    $(call tree_digest,$(@D)) && $(call stage_done,$(GRADE1333)/source); }
+	$(call patched_copy,$(GRADE1333),$(GRADE1333_COPIED),$(GRADE1333_PATCHES))
 
 grade1333-source: $(GRADE1333_SOURCE)/patched
 

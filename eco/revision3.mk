@@ -11,12 +11,7 @@ REVISION3_PATCHES := eco/revision2.patch eco/revision3.patch
 # Copy the base sources and apply both revisions' patches to the copy
 $(REVISION3)/source.inputs: $(REVISION3_PATCHES) $(shell find $(REVISION3_COPIED) -type f 2>/dev/null)
 $(REVISION3_SOURCE)/patched: $(REVISION3)/source.inputs
-	@echo "revision3: patching a copy of $(REVISION3_COPIED)"
-	$(call stage_kept,$(REVISION3)/source,$@) || { rm -rf $(REVISION3_SOURCE) && mkdir -p $(REVISION3_SOURCE)/tests && \
-	    cp -r $(filter-out tests/%,$(REVISION3_COPIED)) $(REVISION3_SOURCE)/ && \
-	    cp -r $(filter tests/%,$(REVISION3_COPIED)) $(REVISION3_SOURCE)/tests/ && \
-	    $(foreach patch,$(REVISION3_PATCHES),patch -p1 -d $(REVISION3_SOURCE) --no-backup-if-mismatch < $(patch) &&) \
-	    $(call tree_digest,$(@D)) && $(call stage_done,$(REVISION3)/source); }
+	$(call patched_copy,$(REVISION3),$(REVISION3_COPIED),$(REVISION3_PATCHES))
 
 revision3-source: $(REVISION3_SOURCE)/patched
 

@@ -11,14 +11,7 @@ proc balance_clock_leaves {sizes band rounds} {
     set moved {}
     for {set round 0} {$round < $rounds} {incr round} {
         estimate_parasitics -global_routing
-        set arrivals {}
-        set leaves {}
-        foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
-            if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-            set arrival [get_property $pin arrival_max_rise]
-            lappend arrivals $arrival
-            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $arrival
-        }
+        lassign [leaf_arrivals] arrivals leaves
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         set resized 0
         dict for {name times} $leaves {
@@ -67,14 +60,7 @@ proc balance_routed_clock {sizes band rounds} {
     set kept {}
     set changes {}
     for {set round 0} {$round <= $rounds} {incr round} {
-        set arrivals {}
-        set leaves {}
-        foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
-            if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-            set arrival [get_property $pin arrival_max_rise]
-            lappend arrivals $arrival
-            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $arrival
-        }
+        lassign [leaf_arrivals] arrivals leaves
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
         puts [format "clock: routed round %d, mean %.1f ps, spread %.1f ps" $round $mean $spread]
@@ -119,6 +105,20 @@ proc balance_routed_clock {sizes band rounds} {
         if {[string match *_ASAP7_75t_SL [[$cell getMaster] getName]]} { incr swapped } else { incr resized }
     }
     puts "clock: $swapped clock cells on SLVT and $resized leaf buffers one size down on the routed tree"
+}
+
+# Late arrivals at the registers' clock pins, the SRAMs' left out, as a list
+# and as a dict by leaf net
+proc leaf_arrivals {} {
+    set arrivals {}
+    set leaves {}
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        lappend arrivals $arrival
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $arrival
+    }
+    list $arrivals $leaves
 }
 
 # Driver instance of a clock net, or an empty string
