@@ -31,8 +31,8 @@ come. Beside it:
   now covers 18 files.
 * CI runs the grade in a fourth chain beside the others and leaves the base
   top's coverage and mutants to ``make signoff``. On a clean clone of
-  2d6faae with an empty home, alone on the machine, it passed 23 steps in
-  559 s with a peak of 16.3 GB (580 s and 14.2 GB on da0e440). Its run on b51d18e failed one step, since the
+  3af9cb8 with an empty home, alone on the machine, it passed 23 steps in
+  551 s with a peak of 17.1 GB (559 s on 2d6faae, 580 s on da0e440). Its run on b51d18e failed one step, since the
   grade share's failing case added too little area for the grade's cap.
 
 Release 1.5

@@ -82,7 +82,7 @@ stands.
 * A base configuration's `signoff run` started by hand times at the shell's `CORE_PERIOD` (make clears it without `GRADE`).
 * The kit has no LVS deck and no antenna rules, so LVS traces the metal to the cells' pins without device extraction.
 * DRC runs the kit's 258 rules on sample windows and does not judge rules that stock blocks break too.
-* CI took 559 s for 23 steps alone on the machine (clean clone of 2d6faae, empty HOME), and was not timed beside a sign-off run.
+* CI took 551 s for 23 steps alone on the machine (clean clone of 3af9cb8, empty HOME), and was not timed beside a sign-off run.
 
 ## Building
 
@@ -119,7 +119,7 @@ Views).
 
 Peak memory (the machine has 47 GB):
 
-* `make ci`: 16.3 GB (2d6faae, alone).
+* `make ci`: 17.1 GB (3af9cb8, alone).
 * a top's `signoff run`: 17.5 GB (run grade1333-1); three at once beside CI ran out of memory (run release-4).
 * `make signoff`: not measured as a whole (one top's sign-off at a time); beside CI it ran out of memory (run release-7).
 * layout stages and own checks: under 2 GB each.
