@@ -17,3 +17,7 @@ define simulate_bench
 	$(SIMULATOR) sim -nospecify --threads 1 --seed 1 -f $(1) --top $(2) $(3) 2>&1 \
 	    | tee $(4) | grep --line-buffered -E "^\[[0-9]+\] |^FIGURE |^BENCH |[Ee]rror"
 endef
+
+# Run unit bench $(1) (tests/unit/$(1)_tb.sv on the files of tests/unit/$(1).f)
+# from the root of a source tree, as tools/unit_tests.sh does
+unit_bench = $(SIMULATOR) sim -f tests/unit/$(1).f tests/unit/$(1)_tb.sv --top $(1)_tb --seed 1
