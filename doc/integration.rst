@@ -814,8 +814,10 @@ specification, section Resets.
 After a core reset the block accepts hits once each partition has ended its
 initial walk and the first ``shot_strobe`` after the reset has taken effect.
 The walk can end 35 cycles after the reset ends at the partitions' pins at
-the earliest. With that strobe at the south pin in cycle *s*, the first hit that
-can be accepted is presented in cycle *s* + 5. ``STATUS`` shows both
+the earliest. With that strobe at the south pin in cycle *s*, and ``rst_n``
+rising in cycle *R*, the first hit that can be accepted is presented in cycle
+*s* + 5 or *R* + 38, whichever is later (one cycle later if the reset
+synchronizer resolves late). ``STATUS`` shows both
 conditions.
 
 Scan

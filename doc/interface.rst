@@ -54,7 +54,7 @@ All ports except the APB group are synchronous to ``clk``.
      - in
      - 1
      - south
-     - start of a shot, one cycle high
+     - start of a shot. Each cycle in which it is high starts one.
    * - ``ts_valid``
      - out
      - 8
@@ -120,10 +120,10 @@ Raw hits
 
 A hit is a cycle in which ``hit_valid`` of a channel is 1. Its phase and counts
 are sampled in the same cycle and follow the front-end conventions of the
-specification. A channel may present a hit in every cycle, in bursts of up to
-``FIFO_DEPTH`` (8) hits, and one hit every 8 cycles on average over any longer
-interval. Hits beyond that contract can be dropped (see `Contention and
-ordering`_).
+specification. In any *L* consecutive cycles a channel may present at most
+``FIFO_DEPTH`` + floor((*L* - 1)/8) hits (``FIFO_DEPTH`` is 8, and 4 in the
+FIFO-depth-4 derivative). Hits beyond that contract can be dropped (see
+`Contention and ordering`_).
 
 A hit is accepted only while its partition is ready: after the initial walk
 that follows a core reset has ended and the first strobe after that reset has
@@ -247,8 +247,10 @@ and 3 answer such a write with an error (see `Revisions`_).
 Bits not listed read 0 and ignore writes. ``WINDOW_EXP`` holds 5 to 20: a
 written value below 5 is stored as 5 and one above 20 as 20. ``CAL_ENABLE`` and
 ``WINDOW_EXP`` are latched by each channel when its window opens, so a write
-takes effect at that channel's next window. ``SHOT_SEEN`` is 1 once a strobe
-has arrived since the last core reset. A write to ``WRAP_COUNT`` *c* clears
+takes effect at that channel's next window. A window that opens while the
+write's transfer is in flight latches the old or the new value, and one that
+opens after the transfer has completed latches the new one. ``SHOT_SEEN`` is 1
+once a strobe has arrived since the last core reset. A write to ``WRAP_COUNT`` *c* clears
 that counter whatever the data.
 
 Contention and ordering
@@ -384,7 +386,8 @@ other pin is on its west (spine) edge. All its inputs except ``clk``,
 ``scan_en`` and ``scan_in`` are registered at the pins. For a hit at the pins
 in cycle *n*, ``err_wrap`` pulses at the partition pin in cycle *n* + 3 and
 ``err_drop`` in cycle *n* + 4, and the stream carries the timestamp from cycle
-*n* + 5 on. Both round-robin pointers start at channel 0 after a reset.
+*n* + 5 on. After a reset the merge and the calibrator each serve channel 0
+first.
 
 .. list-table::
    :header-rows: 1

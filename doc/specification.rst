@@ -237,8 +237,8 @@ Window states of a channel:
      - no
      - the walk has written bin 31; the channel is then closed
 
-A hit presented in cycle *n* is counted if it is accepted and its channel's
-window is open in cycle *n* + 1. After a walk writes bin 31 in cycle *E*, the
+A hit presented in cycle *n* is counted if its partition is ready and its
+channel's window is open in cycle *n* + 1, even if its FIFO then drops it. After a walk writes bin 31 in cycle *E*, the
 channel's window opens again at once if the enable is 1, and hits presented
 from cycle *E* + 1 on are counted. Hits
 that arrive in any other state are timestamped but not counted, so every
@@ -266,7 +266,9 @@ channel uses during the walk because the window is not open.
 
 During a walk, bins already written have new centers and the others old ones.
 A hit that reads bin *b* gets the new center if the walk wrote bin *b* at least
-one cycle before the hit's P3 cycle. A walk takes 32 read slots and ends at
+one cycle before the hit's P3 cycle. A walk starts in the cycle in which the
+calibrator picks the channel, two cycles after the window's last hit is
+presented when the calibrator is idle. It takes 32 read slots and ends at
 most 35 cycles plus one cycle for each hit of that channel during the walk
 after it starts.
 
@@ -304,9 +306,9 @@ one cycle. The merge grants one non-empty FIFO per cycle in round-robin order,
 starting after the last channel granted.
 
 Each channel takes back-to-back hits in bursts of up to ``FIFO_DEPTH`` and
-sustains one hit every 8 cycles. Under that load no hit is dropped: a burst of
-``FIFO_DEPTH`` hits on all eight channels followed by one hit every 8 cycles on
-each is the worst case. With contention a timestamp waits for at most 8 grants
+sustains one hit every 8 cycles. Under that load no hit is dropped. The worst
+case is a burst in cycles 0 to ``FIFO_DEPTH`` - 1 on all eight channels,
+followed by one hit on each in cycle 8 and every 8 cycles after. With contention a timestamp waits for at most 8 grants
 for every entry ahead of it and for itself, so the worst-case latency from the
 raw-hit pins to the north pins is 8 x ``FIFO_DEPTH`` + 6 cycles (70 cycles at a
 depth of 8, which is 66.0 ns at 1.06 GHz, 58.3 ns at 1.2 GHz and 52.5 ns at
@@ -411,15 +413,20 @@ in flight, and the core must still be in reset when the request falls.
 
 No port accepts a transfer while the logic behind it is in reset. While the core
 domain is in reset, raw hits and the strobe are ignored and the APB interface
-answers with ``apb_pslverr``. ``ts_valid`` is 0 from the third rising edge of
-``clk`` after ``rst_n`` falls, because the reset reaches the north bank through
-the south register and a row station. While the APB domain is in
+answers with ``apb_pslverr``. A strobe is taken from the second cycle after the
+one in which ``rst_n`` rises (the third if the reset synchronizer resolves
+late), and earlier ones are ignored. ``ts_valid`` is 0 from the third rising
+edge of ``clk`` after ``rst_n`` falls, because the reset reaches the north bank
+through the south register and a row station. Until then the streams carry the
+timestamps due. While the APB domain is in
 reset, ``apb_pready`` is 0.
 
 After a core reset the partitions accept no hit until the initial walk has
 ended and the first strobe after the reset has taken effect at the resolvers
-(``ready`` is 1). With that strobe at the south pin in cycle *s*, the first hit
-that can be accepted is presented in cycle *s* + 5. The first strobe aligns the shot time with the front end's
+(``ready`` is 1). With that strobe at the south pin in cycle *s*, and ``rst_n``
+rising in cycle *R*, the first hit that can be accepted is presented in cycle
+*s* + 5 or *R* + 38, whichever is later (one cycle later if the reset
+synchronizer resolves late). The first strobe aligns the shot time with the front end's
 counts, which a core reset alone does not restart.
 
 Scan
