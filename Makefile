@@ -357,7 +357,8 @@ side_by_side = pids=""; for target in $(1); do $(MAKE) -j 1 $$target & pids="$$p
 signoff:
 	$(MAKE) $(PARTITION)/final.gds $(VIEWS)/tdc_partition.lef $(TOP)/final.gds $(REVISION2)/final.gds \
 	    $(REVISION2)/synth.v revision3
-	$(MAKE) fast-layouts depth4-layouts 1333-layouts
+	$(MAKE) revision3-handshake-top
+	$(MAKE) fast-layouts depth4-layouts 1333-layouts released-tops
 	$(MAKE) check-released-layouts test-released-layouts
 	$(call side_by_side,signoff-partition signoff-revision3-partition signoff-fast-partition signoff-depth4-partition \
 	                    signoff-1333-partition)
@@ -396,7 +397,7 @@ fast-checks:
 	$(MAKE) long-runs-fast
 
 # Windows of 2^17 to 2^20 hits on revision 3's RTL at the grade's period
-long-runs-fast: $(BUILD)/revision3/source/patched
+long-runs-fast: $(BUILD)/revision3_handshake/source/patched
 	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long_fast $(THREADS) designs/tdc_top_fast.json
 
 # The FIFO-depth-4 derivative, each step in a make of its own, as for the grade
@@ -440,16 +441,26 @@ signoff-1333-top:
 	$(MAKE) long-runs-1333
 
 # Windows of 2^17 to 2^20 hits on the grade's RTL at its period
-long-runs-1333: $(BUILD)/grade1333/source/patched
+long-runs-1333: $(BUILD)/grade1333_handshake/source/patched
 	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long_1333 $(THREADS) designs/tdc_top_1333.json
+
+# The grade's and the derivative's tops as released, without the handshake
+# repair, which the released layouts' check reads
+released-tops:
+	$(FAST_MAKE) RELEASED_TOP=1 top-finish top-gds
+	$(DEPTH4_MAKE) RELEASED_TOP=1 top-finish top-gds
+.PHONY: released-tops
 
 # Touch every committed input of the built layouts of each product, and see
 # every stage keep its outputs unchanged
 touched-inputs:
 	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) $(PARTITION)/final.gds $(VIEWS)/tdc_partition.lef \
 	    $(TOP)/final.gds $(REVISION2)/final.gds $(REVISION2)/synth.v revision3
+	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) TOP_REVISION3=1 top-finish top-gds
 	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=fast finish views gds top-finish top-gds
+	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=fast RELEASED_TOP=1 top-finish top-gds
 	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=depth4 finish views gds top-finish top-gds
+	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=depth4 RELEASED_TOP=1 top-finish top-gds
 	scripts/touch_inputs.sh $(BUILD) THREADS=$(THREADS) GRADE=1333 finish views gds top-finish top-gds
 .PHONY: touched-inputs
 
@@ -481,6 +492,7 @@ include eco/revision2.mk
 include eco/revision3.mk
 include eco/depth4.mk
 include eco/grade1333.mk
+include eco/handshake.mk
 include scripts/handoff.mk
 include scripts/clock_proof.mk
 

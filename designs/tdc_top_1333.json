@@ -1,29 +1,29 @@
 {
   "top": "tdc_top",
   "files": [
-    "build/grade1333/source/rtl/tdc_pkg.sv",
-    "build/grade1333/source/rtl/clock_gate.sv",
-    "build/grade1333/source/rtl/bin_memory.sv",
-    "build/grade1333/source/rtl/hit_capture.sv",
-    "build/grade1333/source/rtl/phase_decoder.sv",
-    "build/grade1333/source/rtl/coarse_resolver.sv",
-    "build/grade1333/source/rtl/bin_update.sv",
-    "build/grade1333/source/rtl/timestamp_composer.sv",
-    "build/grade1333/source/rtl/channel_fifo.sv",
-    "build/grade1333/source/rtl/window_counter.sv",
-    "build/grade1333/source/rtl/tdc_channel.sv",
-    "build/grade1333/source/rtl/bin_calibrator.sv",
-    "build/grade1333/source/rtl/stream_merge.sv",
-    "build/grade1333/source/rtl/tdc_partition.sv",
-    "build/grade1333/source/rtl/bit_synchronizer.sv",
-    "build/grade1333/source/rtl/reset_synchronizer.sv",
-    "build/grade1333/source/rtl/shot_epoch.sv",
-    "build/grade1333/source/rtl/apb_interface.sv",
-    "build/grade1333/source/rtl/register_file.sv",
-    "build/grade1333/source/rtl/wrap_error_counters.sv",
-    "build/grade1333/source/rtl/spine_station.sv",
-    "build/grade1333/source/rtl/output_bank.sv",
-    "build/grade1333/source/rtl/tdc_top.sv"
+    "build/grade1333_handshake/source/rtl/tdc_pkg.sv",
+    "build/grade1333_handshake/source/rtl/clock_gate.sv",
+    "build/grade1333_handshake/source/rtl/bin_memory.sv",
+    "build/grade1333_handshake/source/rtl/hit_capture.sv",
+    "build/grade1333_handshake/source/rtl/phase_decoder.sv",
+    "build/grade1333_handshake/source/rtl/coarse_resolver.sv",
+    "build/grade1333_handshake/source/rtl/bin_update.sv",
+    "build/grade1333_handshake/source/rtl/timestamp_composer.sv",
+    "build/grade1333_handshake/source/rtl/channel_fifo.sv",
+    "build/grade1333_handshake/source/rtl/window_counter.sv",
+    "build/grade1333_handshake/source/rtl/tdc_channel.sv",
+    "build/grade1333_handshake/source/rtl/bin_calibrator.sv",
+    "build/grade1333_handshake/source/rtl/stream_merge.sv",
+    "build/grade1333_handshake/source/rtl/tdc_partition.sv",
+    "build/grade1333_handshake/source/rtl/bit_synchronizer.sv",
+    "build/grade1333_handshake/source/rtl/reset_synchronizer.sv",
+    "build/grade1333_handshake/source/rtl/shot_epoch.sv",
+    "build/grade1333_handshake/source/rtl/apb_interface.sv",
+    "build/grade1333_handshake/source/rtl/register_file.sv",
+    "build/grade1333_handshake/source/rtl/wrap_error_counters.sv",
+    "build/grade1333_handshake/source/rtl/spine_station.sv",
+    "build/grade1333_handshake/source/rtl/output_bank.sv",
+    "build/grade1333_handshake/source/rtl/tdc_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,11 +53,11 @@
   "bench": {
     "top": "tdc_tb",
     "files": [
-      "build/grade1333/source/model/tdc_model.sv",
-      "build/grade1333/source/tb/tdc_tb.sv"
+      "build/grade1333_handshake/source/model/tdc_model.sv",
+      "build/grade1333_handshake/source/tb/tdc_tb.sv"
     ],
     "inc": [
-      "build/grade1333/source/tb"
+      "build/grade1333_handshake/source/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -76,7 +76,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/grade1333/source/model/tdc_model.sv",
+  "model": "build/grade1333_handshake/source/model/tdc_model.sv",
   "macros": [
     "fakeregfile_32x46",
     "tdc_partition"

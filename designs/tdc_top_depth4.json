@@ -1,29 +1,29 @@
 {
   "top": "tdc_top",
   "files": [
-    "build/depth4/source/rtl/tdc_pkg.sv",
-    "build/depth4/source/rtl/clock_gate.sv",
-    "build/depth4/source/rtl/bin_memory.sv",
-    "build/depth4/source/rtl/hit_capture.sv",
-    "build/depth4/source/rtl/phase_decoder.sv",
-    "build/depth4/source/rtl/coarse_resolver.sv",
-    "build/depth4/source/rtl/bin_update.sv",
-    "build/depth4/source/rtl/timestamp_composer.sv",
-    "build/depth4/source/rtl/channel_fifo.sv",
-    "build/depth4/source/rtl/window_counter.sv",
-    "build/depth4/source/rtl/tdc_channel.sv",
-    "build/depth4/source/rtl/bin_calibrator.sv",
-    "build/depth4/source/rtl/stream_merge.sv",
-    "build/depth4/source/rtl/tdc_partition.sv",
-    "build/depth4/source/rtl/bit_synchronizer.sv",
-    "build/depth4/source/rtl/reset_synchronizer.sv",
-    "build/depth4/source/rtl/shot_epoch.sv",
-    "build/depth4/source/rtl/apb_interface.sv",
-    "build/depth4/source/rtl/register_file.sv",
-    "build/depth4/source/rtl/wrap_error_counters.sv",
-    "build/depth4/source/rtl/spine_station.sv",
-    "build/depth4/source/rtl/output_bank.sv",
-    "build/depth4/source/rtl/tdc_top.sv"
+    "build/depth4_handshake/source/rtl/tdc_pkg.sv",
+    "build/depth4_handshake/source/rtl/clock_gate.sv",
+    "build/depth4_handshake/source/rtl/bin_memory.sv",
+    "build/depth4_handshake/source/rtl/hit_capture.sv",
+    "build/depth4_handshake/source/rtl/phase_decoder.sv",
+    "build/depth4_handshake/source/rtl/coarse_resolver.sv",
+    "build/depth4_handshake/source/rtl/bin_update.sv",
+    "build/depth4_handshake/source/rtl/timestamp_composer.sv",
+    "build/depth4_handshake/source/rtl/channel_fifo.sv",
+    "build/depth4_handshake/source/rtl/window_counter.sv",
+    "build/depth4_handshake/source/rtl/tdc_channel.sv",
+    "build/depth4_handshake/source/rtl/bin_calibrator.sv",
+    "build/depth4_handshake/source/rtl/stream_merge.sv",
+    "build/depth4_handshake/source/rtl/tdc_partition.sv",
+    "build/depth4_handshake/source/rtl/bit_synchronizer.sv",
+    "build/depth4_handshake/source/rtl/reset_synchronizer.sv",
+    "build/depth4_handshake/source/rtl/shot_epoch.sv",
+    "build/depth4_handshake/source/rtl/apb_interface.sv",
+    "build/depth4_handshake/source/rtl/register_file.sv",
+    "build/depth4_handshake/source/rtl/wrap_error_counters.sv",
+    "build/depth4_handshake/source/rtl/spine_station.sv",
+    "build/depth4_handshake/source/rtl/output_bank.sv",
+    "build/depth4_handshake/source/rtl/tdc_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,11 +53,11 @@
   "bench": {
     "top": "tdc_tb",
     "files": [
-      "build/depth4/source/model/tdc_model.sv",
-      "build/depth4/source/tb/tdc_tb.sv"
+      "build/depth4_handshake/source/model/tdc_model.sv",
+      "build/depth4_handshake/source/tb/tdc_tb.sv"
     ],
     "inc": [
-      "build/depth4/source/tb"
+      "build/depth4_handshake/source/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -76,7 +76,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/depth4/source/model/tdc_model.sv",
+  "model": "build/depth4_handshake/source/model/tdc_model.sv",
   "macros": [
     "fakeregfile_32x46",
     "tdc_partition"

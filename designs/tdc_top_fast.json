@@ -1,29 +1,29 @@
 {
   "top": "tdc_top",
   "files": [
-    "build/revision3/source/rtl/tdc_pkg.sv",
-    "build/revision3/source/rtl/clock_gate.sv",
-    "build/revision3/source/rtl/bin_memory.sv",
-    "build/revision3/source/rtl/hit_capture.sv",
-    "build/revision3/source/rtl/phase_decoder.sv",
-    "build/revision3/source/rtl/coarse_resolver.sv",
-    "build/revision3/source/rtl/bin_update.sv",
-    "build/revision3/source/rtl/timestamp_composer.sv",
-    "build/revision3/source/rtl/channel_fifo.sv",
-    "build/revision3/source/rtl/window_counter.sv",
-    "build/revision3/source/rtl/tdc_channel.sv",
-    "build/revision3/source/rtl/bin_calibrator.sv",
-    "build/revision3/source/rtl/stream_merge.sv",
-    "build/revision3/source/rtl/tdc_partition.sv",
-    "build/revision3/source/rtl/bit_synchronizer.sv",
-    "build/revision3/source/rtl/reset_synchronizer.sv",
-    "build/revision3/source/rtl/shot_epoch.sv",
-    "build/revision3/source/rtl/apb_interface.sv",
-    "build/revision3/source/rtl/register_file.sv",
-    "build/revision3/source/rtl/wrap_error_counters.sv",
-    "build/revision3/source/rtl/spine_station.sv",
-    "build/revision3/source/rtl/output_bank.sv",
-    "build/revision3/source/rtl/tdc_top.sv"
+    "build/revision3_handshake/source/rtl/tdc_pkg.sv",
+    "build/revision3_handshake/source/rtl/clock_gate.sv",
+    "build/revision3_handshake/source/rtl/bin_memory.sv",
+    "build/revision3_handshake/source/rtl/hit_capture.sv",
+    "build/revision3_handshake/source/rtl/phase_decoder.sv",
+    "build/revision3_handshake/source/rtl/coarse_resolver.sv",
+    "build/revision3_handshake/source/rtl/bin_update.sv",
+    "build/revision3_handshake/source/rtl/timestamp_composer.sv",
+    "build/revision3_handshake/source/rtl/channel_fifo.sv",
+    "build/revision3_handshake/source/rtl/window_counter.sv",
+    "build/revision3_handshake/source/rtl/tdc_channel.sv",
+    "build/revision3_handshake/source/rtl/bin_calibrator.sv",
+    "build/revision3_handshake/source/rtl/stream_merge.sv",
+    "build/revision3_handshake/source/rtl/tdc_partition.sv",
+    "build/revision3_handshake/source/rtl/bit_synchronizer.sv",
+    "build/revision3_handshake/source/rtl/reset_synchronizer.sv",
+    "build/revision3_handshake/source/rtl/shot_epoch.sv",
+    "build/revision3_handshake/source/rtl/apb_interface.sv",
+    "build/revision3_handshake/source/rtl/register_file.sv",
+    "build/revision3_handshake/source/rtl/wrap_error_counters.sv",
+    "build/revision3_handshake/source/rtl/spine_station.sv",
+    "build/revision3_handshake/source/rtl/output_bank.sv",
+    "build/revision3_handshake/source/rtl/tdc_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,11 +53,11 @@
   "bench": {
     "top": "tdc_tb",
     "files": [
-      "build/revision3/source/model/tdc_model.sv",
-      "build/revision3/source/tb/tdc_tb.sv"
+      "build/revision3_handshake/source/model/tdc_model.sv",
+      "build/revision3_handshake/source/tb/tdc_tb.sv"
     ],
     "inc": [
-      "build/revision3/source/tb"
+      "build/revision3_handshake/source/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -76,7 +76,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/revision3/source/model/tdc_model.sv",
+  "model": "build/revision3_handshake/source/model/tdc_model.sv",
   "macros": [
     "fakeregfile_32x46",
     "tdc_partition"

@@ -288,12 +288,13 @@ Contention and ordering
        cycles of ``rst_n`` falling and sees it end within three ``apb_pclk``
        cycles of ``rst_n`` rising.
    * - a core reset during a transfer in flight
-     - the transfer completes with ``apb_pslverr`` = 1, unless the core
-       answered it less than one ``clk`` period before the reset, in which
-       case it completes normally. A write may or may not have reached its
-       register, which the reset clears anyway.
+     - completes with ``apb_pslverr`` = 1 if ``rst_n`` falls before the end of
+       its first access cycle (its second when it follows another transfer at
+       once), and normally if it falls later. A write may or may not have
+       reached its register, which the reset clears anyway.
    * - an APB reset during a transfer in flight
-     - the core completes its half and the answer is discarded
+     - the core completes its half and the answer is discarded. A write
+       reaches its register whole or not at all.
    * - ``apb_psel`` while ``apb_presetn`` is low
      - not accepted: ``apb_pready`` stays 0
    * - a transfer that starts as ``apb_presetn`` rises

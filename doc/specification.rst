@@ -372,7 +372,10 @@ The only crossings are the APB handshake and the reset synchronizers. Every
 signal that crosses is a single bit through a ``bit_synchronizer`` (two
 flip-flops), or data held stable under a synchronized request or acknowledge.
 The single bits are the request, the acknowledge and the state of the core
-reset, which the APB side reads to refuse transfers.
+reset, which the APB side reads to refuse transfers. The held data (the
+transfer under the request and the answer under the acknowledge) takes no
+reset, so a reset of one domain cannot change it while the other domain takes
+it.
 
 Resets
 ------

@@ -25,7 +25,7 @@ unit-depth4: $(DEPTH4_SOURCE)/patched
 	tools/unit_tests.sh $(DEPTH4_SOURCE) $(BUILD)/unit_depth4
 
 # Windows of 2^17 to 2^20 hits on the derivative's RTL
-long-runs-depth4: $(DEPTH4_SOURCE)/patched
+long-runs-depth4: $(BUILD)/depth4_handshake/source/patched
 	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long_depth4 $(THREADS) designs/tdc_top_depth4.json
 
 # FIFO depth of a synthesized partition netlist, whose path goes last. The

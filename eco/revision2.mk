@@ -18,13 +18,13 @@ $(REVISION2_SOURCE)/patched: $(REVISION2)/source.inputs
 revision2-source: $(REVISION2_SOURCE)/patched
 
 # Synthesize the patched RTL, which the revision's layout must equal
-$(REVISION2)/tdc_top.f: $(REVISION2_SOURCE)/patched $(TOP_RTL)
-	sed 's|^rtl/|$(REVISION2_SOURCE)/rtl/|' $(TOP_RTL) > $@
+$(REVISION2)/tdc_top.f: $(REVISION2_SOURCE)/patched $(BASE_TOP_RTL)
+	sed 's|^rtl/|$(REVISION2_SOURCE)/rtl/|' $(BASE_TOP_RTL) > $@
 
-$(REVISION2)/synth.v: private export BLOCK_LIBS := $(TOP_PARTITION_LIB)
+$(REVISION2)/synth.v: private export BLOCK_LIBS := $(BASE_PARTITION_LIB)
 $(REVISION2)/synth.v: private THREADS := 4
 $(REVISION2)/synth.inputs: $(REVISION2)/tdc_top.f $(REVISION2_SOURCE)/patched $(TOP_SDC) tools/synth.tcl \
-                           $(KIT)/files.txt $(TOP_PARTITION_LIB)
+                           $(KIT)/files.txt $(BASE_PARTITION_LIB)
 $(REVISION2)/synth.v: $(REVISION2)/synth.inputs
 	$(call synthesize,tdc_top,$(REVISION2)/tdc_top.f,$(TOP_SDC),$(REVISION2))
 
@@ -32,18 +32,18 @@ $(REVISION2)/synth.v: $(REVISION2)/synth.inputs
 # every net whose pins changed
 $(REVISION2)/patched.def: private THREADS := 4
 $(REVISION2)/patched.def: export LOGIC := eco/revision2_logic.tcl
-$(REVISION2)/patched.def: export BASE_ODB := $(TOP)/final.odb
+$(REVISION2)/patched.def: export BASE_ODB := $(BASE_TOP)/final.odb
 $(REVISION2)/patched.def: export CHANGED_NETS := $(REVISION2)/changed_nets.txt
 $(REVISION2)/patched.def: export MAP_REPORT := $(REVISION2)/map.rpt
 $(REVISION2)/patched.def: export PATCHED_DEF := $(REVISION2)/patched.def
-$(REVISION2)/patched.inputs: $(TOP)/final.odb eco/map_spares.tcl eco/revision2_logic.tcl
+$(REVISION2)/patched.inputs: $(BASE_TOP)/final.odb eco/map_spares.tcl eco/revision2_logic.tcl
 $(REVISION2)/patched.def: $(REVISION2)/patched.inputs
 	$(call layout,eco/map_spares.tcl,tdc_top,$(REVISION2),patched)
 
 # Route the changed nets alone, with every other wire held, and splice them
 # into the patched layout
 $(REVISION2)/routed.def: private THREADS := 4
-$(REVISION2)/routed.def: export BLOCK_LEF := $(TOP_PARTITION_LEF)
+$(REVISION2)/routed.def: export BLOCK_LEF := $(BASE_PARTITION_LEF)
 $(REVISION2)/routed.def: export PATCHED_DEF := $(REVISION2)/patched.def
 $(REVISION2)/routed.def: export CHANGED_NETS := $(REVISION2)/changed_nets.txt
 $(REVISION2)/routed.def: export MAX_LAYER := M4
@@ -56,19 +56,19 @@ $(REVISION2)/routed.def: $(REVISION2)/routed.inputs
 # Final database, netlist, wires and timing of the revision
 $(REVISION2)/final.odb: private THREADS := 4
 $(REVISION2)/final.odb: export SDC := $(TOP_SDC)
-$(REVISION2)/final.odb: export PARTITION_LEF := $(TOP_PARTITION_LEF)
-$(REVISION2)/final.odb: export PARTITION_LIB := $(TOP_PARTITION_LIB)
+$(REVISION2)/final.odb: export PARTITION_LEF := $(BASE_PARTITION_LEF)
+$(REVISION2)/final.odb: export PARTITION_LIB := $(BASE_PARTITION_LIB)
 $(REVISION2)/final.odb: export ROUTED_DEF := $(REVISION2)/routed.def
-$(REVISION2)/final.inputs: $(REVISION2)/routed.def eco/finish.tcl $(TOP_SETUP)
+$(REVISION2)/final.inputs: $(REVISION2)/routed.def eco/finish.tcl $(BASE_TOP_SETUP)
 $(REVISION2)/final.odb: $(REVISION2)/final.inputs
 	$(call layout,eco/finish.tcl,tdc_top,$(REVISION2),final)
 $(REVISION2)/final.def $(REVISION2)/final.v: $(REVISION2)/final.odb ;
 
 # GDS with the base partition's GDS and the kit's cells
-$(REVISION2)/gds.inputs: $(REVISION2)/final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
+$(REVISION2)/gds.inputs: $(REVISION2)/final.def $(BASE_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
 $(REVISION2)/final.gds: $(REVISION2)/gds.inputs
 	@echo "gds: tdc_top revision 2"
-	$(call merge_top_gds,$(REVISION2),$(TOP_LEFS),$(TOP_PARTITION_GDS))
+	$(call merge_top_gds,$(REVISION2),$(BASE_TOP_LEFS),$(BASE_PARTITION_GDS))
 
 .PHONY: revision2-synth revision2-patch revision2-route revision2 revision2-gds
 revision2-synth: $(REVISION2)/synth.v
@@ -98,17 +98,17 @@ revision2-checks: $(REVISION2)/final.def $(REVISION2)/synth.v
 # every cell, pin and special net stays as it was
 .PHONY: revision2-wiring test-revision2-wiring
 revision2-wiring: $(REVISION2)/final.def
-	python3 eco/compare_wiring.py $(TOP)/final.def $(REVISION2)/final.def --changed $(REVISION2)/changed_nets.txt \
+	python3 eco/compare_wiring.py $(BASE_TOP)/final.def $(REVISION2)/final.def --changed $(REVISION2)/changed_nets.txt \
 	    | tee $(REVISION2)/wiring.rpt
 
 # The comparison must fail on a moved wire and on a moved cell
-test-revision2-wiring: $(TOP)/final.def
-	tests/cases/compare_wiring.sh $(TOP)/final.def $(REVISION2)/cases
+test-revision2-wiring: $(BASE_TOP)/final.def
+	tests/cases/compare_wiring.sh $(BASE_TOP)/final.def $(REVISION2)/cases
 
 # The wiring check that the ECO's route relies on must find a changed net
 # whose wires were taken off, and nothing in the revision's layout
 REVISION2_CASES := $(REVISION2)/cases
-WIRING_CHECK = KIT_DIR=$(KIT) BLOCK_LEF=$(TOP_PARTITION_LEF) CHECK_DEF=$(1) $(PLACE_ROUTE) tests/cases/wiring_faults.tcl
+WIRING_CHECK = KIT_DIR=$(KIT) BLOCK_LEF=$(BASE_PARTITION_LEF) CHECK_DEF=$(1) $(PLACE_ROUTE) tests/cases/wiring_faults.tcl
 
 .PHONY: test-revision2-route
 test-revision2-route: $(REVISION2)/final.def
@@ -131,21 +131,21 @@ REVISION2_LOGIC ?= eco/revision2_logic.tcl
 .PHONY: revision2-proof test-revision2-proof
 revision2-proof: private THREADS := 4
 revision2-proof: export LOGIC := $(REVISION2_LOGIC)
-revision2-proof: export BASE_ODB := $(TOP)/place.odb
+revision2-proof: export BASE_ODB := $(BASE_TOP)/place.odb
 revision2-proof: export CHANGED_NETS := $(REVISION2_PROOF)/changed_nets.txt
 revision2-proof: export MAP_REPORT := $(REVISION2_PROOF)/map.rpt
 revision2-proof: export PATCHED_DEF := $(REVISION2_PROOF)/placed.def
 revision2-proof: export PATCHED_NETLIST := $(REVISION2_PROOF)/placed.v
 revision2-proof: export PATCHED_ODB := $(REVISION2_PROOF)/placed.odb
 revision2-proof: export STRIP_PORTS := scan_out*
-revision2-proof: $(TOP)/place.odb $(REVISION2)/tdc_top.f
+revision2-proof: $(BASE_TOP)/place.odb $(REVISION2)/tdc_top.f
 	mkdir -p $(REVISION2_PROOF)
 	$(call layout,eco/map_spares.tcl,tdc_top,$(REVISION2_PROOF),map)
-	$(call prove_top_equal,tdc_top,$(REVISION2)/tdc_top.f,$(TOP_PARTITION_LIB),tdc_partition,$(REVISION2_PROOF)/placed.v,$(REVISION2_PROOF)/equivalence,clk apb_pclk)
+	$(call prove_top_equal,tdc_top,$(REVISION2)/tdc_top.f,$(BASE_PARTITION_LIB),tdc_partition,$(REVISION2_PROOF)/placed.v,$(REVISION2_PROOF)/equivalence,clk apb_pclk)
 
 # The proof must fail on a change whose ID decode reads address bit 0 for
 # bit 1
-test-revision2-proof: $(TOP)/place.odb $(REVISION2)/tdc_top.f
+test-revision2-proof: $(BASE_TOP)/place.odb $(REVISION2)/tdc_top.f
 	@mkdir -p $(REVISION2_CASES)
 	sed 's|B u_apb_interface.access_address\[1\]/QN|B u_apb_interface.access_address[0]/QN|' \
 	    eco/revision2_logic.tcl > $(REVISION2_CASES)/swapped_bit.tcl

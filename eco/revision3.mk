@@ -153,7 +153,7 @@ $(TOP3)/final.odb: $(TOP3)/final.inputs
 	$(call layout,eco/finish.tcl,tdc_top,$(TOP3),final)
 $(TOP3)/final.def $(TOP3)/final.v: $(TOP3)/final.odb ;
 
-TOP3_LEFS := $(filter-out $(abspath $(TOP_PARTITION_LEF)),$(TOP_LEFS)) $(abspath $(TOP3_PARTITION_LEF))
+TOP3_LEFS := $(filter-out $(abspath $(BASE_PARTITION_LEF)),$(BASE_TOP_LEFS)) $(abspath $(TOP3_PARTITION_LEF))
 $(TOP3)/gds.inputs: $(TOP3)/final.def $(TOP3_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
 $(TOP3)/final.gds: $(TOP3)/gds.inputs
 	@echo "gds: tdc_top revision 3"
@@ -199,11 +199,11 @@ revision3-top-proof: export MAP_REPORT := $(REVISION3_PROOF)/top/map.rpt
 revision3-top-proof: export PATCHED_DEF := $(REVISION3_PROOF)/top/placed.def
 revision3-top-proof: export PATCHED_NETLIST := $(REVISION3_PROOF)/top/placed.v
 revision3-top-proof: export STRIP_PORTS := scan_out*
-revision3-top-proof: $(TOP)/place.odb $(REVISION3)/tdc_top.f
+revision3-top-proof: $(BASE_TOP)/place.odb $(REVISION3)/tdc_top.f
 	[ -f $(REVISION2_PROOF)/placed.odb ] || $(MAKE) --no-print-directory revision2-proof
 	mkdir -p $(REVISION3_PROOF)/top
 	$(call layout,eco/map_spares.tcl,tdc_top,$(REVISION3_PROOF)/top,map)
-	$(call prove_top_equal,tdc_top,$(REVISION3)/tdc_top.f,$(TOP_PARTITION_LIB),tdc_partition,$(REVISION3_PROOF)/top/placed.v,$(REVISION3_PROOF)/top/equivalence,clk apb_pclk)
+	$(call prove_top_equal,tdc_top,$(REVISION3)/tdc_top.f,$(BASE_PARTITION_LIB),tdc_partition,$(REVISION3_PROOF)/top/placed.v,$(REVISION3_PROOF)/top/equivalence,clk apb_pclk)
 
 # Each proof must fail on a change with one input swapped: bin[0] for bin[1]
 # in the partition, the registered write for the read in the top
@@ -217,7 +217,7 @@ define expect_unequal
 	@echo "test: the proof fails on $(1)"
 endef
 
-test-revision3-proof: $(PARTITION)/place.odb $(TOP)/place.odb $(REVISION3)/tdc_partition.f $(REVISION3)/tdc_top.f
+test-revision3-proof: $(PARTITION)/place.odb $(BASE_TOP)/place.odb $(REVISION3)/tdc_partition.f $(REVISION3)/tdc_top.f
 	@mkdir -p $(REVISION3_CASES)
 	sed 's|B $$decoder.bin\\\[1\\\]/QN|B $$decoder.bin\\\[0\\\]/QN|' $(PARTITION3_LOGIC) > $(REVISION3_CASES)/partition_swapped_bit.tcl
 	$(call expect_unequal,partition_swapped_bit,$(PARTITION3_LOGIC),revision3-partition-proof PARTITION3_LOGIC=$(REVISION3_CASES)/partition_swapped_bit.tcl)
@@ -262,13 +262,13 @@ test-eco-hold: $(PARTITION3)/trial.def
 # Sign-off of both levels of the revision, then the project's own checks on
 # its layouts, each taking revision 3's partition files by explicit path
 REVISION3_CHECKS := $(BUILD)/checks/revision3
-REVISION3_ON := CHECKS=$(REVISION3_CHECKS) PARTITION_LAYOUT=$(PARTITION3)/final.def TOP_LAYOUT=$(TOP3)/final.def \
+REVISION3_ON := CHECKS=$(REVISION3_CHECKS) PARTITION_LAYOUT=$(PARTITION3)/final.def TOP_LAYOUT=$(TOP3_HANDSHAKE)/final.def \
                 PARTITION_SIGNOFF_NAME=tdc_partition_rev3 TOP_SIGNOFF_NAME=tdc_top_rev3 \
-                FINAL_PARTITION_DEF=$(PARTITION3)/final.def FINAL_TOP_DEF=$(TOP3)/final.def \
+                FINAL_PARTITION_DEF=$(PARTITION3)/final.def FINAL_TOP_DEF=$(TOP3_HANDSHAKE)/final.def \
                 FINAL_PARTITION_SYNTH=$(PARTITION3)/synth.v \
                 TOP_PARTITION_LEF=$(TOP3_PARTITION_LEF) TOP_PARTITION_LIB=$(TOP3_PARTITION_LIB) \
-                PARTITION_RTL=$(REVISION3)/tdc_partition.f TOP_RTL=$(REVISION3)/tdc_top.f \
-                XPROP_PARTITION_NETLIST=$(PARTITION3)/synth.v XPROP_TOP_NETLIST=$(TOP3)/synth.v
+                PARTITION_RTL=$(REVISION3)/tdc_partition.f TOP_RTL=$(BUILD)/revision3_handshake/tdc_top.f \
+                XPROP_PARTITION_NETLIST=$(PARTITION3)/synth.v XPROP_TOP_NETLIST=$(TOP3_HANDSHAKE)/synth.v
 
 .PHONY: signoff-revision3 signoff-revision3-partition signoff-revision3-top revision3-checks revision3-wiring \
         long-runs-revision3
@@ -278,14 +278,15 @@ signoff-revision3: signoff-revision3-partition
 signoff-revision3-partition: revision3
 	signoff run signoff/tdc_partition_rev3.toml $(SIGNOFF_FLAGS)
 
-signoff-revision3-top: revision3
+signoff-revision3-top: revision3 revision3-handshake-top
 	$(TOP_SIGNOFF_TURN) signoff run signoff/tdc_top_rev3.toml $(SIGNOFF_FLAGS)
 	$(MAKE) revision3-checks
 
-revision3-checks: revision3
+revision3-checks: revision3 revision3-handshake-top
 	$(MAKE) revision3-wiring compare-partition-lef test-compare-partition-lef compare-partition-liberty \
 	    test-compare-partition-liberty test-eco-rule-spacing test-eco-hold \
-	    revision3-proof test-revision3-proof revision3-costs unit-revision3
+	    revision3-proof test-revision3-proof revision3-costs unit-revision3 unit-handshake test-handshake-bench
+	$(MAKE) TOP_REVISION3=1 top-costs
 	$(MAKE) check-partition-power PARTITION_POWER_CONFIG=signoff/tdc_top_rev3.toml \
 	    PARTITION_POWER_REPORT=$(BUILD)/signoff/tdc_partition_rev3/report.json
 	$(MAKE) scan-shift xprop xprop-layout vt-share-levels flat-timing final-floorplan $(REVISION3_ON)
@@ -301,7 +302,7 @@ revision3-wiring: $(PARTITION3)/final.def $(TOP3)/final.def
 	    --changed $(TOP3)/changed_nets_touched.txt | tee $(TOP3)/wiring.rpt
 
 # Windows of 2^17 to 2^20 hits on revision 3's RTL
-long-runs-revision3: $(REVISION3_SOURCE)/patched
+long-runs-revision3: $(BUILD)/revision3_handshake/source/patched
 	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long_revision3 $(THREADS) designs/tdc_top_rev3.json
 
 # Hold buffers, SLVT cells and spare gates taken and left at both levels
@@ -323,5 +324,5 @@ revision3-pictures: doc/images/tdc_partition_rev3.png doc/images/tdc_top_rev3.pn
 doc/images/tdc_partition_rev3.png: $(PARTITION3)/final.def $(PARTITION_FLOW)/picture.tcl
 	$(call draw_partition,$(PARTITION3))
 
-doc/images/tdc_top_rev3.png: $(TOP3)/final.def $(TOP_FLOW)/picture.tcl
-	$(call draw_top,$(TOP3),$(TOP3_PARTITION_LEF))
+doc/images/tdc_top_rev3.png: $(TOP3_HANDSHAKE)/final.def $(TOP_FLOW)/picture.tcl
+	$(call draw_top,$(TOP3_HANDSHAKE),$(TOP3_PARTITION_LEF))

@@ -378,10 +378,10 @@ test-compare-partition-liberty:
 # Sustained workload of the testbench on the final netlists of both levels,
 # eight partitions in the top. A monitor bound into the testbench prints the
 # latency of every channel and the timestamps of every stream.
-WORKLOAD_TOP_NETLIST ?= $(BUILD)/tdc_top_rev3/final.v
+WORKLOAD_TOP_NETLIST ?= $(BUILD)/tdc_top_rev3_handshake/final.v
 WORKLOAD_PARTITION_NETLIST ?= $(BUILD)/tdc_partition_rev3/final.v
 WORKLOAD_OUT ?= $(CHECKS)/workload_rev3
-WORKLOAD_SOURCE ?= $(BUILD)/revision3/source
+WORKLOAD_SOURCE ?= $(BUILD)/revision3_handshake/source
 WORKLOAD_PLUSARGS ?= +test=workload +seed=1
 design_period = $(shell python3 -c 'import json, sys; \
                 print(next(clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"))' $(1))
@@ -415,18 +415,18 @@ workload-netlists-rev3:
 	$(CHECKS_MAKE) workload-netlists WORKLOAD_OUT=$(CHECKS)/workload_rev3
 
 workload-netlists-fast:
-	$(CHECKS_MAKE) workload-netlists WORKLOAD_TOP_NETLIST=$(BUILD)/tdc_top_fast/final.v \
+	$(CHECKS_MAKE) workload-netlists WORKLOAD_TOP_NETLIST=$(BUILD)/tdc_top_fast_handshake/final.v \
 	    WORKLOAD_PARTITION_NETLIST=$(BUILD)/tdc_partition_fast/final.v \
 	    WORKLOAD_PERIOD=$(call design_period,designs/tdc_top_fast.json) WORKLOAD_OUT=$(CHECKS)/workload_fast
 
 workload-netlists-depth4:
-	$(CHECKS_MAKE) workload-netlists WORKLOAD_TOP_NETLIST=$(BUILD)/tdc_top_depth4/final.v \
-	    WORKLOAD_PARTITION_NETLIST=$(BUILD)/tdc_partition_depth4/final.v WORKLOAD_SOURCE=$(BUILD)/depth4/source \
+	$(CHECKS_MAKE) workload-netlists WORKLOAD_TOP_NETLIST=$(BUILD)/tdc_top_depth4_handshake/final.v \
+	    WORKLOAD_PARTITION_NETLIST=$(BUILD)/tdc_partition_depth4/final.v WORKLOAD_SOURCE=$(BUILD)/depth4_handshake/source \
 	    WORKLOAD_PERIOD=$(call design_period,designs/tdc_top_depth4.json) WORKLOAD_OUT=$(CHECKS)/workload_depth4
 
 workload-netlists-1333:
-	$(CHECKS_MAKE) workload-netlists WORKLOAD_TOP_NETLIST=$(BUILD)/tdc_top_1333/final.v \
-	    WORKLOAD_PARTITION_NETLIST=$(BUILD)/tdc_partition_1333/final.v WORKLOAD_SOURCE=$(BUILD)/grade1333/source \
+	$(CHECKS_MAKE) workload-netlists WORKLOAD_TOP_NETLIST=$(BUILD)/tdc_top_1333_handshake/final.v \
+	    WORKLOAD_PARTITION_NETLIST=$(BUILD)/tdc_partition_1333/final.v WORKLOAD_SOURCE=$(BUILD)/grade1333_handshake/source \
 	    WORKLOAD_PERIOD=$(call design_period,designs/tdc_top_1333.json) WORKLOAD_OUT=$(CHECKS)/workload_1333
 
 # Figures of a log alone

@@ -54,8 +54,8 @@ grade1333_checks() {
         --only lock,design --out build/ci/signoff_1333_partition
 }
 
-# The revisions run on their patched copies of the sources. Revision 3's top
-# gets the base top's function checks. Revision 2's change is contained in
+# The revisions run on their patched copies of the sources. Revision 3's top,
+# with the handshake repair, gets the base top's function checks. Revision 2's change is contained in
 # revision 3, whose bench covers it, so revision 2 gets lock and design, and
 # the whole sign-off runs its bench, coverage and mutants.
 revision_checks() {
@@ -95,8 +95,8 @@ layout_checks() {
 }
 
 # Patch the revisions' copies of the sources once, ahead of the steps that read them
-step revision-sources make revision2-source revision3-source depth4-source grade1333-source
-step unit-tests make unit unit-revision3 unit-depth4 unit-1333
+step revision-sources make revision2-source revision3-source depth4-source grade1333-source handshake-sources
+step unit-tests make unit unit-revision3 unit-depth4 unit-1333 unit-handshake test-handshake-bench
 function_checks &
 revision_checks &
 grade1333_checks &

@@ -4,34 +4,35 @@ HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
 settings_period = $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(1))
 
-# The 1.06 GHz grade's levels: revision 3, the metal-only ECO on the base
-# partition and on revision 2's top. HANDOFF_PARTITION=$(PARTITION) with
-# HANDOFF_TOP=$(REVISION2) hands off revision 2, and with HANDOFF_TOP=$(TOP)
-# the base, and the manifests give the top's revision. The grade's period is
+# The 1.06 GHz grade's levels: revision 3's partition, the metal-only ECO on
+# the base partition, and revision 3's top with the handshake repair.
+# HANDOFF_TOP=$(TOP3) hands off revision 3's top as released, and
+# HANDOFF_PARTITION=$(PARTITION) with HANDOFF_TOP=$(REVISION2) revision 2,
+# with HANDOFF_TOP=$(TOP) the base, and the manifests give the top's revision. The grade's period is
 # the constraints' default.
 HANDOFF_PARTITION ?= $(PARTITION3)
-HANDOFF_TOP ?= $(TOP3)
-HANDOFF_REVISION ?= $(if $(filter $(TOP3),$(HANDOFF_TOP)),3,$(if $(filter $(REVISION2),$(HANDOFF_TOP)),2,1))
+HANDOFF_TOP ?= $(TOP3_HANDSHAKE)
+HANDOFF_REVISION ?= $(if $(filter $(TOP3) $(TOP3_HANDSHAKE),$(HANDOFF_TOP)),3,$(if $(filter $(REVISION2),$(HANDOFF_TOP)),2,1))
 HANDOFF_PERIOD := $(call settings_period,constraints/tdc_partition/func.sdc)
 
 # The 1.2 GHz grade's levels, revision 3 built with GRADE=fast, handed off
 # under names of their own
 HANDOFF_FAST_PARTITION ?= $(BUILD)/tdc_partition_fast
-HANDOFF_FAST_TOP ?= $(BUILD)/tdc_top_fast
+HANDOFF_FAST_TOP ?= $(BUILD)/tdc_top_fast_handshake
 HANDOFF_FAST_REVISION := 3
 HANDOFF_FAST_PERIOD := $(call settings_period,$(PARTITION_FLOW)/fast.tcl)
 
 # The FIFO-depth-4 derivative of revision 3, built with GRADE=depth4 and
 # handed off under names of its own
 HANDOFF_DEPTH4_PARTITION ?= $(BUILD)/tdc_partition_depth4
-HANDOFF_DEPTH4_TOP ?= $(BUILD)/tdc_top_depth4
+HANDOFF_DEPTH4_TOP ?= $(BUILD)/tdc_top_depth4_handshake
 HANDOFF_DEPTH4_REVISION := 3
 HANDOFF_DEPTH4_PERIOD := $(call settings_period,$(PARTITION_FLOW)/depth4.tcl)
 
 # The 1.333 GHz grade of revision 3, built with GRADE=1333 from its own
 # patched tree and handed off under names of its own
 HANDOFF_1333_PARTITION ?= $(BUILD)/tdc_partition_1333
-HANDOFF_1333_TOP ?= $(BUILD)/tdc_top_1333
+HANDOFF_1333_TOP ?= $(BUILD)/tdc_top_1333_handshake
 HANDOFF_1333_REVISION := 3
 HANDOFF_1333_PERIOD := $(call settings_period,$(PARTITION_FLOW)/1333.tcl)
 

@@ -31,15 +31,3 @@ scheme = "reset"
 from = ["apb_presetn"]
 to = ["u_reset_sync_apb.rst_n", "u_reset_sync_apb.stage_n"]
 reason = "the APB reset is asynchronous and enters through its reset synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_interface.held_address", "u_apb_interface.held_write", "u_apb_interface.held_write_data"]
-to = ["u_apb_interface.access_address", "u_apb_interface.access_write", "u_apb_interface.access_write_data"]
-reason = "the APB side holds the transfer stable while its request crosses, and the core takes it on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_interface.response_data", "u_apb_interface.response_error"]
-to = ["u_apb_interface.read_data_q", "u_apb_interface.error_q"]
-reason = "the core holds its answer stable while the acknowledge crosses, and the APB side takes it on the synchronized acknowledge"

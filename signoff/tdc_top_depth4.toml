@@ -1,11 +1,11 @@
-# TDC top sign-off, FIFO-depth-4 derivative of revision 3
-include = ["signoff/tdc_top_depth4.limits.toml", "signoff/tdc_top.common.toml", "signoff/tdc_top_depth4.sources.toml"]
+# TDC top sign-off, FIFO-depth-4 derivative of revision 3 with the handshake repair
+include = ["signoff/tdc_top_depth4.limits.toml", "signoff/tdc_top.common.toml", "signoff/tdc_top.handshake.toml", "signoff/tdc_top_depth4.sources.toml"]
 design = "designs/tdc_top_depth4.json"
 
 [files]
-synth = "build/tdc_top_depth4/synth.v"
-def = "build/tdc_top_depth4/final.def"
-gds = "build/tdc_top_depth4/final.gds"
+synth = "build/tdc_top_depth4_handshake/synth.v"
+def = "build/tdc_top_depth4_handshake/final.def"
+gds = "build/tdc_top_depth4_handshake/final.gds"
 
 # The derivative's routed partition, whose own run the levels check reads; an
 # early run before the partition is routed takes the placed abstract with
@@ -29,25 +29,25 @@ macro_mw.tdc_partition = 12.48
 
 # Each part of the change, undone in the patched copy, must fail the bench
 [[fault]]
-patch = "tests/faults/depth4_fifo_depth.patch"
+patch = "tests/faults/depth4_handshake_fifo_depth.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/depth4_id_value.patch"
+patch = "tests/faults/depth4_handshake_id_value.patch"
 fails = "bench"
 
 # Revision 3's wrap check, undone and each window boundary one bin early and
 # one bin late
 [[fault]]
-patch = "tests/faults/depth4_check_bins.patch"
+patch = "tests/faults/depth4_handshake_check_bins.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/depth4_check_early.patch"
+patch = "tests/faults/depth4_handshake_check_early.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/depth4_check_late.patch"
+patch = "tests/faults/depth4_handshake_check_late.patch"
 fails = "bench"
 
 # Modes at 1.06 GHz, the constraints' default

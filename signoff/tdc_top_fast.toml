@@ -1,11 +1,11 @@
-# TDC top sign-off, 1.2 GHz grade of revision 3
-include = ["signoff/tdc_top_fast.limits.toml", "signoff/tdc_top.common.toml", "signoff/tdc_top.sources.toml"]
+# TDC top sign-off, 1.2 GHz grade of revision 3 with the handshake repair
+include = ["signoff/tdc_top_fast.limits.toml", "signoff/tdc_top.common.toml", "signoff/tdc_top.handshake.toml", "signoff/tdc_top.sources.toml"]
 design = "designs/tdc_top_fast.json"
 
 [files]
-synth = "build/tdc_top_fast/synth.v"
-def = "build/tdc_top_fast/final.def"
-gds = "build/tdc_top_fast/final.gds"
+synth = "build/tdc_top_fast_handshake/synth.v"
+def = "build/tdc_top_fast_handshake/final.def"
+gds = "build/tdc_top_fast_handshake/final.gds"
 
 # The grade's routed partition, whose own run the levels check reads; an
 # early run before the partition is routed takes the placed abstract with

@@ -78,3 +78,18 @@ sdc = ["constraints/tdc_top/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tdc_top/shift.sdc"]
+
+# APB handshake of the tops built before the handshake repair. Their held
+# transfer takes the APB reset and their answer the core reset, so a reset
+# of one side can change the data while the other side takes it.
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_interface.held_address", "u_apb_interface.held_write", "u_apb_interface.held_write_data"]
+to = ["u_apb_interface.access_address", "u_apb_interface.access_write", "u_apb_interface.access_write_data"]
+reason = "the APB side holds the transfer stable while its request crosses, unless an APB reset clears it, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_interface.response_data", "u_apb_interface.response_error"]
+to = ["u_apb_interface.read_data_q", "u_apb_interface.error_q"]
+reason = "the core holds its answer stable while the acknowledge crosses, unless a core reset clears it, and the APB side takes it on the synchronized acknowledge"

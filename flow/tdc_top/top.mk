@@ -4,9 +4,30 @@ TOP := $(BUILD)/tdc_top
 TOP_RTL := rtl/tdc_top.f
 TOP_SDC := constraints/tdc_top/func.sdc
 TOP_FLOW := flow/tdc_top
+
+# Each product's top carries the handshake repair (eco/handshake.mk) in a
+# folder of its own. RELEASED_TOP=1 builds a grade's top from its product's
+# sources alone, as its release had it. TOP_REVISION3=1 builds revision 3's
+# top of 1.06 GHz on revision 3's partition, which the base settings serve.
+TOP3_HANDSHAKE := $(BUILD)/tdc_top_rev3_handshake
 ifneq ($(GRADE),)
+ifeq ($(RELEASED_TOP),1)
 TOP := $(BUILD)/tdc_top_$(GRADE)
-TOP_RTL := $(BUILD)/$(PRODUCT_SOURCE)/tdc_top.f
+TOP_SOURCE := $(PRODUCT_SOURCE)
+else
+TOP := $(BUILD)/tdc_top_$(GRADE)_handshake
+TOP_SOURCE := $(PRODUCT_SOURCE)_handshake
+endif
+else ifeq ($(TOP_REVISION3),1)
+TOP := $(TOP3_HANDSHAKE)
+TOP_SOURCE := revision3_handshake
+TOP_PARTITION_LEF := $(BUILD)/tdc_partition_rev3/views/tdc_partition.lef
+TOP_PARTITION_LIB := $(BUILD)/tdc_partition_rev3/views/tdc_partition_ss.lib
+TOP_PARTITION_GDS := $(BUILD)/tdc_partition_rev3/views/tdc_partition.gds
+endif
+ifneq ($(TOP_SOURCE),)
+TOP_RTL := $(BUILD)/$(TOP_SOURCE)/tdc_top.f
+TOP_TREE := $(BUILD)/$(TOP_SOURCE)/source/patched
 endif
 
 # The partition's hand-off views of its routed layout. A run that stops at
@@ -17,7 +38,17 @@ TOP_PARTITION_VIEWS ?= views
 TOP_PARTITION_LEF ?= $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition.lef
 TOP_PARTITION_LIB ?= $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition_ss.lib
 TOP_PARTITION_GDS ?= $(PARTITION)/views/tdc_partition.gds
+
+# The base top and its partition, on which revisions 2 and 3 of the top are
+# metal-only ECOs, whichever top this make builds
+BASE_TOP := $(BUILD)/tdc_top
+BASE_TOP_RTL := rtl/tdc_top.f
+BASE_PARTITION_LEF := $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition.lef
+BASE_PARTITION_LIB := $(PARTITION)/$(TOP_PARTITION_VIEWS)/tdc_partition_ss.lib
+BASE_PARTITION_GDS := $(PARTITION)/views/tdc_partition.gds
 TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/corners.tcl $(FLOW_LIB) $(TOP_SDC) $(KIT)/files.txt $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+BASE_TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/corners.tcl $(FLOW_LIB) $(TOP_SDC) $(KIT)/files.txt \
+                  $(BASE_PARTITION_LEF) $(BASE_PARTITION_LIB)
 ifneq ($(GRADE),)
 TOP_GRADE := $(TOP_FLOW)/$(GRADE).tcl
 TOP_SETUP += $(TOP_GRADE)
@@ -38,8 +69,8 @@ $(TOP)/%.odb: export SDC := $(TOP_SDC)
 $(TOP)/%.odb: export PARTITION_LEF := $(TOP_PARTITION_LEF)
 $(TOP)/%.odb: export PARTITION_LIB := $(TOP_PARTITION_LIB)
 
-$(TOP)/synth.inputs: $(TOP_RTL) $(if $(PRODUCT_TREE),,$(shell cat $(TOP_RTL) 2>/dev/null)) $(TOP_SDC) tools/synth.tcl \
-                     $(KIT)/files.txt $(TOP_PARTITION_LIB) $(TOP_GRADE) $(PRODUCT_TREE)
+$(TOP)/synth.inputs: $(TOP_RTL) $(if $(TOP_TREE),,$(shell cat $(TOP_RTL) 2>/dev/null)) $(TOP_SDC) tools/synth.tcl \
+                     $(KIT)/files.txt $(TOP_PARTITION_LIB) $(TOP_GRADE) $(TOP_TREE)
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call synthesize,tdc_top,$(TOP_RTL),$(TOP_SDC),$(TOP))
 
@@ -74,8 +105,10 @@ $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 
 # GDS of the top with the partition's own GDS and the kit's cells merged in.
 # The SRAM inside the partition has no drawing.
-TOP_LEFS := $(abspath $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)) $(abspath $(TOP_PARTITION_LEF))
+KIT_LEFS := $(abspath $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef))
+TOP_LEFS := $(KIT_LEFS) $(abspath $(TOP_PARTITION_LEF))
+BASE_TOP_LEFS := $(KIT_LEFS) $(abspath $(BASE_PARTITION_LEF))
 # Merge the top layout in folder $(1) with the LEFs $(2) and the partition's
 # GDS $(3), unless the record of its inputs is that of its last merge
 define merge_top_gds
