@@ -466,11 +466,14 @@ touched-inputs:
 
 # Release 1.3's five final layouts, release 1.4's two and release 1.5's two,
 # which every later commit must rebuild as they were: each DEF by its SHA-1,
-# each GDS without its date stamps
+# each GDS without its date stamps. Revision 3's top as release 1.3 shipped
+# it is no longer built (eco/revision3_top.mk), so its files are reported
+# and not compared.
 RELEASED_LAYOUTS := runs/release-1.3.digest runs/release-1.4.digest runs/release-1.5.digest
+RETIRED_LAYOUTS := $(BUILD)/tdc_top_rev3/final.def $(BUILD)/tdc_top_rev3/final.gds
 
 check-released-layouts:
-	python3 scripts/layout_digest.py $(addprefix --check ,$(RELEASED_LAYOUTS))
+	python3 scripts/layout_digest.py $(addprefix --check ,$(RELEASED_LAYOUTS)) $(addprefix --retired ,$(RETIRED_LAYOUTS))
 
 # A DEF of each release with one wire moved up a layer must fail
 RELEASED_CASES := $(BUILD)/checks/cases/released
@@ -481,9 +484,10 @@ test-released-layouts:
 	    sed '0,/ROUTED M2 /s//ROUTED M3 /' $$def > $$case; \
 	    sed "s|$$def|$$case|" $(RELEASED_LAYOUTS) > $(RELEASED_CASES)/released.digest; \
 	    if python3 scripts/layout_digest.py --check $(RELEASED_CASES)/released.digest \
-	        > $(RELEASED_CASES)/released.log; then echo "test: the released layouts passed a changed $$def"; exit 1; fi; \
+	        $(addprefix --retired ,$(RETIRED_LAYOUTS)) > $(RELEASED_CASES)/released.log; then \
+	        echo "test: the released layouts passed a changed $$def"; exit 1; fi; \
 	    grep -q "FAIL $$case differs" $(RELEASED_CASES)/released.log; \
-	    grep -q "FAIL, 1 of 18 differ" $(RELEASED_CASES)/released.log; \
+	    grep -q "FAIL, 1 of 16 differ" $(RELEASED_CASES)/released.log; \
 	    echo "test: released layouts failed as they should on a changed $$def"; \
 	done
 

@@ -1,5 +1,7 @@
-# Revision 3 of both levels, a metal-only ECO on the partition and on
-# revision 2 of the top
+# Revision 3: a metal-only ECO on the partition. Its top is built from
+# revision 3's sources with the handshake repair (eco/handshake.mk); the
+# metal-only ECO of revision 2's top that release 1.3 shipped is in
+# eco/revision3_top.mk, outside the build.
 
 REVISION3 := $(BUILD)/revision3
 REVISION3_SOURCE := $(REVISION3)/source
@@ -103,79 +105,24 @@ $(PARTITION3_VIEWS)/tdc_partition.gds: $(PARTITION3)/final.gds
 	mkdir -p $(PARTITION3_VIEWS)
 	cp $(PARTITION3)/final.gds $(PARTITION3_VIEWS)/tdc_partition.gds
 
-# Top
-
-TOP3 := $(BUILD)/tdc_top_rev3
+# Revision 3's partition views, which the tops of revision 3 read
 TOP3_PARTITION_LEF := $(PARTITION3_VIEWS)/tdc_partition.lef
 TOP3_PARTITION_LIB := $(PARTITION3_VIEWS)/tdc_partition_ss.lib
 TOP3_PARTITION_GDS := $(PARTITION3_VIEWS)/tdc_partition.gds
-$(TOP3)/%: private THREADS := 4
 
-$(TOP3)/synth.v: private export BLOCK_LIBS := $(TOP3_PARTITION_LIB)
-$(TOP3)/synth.inputs: $(REVISION3)/tdc_top.f $(REVISION3_SOURCE)/patched $(TOP_SDC) tools/synth.tcl \
-                      $(KIT)/files.txt $(TOP3_PARTITION_LIB)
-$(TOP3)/synth.v: $(TOP3)/synth.inputs
-	$(call synthesize,tdc_top,$(REVISION3)/tdc_top.f,$(TOP_SDC),$(TOP3))
-
-# Map the ID change onto the register file's spares on revision 2's final
-# database
-$(TOP3)/patched.def: export LOGIC := eco/revision3_top_logic.tcl
-$(TOP3)/patched.def: export BASE_ODB := $(REVISION2)/final.odb
-$(TOP3)/patched.def: export CHANGED_NETS := $(TOP3)/changed_nets.txt
-$(TOP3)/patched.def: export MAP_REPORT := $(TOP3)/map.rpt
-$(TOP3)/patched.def: export PATCHED_DEF := $(TOP3)/patched.def
-$(TOP3)/patched.inputs: $(REVISION2)/final.odb eco/map_spares.tcl eco/revision3_top_logic.tcl
-$(TOP3)/patched.def: $(TOP3)/patched.inputs
-	$(call layout,eco/map_spares.tcl,tdc_top,$(TOP3),patched)
-
-$(TOP3)/trial.def: export BLOCK_LEF := $(TOP3_PARTITION_LEF)
-$(TOP3)/trial.def: export PATCHED_DEF := $(TOP3)/patched.def
-$(TOP3)/trial.def: export CHANGED_NETS := $(TOP3)/changed_nets.txt
-$(TOP3)/trial.def: export MAX_LAYER := M4
-$(TOP3)/trial.def: export ROUTED_DEF := $(TOP3)/trial.def
-$(TOP3)/trial.def: export ROUTE_REPORT := $(TOP3)/route.rpt
-$(TOP3)/trial.inputs: $(TOP3)/patched.def $(TOP3_PARTITION_LEF) eco/route_changed.tcl eco/rule_spacing.tcl \
-                      $(wildcard eco/*.py)
-$(TOP3)/trial.def: $(TOP3)/trial.inputs
-	$(call layout,eco/route_changed.tcl,tdc_top,$(TOP3),trial)
-
-$(TOP3)/routed.inputs: $(TOP3)/trial.def eco/hold_check.tcl $(TOP3_PARTITION_LEF) $(PARTITION3_VIEWS)/tdc_partition_ff.lib \
-                       $(PARTITION3)/final.v
-$(TOP3)/routed.def: $(TOP3)/routed.inputs
-	$(call eco_hold,tdc_top,$(TOP3),$(TOP3_PARTITION_LEF) $(PARTITION3_VIEWS)/tdc_partition_ff.lib,$(REVISION3_HOLD_MARGIN),$(TOP3)/trial.v $(TOP3)/trial.spef,$(PARTITION3)/final.v $(PARTITION3)/final.spef)
-
-$(TOP3)/final.odb: export SDC := $(TOP_SDC)
-$(TOP3)/final.odb: export PARTITION_LEF := $(TOP3_PARTITION_LEF)
-$(TOP3)/final.odb: export PARTITION_LIB := $(TOP3_PARTITION_LIB)
-$(TOP3)/final.odb: export ROUTED_DEF := $(TOP3)/routed.def
-$(TOP3)/final.inputs: $(TOP3)/routed.def eco/finish.tcl $(TOP_FLOW)/setup.tcl $(TOP3_PARTITION_LEF) $(TOP3_PARTITION_LIB)
-$(TOP3)/final.odb: $(TOP3)/final.inputs
-	$(call layout,eco/finish.tcl,tdc_top,$(TOP3),final)
-$(TOP3)/final.def $(TOP3)/final.v: $(TOP3)/final.odb ;
-
-TOP3_LEFS := $(filter-out $(abspath $(BASE_PARTITION_LEF)),$(BASE_TOP_LEFS)) $(abspath $(TOP3_PARTITION_LEF))
-$(TOP3)/gds.inputs: $(TOP3)/final.def $(TOP3_PARTITION_GDS) $(TOP_FLOW)/merge_gds.py
-$(TOP3)/final.gds: $(TOP3)/gds.inputs
-	@echo "gds: tdc_top revision 3"
-	$(call merge_top_gds,$(TOP3),$(TOP3_LEFS),$(TOP3_PARTITION_GDS))
-
-.PHONY: revision3-partition revision3-partition-views revision3-top revision3 revision3-gds
+.PHONY: revision3-partition revision3-partition-views revision3 revision3-gds
 revision3-partition: $(PARTITION3)/final.odb
 revision3-partition-views: $(PARTITION3_VIEWS)/tdc_partition.lef $(PARTITION3_VIEWS)/tdc_partition.gds
-revision3-top: $(TOP3)/final.odb
-revision3: $(PARTITION3)/final.gds $(PARTITION3_VIEWS)/tdc_partition.lef $(TOP3)/final.gds $(PARTITION3)/synth.v \
-           $(TOP3)/synth.v
-revision3-gds: $(PARTITION3)/final.gds $(TOP3)/final.gds
+revision3: $(PARTITION3)/final.gds $(PARTITION3_VIEWS)/tdc_partition.lef $(PARTITION3)/synth.v
+revision3-gds: $(PARTITION3)/final.gds
 
-# Proofs: each level's change mapped onto its placed base, proved equal to
-# revision 3's RTL, so that CI checks the gate-level changes. The top's
-# change refers to revision 2's nets, so revision 2 is mapped first.
+# Proof: the partition's change mapped onto its placed base, proved equal to
+# revision 3's RTL, so that CI checks the gate-level change
 REVISION3_PROOF := $(REVISION3)/proof
 PARTITION3_LOGIC ?= eco/revision3_partition_logic.tcl
-TOP3_LOGIC ?= eco/revision3_top_logic.tcl
 
-.PHONY: revision3-proof revision3-partition-proof revision3-top-proof test-revision3-proof
-revision3-proof: revision3-partition-proof revision3-top-proof
+.PHONY: revision3-proof revision3-partition-proof test-revision3-proof
+revision3-proof: revision3-partition-proof
 
 revision3-partition-proof: private THREADS := 4
 revision3-partition-proof: export LOGIC := $(PARTITION3_LOGIC)
@@ -191,22 +138,7 @@ revision3-partition-proof: $(PARTITION)/place.odb $(REVISION3)/tdc_partition.f $
 	$(call layout,eco/map_spares.tcl,tdc_partition,$(REVISION3_PROOF)/partition,map)
 	$(call prove_equal,tdc_partition,$(REVISION3)/tdc_partition.f,$(PARTITION3)/synth_stages,$(REVISION3_PROOF)/partition/placed.v,$(REVISION3_PROOF)/partition/equivalence)
 
-revision3-top-proof: private THREADS := 4
-revision3-top-proof: export LOGIC := $(TOP3_LOGIC)
-revision3-top-proof: export BASE_ODB := $(REVISION2_PROOF)/placed.odb
-revision3-top-proof: export CHANGED_NETS := $(REVISION3_PROOF)/top/changed_nets.txt
-revision3-top-proof: export MAP_REPORT := $(REVISION3_PROOF)/top/map.rpt
-revision3-top-proof: export PATCHED_DEF := $(REVISION3_PROOF)/top/placed.def
-revision3-top-proof: export PATCHED_NETLIST := $(REVISION3_PROOF)/top/placed.v
-revision3-top-proof: export STRIP_PORTS := scan_out*
-revision3-top-proof: $(BASE_TOP)/place.odb $(REVISION3)/tdc_top.f
-	[ -f $(REVISION2_PROOF)/placed.odb ] || $(MAKE) --no-print-directory revision2-proof
-	mkdir -p $(REVISION3_PROOF)/top
-	$(call layout,eco/map_spares.tcl,tdc_top,$(REVISION3_PROOF)/top,map)
-	$(call prove_top_equal,tdc_top,$(REVISION3)/tdc_top.f,$(BASE_PARTITION_LIB),tdc_partition,$(REVISION3_PROOF)/top/placed.v,$(REVISION3_PROOF)/top/equivalence,clk apb_pclk)
-
-# Each proof must fail on a change with one input swapped: bin[0] for bin[1]
-# in the partition, the registered write for the read in the top
+# The proof must fail on a change with one input swapped, bin[0] for bin[1]
 REVISION3_CASES := $(REVISION3)/cases
 define expect_unequal
 	if cmp -s $(2) $(REVISION3_CASES)/$(1).tcl; then echo "test: nothing swapped in $(1)"; exit 1; fi
@@ -217,27 +149,21 @@ define expect_unequal
 	@echo "test: the proof fails on $(1)"
 endef
 
-test-revision3-proof: $(PARTITION)/place.odb $(BASE_TOP)/place.odb $(REVISION3)/tdc_partition.f $(REVISION3)/tdc_top.f
+test-revision3-proof: $(PARTITION)/place.odb $(REVISION3)/tdc_partition.f
 	@mkdir -p $(REVISION3_CASES)
 	sed 's|B $$decoder.bin\\\[1\\\]/QN|B $$decoder.bin\\\[0\\\]/QN|' $(PARTITION3_LOGIC) > $(REVISION3_CASES)/partition_swapped_bit.tcl
 	$(call expect_unequal,partition_swapped_bit,$(PARTITION3_LOGIC),revision3-partition-proof PARTITION3_LOGIC=$(REVISION3_CASES)/partition_swapped_bit.tcl)
-	sed 's|A1 eco_respond_read|A1 eco_respond_write|' $(TOP3_LOGIC) > $(REVISION3_CASES)/top_swapped_bit.tcl
-	$(call expect_unequal,top_swapped_bit,$(TOP3_LOGIC),revision3-top-proof TOP3_LOGIC=$(REVISION3_CASES)/top_swapped_bit.tcl)
 
 # The ECO stage's own checks must fail on bad input: the rule spacing on a
 # wire placed inside a clock rule, and the hold gate on a margin above the
 # trial's worst hold and on a net with no timed path
 .PHONY: test-eco-rule-spacing test-eco-hold
-test-eco-rule-spacing: $(PARTITION3)/final.def $(TOP3)/final.def
-	@mkdir -p $(REVISION3_CASES)/rule_spacing_partition $(REVISION3_CASES)/rule_spacing_top
+test-eco-rule-spacing: $(PARTITION3)/final.def
+	@mkdir -p $(REVISION3_CASES)/rule_spacing_partition
 	KIT_DIR=$(KIT) CHECK_DEF=$(PARTITION3)/final.def CHANGED_NETS=$(PARTITION3)/changed_nets.txt \
 	    REPORT_DIR=$(REVISION3_CASES)/rule_spacing_partition $(PLACE_ROUTE) tests/cases/rule_spacing.tcl \
 	    2>&1 | tee $(REVISION3_CASES)/rule_spacing_partition.log | grep "^rule spacing"
 	grep -q "^rule spacing: PASS" $(REVISION3_CASES)/rule_spacing_partition.log
-	KIT_DIR=$(KIT) BLOCK_LEF=$(TOP3_PARTITION_LEF) CHECK_DEF=$(TOP3)/final.def CHANGED_NETS=$(TOP3)/changed_nets.txt \
-	    REPORT_DIR=$(REVISION3_CASES)/rule_spacing_top $(PLACE_ROUTE) tests/cases/rule_spacing.tcl \
-	    2>&1 | tee $(REVISION3_CASES)/rule_spacing_top.log | grep "^rule spacing"
-	grep -q "^rule spacing: PASS" $(REVISION3_CASES)/rule_spacing_top.log
 
 test-eco-hold: $(PARTITION3)/trial.def
 	@mkdir -p $(REVISION3_CASES)/hold
@@ -293,23 +219,19 @@ revision3-checks: revision3 revision3-handshake-top
 	$(MAKE) workload-netlists-rev3 test-workload-netlists CHECKS=$(REVISION3_CHECKS)
 	$(MAKE) long-runs-revision3
 
-# Every net that the change did not touch keeps its starting layout's wiring,
-# at both levels
-revision3-wiring: $(PARTITION3)/final.def $(TOP3)/final.def
+# Every net that the change did not touch keeps its starting layout's wiring
+revision3-wiring: $(PARTITION3)/final.def
 	python3 eco/compare_wiring.py $(PARTITION)/final.def $(PARTITION3)/final.def \
 	    --changed $(PARTITION3)/changed_nets_touched.txt | tee $(PARTITION3)/wiring.rpt
-	python3 eco/compare_wiring.py $(REVISION2)/final.def $(TOP3)/final.def \
-	    --changed $(TOP3)/changed_nets_touched.txt | tee $(TOP3)/wiring.rpt
 
 # Windows of 2^17 to 2^20 hits on revision 3's RTL
 long-runs-revision3: $(BUILD)/revision3_handshake/source/patched
 	$(LONG_RUN_TURN) tests/long/run.sh $(BUILD)/long_revision3 $(THREADS) designs/tdc_top_rev3.json
 
-# Hold buffers, SLVT cells and spare gates taken and left at both levels
+# Hold buffers, SLVT cells and spare gates taken and left in the partition
 .PHONY: revision3-costs
-revision3-costs: $(PARTITION3)/final.odb $(TOP3)/final.odb
+revision3-costs: $(PARTITION3)/final.odb
 	python3 scripts/netlist_costs.py $(PARTITION3)/final.v $(PARTITION3)/synth.v | tee $(PARTITION3)/costs.rpt
-	python3 scripts/netlist_costs.py $(TOP3)/final.v $(TOP3)/synth.v | tee $(TOP3)/costs.rpt
 
 # Unit benches of the patched copy, the resolver's and the APB register's
 # among them

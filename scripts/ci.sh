@@ -71,7 +71,7 @@ layout_checks() {
     step partition-place make ci-partition-place
     # Place the top on the partition's placed abstract, as CI routes nothing
     step top-place make ci-top-place TOP_PARTITION_VIEWS=abstract
-    # Map revision 3's changes onto both placed levels and prove them
+    # Map revision 3's partition change onto the placed partition and prove it
     step revision3-proofs make revision3-proof test-revision3-proof TOP_PARTITION_VIEWS=abstract
     # The 1.2 GHz grade: its partition placed, checked and proved, its top
     # placed on that partition's abstract, and both levels' early checks

@@ -6,13 +6,13 @@ settings_period = $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' $(1))
 
 # The 1.06 GHz grade's levels: revision 3's partition, the metal-only ECO on
 # the base partition, and revision 3's top with the handshake repair.
-# HANDOFF_TOP=$(TOP3) hands off revision 3's top as released, and
-# HANDOFF_PARTITION=$(PARTITION) with HANDOFF_TOP=$(REVISION2) revision 2,
-# with HANDOFF_TOP=$(TOP) the base, and the manifests give the top's revision. The grade's period is
+# HANDOFF_PARTITION=$(PARTITION) with HANDOFF_TOP=$(REVISION2) hands off
+# revision 2, and with HANDOFF_TOP=$(BASE_TOP) the base, and the manifests
+# give the top's revision. The grade's period is
 # the constraints' default.
 HANDOFF_PARTITION ?= $(PARTITION3)
 HANDOFF_TOP ?= $(TOP3_HANDSHAKE)
-HANDOFF_REVISION ?= $(if $(filter $(TOP3) $(TOP3_HANDSHAKE),$(HANDOFF_TOP)),3,$(if $(filter $(REVISION2),$(HANDOFF_TOP)),2,1))
+HANDOFF_REVISION ?= $(if $(filter $(TOP3_HANDSHAKE),$(HANDOFF_TOP)),3,$(if $(filter $(REVISION2),$(HANDOFF_TOP)),2,1))
 HANDOFF_PERIOD := $(call settings_period,constraints/tdc_partition/func.sdc)
 
 # The 1.2 GHz grade's levels, revision 3 built with GRADE=fast, handed off

@@ -38,6 +38,8 @@ def file_digest(path):
 def main():
     parser = argparse.ArgumentParser(description="digest layouts, GDS without their date stamps")
     parser.add_argument("--check", action="append", help="list of digests and paths to compare with, once a listing")
+    parser.add_argument("--retired", action="append", default=[],
+                        help="path of a listing that the build no longer makes, reported and not compared")
     parser.add_argument("files", nargs="*")
     arguments = parser.parse_args()
 
@@ -55,6 +57,13 @@ def main():
             print(f"released layouts: FAIL no entries in {name}")
             return 1
         entries += found_here
+    listed = {path for _, path in entries}
+    for path in arguments.retired:
+        if path not in listed:
+            print(f"released layouts: FAIL retired {path} is in no listing")
+            return 1
+        print(f"released layouts: not compared {path}, which the build no longer makes")
+    entries = [(expected, path) for expected, path in entries if path not in arguments.retired]
     for expected, path in entries:
         try:
             found = file_digest(path)
@@ -70,7 +79,8 @@ def main():
     if failures:
         print(f"released layouts: FAIL, {failures} of {len(entries)} differ")
         return 1
-    print(f"released layouts: PASS, {len(entries)} of {len(entries)} as released")
+    retired = f", {len(arguments.retired)} retired" if arguments.retired else ""
+    print(f"released layouts: PASS, {len(entries)} of {len(entries)} as released{retired}")
     return 0
 
 
