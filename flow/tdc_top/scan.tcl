@@ -62,6 +62,29 @@ proc order_towards {end flops partners} {
     return $order
 }
 
+# The APB handshake's held data takes no reset, so a chain that ended on it
+# would leave its scan_out unknown after reset. Move the flop nearest the end
+# that has a reset, and is no synchronizer stage, to the end instead.
+proc takes_no_reset {inst} {
+    foreach pattern {u_apb_interface.held_* u_apb_interface.response_*} {
+        if {[string match $pattern [$inst getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc end_on_reset {order partners} {
+    if {![llength $order] || ![takes_no_reset [lindex $order end]]} { return $order }
+    set stages [dict keys $partners]
+    foreach other [dict values $partners] { lappend stages [$other getName] }
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $order $index]
+        if {![takes_no_reset $inst] && [$inst getName] ni $stages} {
+            return [concat [lreplace $order $index $index] [list $inst]]
+        }
+    }
+    error "scan: no flop with a reset to end a chain of [llength $order]"
+}
+
 # Thread a list of flops from a driving net to a sink pin or port
 proc thread_flops {net flops sink} {
     global block
@@ -173,6 +196,7 @@ proc stitch_top_chains {} {
             } else {
                 set order [order_from [lrange $start 1 2] $lane_flops $partners]
             }
+            set order [end_on_reset $order $partners]
             thread_flops [$from getNet] $order [lindex $stops [expr {2 * $hop + 1}]]
             lset counts $chain [expr {[lindex $counts $chain] + [llength $order]}]
             incr lane
@@ -186,7 +210,7 @@ proc stitch_top_chains {} {
     # Chain 8 from its input port, which drives nothing yet
     set port [$block findBTerm "scan_in\[8\]"]
     if {[$port getNet] eq "NULL"} { $port connect [odb::dbNet_create $block scan_in_8] }
-    set order [order_from [term_centre $port] $apb $partners]
+    set order [end_on_reset [order_from [term_centre $port] $apb $partners] $partners]
     set out [$block findBTerm "scan_out\[8\]"]
     free_tied_port $out
     thread_flops [$port getNet] $order $out
