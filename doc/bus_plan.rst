@@ -194,9 +194,10 @@ Flat slack by segment
 The project's flat timing check times the top's final netlist with all eight
 partitions' final netlists and the wires of both levels as the sign-off
 extracted them. A segment's figure is the worst of its paths. The tables give
-each segment of the west column's rows at 943 ps, revision 3 on release 1.3's
-layouts, at 833 ps, the 1.2 GHz grade's final layouts, and for the
-FIFO-depth-4 derivative at 943 ps (``depth 4``), all from run release-8; the
+each segment of the west column's rows at 943 ps, revision 3's partition
+with its top with the handshake repair, at 833 ps, the 1.2 GHz grade's final
+layouts, and for the FIFO-depth-4 derivative at 943 ps (``depth 4``), all
+from run handshake-1; the
 check's reports (``func_SS.tsv`` and ``func_FF.tsv`` in
 ``build/checks/revision3/flat``, ``build/checks_fast/flat`` and
 ``build/checks_depth4/flat``) give the east column's too.
@@ -204,9 +205,9 @@ check's reports (``func_SS.tsv`` and ``func_FF.tsv`` in
 
 .. bus-table begin
 
-.. Written by scripts/bus_table.py from the flat timing reports of run release-8.
+.. Written by scripts/bus_table.py from the flat timing reports of run handshake-1.
 
-.. list-table:: Flat worst slack by segment in ``func``, setup at SS and hold at FF (ps), run release-8
+.. list-table:: Flat worst slack by segment in ``func``, setup at SS and hold at FF (ps), run handshake-1
    :header-rows: 1
 
    * - segment
@@ -223,163 +224,163 @@ check's reports (``func_SS.tsv`` and ``func_FF.tsv`` in
      - row 4, 833 ps
      - row 4, depth 4
    * - south register to station, setup
-     - 495.2
-     - 399.1
-     - 522.8
-     - 565.7
-     - 469.2
-     - 568.6
-     - 628.4
-     - 556.2
-     - 657.0
-     - 577.0
-     - 483.2
-     - 598.2
+     - 506.1
+     - 409.8
+     - 582.8
+     - 564.5
+     - 463.3
+     - 624.9
+     - 666.3
+     - 519.4
+     - 653.3
+     - 609.6
+     - 475.0
+     - 592.9
    * - south register to station, hold
-     - 13.8
-     - 15.1
-     - 7.5
-     - 14.4
-     - 14.2
-     - 12.2
-     - 7.4
-     - 14.9
-     - 14.5
-     - 18.9
+     - 20.1
      - 14.7
-     - 12.0
-   * - station to south register, setup
-     - 685.2
-     - 557.0
-     - 681.3
-     - 644.2
-     - 534.5
-     - 683.2
-     - 766.1
-     - 644.3
-     - 760.0
-     - 718.9
-     - 651.9
-     - 763.4
-   * - station to south register, hold
-     - 9.6
-     - 11.3
-     - 14.4
-     - 14.1
-     - 14.8
-     - 12.7
-     - 8.2
-     - 8.7
-     - 12.0
-     - 12.4
-     - 11.9
-     - 11.8
-   * - station to north bank, setup
-     - 266.1
-     - 218.2
-     - 308.2
-     - 499.0
-     - 648.3
-     - 437.5
-     - 668.0
-     - 565.2
-     - 590.5
-     - 527.9
-     - 505.5
-     - 479.8
-   * - station to north bank, hold
-     - 8.9
-     - 11.1
-     - 9.9
-     - 11.2
-     - 11.1
-     - 13.4
-     - 12.8
+     - 11.5
+     - 15.6
      - 14.5
-     - 12.9
+     - 11.1
+     - 11.4
+     - 14.6
+     - 14.9
+     - 15.1
+     - 8.5
+     - 11.8
+   * - station to south register, setup
+     - 634.2
+     - 545.7
+     - 649.9
+     - 632.5
+     - 521.3
+     - 655.1
+     - 757.8
+     - 612.5
+     - 696.2
+     - 755.9
+     - 648.5
+     - 750.7
+   * - station to south register, hold
+     - 14.6
+     - 10.0
+     - 13.3
+     - 17.9
+     - 21.7
+     - 12.7
+     - 13.1
+     - 14.9
+     - 11.1
+     - 14.8
+     - 10.5
      - 9.8
-     - 18.8
-     - 18.2
-   * - station to west partition, setup
-     - 528.1
-     - 457.5
-     - 601.6
-     - 531.1
-     - 401.0
-     - 580.4
-     - 597.1
-     - 525.8
-     - 553.5
-     - 385.6
-     - 365.4
-     - 405.3
-   * - station to west partition, hold
-     - 43.0
-     - 33.7
-     - 23.5
-     - 45.5
-     - 43.3
-     - 25.8
-     - 30.5
-     - 38.5
-     - 21.9
-     - 49.1
-     - 37.2
-     - 18.4
-   * - west partition to station, setup
-     - 449.2
-     - 367.7
-     - 342.6
-     - 501.4
-     - 428.2
-     - 434.4
-     - 370.7
-     - 302.0
-     - 355.0
-     - 296.0
-     - 264.4
-     - 302.7
-   * - west partition to station, hold
-     - 35.5
-     - 39.1
-     - 49.9
-     - 45.8
-     - 41.9
-     - 52.7
-     - 52.1
-     - 46.0
-     - 53.9
-     - 27.9
-     - 35.3
-     - 51.0
-   * - raw-hit pins to west partition, setup
-     - 293.2
-     - 190.7
-     - 287.7
-     - 290.0
-     - 190.0
-     - 300.7
-     - 297.4
-     - 185.6
-     - 295.6
-     - 287.5
-     - 190.6
-     - 290.5
-   * - raw-hit pins to west partition, hold
-     - 15.5
+   * - station to north bank, setup
+     - 283.2
+     - 206.6
+     - 263.8
+     - 581.3
+     - 556.4
+     - 614.8
+     - 477.6
+     - 562.6
+     - 758.1
+     - 463.2
+     - 523.5
+     - 520.1
+   * - station to north bank, hold
+     - 12.4
+     - 9.6
+     - 15.4
+     - 13.3
+     - 13.5
+     - 13.1
+     - 9.9
+     - 9.5
+     - 8.4
+     - 16.0
      - 19.6
-     - 24.8
-     - 19.5
-     - 27.7
-     - 25.2
-     - 11.3
-     - 26.8
-     - 23.7
-     - 24.5
+     - 15.1
+   * - station to west partition, setup
+     - 618.7
+     - 534.6
+     - 565.0
+     - 555.3
+     - 535.3
+     - 561.3
+     - 663.8
+     - 457.7
+     - 575.7
+     - 516.1
+     - 403.3
+     - 513.6
+   * - station to west partition, hold
+     - 40.3
      - 20.5
-     - 23.8
+     - 24.3
+     - 37.1
+     - 28.6
+     - 25.2
+     - 35.2
+     - 46.0
+     - 22.5
+     - 43.6
+     - 35.3
+     - 20.1
+   * - west partition to station, setup
+     - 423.2
+     - 272.4
+     - 426.3
+     - 536.2
+     - 392.3
+     - 511.4
+     - 389.2
+     - 296.5
+     - 349.7
+     - 313.9
+     - 215.2
+     - 334.0
+   * - west partition to station, hold
+     - 40.6
+     - 52.3
+     - 50.5
+     - 39.4
+     - 50.1
+     - 55.9
+     - 46.6
+     - 39.4
+     - 50.8
+     - 27.3
+     - 40.0
+     - 49.4
+   * - raw-hit pins to west partition, setup
+     - 294.4
+     - 182.0
+     - 284.8
+     - 290.8
+     - 170.9
+     - 301.4
+     - 296.6
+     - 164.3
+     - 315.7
+     - 297.4
+     - 176.4
+     - 291.8
+   * - raw-hit pins to west partition, hold
+     - 15.2
+     - 21.2
+     - 28.4
+     - 20.5
+     - 25.0
+     - 24.3
+     - 13.6
+     - 36.0
+     - 23.0
+     - 21.1
+     - 27.4
+     - 25.3
 
-.. list-table:: North bank to the timestamp pins in ``func`` (ps), run release-8
+.. list-table:: North bank to the timestamp pins in ``func`` (ps), run handshake-1
    :header-rows: 1
 
    * - figure
@@ -387,15 +388,15 @@ check's reports (``func_SS.tsv`` and ``func_FF.tsv`` in
      - 833 ps
      - depth 4
    * - setup at SS
-     - 167.3
-     - 47.9
-     - 161.3
+     - 144.0
+     - 27.6
+     - 130.7
    * - hold at FF
-     - 34.7
-     - 27.0
-     - 18.9
+     - 33.0
+     - 21.7
+     - 19.7
 
-.. list-table:: Worst slack of the whole flat design (ps), run release-8
+.. list-table:: Worst slack of the whole flat design (ps), run handshake-1
    :header-rows: 1
 
    * - mode and corner
@@ -407,56 +408,57 @@ check's reports (``func_SS.tsv`` and ``func_FF.tsv`` in
      - hold, depth 4
    * - ``func`` SS
      - 57.9
-     - 16.1
-     - 46.6
+     - 15.6
+     - 27.6
      - 23.4
      - 54.1
      - 22.2
    * - ``func`` FF
-     - 285.8
-     - 4.2
-     - 183.9
+     - 282.6
+     - 3.4
+     - 156.9
      - 6.6
-     - 287.8
+     - 266.0
      - 4.8
    * - ``shift`` SS
-     - 4039.5
-     - 16.1
-     - 4044.2
+     - 4012.4
+     - 15.6
+     - 4153.8
      - 23.4
-     - 4062.5
+     - 4064.3
      - 22.2
    * - ``shift`` FF
-     - 4475.1
-     - 4.2
      - 4462.7
+     - 3.4
+     - 4491.5
      - 6.6
-     - 4497.5
+     - 4499.8
      - 4.8
 
 .. bus-table end
 
-The period is 110 ps shorter, and the median segment loses 95 ps of setup
+The period is 110 ps shorter, and the median segment loses 113 ps of setup
 with it. The grade's top is placed and routed anew, so a few segments move
-further either way: row 2's station to the north bank gains 149.3 ps, and
-row 2's east partition to its station loses 151.6 ps. Every segment keeps at
-least 184.7 ps of setup outside the timestamp pins and 8.7 ps of hold, so
+further either way: row 3's station to the north bank gains 85.0 ps, and
+row 3's station to its west partition loses 206.1 ps. Every segment keeps at
+least 157.8 ps of setup outside the timestamp pins and 8.5 ps of hold, so
 the stations and the latency of 7 cycles stay as they are. The timestamp
-pins are the closest, at 47.9 ps, because their output budget of 470 ps is
+pins are the closest, at 27.6 ps, because their output budget of 470 ps is
 an absolute time and does not shrink with the period.
 
 The derivative keeps the stations and the latency of 7 cycles. Its
 partitions are 6.9 um narrower and its rows 6.48 um closer, and the
 repeaters were placed again. Against revision 3 at the same period its
-segments' setup moves by -106.6 to +78.0 ps (median -1.8 ps), and every
-segment keeps at least 201.4 ps of setup outside the timestamp pins and
-7.5 ps of hold.
+segments' setup moves by -88.1 to +280.5 ps (median -2.5 ps), and every
+segment keeps at least 200.5 ps of setup outside the timestamp pins and
+8.4 ps of hold.
 
-In both grades the worst setup in ``func`` at SS is a partition's bin
-read-modify-write loop, from an SRAM's read data to its write data, and in
-``func`` at FF the north bank into the ``ts_data`` pins. The worst hold at FF
-is an APB address input into the APB interface at 943 ps, and a scan path
-between two FIFO entries inside ``u_partition_w1`` at 833 ps.
+The worst setup in ``func`` at SS is a partition's bin read-modify-write
+loop at 943 ps, from an SRAM's read data to its write data, and the north
+bank into the ``ts_data`` pins at 833 ps; at FF it is the north bank into
+the ``ts_data`` pins in both. The worst hold at FF is ``scan_in[8]`` into
+the APB interface's held write data at 943 ps, and a scan path between two
+FIFO entries inside ``u_partition_w0`` at 833 ps.
 
 The 1.333 GHz grade
 -------------------
@@ -466,13 +468,13 @@ The 1.333 GHz grade keeps the stations, the repeater rules and the latency of
 flops on SLVT and against the timestamp pins, and with the chains of the
 top's own flops ending next to their ``scan_out`` ports on the south edge
 rather than in the bank. The tables below come from the same flat timing,
-on the wires that the sign-off extracted, in run grade1333-1.
+on the wires that the sign-off extracted, in run handshake-1.
 
 .. bus-table 1333 begin
 
-.. Written by scripts/bus_table.py from the flat timing reports of run grade1333-1.
+.. Written by scripts/bus_table.py from the flat timing reports of run handshake-1.
 
-.. list-table:: Flat worst slack by segment in ``func``, setup at SS and hold at FF (ps), run grade1333-1
+.. list-table:: Flat worst slack by segment in ``func``, setup at SS and hold at FF (ps), run handshake-1
    :header-rows: 1
 
    * - segment
@@ -481,77 +483,77 @@ on the wires that the sign-off extracted, in run grade1333-1.
      - row 3, 750 ps
      - row 4, 750 ps
    * - south register to station, setup
-     - 309.2
-     - 385.2
-     - 414.6
-     - 378.0
+     - 321.3
+     - 364.1
+     - 449.7
+     - 378.2
    * - south register to station, hold
-     - 15.1
-     - 11.0
-     - 16.1
+     - 20.3
+     - 12.0
      - 14.6
+     - 12.5
    * - station to south register, setup
-     - 391.8
-     - 463.5
-     - 548.1
-     - 571.6
+     - 370.6
+     - 458.4
+     - 527.7
+     - 566.4
    * - station to south register, hold
-     - 15.7
-     - 14.5
-     - 8.4
-     - 10.8
-   * - station to north bank, setup
-     - 199.8
-     - 551.3
-     - 447.2
-     - 535.7
-   * - station to north bank, hold
-     - 8.6
+     - 14.0
+     - 12.7
      - 9.8
+     - 7.2
+   * - station to north bank, setup
+     - 223.1
+     - 545.8
+     - 500.0
+     - 457.4
+   * - station to north bank, hold
+     - 9.6
+     - 16.7
+     - 27.4
      - 26.9
-     - 25.7
    * - station to west partition, setup
-     - 421.2
-     - 381.2
-     - 340.7
-     - 312.3
+     - 445.7
+     - 424.2
+     - 428.8
+     - 282.0
    * - station to west partition, hold
-     - 42.2
-     - 48.2
-     - 40.7
-     - 34.9
+     - 40.5
+     - 44.8
+     - 41.9
+     - 48.1
    * - west partition to station, setup
-     - 300.3
-     - 308.9
-     - 177.0
-     - 128.0
+     - 286.6
+     - 322.9
+     - 140.7
+     - 135.3
    * - west partition to station, hold
-     - 45.4
-     - 43.9
-     - 42.7
-     - 43.0
+     - 40.9
+     - 40.2
+     - 40.0
+     - 38.9
    * - raw-hit pins to west partition, setup
-     - 101.9
-     - 100.4
      - 99.7
-     - 104.3
+     - 98.0
+     - 99.9
+     - 102.8
    * - raw-hit pins to west partition, hold
+     - 20.7
+     - 23.1
      - 19.3
-     - 21.6
-     - 20.0
-     - 15.2
+     - 16.3
 
-.. list-table:: North bank to the timestamp pins in ``func`` (ps), run grade1333-1
+.. list-table:: North bank to the timestamp pins in ``func`` (ps), run handshake-1
    :header-rows: 1
 
    * - figure
      - 750 ps
    * - setup at SS
-     - 100.7
+     - 75.0
    * - hold at FF
-     - 17.6
+     - 23.6
 
-.. list-table:: Worst slack of the whole flat design (ps), run grade1333-1
+.. list-table:: Worst slack of the whole flat design (ps), run handshake-1
    :header-rows: 1
 
    * - mode and corner
@@ -559,24 +561,24 @@ on the wires that the sign-off extracted, in run grade1333-1.
      - hold, 750 ps
    * - ``func`` SS
      - 38.4
-     - 20.9
+     - 20.4
    * - ``func`` FF
-     - 168.4
+     - 162.2
      - 6.5
    * - ``shift`` SS
-     - 4032.8
-     - 20.9
+     - 4028.6
+     - 20.4
    * - ``shift`` FF
-     - 4451.6
+     - 4451.5
      - 6.5
 
 .. bus-table 1333 end
 
 No clock offset was needed, so the bank is clocked with the tree and every
-segment into it keeps at least 199.8 ps of setup (row 1), where a bank
+segment into it keeps at least 223.1 ps of setup (row 1), where a bank
 advanced by 50 ps would have left about 85 ps. The timestamp pins keep
-100.7 ps of setup and the bank's paths to them 17.6 ps of hold at FF. Every
-other segment keeps at least 99.7 ps of setup, the raw hits being the
-closest, and 8.4 ps of hold. The worst setup in ``func`` at SS is again a
+75.0 ps of setup and the bank's paths to them 23.6 ps of hold at FF. Every
+other segment keeps at least 97.7 ps of setup, the raw hits being the
+closest, and 7.2 ps of hold. The worst setup in ``func`` at SS is again a
 partition's bin loop (+38.4 ps), and the worst hold at FF a path inside a
 partition (+6.5 ps).

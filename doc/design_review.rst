@@ -1095,3 +1095,35 @@ result column gives what the covering runs found.
        The 1.333 GHz grade)
      - no advance was needed; row 1's station-to-bank segment keeps
        +199.8 ps (run grade1333-1)
+   * - DR-74
+     - Revision 3 at 943 ps, ``apb_pclk`` 10 ns, a read of ``CONTROL``: the
+       request rises at 175 ns, the core answers at 178.9 ns, the APB side
+       sees the acknowledge at 195 ns and captures the answer at 205 ns.
+       ``rst_n`` falling at 204.2 ns clears ``response_data`` and sets
+       ``response_error`` 0.6 ns before the capture, so the read ends with
+       ``apb_pslverr`` 1 and data 0. A clearing edge inside the capture
+       window of the 33 flip-flops can end it OKAY with a torn word.
+     - serious
+     - The answer takes no reset and is loaded only as the core answers; the
+       APB side refuses on the synchronized core reset. The contention row
+       states the outcome by the access cycle in which ``rst_n`` falls.
+     - unit bench ``apb_handshake`` (reset sweeps, an assertion that the
+       answer holds while request and synchronized acknowledge are high),
+       its failing case ``test-handshake-bench``; sign-off of the four tops
+     - passes: the bench fails 1,185 of 15,432 items on the released
+       interface and passes them all on the repaired one; the four tops
+       signed off with the repair (run handshake-1)
+   * - DR-75
+     - The APB reset clears the held address, data and direction at an
+       ``apb_pclk`` edge while the core's synchronized request can still be
+       high, the same hazard for writes, which only the ratio of the clocks
+       keeps from tearing a transfer that the core takes.
+     - serious
+     - The held transfer takes no reset and is loaded only as the request
+       rises.
+     - unit bench ``apb_handshake`` (APB reset swept across writes, an
+       assertion that the transfer holds while the core's synchronized
+       request is high, and the register's old or new value after it)
+     - passes: the assertion and the old-or-new check hold on the repaired
+       interface; the assertion fires in 300 trials on the released one
+       (run handshake-1)

@@ -300,10 +300,11 @@ The register file and the APB interface get the most, because the register map
 is the part most likely to change. Revision 2 (see the specification, section
 Revisions) takes 18 gates, and the eight groups there hold 16 NAND2, 16 NOR2
 and 16 inverters, and 8 each of the XNOR2, AOI21, OAI21 and AO22, so a second
-change of that size still fits. Revision 3 takes one AO22 there and returns
-revision 2's inverter and AOI21 on ``response_data[0]`` to the pool, so 17
-gates are in use and 49 left in the six groups by the register file, with
-all 22 of the two groups by the APB interface (``make revision3-costs``). Gates, tie cells and tie nets are don't-touch;
+change of that size still fits. Release 1.3's revision 3 took one AO22 there
+and returned revision 2's inverter and AOI21 on ``response_data[0]`` to the
+pool. The tops with the handshake repair are laid out afresh, so all 220
+spare gates of each are free (``make TOP_REVISION3=1 top-costs`` and ``make
+GRADE=... top-costs``). Gates, tie cells and tie nets are don't-touch;
 the spare flops are clocked from their tree, tied at D and stitched into chain
 8 (``apb_pclk``) or the lanes of chains 0 to 7 (``clk``).
 
@@ -410,7 +411,9 @@ The 1.2 GHz grade
 -----------------
 
 The 1.2 GHz grade's top is revision 3's top laid out again with ``clk`` at 833
-ps, by the ``top-*`` targets under ``GRADE=fast`` into ``build/tdc_top_fast``.
+ps, by the ``top-*`` targets under ``GRADE=fast`` into
+``build/tdc_top_fast_handshake`` (``build/tdc_top_fast`` with
+``RELEASED_TOP=1``, as release 1.4 had it without the handshake repair).
 ``flow/tdc_top/fast.tcl`` gives the period, and make stops if it differs from
 the partition's. It also repairs hold to 8 ps in the flow and 7 ps in the ECO,
 on paths with at least 40 ps of setup slack, as the grade's partition does:
@@ -485,9 +488,9 @@ slack by segment) gives the flat slack of every segment in both grades.
 
 .. figure:: images/tdc_top_fast.png
 
-   The 1.2 GHz grade's top as laid out in run grade-1, drawn by ``make
-   GRADE=fast top-picture``; drawn again from run release-6's layout, no
-   pixel differs. The eight partitions are blue and the channels
+   The 1.2 GHz grade's top with the handshake repair as laid out in run
+   handshake-1, drawn by ``make GRADE=fast top-picture``. The eight
+   partitions are blue and the channels
    between them black. Wires are drawn on M4 (yellow), M5 (red), M6 (cyan)
    and M7 (orange), so the spine buses run north in the middle column and
    cross the keep-out on M7 alone. The top's own flops are green, and a
@@ -497,16 +500,16 @@ slack by segment) gives the flat slack of every segment in both grades.
 
 .. figure:: images/tdc_top_rev3.png
 
-   Revision 3 at 1.06 GHz, the top of release 1.3, drawn in the same way by
-   ``make revision3-pictures`` from the layout that run record-4 signed off
-   and runs release-4 and release-6 rebuilt byte for byte.
+   Revision 3's top at 1.06 GHz with the handshake repair, laid out again
+   on revision 3's partition in run handshake-1 and drawn in the same way by
+   ``make revision3-pictures``.
 
 The 1.333 GHz grade
 -------------------
 
 The 1.333 GHz grade's top is laid out again with ``clk`` at 750 ps by the
-``top-*`` targets under ``GRADE=1333`` into ``build/tdc_top_1333``, on the
-grade partition's views, with the base's outline, die, row pitch, partition
+``top-*`` targets under ``GRADE=1333`` into ``build/tdc_top_1333_handshake``,
+on the grade partition's views, with the base's outline, die, row pitch, partition
 origins, keep-out, channels, bumps and pins (all 3,059 pins of its final DEF
 lie where the base's do). ``flow/tdc_top/1333.tcl`` gives the period, the
 hold margins of the 1.2 GHz grade and three settings for the output bank. At
@@ -521,29 +524,30 @@ partition, as in the base, they ended in the bank, whose outputs then drove
 the chains' long wires as well as the pins. No clock offset of the bank is
 used, so the top lists no ``[[timing.offset]]``.
 
-.. list-table:: The 1.333 GHz grade's top (run grade1333-1)
+.. list-table:: The 1.333 GHz grade's top with the handshake repair (run handshake-1)
    :header-rows: 1
 
    * - figure
      - value
    * - clock buffers, of them SLVT
-     - 113, 0
+     - 114, 0
    * - SLVT cells, share of the top's own cells
-     - 444 of 17,517, 2.5%, the 328 bank flops among them
-   * - skew at SS, sign-off's figure; clock power
-     - 12.8 ps; 2.03 mW
+     - 439 of 17,808, 2.5%, the 328 bank flops among them
+   * - skew, sign-off's figure; clock power
+     - 9.2 ps; 2.01 mW
    * - worst setup at SS and hold at FF, sign-off
-     - +93.3 ps, +6.3 ps
+     - +84.7 ps, +7.0 ps
    * - power on the workload, static drop
-     - 133.78 mW with each partition at 15.92 mW, 0.82%
+     - 133.78 mW with each partition at 15.92 mW, 0.77%
    * - flat worst slack in ``func``, setup at SS and hold at FF, on the
        sign-off's extraction
-     - +38.4 ps, +6.5 ps; ``ts_*`` +100.7 ps and +17.6 ps
+     - +38.4 ps, +6.5 ps; ``ts_*`` +75.0 ps and +23.6 ps
 
 .. figure:: images/tdc_top_1333.png
 
-   The 1.333 GHz grade's top as laid out in run grade1333-1, drawn by
-   ``make GRADE=1333 top-picture`` with the colours of the base's picture.
+   The 1.333 GHz grade's top with the handshake repair as laid out in run
+   handshake-1, drawn by ``make GRADE=1333 top-picture`` with the colours of
+   the base's picture.
    The output bank's flops (green) stand at the north edge against the
    timestamp pins.
 
@@ -552,7 +556,9 @@ The FIFO-depth-4 derivative
 
 The derivative's top is laid out by the same scripts from the derivative
 partition's abstract, with the base's margins, by the ``top-*`` targets under
-``GRADE=depth4`` into ``build/tdc_top_depth4``. Before the partition is
+``GRADE=depth4`` into ``build/tdc_top_depth4_handshake``
+(``build/tdc_top_depth4`` with ``RELEASED_TOP=1``, as release 1.5 had it).
+Before the partition is
 routed, you place the top on the placed partition's abstract with ``make
 GRADE=depth4 abstract`` and ``make GRADE=depth4 TOP_PARTITION_VIEWS=abstract
 top-place``. ``flow/tdc_top/depth4.tcl`` gives the period, the keep-out's
@@ -560,9 +566,9 @@ clearance and the bump grid's offset, and every other setting is the base's.
 
 .. figure:: images/tdc_top_depth4.png
 
-   The derivative's top as laid out in run release-8, drawn by ``make
-   GRADE=depth4 top-picture`` with the colours of the base's picture. The
-   die is 200.448 x 295.92 um, the rows 69.12 um apart with channels of
+   The derivative's top with the handshake repair as laid out in run
+   handshake-1, drawn by ``make GRADE=depth4 top-picture`` with the colours
+   of the base's picture. The die is 200.448 x 295.92 um, the rows 69.12 um apart with channels of
    10.8 um, and the keep-out stands beside row 3 with only M7 across.
 
 Sizes

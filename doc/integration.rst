@@ -12,16 +12,15 @@ models, or flat with its netlists and wires. The function and the ports are
 specified in the specification (TDC calibration subsystem) and the interface
 document (Interface of the TDC calibration subsystem).
 
-These notes describe release 1.3, whose hand-off is revision 3 of both
-levels. Revision 3's partition checks the counts of each hit only from bins
-6 and 22 on, and its top answers ``ID`` with 0x7DC0_0003 and a write to
-``ID`` or ``STATUS`` with ``apb_pslverr`` = 1, as revision 2 did
-(interface document, section Revisions). Both levels are metal-only changes:
-the ports, pins, outline, keep-out, clock trees and every layer above the
-changed wires are those of release 1.2's layouts, and the partition's
-abstract is the base's, so nothing in these notes differs between the
-revisions but the timing figures. ``make handoff`` writes the views of both
-levels of each product of revision 3 (see `Views`_);
+These notes describe revision 3 of both levels. Revision 3's partition
+checks the counts of each hit only from bins 6 and 22 on, and its top
+answers ``ID`` with 0x7DC0_0003 and a write to ``ID`` or ``STATUS`` with
+``apb_pslverr`` = 1, as revision 2 did (interface document, section
+Revisions). The partition is a metal-only change on release 1.2's layout, so
+its pins, outline, clock tree and abstract are the base's. Every product's
+top holds the handshake repair (specification, section Revisions) and is laid
+out again with its product's die, pins, keep-out and bumps. ``make handoff``
+writes the views of both levels of each product of revision 3 (see `Views`_);
 ``HANDOFF_PARTITION=build/tdc_partition`` with
 ``HANDOFF_TOP=build/tdc_top_rev2`` writes revision 2's 1.06 GHz views in
 place of revision 3's, and with ``HANDOFF_TOP=build/tdc_top`` the base's.
@@ -179,24 +178,25 @@ specification assumes.
      - 1%
      - 0.59% (4.11 mV) on VDD, 0.54% (3.78 mV) on VSS
      - release-4
-   * - ``tdc_top``, revision 3, each partition a load of 12.77 mW
+   * - ``tdc_top``, revision 3 with the handshake repair, each partition a
+       load of 12.77 mW
      - 2%
-     - 0.57% (3.98 mV) on VDD, 0.48% (3.37 mV) on VSS
-     - release-4
+     - 0.56% (3.94 mV) on VDD, 0.48% (3.37 mV) on VSS
+     - handshake-1
    * - both
      - 3%
-     - 1.16% on VDD, 1.02% on VSS
+     - 1.15% on VDD, 1.02% on VSS
      - sum of the two
 
 The drop of your package, bumps and chip grid up to the M9 straps comes on
-top of these figures, which are the same for every revision. A partition
+top of these figures. A partition
 drew 59.49 mW on the workload with the abstract's SRAM power, 54.71 mW of it
 in the SRAMs and 1.056 mW of it leakage (release-4, the same in both
 revisions). Counted with its SRAMs at 1.0 mW each in place of the abstract's
 figure, it is a load of 12.77 mW, which ``make check-partition-power`` holds
 each top's configuration to within 1%. With the partitions at that load, the
-top drew 107.17 mW on the workload, 0.025 mW of it leakage in the top's own
-cells (release-4, every revision).
+top with the handshake repair drew 107.19 mW on the workload, 0.024 mW of it
+leakage in the top's own cells (handshake-1).
 
 Clocks
 ------
@@ -224,26 +224,23 @@ rising edge at zero input slew. Your tree must arrive at ``clk`` that much
 earlier than at the registers that talk to the block, if you want the port
 budgets below to hold as written.
 
-.. list-table:: Insertion delay (ps), earliest to latest register, hand-off build
+.. list-table:: Insertion delay (ps), earliest to latest register, the model at zero input slew, run handshake-1
    :header-rows: 1
 
    * - clock
      - SS
-     - TT
      - FF
    * - ``clk``
-     - 251.6 to 284.1
-     - 192.8 to 219.4
-     - 159.2 to 184.9
+     - 281.1 to 321.5
+     - 170.7 to 203.2
    * - ``apb_pclk``
-     - 51.6 to 57.7
-     - 39.6 to 44.2
-     - 32.9 to 36.9
+     - 50.1 to 56.7
+     - 31.8 to 36.5
 
 Driven by ``BUFx4_ASAP7_75t_L`` as in the constraints, the mean arrival at the
-top's registers is 288.6 ps at SS and 174.0 ps at FF for ``clk``, and 70.6 ps
-and 42.0 ps for ``apb_pclk`` (hand-off build, routed top on its own extracted
-wires).
+top's registers is 316.4 ps at SS and 189.7 ps at FF for ``clk``, and 69.1 ps
+and 41.2 ps for ``apb_pclk`` (run handshake-1, routed top on its own
+extracted wires).
 
 Port budgets
 ------------
@@ -385,10 +382,10 @@ test-handoff-boundary`` shows it failing on a partition model whose
 ``func`` constraints with a 300 ps clock.
 
 .. boundary tables begin. The tables up to "boundary tables end" are written by
-   make boundary-tables (scripts/boundary_tables.py) from /work/release4/build/handoff/boundary.
+   make boundary-tables (scripts/boundary_tables.py) from build/handoff/boundary.
    Edit the script, not the tables.
 
-.. list-table:: ``tdc_top``, worst slack at the pins in ``func`` (ps), release-4, revision 3's views
+.. list-table:: ``tdc_top``, worst slack at the pins in ``func`` (ps), handshake-1
    :header-rows: 1
 
    * - ports
@@ -401,106 +398,106 @@ test-handoff-boundary`` shows it failing on a partition model whose
      - FF hold, model
      - FF hold, routed
    * - ``hit_*``
-     - 290.1
-     - 290.5
-     - 49.8
-     - 49.7
-     - 411.3
-     - 411.9
-     - 10.1
-     - 9.8
+     - 290.8
+     - 291.1
+     - 51.4
+     - 51.4
+     - 407.7
+     - 408.2
+     - 11.9
+     - 11.7
    * - ``shot_strobe``
-     - 320.1
-     - 320.2
-     - 33.2
-     - 33.2
-     - 398.8
-     - 399.1
-     - 10.9
-     - 10.7
+     - 309.2
+     - 309.0
+     - 46.6
+     - 46.6
+     - 392.6
+     - 392.7
+     - 16.1
+     - 16.0
    * - APB inputs
-     - 4585.4
-     - 4585.5
-     - 21.1
-     - 21.2
-     - 4762.7
-     - 4763.0
-     - 4.7
-     - 4.5
+     - 4531.6
+     - 4531.3
+     - 20.8
+     - 20.9
+     - 4726.0
+     - 4726.0
+     - 4.3
+     - 4.2
    * - ``rst_n``
-     - 887.5
-     - 887.3
+     - 895.1
+     - 894.6
      - none
      - none
-     - 913.9
-     - 913.8
+     - 917.5
+     - 917.1
      - none
      - none
    * - ``apb_presetn``
-     - 4912.0
-     - 4912.8
+     - 4912.9
+     - 4913.1
      - none
      - none
-     - 4948.8
-     - 4949.7
+     - 4949.5
+     - 4949.8
      - none
      - none
    * - ``scan_in[7:0]``
-     - 245.5
-     - 245.7
-     - 23.4
-     - 23.4
-     - 340.7
-     - 341.0
-     - 3.5
-     - 3.3
+     - 249.8
+     - 249.4
+     - 22.1
+     - 22.1
+     - 338.5
+     - 338.3
+     - 5.1
+     - 4.9
    * - ``scan_in[8]``
-     - 4866.2
-     - 4866.4
-     - 34.9
-     - 35.0
-     - 4914.1
-     - 4914.5
-     - 13.1
-     - 12.9
+     - 4889.5
+     - 4889.4
+     - 16.5
+     - 16.6
+     - 4925.6
+     - 4925.7
+     - 3.8
+     - 3.8
    * - ``ts_valid``, ``ts_data``
-     - 156.5
-     - 156.8
+     - 137.6
+     - 137.9
      - 68.0
-     - 68.7
-     - 276.0
-     - 276.0
-     - 30.0
-     - 30.8
+     - 68.6
+     - 274.6
+     - 274.6
+     - 28.2
+     - 28.9
    * - APB outputs
-     - 4696.6
-     - 4697.0
-     - 109.8
-     - 110.2
-     - 4828.8
-     - 4828.9
-     - 53.1
-     - 53.7
+     - 4749.7
+     - 4750.0
+     - 110.8
+     - 110.8
+     - 4855.2
+     - 4855.4
+     - 54.3
+     - 54.6
    * - ``scan_out[7:0]``
-     - 152.2
-     - 152.5
-     - 87.7
-     - 88.2
-     - 280.5
-     - 280.4
-     - 41.3
-     - 42.2
+     - 141.8
+     - 142.4
+     - 98.1
+     - 98.5
+     - 277.6
+     - 277.6
+     - 47.6
+     - 48.4
    * - ``scan_out[8]``
-     - 4773.0
-     - 4773.3
-     - 140.8
-     - 141.3
-     - 4867.5
-     - 4867.4
-     - 69.7
-     - 70.3
+     - 4787.1
+     - 4787.5
+     - 130.2
+     - 130.4
+     - 4874.6
+     - 4874.5
+     - 64.2
+     - 64.4
 
-.. list-table:: ``tdc_top``, worst slack at the pins in ``shift`` (ps), release-4, revision 3's views
+.. list-table:: ``tdc_top``, worst slack at the pins in ``shift`` (ps), handshake-1
    :header-rows: 1
 
    * - ports
@@ -513,124 +510,124 @@ test-handoff-boundary`` shows it failing on a partition model whose
      - FF hold, model
      - FF hold, routed
    * - ``hit_*``
-     - 4727.1
-     - 4727.5
-     - 49.8
-     - 49.7
-     - 4848.3
-     - 4848.9
-     - 10.1
-     - 9.8
+     - 4727.8
+     - 4728.1
+     - 51.4
+     - 51.4
+     - 4844.7
+     - 4845.2
+     - 11.9
+     - 11.7
    * - ``shot_strobe``
-     - 4797.1
-     - 4797.2
-     - 33.2
-     - 33.2
-     - 4875.8
-     - 4876.1
-     - 10.9
-     - 10.7
+     - 4786.2
+     - 4786.0
+     - 46.6
+     - 46.6
+     - 4869.6
+     - 4869.7
+     - 16.1
+     - 16.0
    * - APB inputs
-     - 4585.4
-     - 4585.5
-     - 21.1
-     - 21.2
-     - 4762.7
-     - 4763.0
-     - 4.7
-     - 4.5
+     - 4531.6
+     - 4531.3
+     - 20.8
+     - 20.9
+     - 4726.0
+     - 4726.0
+     - 4.3
+     - 4.2
    * - ``rst_n``
-     - 4601.0
-     - 4601.9
+     - 4612.3
+     - 4612.8
      - none
      - none
-     - 4767.9
-     - 4769.0
+     - 4770.9
+     - 4771.6
      - none
      - none
    * - ``apb_presetn``
-     - 4912.0
-     - 4912.8
+     - 4912.9
+     - 4913.1
      - none
      - none
-     - 4948.8
-     - 4949.7
+     - 4949.5
+     - 4949.8
      - none
      - none
    * - ``scan_en``, to ``clk``
-     - 4027.5
-     - 4027.9
-     - 143.4
-     - 143.4
-     - 4475.6
-     - 4476.3
-     - 76.1
-     - 75.9
+     - 3982.0
+     - 3982.3
+     - 170.1
+     - 170.1
+     - 4450.2
+     - 4450.7
+     - 85.7
+     - 85.5
    * - ``scan_en``, to chain 8 on ``apb_pclk``
-     - 4165.4
-     - 4166.5
-     - 231.7
-     - 231.7
-     - 4529.6
-     - 4530.8
-     - 124.7
-     - 124.6
+     - 4138.7
+     - 4139.6
+     - 238.3
+     - 238.4
+     - 4513.1
+     - 4514.1
+     - 127.0
+     - 127.0
    * - ``scan_in[7:0]``
-     - 4774.0
-     - 4774.2
-     - 23.4
-     - 23.4
-     - 4869.2
-     - 4869.5
-     - 3.5
-     - 3.3
+     - 4778.3
+     - 4777.9
+     - 22.1
+     - 22.1
+     - 4867.0
+     - 4866.8
+     - 5.1
+     - 4.9
    * - ``scan_in[8]``
-     - 4866.2
-     - 4866.4
-     - 34.9
-     - 35.0
-     - 4914.1
-     - 4914.5
-     - 13.1
-     - 12.9
+     - 4889.5
+     - 4889.4
+     - 16.5
+     - 16.6
+     - 4925.6
+     - 4925.7
+     - 3.8
+     - 3.8
    * - ``ts_valid``, ``ts_data``
-     - 4683.5
-     - 4683.8
+     - 4664.6
+     - 4664.9
      - 68.0
-     - 68.7
-     - 4803.0
-     - 4803.0
-     - 30.0
-     - 30.8
+     - 68.6
+     - 4801.6
+     - 4801.6
+     - 28.2
+     - 28.9
    * - APB outputs
-     - 4696.6
-     - 4697.0
-     - 109.8
-     - 110.2
-     - 4828.8
-     - 4828.9
-     - 53.1
-     - 53.7
+     - 4749.7
+     - 4750.0
+     - 110.8
+     - 110.8
+     - 4855.2
+     - 4855.4
+     - 54.3
+     - 54.6
    * - ``scan_out[7:0]``
-     - 4680.7
-     - 4681.0
-     - 87.7
-     - 88.2
-     - 4809.0
-     - 4808.9
-     - 41.3
-     - 42.2
+     - 4670.3
+     - 4670.9
+     - 98.1
+     - 98.5
+     - 4806.1
+     - 4806.1
+     - 47.6
+     - 48.4
    * - ``scan_out[8]``
-     - 4773.0
-     - 4773.3
-     - 140.8
-     - 141.3
-     - 4867.5
-     - 4867.4
-     - 69.7
-     - 70.3
+     - 4787.1
+     - 4787.5
+     - 130.2
+     - 130.4
+     - 4874.6
+     - 4874.5
+     - 64.2
+     - 64.4
 
-.. list-table:: ``tdc_partition``, worst slack at the pins in ``func`` (ps), release-4, revision 3's views
+.. list-table:: ``tdc_partition``, worst slack at the pins in ``func`` (ps), handshake-1
    :header-rows: 1
 
    * - ports
@@ -697,7 +694,7 @@ test-handoff-boundary`` shows it failing on a partition model whose
      - 16.0
      - 17.0
 
-.. list-table:: ``tdc_partition``, worst slack at the pins in ``shift`` (ps), release-4, revision 3's views
+.. list-table:: ``tdc_partition``, worst slack at the pins in ``shift`` (ps), handshake-1
    :header-rows: 1
 
    * - ports
@@ -939,22 +936,22 @@ under ``build/handoff``. They differ in period, FIFO depth and layout.
      - ``tdc_partition``, ``tdc_top``
      - 943 ps
      - 8
-     - ``build/tdc_partition_rev3``, ``build/tdc_top_rev3``
+     - ``build/tdc_partition_rev3``, ``build/tdc_top_rev3_handshake``
    * - 1.2 GHz grade
      - ``tdc_partition_fast``, ``tdc_top_fast``
      - 833 ps
      - 8
-     - ``build/tdc_partition_fast``, ``build/tdc_top_fast``
+     - ``build/tdc_partition_fast``, ``build/tdc_top_fast_handshake``
    * - 1.333 GHz grade
      - ``tdc_partition_1333``, ``tdc_top_1333``
      - 750 ps
      - 8
-     - ``build/tdc_partition_1333``, ``build/tdc_top_1333``
+     - ``build/tdc_partition_1333``, ``build/tdc_top_1333_handshake``
    * - FIFO-depth-4 derivative
      - ``tdc_partition_depth4``, ``tdc_top_depth4``
      - 943 ps
      - 4
-     - ``build/tdc_partition_depth4``, ``build/tdc_top_depth4``
+     - ``build/tdc_partition_depth4``, ``build/tdc_top_depth4_handshake``
 
 Every product hands off the same views of each level, listed below for the
 1.06 GHz top. The derivative has an outline, pin places and power grid of
@@ -1058,19 +1055,18 @@ into ``build/handoff/boundary``, the 1.2 GHz grade into
 ``build/handoff/boundary_fast``, the derivative into
 ``build/handoff/boundary_depth4`` and the 1.333 GHz grade into
 ``build/handoff/boundary_1333``, each with a ``report.txt``. In run
-release-6 the 1.2 GHz grade's models read within +0.5 and -3.1 ps of its
-routed blocks and the 1.06 GHz grade's within +1.7 and -1.5 ps, with no
-negative slack, and both reports passed, as they had in the hand-off build
-of grade-1's layouts. In run release-8 the derivative's models read within
-+0.4 and -2.3 ps of its routed blocks, with no negative slack, and all three
-reports passed, the two grades' with release-6's figures. The per-pin tables above are those of the
-1.06 GHz grade.
+handshake-1, with every top carrying the handshake repair, the models read
+within +1.7 and -1.5 ps of the routed blocks at 1.06 GHz, +0.5 and -1.6 ps
+at 1.2 GHz, +0.4 and -2.0 ps in the derivative and +0.8 and -2.3 ps at
+1.333 GHz, with no negative slack, and all four reports passed. The per-pin
+tables above are those of the 1.06 GHz grade.
 
 Speed grades
 ------------
 
 Revision 3 comes in three speed grades. The 1.06 GHz grade is release 1.3's
-layouts, with ``clk`` at 943 ps. The 1.2 GHz grade is the same revision laid
+partition, with ``clk`` at 943 ps, and its top laid out again with the
+handshake repair. The 1.2 GHz grade is the same revision laid
 out again from the same sources with ``clk`` at 833 ps, and the 1.333 GHz
 grade with ``clk`` at 750 ps from the same sources with two changes of logic
 between registers, which an equivalence proof shows equal to revision 3. All

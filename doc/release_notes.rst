@@ -29,6 +29,13 @@ come. Beside it:
   (run record-6).
 * Release 1.5's two final layouts joined the released-layouts digest, which
   now covers 18 files.
+* Every product's top holds the handshake repair: the APB answer and the
+  held transfer take no reset, so a reset of one domain can no longer tear
+  a word that the other domain takes (DR-74, DR-75). Each top was laid out
+  again from its product's sources with ``eco/handshake.patch`` and signed
+  off with ``--record`` (run handshake-1); the partitions keep their
+  layouts. At 1.06 GHz the new top replaces release 1.3's metal-only change
+  of the top, whose scripts left the build (``eco/revision3_top.mk``).
 * CI runs the grade in a fourth chain beside the others and leaves the base
   top's coverage and mutants to ``make signoff``. On a clean clone of
   3af9cb8 with an empty home, alone on the machine, it passed 23 steps in

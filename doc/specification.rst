@@ -448,7 +448,8 @@ flip-flops alone, so no chain crosses between the clocks. Clock gates take
 reset synchronizers are left out of the chains. In the RTL the partitions tie
 their scan outputs low and the top ties ``scan_out[8]`` low, so every scan
 output of the top is constant. The layout stitches the flip-flops of the top
-into these chains.
+into these chains. No chain ends on the APB handshake's held data, which
+takes no reset, so every scan output is known after a reset.
 
 Floorplan
 ---------
@@ -611,14 +612,33 @@ routed on M4 and below. ``make revision2-source`` copies the sources and
 applies the patch in ``eco/``, which changes the register file, the reference
 model and the testbench.
 
-Revision 3 starts from the base partition's final layout and from revision
-2's final layout of the top. ``make revision3-source`` copies the sources and
+Revision 3's partition starts from the base partition's final layout. Its top
+in release 1.3 started from revision 2's final layout of the top, and the top
+with the handshake repair below has replaced it. ``make revision3-source``
+copies the sources and
 applies revision 2's patch and then revision 3's, which changes the resolver's
 parameters, the register file, the reference model, the testbench and the
 resolver's unit test. Both levels of revision 3 are built and checked from
 that one copy, so their benches simulate the changed partition inside the
 changed top. The partition's pins, outline and abstract do not change, and
 its one layout serves all eight instances.
+
+Handshake repair
+~~~~~~~~~~~~~~~~
+
+The top of every product of revision 3 holds a repair of the APB handshake,
+which changes no register, port or ``ID``. The answer and the held transfer
+take no reset (see `Clocks and modes`_), so a reset of one domain during a
+transfer cannot tear the word that the other domain takes. ``make`` applies
+``eco/handshake.patch`` last to a copy of each product's sources, and each
+product's top is laid out again from that copy on its own partition's views,
+into ``build/tdc_top_rev3_handshake``, ``build/tdc_top_fast_handshake``,
+``build/tdc_top_depth4_handshake`` and ``build/tdc_top_1333_handshake``. The
+partitions keep their layouts. At 1.06 GHz the new top replaces the metal-only
+change of release 1.3, whose scripts stay in ``eco/`` outside the build.
+Revision 2's top is still built, because the partition's change checks its
+hold against it. The patch also adds the unit bench of the handshake
+(``tests/unit/apb_handshake_tb.sv``).
 
 FIFO-depth-4 derivative
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -646,3 +646,14 @@ decided something is in this folder under the run's name.
      - 0 judged markers
      - 2446.1 / 2122.0
      - :doc:`grade1333-1`
+   * - handshake-1
+     - the four products' tops with the handshake repair (``tdc_top_rev3``, ``_fast``, ``_depth4``, ``_1333``), their partitions again
+     - 2f9f6b0 and 4dfdc33
+     - whole sign-off with ``--record``, SIGNOFF PASS at every top and partition; own checks, long windows, hand-off
+     - +181.1 / +44.9 / +138.4 / +84.7
+     - 0.0
+     - +3.4 / +7.0 / +3.7 / +7.0
+     - 0
+     - 0 judged markers
+     - 2071.7 / 2097.7 / 2077.3 / 2141.3
+     - :doc:`handshake-1`

@@ -107,55 +107,55 @@ tdc_top_1333,bench_dropped_hits,0
 tdc_top_1333,bench_latency_cycles,7
 tdc_top_1333,bench_latency_spread_cycles,0
 tdc_top_1333,bench_stamps_per_kcycle,1000
-tdc_top_1333,cell_area_um2,2122.03
+tdc_top_1333,cell_area_um2,2141.34
 tdc_top_1333,core_area_um2,68845.6
 tdc_top_1333,die_area_um2,68845.6
 tdc_top_1333,excepted_endpoints,4984
 tdc_top_1333,exceptions,14
-tdc_top_1333,hold_slack_ns,0.006302
+tdc_top_1333,hold_slack_ns,0.007018
 tdc_top_1333,max_delays_ns,10.75
 tdc_top_1333,period_ns,0.75
-tdc_top_1333,power_mw,133.784
-tdc_top_1333,setup_slack_ns,0.093331
-tdc_top_1333,synth_cells,9874
+tdc_top_1333,power_mw,133.777
+tdc_top_1333,setup_slack_ns,0.084749
+tdc_top_1333,synth_cells,9922
 tdc_top_1333,timed_endpoints,17928
-tdc_top_1333,wire_length_um,146097
+tdc_top_1333,wire_length_um,149645
 tdc_top_depth4,bench_contended_latency_cycles,38
 tdc_top_depth4,bench_dropped_hits,0
 tdc_top_depth4,bench_latency_cycles,7
 tdc_top_depth4,bench_latency_spread_cycles,0
 tdc_top_depth4,bench_stamps_per_kcycle,1000
-tdc_top_depth4,cell_area_um2,2078.48
+tdc_top_depth4,cell_area_um2,2077.29
 tdc_top_depth4,core_area_um2,59316.6
 tdc_top_depth4,die_area_um2,59316.6
 tdc_top_depth4,excepted_endpoints,4984
 tdc_top_depth4,exceptions,14
-tdc_top_depth4,hold_slack_ns,0.0054
+tdc_top_depth4,hold_slack_ns,0.003744
 tdc_top_depth4,max_delays_ns,10.943
 tdc_top_depth4,period_ns,0.943
-tdc_top_depth4,power_mw,104.809
-tdc_top_depth4,setup_slack_ns,0.17008
-tdc_top_depth4,synth_cells,9367
+tdc_top_depth4,power_mw,104.828
+tdc_top_depth4,setup_slack_ns,0.138368
+tdc_top_depth4,synth_cells,9356
 tdc_top_depth4,timed_endpoints,17928
-tdc_top_depth4,wire_length_um,138834
+tdc_top_depth4,wire_length_um,138803
 tdc_top_fast,bench_contended_latency_cycles,70
 tdc_top_fast,bench_dropped_hits,0
 tdc_top_fast,bench_latency_cycles,7
 tdc_top_fast,bench_latency_spread_cycles,0
 tdc_top_fast,bench_stamps_per_kcycle,1000
-tdc_top_fast,cell_area_um2,2081.73
+tdc_top_fast,cell_area_um2,2097.74
 tdc_top_fast,core_area_um2,68845.6
 tdc_top_fast,die_area_um2,68845.6
 tdc_top_fast,excepted_endpoints,4984
 tdc_top_fast,exceptions,14
-tdc_top_fast,hold_slack_ns,0.00491
+tdc_top_fast,hold_slack_ns,0.006973
 tdc_top_fast,max_delays_ns,10.833
 tdc_top_fast,period_ns,0.833
-tdc_top_fast,power_mw,121.897
-tdc_top_fast,setup_slack_ns,0.068561
-tdc_top_fast,synth_cells,9327
+tdc_top_fast,power_mw,121.898
+tdc_top_fast,setup_slack_ns,0.044853
+tdc_top_fast,synth_cells,10074
 tdc_top_fast,timed_endpoints,17928
-tdc_top_fast,wire_length_um,144018
+tdc_top_fast,wire_length_um,195450
 tdc_top_rev2,bench_contended_latency_cycles,70
 tdc_top_rev2,bench_dropped_hits,0
 tdc_top_rev2,bench_latency_cycles,7
@@ -179,16 +179,16 @@ tdc_top_rev3,bench_dropped_hits,0
 tdc_top_rev3,bench_latency_cycles,7
 tdc_top_rev3,bench_latency_spread_cycles,0
 tdc_top_rev3,bench_stamps_per_kcycle,1000
-tdc_top_rev3,cell_area_um2,2087.75
+tdc_top_rev3,cell_area_um2,2071.7
 tdc_top_rev3,core_area_um2,68845.6
 tdc_top_rev3,die_area_um2,68845.6
 tdc_top_rev3,excepted_endpoints,4984
 tdc_top_rev3,exceptions,14
-tdc_top_rev3,hold_slack_ns,0.004381
+tdc_top_rev3,hold_slack_ns,0.003384
 tdc_top_rev3,max_delays_ns,10.943
 tdc_top_rev3,period_ns,0.943
-tdc_top_rev3,power_mw,107.174
-tdc_top_rev3,setup_slack_ns,0.180639
-tdc_top_rev3,synth_cells,9365
+tdc_top_rev3,power_mw,107.19
+tdc_top_rev3,setup_slack_ns,0.181097
+tdc_top_rev3,synth_cells,9353
 tdc_top_rev3,timed_endpoints,17928
-tdc_top_rev3,wire_length_um,147709
+tdc_top_rev3,wire_length_um,145110
