@@ -170,6 +170,15 @@ off four products, with the models of each top within +1.7 and -1.5 ps
 (1.06 GHz), +0.5 and -1.6 ps (1.2 GHz), +0.4 and -2.0 ps (derivative) and
 +0.8 and -2.3 ps (1.333 GHz) of the routed blocks and no negative slack.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 104c12a with an empty home, alone on the
+machine, passed 23 steps in 897 s with a peak of 17.0 GB of resident memory
+(summed every 5 s). On a clean clone of 2f9f6b0, beside one top's sign-off,
+it passed 23 steps in 847 s. The longest step is revision 3's top bench with
+coverage and mutants on the repaired tree.
+
 Not run
 -------
 

@@ -60,10 +60,10 @@ rebuilds; handshake-1 signed them off again with the same figures. The
 
 ## Closed and open
 
-Every configuration that `make signoff` runs has passed in development runs
-with `--record` (handshake-1 for the products, release-8 and release-6 for
-the base and revision 2). Release 1.5's run (release-8) is the last with the
-release bars; no release run has the handshake repair yet. `signoff/pending`
+The products' eight configurations passed in run handshake-1 with
+`--record`. The base and revision 2, whose layouts did not change, last
+passed in run release-8, release 1.5's run with the release bars; no release
+run has the handshake repair yet. `signoff/pending`
 holds five rows of the project's own targets, all for partitions of depth 8,
 and the design is not signed off while such a row stands.
 
@@ -83,7 +83,7 @@ and the design is not signed off while such a row stands.
 * A base configuration's `signoff run` started by hand times at the shell's `CORE_PERIOD` (make clears it without `GRADE`).
 * The kit has no LVS deck and no antenna rules, so LVS traces the metal to the cells' pins without device extraction.
 * DRC runs the kit's 258 rules on sample windows and does not judge rules that stock blocks break too.
-* CI took 847 s for 23 steps on a clean clone of 2f9f6b0 with an empty HOME, beside one top's sign-off.
+* CI took 897 s for 23 steps alone on the machine (clean clone of 104c12a, empty HOME), and 847 s on 2f9f6b0 beside one top's sign-off.
 
 ## Building
 
@@ -122,7 +122,7 @@ Views).
 
 Peak memory (the machine has 47 GB):
 
-* `make ci`: 17.1 GB (3af9cb8, alone).
+* `make ci`: 17.0 GB (104c12a, alone).
 * a top's `signoff run`: 17.5 GB (run grade1333-1); three partition runs beside a top's ran out of memory (run handshake-1), as did three tops beside CI (run release-4).
 * `make signoff`: not measured as a whole (one top's sign-off at a time); beside CI it ran out of memory (run release-7).
 * layout stages and own checks: under 2 GB each.
