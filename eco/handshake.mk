@@ -45,8 +45,8 @@ test-handshake-bench: $(BUILD)/revision3_handshake/source/patched $(REVISION3_SO
 	rm -rf $(HANDSHAKE_CASE) && mkdir -p $(HANDSHAKE_CASE)
 	cp -r $(BUILD)/revision3_handshake/source/rtl $(BUILD)/revision3_handshake/source/tests $(HANDSHAKE_CASE)/
 	cp $(REVISION3_SOURCE)/rtl/apb_interface.sv $(HANDSHAKE_CASE)/rtl/apb_interface.sv
-	if (cd $(HANDSHAKE_CASE) && $(call unit_bench,apb_handshake)) > $(HANDSHAKE_CASE)/bench.log 2>&1 \
-	    && tail -n 1 $(HANDSHAKE_CASE)/bench.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'; then \
-	    echo "test: the bench passed the released APB interface"; exit 1; fi
+	(cd $(HANDSHAKE_CASE) && $(call unit_bench,apb_handshake)) > $(HANDSHAKE_CASE)/bench.log 2>&1 || true
 	tail -n 1 $(HANDSHAKE_CASE)/bench.log
+	@# Only a bench that ran to its count and failed items counts, not one that stopped early
+	tail -n 1 $(HANDSHAKE_CASE)/bench.log | grep -Eq '^[1-9][0-9]* passed, [1-9][0-9]* failed$$'
 	@echo "test: the handshake's bench fails on the released APB interface"

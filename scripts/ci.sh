@@ -54,10 +54,11 @@ grade1333_checks() {
         --only lock,design --out build/ci/signoff_1333_partition
 }
 
-# The revisions run on their patched copies of the sources. Revision 3's top,
-# with the handshake repair, gets the base top's function checks. Revision 2's change is contained in
-# revision 3, whose bench covers it, so revision 2 gets lock and design, and
-# the whole sign-off runs its bench, coverage and mutants.
+# The revisions run on their patched copies of the sources. Revision 3's
+# top, with the handshake repair, gets the base top's function checks.
+# Revision 2's change is contained in revision 3, whose bench covers it, so
+# revision 2 gets lock and design, and the whole sign-off runs its bench,
+# coverage and mutants.
 revision_checks() {
     step signoff-revision3-function signoff run signoff/tdc_top_rev3.toml \
         --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_revision3
