@@ -176,7 +176,9 @@ CI
 ``.ci/run`` on a clean clone of 104c12a with an empty home, alone on the
 machine, passed 23 steps in 897 s with a peak of 17.0 GB of resident memory
 (summed every 5 s). On a clean clone of 2f9f6b0, beside one top's sign-off,
-it passed 23 steps in 847 s. The longest step is revision 3's top bench with
+it passed 23 steps in 847 s. On 804d429, whose failing case of the
+handshake bench now counts only a bench that ran to its count, it passed 23
+steps in 726 s alone. The longest step is revision 3's top bench with
 coverage and mutants on the repaired tree.
 
 Not run
