@@ -813,7 +813,7 @@ initial walk and the first ``shot_strobe`` after the reset has taken effect.
 The walk can end 35 cycles after the reset ends at the partitions' pins at
 the earliest. With that strobe at the south pin in cycle *s*, and ``rst_n``
 rising in cycle *R*, the first hit that can be accepted is presented in cycle
-*s* + 5 or *R* + 38, whichever is later (one cycle later if the reset
+*s* + 5 or *R* + 39, whichever is later (one cycle later if the reset
 synchronizer resolves late). ``STATUS`` shows both
 conditions.
 

@@ -309,10 +309,12 @@ The subsystem is built in three revisions, and this document describes
 revision 1. Revision 2 differs from it in the top's register file alone.
 Revision 3 keeps revision 2's behaviour and also applies the partition's wrap
 check only where both counts have settled six bins after each step, as the
-specification gives under Coarse resolver. Every other port, register and
-outcome is the same in all three, and you can tell them apart by reading
-``ID``. The FIFO-depth-4 derivative is revision 3 with a FIFO of 4 entries in
-each channel, and its ``ID`` tells you the depth and with it the latency under
+specification gives under Coarse resolver. The products of revision 3 also
+hold the handshake repair, and the two contention rows on a reset during a
+transfer in flight hold for them alone. Every other port, register and outcome
+is the same in all three, and you can tell them apart by reading ``ID``. The
+FIFO-depth-4 derivative is revision 3 with a FIFO of 4 entries in each
+channel, and its ``ID`` tells you the depth and with it the latency under
 contention.
 
 .. list-table::

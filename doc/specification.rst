@@ -372,10 +372,10 @@ The only crossings are the APB handshake and the reset synchronizers. Every
 signal that crosses is a single bit through a ``bit_synchronizer`` (two
 flip-flops), or data held stable under a synchronized request or acknowledge.
 The single bits are the request, the acknowledge and the state of the core
-reset, which the APB side reads to refuse transfers. The held data (the
-transfer under the request and the answer under the acknowledge) takes no
-reset, so a reset of one domain cannot change it while the other domain takes
-it.
+reset, which the APB side reads to refuse transfers. In the products of
+revision 3 the held data (the transfer under the request and the answer under
+the acknowledge) takes no reset, so a reset of one domain cannot change it
+while the other domain takes it.
 
 Resets
 ------
@@ -428,7 +428,7 @@ After a core reset the partitions accept no hit until the initial walk has
 ended and the first strobe after the reset has taken effect at the resolvers
 (``ready`` is 1). With that strobe at the south pin in cycle *s*, and ``rst_n``
 rising in cycle *R*, the first hit that can be accepted is presented in cycle
-*s* + 5 or *R* + 38, whichever is later (one cycle later if the reset
+*s* + 5 or *R* + 39, whichever is later (one cycle later if the reset
 synchronizer resolves late). The first strobe aligns the shot time with the front end's
 counts, which a core reset alone does not restart.
 
@@ -449,7 +449,7 @@ reset synchronizers are left out of the chains. In the RTL the partitions tie
 their scan outputs low and the top ties ``scan_out[8]`` low, so every scan
 output of the top is constant. The layout stitches the flip-flops of the top
 into these chains. No chain ends on the APB handshake's held data, which
-takes no reset, so every scan output is known after a reset.
+takes no reset in revision 3, so every scan output is known after a reset.
 
 Floorplan
 ---------
@@ -569,7 +569,8 @@ document and the interface document describe. Revision 2 changes the top's
 register file and nothing else: it refuses a write to ``ID`` or ``STATUS``
 with ``apb_pslverr``. Revision 3 keeps revision 2's behaviour and changes the
 partition's wrap check, which waits six bins after each step instead of four
-(see `Coarse resolver`_). The FIFO-depth-4 derivative is revision 3 with
+(see `Coarse resolver`_), and its products hold the handshake repair (see
+`Handshake repair`_). The FIFO-depth-4 derivative is revision 3 with
 smaller FIFOs (see `FIFO-depth-4 derivative`_). Each revision's ``ID`` reads
 its own value, so you can tell the revisions apart by reading ``ID``.
 
