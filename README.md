@@ -83,7 +83,7 @@ and the design is not signed off while such a row stands.
 * A base configuration's `signoff run` started by hand times at the shell's `CORE_PERIOD` (make clears it without `GRADE`).
 * The kit has no LVS deck and no antenna rules, so LVS traces the metal to the cells' pins without device extraction.
 * DRC runs the kit's 258 rules on sample windows and does not judge rules that stock blocks break too.
-* CI took 726 s for 23 steps alone on the machine (clean clone of 804d429, empty HOME), 897 s on 104c12a, and 847 s on 2f9f6b0 beside one top's sign-off.
+* CI took 701 s for 23 steps alone on the machine (clean clone of 290ae79, empty HOME), 726 s on 804d429, and 847 s on 2f9f6b0 beside one top's sign-off.
 
 ## Building
 
