@@ -29,9 +29,10 @@ come. Beside it:
   (run record-6).
 * Release 1.5's two final layouts joined the released-layouts digest, which
   now covers 18 files.
-* Every product's top holds the handshake repair: the APB answer and the
-  held transfer take no reset, so a reset of one domain can no longer tear
-  a word that the other domain takes (DR-74, DR-75). Each top was laid out
+* The top of each of revision 3's four products holds the handshake repair:
+  the APB answer and the held transfer take no reset, so a reset of one
+  domain can no longer tear a word that the other domain takes (DR-74,
+  DR-75). Each top was laid out
   again from its product's sources with ``eco/handshake.patch`` and signed
   off with ``--record`` (run handshake-1); the partitions keep their
   layouts. At 1.06 GHz the new top replaces release 1.3's metal-only change
